@@ -1,0 +1,613 @@
+wakerobin-eq specification
+==========================
+
+wakerobin-eq is the LMMSE chip equalizer of the HSPA+ baseband. It takes the
+chips of two receive antennas, equalizes them in the frequency domain with
+weights formed from each slot's channel taps and noise term, and sends the
+equalized chips on. Once per block period it also runs a turbo
+interference-cancellation pass on a replayed window: it regenerates the
+transmitted chips from the turbo decoder's LLRs, subtracts their
+channel-filtered spectrum from the received one, re-equalizes and adds them
+back. The block is one flat sky130hd design, ``wakerobin_eq``, clocked at
+82.5 MHz. This document is the reference for the RTL, the reference model
+(``model/``) and the testbench. Port and register details are in the interface
+document (``doc/interface.rst``).
+
+Framing
+-------
+
+Chips arrive at 3.84 Mchip/s. A radio frame is 38,400 chips, 15 slots of
+2,560 chips and 200 blocks of 192 chips. Chip ``c`` of a frame (0 to 38,399)
+belongs to block ``floor(c / 192)``, and block ``b`` belongs to slot
+``floor(3b / 40)``, the slot of its first chip. In a TTI (40 blocks) the slot
+changes before blocks 0, 14 and 27.
+
+Window ``w`` is the 256 chips from ``192w - 32`` to ``192w + 223``, counted in
+the frame and taken modulo 38,400. Window point ``n`` (0 to 255) is chip
+``192w - 32 + n``. The points kept for block ``w`` are 32 to 223, which are
+exactly the block's 192 chips. The 32 points on each side are guard points:
+the MMSE filter reaches 32 chips into the future without wrapping, and the
+regenerated spectrum of a cancellation pass leaves no wrapped echo in a kept
+point for channel delays up to 32 chips. For longer delays the error at the
+window edges grows, and the reference model reports it (see Accuracy).
+
+The bin unit multiplies every output bin ``k`` by ``exp(+j*2*pi*32*k/256)``,
+which rotates the equalized window by 32 points. The inverse transform
+therefore delivers the kept points as its outputs 0 to 191 and the guard points
+as 192 to 255, and output ``n`` is chip ``192w + n``.
+
+Block period
+------------
+
+One block period is 4,125 core cycles, the time of 192 chips. A period starts
+in the cycle after the last chip of a live window is accepted (cycle ``S``)
+and holds up to three engine jobs, always in this order:
+
+1. the first pass of live window ``w``;
+2. the cancellation pass of replayed window ``w - LAG`` (modulo 200), where
+   ``LAG`` is a configuration register;
+3. the tap transforms that the next block needs: those of the live slot if
+   block ``w + 1`` starts a new slot, and those of the cancelled slot if
+   block ``w + 1 - LAG`` starts a new slot.
+
+Every job is a fixed sequence of phases. A phase issues its first operation in
+the cycle after the previous phase's last bank write, so phases and jobs
+follow each other without gaps or overlaps.
+
+.. list-table:: Engine phases at 4 points per cycle
+   :header-rows: 1
+
+   * - Phase
+     - Issue cycles
+     - Drain
+     - Length
+   * - Pair of interleaved transforms (two antennas' chips or taps)
+     - 512
+     - 10
+     - 522
+   * - Regenerated-chip transform (first stage at half rate)
+     - 320
+     - 10
+     - 330
+   * - Bin unit sweep
+     - 256
+     - 16
+     - 272
+   * - Inverse transform
+     - 256
+     - 10
+     - 266
+
+.. list-table:: Engine jobs
+   :header-rows: 1
+
+   * - Job
+     - Phases
+     - Cycles
+   * - First pass
+     - chip pair, bin sweep, inverse
+     - 1,060
+   * - Cancellation pass
+     - replay pair, regenerated transform, bin sweep, inverse
+     - 1,390
+   * - Tap transforms of one slot kind
+     - tap pair
+     - 522
+   * - Worst period
+     - first pass, cancellation pass, both tap kinds
+     - 3,494 of 4,125
+
+In a cancellation pass the regenerated transform starts at the later of the
+end of the replay pair and the cycle the regenerated chips are ready. The
+regenerator starts with the pass and always takes exactly 320 cycles, so in
+revision A the regenerated transform never waits.
+
+The engine's busy cycles in each period are counted, and the largest count
+since reset is readable as ``ENGINE_CYCLES_MAX``. The testbench reports it as
+``block_period_cycles``.
+
+Latency
+-------
+
+Both latencies end at the cycle in which the pass's first ``m_eq`` beat is
+first offered (``m_eq_tvalid`` rises). Both are set by an output timer, so
+they are constant by construction and independent of stalls inside the
+engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Counted from
+     - Value
+     - Limit
+   * - First pass
+     - the cycle the window's last live chip is accepted
+     - 1,100
+     - 1,200
+   * - Cancellation pass
+     - the pass's reference cycle
+     - 1,400
+     - 1,500
+
+The first pass occupies the engine from cycle ``S`` to ``S + 1059``, and its
+first 64 outputs are in the reorder buffer by then. The other 128 are copied
+from the banks in the 128 cycles after the inverse transform, ahead of the
+reader. A cancellation pass ends 1,390 cycles after its start.
+
+In revision A the reference cycle is the pass start, which is the first cycle
+in which all of the following hold: the first pass is done (``S + 1060``), the
+replayed window is ready, and the window's soft symbols are ready. In
+revision B the pass starts without the soft symbols, only the regenerator and
+the regenerated transform wait for them, and the reference cycle is the later
+of the pass start and the cycle the symbols are ready. In both revisions the
+output timer counts from the reference cycle.
+
+A stream is ready a fixed time after its last beat is accepted (cycle ``L``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Ready from
+   * - Replayed window (256 beats, ``s_replay_tlast`` on the last)
+     - ``L + 3``
+   * - Soft symbols (240 LLR beats, ``s_llr_tlast`` on the last)
+     - ``L + 8``
+
+Latest reference cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pass must leave the engine free for the tap transforms and for the next
+first pass, which can start 4,125 cycles after ``S``. With a margin of 16
+cycles for chip timing, the latest allowed reference cycle is
+``S + 4125 - 16 - 1390 - T``, where ``T`` is the length of the period's tap
+transforms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap transforms in the period
+     - ``T``
+     - Latest reference cycle
+   * - none
+     - 0
+     - ``S + 2719``
+   * - one slot kind
+     - 522
+     - ``S + 2197``
+   * - both
+     - 1,044
+     - ``S + 1675``
+
+A pass whose reference cycle has not come by the latest cycle is dropped at
+that cycle. In revision B this can happen after the pass has started, and the
+engine then abandons it. A dropped pass is counted in ``CANCEL_DROPPED``, its
+replay area and soft-symbol store are freed, and no ``m_eq`` beat is sent for
+it. The tap transforms follow at once.
+
+Engine width 2
+~~~~~~~~~~~~~~
+
+With ``FFT_POINTS_PER_CYCLE = 2`` every butterfly takes two issue cycles, two
+points in each, so the transform phases' issue cycles double (the first stage
+of the regenerated transform keeps its rate) and their drain grows by one
+cycle. The bin sweep is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job at 2 points per cycle
+     - Cycles
+   * - First pass
+     - 1,830
+   * - Cancellation pass
+     - 2,353
+   * - Tap transforms of one slot kind
+     - 1,035
+
+A first pass and a cancellation pass no longer fit in one period
+(4,183 cycles). The sequencer then starts a cancellation pass only in periods
+of even ``w``, suspends it 16 cycles before the next first pass and resumes it
+after that pass, so one block in two is cancelled. The cancellation latency
+target is then not held, and width 2 is not the delivered configuration.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``round(x, k)`` is
+``(x + 2**(k-1)) >> k`` with an arithmetic shift, and ``round(x, 0)`` is
+``x``. ``sat16(x)`` clips to -32,768 and 32,767. A complex word holds the real
+part in bits 15:0 and the imaginary part in bits 31:16.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Received chip
+     - 10-bit I and Q per antenna
+   * - Transform input from a chip
+     - ``I << 5`` and ``Q << 5``, 16 bits
+   * - Tap
+     - 16-bit I and Q, 1.0 is 16,384
+   * - Noise term ``N``
+     - 16-bit unsigned, 1.0 is 4,096
+   * - Spectra in the banks
+     - 16-bit I and Q
+   * - Soft symbol, regenerated chip
+     - 16-bit I and Q
+   * - Equalized chip
+     - 16-bit I and Q, the transmitted chip times 32
+
+Transforms
+~~~~~~~~~~
+
+Every transform has 256 points in four radix-4 stages. Forward transforms are
+decimation in frequency (DIF): natural order in, digit-reversed order out.
+Inverse transforms are decimation in time (DIT): digit-reversed order in,
+natural order out. A spectrum is therefore stored with bin
+``k = digitrev(p)`` at position ``p``, where ``digitrev`` reverses the four
+base-4 digits.
+
+The twiddle table holds ``W[e] = (round_half_away(16384*cos(2*pi*e/256)),
+round_half_away(-16384*sin(2*pi*e/256)))`` for ``e`` from 0 to 255. A
+twiddle product is ``round(x * W, 14)`` for each of the real and imaginary
+parts, where the complex product's two terms are added before rounding. The
+inverse transform uses the conjugate twiddle. ``W[0]`` is exactly 16,384, so
+a product with it returns its input.
+
+In DIF stage ``s`` (0 to 3) the group length is ``L = 256 >> 2s`` and
+``q = L/4``. Butterfly ``b`` (0 to 63, in this issue order) has group
+``g = b / q`` and index ``i = b mod q``, and its points are
+``x_m = point(g*L + i + m*q)`` for ``m`` from 0 to 3. It computes::
+
+    a = x0 + x2;  c = x1 + x3;  d0 = x0 - x2;  d1 = x1 - x3
+    y0 = a + c;   y2 = a - c;   y1 = d0 - j*d1;   y3 = d0 + j*d1
+    z_m = sat16(round(y_m, shift[s]))
+    out_m = sat16(twiddle(z_m, e = (m * i * 4**s) mod 256))
+
+In DIT stage ``s`` the group length is ``L = 4 << 2s`` and ``q = L/4``, and
+butterfly ``b`` has the same ``g``, ``i`` and points. It computes::
+
+    t_m = sat16(twiddle_conjugate(x_m, e = (m * i * (256 / L)) mod 256))
+    a = t0 + t2;  c = t1 + t3;  d0 = t0 - t2;  d1 = t1 - t3
+    y0 = a + c;   y2 = a - c;   y1 = d0 + j*d1;   y3 = d0 - j*d1
+    out_m = sat16(round(y_m, shift[s]))
+
+The outputs are written back to the points that were read.
+
+.. list-table:: Scaling shifts per stage
+   :header-rows: 1
+
+   * - Transform
+     - Stage 0
+     - Stage 1
+     - Stage 2
+     - Stage 3
+   * - Forward, chips and regenerated chips
+     - 2
+     - 2
+     - 1
+     - 1
+   * - Forward, taps
+     - 1
+     - 1
+     - 0
+     - 0
+   * - Inverse
+     - 1
+     - 1
+     - 0
+     - 0
+
+A forward transform of taps has taps at points 0 to 63 and zeros elsewhere,
+so each first-stage butterfly reads one tap and its other three inputs are
+zero.
+
+Bin unit
+~~~~~~~~
+
+For each position ``p`` the bin unit reads the received spectra ``R0`` and
+``R1`` and the channel spectra ``H0`` and ``H1`` of the pass's slot, and in a
+cancellation pass the regenerated spectrum ``G``. ``N`` is the noise term of
+that slot. All products are exact; the sums below are wide enough never to
+wrap::
+
+    first pass:          E_a = R_a
+    cancellation pass:   E_a = sat16(R_a - round(H_a * G, 12))     (a = 0, 1)
+    num   = conj(H0) * E0 + conj(H1) * E1
+    power = round(|H0|^2 + |H1|^2, 12) + N
+    den   = max(power, 1)
+    e     = position of the leading one of den
+    index = bits e-1 .. e-7 of den (zero-filled below bit 0)
+    T     = (2**22 + (128 + index) / 2) / (128 + index)   (integer division)
+    v     = round(num * T, 15 + e)
+    cancellation pass:   v = v + G
+    v     = clip each part of v to -2**19 .. 2**19 - 1
+    k     = digitrev(p)
+    out   = sat16(rotate(v, k mod 8))
+
+``rotate`` multiplies by ``exp(+j*pi*r/4)``: for even ``r`` it swaps and
+negates parts exactly, and for odd ``r`` it forms the exact sum or difference
+of the parts and multiplies by 23,170 with ``round(x, 15)``. For ``r`` = 1 the
+result is ``(round(23170*(vI - vQ), 15), round(23170*(vI + vQ), 15))``, and
+the other odd values follow by the same rule applied after the even rotation
+by ``r - 1``.
+
+Soft mapper
+~~~~~~~~~~~
+
+An LLR is a signed 8-bit value in units of 1/16 nat, positive for bit 0.
+``t(L) = sign(L) * TANH[min(|L|, 127)]`` with
+``TANH[a] = round_half_away(1024 * tanh(a / 32))``. For one dimension (I from
+bits 0, 2, 4 and Q from bits 1, 3, 5 of the beat, in the order of TS 25.213
+section 5.1.1) with ``ts``, ``t2``, ``t3`` the mapped LLRs of its sign bit and
+its amplitude bits::
+
+    QPSK:    v = round(ts * 724, 10)
+    16QAM:   v = round(ts * (2048 - t2) * 324, 20)
+    64QAM:   v = round(ts * (4096 + round(t2 * (t3 - 2048), 10)) * 158, 20)
+    symbol = sat16(round(v * gain, 5))
+
+``gain`` is ``s_llr_tuser[15:10]``, the code's amplitude. Modulation 3 marks
+an unused code, whose symbol is zero. The symbol of period ``p`` (0 to 15) and
+code ``c`` (1 to 15), which is LLR beat ``15p + c - 1``, is stored at
+soft-store address ``16 + 15p + c - 1``.
+
+Regenerator
+~~~~~~~~~~~
+
+For period ``p`` from 0 to 15 the regenerator reads the period's 15 symbols,
+spreads them with the SF16 OVSF codes and scrambles them. For chip ``i`` (0 to
+15) of the period and window point ``n = 16p + i``::
+
+    ovsf(c, i) = (-1) ** (sum over bit b of c[b] * i[3-b])
+    u = sum over c = 1..15 of ovsf(c, i) * symbol(p, c)
+    chip(n) = sat16(round((uI*zI - uQ*zQ, uI*zQ + uQ*zI), 1))
+
+``zI`` and ``zQ`` are the real and imaginary parts (+1 or -1) of the cell's
+downlink scrambling code at the window point's chip, as TS 25.213
+section 5.2.2 defines it, with the code restarting at chip 0 of every frame.
+The chips are written to soft-store addresses ``16p`` to ``16p + 15``, which
+only overwrite symbols of periods already read. ``SCRAMBLING_INIT`` holds the
+x sequence's 18-bit state at chip 0 of the frame, so the cell's code number
+is set by software. The y sequence always starts at all ones.
+
+The regenerated chips are already in transform input units, so their forward
+transform uses the chip shifts and gives ``G`` in the units of ``R``.
+
+Memories and regions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Contents
+   * - Chip buffer, one per antenna
+     - ``u_chip_buffer0``, ``u_chip_buffer1``
+     - live ring at 0 to 255 (chip ``c`` at ``c mod 256``), replayed window at ``256 + n``
+   * - Tap store
+     - ``u_tap_store``
+     - four places of 128 words at ``128q``: live 0 and 1, cancelled 2 and 3; antenna 0 taps then antenna 1 taps
+   * - FFT banks
+     - ``u_fft_bank0`` to ``u_fft_bank3``
+     - eight regions of 64 words per bank
+   * - Soft-symbol store
+     - ``u_soft_store``
+     - 240 symbols at 16 to 255, then 256 regenerated chips at 0 to 255
+   * - Output reorder buffer
+     - ``u_reorder_buffer``
+     - first-pass outputs at 0 to 191, cancellation outputs at 256 to 447
+
+Point ``p`` of a region is in bank ``(digitsum(p) + offset) mod 4`` at address
+``base + (p >> 2)``, where ``digitsum`` adds the four base-4 digits of ``p``.
+The four points of any butterfly differ in one digit, so they fall in four
+different banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Base
+     - Offset
+   * - ``R0``, ``R1``
+     - received spectra, antennas 0 and 1
+     - 0, 64
+     - 0, 1
+   * - ``HL0``, ``HL1``
+     - live slot's channel spectra
+     - 128, 192
+     - 2, 3
+   * - ``HC0``, ``HC1``
+     - cancelled slot's channel spectra
+     - 256, 320
+     - 2, 3
+   * - ``G``
+     - regenerated spectrum
+     - 384
+     - 0
+   * - ``Y``
+     - output spectrum and inverse transform
+     - 448
+     - 0
+
+The bin unit reads ``R0``, ``R1`` and the pass's two channel spectra for one
+position on port 1, four different banks. It reads ``G`` on port 0 at position
+``p`` in the same cycle as it writes ``Y`` on port 0 at position ``p - 16``,
+because its pipeline is exactly 16 cycles and positions are swept in order.
+``digitsum(p) - digitsum(p - 16)`` is 1 when no borrow leaves digit 2 and 2
+when one does, so with equal offsets for ``G`` and ``Y`` the read and the
+write are never in the same bank and the sweep never stalls.
+
+Engine
+------
+
+Issue
+~~~~~
+
+In every cycle the issue stage decides whether the next butterfly of the
+phase issues. It issues when all of these hold:
+
+- each of its four points was written by the previous stage at least one
+  cycle earlier (read after write);
+- the source of a first stage can serve it (chip buffers: one butterfly a
+  cycle, antennas alternating; tap store: one a cycle; soft-symbol store: one
+  every two cycles);
+- no owner with priority needs a bank port it uses (the bank copy has
+  priority on port 1).
+
+A butterfly issued in cycle ``t`` drives the banks' port-1 address and enable
+pins in cycle ``t``, its data is at the butterfly's input in cycle ``t + 2``,
+and its results drive the banks' port-0 pins in cycle ``t + 10``. A read may
+issue in cycle ``t + 11`` or later. In this schedule a butterfly of stage
+``s + 1`` never waits: its last source was issued at least 16 cycles before
+it. The read-after-write check is still made in every cycle, because a stall
+of the source or of a port would otherwise break it.
+
+Two transforms of a pair issue alternately, antenna 0 first, each in its own
+stage order.
+
+Inverse transform's last stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Butterfly ``b`` of the last inverse stage produces outputs ``b``, ``b + 64``,
+``b + 128`` and ``b + 192``. Output ``b`` is written straight to the reorder
+buffer, the next two are written to the banks, and the last, a guard point, is
+discarded. In the 128 cycles after the phase the bank copy reads outputs 64
+to 191 in order from bank port 1 and writes them to the reorder buffer.
+
+Output
+~~~~~~
+
+The output unit sends a pass's 192 reorder-buffer words as ``m_eq`` beats,
+starting exactly at the timer. ``m_eq_tuser`` gives the block index, with bit
+8 set for a cancellation pass, and ``m_eq_tlast`` marks beat 191. If the sink
+holds ``m_eq_tready`` low so long that the previous pass has not finished at
+the next pass's timer, the new pass waits and ``OUTPUT_LATE`` is counted.
+
+Streams
+-------
+
+Live chips
+~~~~~~~~~~
+
+``s_chip_tuser`` carries the block index of each chip. A block boundary is a
+change of ``s_chip_tuser``. After any core reset the core drops live chips
+until the next boundary, and fills the first window's 32 leading guard chips
+with zeros. A block whose index is not the previous index plus one (modulo
+200), or which ends before 192 chips, restarts the framing in the same way and
+is counted in ``LIVE_DROPPED``.
+
+Window ``w`` is complete when chip 31 of block ``w + 1`` is accepted. The core
+holds ``s_chip_tready`` low while the first stage reads the live window (128
+cycles), and on the window's last chip until the engine can start the first
+pass.
+
+A first pass needs the live slot's channel spectra. If ``HL`` does not hold the
+block's slot, and the tap store holds that slot's set, the live tap transforms
+run first while the window's last chip waits. If the store does not hold the
+set, the block is dropped and counted in ``LIVE_DROPPED``. After a core reset
+the core therefore sends nothing until a complete new tap set for the block's
+slot has arrived.
+
+Taps
+~~~~
+
+A tap set is 129 beats: 64 taps of antenna 0, 64 of antenna 1, then the noise
+term in bits 15:0, with ``s_tap_tlast`` on beat 128. ``s_tap_tuser[4:0]`` is
+the slot in the frame and ``s_tap_tuser[5]`` is set for a cancelled slot. A
+set with ``s_tap_tlast`` on any other beat is discarded and counted in
+``TAP_ERRORS``.
+
+A live set is written to the live place that holds the same slot, else to a
+free place, else to the place whose slot is neither the current live slot nor
+the next. If both places hold those two slots, the set waits, which can hold
+``s_tap_tready`` low for up to one slot. A cancelled set is always accepted.
+It is written to the cancelled place of the same slot, else a free one, else
+the older one, so the tap stream never waits for the decoder. A pass whose
+set is overwritten before its transform is dropped.
+
+A cancellation pass needs ``HC`` to hold its slot. If it does not and the
+store holds the set, the cancelled tap transforms run before the pass, and
+their length counts in ``T`` for that period. If the store does not hold the
+set, the pass is dropped.
+
+Replayed chips and LLRs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the period of live block ``w`` the core expects the replayed window and the
+LLRs of block ``w - LAG`` (modulo 200). ``LAG`` ranges from 1 to 99 blocks.
+While ``CONTROL.CANCEL_ENABLE`` is 0 both streams accept and discard every
+window. On each stream a window whose index is the expected
+one is accepted when its area is free. A window that is older (up to 100
+blocks behind the expected index) is accepted and discarded through its tlast
+and counted in ``WINDOW_DISCARDED``. A newer window waits, with ``tready`` low,
+until its period. When a pass is dropped, whatever its streams had delivered
+is freed, so a late window costs only its own pass.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 82.5 MHz and ``hclk`` at 50 MHz, asynchronous to each
+other. Each has an active-low reset, asserted asynchronously and released
+through a two-flop synchronizer. In ``test_mode`` the synchronizers are
+bypassed.
+
+A core reset alone stops the engine, holds every core stream's ``tready`` low
+and drops the work in progress. The register block keeps its contents and
+shows the core as in reset. While in reset, and until it holds a
+configuration, the core drives a configuration-needed level to the register
+block. The register block sends its configuration whenever it sees that level,
+and otherwise only after software writes ``CONTROL``, ``LAG`` or
+``SCRAMBLING_INIT``. The core starts no block before it holds a configuration,
+and applies a new one at the next block boundary.
+
+An hclk reset alone returns the registers to their reset values and abandons
+the hclk side of a handshake. The core keeps running on its last accepted
+configuration, and it is not sent the reset values. The configuration crosses
+by a four-phase request and acknowledge handshake whose data register is
+loaded with the request and is not cleared by ``hresetn``, so a transfer cut
+by a reset is taken whole or not at all.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - the assertion clears every control flop at once, and the release must
+       pass the two-flop synchronizer after the level is seen
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - as for the core
+
+A reset shorter than this is not supported. A transfer may start in the
+first cycle after a reset ends, and it is accepted as soon as the logic behind
+the port is out of reset.
+
+Accuracy
+--------
+
+The reference model compares the equalized chips with a floating-point linear
+MMSE equalizer applied to the same windows, and with the transmitted chips.
+For channels whose delays are at most 32 chips the kept points have no wrap
+error. At a 64-chip delay spread the error is largest in the first and last
+32 kept points. The model reports both figures, and its tests hold them to
+the limits given there.
+
+Scan
+----
+
+Full scan has eight chains. Chains 0 to 6 hold the ``core_clk`` flops,
+balanced, and chain 7 holds the ``hclk`` flops. The clock gates of the bin
+unit, soft mapper, regenerator, tap input and butterfly datapath take
+``scan_en`` on their test enable.
