@@ -1,0 +1,43 @@
+include = "signoff/wakerobin_eq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/orfs/results/sky130hd/wakerobin_eq/width4/1_2_yosys.v"
+odb = "build/final.odb"
+gds = "build/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs, laid out with the gate areas that the flow adds to their LEFs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask pins to 0.04 ns, which no sky130_fd_sc_hd cell drives at the slow corner; the SDC's 1.5 ns limit holds them"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after synthesis"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its own two-flop synchronizer"
