@@ -1,0 +1,775 @@
+// Block-period sequencer
+
+module wr_sequencer #(
+  parameter int FFT_POINTS_PER_CYCLE = 4
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // configuration crossing, core side
+  input  logic        config_valid,
+  input  logic        config_update,
+  input  logic        config_enable,
+  input  logic        config_cancel_enable,
+  input  logic [6:0]  config_lag,
+  input  logic [17:0] config_scrambling_init,
+  output logic        config_needed,
+
+  // applied configuration
+  output logic        configured,
+  output logic        enable,
+  output logic        cancel_enable,
+  output logic [17:0] scrambling_init,
+
+  // live windows
+  input  logic        window_request,
+  input  logic [7:0]  window_block,
+  input  logic        window_complete,
+  input  logic        live_dropped,
+  output logic        window_allowed,
+
+  // replayed windows and soft symbols
+  output logic [7:0]  expected_cancel_block,
+  input  logic        replay_ready,
+  input  logic [7:0]  replay_block,
+  input  logic        replay_discarded,
+  output logic        replay_release,
+  input  logic        symbols_ready,
+  input  logic [7:0]  symbols_block,
+  input  logic        symbols_discarded,
+  output logic        store_release,
+  output logic        store_available,
+  output logic [1:0]  store_owner,
+  output logic        regenerator_start,
+  input  logic        regenerator_done,
+
+  // tap store places
+  input  logic [3:0]  place_valid,
+  input  logic [4:0]  place_slot [4],
+  input  logic [15:0] place_noise [4],
+  input  logic [3:0]  place_written,
+  input  logic        tap_error,
+  output logic [4:0]  live_slot,
+  output logic [4:0]  next_live_slot,
+  output logic [3:0]  place_busy,
+
+  // engine jobs
+  output logic        job_request,
+  output logic [1:0]  job_kind,
+  output logic        job_cancelled_taps,
+  output logic [1:0]  tap_place,
+  output logic [15:0] noise,
+  output logic        regenerated_ready,
+  output logic        job_abort,
+  input  logic        job_accept,
+  input  logic        job_done,
+  input  logic        replay_consumed,
+  input  logic        symbols_consumed,
+  input  logic [3:0]  tap_place_busy,
+  input  logic        engine_busy,
+
+  // output unit
+  output logic        output_start,
+  output logic        output_cancel,
+  output logic [7:0]  output_block,
+  input  logic        output_busy,
+  input  logic        output_done,
+
+  // counters
+  output logic [15:0] blocks_done,
+  output logic [15:0] cancel_done,
+  output logic [15:0] live_dropped_count,
+  output logic [15:0] cancel_dropped,
+  output logic [15:0] windows_discarded,
+  output logic [15:0] tap_errors,
+  output logic [15:0] output_late,
+  output logic [12:0] engine_cycles_max,
+  output logic        counters_snapshot
+);
+
+  function automatic int clamp_latest(input int value);
+    return (value < 0) ? 0 : value;
+  endfunction
+
+  function automatic logic [4:0] slot_of(input logic [7:0] block);
+    return 5'((18'(block) * 18'd615) >> 13);
+  endfunction
+
+  function automatic logic [7:0] block_after(input logic [7:0] block);
+    return (block == 8'd199) ? 8'd0 : block + 8'd1;
+  endfunction
+
+  function automatic logic [4:0] slot_after(input logic [4:0] slot);
+    return (slot == 5'd14) ? 5'd0 : slot + 5'd1;
+  endfunction
+
+  localparam logic [1:0] JOB_FIRST  = 2'd0;
+  localparam logic [1:0] JOB_CANCEL = 2'd1;
+  localparam logic [1:0] JOB_TAPS   = 2'd2;
+
+  localparam logic [1:0] OWNER_MAPPER      = 2'd0;
+  localparam logic [1:0] OWNER_REGENERATOR = 2'd1;
+  localparam logic [1:0] OWNER_ENGINE      = 2'd2;
+
+  localparam logic [2:0] STEP_IDLE             = 3'd0;
+  localparam logic [2:0] STEP_PLAN             = 3'd1;
+  localparam logic [2:0] STEP_CANCEL_TAPS      = 3'd2;
+  localparam logic [2:0] STEP_CANCEL           = 3'd3;
+  localparam logic [2:0] STEP_LIVE_NEXT_TAPS   = 3'd4;
+  localparam logic [2:0] STEP_CANCEL_NEXT_TAPS = 3'd5;
+
+  localparam logic [1:0] CANCEL_NONE    = 2'd0;
+  localparam logic [1:0] CANCEL_WAIT    = 2'd1;
+  localparam logic [1:0] CANCEL_STARTED = 2'd2;
+
+  // Latest reference cycle after S with no tap transforms: 4125 - 16 - 1390
+  localparam int LATEST_NO_TAPS = 2719;
+  localparam int TAP_JOB_CYCLES = (FFT_POINTS_PER_CYCLE == 2) ? 1035 : 522;
+  localparam int LATEST_ONE_TAP    = clamp_latest(LATEST_NO_TAPS - TAP_JOB_CYCLES);
+  localparam int LATEST_TWO_TAPS   = clamp_latest(LATEST_NO_TAPS - 2 * TAP_JOB_CYCLES);
+  localparam int LATEST_THREE_TAPS = clamp_latest(LATEST_NO_TAPS - 3 * TAP_JOB_CYCLES);
+
+  // Load the timers short of the latency by the load cycle, the start
+  // register and eq_out's four cycles from output_start to tvalid.
+  localparam int OUTPUT_LEAD  = 4;
+  localparam int FIRST_TIMER  = 1100 - OUTPUT_LEAD - 2;
+  localparam int CANCEL_TIMER = 1400 - OUTPUT_LEAD - 2;
+
+  // place lookup
+
+  logic [4:0] window_slot;
+  logic [4:0] period_slot;
+  logic [4:0] live_next_slot;
+  logic [4:0] cancel_slot;
+  logic [4:0] cancel_next_slot;
+
+  logic       window_place_found;
+  logic [1:0] window_place;
+  logic       live_next_place_found;
+  logic [1:0] live_next_place;
+  logic       cancel_place_found;
+  logic [1:0] cancel_place;
+  logic       cancel_next_place_found;
+  logic [1:0] cancel_next_place;
+
+  always_comb begin
+    window_place_found      = 1'b0;
+    window_place            = 2'd0;
+    live_next_place_found   = 1'b0;
+    live_next_place         = 2'd0;
+    cancel_place_found      = 1'b0;
+    cancel_place            = 2'd2;
+    cancel_next_place_found = 1'b0;
+    cancel_next_place       = 2'd2;
+    for (int q = 1; q >= 0; q--) begin
+      if (place_valid[q] && place_slot[q] == window_slot) begin
+        window_place_found = 1'b1;
+        window_place       = 2'(q);
+      end
+      if (place_valid[q] && place_slot[q] == live_next_slot) begin
+        live_next_place_found = 1'b1;
+        live_next_place       = 2'(q);
+      end
+    end
+    for (int q = 3; q >= 2; q--) begin
+      if (place_valid[q] && place_slot[q] == cancel_slot) begin
+        cancel_place_found = 1'b1;
+        cancel_place       = 2'(q);
+      end
+      if (place_valid[q] && place_slot[q] == cancel_next_slot) begin
+        cancel_next_place_found = 1'b1;
+        cancel_next_place       = 2'(q);
+      end
+    end
+  end
+
+  // configuration
+
+  logic       config_pending;
+  logic       apply_config;
+  logic [6:0] lag;
+  logic [6:0] boundary_lag;
+  logic       boundary_cancel_enable;
+
+  assign apply_config = config_valid && (!configured || !enable || ((config_pending || config_update) && window_complete));
+  assign boundary_lag = apply_config ? config_lag : lag;
+  assign boundary_cancel_enable = apply_config ? config_cancel_enable : cancel_enable;
+  assign config_needed = !configured;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      configured      <= 1'b0;
+      enable          <= 1'b0;
+      cancel_enable   <= 1'b0;
+      lag             <= 7'd0;
+      scrambling_init <= 18'd0;
+      config_pending  <= 1'b0;
+    end else if (apply_config) begin
+      configured      <= 1'b1;
+      enable          <= config_enable;
+      cancel_enable   <= config_cancel_enable;
+      lag             <= config_lag;
+      scrambling_init <= config_scrambling_init;
+      config_pending  <= 1'b0;
+    end else if (config_update) begin
+      config_pending <= 1'b1;
+    end
+  end
+
+  // period state
+
+  logic [2:0]  step;
+  logic [12:0] period_cycle;
+  logic [7:0]  period_block;
+  logic [7:0]  cancel_block;
+  logic        cancel_alive;
+  logic [1:0]  cancel_state;
+  logic [12:0] latest_offset;
+  logic        period_start;
+  logic        window_seen;
+  logic [7:0]  live_block;
+
+  logic        hl_valid;
+  logic [4:0]  hl_slot;
+  logic [15:0] hl_noise;
+  logic        hc_valid;
+  logic [4:0]  hc_slot;
+  logic [15:0] hc_noise;
+
+  logic        hl_holds_window;
+  logic        hl_holds_live_next;
+  logic        hc_holds_cancel;
+  logic        hc_holds_cancel_next;
+  logic        live_next_needed;
+  logic        cancel_next_needed;
+  logic [1:0]  tap_job_count;
+  logic [12:0] latest_value;
+
+  logic [7:0]  lagged_block;
+  logic        admission_idle;
+  logic        prefetch_taps;
+  logic        start_first_pass;
+
+  logic        request_free;
+  logic        cancel_accept;
+  logic        tap_accept;
+  logic        ready_all;
+  logic        at_latest;
+  logic        raise_ready;
+  logic        reference_now;
+  logic        drop_now;
+  logic        drop_missing_set;
+  logic        raise_cancel;
+
+  logic        running_taps;
+  logic        running_cancelled;
+  logic [4:0]  request_slot;
+  logic [15:0] request_tap_noise;
+
+  assign hl_holds_window      = hl_valid && hl_slot == window_slot;
+  assign hl_holds_live_next   = hl_valid && hl_slot == live_next_slot;
+  assign hc_holds_cancel      = hc_valid && hc_slot == cancel_slot;
+  assign hc_holds_cancel_next = hc_valid && hc_slot == cancel_next_slot;
+  assign live_next_needed     = live_next_slot != period_slot;
+  assign cancel_next_needed   = cancel_next_slot != cancel_slot;
+
+  assign lagged_block = ({1'b0, window_block} < {2'b0, boundary_lag})
+                      ? 8'(9'(window_block) + 9'd200 - 9'(boundary_lag))
+                      : window_block - 8'(boundary_lag);
+
+  // Slots of the live window and the period's blocks
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_seen      <= 1'b0;
+      window_slot      <= 5'd0;
+      live_block       <= 8'd0;
+      period_slot      <= 5'd0;
+      live_next_slot   <= 5'd0;
+      cancel_slot      <= 5'd0;
+      cancel_next_slot <= 5'd0;
+      live_slot        <= 5'd0;
+      next_live_slot   <= 5'd1;
+    end else begin
+      window_seen      <= window_request;
+      window_slot      <= slot_of(window_block);
+      period_slot      <= slot_of(period_block);
+      live_next_slot   <= slot_of(block_after(period_block));
+      cancel_slot      <= slot_of(cancel_block);
+      cancel_next_slot <= slot_of(block_after(cancel_block));
+      if (window_request) begin
+        live_block <= window_block;
+      end
+      live_slot      <= slot_of(live_block);
+      next_live_slot <= slot_after(slot_of(live_block));
+    end
+  end
+
+  // Admit the window's last chip only with the engine idle, so that the first pass starts at S
+  assign admission_idle = configured && enable && step == STEP_IDLE && !job_request && !engine_busy
+                        && window_request && window_seen && !window_complete;
+  assign prefetch_taps  = admission_idle && !hl_holds_window && window_place_found;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_allowed <= 1'b0;
+    end else begin
+      window_allowed <= admission_idle && (hl_holds_window || !window_place_found);
+    end
+  end
+
+  assign start_first_pass = window_complete && hl_holds_window;
+
+  // job handshake
+  assign request_free  = !job_request;
+  assign cancel_accept = job_accept && job_request && job_kind == JOB_CANCEL;
+  assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
+
+  // cancellation pass start and drop
+  assign ready_all = replay_ready && replay_block == cancel_block
+                  && symbols_ready && symbols_block == cancel_block;
+  assign at_latest = period_cycle >= latest_offset;
+  assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all;
+
+  // The request is registered, so on an idle engine the pass starts a cycle
+  // after its conditions hold. The timer counts from that earlier cycle.
+  assign reference_now = cancel_state == CANCEL_WAIT && (cancel_accept || (raise_ready && !engine_busy));
+  assign drop_now      = cancel_state == CANCEL_WAIT && at_latest && !reference_now;
+  assign raise_cancel  = raise_ready && !drop_now;
+  assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && cancel_state == CANCEL_WAIT
+                         && !hc_holds_cancel && !cancel_place_found && !drop_now;
+
+  assign tap_job_count = 2'(live_next_needed)
+                       + 2'(cancel_enable && cancel_next_needed)
+                       + 2'(cancel_alive && !hc_holds_cancel);
+
+  // Latest reference cycle after S for the period's tap transforms
+  always_comb begin
+    case (tap_job_count)
+      2'd0:    latest_value = 13'(LATEST_NO_TAPS);
+      2'd1:    latest_value = 13'(LATEST_ONE_TAP);
+      2'd2:    latest_value = 13'(LATEST_TWO_TAPS);
+      default: latest_value = 13'(LATEST_THREE_TAPS);
+    endcase
+  end
+
+  // Step through the period's jobs in order
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      step               <= STEP_IDLE;
+      period_start       <= 1'b0;
+      period_cycle       <= 13'd0;
+      period_block       <= 8'd0;
+      cancel_block       <= 8'd0;
+      cancel_alive       <= 1'b0;
+      cancel_state       <= CANCEL_NONE;
+      latest_offset      <= 13'(LATEST_NO_TAPS);
+      job_request        <= 1'b0;
+      job_kind           <= JOB_FIRST;
+      job_cancelled_taps <= 1'b0;
+      tap_place          <= 2'd0;
+      noise              <= 16'd0;
+      request_slot       <= 5'd0;
+      request_tap_noise  <= 16'd0;
+    end else begin
+      period_start <= window_complete;
+      if (window_complete) begin
+        period_cycle <= 13'd0;
+      end else if (period_cycle != 13'h1fff) begin
+        period_cycle <= period_cycle + 13'd1;
+      end
+
+      if (job_accept) begin
+        job_request <= 1'b0;
+      end
+
+      if (window_complete) begin
+        step          <= STEP_PLAN;
+        period_block  <= window_block;
+        cancel_block  <= lagged_block;
+        cancel_alive  <= boundary_cancel_enable && (FFT_POINTS_PER_CYCLE != 2 || !window_block[0]);
+        cancel_state  <= CANCEL_NONE;
+        latest_offset <= 13'(LATEST_NO_TAPS);
+        if (start_first_pass) begin
+          job_request <= 1'b1;
+          job_kind    <= JOB_FIRST;
+          noise       <= hl_noise;
+        end
+      end else begin
+        if (drop_now) begin
+          cancel_state <= CANCEL_NONE;
+          if (job_request && job_kind == JOB_CANCEL) begin
+            job_request <= 1'b0;
+          end
+        end else if (reference_now) begin
+          cancel_state <= CANCEL_STARTED;
+        end
+
+        case (step)
+          STEP_PLAN: begin
+            if (period_cycle == 13'd1) begin
+              if (cancel_alive) begin
+                cancel_state <= CANCEL_WAIT;
+              end
+              latest_offset <= latest_value;
+              step <= STEP_CANCEL_TAPS;
+            end
+          end
+
+          STEP_CANCEL_TAPS: begin
+            if (request_free) begin
+              if (cancel_state != CANCEL_WAIT) begin
+                step <= STEP_LIVE_NEXT_TAPS;
+              end else if (hc_holds_cancel) begin
+                step <= STEP_CANCEL;
+              end else if (cancel_place_found) begin
+                job_request        <= 1'b1;
+                job_kind           <= JOB_TAPS;
+                job_cancelled_taps <= 1'b1;
+                tap_place          <= cancel_place;
+                request_slot       <= cancel_slot;
+                request_tap_noise  <= place_noise[cancel_place];
+                step               <= STEP_CANCEL;
+              end else begin
+                cancel_state <= CANCEL_NONE;
+                step         <= STEP_LIVE_NEXT_TAPS;
+              end
+            end
+          end
+
+          STEP_CANCEL: begin
+            if (cancel_state != CANCEL_WAIT) begin
+              step <= STEP_LIVE_NEXT_TAPS;
+            end else if (raise_cancel) begin
+              job_request <= 1'b1;
+              job_kind    <= JOB_CANCEL;
+              noise       <= hc_noise;
+              step        <= STEP_LIVE_NEXT_TAPS;
+            end
+          end
+
+          STEP_LIVE_NEXT_TAPS: begin
+            if (request_free) begin
+              if (live_next_needed && !hl_holds_live_next && live_next_place_found) begin
+                job_request        <= 1'b1;
+                job_kind           <= JOB_TAPS;
+                job_cancelled_taps <= 1'b0;
+                tap_place          <= live_next_place;
+                request_slot       <= live_next_slot;
+                request_tap_noise  <= place_noise[live_next_place];
+              end
+              step <= STEP_CANCEL_NEXT_TAPS;
+            end
+          end
+
+          STEP_CANCEL_NEXT_TAPS: begin
+            if (request_free) begin
+              if (cancel_enable && cancel_next_needed && !hc_holds_cancel_next && cancel_next_place_found) begin
+                job_request        <= 1'b1;
+                job_kind           <= JOB_TAPS;
+                job_cancelled_taps <= 1'b1;
+                tap_place          <= cancel_next_place;
+                request_slot       <= cancel_next_slot;
+                request_tap_noise  <= place_noise[cancel_next_place];
+              end
+              step <= STEP_IDLE;
+            end
+          end
+
+          default: begin
+            if (prefetch_taps) begin
+              job_request        <= 1'b1;
+              job_kind           <= JOB_TAPS;
+              job_cancelled_taps <= 1'b0;
+              tap_place          <= window_place;
+              request_slot       <= window_slot;
+              request_tap_noise  <= place_noise[window_place];
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  assign expected_cancel_block = cancel_block;
+
+  // A cancellation pass never runs past its reference cycle in this revision, so it is never abandoned
+  assign job_abort = 1'b0;
+
+  // Channel spectra held in HL and HC
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      running_taps      <= 1'b0;
+      running_cancelled <= 1'b0;
+      hl_valid          <= 1'b0;
+      hl_slot           <= 5'd0;
+      hl_noise          <= 16'd0;
+      hc_valid          <= 1'b0;
+      hc_slot           <= 5'd0;
+      hc_noise          <= 16'd0;
+    end else begin
+      if (job_accept) begin
+        running_taps      <= job_kind == JOB_TAPS;
+        running_cancelled <= job_cancelled_taps;
+      end
+
+      // drop a spectrum whose tap set was sent again
+      for (int q = 0; q < 4; q++) begin
+        if (place_written[q] && q < 2 && place_slot[q] == hl_slot) begin
+          hl_valid <= 1'b0;
+        end
+        if (place_written[q] && q >= 2 && place_slot[q] == hc_slot) begin
+          hc_valid <= 1'b0;
+        end
+      end
+
+      if (job_done && running_taps && !running_cancelled) begin
+        hl_valid <= 1'b1;
+      end
+      if (job_done && running_taps && running_cancelled) begin
+        hc_valid <= 1'b1;
+      end
+
+      if (tap_accept && !job_cancelled_taps) begin
+        hl_valid <= 1'b0;
+        hl_slot  <= request_slot;
+        hl_noise <= request_tap_noise;
+      end
+      if (tap_accept && job_cancelled_taps) begin
+        hc_valid <= 1'b0;
+        hc_slot  <= request_slot;
+        hc_noise <= request_tap_noise;
+      end
+    end
+  end
+
+  // Keep a requested place from being overwritten before the engine reads it
+  always_comb begin
+    place_busy = tap_place_busy;
+    if (job_request && job_kind == JOB_TAPS) begin
+      place_busy[tap_place] = 1'b1;
+    end
+  end
+
+  // replay area and soft-symbol store
+
+  logic replay_claimed;
+  logic store_claimed;
+  logic replay_stale;
+  logic symbols_stale;
+
+  assign replay_stale  = replay_ready && !replay_claimed && !replay_release
+                      && !(cancel_state == CANCEL_WAIT && replay_block == cancel_block);
+  assign symbols_stale = symbols_ready && !store_claimed && !store_release
+                      && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
+
+  assign regenerator_start = cancel_accept;
+  assign regenerated_ready = regenerator_done;
+  assign store_available   = store_owner == OWNER_MAPPER;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      replay_claimed <= 1'b0;
+      store_claimed  <= 1'b0;
+      replay_release <= 1'b0;
+      store_release  <= 1'b0;
+      store_owner    <= OWNER_MAPPER;
+    end else begin
+      if (reference_now) begin
+        replay_claimed <= 1'b1;
+      end else if (replay_consumed) begin
+        replay_claimed <= 1'b0;
+      end
+      replay_release <= replay_consumed || replay_stale;
+
+      if (reference_now) begin
+        store_claimed <= 1'b1;
+      end else if (symbols_consumed) begin
+        store_claimed <= 1'b0;
+      end
+      store_release <= symbols_consumed || symbols_stale;
+
+      case (store_owner)
+        OWNER_MAPPER: begin
+          if (cancel_accept) begin
+            store_owner <= OWNER_REGENERATOR;
+          end
+        end
+        OWNER_REGENERATOR: begin
+          if (regenerator_done) begin
+            store_owner <= OWNER_ENGINE;
+          end
+        end
+        default: begin
+          if (symbols_consumed) begin
+            store_owner <= OWNER_MAPPER;
+          end
+        end
+      endcase
+    end
+  end
+
+  // output timers
+
+  logic        first_timer_run;
+  logic [10:0] first_timer;
+  logic [7:0]  first_timer_block;
+  logic        cancel_timer_run;
+  logic [10:0] cancel_timer;
+  logic [7:0]  cancel_timer_block;
+  logic        first_fire;
+  logic        cancel_fire;
+
+  assign first_fire  = first_timer_run && first_timer == 11'd0;
+  assign cancel_fire = cancel_timer_run && cancel_timer == 11'd0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_timer_run    <= 1'b0;
+      first_timer        <= 11'd0;
+      first_timer_block  <= 8'd0;
+      cancel_timer_run   <= 1'b0;
+      cancel_timer       <= 11'd0;
+      cancel_timer_block <= 8'd0;
+    end else begin
+      if (start_first_pass) begin
+        first_timer_run   <= 1'b1;
+        first_timer       <= 11'(FIRST_TIMER);
+        first_timer_block <= window_block;
+      end else if (first_fire) begin
+        first_timer_run <= 1'b0;
+      end else if (first_timer_run) begin
+        first_timer <= first_timer - 11'd1;
+      end
+
+      if (reference_now) begin
+        cancel_timer_run   <= 1'b1;
+        cancel_timer       <= 11'(CANCEL_TIMER);
+        cancel_timer_block <= cancel_block;
+      end else if (cancel_fire) begin
+        cancel_timer_run <= 1'b0;
+      end else if (cancel_timer_run) begin
+        cancel_timer <= cancel_timer - 11'd1;
+      end
+    end
+  end
+
+  // Start passes on eq_out in timer order; a pass that finds it busy waits and is counted late
+
+  logic       first_pending;
+  logic [7:0] first_pending_block;
+  logic       cancel_pending;
+  logic [7:0] cancel_pending_block;
+  logic       cancel_older;
+  logic       output_free;
+  logic       start_first;
+  logic       start_cancel;
+  logic [1:0] late_count;
+  logic       sending_cancel;
+
+  assign output_free = !output_busy && !output_start;
+
+  always_comb begin
+    start_first  = 1'b0;
+    start_cancel = 1'b0;
+    if (output_free) begin
+      if (first_pending && cancel_pending) begin
+        start_cancel = cancel_older;
+        start_first  = !cancel_older;
+      end else if (first_pending) begin
+        start_first = 1'b1;
+      end else if (cancel_pending) begin
+        start_cancel = 1'b1;
+      end else if (first_fire) begin
+        start_first = 1'b1;
+      end else if (cancel_fire) begin
+        start_cancel = 1'b1;
+      end
+    end
+    late_count = 2'(first_fire && !start_first) + 2'(cancel_fire && !start_cancel);
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_pending        <= 1'b0;
+      first_pending_block  <= 8'd0;
+      cancel_pending       <= 1'b0;
+      cancel_pending_block <= 8'd0;
+      cancel_older         <= 1'b0;
+      output_start         <= 1'b0;
+      output_cancel        <= 1'b0;
+      output_block         <= 8'd0;
+      sending_cancel       <= 1'b0;
+    end else begin
+      output_start <= start_first || start_cancel;
+      if (start_first) begin
+        output_cancel  <= 1'b0;
+        output_block   <= first_pending ? first_pending_block : first_timer_block;
+        sending_cancel <= 1'b0;
+      end else if (start_cancel) begin
+        output_cancel  <= 1'b1;
+        output_block   <= cancel_pending ? cancel_pending_block : cancel_timer_block;
+        sending_cancel <= 1'b1;
+      end
+
+      if (first_fire && !start_first) begin
+        first_pending       <= 1'b1;
+        first_pending_block <= first_timer_block;
+        cancel_older        <= cancel_pending;
+      end else if (start_first) begin
+        first_pending <= 1'b0;
+      end
+
+      if (cancel_fire && !start_cancel) begin
+        cancel_pending       <= 1'b1;
+        cancel_pending_block <= cancel_timer_block;
+        cancel_older         <= !first_pending && !(first_fire && !start_first);
+      end else if (start_cancel) begin
+        cancel_pending <= 1'b0;
+      end
+    end
+  end
+
+  // counters
+
+  logic [12:0] busy_count;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      blocks_done        <= 16'd0;
+      cancel_done        <= 16'd0;
+      live_dropped_count <= 16'd0;
+      cancel_dropped     <= 16'd0;
+      windows_discarded  <= 16'd0;
+      tap_errors         <= 16'd0;
+      output_late        <= 16'd0;
+      busy_count         <= 13'd0;
+      engine_cycles_max  <= 13'd0;
+      counters_snapshot  <= 1'b0;
+    end else begin
+      if (output_done && !sending_cancel) begin
+        blocks_done <= blocks_done + 16'd1;
+      end
+      if (output_done && sending_cancel) begin
+        cancel_done <= cancel_done + 16'd1;
+      end
+      live_dropped_count <= live_dropped_count + 16'(live_dropped) + 16'(window_complete && !hl_holds_window);
+      cancel_dropped     <= cancel_dropped + 16'(drop_now || drop_missing_set);
+      windows_discarded  <= windows_discarded + 16'(replay_discarded) + 16'(symbols_discarded);
+      tap_errors         <= tap_errors + 16'(tap_error);
+      output_late        <= output_late + 16'(late_count);
+
+      if (period_start) begin
+        busy_count <= 13'(engine_busy);
+      end else if (engine_busy && busy_count != 13'h1fff) begin
+        busy_count <= busy_count + 13'd1;
+      end
+      if (busy_count > engine_cycles_max) begin
+        engine_cycles_max <= busy_count;
+      end
+
+      // send the copy once the last period's count is in the maximum
+      counters_snapshot <= period_start;
+    end
+  end
+
+endmodule
