@@ -1,0 +1,1 @@
+# wakerobin-eq reference model

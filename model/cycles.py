@@ -1,0 +1,43 @@
+# Engine cycle counts
+
+BLOCK_PERIOD = 4125
+CHIP_MARGIN = 16
+FIRST_PASS_LATENCY = 1100
+CANCEL_LATENCY = 1400
+REPLAY_READY_DELAY = 3
+SYMBOLS_READY_DELAY = 8
+LIVE_READ_CYCLES = 128
+REGENERATOR_CYCLES = 320
+
+
+def phase_lengths(points_per_cycle=4):
+    """Issue plus drain cycles of every engine phase."""
+    factor = 4 // points_per_cycle
+    drain = 10 if points_per_cycle == 4 else 11
+    return {
+        "pair": 512 * factor + drain,
+        "regenerated": 128 + 192 * factor + drain,
+        "bins": 256 + 16,
+        "inverse": 256 * factor + drain,
+    }
+
+
+def job_lengths(points_per_cycle=4):
+    phase = phase_lengths(points_per_cycle)
+    return {
+        "first": phase["pair"] + phase["bins"] + phase["inverse"],
+        "cancel": phase["pair"] + phase["regenerated"] + phase["bins"] + phase["inverse"],
+        "taps": phase["pair"],
+    }
+
+
+JOBS = job_lengths(4)
+FIRST_PASS_CYCLES = JOBS["first"]
+CANCEL_PASS_CYCLES = JOBS["cancel"]
+TAP_JOB_CYCLES = JOBS["taps"]
+WORST_PERIOD_CYCLES = FIRST_PASS_CYCLES + CANCEL_PASS_CYCLES + 2 * TAP_JOB_CYCLES
+
+
+def latest_reference(tap_cycles):
+    """Latest reference cycle after S for a period with tap_cycles of tap transforms."""
+    return BLOCK_PERIOD - CHIP_MARGIN - CANCEL_PASS_CYCLES - tap_cycles
