@@ -37,17 +37,38 @@ def quantize_taps(taps):
     return (real + 1j * imag).astype(complex)
 
 
-def random_channel(rng, paths=(2, 6), spread=64):
-    """Two antennas' multipath taps, unit power each, Q1.14 integers as complex."""
-    taps = np.zeros((2, TAPS), dtype=complex)
-    for antenna in range(2):
-        count = rng.integers(paths[0], paths[1] + 1)
-        delays = np.unique(np.r_[0, rng.integers(0, spread, count - 1)])
-        powers = np.exp(-delays / 16.0)
-        gains = (rng.normal(size=delays.size) + 1j * rng.normal(size=delays.size)) * np.sqrt(powers / 2)
-        gains /= np.sqrt(np.sum(np.abs(gains) ** 2))
-        taps[antenna, delays] = gains
-    return quantize_taps(taps)
+class FadingChannel:
+    """Two antennas' multipath taps whose path gains change from slot to slot.
+
+    Path delays are fixed, and each slot's gains keep a correlation of 0.95
+    with the previous slot's, so neighbouring slots differ by about -10 dB.
+    """
+
+    def __init__(self, rng, paths=(2, 6), spread=64, correlation=0.95):
+        self.rng = rng
+        self.correlation = correlation
+        self.delays = []
+        self.powers = []
+        for _ in range(2):
+            count = rng.integers(paths[0], paths[1] + 1)
+            delays = np.unique(np.r_[0, rng.integers(0, spread, count - 1)])
+            self.delays.append(delays)
+            self.powers.append(np.exp(-delays / 16.0))
+        self.gains = [self.draw(antenna) for antenna in range(2)]
+
+    def draw(self, antenna):
+        size = self.delays[antenna].size
+        return (self.rng.normal(size=size) + 1j * self.rng.normal(size=size)) * np.sqrt(self.powers[antenna] / 2)
+
+    def next_slot(self):
+        taps = np.zeros((2, TAPS), dtype=complex)
+        for antenna in range(2):
+            fresh = self.draw(antenna)
+            self.gains[antenna] = self.correlation * self.gains[antenna] + \
+                math.sqrt(1 - self.correlation ** 2) * fresh
+            gains = self.gains[antenna] / np.sqrt(np.sum(np.abs(self.gains[antenna]) ** 2))
+            taps[antenna, self.delays[antenna]] = gains
+        return quantize_taps(taps)
 
 
 class Signal:
@@ -91,8 +112,9 @@ class Signal:
         self.taps = {}
         self.noise_term = {}
         self.received = np.zeros((2, chip_count), dtype=complex)
+        fading = FadingChannel(self.rng) if channel is None else None
         for slot in range(first_slot, last_slot + 1):
-            taps = channel(slot) if channel is not None else random_channel(self.rng)
+            taps = channel(slot) if channel is not None else fading.next_slot()
             snr = snr_db + self.rng.uniform(-snr_spread_db, snr_spread_db)
             noise_power = self.signal_power / 10 ** (snr / 10)
             self.taps[slot] = taps

@@ -1,0 +1,115 @@
+# Block model tests
+
+from model import cycles
+from model.gen_cases import CASES, FRAME_BASE, CaseWriter
+from model.sequencer import BlockModel, StreamWindow, TapSet
+
+WRITERS = {}
+
+
+def writer(name):
+    if name not in WRITERS:
+        case = next(case for case in CASES if case.name == name)
+        WRITERS[name] = CaseWriter(case, {})
+        WRITERS[name].run_model()
+    return WRITERS[name]
+
+
+def passes(name, cancel):
+    return [sent.block for sent in writer(name).model.passes if sent.cancel == cancel]
+
+
+def test_cases_have_clear_margins():
+    for case in CASES:
+        model = writer(case.name).model
+        assert not model.problems, (case.name, model.problems)
+
+
+def test_workload():
+    assert passes("workload", False) == list(range(10, 18))
+    assert passes("workload", True) == list(range(8, 16))
+    assert writer("workload").counters == {"BLOCKS_DONE": 8, "CANCEL_DONE": 8, "LIVE_DROPPED": 0,
+                                           "CANCEL_DROPPED": 0, "WINDOW_DISCARDED": 0, "TAP_ERRORS": 0}
+    assert writer("workload").engine_max == cycles.FIRST_PASS_CYCLES + cycles.CANCEL_PASS_CYCLES + 522
+
+
+def test_late_and_missing_windows():
+    counters = writer("late").counters
+    assert passes("late", True) == [28, 29, 32]
+    assert (counters["CANCEL_DROPPED"], counters["WINDOW_DISCARDED"], counters["TAP_ERRORS"]) == (2, 1, 1)
+    assert counters["CANCEL_DONE"] == 3 and counters["BLOCKS_DONE"] == 5
+
+
+def test_expected_windows_follow_lag():
+    for name, lag in (("lag40", 40), ("lag50", 50), ("tti", 3)):
+        live = passes(name, False)
+        assert passes(name, True) == [(block - lag) % 200 for block in live], name
+    assert passes("tti", False) == [196, 197, 198, 199, 0, 1, 2, 3]
+    assert writer("lag40").engine_max == cycles.WORST_PERIOD_CYCLES
+
+
+def test_slot_changes_load_taps():
+    model = writer("tti").model
+    loads = [(period.block, period.live_post, period.cancel_post) for period in model.periods]
+    assert (199, True, False) in loads and (2, False, True) in loads
+    tap_sets = writer("tti").plan.tap_sets
+    first_pass_sets = [tap_sets[sent.tap_set].slot for sent in model.passes if not sent.cancel]
+    assert first_pass_sets == [14, 14, 14, 14, 0, 0, 0, 0]
+    assert [place for _, place, _ in model.place_log] == [0, 2, 1, 3]
+
+
+def test_core_reset():
+    model = writer("reset_core").model
+    assert passes("reset_core", False) == [120, 121, 123, 124, 125]
+    assert passes("reset_core", True) == [118, 121, 122, 123]
+    guarded = [sent.block for sent in model.passes if sent.guard_zero]
+    assert guarded == [120, 123]
+    assert writer("reset_core").counters["BLOCKS_DONE"] == 3
+    assert writer("reset_both").counters["CANCEL_DONE"] == 3
+
+
+def test_replay_burst_waits_for_its_period():
+    model = writer("replay_burst").model
+    offers = {window.offer for window in writer("replay_burst").plan.replays}
+    assert len(offers) == 1 and passes("replay_burst", True) == [76, 77, 78, 79]
+    assert not model.problems
+
+
+def synthetic(blocks, tap_offer=0, chips=None):
+    first = 192 * (FRAME_BASE + blocks[0]) - 40
+    live = chips or list(range(first, 192 * (FRAME_BASE + blocks[-1] + 1)))
+    tap_sets = [TapSet(slot=0, cancelled=False, absolute_slot=15, offer=tap_offer)]
+    model = BlockModel(live, tap_sets, [], [], lag=2, control=1)
+    return model.run(len(live) * 4125 // 192 + 9000)
+
+
+def test_block_without_taps_is_dropped():
+    model = synthetic([2, 3, 4, 5, 6], tap_offer=192 * 2)
+    assert [sent.block for sent in model.passes] == [3, 4, 5]
+    assert model.counters["LIVE_DROPPED"] == 1
+
+
+def test_index_jump_restarts_framing():
+    first = 192 * (FRAME_BASE + 2) - 40
+    chips = list(range(first, 192 * (FRAME_BASE + 5)))
+    chips += list(range(192 * (FRAME_BASE + 7), 192 * (FRAME_BASE + 10)))
+    model = synthetic([2, 9], chips=chips)
+    assert [sent.block for sent in model.passes] == [2, 3, 7, 8]
+    assert [sent.guard_zero for sent in model.passes] == [True, False, True, False]
+    assert model.counters["LIVE_DROPPED"] == 1
+
+
+def test_replayed_window_order():
+    live = list(range(192 * (FRAME_BASE + 10) - 40, 192 * (FRAME_BASE + 15)))
+    tap_sets = [TapSet(slot=0, cancelled=False, absolute_slot=15, offer=0),
+                TapSet(slot=0, cancelled=True, absolute_slot=15, offer=0)]
+    first = 40 + 192 + 80
+    windows = [StreamWindow(block=FRAME_BASE + 7, offer=first), StreamWindow(block=FRAME_BASE + 8, offer=first),
+               StreamWindow(block=FRAME_BASE + 11, offer=first)]
+    symbols = [StreamWindow(block=FRAME_BASE + block, offer=first) for block in (7, 8, 9, 10, 11)]
+    model = BlockModel(live, tap_sets, windows, symbols, lag=2, control=3)
+    model.run(len(live) * 4125 // 192 + 9000)
+    assert model.replay.discarded == [0] and model.symbols.discarded == [0]
+    assert [sent.block for sent in model.passes if sent.cancel] == [8, 11]
+    assert model.counters["CANCEL_DROPPED"] == 2 and model.counters["WINDOW_DISCARDED"] == 2
+    assert not model.problems, model.problems
