@@ -8,10 +8,6 @@ TTI_BLOCKS = 40
 GUARD_POINTS = 32
 
 
-def block_of_chip(chip):
-    return (chip % FRAME_CHIPS) // BLOCK_CHIPS
-
-
 def slot_of_block(block):
     return (3 * (block % FRAME_BLOCKS)) // 40
 

@@ -72,7 +72,6 @@ class Period:
     state: str = "first"
     pre_taps: bool = False
     latest: int = 0
-    ready: int = -1
 
 
 class WindowStream:
@@ -366,7 +365,6 @@ class BlockModel:
             replay_ready = self.replay.holds(period.expected, t)
             symbols_ready = self.symbols.holds(period.expected, t)
             if replay_ready and symbols_ready:
-                period.ready = t
                 if period.latest - t < MARGIN:
                     self.problem(f"cancellation of block {period.expected} ready {period.latest - t} cycles "
                                  f"before its latest cycle")

@@ -10,11 +10,9 @@ QPSK = 0
 QAM16 = 1
 QAM64 = 2
 UNUSED = 3
-BITS_PER_DIMENSION = {QPSK: 1, QAM16: 2, QAM64: 3, UNUSED: 0}
 
 TANH = np.array([round_half_away(1024 * math.tanh(a / 32)) for a in range(128)], dtype=np.int64)
 
-SYMBOLS_PER_WINDOW = 240
 SYMBOL_BASE = 16
 
 

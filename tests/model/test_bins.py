@@ -22,7 +22,11 @@ def test_rotation():
     assert list(real) == [1000, 707, 0, -707, -1000, -707, 0, 707]
     assert list(imag) == [0, 707, 1000, 707, 0, -707, -1000, -707]
     real, imag = bin_unit.rotate(np.array([3]), np.array([-5]), np.array([1]))
-    assert (real[0], imag[0]) == ((23170 * 8 + 16384) >> 15, (23170 * -2 + 16384) >> 15)
+    assert (real[0], imag[0]) == (6, -1)
+    real, imag = bin_unit.rotate(np.array([100000]), np.array([0]), np.array([1]))
+    assert (real[0], imag[0]) == (70709, 70709)
+    real, imag = bin_unit.rotate(np.array([0]), np.array([300001]), np.array([7]))
+    assert (real[0], imag[0]) == (212128, 212128)
 
 
 def test_sweep_against_floating_point():

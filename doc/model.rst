@@ -1,0 +1,370 @@
+wakerobin-eq reference model
+============================
+
+The reference model in ``model/`` is a bit-exact Python description of the
+equalizer passes and a block-level description of the sequencer. It writes the
+testbench vectors in ``tests/cases/`` and measures how close the fixed-point
+equalizer comes to a floating-point one. It needs Python 3 and numpy only, and
+you run every command below from the project root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``python3 -m model.gen_cases``
+     - rewrites every case in ``tests/cases/`` (``--case NAME`` for one)
+   * - ``python3 -m model.accuracy``
+     - prints the accuracy table and checks its limits
+   * - ``python3 tests/model/run_model_tests.py``
+     - runs the model self-tests in about 5 s and exits non-zero on a miss
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``arith``
+     - ``round``, ``sat16``, digit reversal, the twiddle table
+   * - ``transform``
+     - DIF forward and DIT inverse transforms with their stage shifts
+   * - ``bin_unit``
+     - reciprocal table, rotation and the bin sweep of both passes
+   * - ``soft``, ``regenerator``, ``scrambling``
+     - tanh table and soft mapper, OVSF spreading and the soft-symbol store, the downlink scrambling code
+   * - ``regions``, ``framing``, ``cycles``
+     - bank map, frame and slot numbering, job lengths and latest reference cycles
+   * - ``equalizer``
+     - first and cancellation passes, and the same passes in floating point
+   * - ``stimulus``
+     - transmitted codes, fading channels, noise, received chips and LLRs
+   * - ``sequencer``
+     - block model of passes, drops, counters and tap places
+   * - ``gen_cases``, ``accuracy``
+     - vector writer and accuracy report
+
+The soft-symbol store of the regenerator raises an error if a chip is written
+over a symbol that has not been read, so every regenerated window also checks
+the in-place rule.
+
+Stimulus
+--------
+
+The transmitted signal has 15 SF16 codes. In every TTI each code gets a random
+modulation (QPSK, 16QAM or 64QAM) and a gain from 16 to 36, and it is spread,
+scrambled with the case's primary code and restarted at chip 0 of every frame.
+Each antenna sees 2 to 6 paths within 64 chips with an exponential profile.
+The path gains change from slot to slot with a correlation of 0.95, so a block
+that crosses a slot boundary is equalized with slightly wrong taps, as in the
+real receiver. Noise gives an SNR of 18 dB plus or minus 3 dB per slot, and
+the noise term is ``N = 4096 * noise power / signal power``. Chips are rounded
+and clipped to 10 bits, and taps to Q1.14.
+
+Decoder LLRs are drawn from the true bits as Gaussian values with a mean of
+6 nats and a variance of 12 nats squared, then scaled by 16, rounded and
+clipped to 8 bits. LLR fields that a symbol's modulation does not use, and
+every field of an unused code, carry random values.
+
+Block model
+-----------
+
+The block model follows the streams and the engine once per cycle with the
+job lengths of the specification at 4 points per cycle. It is not cycle-exact at the ports, so it
+reports every decision that lies within 250 cycles of its threshold, and the
+cases are built so that none does. The bench timing is the one shared with
+the testbench: live beat ``k`` is offered from cycle
+``T0 + floor(k * 4125 / 192)``, and every other stream is offered once its
+offer beat has been offered, beats back to back.
+
+Where the specification leaves a choice open, the model takes the following
+reading, and the testbench must agree:
+
+- The live stream of every case starts with the last 24 chips of the block
+  before the first window. The core drops them after its reset, they are not
+  counted in ``LIVE_DROPPED``, and the first window has zero guard points.
+- Before the first period after a reset no window is expected, so replayed
+  and LLR windows wait. The cases offer the first windows at chip 80 of the
+  block after the first window, after the period has started.
+- The counters in ``case.hex`` are those of the last copy, which is taken at
+  the last block boundary of the live stream. The live stream ends 8 chips
+  into the second block after the last window, after all passes and counter
+  changes. ``ENGINE_CYCLES_MAX`` is the largest count of a finished period,
+  and no case has its largest count in its last period.
+- A core reset clears the counters, the tap places and both channel regions.
+  The model allows 100 cycles for the reset and the configuration to return,
+  and the cases leave at least 900 cycles before the next block boundary.
+- After both resets the registers hold their reset values, so the testbench
+  must write ``CONTROL`` again. ``reset_both`` uses the reset values of
+  ``LAG`` and ``SCRAMBLING_INIT``.
+- A window offered while ``CANCEL_ENABLE`` is 0 is discarded without a count.
+- A live tap set's place must not depend on whether the current slot is read
+  from the period's block or from the block being received. The model reports
+  a case where it does.
+
+Vectors
+-------
+
+Every file starts with the line
+``// generated by model/gen_cases.py, do not edit`` and then holds one hex
+word per line. A model test writes all cases again and fails if any
+committed file differs, so you must run ``python3 -m model.gen_cases`` after
+every change to the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Content
+   * - ``chips.hex``
+     - live beat
+     - ``{s_chip_tuser[7:0], s_chip_tdata[39:0]}``, 12 digits
+   * - ``taps.hex``
+     - tap beat
+     - ``{2'b0, tlast, tuser[5:0], tdata[31:0]}``, 11 digits
+   * - ``replay.hex``
+     - replayed beat
+     - ``{3'b0, tlast, tuser[7:0], tdata[39:0]}``, 13 digits
+   * - ``llr.hex``
+     - LLR beat
+     - ``{3'b0, tlast, tuser[15:0], tdata[47:0]}``, 17 digits
+   * - ``tap_offer.hex``, ``replay_offer.hex``, ``llr_offer.hex``
+     - tap set or window
+     - live beat index from which it is offered, 8 digits
+   * - ``passes.hex``
+     - pass, in output order
+     - ``{22'b0, required, cancel, block[7:0]}``, 8 digits
+   * - ``expected.hex``
+     - output beat, 192 per pass
+     - ``{2'b0, tlast, tuser[8:0], tdata[31:0]}``, 11 digits
+   * - ``case.hex``
+     - word below
+     - 8 digits
+
+.. list-table:: Words of ``case.hex``
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0 to 2
+     - ``LAG``, ``SCRAMBLING_INIT``, ``CONTROL``
+   * - 3 to 10
+     - live beats, tap beats, tap sets, replay beats, replayed windows, LLR beats, LLR windows, passes
+   * - 11, 12
+     - live beat in whose first offered cycle the core reset and the hclk reset are asserted (``0xFFFFFFFF`` for none)
+   * - 13 to 18
+     - ``BLOCKS_DONE``, ``CANCEL_DONE``, ``LIVE_DROPPED``, ``CANCEL_DROPPED``, ``WINDOW_DISCARDED``, ``TAP_ERRORS``
+   * - 19
+     - ``ENGINE_CYCLES_MAX``
+   * - 20, 21
+     - first-pass and cancellation latency (1,100 and 1,400)
+
+A counter of ``0xFFFFFFFF`` is not checked. Every pass in the present cases
+is required, because the resets are placed so that each pass either ends at
+least 600 cycles before the reset or is cut by it.
+
+Cases
+-----
+
+Blocks are the live block periods of the stream, 66 in all. Block numbers
+are those in the frame, and the cancelled blocks are the live ones minus
+``LAG``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - LAG
+     - First passes
+     - Blocks
+     - Passes
+     - Content
+   * - ``workload``
+     - 2
+     - 10 to 17
+     - 9.2
+     - 16
+     - sustained traffic, live and cancelled slot change before block 14
+   * - ``stalls``
+     - 2
+     - 10 to 13
+     - 5.2
+     - 8
+     - the workload signal, for back-pressure added by the testbench
+   * - ``late``
+     - 2
+     - 30 to 34
+     - 6.2
+     - 8
+     - LLRs of block 30 sent one period late, replay of block 31 never sent, a 64-beat tap set
+   * - ``modulation``
+     - 2
+     - 50 to 52
+     - 4.2
+     - 6
+     - 1 to 15 codes per symbol period in turn, random modulation and gains 0 to 63
+   * - ``tti``
+     - 3
+     - 196 to 3
+     - 9.2
+     - 16
+     - frame boundary, live and cancelled slot 14 to slot 0, scrambling across the frame restart
+   * - ``lag40``
+     - 40
+     - 65 to 67
+     - 4.2
+     - 6
+     - both slot kinds change before blocks 67 and 27 in one period (3,494 engine cycles)
+   * - ``lag50``
+     - 50
+     - 22 to 24
+     - 4.2
+     - 6
+     - cancelled blocks 172 to 174 of the previous frame, cancelled slot change before 174
+   * - ``replay_burst``
+     - 2
+     - 78 to 81
+     - 5.2
+     - 8
+     - every replayed window offered at once, each waiting for its period
+   * - ``reset_core``
+     - 2
+     - 120, 121, 123 to 125
+     - 7.2
+     - 9
+     - core reset at chip 120 of block 122, new tap sets after it
+   * - ``reset_hclk``
+     - 2
+     - 140 to 143
+     - 5.2
+     - 8
+     - hclk reset at chip 60 of block 142, every pass required
+   * - ``reset_both``
+     - 40
+     - 160, 162 to 164
+     - 6.2
+     - 7
+     - both resets at chip 150 of block 161
+
+In ``late`` the cancellation of block 30 is dropped at its latest cycle, and
+its LLR window arrives in the next period and is discarded. The cancellation
+of block 31 is dropped for want of its replayed window. The case expects two
+drops, one discarded window and one tap error.
+
+The vectors hold for revision B as well. Its pass for block 30 starts without
+the symbols and is abandoned at the same latest cycle, and that period stays
+below the engine count of the first period (2,972 cycles). The model does not
+describe the suspended passes of engine width 2. Slot changes before TTI blocks
+0, 14 and 27 are covered by ``tti``, ``workload`` and ``lag40``.
+
+Accuracy
+--------
+
+``python3 -m model.accuracy`` equalizes 24 consecutive windows per channel at
+30 dB SNR, once with the bit-exact passes and once in floating point on the
+same windows. The cancellation pass uses LLRs of full strength, so its soft
+symbols are within 0.1% of the sent ones. Each figure is the error energy
+over the energy of the sent chips, in dB, for the first 32, the middle 128
+and the last 32 kept points. Single paths have the same delay on both
+antennas with random phases, and the spread channels have independent taps
+at every delay with a 24-chip exponential profile.
+
+.. list-table:: Error against the sent chips, dB
+   :header-rows: 1
+
+   * - Channel
+     - First pass, first 32
+     - Middle
+     - Last 32
+     - Cancellation, first 32
+     - Middle
+     - Last 32
+   * - delay 0
+     - -32.5
+     - -33.0
+     - -32.5
+     - -32.5
+     - -33.0
+     - -32.6
+   * - delay 32
+     - -32.8
+     - -32.8
+     - -33.0
+     - -32.9
+     - -32.8
+     - -33.0
+   * - delay 40
+     - -32.8
+     - -32.9
+     - -3.1
+     - -32.8
+     - -32.9
+     - -3.0
+   * - delay 63
+     - -32.7
+     - -32.8
+     - 2.7
+     - -32.7
+     - -32.8
+     - 2.7
+   * - spread 32
+     - -20.1
+     - -25.3
+     - -16.9
+     - -20.1
+     - -25.3
+     - -16.9
+   * - spread 64
+     - -15.5
+     - -16.3
+     - -6.4
+     - -15.5
+     - -16.3
+     - -6.4
+
+Against floating point on the same windows, the worst figure of any channel,
+pass and region is -46.7 dB. For single paths it is about 4 dB higher in the
+first 32 points than elsewhere, because ``round`` takes ties upwards and the
+bias of every bin collects in output 0.
+
+A single path up to 32 chips has no edge penalty. A path at 40 or 63 chips
+wraps into the last 8 or 31 kept points, as expected. A multipath channel
+within 32 chips still shows edge error, because the MMSE filter reaches
+further than the channel. With perfect soft symbols the cancellation pass is
+no better than the first pass here, because at 30 dB the error is noise and
+the window edges, which cancellation does not remove.
+
+.. list-table:: Limits checked by ``tests/model/test_accuracy.py``
+   :header-rows: 1
+
+   * - Figure
+     - Channels
+     - Limit
+     - Measured
+   * - Error against floating point, every region and pass
+     - all
+     - at most -40 dB
+     - -46.7 dB
+   * - First and last 32 points against the middle
+     - delay 0 and 32
+     - at most 1 dB worse
+     - 0.5 dB
+   * - Last 32 points against the middle
+     - delay 40 and 63
+     - at least 10 dB worse
+     - 29.8 dB
+   * - First 32 points
+     - spread 64
+     - at most -13 dB
+     - -15.5 dB
+   * - Last 32 points
+     - spread 64
+     - at most -4 dB
+     - -6.4 dB
+
+The wrap limit makes sure that the figures can see a wrap at all. A second
+test applies the single-path limits to the 40-chip path and must see them
+fail.
