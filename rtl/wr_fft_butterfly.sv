@@ -1,0 +1,369 @@
+// Radix-4 FFT butterfly
+
+module wr_fft_butterfly #(
+  parameter int FFT_POINTS_PER_CYCLE = 4,
+  parameter int TAG_WIDTH = 1
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 clock_enable,
+  input  logic                 scan_en,
+  input  logic                 valid_in,
+  input  logic                 inverse,
+  input  logic [1:0]           shift,
+  input  logic [7:0]           twiddle_step,
+  input  logic [TAG_WIDTH-1:0] tag_in,
+  input  logic [31:0]          point0_in,
+  input  logic [31:0]          point1_in,
+  input  logic [31:0]          point2_in,
+  input  logic [31:0]          point3_in,
+  output logic                 valid_out,
+  output logic [TAG_WIDTH-1:0] tag_out,
+  output logic [31:0]          point0_out,
+  output logic [31:0]          point1_out,
+  output logic [31:0]          point2_out,
+  output logic [31:0]          point3_out
+);
+
+  // The adders and the twiddle unit exist once, and an inverse butterfly
+  // passes them in the opposite order. Forward and inverse butterflies must
+  // never be in flight together, which the drain between phases ensures.
+  localparam bit HALF_RATE = FFT_POINTS_PER_CYCLE == 2;
+  localparam int SLOTS = HALF_RATE ? 2 : 3;
+  localparam int TWIDDLE_DEPTH = HALF_RATE ? 4 : 3;
+  localparam int LATENCY = TWIDDLE_DEPTH + 4;
+  localparam int FORWARD_MIDDLE = 3;
+  localparam int INVERSE_TWIDDLE_LAST = TWIDDLE_DEPTH + 1;
+  localparam int INVERSE_MIDDLE = TWIDDLE_DEPTH + 2;
+
+  function automatic logic [15:0] saturate(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Clock gate
+  logic                 gated_clk;
+  logic [LATENCY:1]     valid_stage;
+  logic                 pipeline_busy;
+
+  assign pipeline_busy = valid_in || (|valid_stage[LATENCY-1:1]);
+
+  wr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable && pipeline_busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Valid pipeline
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[LATENCY-1:1], valid_in};
+    end
+  end
+
+  assign valid_out = valid_stage[LATENCY];
+
+  // Control pipeline
+  logic [LATENCY:1]     inverse_stage;
+  logic [1:0]           shift_stage [1:INVERSE_MIDDLE];
+  logic [7:0]           step_stage [1:FORWARD_MIDDLE];
+  logic [TAG_WIDTH-1:0] tag_stage [1:LATENCY];
+  logic [3:0][31:0]     input_points;
+
+  always_ff @(posedge gated_clk) begin
+    inverse_stage <= {inverse_stage[LATENCY-1:1], inverse};
+    shift_stage[1] <= shift;
+    step_stage[1] <= twiddle_step;
+    tag_stage[1] <= tag_in;
+    input_points <= {point3_in, point2_in, point1_in, point0_in};
+    for (int stage = 2; stage <= INVERSE_MIDDLE; stage++) begin
+      shift_stage[stage] <= shift_stage[stage-1];
+    end
+    for (int stage = 2; stage <= FORWARD_MIDDLE; stage++) begin
+      step_stage[stage] <= step_stage[stage-1];
+    end
+    for (int stage = 2; stage <= LATENCY; stage++) begin
+      tag_stage[stage] <= tag_stage[stage-1];
+    end
+  end
+
+  assign tag_out = tag_stage[LATENCY];
+
+  // Route selects
+  logic twiddle_from_input;
+  logic twiddle_active;
+  logic adders_from_middle;
+  logic middle_from_twiddle;
+  logic output_from_adders;
+
+  assign twiddle_from_input = valid_stage[1] && inverse_stage[1];
+  assign twiddle_active = twiddle_from_input
+                       || (valid_stage[FORWARD_MIDDLE] && !inverse_stage[FORWARD_MIDDLE]);
+  assign adders_from_middle = valid_stage[INVERSE_MIDDLE] && inverse_stage[INVERSE_MIDDLE];
+  assign middle_from_twiddle = valid_stage[INVERSE_TWIDDLE_LAST] && inverse_stage[INVERSE_TWIDDLE_LAST];
+  assign output_from_adders = inverse_stage[LATENCY-1];
+
+  logic [3:0][31:0] middle_points;
+  logic [3:0][31:0] adder_points;
+  logic [3:0][31:0] twiddle_points;
+
+  // Adder network, first half
+  logic [3:0][31:0]   adder_in;
+  logic [1:0]         adder_shift;
+  logic signed [17:0] rounding;
+  logic signed [17:0] sum02_real;
+  logic signed [17:0] sum02_imag;
+  logic signed [16:0] sum13_real;
+  logic signed [16:0] sum13_imag;
+  logic signed [17:0] diff02_real;
+  logic signed [17:0] diff02_imag;
+  logic signed [16:0] diff13_real;
+  logic signed [16:0] diff13_imag;
+  logic [1:0]         sum_shift;
+  logic               sum_inverse;
+
+  assign adder_in = adders_from_middle ? middle_points : input_points;
+  assign adder_shift = adders_from_middle ? shift_stage[INVERSE_MIDDLE] : shift_stage[1];
+  assign rounding = (adder_shift == 2'd0) ? 18'sd0 : 18'sd1 <<< (adder_shift - 2'd1);
+
+  always_ff @(posedge gated_clk) begin
+    sum02_real <= 18'($signed(adder_in[0][15:0])) + 18'($signed(adder_in[2][15:0])) + rounding;
+    sum02_imag <= 18'($signed(adder_in[0][31:16])) + 18'($signed(adder_in[2][31:16])) + rounding;
+    sum13_real <= 17'($signed(adder_in[1][15:0])) + 17'($signed(adder_in[3][15:0]));
+    sum13_imag <= 17'($signed(adder_in[1][31:16])) + 17'($signed(adder_in[3][31:16]));
+    diff02_real <= 18'($signed(adder_in[0][15:0])) - 18'($signed(adder_in[2][15:0])) + rounding;
+    diff02_imag <= 18'($signed(adder_in[0][31:16])) - 18'($signed(adder_in[2][31:16])) + rounding;
+    diff13_real <= 17'($signed(adder_in[1][15:0])) - 17'($signed(adder_in[3][15:0]));
+    diff13_imag <= 17'($signed(adder_in[1][31:16])) - 17'($signed(adder_in[3][31:16]));
+    sum_shift <= adder_shift;
+    sum_inverse <= adders_from_middle;
+  end
+
+  // Adder network, second half
+  logic signed [18:0] y0_real;
+  logic signed [18:0] y0_imag;
+  logic signed [18:0] y2_real;
+  logic signed [18:0] y2_imag;
+  logic signed [18:0] plus_real;
+  logic signed [18:0] minus_real;
+  logic signed [18:0] plus_imag;
+  logic signed [18:0] minus_imag;
+  logic [15:0]        scaled [8];
+
+  always_comb begin
+    y0_real = 19'(sum02_real) + 19'(sum13_real);
+    y0_imag = 19'(sum02_imag) + 19'(sum13_imag);
+    y2_real = 19'(sum02_real) - 19'(sum13_real);
+    y2_imag = 19'(sum02_imag) - 19'(sum13_imag);
+    plus_real = 19'(diff02_real) + 19'(diff13_imag);
+    minus_real = 19'(diff02_real) - 19'(diff13_imag);
+    plus_imag = 19'(diff02_imag) + 19'(diff13_real);
+    minus_imag = 19'(diff02_imag) - 19'(diff13_real);
+
+    scaled[0] = saturate(20'(y0_real >>> sum_shift));
+    scaled[1] = saturate(20'(y0_imag >>> sum_shift));
+    scaled[2] = saturate(20'(y2_real >>> sum_shift));
+    scaled[3] = saturate(20'(y2_imag >>> sum_shift));
+    scaled[4] = saturate(20'(plus_real >>> sum_shift));
+    scaled[5] = saturate(20'(minus_real >>> sum_shift));
+    scaled[6] = saturate(20'(plus_imag >>> sum_shift));
+    scaled[7] = saturate(20'(minus_imag >>> sum_shift));
+
+    // forward: y1 = d0 - j*d1, inverse: y1 = d0 + j*d1
+    adder_points[0] = {scaled[1], scaled[0]};
+    adder_points[2] = {scaled[3], scaled[2]};
+    if (sum_inverse) begin
+      adder_points[1] = {scaled[6], scaled[5]};
+      adder_points[3] = {scaled[7], scaled[4]};
+    end else begin
+      adder_points[1] = {scaled[7], scaled[4]};
+      adder_points[3] = {scaled[6], scaled[5]};
+    end
+  end
+
+  // Middle register
+  always_ff @(posedge gated_clk) begin
+    middle_points <= middle_from_twiddle ? twiddle_points : adder_points;
+  end
+
+  // Twiddle exponents
+  logic [3:0][31:0] twiddle_in;
+  logic [7:0]       step;
+  logic [7:0]       angle1;
+  logic [7:0]       angle2;
+  logic [7:0]       angle3;
+
+  assign twiddle_in = twiddle_from_input ? input_points : middle_points;
+  assign step = twiddle_from_input ? 8'(-step_stage[1]) : step_stage[FORWARD_MIDDLE];
+  assign angle1 = step;
+  assign angle2 = {step[6:0], 1'b0};
+  assign angle3 = step + {step[6:0], 1'b0};
+
+  // Slot operands
+  logic [31:0] slot_point [SLOTS];
+  logic [7:0]  slot_angle [SLOTS];
+
+  if (HALF_RATE) begin : g_half_rate
+    // A butterfly spends two cycles in the first twiddle stage, points 1 and
+    // 2 in the first and point 3 in the second.
+    logic        second_cycle;
+    logic [31:0] held_point;
+    logic [7:0]  held_angle;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        second_cycle <= 1'b0;
+      end else begin
+        second_cycle <= twiddle_active;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      held_point <= twiddle_in[3];
+      held_angle <= angle3;
+    end
+
+    assign slot_point[0] = second_cycle ? held_point : twiddle_in[1];
+    assign slot_angle[0] = second_cycle ? held_angle : angle1;
+    assign slot_point[1] = twiddle_in[2];
+    assign slot_angle[1] = angle2;
+  end else begin : g_full_rate
+    logic unused_active;
+
+    assign unused_active = twiddle_active;
+    assign slot_point[0] = twiddle_in[1];
+    assign slot_angle[0] = angle1;
+    assign slot_point[1] = twiddle_in[2];
+    assign slot_angle[1] = angle2;
+    assign slot_point[2] = twiddle_in[3];
+    assign slot_angle[2] = angle3;
+  end
+
+  // Twiddle products
+  logic [31:0] point0_stage [1:3];
+  logic [31:0] slot_result [SLOTS];
+
+  always_ff @(posedge gated_clk) begin
+    point0_stage[1] <= twiddle_in[0];
+    point0_stage[2] <= point0_stage[1];
+    point0_stage[3] <= point0_stage[2];
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic [14:0]        cosine;
+    logic [14:0]        cosine_plus_sine;
+    logic signed [15:0] cosine_minus_sine;
+
+    wr_twiddle_rom u_twiddle_rom (
+      .angle             (slot_angle[slot][5:0]),
+      .cosine            (cosine),
+      .cosine_plus_sine  (cosine_plus_sine),
+      .cosine_minus_sine (cosine_minus_sine)
+    );
+
+    // Operands: x times W[angle mod 64], turned by -j per quadrant later
+    logic [14:0]        cosine_1;
+    logic [14:0]        plus_1;
+    logic signed [15:0] minus_1;
+    logic signed [16:0] sum_1;
+    logic signed [15:0] real_1;
+    logic signed [15:0] imag_1;
+    logic [1:0]         quadrant_1;
+
+    always_ff @(posedge gated_clk) begin
+      cosine_1 <= cosine;
+      plus_1 <= cosine_plus_sine;
+      minus_1 <= cosine_minus_sine;
+      sum_1 <= 17'($signed(slot_point[slot][15:0])) + 17'($signed(slot_point[slot][31:16]));
+      real_1 <= slot_point[slot][15:0];
+      imag_1 <= slot_point[slot][31:16];
+      quadrant_1 <= slot_angle[slot][7:6];
+    end
+
+    // Half products, split on the table operand
+    logic signed [24:0] p1_low;
+    logic signed [23:0] p1_high;
+    logic signed [23:0] p2_low;
+    logic signed [22:0] p2_high;
+    logic signed [23:0] p3_low;
+    logic signed [23:0] p3_high;
+    logic [1:0]         quadrant_2;
+
+    always_ff @(posedge gated_clk) begin
+      p1_low <= sum_1 * $signed({1'b0, cosine_1[7:0]});
+      p1_high <= sum_1 * $signed({1'b0, cosine_1[14:8]});
+      p2_low <= real_1 * $signed({1'b0, plus_1[7:0]});
+      p2_high <= real_1 * $signed({1'b0, plus_1[14:8]});
+      p3_low <= imag_1 * $signed({1'b0, minus_1[7:0]});
+      p3_high <= imag_1 * $signed(minus_1[15:8]);
+      quadrant_2 <= quadrant_1;
+    end
+
+    // Product sums with rounding. A part that is negated later rounds with
+    // 8191 so that the negation gives round(-z, 14) exactly.
+    logic               negate_real;
+    logic               negate_imag;
+    logic signed [33:0] product_real;
+    logic signed [33:0] product_imag;
+    logic signed [18:0] rounded_real;
+    logic signed [18:0] rounded_imag;
+    logic [1:0]         quadrant_3;
+
+    assign negate_real = quadrant_2[0] ^ quadrant_2[1];
+    assign negate_imag = quadrant_2[1];
+    assign product_real = 34'(p1_low) + (34'(p1_high) <<< 8) - 34'(p3_low) - (34'(p3_high) <<< 8)
+                        + (negate_real ? 34'sd8191 : 34'sd8192);
+    assign product_imag = 34'(p1_low) + (34'(p1_high) <<< 8) - 34'(p2_low) - (34'(p2_high) <<< 8)
+                        + (negate_imag ? 34'sd8191 : 34'sd8192);
+
+    always_ff @(posedge gated_clk) begin
+      rounded_real <= 19'(product_real >>> 14);
+      rounded_imag <= 19'(product_imag >>> 14);
+      quadrant_3 <= quadrant_2;
+    end
+
+    // Quadrant turn and saturation
+    logic signed [18:0] turned_real;
+    logic signed [18:0] turned_imag;
+
+    assign turned_real = (quadrant_3[0] ^ quadrant_3[1]) ? -rounded_real : rounded_real;
+    assign turned_imag = quadrant_3[1] ? -rounded_imag : rounded_imag;
+
+    always_comb begin
+      if (quadrant_3[0]) begin
+        slot_result[slot] = {saturate(20'(turned_real)), saturate(20'(turned_imag))};
+      end else begin
+        slot_result[slot] = {saturate(20'(turned_imag)), saturate(20'(turned_real))};
+      end
+    end
+  end
+
+  // Twiddle unit output
+  if (HALF_RATE) begin : g_half_output
+    logic [31:0] aligned [3];
+
+    always_ff @(posedge gated_clk) begin
+      aligned[0] <= point0_stage[3];
+      aligned[1] <= slot_result[0];
+      aligned[2] <= slot_result[1];
+    end
+
+    assign twiddle_points = {slot_result[0], aligned[2], aligned[1], aligned[0]};
+  end else begin : g_full_output
+    assign twiddle_points = {slot_result[2], slot_result[1], slot_result[0], point0_stage[3]};
+  end
+
+  // Output register
+  always_ff @(posedge gated_clk) begin
+    {point3_out, point2_out, point1_out, point0_out} <= output_from_adders ? adder_points : twiddle_points;
+  end
+
+endmodule
