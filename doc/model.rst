@@ -169,7 +169,7 @@ least 600 cycles before the reset or is cut by it.
 Cases
 -----
 
-Blocks are the live block periods of the stream, 66 in all. Block numbers
+Blocks are the live block periods of the stream, 72 in all. Block numbers
 are those in the frame, and the cancelled blocks are the live ones minus
 ``LAG``.
 
@@ -207,11 +207,11 @@ are those in the frame, and the cancelled blocks are the live ones minus
      - 6
      - 1 to 15 codes per symbol period in turn, random modulation and gains 0 to 63
    * - ``tti``
-     - 3
-     - 196 to 3
-     - 9.2
-     - 16
-     - frame boundary, live and cancelled slot 14 to slot 0, scrambling across the frame restart
+     - 20
+     - 185 to 199, 0
+     - 17.2
+     - 32
+     - frame boundary, live slot changes before blocks 187 and 0, cancelled slot change before 174, three live tap sets in two places
    * - ``lag40``
      - 40
      - 65 to 67
@@ -220,15 +220,15 @@ are those in the frame, and the cancelled blocks are the live ones minus
      - both slot kinds change before blocks 67 and 27 in one period (3,494 engine cycles)
    * - ``lag50``
      - 50
-     - 22 to 24
+     - 48 to 50
      - 4.2
      - 6
-     - cancelled blocks 172 to 174 of the previous frame, cancelled slot change before 174
+     - cancelled blocks 198, 199 and 0 across the frame boundary, cancelled slot change before block 0
    * - ``replay_burst``
      - 2
-     - 78 to 81
-     - 5.2
-     - 8
+     - 78 to 80
+     - 4.2
+     - 6
      - every replayed window offered at once, each waiting for its period
    * - ``reset_core``
      - 2
@@ -238,10 +238,10 @@ are those in the frame, and the cancelled blocks are the live ones minus
      - core reset at chip 120 of block 122, new tap sets after it
    * - ``reset_hclk``
      - 2
-     - 140 to 143
-     - 5.2
-     - 8
-     - hclk reset at chip 60 of block 142, every pass required
+     - 140 to 142
+     - 4.2
+     - 6
+     - hclk reset at chip 100 of block 141, every pass required
    * - ``reset_both``
      - 40
      - 160, 162 to 164
@@ -254,11 +254,16 @@ its LLR window arrives in the next period and is discarded. The cancellation
 of block 31 is dropped for want of its replayed window. The case expects two
 drops, one discarded window and one tap error.
 
+In ``tti`` the live slot changes before blocks 187 and 0 and the cancelled
+slot change before block 174 are the changes before TTI blocks 27, 0 and 14.
+The tap set of slot 0 is written over that of slot 13, which is then neither
+the current nor the next live slot. In ``lag50`` the regenerator scrambles
+the cancelled window of block 0 across the frame restart.
+
 The vectors hold for revision B as well. Its pass for block 30 starts without
 the symbols and is abandoned at the same latest cycle, and that period stays
 below the engine count of the first period (2,972 cycles). The model does not
-describe the suspended passes of engine width 2. Slot changes before TTI blocks
-0, 14 and 27 are covered by ``tti``, ``workload`` and ``lag40``.
+describe the suspended passes of engine width 2.
 
 Accuracy
 --------

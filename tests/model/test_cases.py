@@ -63,7 +63,7 @@ def test_vector_format():
             assert [word >> 41 & 1 for word in beats] == [0] * 191 + [1]
         taps = read(case.name, "taps")
         assert sum(word >> 38 & 1 for word in taps) == words[5]
-    assert total < 70 * 192, total / 192
+    assert total < 75 * 192, total / 192
     size = sum(path.stat().st_size for path in CASE_DIR.rglob("*.hex"))
     assert size < 10_000_000, size
 

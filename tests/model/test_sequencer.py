@@ -41,21 +41,27 @@ def test_late_and_missing_windows():
 
 
 def test_expected_windows_follow_lag():
-    for name, lag in (("lag40", 40), ("lag50", 50), ("tti", 3)):
+    for name, lag in (("lag40", 40), ("lag50", 50), ("tti", 20)):
         live = passes(name, False)
         assert passes(name, True) == [(block - lag) % 200 for block in live], name
-    assert passes("tti", False) == [196, 197, 198, 199, 0, 1, 2, 3]
+    assert passes("tti", False) == list(range(185, 200)) + [0]
+    assert passes("lag50", True) == [198, 199, 0]
     assert writer("lag40").engine_max == cycles.WORST_PERIOD_CYCLES
 
 
 def test_slot_changes_load_taps():
     model = writer("tti").model
     loads = [(period.block, period.live_post, period.cancel_post) for period in model.periods]
-    assert (199, True, False) in loads and (2, False, True) in loads
+    assert [load for load in loads if load[1] or load[2]] == [(186, True, False), (193, False, True),
+                                                              (199, True, False)]
     tap_sets = writer("tti").plan.tap_sets
     first_pass_sets = [tap_sets[sent.tap_set].slot for sent in model.passes if not sent.cancel]
-    assert first_pass_sets == [14, 14, 14, 14, 0, 0, 0, 0]
-    assert [place for _, place, _ in model.place_log] == [0, 2, 1, 3]
+    assert first_pass_sets == [13, 13] + [14] * 13 + [0]
+    cancel_sets = [tap_sets[sent.tap_set].slot for sent in model.passes if sent.cancel]
+    assert cancel_sets == [12] * 9 + [13] * 7
+
+    # slot 0 takes the place of slot 13, which is neither the current nor the next slot
+    assert [place for _, place, _ in model.place_log] == [0, 2, 1, 3, 0]
 
 
 def test_core_reset():
@@ -71,7 +77,7 @@ def test_core_reset():
 def test_replay_burst_waits_for_its_period():
     model = writer("replay_burst").model
     offers = {window.offer for window in writer("replay_burst").plan.replays}
-    assert len(offers) == 1 and passes("replay_burst", True) == [76, 77, 78, 79]
+    assert len(offers) == 1 and passes("replay_burst", True) == [76, 77, 78]
     assert not model.problems
 
 
