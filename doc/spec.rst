@@ -500,7 +500,7 @@ Live chips
 
 ``s_chip_tuser`` carries the block index of each chip. A block boundary is a
 change of ``s_chip_tuser``. After any core reset the core drops live chips
-until the next boundary, and fills the first window's 32 leading guard chips
+until the next boundary (the dropped part of a block is not counted), and fills the first window's 32 leading guard chips
 with zeros. A block whose index is not the previous index plus one (modulo
 200), or which ends before 192 chips, restarts the framing in the same way and
 is counted in ``LIVE_DROPPED``.
@@ -599,10 +599,12 @@ Accuracy
 
 The reference model compares the equalized chips with a floating-point linear
 MMSE equalizer applied to the same windows, and with the transmitted chips.
-For channels whose delays are at most 32 chips the kept points have no wrap
-error. At a 64-chip delay spread the error is largest in the first and last
-32 kept points. The model reports both figures, and its tests hold them to
-the limits given there.
+For a single path with a delay of at most 32 chips the first and last 32 kept
+points are as good as the middle ones. A multipath channel makes the MMSE
+filter longer than the channel, so its edge points carry more error even
+within 32 chips, and at a 64-chip spread the last 32 kept points are the worst.
+The figures and the limits that the model's tests hold them to are in the
+model's guide (``doc/model.rst``).
 
 Scan
 ----
