@@ -105,8 +105,6 @@ module wr_fft_issue #(
   logic        accept;
   logic        start_issue;
   logic        abort;
-  logic [1:0]  kind_now;
-  logic        cancelled_now;
   logic [1:0]  place_now;
   logic        live_read;
   logic        replay_read;
@@ -182,6 +180,7 @@ module wr_fft_issue #(
 
   // operation record, two cycles to the datapath
   logic        record_butterfly;
+  logic [1:0]  record_transform;
   logic        record_bin;
   logic [1:0]  record_shift;
   logic [7:0]  record_step;
@@ -240,8 +239,6 @@ module wr_fft_issue #(
   assign accept = job_request & ~busy;
   assign start_issue = FAST & accept & (job_kind == KIND_TAPS);
   assign abort = job_abort & busy;
-  assign kind_now = accept ? job_kind : kind;
-  assign cancelled_now = accept ? job_cancelled_taps : cancelled;
   assign place_now = accept ? tap_place : place;
 
   assign job_accept = accept;
@@ -253,8 +250,8 @@ module wr_fft_issue #(
     .FFT_POINTS_PER_CYCLE (FFT_POINTS_PER_CYCLE)
   ) u_current (
     .phase        (phase),
-    .kind         (kind_now),
-    .cancelled    (cancelled_now),
+    .kind         (kind),
+    .cancelled    (cancelled),
     .index        (index),
     .transform    (current_transform),
     .stage        (current_stage),
@@ -277,8 +274,8 @@ module wr_fft_issue #(
     .FFT_POINTS_PER_CYCLE (FFT_POINTS_PER_CYCLE)
   ) u_next (
     .phase        (phase),
-    .kind         (kind_now),
-    .cancelled    (cancelled_now),
+    .kind         (kind),
+    .cancelled    (cancelled),
     .index        (index_next),
     .transform    (next_transform),
     .stage        (next_stage),
@@ -318,13 +315,17 @@ module wr_fft_issue #(
     end
   end
 
-  assign issue_next = (busy | accept) & ~issued_all & ~abort & (issue ? ready_next : ready_current);
+  // A tap job issues its first butterfly in the accept cycle at width 4, its second in the next
+  always_comb begin
+    issue_next = busy & ~issued_all & (issue_registered ? ready_next : ready_current);
+    issue_next = (issue_next | (accept & (job_kind == KIND_TAPS))) & ~abort;
+  end
 
   // Pick the operation of the next cycle
-  assign following_banks = issue ? next_banks : current_banks;
-  assign following_bin = issue ? next_bin : current_bin;
-  assign following_rotation = issue ? next_rotation : current_rotation;
-  assign following_word = issue ? index_next[7:2] : index[7:2];
+  assign following_banks = issue_registered ? next_banks : current_banks;
+  assign following_bin = issue_registered ? next_bin : current_bin;
+  assign following_rotation = issue_registered ? next_rotation : current_rotation;
+  assign following_word = issue_registered ? index_next[7:2] : index[7:2];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -338,7 +339,7 @@ module wr_fft_issue #(
 
   // Precompute the bank addresses a cycle ahead
   always_ff @(posedge clk) begin
-    bank_read_address <= issue ? next_address : current_address;
+    bank_read_address <= issue_registered ? next_address : current_address;
   end
 
   assign bank_read_enable = {4{issue_banks}};
@@ -520,8 +521,8 @@ module wr_fft_issue #(
   assign soft_read_address1 = lead ? {2'd1, lead_butterfly} : {2'd3, current_butterfly};
 
   // tap store: one tap per butterfly, place then antenna
-  assign tap_read_enable = issue & current_tap;
-  assign tap_read_address = {place_now, current_antenna, current_butterfly};
+  assign tap_read_enable = start_issue | (issue_registered & current_tap);
+  assign tap_read_address = start_issue ? {tap_place, 7'd0} : {place, current_antenna, current_butterfly};
 
   // Hold the lead points when their data arrives
   assign lead_source = lead_regenerated ? 2'd2 : {1'b0, lead_antenna};
@@ -535,10 +536,13 @@ module wr_fft_issue #(
   assign record_butterfly = issue & ~current_bin;
   assign record_bin = issue & current_bin;
 
+  // The accept cycle's butterfly is decoded before the job's kind is held
+  assign record_transform = start_issue ? TRANSFORM_TAPS : current_transform;
+
   always_comb begin
-    if (current_transform == TRANSFORM_INVERSE) begin
+    if (record_transform == TRANSFORM_INVERSE) begin
       record_shift = {1'b0, ~current_stage[1]};
-    end else if (current_transform == TRANSFORM_TAPS) begin
+    end else if (record_transform == TRANSFORM_TAPS) begin
       record_shift = {1'b0, ~current_stage[1]};
     end else begin
       record_shift = {~current_stage[1], current_stage[1]};
@@ -575,6 +579,9 @@ module wr_fft_issue #(
     if (current_soft) begin
       record_source = SOURCE_SOFT;
     end
+    if (start_issue) begin
+      record_source = SOURCE_TAPS;
+    end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -595,7 +602,7 @@ module wr_fft_issue #(
     delay_inverse <= current_transform == TRANSFORM_INVERSE;
     delay_shift <= record_shift;
     delay_step <= record_step;
-    delay_tag <= {generation, current_transform, current_stage, current_antenna, current_butterfly};
+    delay_tag <= {generation, record_transform, current_stage, current_antenna, current_butterfly};
     delay_position <= index[7:0];
     delay_source <= record_source;
     delay_antenna <= current_antenna;
