@@ -434,8 +434,9 @@ module wr_fft_issue #(
     end
   end
 
-  assign live_window_read = (accept & (job_kind == KIND_FIRST)) | live_read;
-  assign replay_window_read = (accept & (job_kind == KIND_CANCEL)) | replay_read;
+  // Cover exactly the chip-buffer reads, from the cycle after the accept
+  assign live_window_read = live_read;
+  assign replay_window_read = replay_read;
   // An abort outranks the abandoned job's own pulses in its cycle
   assign replay_consumed = issue_registered & current_chip & (index == 9'd127) & (kind == KIND_CANCEL) & ~abort;
   assign symbols_consumed = issue_registered & current_soft & (index == 9'd63) & ~abort;

@@ -148,6 +148,13 @@ module engine_tb;
   logic [8:0]       reorder_port1_address;
   logic [31:0]      reorder_port1_read_data;
 
+  // Write the window's last chip in the accept cycle of the first pass, as the chip input does
+  logic       chip_write;
+  logic [7:0] chip_address;
+
+  assign chip_write = job_accept & (job_kind == KIND_FIRST);
+  assign chip_address = 8'(192 * int'(job_block) + 223);
+
   initial begin
     clk = 1'b0;
     forever #5 clk = ~clk;
@@ -268,10 +275,10 @@ module engine_tb;
     .channel1                     (channel1),
     .regenerated                  (regenerated),
     .result                       (result),
-    .buffer_write                 (1'b0),
-    .buffer_address               (9'd0),
-    .buffer0_data                 (32'd0),
-    .buffer1_data                 (32'd0),
+    .buffer_write                 (chip_write),
+    .buffer_address               ({1'b0, chip_address}),
+    .buffer0_data                 (g_chip_buffer[0].u_chip_buffer.u_macro.mem[chip_address]),
+    .buffer1_data                 (g_chip_buffer[1].u_chip_buffer.u_macro.mem[chip_address]),
     .tap_write                    (1'b0),
     .tap_address                  (9'd0),
     .tap_data                     (32'd0),
@@ -541,6 +548,9 @@ module engine_tb;
       replays <= replays + 32'(replay_consumed);
       symbols <= symbols + 32'(symbols_consumed);
       live_read_cycles <= live_read_cycles + 32'(live_window_read);
+      if ((|chip_read_enable) & ~(live_window_read | replay_window_read)) begin
+        fail("chip buffers read outside the window read");
+      end
       tap_read_cycles <= tap_read_cycles + 32'(|tap_place_busy);
     end
   end
@@ -655,7 +665,7 @@ module engine_tb;
     if (outputs != 3) fail($sformatf("%0d inverse outputs written, expected 3", outputs));
     if (replays != 3) fail($sformatf("%0d replay windows consumed, expected 3", replays));
     if (symbols != 3) fail($sformatf("%0d soft stores consumed, expected 3", symbols));
-    if (live_read_cycles != (WIDE ? 130 : 258)) fail($sformatf("live window read for %0d cycles", live_read_cycles));
+    if (live_read_cycles != (WIDE ? 129 : 257)) fail($sformatf("live window read for %0d cycles", live_read_cycles));
     if (tap_read_cycles != 3 * (WIDE ? 128 : 256)) fail($sformatf("tap places read for %0d cycles", tap_read_cycles));
 
     // Dump the memories for the data check
