@@ -38,7 +38,7 @@ First review
    * - R4
      - A soft-symbol report that comes late, or never, in revision B delays the next first pass or stalls the engine.
      - serious
-     - A latest reference cycle per period (``S + 2719``, ``2197`` or ``1675``). A pass not started by then is dropped and its areas freed, and the tap transforms follow.
+     - A latest reference cycle per period (``S + 2717``, ``2195`` or ``1673``). A pass not started by then is dropped and its areas freed, and the tap transforms follow.
      - ``late`` (revision A); revision B runs with the report at the limit, one cycle late and never
    * - R5
      - Counting revision B's latency from the report gave latencies from 854 to 1,390 cycles.

@@ -61,10 +61,14 @@ follow each other without gaps or overlaps.
      - Issue cycles
      - Drain
      - Length
-   * - Pair of interleaved transforms (two antennas' chips or taps)
+   * - Pair of interleaved transforms of taps
      - 512
      - 10
      - 522
+   * - Pair of interleaved transforms of chips (live or replayed)
+     - 2 + 512
+     - 10
+     - 524
    * - Regenerated-chip transform (first stage at half rate)
      - 320
      - 10
@@ -86,16 +90,21 @@ follow each other without gaps or overlaps.
      - Cycles
    * - First pass
      - chip pair, bin sweep, inverse
-     - 1,060
+     - 1,062
    * - Cancellation pass
      - replay pair, regenerated transform, bin sweep, inverse
-     - 1,390
+     - 1,392
    * - Tap transforms of one slot kind
      - tap pair
      - 522
    * - Worst period
      - first pass, cancellation pass, both tap kinds
-     - 3,494 of 4,125
+     - 3,498 of 4,125
+
+A chip pair starts with two cycles without issue. A chip buffer has two ports,
+so the first butterfly's four points are read over two cycles, and the
+buffer's port 0 may still be writing the window's last chip in the cycle the
+job starts.
 
 In a cancellation pass the regenerated transform starts at the later of the
 end of the replay pair and the cycle the regenerated chips are ready. The
@@ -130,13 +139,13 @@ engine.
      - 1,400
      - 1,500
 
-The first pass occupies the engine from cycle ``S`` to ``S + 1059``, and its
+The first pass occupies the engine from cycle ``S`` to ``S + 1061``, and its
 first 64 outputs are in the reorder buffer by then. The other 128 are copied
 from the banks in the 128 cycles after the inverse transform, ahead of the
-reader. A cancellation pass ends 1,390 cycles after its start.
+reader. A cancellation pass ends 1,392 cycles after its start.
 
 In revision A the reference cycle is the pass start, which is the first cycle
-in which all of the following hold: the first pass is done (``S + 1060``), the
+in which all of the following hold: the first pass is done (``S + 1062``), the
 replayed window is ready, and the window's soft symbols are ready. In
 revision B the pass starts without the soft symbols, only the regenerator and
 the regenerated transform wait for them, and the reference cycle is the later
@@ -161,7 +170,7 @@ Latest reference cycle
 A pass must leave the engine free for the tap transforms and for the next
 first pass, which can start 4,125 cycles after ``S``. With a margin of 16
 cycles for chip timing, the latest allowed reference cycle is
-``S + 4125 - 16 - 1390 - T``, where ``T`` is the length of the period's tap
+``S + 4125 - 16 - 1392 - T``, where ``T`` is the length of the period's tap
 transforms.
 
 .. list-table::
@@ -172,13 +181,13 @@ transforms.
      - Latest reference cycle
    * - none
      - 0
-     - ``S + 2719``
+     - ``S + 2717``
    * - one slot kind
      - 522
-     - ``S + 2197``
+     - ``S + 2195``
    * - both
      - 1,044
-     - ``S + 1675``
+     - ``S + 1673``
 
 A pass whose reference cycle has not come by the latest cycle is dropped at
 that cycle. In revision B this can happen after the pass has started, and the
@@ -200,14 +209,14 @@ cycle. The bin sweep is unchanged.
    * - Job at 2 points per cycle
      - Cycles
    * - First pass
-     - 1,830
+     - 1,832
    * - Cancellation pass
-     - 2,353
+     - 2,355
    * - Tap transforms of one slot kind
      - 1,035
 
 A first pass and a cancellation pass no longer fit in one period
-(4,183 cycles). The sequencer then starts a cancellation pass only in periods
+(4,187 cycles). The sequencer then starts a cancellation pass only in periods
 of even ``w``, suspends it 16 cycles before the next first pass and resumes it
 after that pass, so one block in two is cancelled. The cancellation latency
 target is then not held, and width 2 is not the delivered configuration.

@@ -7,6 +7,7 @@ CANCEL_LATENCY = 1400
 REPLAY_READY_DELAY = 3
 SYMBOLS_READY_DELAY = 8
 LIVE_READ_CYCLES = 128
+CHIP_LEAD_IN = 2
 
 
 def phase_lengths(points_per_cycle=4):
@@ -15,6 +16,7 @@ def phase_lengths(points_per_cycle=4):
     drain = 10 if points_per_cycle == 4 else 11
     return {
         "pair": 512 * factor + drain,
+        "chip_pair": CHIP_LEAD_IN + 512 * factor + drain,
         "regenerated": 128 + 192 * factor + drain,
         "bins": 256 + 16,
         "inverse": 256 * factor + drain,
@@ -24,8 +26,8 @@ def phase_lengths(points_per_cycle=4):
 def job_lengths(points_per_cycle=4):
     phase = phase_lengths(points_per_cycle)
     return {
-        "first": phase["pair"] + phase["bins"] + phase["inverse"],
-        "cancel": phase["pair"] + phase["regenerated"] + phase["bins"] + phase["inverse"],
+        "first": phase["chip_pair"] + phase["bins"] + phase["inverse"],
+        "cancel": phase["chip_pair"] + phase["regenerated"] + phase["bins"] + phase["inverse"],
         "taps": phase["pair"],
     }
 

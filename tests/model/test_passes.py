@@ -44,11 +44,11 @@ def test_guard_zeros_only_touch_the_edge():
 
 
 def test_job_lengths():
-    assert cycles.job_lengths(4) == {"first": 1060, "cancel": 1390, "taps": 522}
-    assert cycles.job_lengths(2) == {"first": 1830, "cancel": 2353, "taps": 1035}
-    assert cycles.WORST_PERIOD_CYCLES == 3494
-    assert cycles.job_lengths(2)["first"] + cycles.job_lengths(2)["cancel"] == 4183
-    assert [cycles.latest_reference(t) for t in (0, 522, 1044)] == [2719, 2197, 1675]
+    assert cycles.job_lengths(4) == {"first": 1062, "cancel": 1392, "taps": 522}
+    assert cycles.job_lengths(2) == {"first": 1832, "cancel": 2355, "taps": 1035}
+    assert cycles.WORST_PERIOD_CYCLES == 3498
+    assert cycles.job_lengths(2)["first"] + cycles.job_lengths(2)["cancel"] == 4187
+    assert [cycles.latest_reference(t) for t in (0, 522, 1044)] == [2717, 2195, 1673]
 
 
 def test_slots_and_windows():
