@@ -21,7 +21,9 @@ module wr_sequencer #(
   output logic        cancel_enable,
   output logic [17:0] scrambling_init,
 
-  // live windows
+  // live chips and windows
+  input  logic        live_beat,
+  input  logic [7:0]  live_beat_block,
   input  logic        window_request,
   input  logic [7:0]  window_block,
   input  logic        window_complete,
@@ -29,6 +31,7 @@ module wr_sequencer #(
   output logic        window_allowed,
 
   // replayed windows and soft symbols
+  output logic        expected_valid,
   output logic [7:0]  expected_cancel_block,
   input  logic        replay_ready,
   input  logic [7:0]  replay_block,
@@ -56,6 +59,7 @@ module wr_sequencer #(
   // engine jobs
   output logic        job_request,
   output logic [1:0]  job_kind,
+  output logic [7:0]  job_block,
   output logic        job_cancelled_taps,
   output logic [1:0]  tap_place,
   output logic [15:0] noise,
@@ -183,17 +187,33 @@ module wr_sequencer #(
     end
   end
 
+  // live block boundaries
+
+  logic       beat_seen;
+  logic [7:0] previous_beat_block;
+  logic       live_boundary;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_seen           <= 1'b0;
+      previous_beat_block <= 8'd0;
+      live_boundary       <= 1'b0;
+    end else begin
+      live_boundary <= live_beat && beat_seen && live_beat_block != previous_beat_block;
+      if (live_beat) begin
+        beat_seen           <= 1'b1;
+        previous_beat_block <= live_beat_block;
+      end
+    end
+  end
+
   // configuration
 
   logic       config_pending;
   logic       apply_config;
   logic [6:0] lag;
-  logic [6:0] boundary_lag;
-  logic       boundary_cancel_enable;
 
-  assign apply_config = config_valid && (!configured || !enable || ((config_pending || config_update) && window_complete));
-  assign boundary_lag = apply_config ? config_lag : lag;
-  assign boundary_cancel_enable = apply_config ? config_cancel_enable : cancel_enable;
+  assign apply_config = config_valid && (!configured || !enable || ((config_pending || config_update) && live_boundary));
   assign config_needed = !configured;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -237,9 +257,7 @@ module wr_sequencer #(
   logic [15:0] hc_noise;
 
   logic        hl_holds_window;
-  logic        hl_holds_live_next;
   logic        hc_holds_cancel;
-  logic        hc_holds_cancel_next;
   logic        live_next_needed;
   logic        cancel_next_needed;
   logic [1:0]  tap_job_count;
@@ -267,15 +285,13 @@ module wr_sequencer #(
   logic [15:0] request_tap_noise;
 
   assign hl_holds_window      = hl_valid && hl_slot == window_slot;
-  assign hl_holds_live_next   = hl_valid && hl_slot == live_next_slot;
   assign hc_holds_cancel      = hc_valid && hc_slot == cancel_slot;
-  assign hc_holds_cancel_next = hc_valid && hc_slot == cancel_next_slot;
   assign live_next_needed     = live_next_slot != period_slot;
   assign cancel_next_needed   = cancel_next_slot != cancel_slot;
 
-  assign lagged_block = ({1'b0, window_block} < {2'b0, boundary_lag})
-                      ? 8'(9'(window_block) + 9'd200 - 9'(boundary_lag))
-                      : window_block - 8'(boundary_lag);
+  assign lagged_block = ({1'b0, window_block} < {2'b0, lag})
+                      ? 8'(9'(window_block) + 9'd200 - 9'(lag))
+                      : window_block - 8'(lag);
 
   // Slots of the live window and the period's blocks
   always_ff @(posedge clk or negedge reset_n) begin
@@ -365,14 +381,16 @@ module wr_sequencer #(
       latest_offset      <= 13'(LATEST_NO_TAPS);
       job_request        <= 1'b0;
       job_kind           <= JOB_FIRST;
+      job_block          <= 8'd0;
+      expected_valid     <= 1'b0;
       job_cancelled_taps <= 1'b0;
       tap_place          <= 2'd0;
       noise              <= 16'd0;
       request_slot       <= 5'd0;
       request_tap_noise  <= 16'd0;
     end else begin
-      period_start <= window_complete;
-      if (window_complete) begin
+      period_start <= start_first_pass;
+      if (start_first_pass) begin
         period_cycle <= 13'd0;
       end else if (period_cycle != 13'h1fff) begin
         period_cycle <= period_cycle + 13'd1;
@@ -382,18 +400,19 @@ module wr_sequencer #(
         job_request <= 1'b0;
       end
 
-      if (window_complete) begin
-        step          <= STEP_PLAN;
-        period_block  <= window_block;
-        cancel_block  <= lagged_block;
-        cancel_alive  <= boundary_cancel_enable && (FFT_POINTS_PER_CYCLE != 2 || !window_block[0]);
-        cancel_state  <= CANCEL_NONE;
-        latest_offset <= 13'(LATEST_NO_TAPS);
-        if (start_first_pass) begin
-          job_request <= 1'b1;
-          job_kind    <= JOB_FIRST;
-          noise       <= hl_noise;
-        end
+      // A block without its live taps starts no period
+      if (start_first_pass) begin
+        step           <= STEP_PLAN;
+        period_block   <= window_block;
+        cancel_block   <= lagged_block;
+        expected_valid <= 1'b1;
+        cancel_alive   <= cancel_enable && (FFT_POINTS_PER_CYCLE != 2 || !window_block[0]);
+        cancel_state   <= CANCEL_NONE;
+        latest_offset  <= 13'(LATEST_NO_TAPS);
+        job_request    <= 1'b1;
+        job_kind       <= JOB_FIRST;
+        job_block      <= window_block;
+        noise          <= hl_noise;
       end else begin
         if (drop_now) begin
           cancel_state <= CANCEL_NONE;
@@ -449,7 +468,7 @@ module wr_sequencer #(
 
           STEP_LIVE_NEXT_TAPS: begin
             if (request_free) begin
-              if (live_next_needed && !hl_holds_live_next && live_next_place_found) begin
+              if (live_next_needed && live_next_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;
                 job_cancelled_taps <= 1'b0;
@@ -463,7 +482,7 @@ module wr_sequencer #(
 
           STEP_CANCEL_NEXT_TAPS: begin
             if (request_free) begin
-              if (cancel_enable && cancel_next_needed && !hc_holds_cancel_next && cancel_next_place_found) begin
+              if (cancel_enable && cancel_next_needed && cancel_next_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;
                 job_cancelled_taps <= 1'b1;
@@ -758,17 +777,17 @@ module wr_sequencer #(
       tap_errors         <= tap_errors + 16'(tap_error);
       output_late        <= output_late + 16'(late_count);
 
+      // Take a period's busy cycles into the maximum when the next period starts
       if (period_start) begin
         busy_count <= 13'(engine_busy);
+        if (busy_count > engine_cycles_max) begin
+          engine_cycles_max <= busy_count;
+        end
       end else if (engine_busy && busy_count != 13'h1fff) begin
         busy_count <= busy_count + 13'd1;
       end
-      if (busy_count > engine_cycles_max) begin
-        engine_cycles_max <= busy_count;
-      end
 
-      // send the copy once the last period's count is in the maximum
-      counters_snapshot <= period_start;
+      counters_snapshot <= live_boundary;
     end
   end
 

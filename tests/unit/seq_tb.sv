@@ -26,12 +26,15 @@ module seq_tb;
   logic [17:0] scrambling_init;
 
   // live windows
+  logic live_beat = 1'b0;
+  logic [7:0] live_beat_block = 8'd0;
   logic window_request = 1'b0;
   logic [7:0] window_block = 8'd0;
   logic window_complete;
   logic window_allowed;
 
   // replay and symbols
+  logic expected_valid;
   logic [7:0] expected_cancel_block;
   logic replay_ready = 1'b0;
   logic [7:0] replay_block = 8'd0;
@@ -55,6 +58,7 @@ module seq_tb;
   // engine
   logic job_request;
   logic [1:0] job_kind;
+  logic [7:0] job_block;
   logic job_cancelled_taps;
   logic [1:0] tap_place;
   logic [15:0] noise;
@@ -99,13 +103,13 @@ module seq_tb;
     .config_enable (1'b1), .config_cancel_enable (1'b1),
     .config_lag (7'd40), .config_scrambling_init (18'd1),
     .config_needed, .configured, .enable, .cancel_enable, .scrambling_init,
-    .window_request, .window_block, .window_complete, .live_dropped (1'b0), .window_allowed,
-    .expected_cancel_block, .replay_ready, .replay_block, .replay_discarded (1'b0), .replay_release,
+    .live_beat, .live_beat_block, .window_request, .window_block, .window_complete, .live_dropped (1'b0), .window_allowed,
+    .expected_valid, .expected_cancel_block, .replay_ready, .replay_block, .replay_discarded (1'b0), .replay_release,
     .symbols_ready, .symbols_block, .symbols_discarded (1'b0), .store_release, .store_available,
     .store_owner, .regenerator_start, .regenerator_done,
     .place_valid, .place_slot, .place_noise, .place_written (4'b0), .tap_error (1'b0),
     .live_slot, .next_live_slot, .place_busy,
-    .job_request, .job_kind, .job_cancelled_taps, .tap_place, .noise, .regenerated_ready, .job_abort,
+    .job_request, .job_kind, .job_block, .job_cancelled_taps, .tap_place, .noise, .regenerated_ready, .job_abort,
     .job_accept, .job_done, .replay_consumed, .symbols_consumed, .tap_place_busy, .engine_busy,
     .output_start, .output_cancel, .output_block, .output_busy, .output_done,
     .blocks_done, .cancel_done, .live_dropped_count, .cancel_dropped, .windows_discarded,
@@ -227,6 +231,19 @@ module seq_tb;
 
   assign window_complete = window_request && window_allowed;
 
+  // one beat at each live block boundary, 660 cycles before the window completes
+  int boundary_cycle = -1;
+  always @(posedge clk) begin
+    live_beat <= 1'b0;
+    for (int k = 0; k <= PERIODS; k++) begin
+      if (cycle == t0 + k * PERIOD_CYCLES - 661) begin
+        live_beat <= 1'b1;
+        live_beat_block <= 8'(10 + k);
+        boundary_cycle <= cycle + 1;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     for (int k = 0; k < PERIODS; k++) begin
       if (cycle == t0 + k * PERIOD_CYCLES - 1) begin
@@ -322,7 +339,7 @@ module seq_tb;
   always @(posedge clk) begin
     if (counters_snapshot) begin
       snapshots++;
-      if (cycle != window_a[period_index] + 2) fail("snapshot not at S + 1");
+      if (cycle != boundary_cycle + 2) fail("snapshot not two cycles after the boundary beat");
     end
   end
 
@@ -375,6 +392,7 @@ module seq_tb;
     expect_equal("OUTPUT_LATE", int'(output_late), 1);
     expect_equal("ENGINE_CYCLES_MAX", int'(engine_cycles_max), FIRST_LENGTH + TAP_LENGTH + CANCEL_LENGTH);
     expect_equal("snapshots", snapshots, PERIODS);
+    if (!expected_valid) fail("expected_valid low after the first period");
     expect_equal("passes", passes_seen, 2 * PERIODS - 2);
 
     if (errors == 0) $display("PASS seq_tb");
