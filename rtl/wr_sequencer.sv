@@ -126,8 +126,8 @@ module wr_sequencer #(
   localparam logic [1:0] CANCEL_WAIT    = 2'd1;
   localparam logic [1:0] CANCEL_STARTED = 2'd2;
 
-  // Latest reference cycle after S with no tap transforms: 4125 - 16 - 1390
-  localparam int LATEST_NO_TAPS = 2719;
+  // Latest reference cycle after S with no tap transforms: 4125 - 16 - 1392
+  localparam int LATEST_NO_TAPS = 2717;
   localparam int TAP_JOB_CYCLES = (FFT_POINTS_PER_CYCLE == 2) ? 1035 : 522;
   localparam int LATEST_ONE_TAP    = clamp_latest(LATEST_NO_TAPS - TAP_JOB_CYCLES);
   localparam int LATEST_TWO_TAPS   = clamp_latest(LATEST_NO_TAPS - 2 * TAP_JOB_CYCLES);

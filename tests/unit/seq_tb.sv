@@ -4,8 +4,8 @@ module seq_tb;
 
   localparam int PERIODS = 9;
   localparam int PERIOD_CYCLES = 4125;
-  localparam int FIRST_LENGTH = 1060;
-  localparam int CANCEL_LENGTH = 1390;
+  localparam int FIRST_LENGTH = 1062;
+  localparam int CANCEL_LENGTH = 1392;
   localparam int TAP_LENGTH = 522;
   localparam int NEVER = 100000;
 
@@ -160,11 +160,11 @@ module seq_tb;
     replay_delay[1] = 2000;
     symbols_delay[1] = 1500;
     replay_delay[2] = NEVER;
-    replay_delay[3] = 1676;
+    replay_delay[3] = 1674;
     symbols_delay[4] = 100;
     replay_delay[4] = 100;
-    replay_delay[5] = 2719;
-    symbols_delay[5] = 2719;
+    replay_delay[5] = 2717;
+    symbols_delay[5] = 2717;
     stall_from[6] = 100;
     stall_length[6] = 1100;
   end
@@ -376,10 +376,10 @@ module seq_tb;
     expect_equal("cancel 1 latency from ready", cancel_beats[1] - (period_s[1] + 2000), 1400);
     expect_equal("cancel 2 sent", cancel_beats[2], -1);
     expect_equal("cancel 3 sent", cancel_beats[3], -1);
-    expect_equal("period 3 taps after the drop", tap_after_drop - period_s[3], 1678);
+    expect_equal("period 3 taps after the drop", tap_after_drop - period_s[3], 1676);
     expect_equal("cancel 4 start", cancel_reference[4] - period_s[4], FIRST_LENGTH);
     expect_equal("cancel 4 latency", cancel_beats[4] - cancel_reference[4], 1400);
-    expect_equal("cancel 5 latency from ready", cancel_beats[5] - (period_s[5] + 2719), 1400);
+    expect_equal("cancel 5 latency from ready", cancel_beats[5] - (period_s[5] + 2717), 1400);
     for (int k = 7; k < PERIODS; k++) begin
       expect_equal($sformatf("cancel %0d latency", k), cancel_beats[k] - cancel_reference[k], 1400);
     end
