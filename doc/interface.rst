@@ -147,8 +147,8 @@ configuration. The ``tready`` of each input may fall for these reasons only:
      - ``tready`` low while
      - Longest, in normal operation
    * - ``s_chip``
-     - the first stage reads the live window; the window's last chip waits for the engine or for the live tap transforms
-     - 130 cycles; 660 after a reset
+     - a first stage reads the chip buffers (the live window, or the replayed window, each once a period); the window's last chip waits for the engine or for the live tap transforms
+     - 130 cycles at a time; 660 after a reset
    * - ``s_replay``
      - the replay area holds a window whose pass has not read it; a newer window waits for its period
      - one block period
