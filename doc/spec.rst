@@ -561,6 +561,37 @@ and counted in ``WINDOW_DISCARDED``. A newer window waits, with ``tready`` low,
 until its period. When a pass is dropped, whatever its streams had delivered
 is freed, so a late window costs only its own pass.
 
+Ownership rules
+~~~~~~~~~~~~~~~
+
+These rules settle cases that the Murphi models of the region hand-off and
+the issue pipeline (``model/murphi/``, ``doc/murphi.rst``) showed the rest of
+this section to leave open. Each has a testbench case.
+
+- A pass is dropped at its start if its half of the reorder buffer still
+  holds a pass that has not been completely sent, so a stalled sink never
+  has its unsent words overwritten.
+- When a pass is dropped, the replayed-chip and LLR inputs are told its block
+  index. A complete window of that block is freed, one being received is taken
+  through its tlast and discarded, and one not yet started is accepted and
+  discarded when it comes, until the expected index moves on. A unit frees
+  only a window of the dropped block.
+- A malformed replayed or LLR window drops only its pass. The period's first
+  pass and tap transforms go on.
+- If a stream becomes ready in the cycle its pass is dropped, the drop wins.
+- A live block dropped for missing taps still opens its period, so its
+  cancellation pass is still expected.
+- The sequencer returns the replay area and the chip buffers' write port from
+  its own owner registers, whatever phase the engine was in when a pass was
+  abandoned.
+- The read-after-write check covers all ten butterflies in flight, including
+  the one whose results are written in the current cycle, because a read in
+  the cycle of a write to the same word returns the old data.
+- The first stage of the regenerated transform issues in its cycles 0, 2, up
+  to 126, and stage 1 starts in cycle 128.
+- The bank copy starts in the cycle after the inverse transform's last bank
+  write. Started later, it would stall the next job's second stage.
+
 Clocks and resets
 -----------------
 
