@@ -96,9 +96,40 @@ def bin_vector(rng, cancel, noise, position, gap):
     return words
 
 
+def corner_vectors(rng):
+    # The largest quotients come with den = 1 and |H|^2 near 6,000: num can
+    # then pass 2^22, beyond the window kept before the clip.
+    vectors = []
+    for position in range(0, 256, 9):
+        for cancel in (0, 1):
+            signs = [rng.choice([-1, 1]) for _ in range(2)]
+            size = rng.choice([39, 38, 36, 30])
+            channels = [(signs[0] * size, signs[1] * size)] * 2
+            received = [tuple(32767 if s > 0 else -32768 for s in signs)] * 2
+            if rng.random() < 0.5:
+                received = [tuple(-32768 if s > 0 else 32767 for s in signs)] * 2
+            vectors.append((cancel, 0, position, received, channels, point(rng, "extreme")))
+    for position in range(0, 256, 31):
+        for cancel in (0, 1):
+            full = [point(rng, "extreme"), point(rng, "extreme")]
+            vectors.append((cancel, 0, position, full, [(0, 0), (0, 0)], point(rng)))
+            vectors.append((cancel, 65535, position, full, [(0, 0), (0, 0)], point(rng)))
+            vectors.append((cancel, 65535, position, full, [(-32768, -32768)] * 2, point(rng)))
+            vectors.append((cancel, 0, position, full, [(-32768, -32768), (-32768, 32767)], full[0]))
+    return vectors
+
+
 def bin_vectors(rng):
     body = []
     count = 0
+
+    # corner cases first
+    for cancel, noise, position, received, channels, regenerated in corner_vectors(rng):
+        expected = bin_unit(cancel, noise, position, received, channels, regenerated)
+        body += [(cancel << 24) | (position << 16) | noise, 0]
+        body += [pack(p) for p in received + channels + [regenerated]]
+        body.append(pack(expected))
+        count += 1
 
     # sweeps in position order, as the engine runs them
     for sweep in range(BIN_SWEEPS):
