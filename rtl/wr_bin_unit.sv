@@ -94,7 +94,7 @@ module wr_bin_unit (
 
   assign position_out = position_stage[LATENCY];
 
-  // Stage 1: sums for the H*G products and pieces of |H|^2
+  // Pre-sums for H*G, pieces of |H|^2
   logic signed [16:0] regenerated_diff_2;
   logic signed [16:0] regenerated_sum_2;
   logic signed [16:0] channel_sum_2 [2];
@@ -121,7 +121,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 2: H*G half products and |H|^2 per antenna
+  // H*G half products, |H|^2 per antenna
   logic signed [24:0] hg_k1_low_3 [2];
   logic signed [24:0] hg_k1_high_3 [2];
   logic signed [24:0] hg_k2_low_3 [2];
@@ -148,7 +148,7 @@ module wr_bin_unit (
       hg_k3_low_3[antenna] <= regenerated_sum_2 * $signed({1'b0, channel_imag[7:0]});
       hg_k3_high_3[antenna] <= regenerated_sum_2 * $signed(channel_imag[15:8]);
 
-      // |H|^2 below 2^32, so 32-bit wrapping sums are exact
+      // |H|^2 stays below 2^32, so 32-bit sums are exact
       energy = (32'(square_high_2[2*antenna]) << 16) + (32'(square_cross_2[2*antenna]) << 9)
              + 32'(square_low_2[2*antenna])
              + (32'(square_high_2[2*antenna+1]) << 16) + (32'(square_cross_2[2*antenna+1]) << 9)
@@ -157,7 +157,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 3: R - round(H*G, 12) and the power term
+  // E before saturation, power
   logic signed [21:0] difference_4 [2][2];
   logic [20:0]        power_4;
 
@@ -177,7 +177,7 @@ module wr_bin_unit (
       k2 = 35'(hg_k2_low_3[antenna]) + (35'(hg_k2_high_3[antenna]) <<< 8);
       k3 = 35'(hg_k3_low_3[antenna]) + (35'(hg_k3_high_3[antenna]) <<< 8);
 
-      // R - round(y, 12) is ((R << 12) + 2047 - y) >> 12, one rounding less
+      // Fold R in as ((R << 12) + 2047 - y) >> 12, which equals R - round(y, 12)
       difference_real = (35'(received_real) <<< 12) + 35'sd2047 - k1 + k3;
       difference_imag = (35'(received_imag) <<< 12) + 35'sd2047 - k1 - k2;
       if (cancel_stage[3]) begin
@@ -192,7 +192,7 @@ module wr_bin_unit (
     power_4 <= 21'((34'(energy_3[0]) + 34'(energy_3[1]) + 34'd2048 + (34'(noise_stage[3]) << 12)) >> 12);
   end
 
-  // Stage 4: saturation, Karatsuba sums and normalisation of the power
+  // Saturate E, Karatsuba sums, normalize the power
   logic signed [15:0] equalized_5 [2][2];
   logic signed [16:0] equalized_sum_5 [2];
   logic signed [16:0] channel_diff_5 [2];
@@ -231,7 +231,7 @@ module wr_bin_unit (
     index_5 <= index_4;
   end
 
-  // Stage 5: conj(H)*E half products and the reciprocal
+  // conj(H)*E half products, reciprocal
   logic signed [24:0] he_k1_low_6 [2];
   logic signed [23:0] he_k1_high_6 [2];
   logic signed [24:0] he_k2_low_6 [2];
@@ -270,7 +270,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 6: Karatsuba products, k1 = Hr*Er, k2 = Hi*Ei, k3 = (Hr-Hi)*(Er+Ei)
+  // Karatsuba products k1 = Hr*Er, k2 = Hi*Ei, k3 = (Hr-Hi)*(Er+Ei)
   logic signed [33:0] product_sum_7 [2];
   logic signed [33:0] product_diff_7 [2];
   logic signed [34:0] product_cross_7 [2];
@@ -285,7 +285,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 7: numerator
+  // Numerator
   logic signed [33:0] numerator_8 [2];
 
   always_ff @(posedge gated_clk) begin
@@ -293,7 +293,7 @@ module wr_bin_unit (
     numerator_8[1] <= 34'(product_cross_7[0] - 35'(product_diff_7[0]) + product_cross_7[1] - 35'(product_diff_7[1]));
   end
 
-  // Stage 8: numerator times reciprocal, half products
+  // num*T half products
   logic signed [42:0] scaled_low_9 [2];
   logic signed [42:0] scaled_high_9 [2];
 
@@ -304,7 +304,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 9: full product, shifted right by 14 plus a multiple of 4
+  // Shift num*T right by 14 plus a multiple of 4
   logic signed [26:0] coarse_10 [2];
   logic               coarse_fits_10 [2];
   logic               negative_10 [2];
@@ -322,7 +322,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 10: round(num*T, 15+e), add G, clip to 20 bits
+  // Round, add G, clip to 20 bits
   logic signed [19:0] clipped_11 [2];
   logic signed [15:0] added_10 [2];
   logic [1:0]         fine_step_10;
@@ -338,7 +338,7 @@ module wr_bin_unit (
       logic signed [24:0] total;
       logic signed [23:0] value;
 
-      // the 27-bit window holds the floor shifted by 14+e when it fits in 24 bits
+      // Clip by sign alone when the shifted product needs more than 24 bits
       window = 24'(coarse_10[part] >>> fine_step_10);
       case (fine_step_10)
         2'd0: fits = (&coarse_10[part][26:23]) || !(|coarse_10[part][26:23]);
@@ -361,7 +361,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 11: parts times 23170 for odd turns, times 2^15 for even ones
+  // Scale by 23170 for odd turns and by 2^15 for even ones
   logic signed [35:0] turned_12 [2];
   logic               odd_turn_11;
 
@@ -377,7 +377,7 @@ module wr_bin_unit (
     end
   end
 
-  // Stage 12: signed sums per turn, round and saturate
+  // Signed sums per turn, round, saturate
   logic [2:0]         turn_12;
   logic [1:0]         real_negate;
   logic [1:0]         real_use;
@@ -386,10 +386,10 @@ module wr_bin_unit (
   logic signed [37:0] real_total;
   logic signed [37:0] imag_total;
 
-  // k mod 8 is the low digit of the reversed position and bit 0 of the next
+  // k mod 8 is {p[4], p[7:6]} because digitrev moves the top digit down
   assign turn_12 = {position_stage[12][4], position_stage[12][7:6]};
 
-  // coefficients of (part 0, part 1) for each turn: use, negate
+  // Use and negate flags of parts 0 and 1 per turn
   always_comb begin
     case (turn_12)
       3'd0: {real_use, real_negate, imag_use, imag_negate} = {2'b01, 2'b00, 2'b10, 2'b00};
@@ -403,7 +403,7 @@ module wr_bin_unit (
     endcase
   end
 
-  // Negate as inverse plus one, the ones joining the rounding constant
+  // Negate by inverting and adding the ones to the rounding constant
   always_comb begin
     real_total = 38'sd16384 + 38'(real_negate[0]) + 38'(real_negate[1]);
     imag_total = 38'sd16384 + 38'(imag_negate[0]) + 38'(imag_negate[1]);

@@ -72,14 +72,14 @@ module wr_fft_butterfly #(
   assign valid_out = valid_stage[LATENCY];
 
   // Control pipeline
-  logic [LATENCY:1]     inverse_stage;
+  logic [LATENCY-1:1]   inverse_stage;
   logic [1:0]           shift_stage [1:INVERSE_MIDDLE];
   logic [7:0]           step_stage [1:FORWARD_MIDDLE];
   logic [TAG_WIDTH-1:0] tag_stage [1:LATENCY];
   logic [3:0][31:0]     input_points;
 
   always_ff @(posedge gated_clk) begin
-    inverse_stage <= {inverse_stage[LATENCY-1:1], inverse};
+    inverse_stage <= {inverse_stage[LATENCY-2:1], inverse};
     shift_stage[1] <= shift;
     step_stage[1] <= twiddle_step;
     tag_stage[1] <= tag_in;
@@ -99,14 +99,11 @@ module wr_fft_butterfly #(
 
   // Route selects
   logic twiddle_from_input;
-  logic twiddle_active;
   logic adders_from_middle;
   logic middle_from_twiddle;
   logic output_from_adders;
 
   assign twiddle_from_input = valid_stage[1] && inverse_stage[1];
-  assign twiddle_active = twiddle_from_input
-                       || (valid_stage[FORWARD_MIDDLE] && !inverse_stage[FORWARD_MIDDLE]);
   assign adders_from_middle = valid_stage[INVERSE_MIDDLE] && inverse_stage[INVERSE_MIDDLE];
   assign middle_from_twiddle = valid_stage[INVERSE_TWIDDLE_LAST] && inverse_stage[INVERSE_TWIDDLE_LAST];
   assign output_from_adders = inverse_stage[LATENCY-1];
@@ -214,9 +211,13 @@ module wr_fft_butterfly #(
   if (HALF_RATE) begin : g_half_rate
     // A butterfly spends two cycles in the first twiddle stage, points 1 and
     // 2 in the first and point 3 in the second.
+    logic        twiddle_active;
     logic        second_cycle;
     logic [31:0] held_point;
     logic [7:0]  held_angle;
+
+    assign twiddle_active = twiddle_from_input
+                         || (valid_stage[FORWARD_MIDDLE] && !inverse_stage[FORWARD_MIDDLE]);
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -236,9 +237,6 @@ module wr_fft_butterfly #(
     assign slot_point[1] = twiddle_in[2];
     assign slot_angle[1] = angle2;
   end else begin : g_full_rate
-    logic unused_active;
-
-    assign unused_active = twiddle_active;
     assign slot_point[0] = twiddle_in[1];
     assign slot_angle[0] = angle1;
     assign slot_point[1] = twiddle_in[2];
@@ -269,7 +267,7 @@ module wr_fft_butterfly #(
       .cosine_minus_sine (cosine_minus_sine)
     );
 
-    // Operands: x times W[angle mod 64], turned by -j per quadrant later
+    // Operands for x times W[angle mod 64], turned per quadrant later
     logic [14:0]        cosine_1;
     logic [14:0]        plus_1;
     logic signed [15:0] minus_1;

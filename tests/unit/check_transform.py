@@ -40,7 +40,7 @@ def main():
         chips = rng.integers(-512, 512, size=(256, 2)) << 5
         points = [(int(real), int(imag)) for real, imag in chips]
 
-        # forward: position p holds bin digitrev(p)
+        # forward result holds bin digitrev(p) at position p
         spectrum = transform(points, inverse=False, shifts=FORWARD_SHIFTS)
         reference = np.fft.fft(to_complex(points)) / 2 ** sum(FORWARD_SHIFTS)
         ordered = np.array([reference[digitrev(p)] for p in range(256)])
@@ -48,7 +48,7 @@ def main():
         worst_forward = max(worst_forward, peak)
         failures += off("forward", trial, rms, peak)
 
-        # inverse: digit-reversed in, natural order out
+        # inverse takes digit-reversed bins and gives natural order
         bins = rng.integers(-1000, 1000, size=(256, 2))
         stored = [(int(real), int(imag)) for real, imag in bins]
         natural = np.zeros(256, dtype=complex)

@@ -46,7 +46,7 @@ def butterfly_vectors(rng):
             # change direction only once the pipeline has drained
             inverse = rng.randint(0, 1) if index else 0
             left_in_run = rng.randint(1, 200)
-            gap = rng.randint(8, 12) if index else 0
+            gap = rng.randint(7, 12) if index else 0
         elif rng.random() < 0.05:
             gap = rng.randint(1, 40)
         left_in_run -= 1
