@@ -39,6 +39,12 @@ def table():
         if (real, imag) != full[e]:
             raise ValueError(f"W[{e}] = {full[e]} is not a quarter turn of W[{e % QUARTER}]")
 
+    # check that the conjugate is the table read at -e, as the inverse uses it
+    for e in range(POINTS):
+        real, imag = full[e]
+        if full[-e % POINTS] != (real, -imag):
+            raise ValueError(f"W[{-e % POINTS}] is not the conjugate of W[{e}]")
+
     entries = []
     for angle in range(QUARTER):
         cosine = full[angle][0]
