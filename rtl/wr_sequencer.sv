@@ -36,11 +36,14 @@ module wr_sequencer #(
   input  logic        replay_ready,
   input  logic [7:0]  replay_block,
   input  logic        replay_discarded,
+  input  logic        replay_malformed,
   output logic        replay_release,
   input  logic        symbols_ready,
   input  logic [7:0]  symbols_block,
   input  logic        symbols_discarded,
+  input  logic        symbols_malformed,
   output logic        store_release,
+  output logic        pass_dropped,
   output logic        store_available,
   output logic [1:0]  store_owner,
   output logic        regenerator_start,
@@ -267,6 +270,11 @@ module wr_sequencer #(
   logic        admission_idle;
   logic        prefetch_taps;
   logic        start_first_pass;
+  logic        first_half_unsent;
+  logic        cancel_half_unsent;
+  logic        first_half_sent;
+  logic        malformed;
+  logic        half_drop;
 
   logic        request_free;
   logic        cancel_accept;
@@ -333,7 +341,9 @@ module wr_sequencer #(
     end
   end
 
-  assign start_first_pass = window_complete && hl_holds_window;
+  // Drop a pass whose reorder-buffer half still holds unsent words
+  assign first_half_sent  = output_done && !sending_cancel;
+  assign start_first_pass = window_complete && hl_holds_window && (!first_half_unsent || first_half_sent);
 
   // job handshake
   assign request_free  = !job_request;
@@ -344,15 +354,24 @@ module wr_sequencer #(
   assign ready_all = replay_ready && replay_block == cancel_block
                   && symbols_ready && symbols_block == cancel_block;
   assign at_latest = period_cycle >= latest_offset;
-  assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all;
+  assign malformed = replay_malformed || symbols_malformed;
+  assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
+                    && !cancel_half_unsent;
+
+  // Hold the request back while the last cancellation pass is still being
+  // sent, and drop the pass if that is still so once the engine is free.
+  assign half_drop = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
+                  && cancel_half_unsent && !engine_busy;
 
   // The request is registered, so on an idle engine the pass starts a cycle
   // after its conditions hold. The timer counts from that earlier cycle.
-  assign reference_now = cancel_state == CANCEL_WAIT && (cancel_accept || (raise_ready && !engine_busy));
-  assign drop_now      = cancel_state == CANCEL_WAIT && at_latest && !reference_now;
-  assign raise_cancel  = raise_ready && !drop_now;
+  assign reference_now = cancel_state == CANCEL_WAIT
+                      && (cancel_accept || (raise_ready && !engine_busy && !malformed));
   assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && cancel_state == CANCEL_WAIT
-                         && !hc_holds_cancel && !cancel_place_found && !drop_now;
+                         && !hc_holds_cancel && !cancel_place_found;
+  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now
+                      && (at_latest || malformed || half_drop || drop_missing_set);
+  assign raise_cancel  = raise_ready && !drop_now;
 
   assign tap_job_count = 2'(live_next_needed)
                        + 2'(cancel_enable && cancel_next_needed)
@@ -389,8 +408,8 @@ module wr_sequencer #(
       request_slot       <= 5'd0;
       request_tap_noise  <= 16'd0;
     end else begin
-      period_start <= start_first_pass;
-      if (start_first_pass) begin
+      period_start <= window_complete;
+      if (window_complete) begin
         period_cycle <= 13'd0;
       end else if (period_cycle != 13'h1fff) begin
         period_cycle <= period_cycle + 13'd1;
@@ -400,8 +419,8 @@ module wr_sequencer #(
         job_request <= 1'b0;
       end
 
-      // A block without its live taps starts no period
-      if (start_first_pass) begin
+      // A block dropped for its taps or its output half still opens its period
+      if (window_complete) begin
         step           <= STEP_PLAN;
         period_block   <= window_block;
         cancel_block   <= lagged_block;
@@ -409,10 +428,12 @@ module wr_sequencer #(
         cancel_alive   <= cancel_enable && (FFT_POINTS_PER_CYCLE != 2 || !window_block[0]);
         cancel_state   <= CANCEL_NONE;
         latest_offset  <= 13'(LATEST_NO_TAPS);
-        job_request    <= 1'b1;
-        job_kind       <= JOB_FIRST;
-        job_block      <= window_block;
-        noise          <= hl_noise;
+        if (start_first_pass) begin
+          job_request <= 1'b1;
+          job_kind    <= JOB_FIRST;
+          job_block   <= window_block;
+          noise       <= hl_noise;
+        end
       end else begin
         if (drop_now) begin
           cancel_state <= CANCEL_NONE;
@@ -436,7 +457,7 @@ module wr_sequencer #(
 
           STEP_CANCEL_TAPS: begin
             if (request_free) begin
-              if (cancel_state != CANCEL_WAIT) begin
+              if (cancel_state != CANCEL_WAIT || drop_now) begin
                 step <= STEP_LIVE_NEXT_TAPS;
               end else if (hc_holds_cancel) begin
                 step <= STEP_CANCEL;
@@ -449,8 +470,7 @@ module wr_sequencer #(
                 request_tap_noise  <= place_noise[cancel_place];
                 step               <= STEP_CANCEL;
               end else begin
-                cancel_state <= CANCEL_NONE;
-                step         <= STEP_LIVE_NEXT_TAPS;
+                step <= STEP_LIVE_NEXT_TAPS;
               end
             end
           end
@@ -591,8 +611,11 @@ module wr_sequencer #(
       store_claimed  <= 1'b0;
       replay_release <= 1'b0;
       store_release  <= 1'b0;
+      pass_dropped   <= 1'b0;
       store_owner    <= OWNER_MAPPER;
     end else begin
+      pass_dropped <= drop_now;
+
       if (reference_now) begin
         replay_claimed <= 1'b1;
       end else if (replay_consumed) begin
@@ -718,7 +741,20 @@ module wr_sequencer #(
       output_cancel        <= 1'b0;
       output_block         <= 8'd0;
       sending_cancel       <= 1'b0;
+      first_half_unsent    <= 1'b0;
+      cancel_half_unsent   <= 1'b0;
     end else begin
+      if (start_first_pass) begin
+        first_half_unsent <= 1'b1;
+      end else if (first_half_sent) begin
+        first_half_unsent <= 1'b0;
+      end
+      if (reference_now) begin
+        cancel_half_unsent <= 1'b1;
+      end else if (output_done && sending_cancel) begin
+        cancel_half_unsent <= 1'b0;
+      end
+
       output_start <= start_first || start_cancel;
       if (start_first) begin
         output_cancel  <= 1'b0;
@@ -771,8 +807,8 @@ module wr_sequencer #(
       if (output_done && sending_cancel) begin
         cancel_done <= cancel_done + 16'd1;
       end
-      live_dropped_count <= live_dropped_count + 16'(live_dropped) + 16'(window_complete && !hl_holds_window);
-      cancel_dropped     <= cancel_dropped + 16'(drop_now || drop_missing_set);
+      live_dropped_count <= live_dropped_count + 16'(live_dropped) + 16'(window_complete && !start_first_pass);
+      cancel_dropped     <= cancel_dropped + 16'(drop_now);
       windows_discarded  <= windows_discarded + 16'(replay_discarded) + 16'(symbols_discarded);
       tap_errors         <= tap_errors + 16'(tap_error);
       output_late        <= output_late + 16'(late_count);

@@ -42,6 +42,8 @@ module seq_tb;
   logic symbols_ready = 1'b0;
   logic [7:0] symbols_block = 8'd0;
   logic store_release;
+  logic replay_malformed = 1'b0;
+  logic pass_dropped;
   logic store_available;
   logic [1:0] store_owner;
   logic regenerator_start;
@@ -104,8 +106,8 @@ module seq_tb;
     .config_lag (7'd40), .config_scrambling_init (18'd1),
     .config_needed, .configured, .enable, .cancel_enable, .scrambling_init,
     .live_beat, .live_beat_block, .window_request, .window_block, .window_complete, .live_dropped (1'b0), .window_allowed,
-    .expected_valid, .expected_cancel_block, .replay_ready, .replay_block, .replay_discarded (1'b0), .replay_release,
-    .symbols_ready, .symbols_block, .symbols_discarded (1'b0), .store_release, .store_available,
+    .expected_valid, .expected_cancel_block, .replay_ready, .replay_block, .replay_discarded (1'b0), .replay_malformed (replay_malformed), .replay_release,
+    .symbols_ready, .symbols_block, .symbols_discarded (1'b0), .symbols_malformed (1'b0), .store_release, .pass_dropped, .store_available,
     .store_owner, .regenerator_start, .regenerator_done,
     .place_valid, .place_slot, .place_noise, .place_written (4'b0), .tap_error (1'b0),
     .live_slot, .next_live_slot, .place_busy,
@@ -165,6 +167,7 @@ module seq_tb;
     replay_delay[4] = 100;
     replay_delay[5] = 2717;
     symbols_delay[5] = 2717;
+    replay_delay[7] = NEVER;
     stall_from[6] = 100;
     stall_length[6] = 1100;
   end
@@ -272,6 +275,7 @@ module seq_tb;
         symbols_block <= expected_cancel_block;
       end
     end
+    replay_malformed <= period_index == 7 && cycle == period_s[7] + 499;
     if (replay_release) replay_ready <= 1'b0;
     if (store_release) symbols_ready <= 1'b0;
   end
@@ -336,7 +340,13 @@ module seq_tb;
 
   // check the counter snapshot pulses
   int snapshots = 0;
+  int drop_pulses = 0;
+  int drop_cycle [PERIODS];
   always @(posedge clk) begin
+    if (pass_dropped) begin
+      drop_pulses++;
+      drop_cycle[period_index] = cycle - 1;
+    end
     if (counters_snapshot) begin
       snapshots++;
       if (cycle != boundary_cycle + 2) fail("snapshot not two cycles after the boundary beat");
@@ -379,21 +389,26 @@ module seq_tb;
     expect_equal("period 3 taps after the drop", tap_after_drop - period_s[3], 1676);
     expect_equal("cancel 4 start", cancel_reference[4] - period_s[4], FIRST_LENGTH);
     expect_equal("cancel 4 latency", cancel_beats[4] - cancel_reference[4], 1400);
+    // period 6: the stalled sink still holds pass 5's cancellation words when pass 6 could start
+    expect_equal("cancel 6 sent", cancel_beats[6], -1);
     expect_equal("cancel 5 latency from ready", cancel_beats[5] - (period_s[5] + 2717), 1400);
-    for (int k = 7; k < PERIODS; k++) begin
+    expect_equal("cancel 7 sent", cancel_beats[7], -1);
+    expect_equal("period 7 drop", drop_cycle[7] - period_s[7], 500);
+    for (int k = 8; k < PERIODS; k++) begin
       expect_equal($sformatf("cancel %0d latency", k), cancel_beats[k] - cancel_reference[k], 1400);
     end
 
     $display("checking counters");
     expect_equal("BLOCKS_DONE", int'(blocks_done), PERIODS);
-    expect_equal("CANCEL_DONE", int'(cancel_done), PERIODS - 2);
-    expect_equal("CANCEL_DROPPED", int'(cancel_dropped), 2);
+    expect_equal("CANCEL_DONE", int'(cancel_done), PERIODS - 4);
+    expect_equal("CANCEL_DROPPED", int'(cancel_dropped), 4);
+    expect_equal("pass_dropped pulses", drop_pulses, 4);
     expect_equal("LIVE_DROPPED", int'(live_dropped_count), 0);
     expect_equal("OUTPUT_LATE", int'(output_late), 1);
     expect_equal("ENGINE_CYCLES_MAX", int'(engine_cycles_max), FIRST_LENGTH + TAP_LENGTH + CANCEL_LENGTH);
     expect_equal("snapshots", snapshots, PERIODS);
     if (!expected_valid) fail("expected_valid low after the first period");
-    expect_equal("passes", passes_seen, 2 * PERIODS - 2);
+    expect_equal("passes", passes_seen, 2 * PERIODS - 4);
 
     if (errors == 0) $display("PASS seq_tb");
     else $display("FAIL seq_tb: %0d errors", errors);
