@@ -1,0 +1,117 @@
+# wakerobin-eq build
+
+PROJECT_DIR := $(CURDIR)
+BUILD_DIR ?= build
+FFT_POINTS_PER_CYCLE ?= 4
+PYTHON ?= /usr/bin/python3
+RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+THREADS ?= 8
+PICTURE ?= runs/placed.png
+
+# paths
+BUILD_ROOT := $(abspath $(BUILD_DIR))
+KIT_DIR := $(BUILD_ROOT)/kit
+ORFS_DIR := $(BUILD_ROOT)/orfs
+VARIANT := width$(FFT_POINTS_PER_CYCLE)
+SYNTH_NETLIST := $(ORFS_DIR)/results/sky130hd/wakerobin_eq/$(VARIANT)/1_2_yosys.v
+SYNTH_STAT := $(ORFS_DIR)/reports/sky130hd/wakerobin_eq/$(VARIANT)/synth_stat.txt
+ifeq ($(FFT_POINTS_PER_CYCLE),4)
+STAGE_DIR := $(BUILD_ROOT)
+else
+STAGE_DIR := $(BUILD_ROOT)/$(VARIANT)
+endif
+LOG_DIR := $(STAGE_DIR)/logs
+PLACED := $(STAGE_DIR)/detail_place.odb
+KIT_VIEWS := $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_SETTINGS := flow/settings.tcl flow/open.tcl
+CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+             $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+             $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
+
+.PHONY: all synth cells floorplan place flow-ci early check-floorplan picture test signoff model clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# SRAM views
+$(KIT_VIEWS): flow/kit_views.tcl
+	tclsh flow/kit_views.tcl $(KIT_DIR)
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+	@tclsh flow/count_cells.tcl $(SYNTH_STAT) $(FFT_POINTS_PER_CYCLE)
+
+# Yosys's ABC hangs where TMPDIR is long, so it gets a short one.
+$(SYNTH_NETLIST): $(RTL_FILES) $(KIT_VIEWS) flow/config.mk constraints/func.sdc constraints/common.sdc
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
+	  $(SYNTH_NETLIST)
+
+cells:
+	$(MAKE) synth FFT_POINTS_PER_CYCLE=4
+	$(MAKE) synth FFT_POINTS_PER_CYCLE=2
+
+# physical stages, each from the database before it
+define stage
+$(STAGE_DIR)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_SETTINGS)
+	@mkdir -p $(LOG_DIR)
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOG_DIR)/$(1).log flow/$(1).tcl
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage,macros,$(STAGE_DIR)/floorplan.odb))
+$(eval $(call stage,pins,$(STAGE_DIR)/macros.odb))
+$(eval $(call stage,pdn,$(STAGE_DIR)/pins.odb))
+$(eval $(call stage,taps,$(STAGE_DIR)/pdn.odb))
+$(eval $(call stage,scan_replace,$(STAGE_DIR)/taps.odb))
+$(eval $(call stage,global_place,$(STAGE_DIR)/scan_replace.odb))
+$(eval $(call stage,scan_stitch,$(STAGE_DIR)/global_place.odb))
+$(eval $(call stage,detail_place,$(STAGE_DIR)/scan_stitch.odb))
+
+floorplan: $(STAGE_DIR)/taps.odb
+
+place: $(PLACED)
+
+# The flow as CI runs it: through placement and scan stitching.
+flow-ci: $(PLACED)
+
+early: $(PLACED)
+	$(SIGNOFF) run signoff/wakerobin_eq.toml --early $(PLACED)
+
+# The check must pass on the placed design and fail on each bad case.
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	@for bad in tests/cases/floorplan_*.tcl; do \
+	  echo "check-floorplan: $$bad must fail"; \
+	  if CHECK_DB=$(PLACED) CHECK_CASE=$$bad $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl; then \
+	    echo "check-floorplan: $$bad passed the check"; exit 1; \
+	  fi; \
+	done
+
+# layout picture of the placed design
+picture: $(PLACED)
+	echo "read_db $(PLACED); write_def $(STAGE_DIR)/placed.def" | $(OPENROAD) -exit -no_init
+	klayout -zz -r flow/picture.py -rd def_path=$(STAGE_DIR)/placed.def \
+	  -rd lefs="$(CELL_LEFS)" -rd png=$(PICTURE) -rd pixels=1200
+
+test: check-floorplan
+	$(PYTHON) tests/model/run_model_tests.py
+	for script in tests/unit/run_*.sh tests/unit/seq_run.sh; do sh $$script || exit 1; done
+	sh tests/run_bench.sh
+
+signoff: $(PLACED)
+	$(SIGNOFF) run signoff/wakerobin_eq.toml
+
+model:
+	sh model/murphi/run.sh
+
+clean:
+	rm -rf $(STAGE_DIR)/*.odb $(STAGE_DIR)/*.def $(LOG_DIR) $(ORFS_DIR) $(KIT_DIR)

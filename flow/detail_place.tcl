@@ -1,0 +1,30 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] open.tcl]
+open_stage
+read_timing_views
+set_dont_use $dont_use_cells
+set_wire_estimates
+read_constraints $func_sdc
+check_constrained
+
+# Buffer long wires and fix slew, capacitance and fanout.
+estimate_parasitics -placement
+repair_design
+
+# Keep tie cells a site away from their neighbours, which some cells need
+# to stay clear of npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_design_area
+report_stage_timing
+save_stage
