@@ -50,7 +50,8 @@ module wr_regenerator (
     .gated_clk   (datapath_clk)
   );
 
-  // Count cycles from start
+  // Count cycles from start. A release before done abandons the window,
+  // so that no late write or code step reaches the next window.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       running <= 1'b0;
@@ -60,14 +61,15 @@ module wr_regenerator (
       running <= 1'b1;
       elapsed <= 9'd1;
       done    <= 1'b0;
+    end else if (release_done) begin
+      running <= 1'b0;
+      done    <= 1'b0;
     end else if (running) begin
       elapsed <= elapsed + 9'd1;
       if (elapsed == 9'(DONE_CYCLE - 1)) begin
         running <= 1'b0;
         done    <= 1'b1;
       end
-    end else if (release_done) begin
-      done <= 1'b0;
     end
   end
 
@@ -83,6 +85,8 @@ module wr_regenerator (
       reading     <= 1'b1;
       sample      <= '0;
       period_base <= 8'd15;
+    end else if (release_done) begin
+      reading <= 1'b0;
     end else if (reading) begin
       sample <= sample + 8'd1;
       if (sample[3:0] == 4'd15) begin
@@ -234,7 +238,7 @@ module wr_regenerator (
     if (!reset_n) begin
       writing <= 1'b0;
       chip    <= '0;
-    end else if (start) begin
+    end else if (start || release_done) begin
       writing <= 1'b0;
       chip    <= '0;
     end else if (running && elapsed == 9'(WRITE_CYCLE - 1)) begin

@@ -77,6 +77,103 @@ module streams_regenerator_tb;
     end
   end
 
+  task automatic run_case(input int t);
+    int start_cycle;
+    case_errors = 0;
+    for (int a = 0; a < 256; a++) begin
+      store[a] = symbols[t * 256 + a];
+      symbol_read[a] = 1'b0;
+    end
+
+    // position the code, then start
+    block           <= cases[t][7:0];
+    scrambling_init <= cases[t][25:8];
+    position        <= 1'b1;
+    @(posedge clk);
+    position <= 1'b0;
+    repeat (250) @(posedge clk);
+    if (!positioned) begin
+      $display("FAIL regenerator: scrambler not positioned");
+      case_errors++;
+    end
+    start  <= 1'b1;
+    active <= 1'b1;
+    @(posedge clk);
+    start_cycle = cycle - 1;
+    start <= 1'b0;
+
+    // done exactly 320 cycles after start
+    while (!done && cycle < start_cycle + 400) begin
+      @(posedge clk);
+    end
+    if (cycle != start_cycle + 320) begin
+      $display("FAIL regenerator: done %0d cycles after start, expected 320", cycle - start_cycle);
+      case_errors++;
+    end
+    active <= 1'b0;
+    repeat (5) @(posedge clk);
+    release_done <= 1'b1;
+    @(posedge clk);
+    release_done <= 1'b0;
+    @(posedge clk);
+    if (done) begin
+      $display("FAIL regenerator: done held after release");
+      case_errors++;
+    end
+
+    for (int a = 0; a < 256; a++) begin
+      if (store[a] !== chips[t * 256 + a]) begin
+        if (case_errors < 4) begin
+          $display("FAIL regenerator window %0d chip %0d: %08h, expected %08h",
+                   cases[t][7:0], a, store[a], chips[t * 256 + a]);
+        end
+        case_errors++;
+      end
+    end
+    if (case_errors == 0) begin
+      if (cases[t][31]) begin
+        $display("PASS regenerator window %0d, full-range symbols, done at start + 320", cases[t][7:0]);
+      end else begin
+        $display("PASS regenerator window %0d, mapper symbols, done at start + 320", cases[t][7:0]);
+      end
+    end
+    errors += case_errors;
+  endtask
+
+  // a release before done stops every access and the code steps
+  int steps = 0;
+
+  always @(posedge clk) begin
+    if (code_step) begin
+      steps <= steps + 1;
+    end
+  end
+
+  task automatic abandon_case;
+    int steps_at_release;
+    case_errors = 0;
+    start  <= 1'b1;
+    active <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+    repeat (100) @(posedge clk);
+    release_done <= 1'b1;
+    @(posedge clk);
+    release_done <= 1'b0;
+    active <= 1'b0;
+    steps_at_release = steps;
+    repeat (400) @(posedge clk);
+    if (done || steps != steps_at_release) begin
+      $display("FAIL regenerator: abandoned window went on (done %b, %0d more steps)",
+               done, steps - steps_at_release);
+      case_errors++;
+    end
+    if (case_errors == 0) begin
+      $display("PASS regenerator window abandoned by a release at start + 100");
+    end
+    errors += case_errors;
+  endtask
+
   initial begin
     $readmemh("build/unit/streams/regenerator/cases.hex", cases);
     $readmemh("build/unit/streams/regenerator/symbols.hex", symbols);
@@ -86,64 +183,10 @@ module streams_regenerator_tb;
     @(posedge clk);
 
     for (int t = 0; t < CASES; t++) begin
-      int start_cycle;
-      case_errors = 0;
-      for (int a = 0; a < 256; a++) begin
-        store[a] = symbols[t * 256 + a];
-        symbol_read[a] = 1'b0;
-      end
-
-      // position the code, then start
-      block           <= cases[t][7:0];
-      scrambling_init <= cases[t][25:8];
-      position        <= 1'b1;
-      @(posedge clk);
-      position <= 1'b0;
-      repeat (250) @(posedge clk);
-      if (!positioned) begin
-        $display("FAIL regenerator: scrambler not positioned");
-        case_errors++;
-      end
-      start  <= 1'b1;
-      active <= 1'b1;
-      @(posedge clk);
-      start_cycle = cycle - 1;
-      start <= 1'b0;
-
-      // done exactly 320 cycles after start
-      while (!done && cycle < start_cycle + 400) begin
-        @(posedge clk);
-      end
-      if (cycle != start_cycle + 320) begin
-        $display("FAIL regenerator: done %0d cycles after start, expected 320", cycle - start_cycle);
-        case_errors++;
-      end
-      active <= 1'b0;
-      repeat (5) @(posedge clk);
-      release_done <= 1'b1;
-      @(posedge clk);
-      release_done <= 1'b0;
-      @(posedge clk);
-      if (done) begin
-        $display("FAIL regenerator: done held after release");
-        case_errors++;
-      end
-
-      for (int a = 0; a < 256; a++) begin
-        if (store[a] !== chips[t * 256 + a]) begin
-          if (case_errors < 4) begin
-            $display("FAIL regenerator window %0d chip %0d: %08h, expected %08h",
-                     cases[t][7:0], a, store[a], chips[t * 256 + a]);
-          end
-          case_errors++;
-        end
-      end
-      if (case_errors == 0) begin
-        $display("PASS regenerator window %0d (%s), 256 chips, done at start + 320",
-                 cases[t][7:0], cases[t][31] ? "full-range symbols" : "mapper symbols");
-      end
-      errors += case_errors;
+      run_case(t);
     end
+    abandon_case();
+    run_case(0);
     $display("DONE regenerator errors %0d", errors);
     $finish;
   end
