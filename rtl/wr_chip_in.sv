@@ -144,16 +144,15 @@ module wr_chip_in (
       mismatch_next   = 1'b0;
       if (!seen_beat) begin
         framed_next = 1'b0;
-      end else if (boundary && framed && (chips != 8'(BLOCK_CHIPS) || s_chip_tuser != following_block)) begin
-        framed_next   = 1'b0;
-        framing_error = 1'b1;
       end else if (boundary) begin
+        // A short block or a skipped index restarts the framing with this block
+        framing_error    = framed && (chips != 8'(BLOCK_CHIPS) || s_chip_tuser != following_block);
         framed_next      = 1'b1;
         block_next       = s_chip_tuser;
         chips_next       = 8'd1;
-        window_open_next = framed;
+        window_open_next = framed && !framing_error;
         push             = 1'b1;
-        if (!framed) begin
+        if (!window_open_next) begin
           guard_start  = 1'b1;
           push_address = block_start;
         end

@@ -43,7 +43,6 @@ module wr_tap_in (
   logic [1:0] place;
   logic [4:0] slot;
   logic [1:0] claim_wait;
-  logic       newest_live;
   logic       newest_cancelled;
   logic       datapath_clk;
 
@@ -73,8 +72,9 @@ module wr_tap_in (
               && candidate_slot[q] != next_live_slot;
     end
 
-    // Same slot, then a free place, then the older one. A live set may only
-    // replace a place that holds neither the live slot nor the next.
+    // Same slot, then a free place. Then a cancelled set replaces the older
+    // set and a live set the first place that holds neither the live slot
+    // nor the next.
     choice_found = 1'b1;
     if (same != 2'b00) begin
       choice = same[1] && !same[0];
@@ -82,10 +82,8 @@ module wr_tap_in (
       choice = free[1] && !free[0];
     end else if (cancelled) begin
       choice = !newest_cancelled;
-    end else if (spare == 2'b11) begin
-      choice = !newest_live;
     end else if (spare != 2'b00) begin
-      choice = spare[1];
+      choice = spare[1] && !spare[0];
     end else begin
       choice       = 1'b0;
       choice_found = 1'b0;
@@ -105,7 +103,6 @@ module wr_tap_in (
       claim_wait       <= '0;
       place_valid      <= '0;
       place_written    <= '0;
-      newest_live      <= 1'b0;
       newest_cancelled <= 1'b0;
       tap_error        <= 1'b0;
       for (int q = 0; q < 4; q++) begin
@@ -149,8 +146,6 @@ module wr_tap_in (
               place_written[place] <= 1'b1;
               if (place[1]) begin
                 newest_cancelled <= place[0];
-              end else begin
-                newest_live <= place[0];
               end
             end else if (s_tap_tlast) begin
               state        <= HEAD;

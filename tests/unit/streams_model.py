@@ -159,20 +159,18 @@ def live_windows(beats, resets=()):
             previous = index
             continue
         if index != previous:
-            if framed and (chips != 192 or index != (previous + 1) % BLOCKS):
-                errors += 1
-                framed = False
-            elif framed:
+            if framed and chips == 192 and index == (previous + 1) % BLOCKS:
                 run_block += 1
-                block = index
-                chips = 0
             else:
+                # a short block or a skipped index restarts the framing here
+                errors += int(framed)
                 framed = True
                 run = []
                 run_block = 0
-                block = index
-                chips = 0
+            block = index
+            chips = 0
         elif framed and chips == 192:
+            # a long block is dropped up to the next boundary
             errors += 1
             framed = False
         if framed:
@@ -204,12 +202,9 @@ class TapPlaces:
         for q in places:
             if not self.valid[q]:
                 return q
-        older = places[1] if self.newest[cancelled] == places[0] else places[0]
         if cancelled:
-            return older
+            return places[1] if self.newest[True] == places[0] else places[0]
         spare = [q for q in places if self.slot[q] not in (live_slot, next_slot)]
-        if len(spare) == 2:
-            return older
         return spare[0] if spare else None
 
     def write(self, place, slot, complete):
