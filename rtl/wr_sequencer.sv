@@ -273,6 +273,7 @@ module wr_sequencer #(
   logic        first_half_unsent;
   logic        cancel_half_unsent;
   logic        first_half_sent;
+  logic        sending_cancel;
   logic        malformed;
   logic        half_drop;
 
@@ -706,7 +707,6 @@ module wr_sequencer #(
   logic       start_first;
   logic       start_cancel;
   logic [1:0] late_count;
-  logic       sending_cancel;
 
   assign output_free = !output_busy && !output_start;
 
