@@ -75,7 +75,6 @@ def regenerator(out, rng, broken):
 
 # window scenario kinds, shared by the LLR and replay benches
 FILL, DISCARD_COUNTED, DISCARD_SILENT, WAIT_THEN_FILL, HELD_THEN_FILL, RELEASE_MID = range(6)
-NO_TLAST = 511
 
 
 def window_scenarios(rng, beats):
@@ -111,8 +110,7 @@ def window_scenarios(rng, beats):
     return plan
 
 
-def stream_windows(out, rng, broken, beats, beat_word, expected_words, tlast_bit,
-                   expected_digits=8):
+def stream_windows(out, rng, broken, beats, beat_word, tlast_bit, expected_digits):
     headers = []
     stream = []
     expected = []
@@ -131,7 +129,7 @@ def stream_windows(out, rng, broken, beats, beat_word, expected_words, tlast_bit
             stream.append((tlast << tlast_bit) | data_word)
             words.append(payload)
         if kind in (FILL, WAIT_THEN_FILL, HELD_THEN_FILL):
-            expected += expected_words(words)
+            expected += words
     write_hex(os.path.join(out, "windows.hex"), headers, 12)
     write_hex(os.path.join(out, "beats.hex"), stream, (tlast_bit + 4) // 4)
     write_hex(os.path.join(out, "expected.hex"), corrupt(expected, broken), expected_digits)
@@ -155,7 +153,7 @@ def llr_beat(rng, index, beat_count):
 
 
 def soft_mapper(out, rng, broken):
-    windows = stream_windows(out, rng, broken, 240, llr_beat, lambda words: words, 64)
+    windows = stream_windows(out, rng, broken, 240, llr_beat, 64, 8)
     print(f"  soft mapper: {windows} windows")
 
 
@@ -191,9 +189,9 @@ def chip_in(out, rng, broken):
         summary.append((k << 8) | w)
         points += window
     write_hex(os.path.join(out, "live.hex"), live, 13)
-    write_hex(os.path.join(out, "live_windows.hex"), corrupt(summary, False), 8)
+    write_hex(os.path.join(out, "live_windows.hex"), summary, 8)
     write_hex(os.path.join(out, "live_points.hex"), corrupt(points, broken), 10)
-    count = stream_windows(out, rng, False, 256, replay_beat, lambda words: words, 48, 10)
+    count = stream_windows(out, rng, False, 256, replay_beat, 48, 10)
     print(f"  chip input: {len(beats)} live beats, {len(windows)} windows, "
           f"{errors} framing errors, {count} replayed windows")
 
