@@ -1,47 +1,47 @@
-#!/usr/bin/env bash
+#!/bin/sh
 # Stream unit tests
 
 set -u
 cd "$(dirname "$0")/../.."
 
 build=build/unit/streams
-generate_options=()
+mkdir -p "$build"
 
 # Flip one golden value per vector set with --corrupt, to see every simulation fail
+generate_option=""
 if [ "${1:-}" = "--corrupt" ]; then
-  generate_options+=(--corrupt)
+  generate_option="--corrupt"
 fi
-mkdir -p "$build"
 
 passed=0
 failed=0
-failures=()
+missed=""
 
 record() {
-  local name=$1 status=$2
-  if [ "$status" -eq 0 ]; then
+  if [ "$2" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name"
+    echo "PASS $1"
   else
     failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name"
+    missed="$missed
+  missed: $1"
+    echo "FAIL $1"
   fi
 }
 
-lint_flags=(--lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM)
 cells=tests/unit/streams_cells.sv
 
 # lint every unit alone
 lint_unit() {
-  local top=$1
+  top=$1
   shift
   echo "== lint $top"
-  verilator "${lint_flags[@]}" --top-module "$top" "$@" > "$build/lint_$top.log" 2>&1
-  local verilator_status=$?
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module "$top" "$@" \
+    > "$build/lint_$top.log" 2>&1
+  verilator_status=$?
   yosys -q -p "read_slang $*; hierarchy -top $top; proc; check -assert" \
     > "$build/yosys_$top.log" 2>&1
-  local yosys_status=$?
+  yosys_status=$?
   if [ $verilator_status -ne 0 ]; then
     cat "$build/lint_$top.log"
   fi
@@ -70,22 +70,22 @@ record "tanh table" $?
 # Simulate every unit against the golden model, first the RTL and then a
 # generic gate netlist from yosys, to catch a reading that differs.
 run_bench() {
-  local name=$1 unit=$2
+  name=$1
+  unit=$2
   shift 2
-  local top=streams_${unit}_tb
-  local work=$build/obj_${name// /_}
-  local log=$work.log
+  work=$build/obj_$(echo "$name" | tr ' ' '_')
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-      --top-module "$top" -Mdir "$work" -o sim \
-      "tests/unit/$top.sv" "$@" > "$work.build.log" 2>&1; then
+      --top-module "streams_${unit}_tb" -Mdir "$work" -o sim \
+      "tests/unit/streams_${unit}_tb.sv" "$@" > "$work.build.log" 2>&1; then
     tail -20 "$work.build.log"
     record "$name" 1
     return
   fi
-  timeout 600 "$work/sim" > "$log" 2>&1
-  local sim_status=$?
-  grep -E "^(PASS|FAIL)" "$log" | head -40
-  if [ $sim_status -eq 0 ] && grep -q "^DONE .* errors 0$" "$log" && ! grep -q "^FAIL" "$log"; then
+  timeout 600 "$work/sim" > "$work.log" 2>&1
+  sim_status=$?
+  grep -E "^(PASS|FAIL)" "$work.log" | head -40
+  if [ $sim_status -eq 0 ] && grep -q "^DONE .* errors 0$" "$work.log" \
+      && ! grep -q "^FAIL" "$work.log"; then
     record "$name" 0
   else
     record "$name" 1
@@ -94,17 +94,19 @@ run_bench() {
 
 # simulate UNIT MODULE "BENCH_FILES" RTL_FILES...
 simulate() {
-  local unit=$1 module=$2 bench_files=$3
+  unit=$1
+  module=$2
+  bench_files=$3
   shift 3
   echo "== simulate $unit"
-  if ! python3 tests/unit/streams_gen.py "$unit" --out "$build/$unit" "${generate_options[@]}"; then
+  if ! python3 tests/unit/streams_gen.py "$unit" --out "$build/$unit" $generate_option; then
     record "simulate $unit" 1
     return
   fi
   run_bench "simulate $unit" "$unit" $bench_files "$@"
 
   echo "== simulate $unit netlist"
-  local netlist=$build/netlist_$module.v
+  netlist=$build/netlist_$module.v
   if ! yosys -q -l "$build/netlist_$module.log" -p "read_slang $*; hierarchy -top $module;
       synth -top $module -flatten; write_verilog -noattr $netlist" > /dev/null; then
     record "simulate $unit netlist" 1
@@ -122,8 +124,5 @@ simulate chip_in wr_chip_in "" rtl/wr_chip_in.sv
 simulate tap_in wr_tap_in "" rtl/wr_tap_in.sv rtl/wr_clock_gate.sv $cells
 
 echo
-echo "streams unit tests: $passed passed, $failed failed"
-for name in "${failures[@]}"; do
-  echo "  missed: $name"
-done
+echo "streams unit tests: $passed passed, $failed failed$missed"
 [ "$failed" -eq 0 ]
