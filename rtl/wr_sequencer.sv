@@ -43,7 +43,6 @@ module wr_sequencer #(
   input  logic        symbols_discarded,
   input  logic        symbols_malformed,
   output logic        store_release,
-  output logic        pass_dropped,
   output logic        store_available,
   output logic [1:0]  store_owner,
   output logic        regenerator_start,
@@ -612,24 +611,23 @@ module wr_sequencer #(
       store_claimed  <= 1'b0;
       replay_release <= 1'b0;
       store_release  <= 1'b0;
-      pass_dropped   <= 1'b0;
       store_owner    <= OWNER_MAPPER;
     end else begin
-      pass_dropped <= drop_now;
 
       if (reference_now) begin
         replay_claimed <= 1'b1;
       end else if (replay_consumed) begin
         replay_claimed <= 1'b0;
       end
-      replay_release <= replay_consumed || replay_stale;
+      // Free the dropped pass's window too, a window being received is taken through its tlast
+      replay_release <= replay_consumed || replay_stale || drop_now;
 
       if (reference_now) begin
         store_claimed <= 1'b1;
       end else if (symbols_consumed) begin
         store_claimed <= 1'b0;
       end
-      store_release <= symbols_consumed || symbols_stale;
+      store_release <= symbols_consumed || symbols_stale || drop_now;
 
       case (store_owner)
         OWNER_MAPPER: begin

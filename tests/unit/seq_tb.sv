@@ -43,7 +43,6 @@ module seq_tb;
   logic [7:0] symbols_block = 8'd0;
   logic store_release;
   logic replay_malformed = 1'b0;
-  logic pass_dropped;
   logic store_available;
   logic [1:0] store_owner;
   logic regenerator_start;
@@ -107,7 +106,7 @@ module seq_tb;
     .config_needed, .configured, .enable, .cancel_enable, .scrambling_init,
     .live_beat, .live_beat_block, .window_request, .window_block, .window_complete, .live_dropped (1'b0), .window_allowed,
     .expected_valid, .expected_cancel_block, .replay_ready, .replay_block, .replay_discarded (1'b0), .replay_malformed (replay_malformed), .replay_release,
-    .symbols_ready, .symbols_block, .symbols_discarded (1'b0), .symbols_malformed (1'b0), .store_release, .pass_dropped, .store_available,
+    .symbols_ready, .symbols_block, .symbols_discarded (1'b0), .symbols_malformed (1'b0), .store_release, .store_available,
     .store_owner, .regenerator_start, .regenerator_done,
     .place_valid, .place_slot, .place_noise, .place_written (4'b0), .tap_error (1'b0),
     .live_slot, .next_live_slot, .place_busy,
@@ -343,9 +342,9 @@ module seq_tb;
   int drop_pulses = 0;
   int drop_cycle [PERIODS];
   always @(posedge clk) begin
-    if (pass_dropped) begin
+    if (u_sequencer.drop_now) begin
       drop_pulses++;
-      drop_cycle[period_index] = cycle - 1;
+      drop_cycle[period_index] = cycle;
     end
     if (counters_snapshot) begin
       snapshots++;
@@ -402,7 +401,7 @@ module seq_tb;
     expect_equal("BLOCKS_DONE", int'(blocks_done), PERIODS);
     expect_equal("CANCEL_DONE", int'(cancel_done), PERIODS - 4);
     expect_equal("CANCEL_DROPPED", int'(cancel_dropped), 4);
-    expect_equal("pass_dropped pulses", drop_pulses, 4);
+    expect_equal("drops", drop_pulses, 4);
     expect_equal("LIVE_DROPPED", int'(live_dropped_count), 0);
     expect_equal("OUTPUT_LATE", int'(output_late), 1);
     expect_equal("ENGINE_CYCLES_MAX", int'(engine_cycles_max), FIRST_LENGTH + TAP_LENGTH + CANCEL_LENGTH);
