@@ -619,7 +619,7 @@ module wr_sequencer #(
       end else if (replay_consumed) begin
         replay_claimed <= 1'b0;
       end
-      // Free the dropped pass's window too, a window being received is taken through its tlast
+      // Free a dropped pass's windows too. A window still being received is then taken through its tlast.
       replay_release <= replay_consumed || replay_stale || drop_now;
 
       if (reference_now) begin
@@ -694,7 +694,7 @@ module wr_sequencer #(
     end
   end
 
-  // Start passes on eq_out in timer order; a pass that finds it busy waits and is counted late
+  // Start passes on eq_out in timer order. A pass that finds it busy waits and is counted late.
 
   logic       first_pending;
   logic [7:0] first_pending_block;
