@@ -66,7 +66,7 @@ fails the run. A pass cut by a core reset is not counted.
 The bench measures both latencies itself. The first-pass latency is counted
 from the cycle in which chip 31 of block ``w + 1`` is accepted. The
 cancellation latency is counted from the revision A reference cycle, the
-latest of ``S + 1060``, the replayed window's last beat plus 3 and the LLR
+latest of ``S + 1062``, the replayed window's last beat plus 3 and the LLR
 window's last beat plus 8, where ``S`` is the cycle after the last live chip
 of window ``w + LAG``. Every pass must match ``case.hex`` words 20 and 21
 exactly (1,100 and 1,400).
@@ -151,7 +151,7 @@ Runs
 
 In ``late`` the bench chooses two required cancellation passes in periods
 without tap transforms and holds back the last beat of each one's LLR window.
-The first is accepted 8 cycles before ``S + 2719``, so its pass must start
+The first is accepted 8 cycles before ``S + 2717``, so its pass must start
 there. The second is accepted one cycle later, so its pass must be dropped,
 and the expected ``CANCEL_DONE`` and ``CANCEL_DROPPED`` are corrected by one.
 
