@@ -13,6 +13,7 @@ module wakerobin_eq_tb;
   localparam int WINDOW_LAST_CHIP = 31;
   localparam int FIRST_PASS_CYCLES = 1062;
   localparam int CANCEL_PASS_CYCLES = 1392;
+  localparam int TAP_JOB_CYCLES = 522;
   localparam int CHIP_MARGIN_CYCLES = 16;
   localparam int LATEST_OFFSET = BLOCK_CYCLES - CHIP_MARGIN_CYCLES - CANCEL_PASS_CYCLES;
   localparam int REPLAY_READY_DELAY = 3;
@@ -255,6 +256,9 @@ module wakerobin_eq_tb;
   bit llr_ready_valid [FRAME_BLOCKS];
   logic [7:0] chip_run_block = '0;
   bit chip_run_valid = 1'b0;
+  int blocks_since_reset = 0;
+  int cancel_slot = -1;
+  int period_tap_cycles [FRAME_BLOCKS];
   int chip_run_count = 0;
   int live_boundaries = 0;
   longint last_boundary_cycle = 0;
@@ -438,32 +442,54 @@ module wakerobin_eq_tb;
   always @(posedge core_clk) begin : chip_source
     int next;
     int count;
+    int blocks;
+    int window;
+    int slot;
     int bound;
     bit offer;
     bit moved;
     moved = s_chip_tvalid && s_chip_tready;
     next = chip_next + (moved ? 1 : 0);
 
-    // Record chip 31 of block w + 1, which completes window w
+    // Record chip 31 of block w + 1, which completes window w. After a reset the
+    // first beat is no boundary, so the first window is the block after the next one.
     if (moved) begin
       count = chip_run_count;
+      blocks = blocks_since_reset;
       if (!chip_run_valid || s_chip_tuser != chip_run_block) begin
         count = 0;
+        blocks++;
         live_boundaries <= live_boundaries + 1;
         last_boundary_cycle <= core_cycle;
       end
-      if (count == WINDOW_LAST_CHIP) begin
-        window_accept_cycle[block_add(int'(s_chip_tuser), -1)] <= core_cycle;
-        window_accept_valid[block_add(int'(s_chip_tuser), -1)] <= 1'b1;
+      if (count == WINDOW_LAST_CHIP && blocks >= 3) begin
+        window = block_add(int'(s_chip_tuser), -1);
+        window_accept_cycle[window] <= core_cycle;
+        window_accept_valid[window] <= 1'b1;
+
+        // Follow the slot in HC: a pass whose slot is missing has the cancelled tap transforms first
+        if (case_word[CASE_CONTROL][1]) begin
+          slot = cancel_slot;
+          period_tap_cycles[window] <= slot != slot_of(block_add(window, -lag_blocks)) ? TAP_JOB_CYCLES : 0;
+          slot = slot_of(block_add(window, -lag_blocks));
+          if (starts_slot(block_add(window, 1 - lag_blocks))) begin
+            slot = slot_of(block_add(window, 1 - lag_blocks));
+          end
+          cancel_slot <= slot;
+        end
       end
       chip_run_block <= s_chip_tuser;
       chip_run_valid <= 1'b1;
       chip_run_count <= count + 1;
+      blocks_since_reset <= blocks;
     end
     if (!core_rst_n) begin
       for (int block = 0; block < FRAME_BLOCKS; block++) begin
         window_accept_valid[block] <= 1'b0;
       end
+      chip_run_valid <= 1'b0;
+      blocks_since_reset <= 0;
+      cancel_slot <= -1;
     end
 
     // Offer beat k from T0 + floor(k * 4125 / 192), or at once when it is overdue
@@ -731,7 +757,7 @@ module wakerobin_eq_tb;
                                replay_ready_valid[block], llr_ready_valid[block]));
         return;
       end
-      reference = window_accept_cycle[live_block] + 1 + FIRST_PASS_CYCLES;
+      reference = window_accept_cycle[live_block] + 1 + FIRST_PASS_CYCLES + period_tap_cycles[live_block];
       if (replay_ready_cycle[block] > reference) begin
         reference = replay_ready_cycle[block];
       end
@@ -740,12 +766,14 @@ module wakerobin_eq_tb;
       end
       latency = int'(core_cycle - reference);
       if (latency != int'(case_word[CASE_CANCEL_LATENCY])) begin
-        report_error($sformatf("pass %s first beat %0d cycles after its reference cycle %0d (S %0d, replay %0d, llr %0d), expected %0d",
+        report_error($sformatf("pass %s first beat %0d cycles after its reference cycle %0d (S %0d, taps %0d, replay %0d, llr %0d), expected %0d",
                                pass_name(key), latency, reference, window_accept_cycle[live_block] + 1,
-                               replay_ready_cycle[block], llr_ready_cycle[block], case_word[CASE_CANCEL_LATENCY]));
+                               period_tap_cycles[live_block], replay_ready_cycle[block], llr_ready_cycle[block],
+                               case_word[CASE_CANCEL_LATENCY]));
       end
       for (int slot = 0; slot < 2; slot++) begin
-        if (block == hold_block[slot] && reference != window_accept_cycle[live_block] + 1 + LATEST_OFFSET) begin
+        if (block == hold_block[slot]
+            && reference != window_accept_cycle[live_block] + 1 + LATEST_OFFSET - period_tap_cycles[live_block]) begin
           report_error($sformatf("pass %s placed at the latest reference cycle but its reference is %0d", pass_name(key), reference));
         end
       end
@@ -877,7 +905,8 @@ module wakerobin_eq_tb;
       if (hold_block[slot] >= 0 && hold_target[slot] == 0) begin
         live_block = block_add(hold_block[slot], lag_blocks);
         if (window_accept_valid[live_block] && window_accept_cycle[live_block] > stream_start_cycle) begin
-          hold_target[slot] <= window_accept_cycle[live_block] + 1 + LATEST_OFFSET - LLR_READY_DELAY + slot;
+          hold_target[slot] <= window_accept_cycle[live_block] + 1 + LATEST_OFFSET - period_tap_cycles[live_block]
+                               - LLR_READY_DELAY + slot;
         end
       end
     end
