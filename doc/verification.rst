@@ -89,7 +89,7 @@ all ones and patterns and reads them back, and checks that an address above
 0x03C, a write to a read-only register and an ``ahb_hsize`` other than 2 get
 ERROR and change nothing. At the end it reads the counters and
 ``ENGINE_CYCLES_MAX`` against ``case.hex`` (0xFFFFFFFF is not checked),
-expects ``OUTPUT_LATE`` at 0 and ``STATUS`` at 0x4, and checks that every
+expects ``OUTPUT_LATE`` at 0 (1 in ``stalls``) and ``STATUS`` at 0x4, and checks that every
 counter that moved has set its ``IRQ_STATUS`` bit, that ``ahb_irq`` follows
 ``IRQ_ENABLE`` and that a write of ones clears the bits.
 
@@ -109,8 +109,8 @@ Runs
      - Block period, Latency
      - R1, R5, R7, R12, R14
    * - ``stalls``
-     - random ``m_eq`` back-pressure and source gaps leave both latencies unchanged
-     - Latency, Output
+     - random ``m_eq`` back-pressure and source gaps leave both latencies unchanged, and a long sink stall drops the next period's passes
+     - Latency, Output, Ownership rules
      - R5, R14
    * - ``late``
      - late and missing windows and a short tap set; an LLR window placed so that its reference cycle is the latest one keeps its pass, and one placed a cycle later loses it
@@ -154,6 +154,13 @@ without tap transforms and holds back the last beat of each one's LLR window.
 The first is accepted 8 cycles before ``S + 2717``, so its pass must start
 there. The second is accepted one cycle later, so its pass must be dropped,
 and the expected ``CANCEL_DONE`` and ``CANCEL_DROPPED`` are corrected by one.
+
+In ``stalls`` the sink also holds ``m_eq_tready`` low for 4,500 cycles from
+the first beat of the second first pass. The cancellation pass of that period
+must follow the stalled pass within 16 cycles and is counted in
+``OUTPUT_LATE``. Both passes of the next period find their half of the reorder
+buffer still full, so they must be dropped and counted in ``LIVE_DROPPED`` and
+``CANCEL_DROPPED``.
 
 In ``config`` the bench first measures how long ``STATUS.CONFIG_BUSY`` stays
 high after a ``LAG`` write. For each offset up to that length plus 3 cycles it

@@ -22,6 +22,8 @@ module wakerobin_eq_tb;
   localparam int CHIP_WAIT_MAX_AFTER_RESET = 660;
   localparam int TAP_WAIT_MAX = 55000;
   localparam int PASS_BEATS = 192;
+  localparam int SINK_STALL_CYCLES = 4500;
+  localparam int WAITING_PASS_GAP = 16;
   localparam int TAP_SET_BEATS = 129;
   localparam int RESET_CYCLES = 4;
   localparam real HCLK_PERIOD_NS = 20.0;
@@ -224,6 +226,12 @@ module wakerobin_eq_tb;
   bit pass_forbidden [PASSES_MAX];
   bit pass_started [PASSES_MAX];
   bit pass_complete [PASSES_MAX];
+  logic [31:0] expected_output_late = 0;
+
+  // long sink stall
+  int stall_block = -1;
+  int waiting_block = -1;
+  longint last_pass_end = 0;
 
   // stream control
   bit streams_on = 1'b0;
@@ -700,6 +708,13 @@ module wakerobin_eq_tb;
     end
 
     m_eq_tready <= stall_percent == 0 ? 1'b1 : !chance(stall_percent);
+
+    // Hold the sink for 4,500 cycles from the first beat of one first pass
+    if (stall_block >= 0 && window_accept_valid[stall_block]
+        && core_cycle + 1 >= window_accept_cycle[stall_block] + case_word[CASE_FIRST_LATENCY]
+        && core_cycle + 1 < window_accept_cycle[stall_block] + case_word[CASE_FIRST_LATENCY] + SINK_STALL_CYCLES) begin
+      m_eq_tready <= 1'b0;
+    end
   end
 
   // First beat of a pass: find its entry and check the latency
@@ -765,6 +780,17 @@ module wakerobin_eq_tb;
         reference = llr_ready_cycle[block];
       end
       latency = int'(core_cycle - reference);
+      pass_latency = latency;
+
+      // A pass whose timer expired while the stalled pass was still going out follows it
+      if (block == waiting_block) begin
+        if (latency <= int'(case_word[CASE_CANCEL_LATENCY]) || core_cycle - last_pass_end > WAITING_PASS_GAP) begin
+          report_error($sformatf("pass %s started %0d cycles after the stalled pass ended, latency %0d",
+                                 pass_name(key), core_cycle - last_pass_end, latency));
+        end
+        note($sformatf("OUTPUT pass %s waited for the stalled sink, latency %0d", pass_name(key), latency));
+        return;
+      end
       if (latency != int'(case_word[CASE_CANCEL_LATENCY])) begin
         report_error($sformatf("pass %s first beat %0d cycles after its reference cycle %0d (S %0d, taps %0d, replay %0d, llr %0d), expected %0d",
                                pass_name(key), latency, reference, window_accept_cycle[live_block] + 1,
@@ -805,6 +831,7 @@ module wakerobin_eq_tb;
     end
     if (beat == PASS_BEATS - 1) begin
       in_pass = 1'b0;
+      last_pass_end = core_cycle;
       if (pass_entry >= 0) begin
         pass_complete[pass_entry] = 1'b1;
       end
@@ -888,6 +915,57 @@ module wakerobin_eq_tb;
     note($sformatf("LATE LLR window of block %0d ready at the latest reference cycle, block %0d one cycle later",
                    hold_block[0], hold_block[1]));
   endtask
+
+  // Stall the sink on the second first pass; both passes of the next period then find
+  // their reorder-buffer half still full and are dropped
+  task automatic place_sink_stall();
+    int found;
+    int first_entry;
+    int next_entry;
+    int cancel_entry;
+    int waiting_entry;
+    found = 0;
+    for (int entry = 0; entry < pass_count && found < 2; entry++) begin
+      if (!pass_mem[entry][8] && pass_mem[entry][9]) begin
+        stall_block = int'(pass_mem[entry][7:0]);
+        found++;
+      end
+    end
+    next_entry = find_entry({1'b0, 8'(block_add(stall_block, 1))});
+    cancel_entry = find_entry({1'b1, 8'(block_add(stall_block, 1 - lag_blocks))});
+    waiting_entry = find_entry({1'b1, 8'(block_add(stall_block, -lag_blocks))});
+    if (found < 2 || next_entry < 0 || cancel_entry < 0 || waiting_entry < 0) begin
+      fail_now("stalls: the case has no three periods of passes for the sink stall");
+    end
+    waiting_block = block_add(stall_block, -lag_blocks);
+    foreach (expected_counter[index]) begin
+      if (expected_counter[index] == NOT_CHECKED) begin
+        continue;
+      end
+      if (index == CASE_BLOCKS_DONE || index == CASE_CANCEL_DONE) begin
+        expected_counter[index] -= 1;
+      end
+      if (index == CASE_LIVE_DROPPED || index == CASE_CANCEL_DROPPED) begin
+        expected_counter[index] += 1;
+      end
+    end
+    pass_required[next_entry] = 1'b0;
+    pass_forbidden[next_entry] = 1'b1;
+    pass_required[cancel_entry] = 1'b0;
+    pass_forbidden[cancel_entry] = 1'b1;
+    expected_output_late = 1;
+    note($sformatf("STALL m_eq held for %0d cycles from pass %0d first, so passes %0d first and %0d cancel are dropped",
+                   SINK_STALL_CYCLES, stall_block, block_add(stall_block, 1), block_add(stall_block, 1 - lag_blocks)));
+  endtask
+
+  function automatic int find_entry(input logic [8:0] key);
+    for (int entry = 0; entry < pass_count; entry++) begin
+      if (pass_mem[entry][8:0] == key && pass_mem[entry][9]) begin
+        return entry;
+      end
+    end
+    return -1;
+  endfunction
 
   function automatic int hold_pass_entry(input int slot);
     for (int entry = 0; entry < pass_count; entry++) begin
@@ -1506,7 +1584,7 @@ module wakerobin_eq_tb;
         note($sformatf("COUNTER %03h %0d, expected %0d", address, data, expected_counter[index]));
       end
     end
-    register_check(REG_OUTPUT_LATE, 32'd0, "OUTPUT_LATE");
+    register_check(REG_OUTPUT_LATE, expected_output_late, "OUTPUT_LATE");
     register_read(REG_STATUS, data);
     if (data[2:0] != STATUS_READY) begin
       report_error($sformatf("STATUS reads %08h at the end", data));
@@ -1524,6 +1602,9 @@ module wakerobin_eq_tb;
       if (expected == 0 && !reset_run && irq_status[bit_index]) begin
         report_error($sformatf("IRQ_STATUS %02h sets bit %0d for a counter that stayed 0", irq_status, bit_index));
       end
+    end
+    if (expected_output_late != 0 && !irq_status[4]) begin
+      report_error($sformatf("IRQ_STATUS %02h misses bit 4 for OUTPUT_LATE", irq_status));
     end
     if (ahb_irq != (irq_status[4:0] != 0)) begin
       report_error($sformatf("ahb_irq %0d with IRQ_STATUS %02h and all enabled", ahb_irq, irq_status));
@@ -1598,6 +1679,9 @@ module wakerobin_eq_tb;
     load_case();
     if (test_name == "late") begin
       place_late_windows();
+    end
+    if (test_name == "stalls") begin
+      place_sink_stall();
     end
 
     // Release hclk reset first, then the core
