@@ -16,7 +16,8 @@ Running the bench
 project root with ``+period_ns=12.121`` added last. It prints one line per
 run and ends with the number of runs passed and failed. A run passes when its
 last line is ``BENCH PASS``. The kit's SRAM models print every access, so the
-script builds against copies with ``VERBOSE`` set to 0.
+script builds against copies with ``VERBOSE`` set to 0 to keep the logs small.
+All twelve runs take about 3 seconds after a build of about 20 seconds.
 
 You can add these plusargs to a run:
 

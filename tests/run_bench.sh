@@ -8,7 +8,7 @@ kit=$PDK_ROOT/sky130A/libs.ref
 period_ns=12.121
 mkdir -p $build/models
 
-# Quiet the kit's SRAM models, which print every access and would dominate the run time
+# Quiet the kit's SRAM models, which print every access and fill tens of megabytes of log per run
 for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
   sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $kit/sky130_sram_macros/verilog/$macro.v > $build/models/$macro.v
 done
