@@ -284,7 +284,6 @@ module wakerobin_eq_tb;
   int pass_entry = -1;
   int pass_beat = 0;
   logic [8:0] pass_key = '0;
-  longint pass_start_cycle = 0;
   int pass_latency = 0;
   bit held_beat = 1'b0;
   logic [41:0] held_word = '0;
@@ -670,7 +669,6 @@ module wakerobin_eq_tb;
   // m_eq sink, protocol and pass checker
   always @(posedge core_clk) begin : eq_sink
     logic [41:0] word;
-    logic [43:0] expected;
     bit moved;
     moved = m_eq_tvalid && m_eq_tready;
     word = {m_eq_tlast, m_eq_tuser, m_eq_tdata};
@@ -743,7 +741,6 @@ module wakerobin_eq_tb;
     in_pass = 1'b1;
     pass_key = key;
     pass_beat = 0;
-    pass_start_cycle = core_cycle;
     passes_since_reset <= passes_since_reset + 1;
 
     // First pass from its last live chip, cancellation from its reference cycle
@@ -1551,7 +1548,6 @@ module wakerobin_eq_tb;
     logic [31:0] data;
     logic [31:0] irq_status;
     logic [31:0] engine_cycles;
-    logic [4:0] irq_expected;
     bit reset_run;
     int missing;
     missing = 0;
