@@ -16,11 +16,12 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 export ADDITIONAL_LIBS = $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
                          $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-# Keep module names on cells, map adders as plain logic and let ABC's
-# area script, which maps for delay, see every adder: the stock adder map
-# gives ripple chains that miss the clock at the slow corner.
+# Keep module names on cells. Multipliers are Booth-encoded with their
+# compressor trees mapped to fa cells, and final adders stay Kogge-Stone
+# (flow/synth.tcl). Without the adder map the design had 149,000 cells; with
+# the stock full-adder extraction every final adder became a ripple chain.
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -booth
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export ABC_AREA = 1
-export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 12121
