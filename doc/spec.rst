@@ -144,9 +144,12 @@ first 64 outputs are in the reorder buffer by then. The other 128 are copied
 from the banks in the 128 cycles after the inverse transform, ahead of the
 reader. A cancellation pass ends 1,392 cycles after its start.
 
-In revision A the reference cycle is the pass start, which is the first cycle
-in which all of the following hold: the first pass is done (``S + 1062``), the
-replayed window is ready, and the window's soft symbols are ready. In
+In revision A the reference cycle is the first cycle in which all of the
+following hold: the engine is free after the first pass (``S + 1062``) and
+after any cancelled tap transforms that must run before the pass (522 cycles
+more), the replayed window is ready, and the window's soft symbols are ready.
+The pass starts in that cycle when the engine has just finished a job, and one
+cycle later when it was idle, because the job request is registered. In
 revision B the pass starts without the soft symbols, only the regenerator and
 the regenerated transform wait for them, and the reference cycle is the later
 of the pass start and the cycle the symbols are ready. In both revisions the
@@ -500,6 +503,8 @@ starting exactly at the timer. ``m_eq_tuser`` gives the block index, with bit
 8 set for a cancellation pass, and ``m_eq_tlast`` marks beat 191. If the sink
 holds ``m_eq_tready`` low so long that the previous pass has not finished at
 the next pass's timer, the new pass waits and ``OUTPUT_LATE`` is counted.
+Its first beat is then offered 6 cycles after the previous pass's last beat
+has moved.
 
 Streams
 -------
