@@ -35,7 +35,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place flow-ci early check-floorplan picture test signoff model clean
+.PHONY: all synth cells floorplan place report flow-ci early check-floorplan picture test signoff model clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,7 +49,7 @@ synth: $(SYNTH_NETLIST)
 	@tclsh flow/count_cells.tcl $(SYNTH_STAT) $(FFT_POINTS_PER_CYCLE)
 
 # Yosys's ABC hangs where TMPDIR is long, so it gets a short one.
-$(SYNTH_NETLIST): $(RTL_FILES) $(KIT_VIEWS) flow/config.mk constraints/func.sdc constraints/common.sdc
+$(SYNTH_NETLIST): $(RTL_FILES) $(KIT_VIEWS) flow/config.mk $(wildcard flow/synth.tcl) constraints/func.sdc constraints/common.sdc
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	  WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
 	  $(SYNTH_NETLIST)
@@ -79,6 +79,13 @@ $(eval $(call stage,detail_place,$(STAGE_DIR)/scan_stitch.odb))
 floorplan: $(STAGE_DIR)/taps.odb
 
 place: $(PLACED)
+
+# placed timing in both modes
+report: $(PLACED)
+	for mode in func shift; do \
+	  MODE=$$mode STAGE_INPUT=$(PLACED) STAGE_OUTPUT=$(STAGE_DIR)/report_$$mode \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/report_$$mode.log flow/report_timing.tcl || exit 1; \
+	done
 
 # The flow as CI runs it: through placement and scan stitching.
 flow-ci: $(PLACED)

@@ -9,9 +9,12 @@ read_constraints $func_sdc
 check_constrained
 
 buffer_ports
-# The macros block met1 to met4, so the placer's congestion estimate counts
-# every tile over them as full and the routability mode only spreads cells.
-global_placement -timing_driven -density $place_density
+# Place by wire length alone. The macros block met1 to met4, so the
+# congestion estimate counts every tile over them as full and the
+# routability mode only spreads cells. The timing mode's rebuffering did not
+# finish in 20 minutes on the full netlist; the detailed placement stage
+# repairs the design instead.
+global_placement -density $place_density
 
 report_stage_timing
 save_stage
