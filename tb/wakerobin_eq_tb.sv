@@ -28,6 +28,11 @@ module wakerobin_eq_tb;
   localparam int RESET_CYCLES = 4;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam int ERROR_LIMIT = 12;
+  localparam int PAUSE_AFTER_DROP = 16;
+  localparam int MALFORMED_BEATS = 100;
+  localparam int PAUSED_LLR_BEAT = 120;
+  localparam int WRITE_CHIP = 100;
+  localparam int COPY_CYCLES = 400;
 
   // case file sizes
   localparam int CASE_WORDS = 22;
@@ -255,6 +260,21 @@ module wakerobin_eq_tb;
   longint hold_target [2] = '{0, 0};
   longint hold_accept [2] = '{0, 0};
 
+  // window faults and register writes in mid-traffic
+  int first_window = 0;
+  int malformed_block = -1;
+  int paused_window = -1;
+  int paused_beat = 0;
+  longint pause_release = 0;
+  bit pause_seen = 1'b0;
+  int cancel_off_block = -1;
+  int lag_rewrite_block = -1;
+  int tap_burst_beat = -1;
+
+  // junk on the input ports while tvalid is low
+  logic [63:0] junk_state = 64'h0123_4567_89AB_CDEF;
+  logic [67:0] junk_word;
+
   // observations
   longint window_accept_cycle [FRAME_BLOCKS];
   bit window_accept_valid [FRAME_BLOCKS];
@@ -277,7 +297,7 @@ module wakerobin_eq_tb;
   int passes_since_reset = 0;
   bit core_started = 1'b0;
   bit bus_started = 1'b0;
-  bit reset_events_done = 1'b1;
+  bit events_done = 1'b1;
 
   // output pass state
   bit in_pass = 1'b0;
@@ -435,6 +455,18 @@ module wakerobin_eq_tb;
     hclk_cycle <= hclk_cycle + 1;
   end
 
+  // Change the junk every cycle, from its own generator so the seeded stalls and gaps stay as they were
+  always @(posedge core_clk) begin : junk_source
+    logic [63:0] state;
+    state = junk_state;
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    junk_state <= state;
+  end
+
+  assign junk_word = {junk_state[63:60], junk_state};
+
   // watchdog
   always @(posedge core_clk) begin
     if (core_cycle > watchdog_limit) begin
@@ -474,8 +506,9 @@ module wakerobin_eq_tb;
         window_accept_cycle[window] <= core_cycle;
         window_accept_valid[window] <= 1'b1;
 
-        // Follow the slot in HC: a pass whose slot is missing has the cancelled tap transforms first
-        if (case_word[CASE_CONTROL][1]) begin
+        // Follow the slot in HC: a pass whose slot is missing has the cancelled tap transforms first.
+        // A period with cancellation off runs no cancelled tap transforms, so HC keeps its slot.
+        if (case_word[CASE_CONTROL][1] && window != cancel_off_block) begin
           slot = cancel_slot;
           period_tap_cycles[window] <= slot != slot_of(block_add(window, -lag_blocks)) ? TAP_JOB_CYCLES : 0;
           slot = slot_of(block_add(window, -lag_blocks));
@@ -508,6 +541,9 @@ module wakerobin_eq_tb;
       if (next + 1 > chip_offered) begin
         chip_offered <= next + 1;
       end
+    end else begin
+      s_chip_tdata <= junk_word[39:0];
+      s_chip_tuser <= junk_word[47:40];
     end
     chip_next <= next;
 
@@ -528,17 +564,17 @@ module wakerobin_eq_tb;
 
   // tap, replay and LLR sources
   assign s_tap_tvalid    = source_valid[TAP];
-  assign s_tap_tdata     = source_word[TAP][31:0];
-  assign s_tap_tuser     = source_word[TAP][37:32];
-  assign s_tap_tlast     = source_word[TAP][38];
+  assign s_tap_tdata     = source_valid[TAP] ? source_word[TAP][31:0] : junk_word[31:0];
+  assign s_tap_tuser     = source_valid[TAP] ? source_word[TAP][37:32] : junk_word[37:32];
+  assign s_tap_tlast     = source_valid[TAP] ? source_word[TAP][38] : junk_word[38];
   assign s_replay_tvalid = source_valid[REPLAY];
-  assign s_replay_tdata  = source_word[REPLAY][39:0];
-  assign s_replay_tuser  = source_word[REPLAY][47:40];
-  assign s_replay_tlast  = source_word[REPLAY][48];
+  assign s_replay_tdata  = source_valid[REPLAY] ? source_word[REPLAY][39:0] : junk_word[39:0];
+  assign s_replay_tuser  = source_valid[REPLAY] ? source_word[REPLAY][47:40] : junk_word[47:40];
+  assign s_replay_tlast  = source_valid[REPLAY] ? source_word[REPLAY][48] : junk_word[48];
   assign s_llr_tvalid    = source_valid[LLR];
-  assign s_llr_tdata     = source_word[LLR][47:0];
-  assign s_llr_tuser     = source_word[LLR][63:48];
-  assign s_llr_tlast     = source_word[LLR][64];
+  assign s_llr_tdata     = source_valid[LLR] ? source_word[LLR][47:0] : junk_word[47:0];
+  assign s_llr_tuser     = source_valid[LLR] ? source_word[LLR][63:48] : junk_word[63:48];
+  assign s_llr_tlast     = source_valid[LLR] ? source_word[LLR][64] : junk_word[64];
   assign source_ready[TAP]    = s_tap_tready;
   assign source_ready[REPLAY] = s_replay_tready;
   assign source_ready[LLR]    = s_llr_tready;
@@ -570,6 +606,12 @@ module wakerobin_eq_tb;
             hold_accept[slot] <= core_cycle;
           end
         end
+
+        // The early tlast drops the pass; the paused LLR window must be half received then
+        if (stream == REPLAY && tag == malformed_block) begin
+          pause_release <= core_cycle + PAUSE_AFTER_DROP;
+          pause_seen <= source_window[LLR] == paused_window && source_beat[LLR] == paused_beat && !source_valid[LLR];
+        end
       end
 
       // Bound the waits: a tap set one slot, a replay or LLR window one period from its own period
@@ -580,6 +622,13 @@ module wakerobin_eq_tb;
         end
         if (stream == TAP && stream_wait[stream] == TAP_WAIT_MAX) begin
           report_error($sformatf("s_tap_tready low for more than %0d cycles at tap beat %0d", TAP_WAIT_MAX, source_beat[stream]));
+        end
+
+        // A cancelled set never waits for a place
+        if (stream == TAP && streams_on && stream_wait[stream] == BLOCK_CYCLES && source_word[stream][37]
+            && source_beat[stream] == window_start[TAP][source_window[stream]]) begin
+          report_error($sformatf("cancelled tap set for slot %0d waited more than %0d cycles for its first beat",
+                                 source_word[stream][36:32], BLOCK_CYCLES));
         end
         if (stream != TAP && streams_on) begin
           check_window_wait(stream);
@@ -615,6 +664,11 @@ module wakerobin_eq_tb;
         offer = streams_on && beat < beat_count[stream];
         if (offer && beat == window_start[stream][window]) begin
           offer = live_reached(offer_mem[stream][window]);
+        end
+
+        // Hold the paused LLR window halfway until the replayed window has dropped its pass
+        if (offer && stream == LLR && window == paused_window && beat == paused_beat) begin
+          offer = pause_release != 0 && core_cycle + 1 >= pause_release;
         end
 
         // Hold the last LLR beat of a placed window until its cycle
@@ -973,6 +1027,163 @@ module wakerobin_eq_tb;
     return 0;
   endfunction
 
+  function automatic void adjust_counter(input int index, input int change);
+    if (expected_counter[index] != NOT_CHECKED) begin
+      expected_counter[index] += change;
+    end
+  endfunction
+
+  // Take a cancellation pass out of the expected output, counted as dropped or not
+  function automatic void expect_no_cancel(input int block, input bit dropped);
+    int entry;
+    entry = find_entry({1'b1, 8'(block)});
+    if (entry < 0) begin
+      fail_now($sformatf("case: no required cancellation pass of block %0d", block));
+      return;
+    end
+    pass_required[entry] = 1'b0;
+    pass_forbidden[entry] = 1'b1;
+    adjust_counter(CASE_CANCEL_DONE, -1);
+    if (dropped) begin
+      adjust_counter(CASE_CANCEL_DROPPED, 1);
+    end
+  endfunction
+
+  function automatic int find_window(input int stream, input int block);
+    for (int window = 0; window < window_count[stream]; window++) begin
+      if (stream_tag(stream, stream_beat(stream, window_start[stream][window])) == block) begin
+        return window;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Live beat of a chip in a block, or -1 when the block is not in the case
+  function automatic int live_beat_at(input int block, input int chip);
+    for (int beat = 0; beat < chip_beats; beat++) begin
+      if (int'(chip_mem[beat][47:40]) == block) begin
+        return beat + chip;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Cut a replayed window short, with tlast on its last kept beat
+  task automatic cut_replay_window(input int window, input int beats);
+    int start;
+    int removed;
+    start = window_start[REPLAY][window];
+    removed = window_start[REPLAY][window + 1] - start - beats;
+    replay_mem[start + beats - 1][48] = 1'b1;
+    for (int beat = start + beats; beat < beat_count[REPLAY]; beat++) begin
+      replay_mem[beat] = beat + removed < beat_count[REPLAY] ? replay_mem[beat + removed] : '1;
+    end
+    beat_count[REPLAY] -= removed;
+    for (int later = window + 1; later <= window_count[REPLAY]; later++) begin
+      window_start[REPLAY][later] -= removed;
+    end
+  endtask
+
+  // Send a copy of a tap set for another slot behind the case's sets
+  task automatic append_tap_set(input int source, input int slot, input int offer);
+    int start;
+    int length;
+    int window;
+    start = window_start[TAP][source];
+    length = window_start[TAP][source + 1] - start;
+    window = window_count[TAP];
+    for (int beat = 0; beat < length; beat++) begin
+      tap_mem[beat_count[TAP] + beat] = tap_mem[start + beat];
+      tap_mem[beat_count[TAP] + beat][36:32] = 5'(slot);
+    end
+    window_start[TAP][window] = beat_count[TAP];
+    beat_count[TAP] += length;
+    window_count[TAP] = window + 1;
+    window_start[TAP][window + 1] = beat_count[TAP];
+    offer_mem[TAP][window] = offer;
+  endtask
+
+  // Fill both cancelled places with the live and next live slot, then send one more cancelled set.
+  // It must replace the older set at once; the passes go on from HC, which already holds their slot.
+  task automatic inject_cancelled_sets();
+    int source;
+    int offer;
+    int slot;
+    source = -1;
+    for (int window = 0; window < window_count[TAP]; window++) begin
+      if (stream_beat(TAP, window_start[TAP][window])[37]
+          && window_start[TAP][window + 1] - window_start[TAP][window] == TAP_SET_BEATS) begin
+        source = window;
+      end
+    end
+    offer = live_beat_at(block_add(first_window, 2), 0);
+    if (source < 0 || offer < 0) begin
+      fail_now("late: the case has no cancelled tap set to copy");
+      return;
+    end
+    slot = slot_of(first_window);
+    append_tap_set(source, (slot + 1) % 15, offer);
+    append_tap_set(source, (slot + 2) % 15, offer);
+    note($sformatf("TAPS cancelled sets for slots %0d and %0d sent from live beat %0d, the second replaces the older place",
+                   (slot + 1) % 15, (slot + 2) % 15, offer));
+  endtask
+
+  // tti: tap sets offered early, a malformed replayed window while its LLR window is half
+  // received, and cancellation off for the period before a cancelled slot change
+  task automatic place_tti_events();
+    int window;
+    int block;
+    int next_window;
+
+    // Offer every later tap set once the first window is complete; the live set for slot 0 must
+    // then wait for a place until slot 14 is live
+    if (tap_burst_beat < 0) begin
+      tap_burst_beat = live_beat_at(block_add(first_window, 1), WINDOW_LAST_CHIP + 9);
+    end
+    for (int set = 0; set < window_count[TAP]; set++) begin
+      if (offer_mem[TAP][set] > tap_burst_beat) begin
+        offer_mem[TAP][set] = tap_burst_beat;
+      end
+    end
+    note($sformatf("TAPS every later tap set offered from live beat %0d", tap_burst_beat));
+
+    // Cut the replayed window of the second period, and pause its LLR window halfway
+    block = block_add(first_window, 1);
+    malformed_block = block_add(block, -lag_blocks);
+    window = find_window(REPLAY, malformed_block);
+    paused_window = find_window(LLR, malformed_block);
+    if (!starts_slot(block_add(block, 1)) || window < 0 || paused_window < 0) begin
+      fail_now("tti: the second period has no live tap transforms or no windows");
+      return;
+    end
+    cut_replay_window(window, MALFORMED_BEATS);
+    paused_beat = window_start[LLR][paused_window] + PAUSED_LLR_BEAT;
+    expect_no_cancel(malformed_block, 1'b1);
+    adjust_counter(CASE_WINDOW_DISCARDED, 1);
+    note($sformatf("MALFORMED replayed window of block %0d ends after %0d beats, its LLR window pauses at beat %0d",
+                   malformed_block, MALFORMED_BEATS, PAUSED_LLR_BEAT));
+
+    // Turn cancellation off for the period whose next block starts a cancelled slot
+    for (int period = block_add(first_window, 3); cancel_off_block < 0; period = block_add(period, 1)) begin
+      if (find_entry({1'b1, 8'(block_add(period, 1 - lag_blocks))}) < 0) begin
+        fail_now("tti: no cancelled slot change inside the case");
+        return;
+      end
+      if (starts_slot(block_add(period, 1 - lag_blocks))) begin
+        cancel_off_block = period;
+      end
+    end
+    expect_no_cancel(block_add(cancel_off_block, -lag_blocks), 1'b0);
+
+    // Offer the next period's windows after its window completes, when cancellation is on again
+    for (int stream = REPLAY; stream <= LLR; stream++) begin
+      next_window = find_window(stream, block_add(cancel_off_block, 1 - lag_blocks));
+      offer_mem[stream][next_window] += WINDOW_LAST_CHIP + 1;
+    end
+    note($sformatf("CANCEL off for the period of block %0d, so its cancelled tap transforms move to the next period",
+                   cancel_off_block));
+  endtask
+
   // Set the cycle of each held LLR beat once its period has started
   always @(posedge core_clk) begin : late_placement
     int live_block;
@@ -1200,7 +1411,7 @@ module wakerobin_eq_tb;
     register_check(REG_IRQ_ENABLE, 32'd0, what);
     register_check(REG_IRQ_STATUS, 32'd0, what);
     register_read(REG_BLOCKS_DONE, data);
-    if (data != 0 && live_boundaries == boundaries && core_cycle - last_boundary_cycle > 400) begin
+    if (data != 0 && live_boundaries == boundaries && core_cycle - last_boundary_cycle > COPY_CYCLES) begin
       report_error($sformatf("%s: BLOCKS_DONE reads %0d before a counter copy", what, data));
     end
   endtask
@@ -1217,9 +1428,27 @@ module wakerobin_eq_tb;
 
   // hclk reset in mid-traffic; the core runs on
   task automatic hclk_reset_event(input int beat);
+    logic [31:0] data;
+    int boundaries;
+    int reads;
+    bit copy_in_flight;
     note($sformatf("RESET hresetn at live beat %0d, core cycle %0d", beat, core_cycle));
+    boundaries = live_boundaries;
+    copy_in_flight = core_cycle - last_boundary_cycle <= COPY_CYCLES;
     hclk_reset_pulse(RESET_CYCLES);
     check_after_hclk_reset("after an hclk reset");
+
+    // The core copies its counters only at a block boundary, so ENGINE_CYCLES_MAX reads 0 until then
+    reads = 0;
+    while (!copy_in_flight && live_boundaries == boundaries && !finished) begin
+      register_read(REG_ENGINE_CYCLES_MAX, data);
+      if (live_boundaries == boundaries && data != 0) begin
+        report_error($sformatf("after an hclk reset: ENGINE_CYCLES_MAX reads %0d before the next block boundary", data));
+        break;
+      end
+      reads++;
+    end
+    note($sformatf("COUNTERS read 0 in %0d reads until the next block boundary", reads));
     register_write(REG_IRQ_ENABLE, 32'(IRQ_ALL));
     wait_configured("after an hclk reset");
   endtask
@@ -1257,7 +1486,32 @@ module wakerobin_eq_tb;
       wait (chip_offered > hclk_beat);
       hclk_reset_event(hclk_beat);
     end
-    reset_events_done = 1'b1;
+    run_register_writes();
+    events_done = 1'b1;
+  endtask
+
+  // Software writes in mid-traffic, each once its live beat has been offered
+  task automatic run_register_writes();
+    int beat;
+    logic [31:0] control;
+    if (lag_rewrite_block >= 0) begin
+      beat = live_beat_at(lag_rewrite_block, WRITE_CHIP);
+      wait (chip_offered > beat);
+      register_write(REG_LAG, case_word[CASE_LAG]);
+      register_check(REG_LAG, case_word[CASE_LAG], "LAG written again");
+      note($sformatf("CONFIG LAG written again with %0d at live beat %0d, core cycle %0d", case_word[CASE_LAG], beat, core_cycle));
+    end
+    if (cancel_off_block >= 0) begin
+      control = case_word[CASE_CONTROL];
+      beat = live_beat_at(cancel_off_block, WRITE_CHIP);
+      wait (chip_offered > beat);
+      register_write(REG_CONTROL, control & ~32'd2);
+      note($sformatf("CONFIG CANCEL_ENABLE cleared at live beat %0d, core cycle %0d", beat, core_cycle));
+      beat = live_beat_at(block_add(cancel_off_block, 1), WRITE_CHIP);
+      wait (chip_offered > beat);
+      register_write(REG_CONTROL, control);
+      note($sformatf("CONFIG CANCEL_ENABLE set again at live beat %0d, core cycle %0d", beat, core_cycle));
+    end
   endtask
 
   // Measure how long a configuration transfer keeps CONFIG_BUSY high, in hclk cycles
@@ -1521,7 +1775,7 @@ module wakerobin_eq_tb;
   task automatic wait_for_end();
     longint last;
     while (!(chip_next >= chip_beats && source_beat[TAP] >= beat_count[TAP] && source_beat[REPLAY] >= beat_count[REPLAY]
-             && source_beat[LLR] >= beat_count[LLR] && reset_events_done)) begin
+             && source_beat[LLR] >= beat_count[LLR] && events_done)) begin
       @(posedge core_clk);
     end
     last = core_cycle;
@@ -1639,6 +1893,10 @@ module wakerobin_eq_tb;
       note($sformatf("FIGURE first_pass_latency_spread %0d", first_latency_max - first_latency_min));
       note($sformatf("FIGURE cancel_latency_spread %0d", cancel_latency_max - cancel_latency_min));
     end
+    if (malformed_block >= 0 && !pause_seen) begin
+      report_error($sformatf("tti: the LLR window of block %0d was not half received when the replayed window ended",
+                             malformed_block));
+    end
     for (int slot = 0; slot < 2; slot++) begin
       if (hold_block[slot] >= 0 && hold_accept[slot] != hold_target[slot]) begin
         report_error($sformatf("late: last LLR beat of block %0d taken at cycle %0d, placed at %0d",
@@ -1662,6 +1920,7 @@ module wakerobin_eq_tb;
     end
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("tap_burst=%d", tap_burst_beat));
     random_state = 32'h9E37_79B9 ^ seed;
     case_dir = {"tests/cases/", case_name};
     void'($value$plusargs("case_dir=%s", case_dir));
@@ -1673,8 +1932,16 @@ module wakerobin_eq_tb;
     note($sformatf("RUN test %s, case %s, core_clk %0.3f ns, hclk %0.1f ns, seed %0d, m_eq stall %0d%%, source gap %0d%%",
                    test_name, case_dir, core_period_ns, HCLK_PERIOD_NS, seed, stall_percent, gap_percent));
     load_case();
+    first_window = block_add(int'(chip_mem[0][47:40]), 1);
     if (test_name == "late") begin
       place_late_windows();
+      inject_cancelled_sets();
+    end
+    if (test_name == "tti") begin
+      place_tti_events();
+    end
+    if (test_name == "lag40" || test_name == "lag50") begin
+      lag_rewrite_block = block_add(first_window, 1);
     end
     if (test_name == "stalls") begin
       place_sink_stall();
@@ -1707,7 +1974,7 @@ module wakerobin_eq_tb;
     watchdog_limit = stream_start_cycle + chip_due(chip_beats) + 8 * BLOCK_CYCLES;
     streams_on = 1'b1;
     note($sformatf("STREAMS start at core cycle %0d", stream_start_cycle));
-    reset_events_done = 1'b0;
+    events_done = 1'b0;
     fork
       run_reset_events();
     join_none
