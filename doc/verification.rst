@@ -39,6 +39,9 @@ You can add these plusargs to a run:
    * - ``+gap=P``
      - 30 in ``stalls``, else 0
      - percentage of idle cycles between tap, replay and LLR beats
+   * - ``+tap_burst=N``
+     - chip 40 of the second block in ``tti``
+     - live beat from which ``tti`` offers every later tap set
 
 Stimulus
 --------
@@ -55,6 +58,10 @@ offered, and its beats follow back to back. A source never drops ``tvalid``
 before its beat moves. A core or hclk reset named in ``case.hex`` is asserted
 when its live beat is first offered, off the clock edge, and held for exactly
 4 cycles of its own clock.
+
+While ``tvalid`` is low, every input stream carries random ``tdata``,
+``tuser`` and ``tlast``. The values come from a generator of their own, so the
+seeded stalls and gaps are the same as without them.
 
 Checks in every run
 -------------------
@@ -82,6 +89,9 @@ These protocol and timing rules are also checked:
   reset. A tap beat waits at most one slot (55,000 cycles). A replayed or LLR
   beat waits at most one block period counted from the start of its own
   period.
+- The first beat of a cancelled tap set moves within one block period
+  (4,125 cycles) of being offered, because a cancelled set never waits for a
+  place.
 - Every AHB transfer gets one OKAY data cycle or a two-cycle ERROR response.
   A first access after an hclk reset may take up to 8 wait cycles.
 
@@ -114,20 +124,20 @@ Runs
      - Latency, Output, Ownership rules
      - R5, R14
    * - ``late``
-     - late and missing windows and a short tap set; an LLR window placed so that its reference cycle is the latest one keeps its pass, and one placed a cycle later loses it
-     - Latest reference cycle, Replayed chips and LLRs
+     - late and missing windows and a short tap set; an LLR window placed so that its reference cycle is the latest one keeps its pass, and one placed a cycle later loses it; a cancelled tap set that replaces the older cancelled place
+     - Latest reference cycle, Replayed chips and LLRs, Taps
      - R4, S3, S5
    * - ``modulation``
      - QPSK, 16QAM, 64QAM and unused codes with their gains in one window
      - Soft mapper, Regenerator
      - S2
    * - ``tti``
-     - a frame wrap and the slot changes before blocks 0, 14 and 27
-     - Framing, Taps
+     - a frame wrap and the slot changes before blocks 0, 14 and 27, a live tap set that waits for a place, a malformed replayed window, and a period with cancellation off
+     - Framing, Taps, Replayed chips and LLRs, Ownership rules
      - R6, S2
    * - ``lag40``, ``lag50``
-     - a lag of one TTI and of one TTI plus ten blocks, with cancelled tap sets replayed
-     - Replayed chips and LLRs, Taps
+     - a lag of one TTI and of one TTI plus ten blocks, with cancelled tap sets replayed, and ``LAG`` written again in mid-traffic
+     - Replayed chips and LLRs, Taps, Configuration
      - R3
    * - ``replay_burst``
      - every replayed window offered at once while live chips arrive at the chip rate
@@ -138,7 +148,7 @@ Runs
      - Clocks and resets, Live chips
      - R6, R8, S6
    * - ``reset_hclk``
-     - an hclk reset in mid-traffic; the core runs on and the registers read their reset values
+     - an hclk reset in mid-traffic; the core runs on, the registers read their reset values and the counters read 0 until the next block boundary
      - Clocks and resets
      - R9
    * - ``reset_both``
@@ -162,6 +172,45 @@ must follow the stalled pass within 16 cycles and is counted in
 ``OUTPUT_LATE``. Both passes of the next period find their half of the reorder
 buffer still full, so they must be dropped and counted in ``LIVE_DROPPED`` and
 ``CANCEL_DROPPED``.
+
+In ``late`` the bench also sends two copies of the case's cancelled tap set
+from chip 0 of the third block, tagged with the next live slot (3) and the
+slot after it. The first copy takes the free cancelled place, so both places
+then hold the current or the next live slot. The second copy must replace the
+older place at once. That place holds slot 2, which is already in ``HC``, so
+every pass is still as the model predicts.
+
+In ``tti`` three things are added to the case:
+
+- Every tap set that the case offers later than chip 40 of block 186 is
+  offered from that chip. The live set for slot 0 then finds the live places
+  holding the current slot (13) and the next (14), and it must wait until
+  slot 14 is live.
+- The replayed window of block 166 ends with ``s_replay_tlast`` on beat 100,
+  while the first pass of block 186 runs. The LLR window of the same block
+  is held after 120 beats until 16 cycles after the short window has ended.
+  The pass must be dropped and counted in ``CANCEL_DROPPED``, the short
+  window is counted once in ``WINDOW_DISCARDED``, and the rest of the LLR
+  window is taken and discarded. The period's live tap transforms must still
+  run, which the 130-cycle bound on the next window's last chip shows. The
+  pass of block 167 in the next period must run.
+- Software clears ``CANCEL_ENABLE`` at chip 100 of block 193 and sets it at
+  chip 100 of block 194, so the period of block 193 has no cancellation pass.
+  The cancelled tap transforms of slot 13 must not run in that period, so the
+  pass of block 174 runs them first, and its reference cycle is ``S + 1584``.
+  The windows of block 174 are offered from chip 32 of block 195, once
+  cancellation is on again. The missing pass counts neither as sent nor as
+  dropped.
+
+In ``lag40`` and ``lag50`` software writes ``LAG`` again with its own value at
+chip 100 of the second block. The core applies the transfer at the next block
+boundary, and every later pass must be as the model predicts.
+
+In ``reset_hclk`` the bench reads ``ENGINE_CYCLES_MAX`` from the end of the
+hclk reset until the next live block boundary, and it must read 0, because the
+core sends its counters only at a block boundary. The check is made only when
+the reset comes more than 400 cycles after a boundary, so that no copy is
+still in flight.
 
 In ``config`` the bench first measures how long ``STATUS.CONFIG_BUSY`` stays
 high after a ``LAG`` write. For each offset up to that length plus 3 cycles it
@@ -192,8 +241,64 @@ The ``workload`` run prints these figures for sign-off:
    * - ``first_pass_latency_spread``, ``cancel_latency_spread``
      - largest minus smallest latency over the run
 
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a result open, the bench expects the
+following:
+
+- A window that is discarded while ``CANCEL_ENABLE`` is 0 is not counted in
+  ``WINDOW_DISCARDED``, and neither is a complete window freed by the drop of
+  its pass or the rest of a window that is being received at the drop. A
+  malformed window is counted once.
+- While ``CANCEL_ENABLE`` is 0 no cancelled tap transforms run. The first
+  cancellation pass after it is set again runs them first when ``HC`` does
+  not hold its slot.
+- A period uses the configuration that the core holds when its window
+  completes, because a transfer is applied at a block boundary.
+- Before the first window after a reset, the current live slot in the choice
+  of a live tap place is the slot of the block being received.
+
 Known misses
 ------------
 
 A run that fails for a reason in the design stays in the list of runs and is
 entered in ``tb/pending`` with its reason.
+
+The ``tti`` run with ``+tap_burst=0`` is not in the list of runs, and it fails.
+Every tap set is then offered before the first window completes, and the live
+set for slot 0 arrives while both live places hold slots 13 and 14. The core
+takes slot 0 from its reset value as the current live slot, writes the set over
+the one for slot 13, and drops blocks 185 and 186 for missing taps.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. The runs catch 27 of the first 30 and 18 of the other 20 (one is
+proved equivalent and replaced). None of the five survivors below changes an
+output that an input sequence of normal operation can reach, so the bench does
+not try to catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 2
+     - ``wr_sequencer.sv`` line 363, ``step == STEP_CANCEL`` in ``half_drop`` also true in ``STEP_CANCEL_TAPS``
+     - With the engine idle, that step lasts one cycle, two cycles after the window completes. The pass's replayed and LLR windows would have to be complete by then, but a window is accepted only once its period has started and takes at least 256 cycles.
+   * - 12
+     - ``test_enable`` of the bin unit's clock gate inverted
+     - In function mode the bin unit's clock then never stops. The gate stops only a pipeline that holds no valid data, and the valid flags run on the free clock, so only the power changes.
+   * - 17
+     - ``read1_pending`` of ``u_fft_bank1`` stuck at 1
+     - The wrapper loads port-1 data in every cycle. Every reader takes the data in the cycle after its read, before the next load.
+   * - 99
+     - ``window_open`` in ``wr_chip_in`` never reset
+     - It is read only together with ``framed``, which the reset clears, and it is written again at the block boundary that sets ``framed``. The ``reset_core`` run resets the core in mid-window.
+   * - 106
+     - case item ``HEAD`` of the soft mapper's ``beat`` logic stuck at 1
+     - ``beat`` is then also cleared in ``DISCARD``. It is read only in ``FILL``, and ``HEAD`` clears it before every ``FILL``.
