@@ -265,11 +265,14 @@ Known misses
 A run that fails for a reason in the design stays in the list of runs and is
 entered in ``tb/pending`` with its reason.
 
-The ``tti`` run with ``+tap_burst=0`` is not in the list of runs, and it fails.
-Every tap set is then offered before the first window completes, and the live
-set for slot 0 arrives while both live places hold slots 13 and 14. The core
-takes slot 0 from its reset value as the current live slot, writes the set over
-the one for slot 13, and drops blocks 185 and 186 for missing taps.
+No listed run fails. The ``tti`` run with ``+tap_burst=0``, which offers every
+tap set before the first window completes, used to fail. The live set for
+slot 0 then arrived while both live places held slots 13 and 14, the core took
+slot 0 from its reset value as the current live slot, and it dropped blocks 185
+and 186 for missing taps. The core now takes the live slot from the block being
+received and replaces no live place before it has seen a live beat, and the
+variant passes. It is not one of the twelve runs, because the ``tti`` run's own
+tap timing is the one that catches a mutant of the slot wrap.
 
 Mutants
 -------

@@ -180,6 +180,7 @@ module wakerobin_eq #(
   logic        tap_error;
   logic [4:0]  live_slot;
   logic [4:0]  next_live_slot;
+  logic        live_slot_known;
   logic [3:0]  place_busy;
 
   // engine job handshake
@@ -259,6 +260,7 @@ module wakerobin_eq #(
     .tap_error              (tap_error),
     .live_slot              (live_slot),
     .next_live_slot         (next_live_slot),
+    .live_slot_known        (live_slot_known),
     .place_busy             (place_busy),
     .job_request            (job_request),
     .job_kind               (job_kind),
@@ -364,9 +366,10 @@ module wakerobin_eq #(
     .tap_write      (tap_write),
     .tap_address    (tap_address),
     .tap_data       (tap_data),
-    .live_slot      (live_slot),
-    .next_live_slot (next_live_slot),
-    .place_busy     (place_busy),
+    .live_slot       (live_slot),
+    .next_live_slot  (next_live_slot),
+    .live_slot_known (live_slot_known),
+    .place_busy      (place_busy),
     .place_valid    (place_valid),
     .place_slot     (place_slot),
     .place_noise    (place_noise),

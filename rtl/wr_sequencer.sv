@@ -56,6 +56,7 @@ module wr_sequencer #(
   input  logic        tap_error,
   output logic [4:0]  live_slot,
   output logic [4:0]  next_live_slot,
+  output logic        live_slot_known,
   output logic [3:0]  place_busy,
 
   // engine jobs
@@ -209,6 +210,10 @@ module wr_sequencer #(
     end
   end
 
+  // Take the live slot from the block being received. Until a live beat has
+  // been seen after reset the slot is unknown, and no live place may be replaced.
+  assign live_slot_known = beat_seen;
+
   // configuration
 
   logic       config_pending;
@@ -249,7 +254,6 @@ module wr_sequencer #(
   logic [12:0] latest_offset;
   logic        period_start;
   logic        window_seen;
-  logic [7:0]  live_block;
 
   logic        hl_valid;
   logic [4:0]  hl_slot;
@@ -306,7 +310,6 @@ module wr_sequencer #(
     if (!reset_n) begin
       window_seen      <= 1'b0;
       window_slot      <= 5'd0;
-      live_block       <= 8'd0;
       period_slot      <= 5'd0;
       live_next_slot   <= 5'd0;
       cancel_slot      <= 5'd0;
@@ -320,11 +323,8 @@ module wr_sequencer #(
       live_next_slot   <= slot_of(block_after(period_block));
       cancel_slot      <= slot_of(cancel_block);
       cancel_next_slot <= slot_of(block_after(cancel_block));
-      if (window_request) begin
-        live_block <= window_block;
-      end
-      live_slot      <= slot_of(live_block);
-      next_live_slot <= slot_after(slot_of(live_block));
+      live_slot      <= slot_of(previous_beat_block);
+      next_live_slot <= slot_after(slot_of(previous_beat_block));
     end
   end
 

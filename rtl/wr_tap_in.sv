@@ -19,6 +19,7 @@ module wr_tap_in (
   // places
   input  logic [4:0]  live_slot,
   input  logic [4:0]  next_live_slot,
+  input  logic        live_slot_known,
   input  logic [3:0]  place_busy,
   output logic [3:0]  place_valid,
   output logic [4:0]  place_slot [4],
@@ -68,7 +69,7 @@ module wr_tap_in (
     for (int q = 0; q < 2; q++) begin
       same[q]  = candidate_valid[q] && candidate_slot[q] == head_slot;
       free[q]  = !candidate_valid[q];
-      spare[q] = candidate_valid[q] && candidate_slot[q] != live_slot
+      spare[q] = candidate_valid[q] && live_slot_known && candidate_slot[q] != live_slot
               && candidate_slot[q] != next_live_slot;
     end
 
