@@ -542,8 +542,10 @@ set with ``s_tap_tlast`` on any other beat is discarded and counted in
 
 A live set is written to the live place that holds the same slot, else to a
 free place, else to the place whose slot is neither the current live slot nor
-the next. If both places hold those two slots, the set waits, which can hold
-``s_tap_tready`` low for up to one slot. A cancelled set is always accepted.
+the next. The current live slot is that of the block being received. Until a
+live beat has been accepted after a core reset it is unknown, and no live
+place is replaced. If both places hold those two slots, the set waits, which
+can hold ``s_tap_tready`` low for up to one slot. A cancelled set is always accepted.
 It is written to the cancelled place of the same slot, else a free one, else
 the older one, so the tap stream never waits for the decoder. A pass whose
 set is overwritten before its transform is dropped.
@@ -579,8 +581,9 @@ this section to leave open. Each has a testbench case.
 - When a pass is dropped, the replayed-chip and LLR inputs are told its block
   index. A complete window of that block is freed, one being received is taken
   through its tlast and discarded, and one not yet started is accepted and
-  discarded when it comes, until the expected index moves on. A unit frees
-  only a window of the dropped block.
+  discarded when it comes, until the expected index moves on. These windows
+  are not counted in ``WINDOW_DISCARDED``, because the drop is counted in
+  ``CANCEL_DROPPED``. A unit frees only a window of the dropped block.
 - A malformed replayed or LLR window drops only its pass. The period's first
   pass and tap transforms go on.
 - If a stream becomes ready in the cycle its pass is dropped, the drop wins.
