@@ -116,8 +116,8 @@ models. The RTL must follow them.
        still carries the expected index, so it is accepted, and nothing ever
        frees its area, so the stream stalls for good.
      - Each stream is told of the drop with the block index. A window of that
-       block is then accepted and discarded and counted in
-       ``WINDOW_DISCARDED``. A window being received at the drop is taken
+       block is then accepted and discarded. The specification counts it
+       only once, in ``CANCEL_DROPPED``. A window being received at the drop is taken
        through its tlast and discarded. A complete window is freed.
    * - A malformed window arrives during the first pass and drops the
        cancellation pass.
