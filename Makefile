@@ -35,7 +35,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place report flow-ci early check-floorplan picture test signoff model clean
+.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture test signoff model clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,9 +113,13 @@ test: check-floorplan
 	$(PYTHON) tests/model/run_model_tests.py
 	for script in tests/unit/run_*.sh tests/unit/seq_run.sh; do sh $$script || exit 1; done
 	sh tests/run_bench.sh
+	sh tests/xprop/run.sh
 
 signoff: $(PLACED)
 	$(SIGNOFF) run signoff/wakerobin_eq.toml
+
+check-scan: $(PLACED)
+	sh tests/scan/run.sh $(PLACED)
 
 model:
 	sh model/murphi/run.sh
