@@ -21,7 +21,9 @@ set target_west_margin 40.0
 set target_issue_gap 120.0
 set target_middle_channel {500 600}
 set target_outer_channel {140 180}
-set target_utilization {40 50}
+# Placed utilization, repair buffers included. The tree and the timing
+# repair still add about 8 points, and 68% routed clean on met1 to met4.
+set target_utilization {40 60}
 set target_chains 8
 set target_core_chains 7
 set target_signal_layer met4

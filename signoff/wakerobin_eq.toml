@@ -37,7 +37,24 @@ reason = "flops are swapped for scan flops and stitched into eight chains after 
 
 # crossings
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.taken"]
+modes = ["func"]
+reason = "the AHB address-phase flag is released by hresetn itself so that a transfer in the first cycle after the release is kept; the master drives IDLE until then, so the flag's input equals its reset value when it is released"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset port is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config_crossing.request", "u_regs.u_config_crossing.acknowledge", "u_regs.u_counter_crossing.request", "u_regs.u_counter_crossing.acknowledge", "u_regs.config_valid", "u_regs.core_in_reset", "u_sequencer.configured"]
+reason = "requests and acknowledges of the four-phase configuration and counter handshakes, and the core's configured, configuration-needed and in-reset levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config_crossing.dest_data", "u_regs.u_counter_crossing.dest_data"]
+reason = "the handshake holds its data from the request on, and the receiving side takes it once, on the synchronized request"
