@@ -40,8 +40,10 @@ Block period
 ------------
 
 One block period is 4,125 core cycles, the time of 192 chips. A period starts
-in the cycle after the last chip of a live window is accepted (cycle ``S``)
-and holds up to three engine jobs, always in this order:
+two cycles after the last chip of a live window is accepted in cycle ``A``
+(cycle ``S = A + 2``). The completion is registered once before the sequencer
+acts on it, because the chip input has only the 6.6 ns left by its 5.5 ns
+input budget. A period holds up to three engine jobs, always in this order:
 
 1. the first pass of live window ``w``;
 2. the cancellation pass of replayed window ``w - LAG`` (modulo 200), where

@@ -75,7 +75,7 @@ The bench measures both latencies itself. The first-pass latency is counted
 from the cycle in which chip 31 of block ``w + 1`` is accepted. The
 cancellation latency is counted from the revision A reference cycle, the
 latest of ``S + 1062``, the replayed window's last beat plus 3 and the LLR
-window's last beat plus 8, where ``S`` is the cycle after the last live chip
+window's last beat plus 8, where ``S`` is two cycles after the last live chip
 of window ``w + LAG``. Every pass must match ``case.hex`` words 20 and 21
 exactly (1,100 and 1,400).
 

@@ -137,9 +137,10 @@ module wr_sequencer #(
   localparam int LATEST_THREE_TAPS = clamp_latest(LATEST_NO_TAPS - 3 * TAP_JOB_CYCLES);
 
   // Load the timers short of the latency by the load cycle, the start
-  // register and eq_out's four cycles from output_start to tvalid.
+  // register and eq_out's four cycles from output_start to tvalid. The first
+  // timer is loaded one cycle after A, so it is one cycle shorter again.
   localparam int OUTPUT_LEAD  = 4;
-  localparam int FIRST_TIMER  = 1100 - OUTPUT_LEAD - 2;
+  localparam int FIRST_TIMER  = 1100 - OUTPUT_LEAD - 3;
   localparam int CANCEL_TIMER = 1400 - OUTPUT_LEAD - 2;
 
   // place lookup
@@ -193,6 +194,8 @@ module wr_sequencer #(
   // live block boundaries
 
   logic       beat_seen;
+  logic       window_taken;
+  logic [7:0] taken_block;
   logic [7:0] previous_beat_block;
   logic       live_boundary;
 
@@ -301,9 +304,9 @@ module wr_sequencer #(
   assign live_next_needed     = live_next_slot != period_slot;
   assign cancel_next_needed   = cancel_next_slot != cancel_slot;
 
-  assign lagged_block = ({1'b0, window_block} < {2'b0, lag})
-                      ? 8'(9'(window_block) + 9'd200 - 9'(lag))
-                      : window_block - 8'(lag);
+  assign lagged_block = ({1'b0, taken_block} < {2'b0, lag})
+                      ? 8'(9'(taken_block) + 9'd200 - 9'(lag))
+                      : taken_block - 8'(lag);
 
   // Slots of the live window and the period's blocks
   always_ff @(posedge clk or negedge reset_n) begin
@@ -328,9 +331,24 @@ module wr_sequencer #(
     end
   end
 
+
+  // Register the window's completion, so that the period's control does not
+  // hang on the s_chip_tvalid input. The period starts at S = A + 2.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_taken <= 1'b0;
+      taken_block  <= 8'd0;
+    end else begin
+      window_taken <= window_complete;
+      if (window_complete) begin
+        taken_block <= window_block;
+      end
+    end
+  end
+
   // Admit the window's last chip only with the engine idle, so that the first pass starts at S
   assign admission_idle = configured && enable && step == STEP_IDLE && !job_request && !engine_busy
-                        && window_request && window_seen && !window_complete;
+                        && window_request && window_seen && !window_complete && !window_taken;
   assign prefetch_taps  = admission_idle && !hl_holds_window && window_place_found;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -343,7 +361,7 @@ module wr_sequencer #(
 
   // Drop a pass whose reorder-buffer half still holds unsent words
   assign first_half_sent  = output_done && !sending_cancel;
-  assign start_first_pass = window_complete && hl_holds_window && (!first_half_unsent || first_half_sent);
+  assign start_first_pass = window_taken && hl_holds_window && (!first_half_unsent || first_half_sent);
 
   // job handshake
   assign request_free  = !job_request;
@@ -408,8 +426,8 @@ module wr_sequencer #(
       request_slot       <= 5'd0;
       request_tap_noise  <= 16'd0;
     end else begin
-      period_start <= window_complete;
-      if (window_complete) begin
+      period_start <= window_taken;
+      if (window_taken) begin
         period_cycle <= 13'd0;
       end else if (period_cycle != 13'h1fff) begin
         period_cycle <= period_cycle + 13'd1;
@@ -420,18 +438,18 @@ module wr_sequencer #(
       end
 
       // A block dropped for its taps or its output half still opens its period
-      if (window_complete) begin
+      if (window_taken) begin
         step           <= STEP_PLAN;
-        period_block   <= window_block;
+        period_block   <= taken_block;
         cancel_block   <= lagged_block;
         expected_valid <= 1'b1;
-        cancel_alive   <= cancel_enable && (FFT_POINTS_PER_CYCLE != 2 || !window_block[0]);
+        cancel_alive   <= cancel_enable && (FFT_POINTS_PER_CYCLE != 2 || !taken_block[0]);
         cancel_state   <= CANCEL_NONE;
         latest_offset  <= 13'(LATEST_NO_TAPS);
         if (start_first_pass) begin
           job_request <= 1'b1;
           job_kind    <= JOB_FIRST;
-          job_block   <= window_block;
+          job_block   <= taken_block;
           noise       <= hl_noise;
         end
       end else begin
@@ -675,7 +693,7 @@ module wr_sequencer #(
       if (start_first_pass) begin
         first_timer_run   <= 1'b1;
         first_timer       <= 11'(FIRST_TIMER);
-        first_timer_block <= window_block;
+        first_timer_block <= taken_block;
       end else if (first_fire) begin
         first_timer_run <= 1'b0;
       end else if (first_timer_run) begin
@@ -805,7 +823,7 @@ module wr_sequencer #(
       if (output_done && sending_cancel) begin
         cancel_done <= cancel_done + 16'd1;
       end
-      live_dropped_count <= live_dropped_count + 16'(live_dropped) + 16'(window_complete && !start_first_pass);
+      live_dropped_count <= live_dropped_count + 16'(live_dropped) + 16'(window_taken && !start_first_pass);
       cancel_dropped     <= cancel_dropped + 16'(drop_now);
       windows_discarded  <= windows_discarded + 16'(replay_discarded) + 16'(symbols_discarded);
       tap_errors         <= tap_errors + 16'(tap_error);

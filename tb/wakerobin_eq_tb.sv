@@ -11,6 +11,7 @@ module wakerobin_eq_tb;
   localparam int FRAME_BLOCKS = 200;
   localparam int TTI_BLOCKS = 40;
   localparam int WINDOW_LAST_CHIP = 31;
+  localparam int PERIOD_START = 2;
   localparam int FIRST_PASS_CYCLES = 1062;
   localparam int CANCEL_PASS_CYCLES = 1392;
   localparam int TAP_JOB_CYCLES = 522;
@@ -711,8 +712,8 @@ module wakerobin_eq_tb;
       return;
     end
     since = stream_wait_begin[stream];
-    if (window_accept_cycle[block] + 1 > since) begin
-      since = window_accept_cycle[block] + 1;
+    if (window_accept_cycle[block] + PERIOD_START > since) begin
+      since = window_accept_cycle[block] + PERIOD_START;
     end
     if (core_cycle - since == BLOCK_CYCLES + 1) begin
       report_error($sformatf("%s_tready low for more than one block period in the period of block %0d, beat %0d",
@@ -823,7 +824,7 @@ module wakerobin_eq_tb;
                                replay_ready_valid[block], llr_ready_valid[block]));
         return;
       end
-      reference = window_accept_cycle[live_block] + 1 + FIRST_PASS_CYCLES + period_tap_cycles[live_block];
+      reference = window_accept_cycle[live_block] + PERIOD_START + FIRST_PASS_CYCLES + period_tap_cycles[live_block];
       if (replay_ready_cycle[block] > reference) begin
         reference = replay_ready_cycle[block];
       end
@@ -844,13 +845,13 @@ module wakerobin_eq_tb;
       end
       if (latency != int'(case_word[CASE_CANCEL_LATENCY])) begin
         report_error($sformatf("pass %s first beat %0d cycles after its reference cycle %0d (S %0d, taps %0d, replay %0d, llr %0d), expected %0d",
-                               pass_name(key), latency, reference, window_accept_cycle[live_block] + 1,
+                               pass_name(key), latency, reference, window_accept_cycle[live_block] + PERIOD_START,
                                period_tap_cycles[live_block], replay_ready_cycle[block], llr_ready_cycle[block],
                                case_word[CASE_CANCEL_LATENCY]));
       end
       for (int slot = 0; slot < 2; slot++) begin
         if (block == hold_block[slot]
-            && reference != window_accept_cycle[live_block] + 1 + LATEST_OFFSET - period_tap_cycles[live_block]) begin
+            && reference != window_accept_cycle[live_block] + PERIOD_START + LATEST_OFFSET - period_tap_cycles[live_block]) begin
           report_error($sformatf("pass %s placed at the latest reference cycle but its reference is %0d", pass_name(key), reference));
         end
       end
@@ -1191,7 +1192,7 @@ module wakerobin_eq_tb;
       if (hold_block[slot] >= 0 && hold_target[slot] == 0) begin
         live_block = block_add(hold_block[slot], lag_blocks);
         if (window_accept_valid[live_block] && window_accept_cycle[live_block] > stream_start_cycle) begin
-          hold_target[slot] <= window_accept_cycle[live_block] + 1 + LATEST_OFFSET - period_tap_cycles[live_block]
+          hold_target[slot] <= window_accept_cycle[live_block] + PERIOD_START + LATEST_OFFSET - period_tap_cycles[live_block]
                                - LLR_READY_DELAY + slot;
         end
       end
