@@ -29,5 +29,10 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/HI
 
+# Remove the synthesis buffers. ABC strings weak buffers on wide enables,
+# up to 1.5 ns each at the slow corner, and the repair after placement
+# buffers those nets again by their wire length.
+remove_buffers
+
 report_design_area
 save_stage

@@ -8,7 +8,9 @@ set_wire_estimates
 read_constraints $func_sdc
 check_constrained
 
-buffer_ports
+# Buffer every port with a plain buffer. Left to choose, the resizer took
+# a delay cell, which cost 0.8 ns on each input at the slow corner.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 # Place by wire length alone. The macros block met1 to met4, so the
 # congestion estimate counts every tile over them as full and the
 # routability mode only spreads cells. The timing mode's rebuffering did not

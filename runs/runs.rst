@@ -1,0 +1,68 @@
+Flow runs
+=========
+
+Each row is one run of the flow through placement, judged before any clock
+tree or routing. Setup is the worst slack at ``ss_100C_1v60`` in the ``func``
+mode, with the 5% OCV derates, the 10% SRAM derate and 0.35 ns of
+uncertainty, on placement parasitics and ideal clocks. Hold is the worst slack
+at ``ff_n40C_1v95``. Overflow is the global placer's final overflow. No run
+was routed, so no DRC count exists yet. Area is that of every placed cell,
+taps and macros included, and its share of the core.
+
+Runs marked *trial* used the RTL of the working tree before the top level was
+committed, with the first synthesis settings. The others used the committed
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - T1 (trial)
+     - 149,166 cells, area script without adder map
+     - global placement, stopped after 34 min in timing-driven rebuffering
+     - n/a
+     - n/a
+     - n/a
+     - 0.195 when stopped
+     - not routed
+     - n/a
+   * - T2 (trial)
+     - as T1
+     - detailed placement and stitching
+     - -3.57
+     - -310.7
+     - 0.108
+     - 0.0995
+     - not routed
+     - 3,461,962 (54%)
+   * - 1
+     - 106,213 cells, Booth multipliers
+     - detailed placement and stitching
+     - -5.82
+     - -1,467.4
+     - 0.057
+     - 0.0996
+     - not routed
+     - 3,301,000 (51%)
+   * - 2
+     - as 1, synthesis buffers removed
+     - detailed placement and stitching
+     - -6.41
+     - -754.8
+     - 0.057
+     - 0.0987
+     - not routed
+     - 3,294,313 (51%)
+
+Records of the runs that decided something:
+
+- ``placement-mode.rst``: wire-length global placement and plain port buffers (T1, T2)
+- ``synthesis-buffers.rst``: removing the synthesis buffers before placement (1, 2)
