@@ -26,14 +26,113 @@ module wr_bin_unit (
     logic signed [15:0] re;
   } sample_t;
 
+  typedef struct packed {
+    logic negative;
+    logic two;
+    logic one;
+  } booth_digit_t;
+
+  typedef booth_digit_t [8:0] booth_code_t;
+
+  typedef struct packed {
+    logic [50:0] carry;
+    logic [50:0] sum;
+  } redundant_t;
+
+  typedef struct packed {
+    logic [33:0] carry;
+    logic [33:0] sum;
+  } partial_t;
+
   function automatic logic signed [15:0] saturate(input logic signed [23:0] value);
-    if (value > 24'sd32767) begin
-      return 16'sh7fff;
-    end
-    if (value < -24'sd32768) begin
-      return 16'sh8000;
+    if (value[23:15] != {9{value[23]}}) begin
+      return value[23] ? 16'sh8000 : 16'sh7fff;
     end
     return value[15:0];
+  endfunction
+
+  // Radix-4 digits of a 17-bit two's complement multiplier
+  function automatic booth_code_t booth_encode(input logic [16:0] multiplier);
+    logic [18:0]  bits;
+    booth_code_t  code;
+
+    bits = {multiplier[16], multiplier, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      logic [2:0] group;
+
+      group = bits[2*digit +: 3];
+      code[digit].one = group[1] ^ group[0];
+      code[digit].two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+      code[digit].negative = group[2] & ~(group[1] & group[0]);
+    end
+    return code;
+  endfunction
+
+  // One row of full adders
+  function automatic redundant_t compress(input logic [50:0] first, input logic [50:0] second,
+                                          input logic [50:0] third);
+    redundant_t  reduced;
+    logic [49:0] majority;
+
+    majority = (first[49:0] & second[49:0]) | (first[49:0] & third[49:0]) | (second[49:0] & third[49:0]);
+    reduced.sum = first ^ second ^ third;
+    reduced.carry = {majority, 1'b0};
+    return reduced;
+  endfunction
+
+  // Reduce up to 13 rows to a sum and a carry
+  function automatic redundant_t reduce(input logic [12:0][50:0] rows);
+    redundant_t level1 [4];
+    redundant_t level2 [3];
+    redundant_t level3 [2];
+    redundant_t level4;
+
+    for (int group = 0; group < 4; group++) begin
+      level1[group] = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+
+    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
+    level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry);
+    level2[2] = compress(level1[3].sum, level1[3].carry, rows[12]);
+
+    level3[0] = compress(level2[0].sum, level2[0].carry, level2[1].sum);
+    level3[1] = compress(level2[1].carry, level2[2].sum, level2[2].carry);
+
+    level4 = compress(level3[0].sum, level3[0].carry, level3[1].sum);
+    return compress(level4.sum, level4.carry, level3[1].carry);
+  endfunction
+
+  // Booth rows of a product, reduced to carry-save form
+  function automatic redundant_t booth_product(input logic signed [34:0] multiplicand, input booth_code_t code);
+    logic [12:0][50:0] rows;
+    logic [50:0]       single;
+    logic [50:0]       double;
+
+    single = 51'(multiplicand);
+    double = single << 1;
+    rows = '0;
+    for (int digit = 0; digit < 9; digit++) begin
+      logic [50:0] magnitude;
+
+      magnitude = ({51{code[digit].one}} & single) | ({51{code[digit].two}} & double);
+      rows[digit] = (magnitude ^ {51{code[digit].negative}}) << (2 * digit);
+    end
+
+    // Add each negative row's one in the free low bits of the next row
+    for (int digit = 1; digit < 9; digit++) begin
+      rows[digit][2*digit-2] = code[digit-1].negative;
+    end
+    rows[9][16] = code[8].negative;
+    return reduce(rows);
+  endfunction
+
+  // Keep 34 bits, which is exact because every later sum is taken modulo 2^34
+  function automatic partial_t narrow(input redundant_t value);
+    partial_t low;
+
+    low.sum = value.sum[33:0];
+    low.carry = value.carry[33:0];
+    return low;
   endfunction
 
   // Clock gate
@@ -62,12 +161,12 @@ module wr_bin_unit (
   assign valid_out = valid_stage[LATENCY];
 
   // Delay lines
-  logic        cancel_stage [1:10];
+  logic        cancel_stage [1:9];
   logic [7:0]  position_stage [1:LATENCY];
   logic [15:0] noise_stage [1:3];
   sample_t     received_stage [1:3][2];
-  sample_t     channel_stage [1:5][2];
-  sample_t     regenerated_stage [1:10];
+  sample_t     channel_stage [1:4][2];
+  sample_t     regenerated_stage [1:9];
 
   always_ff @(posedge gated_clk) begin
     cancel_stage[1] <= cancel;
@@ -76,7 +175,7 @@ module wr_bin_unit (
     received_stage[1] <= '{sample_t'(received0), sample_t'(received1)};
     channel_stage[1] <= '{sample_t'(channel0), sample_t'(channel1)};
     regenerated_stage[1] <= sample_t'(regenerated);
-    for (int stage = 2; stage <= 10; stage++) begin
+    for (int stage = 2; stage <= 9; stage++) begin
       cancel_stage[stage] <= cancel_stage[stage-1];
       regenerated_stage[stage] <= regenerated_stage[stage-1];
     end
@@ -87,17 +186,20 @@ module wr_bin_unit (
       noise_stage[stage] <= noise_stage[stage-1];
       received_stage[stage] <= received_stage[stage-1];
     end
-    for (int stage = 2; stage <= 5; stage++) begin
+    for (int stage = 2; stage <= 4; stage++) begin
       channel_stage[stage] <= channel_stage[stage-1];
     end
   end
 
   assign position_out = position_stage[LATENCY];
 
-  // Pre-sums for H*G, pieces of |H|^2
+  // Pre-sums and Booth codes for H*G, pieces of |H|^2
   logic signed [16:0] regenerated_diff_2;
   logic signed [16:0] regenerated_sum_2;
   logic signed [16:0] channel_sum_2 [2];
+  booth_code_t        regenerated_code_2 [2];
+  booth_code_t        channel_real_code_2 [2];
+  booth_code_t        channel_imag_code_2 [2];
   logic [15:0]        square_low_2 [4];
   logic [14:0]        square_high_2 [4];
   logic signed [15:0] square_cross_2 [4];
@@ -108,11 +210,16 @@ module wr_bin_unit (
   assign component_1[2] = channel_stage[1][1].re;
   assign component_1[3] = channel_stage[1][1].im;
 
+  // Keep one code per antenna or part from here on to halve the select fanout, which
+  // placement otherwise buffers into the multiplier stages.
   always_ff @(posedge gated_clk) begin
     regenerated_diff_2 <= 17'(regenerated_stage[1].im) - 17'(regenerated_stage[1].re);
     regenerated_sum_2 <= 17'(regenerated_stage[1].re) + 17'(regenerated_stage[1].im);
     for (int antenna = 0; antenna < 2; antenna++) begin
       channel_sum_2[antenna] <= 17'(channel_stage[1][antenna].re) + 17'(channel_stage[1][antenna].im);
+      regenerated_code_2[antenna] <= booth_encode(17'(regenerated_stage[1].re));
+      channel_real_code_2[antenna] <= booth_encode(17'(channel_stage[1][antenna].re));
+      channel_imag_code_2[antenna] <= booth_encode(17'(channel_stage[1][antenna].im));
     end
     for (int part = 0; part < 4; part++) begin
       square_low_2[part] <= component_1[part][7:0] * component_1[part][7:0];
@@ -121,32 +228,19 @@ module wr_bin_unit (
     end
   end
 
-  // H*G half products, |H|^2 per antenna
-  logic signed [24:0] hg_k1_low_3 [2];
-  logic signed [24:0] hg_k1_high_3 [2];
-  logic signed [24:0] hg_k2_low_3 [2];
-  logic signed [24:0] hg_k2_high_3 [2];
-  logic signed [24:0] hg_k3_low_3 [2];
-  logic signed [24:0] hg_k3_high_3 [2];
-  logic [31:0]        energy_3 [2];
-  logic signed [15:0] regenerated_real_2;
-
-  assign regenerated_real_2 = regenerated_stage[2].re;
+  // H*G products in carry-save form, |H|^2 per antenna
+  partial_t    hg_k1_3 [2];
+  partial_t    hg_k2_3 [2];
+  partial_t    hg_k3_3 [2];
+  logic [31:0] energy_3 [2];
 
   always_ff @(posedge gated_clk) begin
     for (int antenna = 0; antenna < 2; antenna++) begin
-      logic signed [15:0] channel_real;
-      logic signed [15:0] channel_imag;
-      logic [31:0]        energy;
+      logic [31:0] energy;
 
-      channel_real = channel_stage[2][antenna].re;
-      channel_imag = channel_stage[2][antenna].im;
-      hg_k1_low_3[antenna] <= channel_sum_2[antenna] * $signed({1'b0, regenerated_real_2[7:0]});
-      hg_k1_high_3[antenna] <= channel_sum_2[antenna] * $signed(regenerated_real_2[15:8]);
-      hg_k2_low_3[antenna] <= regenerated_diff_2 * $signed({1'b0, channel_real[7:0]});
-      hg_k2_high_3[antenna] <= regenerated_diff_2 * $signed(channel_real[15:8]);
-      hg_k3_low_3[antenna] <= regenerated_sum_2 * $signed({1'b0, channel_imag[7:0]});
-      hg_k3_high_3[antenna] <= regenerated_sum_2 * $signed(channel_imag[15:8]);
+      hg_k1_3[antenna] <= narrow(booth_product(35'(channel_sum_2[antenna]), regenerated_code_2[antenna]));
+      hg_k2_3[antenna] <= narrow(booth_product(35'(regenerated_diff_2), channel_real_code_2[antenna]));
+      hg_k3_3[antenna] <= narrow(booth_product(35'(regenerated_sum_2), channel_imag_code_2[antenna]));
 
       // |H|^2 stays below 2^32, so 32-bit sums are exact
       energy = (32'(square_high_2[2*antenna]) << 16) + (32'(square_cross_2[2*antenna]) << 9)
@@ -160,42 +254,61 @@ module wr_bin_unit (
   // E before saturation, power
   logic signed [21:0] difference_4 [2][2];
   logic [20:0]        power_4;
+  logic signed [16:0] channel_diff_4 [2];
 
   always_ff @(posedge gated_clk) begin
     for (int antenna = 0; antenna < 2; antenna++) begin
       logic signed [15:0] received_real;
       logic signed [15:0] received_imag;
-      logic signed [34:0] k1;
-      logic signed [34:0] k2;
-      logic signed [34:0] k3;
-      logic signed [34:0] difference_real;
-      logic signed [34:0] difference_imag;
+      logic [12:0][50:0]  real_rows;
+      logic [12:0][50:0]  imag_rows;
+      redundant_t         real_reduced;
+      redundant_t         imag_reduced;
+      logic [21:0]        difference_real;
+      logic [21:0]        difference_imag;
 
       received_real = received_stage[3][antenna].re;
       received_imag = received_stage[3][antenna].im;
-      k1 = 35'(hg_k1_low_3[antenna]) + (35'(hg_k1_high_3[antenna]) <<< 8);
-      k2 = 35'(hg_k2_low_3[antenna]) + (35'(hg_k2_high_3[antenna]) <<< 8);
-      k3 = 35'(hg_k3_low_3[antenna]) + (35'(hg_k3_high_3[antenna]) <<< 8);
 
-      // Fold R in as ((R << 12) + 2047 - y) >> 12, which equals R - round(y, 12)
-      difference_real = (35'(received_real) <<< 12) + 35'sd2047 - k1 + k3;
-      difference_imag = (35'(received_imag) <<< 12) + 35'sd2047 - k1 - k2;
+      // Fold R in as ((R << 12) + 2047 - y) >> 12, which equals R - round(y, 12).
+      // Each negated carry-save pair adds 2, which joins 2047 in the low bits.
+      real_rows = '0;
+      real_rows[0] = 51'($signed({received_real, 12'd2049}));
+      real_rows[1] = 51'(~hg_k1_3[antenna].sum);
+      real_rows[2] = 51'(~hg_k1_3[antenna].carry);
+      real_rows[3] = 51'(hg_k3_3[antenna].sum);
+      real_rows[4] = 51'(hg_k3_3[antenna].carry);
+      real_reduced = reduce(real_rows);
+      difference_real = 22'((real_reduced.sum[33:0] + real_reduced.carry[33:0]) >> 12);
+
+      imag_rows = '0;
+      imag_rows[0] = 51'($signed({received_imag, 12'd2051}));
+      imag_rows[1] = 51'(~hg_k1_3[antenna].sum);
+      imag_rows[2] = 51'(~hg_k1_3[antenna].carry);
+      imag_rows[3] = 51'(~hg_k2_3[antenna].sum);
+      imag_rows[4] = 51'(~hg_k2_3[antenna].carry);
+      imag_reduced = reduce(imag_rows);
+      difference_imag = 22'((imag_reduced.sum[33:0] + imag_reduced.carry[33:0]) >> 12);
+
       if (cancel_stage[3]) begin
-        difference_4[antenna][0] <= 22'(difference_real >>> 12);
-        difference_4[antenna][1] <= 22'(difference_imag >>> 12);
+        difference_4[antenna][0] <= difference_real;
+        difference_4[antenna][1] <= difference_imag;
       end else begin
         difference_4[antenna][0] <= 22'(received_real);
         difference_4[antenna][1] <= 22'(received_imag);
       end
+      channel_diff_4[antenna] <= 17'(channel_stage[3][antenna].re) - 17'(channel_stage[3][antenna].im);
     end
 
     power_4 <= 21'((34'(energy_3[0]) + 34'(energy_3[1]) + 34'd2048 + (34'(noise_stage[3]) << 12)) >> 12);
   end
 
-  // Saturate E, Karatsuba sums, normalize the power
+  // Saturate E, Booth codes of H, normalize the power
   logic signed [15:0] equalized_5 [2][2];
   logic signed [16:0] equalized_sum_5 [2];
-  logic signed [16:0] channel_diff_5 [2];
+  booth_code_t        channel_real_code_5 [2];
+  booth_code_t        channel_imag_code_5 [2];
+  booth_code_t        channel_diff_code_5 [2];
   logic [4:0]         exponent_5;
   logic [6:0]         index_5;
   logic [20:0]        denominator_4;
@@ -225,22 +338,21 @@ module wr_bin_unit (
       equalized_5[antenna][0] <= equalized_real;
       equalized_5[antenna][1] <= equalized_imag;
       equalized_sum_5[antenna] <= 17'(equalized_real) + 17'(equalized_imag);
-      channel_diff_5[antenna] <= 17'(channel_stage[4][antenna].re) - 17'(channel_stage[4][antenna].im);
+      channel_real_code_5[antenna] <= booth_encode(17'(channel_stage[4][antenna].re));
+      channel_imag_code_5[antenna] <= booth_encode(17'(channel_stage[4][antenna].im));
+      channel_diff_code_5[antenna] <= booth_encode(channel_diff_4[antenna]);
     end
     exponent_5 <= exponent_4;
     index_5 <= index_4;
   end
 
-  // conj(H)*E half products, reciprocal
-  logic signed [24:0] he_k1_low_6 [2];
-  logic signed [23:0] he_k1_high_6 [2];
-  logic signed [24:0] he_k2_low_6 [2];
-  logic signed [23:0] he_k2_high_6 [2];
-  logic signed [25:0] he_k3_low_6 [2];
-  logic signed [25:0] he_k3_high_6 [2];
-  logic [15:0]        reciprocal_5;
-  logic [15:0]        scale_stage [6:8];
-  logic [4:0]         exponent_stage [6:10];
+  // conj(H)*E products in carry-save form, reciprocal
+  partial_t    he_k1_6 [2];
+  partial_t    he_k2_6 [2];
+  partial_t    he_k3_6 [2];
+  logic [15:0] reciprocal_5;
+  logic [15:0] scale_stage [6:7];
+  logic [4:0]  exponent_stage [6:9];
 
   wr_reciprocal_rom u_reciprocal_rom (
     .index      (index_5),
@@ -249,58 +361,68 @@ module wr_bin_unit (
 
   always_ff @(posedge gated_clk) begin
     for (int antenna = 0; antenna < 2; antenna++) begin
-      logic signed [15:0] channel_real;
-      logic signed [15:0] channel_imag;
-
-      channel_real = channel_stage[5][antenna].re;
-      channel_imag = channel_stage[5][antenna].im;
-      he_k1_low_6[antenna] <= equalized_5[antenna][0] * $signed({1'b0, channel_real[7:0]});
-      he_k1_high_6[antenna] <= equalized_5[antenna][0] * $signed(channel_real[15:8]);
-      he_k2_low_6[antenna] <= equalized_5[antenna][1] * $signed({1'b0, channel_imag[7:0]});
-      he_k2_high_6[antenna] <= equalized_5[antenna][1] * $signed(channel_imag[15:8]);
-      he_k3_low_6[antenna] <= equalized_sum_5[antenna] * $signed({1'b0, channel_diff_5[antenna][7:0]});
-      he_k3_high_6[antenna] <= equalized_sum_5[antenna] * $signed(channel_diff_5[antenna][16:8]);
+      he_k1_6[antenna] <= narrow(booth_product(35'(equalized_5[antenna][0]), channel_real_code_5[antenna]));
+      he_k2_6[antenna] <= narrow(booth_product(35'(equalized_5[antenna][1]), channel_imag_code_5[antenna]));
+      he_k3_6[antenna] <= narrow(booth_product(35'(equalized_sum_5[antenna]), channel_diff_code_5[antenna]));
     end
     scale_stage[6] <= reciprocal_5;
     scale_stage[7] <= scale_stage[6];
-    scale_stage[8] <= scale_stage[7];
     exponent_stage[6] <= exponent_5;
-    for (int stage = 7; stage <= 10; stage++) begin
+    for (int stage = 7; stage <= 9; stage++) begin
       exponent_stage[stage] <= exponent_stage[stage-1];
     end
   end
 
-  // Karatsuba products k1 = Hr*Er, k2 = Hi*Ei, k3 = (Hr-Hi)*(Er+Ei)
-  logic signed [33:0] product_sum_7 [2];
-  logic signed [33:0] product_diff_7 [2];
-  logic signed [34:0] product_cross_7 [2];
+  // Karatsuba numerators in carry-save form, k1 = Hr*Er, k2 = Hi*Ei, k3 = (Hr-Hi)*(Er+Ei)
+  partial_t numerator_7 [2];
 
   always_ff @(posedge gated_clk) begin
+    logic [12:0][50:0] sum_rows;
+    logic [12:0][50:0] cross_rows;
+
+    // Real part is k1 + k2 over both antennas
+    sum_rows = '0;
     for (int antenna = 0; antenna < 2; antenna++) begin
-      product_sum_7[antenna] <= 34'(he_k1_low_6[antenna]) + (34'(he_k1_high_6[antenna]) <<< 8)
-                              + 34'(he_k2_low_6[antenna]) + (34'(he_k2_high_6[antenna]) <<< 8);
-      product_diff_7[antenna] <= 34'(he_k1_low_6[antenna]) + (34'(he_k1_high_6[antenna]) <<< 8)
-                               - 34'(he_k2_low_6[antenna]) - (34'(he_k2_high_6[antenna]) <<< 8);
-      product_cross_7[antenna] <= 35'(he_k3_low_6[antenna]) + (35'(he_k3_high_6[antenna]) <<< 8);
+      sum_rows[4*antenna] = 51'(he_k1_6[antenna].sum);
+      sum_rows[4*antenna+1] = 51'(he_k1_6[antenna].carry);
+      sum_rows[4*antenna+2] = 51'(he_k2_6[antenna].sum);
+      sum_rows[4*antenna+3] = 51'(he_k2_6[antenna].carry);
     end
+    numerator_7[0] <= narrow(reduce(sum_rows));
+
+    // Imaginary part is k3 - k1 + k2, and each negated pair adds 2
+    cross_rows = '0;
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      cross_rows[6*antenna] = 51'(he_k3_6[antenna].sum);
+      cross_rows[6*antenna+1] = 51'(he_k3_6[antenna].carry);
+      cross_rows[6*antenna+2] = 51'(~he_k1_6[antenna].sum);
+      cross_rows[6*antenna+3] = 51'(~he_k1_6[antenna].carry);
+      cross_rows[6*antenna+4] = 51'(he_k2_6[antenna].sum);
+      cross_rows[6*antenna+5] = 51'(he_k2_6[antenna].carry);
+    end
+    cross_rows[12] = 51'd4;
+    numerator_7[1] <= narrow(reduce(cross_rows));
   end
 
-  // Numerator
+  // Numerator, Booth code of the scale
   logic signed [33:0] numerator_8 [2];
-
-  always_ff @(posedge gated_clk) begin
-    numerator_8[0] <= 34'(product_sum_7[0]) + 34'(product_sum_7[1]);
-    numerator_8[1] <= 34'(product_cross_7[0] - 35'(product_diff_7[0]) + product_cross_7[1] - 35'(product_diff_7[1]));
-  end
-
-  // num*T half products
-  logic signed [42:0] scaled_low_9 [2];
-  logic signed [42:0] scaled_high_9 [2];
+  booth_code_t        scale_code_8 [2];
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
-      scaled_low_9[part] <= numerator_8[part] * $signed({1'b0, scale_stage[8][7:0]});
-      scaled_high_9[part] <= numerator_8[part] * $signed({1'b0, scale_stage[8][15:8]});
+      numerator_8[part] <= numerator_7[part].sum + numerator_7[part].carry;
+      scale_code_8[part] <= booth_encode({1'b0, scale_stage[7]});
+    end
+  end
+
+  // num*T in carry-save form
+  redundant_t scaled_9 [2];
+  logic [2:0] coarse_step_9 [2];
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      scaled_9[part] <= booth_product(35'(numerator_8[part]), scale_code_8[part]);
+      coarse_step_9[part] <= exponent_stage[8][4:2];
     end
   end
 
@@ -308,113 +430,123 @@ module wr_bin_unit (
   logic signed [26:0] coarse_10 [2];
   logic               coarse_fits_10 [2];
   logic               negative_10 [2];
+  logic [3:0]         fine_select_10 [2];
+  logic signed [15:0] added_10 [2];
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
       logic signed [50:0] product;
       logic signed [35:0] shifted;
 
-      product = 51'(scaled_low_9[part]) + (51'(scaled_high_9[part]) <<< 8);
-      shifted = 36'(product >>> 14) >>> {exponent_stage[9][4:2], 2'b00};
+      product = scaled_9[part].sum + scaled_9[part].carry;
+      shifted = 36'(product >>> 14) >>> {coarse_step_9[part], 2'b00};
       coarse_10[part] <= shifted[26:0];
       coarse_fits_10[part] <= (&shifted[35:26]) || !(|shifted[35:26]);
       negative_10[part] <= shifted[35];
+      fine_select_10[part] <= 4'b0001 << exponent_stage[9][1:0];
     end
+    added_10[0] <= cancel_stage[9] ? regenerated_stage[9].re : 16'sd0;
+    added_10[1] <= cancel_stage[9] ? regenerated_stage[9].im : 16'sd0;
   end
 
   // Round, add G, clip to 20 bits
   logic signed [19:0] clipped_11 [2];
-  logic signed [15:0] added_10 [2];
-  logic [1:0]         fine_step_10;
-
-  assign fine_step_10 = exponent_stage[10][1:0];
-  assign added_10[0] = cancel_stage[10] ? regenerated_stage[10].re : 16'sd0;
-  assign added_10[1] = cancel_stage[10] ? regenerated_stage[10].im : 16'sd0;
+  logic               odd_turn_11 [2];
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
+      logic [3:0]         select;
       logic signed [23:0] window;
       logic               fits;
       logic signed [24:0] total;
       logic signed [23:0] value;
 
       // Clip by sign alone when the shifted product needs more than 24 bits
-      window = 24'(coarse_10[part] >>> fine_step_10);
-      case (fine_step_10)
-        2'd0: fits = (&coarse_10[part][26:23]) || !(|coarse_10[part][26:23]);
-        2'd1: fits = (&coarse_10[part][26:24]) || !(|coarse_10[part][26:24]);
-        2'd2: fits = (&coarse_10[part][26:25]) || !(|coarse_10[part][26:25]);
-        default: fits = 1'b1;
-      endcase
+      select = fine_select_10[part];
+      window = ({24{select[0]}} & coarse_10[part][23:0]) | ({24{select[1]}} & coarse_10[part][24:1])
+             | ({24{select[2]}} & coarse_10[part][25:2]) | ({24{select[3]}} & coarse_10[part][26:3]);
+      fits = (select[0] && ((&coarse_10[part][26:23]) || !(|coarse_10[part][26:23])))
+          || (select[1] && ((&coarse_10[part][26:24]) || !(|coarse_10[part][26:24])))
+          || (select[2] && ((&coarse_10[part][26:25]) || !(|coarse_10[part][26:25])))
+          || select[3];
       fits = fits && coarse_fits_10[part];
       total = 25'(window) + (25'(added_10[part]) <<< 1) + 25'sd1;
       value = 24'(total >>> 1);
       if (!fits) begin
         clipped_11[part] <= negative_10[part] ? 20'sh80000 : 20'sh7ffff;
-      end else if (value > 24'sd524287) begin
-        clipped_11[part] <= 20'sh7ffff;
-      end else if (value < -24'sd524288) begin
-        clipped_11[part] <= 20'sh80000;
+      end else if (value[23:19] != {5{value[23]}}) begin
+        clipped_11[part] <= value[23] ? 20'sh80000 : 20'sh7ffff;
       end else begin
         clipped_11[part] <= value[19:0];
       end
+      odd_turn_11[part] <= position_stage[10][6];
     end
   end
 
   // Scale by 23170 for odd turns and by 2^15 for even ones
   logic signed [35:0] turned_12 [2];
-  logic               odd_turn_11;
+  logic [2:0]         turn_11;
+  logic [1:0]         real_negate_11;
+  logic [1:0]         real_use_11;
+  logic [1:0]         imag_negate_11;
+  logic [1:0]         imag_use_11;
+  logic [1:0]         real_negate_12;
+  logic [1:0]         real_use_12;
+  logic [1:0]         imag_negate_12;
+  logic [1:0]         imag_use_12;
 
-  assign odd_turn_11 = position_stage[11][6];
+  // k mod 8 is {p[4], p[7:6]} because digitrev moves the top digit down
+  assign turn_11 = {position_stage[11][4], position_stage[11][7:6]};
+
+  // Use and negate flags of parts 0 and 1 per turn
+  always_comb begin
+    case (turn_11)
+      3'd0: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b01, 2'b00, 2'b10, 2'b00};
+      3'd1: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b11, 2'b10, 2'b11, 2'b00};
+      3'd2: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b10, 2'b10, 2'b01, 2'b00};
+      3'd3: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b11, 2'b11, 2'b11, 2'b10};
+      3'd4: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b01, 2'b01, 2'b10, 2'b10};
+      3'd5: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b11, 2'b01, 2'b11, 2'b11};
+      3'd6: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b10, 2'b00, 2'b01, 2'b01};
+      default: {real_use_11, real_negate_11, imag_use_11, imag_negate_11} = {2'b11, 2'b00, 2'b11, 2'b01};
+    endcase
+  end
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
-      if (odd_turn_11) begin
+      if (odd_turn_11[part]) begin
         turned_12[part] <= 36'(clipped_11[part]) * 36'sd23170;
       end else begin
         turned_12[part] <= 36'(clipped_11[part]) <<< 15;
       end
     end
+    real_use_12 <= real_use_11;
+    real_negate_12 <= real_negate_11;
+    imag_use_12 <= imag_use_11;
+    imag_negate_12 <= imag_negate_11;
   end
 
   // Signed sums per turn, round, saturate
-  logic [2:0]         turn_12;
-  logic [1:0]         real_negate;
-  logic [1:0]         real_use;
-  logic [1:0]         imag_negate;
-  logic [1:0]         imag_use;
   logic signed [37:0] real_total;
   logic signed [37:0] imag_total;
 
-  // k mod 8 is {p[4], p[7:6]} because digitrev moves the top digit down
-  assign turn_12 = {position_stage[12][4], position_stage[12][7:6]};
-
-  // Use and negate flags of parts 0 and 1 per turn
-  always_comb begin
-    case (turn_12)
-      3'd0: {real_use, real_negate, imag_use, imag_negate} = {2'b01, 2'b00, 2'b10, 2'b00};
-      3'd1: {real_use, real_negate, imag_use, imag_negate} = {2'b11, 2'b10, 2'b11, 2'b00};
-      3'd2: {real_use, real_negate, imag_use, imag_negate} = {2'b10, 2'b10, 2'b01, 2'b00};
-      3'd3: {real_use, real_negate, imag_use, imag_negate} = {2'b11, 2'b11, 2'b11, 2'b10};
-      3'd4: {real_use, real_negate, imag_use, imag_negate} = {2'b01, 2'b01, 2'b10, 2'b10};
-      3'd5: {real_use, real_negate, imag_use, imag_negate} = {2'b11, 2'b01, 2'b11, 2'b11};
-      3'd6: {real_use, real_negate, imag_use, imag_negate} = {2'b10, 2'b00, 2'b01, 2'b01};
-      default: {real_use, real_negate, imag_use, imag_negate} = {2'b11, 2'b00, 2'b11, 2'b01};
-    endcase
-  end
-
   // Negate by inverting and adding the ones to the rounding constant
   always_comb begin
-    real_total = 38'sd16384 + 38'(real_negate[0]) + 38'(real_negate[1]);
-    imag_total = 38'sd16384 + 38'(imag_negate[0]) + 38'(imag_negate[1]);
+    logic [50:0] real_terms [2];
+    logic [50:0] imag_terms [2];
+    redundant_t  real_reduced;
+    redundant_t  imag_reduced;
+
     for (int part = 0; part < 2; part++) begin
-      if (real_use[part]) begin
-        real_total = real_total + (38'(turned_12[part]) ^ {38{real_negate[part]}});
-      end
-      if (imag_use[part]) begin
-        imag_total = imag_total + (38'(turned_12[part]) ^ {38{imag_negate[part]}});
-      end
+      real_terms[part] = {51{real_use_12[part]}} & (51'(turned_12[part]) ^ {51{real_negate_12[part]}});
+      imag_terms[part] = {51{imag_use_12[part]}} & (51'(turned_12[part]) ^ {51{imag_negate_12[part]}});
     end
+    real_reduced = compress(51'd16384 | 51'({real_negate_12[0] & real_negate_12[1], real_negate_12[0] ^ real_negate_12[1]}),
+                            real_terms[0], real_terms[1]);
+    imag_reduced = compress(51'd16384 | 51'({imag_negate_12[0] & imag_negate_12[1], imag_negate_12[0] ^ imag_negate_12[1]}),
+                            imag_terms[0], imag_terms[1]);
+    real_total = real_reduced.sum[37:0] + real_reduced.carry[37:0];
+    imag_total = imag_reduced.sum[37:0] + imag_reduced.carry[37:0];
   end
 
   always_ff @(posedge gated_clk) begin
