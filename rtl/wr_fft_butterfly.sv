@@ -36,14 +36,88 @@ module wr_fft_butterfly #(
   localparam int INVERSE_TWIDDLE_LAST = TWIDDLE_DEPTH + 1;
   localparam int INVERSE_MIDDLE = TWIDDLE_DEPTH + 2;
 
+  typedef struct packed {
+    logic negative;
+    logic two;
+    logic one;
+  } booth_digit_t;
+
+  typedef booth_digit_t [8:0] booth_code_t;
+
+  typedef struct packed {
+    logic [33:0] carry;
+    logic [33:0] sum;
+  } partial_t;
+
   function automatic logic [15:0] saturate(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
-      return 16'h7fff;
-    end
-    if (value < -20'sd32768) begin
-      return 16'h8000;
+    if (value[19:15] != {5{value[19]}}) begin
+      return value[19] ? 16'h8000 : 16'h7fff;
     end
     return value[15:0];
+  endfunction
+
+  // Radix-4 digits of a 17-bit two's complement multiplier
+  function automatic booth_code_t booth_encode(input logic [16:0] multiplier);
+    logic [18:0] bits;
+    booth_code_t code;
+
+    bits = {multiplier[16], multiplier, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      logic [2:0] group;
+
+      group = bits[2*digit +: 3];
+      code[digit].one = group[1] ^ group[0];
+      code[digit].two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+      code[digit].negative = group[2] & ~(group[1] & group[0]);
+    end
+    return code;
+  endfunction
+
+  // One row of full adders
+  function automatic partial_t compress(input logic [33:0] first, input logic [33:0] second,
+                                        input logic [33:0] third);
+    partial_t    reduced;
+    logic [32:0] majority;
+
+    majority = (first[32:0] & second[32:0]) | (first[32:0] & third[32:0]) | (second[32:0] & third[32:0]);
+    reduced.sum = first ^ second ^ third;
+    reduced.carry = {majority, 1'b0};
+    return reduced;
+  endfunction
+
+  // Booth rows of a product modulo 2^34, reduced to carry-save form
+  function automatic partial_t booth_product(input logic signed [16:0] multiplicand, input booth_code_t code);
+    logic [33:0] rows [10];
+    logic [33:0] single;
+    logic [33:0] double;
+    partial_t    level1 [3];
+    partial_t    level2 [2];
+    partial_t    level3;
+    partial_t    level4;
+
+    single = 34'(multiplicand);
+    double = single << 1;
+    for (int digit = 0; digit < 9; digit++) begin
+      logic [33:0] magnitude;
+
+      magnitude = ({34{code[digit].one}} & single) | ({34{code[digit].two}} & double);
+      rows[digit] = (magnitude ^ {34{code[digit].negative}}) << (2 * digit);
+    end
+
+    // Add each negative row's one in the free low bits of the next row
+    for (int digit = 1; digit < 9; digit++) begin
+      rows[digit][2*digit-2] = code[digit-1].negative;
+    end
+    rows[9] = 34'(code[8].negative) << 16;
+
+    for (int group = 0; group < 3; group++) begin
+      level1[group] = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
+    level2[1] = compress(level1[1].carry, level1[2].sum, level1[2].carry);
+    level3 = compress(level2[0].sum, level2[0].carry, level2[1].sum);
+    level4 = compress(level3.sum, level3.carry, level2[1].carry);
+    return compress(level4.sum, level4.carry, rows[9]);
   endfunction
 
   // Clock gate
@@ -286,57 +360,62 @@ module wr_fft_butterfly #(
       quadrant_1 <= slot_angle[slot][7:6];
     end
 
-    // Half products, split on the table operand
-    logic signed [24:0] p1_low;
-    logic signed [23:0] p1_high;
-    logic signed [23:0] p2_low;
-    logic signed [22:0] p2_high;
-    logic signed [23:0] p3_low;
-    logic signed [23:0] p3_high;
-    logic [1:0]         quadrant_2;
+    // Products in carry-save form
+    partial_t   p1_2;
+    partial_t   p2_2;
+    partial_t   p3_2;
+    logic [1:0] quadrant_2;
 
     always_ff @(posedge gated_clk) begin
-      p1_low <= sum_1 * $signed({1'b0, cosine_1[7:0]});
-      p1_high <= sum_1 * $signed({1'b0, cosine_1[14:8]});
-      p2_low <= real_1 * $signed({1'b0, plus_1[7:0]});
-      p2_high <= real_1 * $signed({1'b0, plus_1[14:8]});
-      p3_low <= imag_1 * $signed({1'b0, minus_1[7:0]});
-      p3_high <= imag_1 * $signed(minus_1[15:8]);
+      p1_2 <= booth_product(sum_1, booth_encode({2'b00, cosine_1}));
+      p2_2 <= booth_product(17'(real_1), booth_encode({2'b00, plus_1}));
+      p3_2 <= booth_product(17'(imag_1), booth_encode(17'(minus_1)));
       quadrant_2 <= quadrant_1;
     end
 
-    // Product sums with rounding. A part that is negated later rounds with
-    // 8191 so that the negation gives round(-z, 14) exactly.
+    // Product sums with rounding, turned per quadrant. A negated part is formed
+    // as round(-z, 14), which equals the negation of z rounded with 8191.
+    // Exactly one product of each sum is inverted, so the constant is 8192 + 2.
     logic               negate_real;
     logic               negate_imag;
-    logic signed [33:0] product_real;
-    logic signed [33:0] product_imag;
-    logic signed [18:0] rounded_real;
-    logic signed [18:0] rounded_imag;
-    logic [1:0]         quadrant_3;
+    partial_t           real_reduced;
+    partial_t           imag_reduced;
+    logic [18:0]        product_real;
+    logic [18:0]        product_imag;
+    logic signed [18:0] turned_real;
+    logic signed [18:0] turned_imag;
+    logic               swap_3;
 
     assign negate_real = quadrant_2[0] ^ quadrant_2[1];
     assign negate_imag = quadrant_2[1];
-    assign product_real = 34'(p1_low) + (34'(p1_high) <<< 8) - 34'(p3_low) - (34'(p3_high) <<< 8)
-                        + (negate_real ? 34'sd8191 : 34'sd8192);
-    assign product_imag = 34'(p1_low) + (34'(p1_high) <<< 8) - 34'(p2_low) - (34'(p2_high) <<< 8)
-                        + (negate_imag ? 34'sd8191 : 34'sd8192);
-
-    always_ff @(posedge gated_clk) begin
-      rounded_real <= 19'(product_real >>> 14);
-      rounded_imag <= 19'(product_imag >>> 14);
-      quadrant_3 <= quadrant_2;
-    end
-
-    // Quadrant turn and saturation
-    logic signed [18:0] turned_real;
-    logic signed [18:0] turned_imag;
-
-    assign turned_real = (quadrant_3[0] ^ quadrant_3[1]) ? -rounded_real : rounded_real;
-    assign turned_imag = quadrant_3[1] ? -rounded_imag : rounded_imag;
 
     always_comb begin
-      if (quadrant_3[0]) begin
+      partial_t real_first;
+      partial_t real_second;
+      partial_t imag_first;
+      partial_t imag_second;
+
+      real_first = compress(p1_2.sum ^ {34{negate_real}}, p1_2.carry ^ {34{negate_real}},
+                            p3_2.sum ^ {34{!negate_real}});
+      real_second = compress(real_first.sum, real_first.carry, p3_2.carry ^ {34{!negate_real}});
+      real_reduced = compress(real_second.sum, real_second.carry, 34'd8194);
+      imag_first = compress(p1_2.sum ^ {34{negate_imag}}, p1_2.carry ^ {34{negate_imag}},
+                            p2_2.sum ^ {34{!negate_imag}});
+      imag_second = compress(imag_first.sum, imag_first.carry, p2_2.carry ^ {34{!negate_imag}});
+      imag_reduced = compress(imag_second.sum, imag_second.carry, 34'd8194);
+      product_real = 19'((real_reduced.sum + real_reduced.carry) >> 14);
+      product_imag = 19'((imag_reduced.sum + imag_reduced.carry) >> 14);
+    end
+
+    always_ff @(posedge gated_clk) begin
+      turned_real <= product_real;
+      turned_imag <= product_imag;
+      swap_3 <= quadrant_2[0];
+    end
+
+    // Saturation
+    always_comb begin
+      if (swap_3) begin
         slot_result[slot] = {saturate(20'(turned_real)), saturate(20'(turned_imag))};
       end else begin
         slot_result[slot] = {saturate(20'(turned_imag)), saturate(20'(turned_real))};
