@@ -188,42 +188,51 @@ module wr_regenerator (
 
   logic signed [20:0] spread_re;
   logic signed [20:0] spread_im;
-  logic signed [20:0] negated_re;
-  logic signed [20:0] negated_im;
-  logic signed [20:0] term_re [2];
-  logic signed [20:0] term_im [2];
-  logic signed [2:0]  low_re;
-  logic signed [2:0]  low_im;
+  logic [3:0][41:0]   candidates;
   logic signed [20:0] rounded_re;
   logic signed [20:0] rounded_im;
   logic [15:0]        chip_re;
   logic [15:0]        chip_im;
 
-  assign spread_re  = 21'(stage_re[4]);
-  assign spread_im  = 21'(stage_im[4]);
-  assign negated_re = ~spread_re;
-  assign negated_im = ~spread_im;
+  assign spread_re = 21'(stage_re[4]);
+  assign spread_im = 21'(stage_im[4]);
 
-  assign term_re[0] = code_i ? negated_re : spread_re;
-  assign term_re[1] = code_q ? spread_im : negated_im;
-  assign term_im[0] = code_q ? negated_re : spread_re;
-  assign term_im[1] = code_i ? negated_im : spread_im;
-
+  // Scrambled and rounded chip for given code bits, as {im, re}.
   // An inverted operand needs its missing one back, and the rounding adds
   // one more. Halve the sum by halving the terms and carrying the low bits.
-  assign low_re = 3'((3'(term_re[0][0]) + 3'(term_re[1][0]) + 3'(code_i) + 3'(!code_q) + 3'd1) >> 1);
-  assign low_im = 3'((3'(term_im[0][0]) + 3'(term_im[1][0]) + 3'(code_q) + 3'(code_i) + 3'd1) >> 1);
+  function automatic logic [41:0] scramble(input logic signed [20:0] real_part, input logic signed [20:0] imag_part,
+                                           input logic bit_i, input logic bit_q);
+    logic signed [20:0] term_re [2];
+    logic signed [20:0] term_im [2];
+    logic signed [2:0]  low_re;
+    logic signed [2:0]  low_im;
+    logic signed [20:0] sum_re;
+    logic signed [20:0] sum_im;
+
+    term_re[0] = bit_i ? ~real_part : real_part;
+    term_re[1] = bit_q ? imag_part : ~imag_part;
+    term_im[0] = bit_q ? ~real_part : real_part;
+    term_im[1] = bit_i ? ~imag_part : imag_part;
+    low_re = 3'((3'(term_re[0][0]) + 3'(term_re[1][0]) + 3'(bit_i) + 3'(!bit_q) + 3'd1) >> 1);
+    low_im = 3'((3'(term_im[0][0]) + 3'(term_im[1][0]) + 3'(bit_q) + 3'(bit_i) + 3'd1) >> 1);
+    sum_re = (term_re[0] >>> 1) + (term_re[1] >>> 1) + 21'(low_re);
+    sum_im = (term_im[0] >>> 1) + (term_im[1] >>> 1) + 21'(low_im);
+    return {sum_im, sum_re};
+  endfunction
+
+  // Form all four code cases, so that the code bits from the scrambler only
+  // select. They arrive late from the far side of the core.
+  for (genvar code_case = 0; code_case < 4; code_case++) begin : g_code_case
+    assign candidates[code_case] = scramble(spread_re, spread_im, code_case[1], code_case[0]);
+  end
 
   always_ff @(posedge datapath_clk) begin
-    rounded_re <= (term_re[0] >>> 1) + (term_re[1] >>> 1) + 21'(low_re);
-    rounded_im <= (term_im[0] >>> 1) + (term_im[1] >>> 1) + 21'(low_im);
+    {rounded_im, rounded_re} <= candidates[{code_i, code_q}];
   end
 
   function automatic logic [15:0] saturate(input logic signed [20:0] value);
-    if (value > 21'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -21'sd32768) begin
-      return 16'h8000;
+    if (value[20:15] != {6{value[20]}}) begin
+      return value[20] ? 16'h8000 : 16'h7fff;
     end
     return value[15:0];
   endfunction
