@@ -197,7 +197,7 @@ module wr_bin_unit (
   logic signed [16:0] regenerated_diff_2;
   logic signed [16:0] regenerated_sum_2;
   logic signed [16:0] channel_sum_2 [2];
-  booth_code_t        regenerated_code_2 [2];
+  booth_code_t        regenerated_code_2;
   booth_code_t        channel_real_code_2 [2];
   booth_code_t        channel_imag_code_2 [2];
   logic [15:0]        square_low_2 [4];
@@ -210,14 +210,12 @@ module wr_bin_unit (
   assign component_1[2] = channel_stage[1][1].re;
   assign component_1[3] = channel_stage[1][1].im;
 
-  // Keep one code per antenna or part from here on to halve the select fanout, which
-  // placement otherwise buffers into the multiplier stages.
   always_ff @(posedge gated_clk) begin
     regenerated_diff_2 <= 17'(regenerated_stage[1].im) - 17'(regenerated_stage[1].re);
     regenerated_sum_2 <= 17'(regenerated_stage[1].re) + 17'(regenerated_stage[1].im);
+    regenerated_code_2 <= booth_encode(17'(regenerated_stage[1].re));
     for (int antenna = 0; antenna < 2; antenna++) begin
       channel_sum_2[antenna] <= 17'(channel_stage[1][antenna].re) + 17'(channel_stage[1][antenna].im);
-      regenerated_code_2[antenna] <= booth_encode(17'(regenerated_stage[1].re));
       channel_real_code_2[antenna] <= booth_encode(17'(channel_stage[1][antenna].re));
       channel_imag_code_2[antenna] <= booth_encode(17'(channel_stage[1][antenna].im));
     end
@@ -238,7 +236,7 @@ module wr_bin_unit (
     for (int antenna = 0; antenna < 2; antenna++) begin
       logic [31:0] energy;
 
-      hg_k1_3[antenna] <= narrow(booth_product(35'(channel_sum_2[antenna]), regenerated_code_2[antenna]));
+      hg_k1_3[antenna] <= narrow(booth_product(35'(channel_sum_2[antenna]), regenerated_code_2));
       hg_k2_3[antenna] <= narrow(booth_product(35'(regenerated_diff_2), channel_real_code_2[antenna]));
       hg_k3_3[antenna] <= narrow(booth_product(35'(regenerated_sum_2), channel_imag_code_2[antenna]));
 
@@ -406,31 +404,31 @@ module wr_bin_unit (
 
   // Numerator, Booth code of the scale
   logic signed [33:0] numerator_8 [2];
-  booth_code_t        scale_code_8 [2];
+  booth_code_t        scale_code_8;
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
       numerator_8[part] <= numerator_7[part].sum + numerator_7[part].carry;
-      scale_code_8[part] <= booth_encode({1'b0, scale_stage[7]});
     end
+    scale_code_8 <= booth_encode({1'b0, scale_stage[7]});
   end
 
   // num*T in carry-save form
   redundant_t scaled_9 [2];
-  logic [2:0] coarse_step_9 [2];
+  logic [2:0] coarse_step_9;
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
-      scaled_9[part] <= booth_product(35'(numerator_8[part]), scale_code_8[part]);
-      coarse_step_9[part] <= exponent_stage[8][4:2];
+      scaled_9[part] <= booth_product(35'(numerator_8[part]), scale_code_8);
     end
+    coarse_step_9 <= exponent_stage[8][4:2];
   end
 
   // Shift num*T right by 14 plus a multiple of 4
   logic signed [26:0] coarse_10 [2];
   logic               coarse_fits_10 [2];
   logic               negative_10 [2];
-  logic [3:0]         fine_select_10 [2];
+  logic [3:0]         fine_select_10;
   logic signed [15:0] added_10 [2];
 
   always_ff @(posedge gated_clk) begin
@@ -439,19 +437,19 @@ module wr_bin_unit (
       logic signed [35:0] shifted;
 
       product = scaled_9[part].sum + scaled_9[part].carry;
-      shifted = 36'(product >>> 14) >>> {coarse_step_9[part], 2'b00};
+      shifted = 36'(product >>> 14) >>> {coarse_step_9, 2'b00};
       coarse_10[part] <= shifted[26:0];
       coarse_fits_10[part] <= (&shifted[35:26]) || !(|shifted[35:26]);
       negative_10[part] <= shifted[35];
-      fine_select_10[part] <= 4'b0001 << exponent_stage[9][1:0];
     end
+    fine_select_10 <= 4'b0001 << exponent_stage[9][1:0];
     added_10[0] <= cancel_stage[9] ? regenerated_stage[9].re : 16'sd0;
     added_10[1] <= cancel_stage[9] ? regenerated_stage[9].im : 16'sd0;
   end
 
   // Round, add G, clip to 20 bits
   logic signed [19:0] clipped_11 [2];
-  logic               odd_turn_11 [2];
+  logic               odd_turn_11;
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
@@ -462,7 +460,7 @@ module wr_bin_unit (
       logic signed [23:0] value;
 
       // Clip by sign alone when the shifted product needs more than 24 bits
-      select = fine_select_10[part];
+      select = fine_select_10;
       window = ({24{select[0]}} & coarse_10[part][23:0]) | ({24{select[1]}} & coarse_10[part][24:1])
              | ({24{select[2]}} & coarse_10[part][25:2]) | ({24{select[3]}} & coarse_10[part][26:3]);
       fits = (select[0] && ((&coarse_10[part][26:23]) || !(|coarse_10[part][26:23])))
@@ -479,8 +477,8 @@ module wr_bin_unit (
       end else begin
         clipped_11[part] <= value[19:0];
       end
-      odd_turn_11[part] <= position_stage[10][6];
     end
+    odd_turn_11 <= position_stage[10][6];
   end
 
   // Scale by 23170 for odd turns and by 2^15 for even ones
@@ -514,7 +512,7 @@ module wr_bin_unit (
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
-      if (odd_turn_11[part]) begin
+      if (odd_turn_11) begin
         turned_12[part] <= 36'(clipped_11[part]) * 36'sd23170;
       end else begin
         turned_12[part] <= 36'(clipped_11[part]) <<< 15;
