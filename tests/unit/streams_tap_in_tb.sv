@@ -18,6 +18,7 @@ module streams_tap_in_tb;
   logic [31:0] tap_data;
   logic [4:0]  live_slot = '0;
   logic [4:0]  next_live_slot = '0;
+  logic        live_slot_known = 1'b1;
   logic [3:0]  place_busy = '0;
   logic [3:0]  place_valid;
   logic [4:0]  place_slot [4];
