@@ -8,9 +8,11 @@ set_wire_estimates
 read_constraints $func_sdc
 check_constrained
 
-# Buffer long wires and fix slew, capacitance and fanout.
+# Buffer long wires and fix slew, capacitance and fanout, then repair setup
+# at the slow corner, with room left for the tree and hold repair.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp -max_utilization 60
 
 # Keep tie cells a site away from their neighbours, which some cells need
 # to stay clear of npc.2.

@@ -61,8 +61,31 @@ RTL.
      - 0.0987
      - not routed
      - 3,294,313 (51%)
+   * - 3
+     - 106,527 cells, chip window registered before the sequencer
+     - detailed placement and stitching, setup repaired
+     - -0.53
+     - -15.4
+     - 0.059
+     - 0.0994
+     - not routed
+     - 3,297,456 (51%)
+   * - 4
+     - 98,342 cells, shared Booth codes in the bin unit (RTL of 90639fd)
+     - detailed placement and stitching, setup repaired
+     - -0.17
+     - -1.3
+     - 0.057
+     - 0.0994
+     - not routed
+     - 3,277,024 (51%)
 
 Records of the runs that decided something:
 
 - ``placement-mode.rst``: wire-length global placement and plain port buffers (T1, T2)
 - ``synthesis-buffers.rst``: removing the synthesis buffers before placement (1, 2)
+- ``placement-repair.rst``: setup repair after placement, and run 4 in both modes (3, 4)
+
+``placed.png`` shows run 4: the SRAMs in their two rows, each port-0 edge (light
+band) on the middle channel and each port-1 address group (orange) towards
+the issue gap or the east, the placed cells in grey and the met5 straps.
