@@ -82,6 +82,7 @@ RTL.
 
 Records of the runs that decided something:
 
+- ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
 - ``placement-mode.rst``: wire-length global placement and plain port buffers (T1, T2)
 - ``synthesis-buffers.rst``: removing the synthesis buffers before placement (1, 2)
 - ``placement-repair.rst``: setup repair after placement, and run 4 in both modes (3, 4)
