@@ -6,27 +6,29 @@ two receive antennas in 256-point windows with per-bin MMSE weights, and once
 per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
-at 82.5 MHz, with nine SRAM macros. The design is **not signed off**: the
-layout has been taken through placement only, and the open items are listed
-below.
+at 82.5 MHz, with nine SRAM macros, shown below after placement on its
+3,795 by 1,725 um die: two rows of five SRAM columns with the logic in the
+550 um middle channel. The design is **not signed off**: the layout has been
+taken through placement, and the open items are listed below.
+
+![Placed layout](runs/placed.png)
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 (bench), 3,498 by the specification's schedule | `signoff run --only lock,design,bench,coverage,mutants`, commit c23e8d0 |
-| First-pass latency | 1,200 cycles | 1,100, spread 0 | same run |
-| Cancellation latency | 1,500 cycles | 1,400, spread 0 | same run |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | `signoff run --only lock,design,bench,coverage,mutants`, commit c23e8d0 |
+| First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
+| Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, coverage, mutants | pass | pass; lines 97.7%, branches 97.4%, mutants 27 of 30 and 18 of 20 | same run |
-| Cells after synthesis | 114,000 (1.5 x 76,000) | 106,213 at width 4 (102,543 without macros, buffers and ties); 99,234 at width 2 | `make cells`, commit a5cdd57 |
-| Macro area | at least 2,467,000 um2 | 2,467,025 um2 (nine macros, from their LEF sizes) | floorplan |
-| Core clock at ss_100C_1v60, placed | 12.121 ns | see `runs/` | |
-| Routing, DRC, LVS, IR drop, power | | not run yet | |
-
-## Layout
-
-The floorplan is two rows of five SRAM columns on a 3,795 by 1,725 um die,
-with the logic in the 550 um middle channel. `doc/spec.rst` gives the plan.
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 98,342 at width 4 (95,019 without macros, buffers and ties); 92,334 at width 2 | `runs/synthesis-mapping.rst`, commit 99cfe0b |
+| Macro area | at least 2,467,000 um2 | 2,467,025 um2 | from the nine macros' LEF sizes |
+| Core clock setup at ss_100C_1v60, placed, func | 0 ns | -0.17 ns WNS, -1.3 ns TNS (estimate: placement parasitics, ideal clocks) | `runs/runs.rst` run 4, RTL of 90639fd |
+| FFT issue loop to the banks' port-1 pins, placed | 0 ns | +7.39 ns (bank 0) to +8.76 ns (bank 3) | same run |
+| Hold at ff_n40C_1v95, placed | 0 ns | +0.057 ns | same run |
+| Scan shift at 25 MHz, placed | 0 ns | +6.12 ns setup | same run |
+| Utilization | 46% | 51% placed on the first outline; a 3,871 by 1,771 um die gives 46% | same run |
+| Routing, DRC, LVS, IR drop, power | | not run on the real design | |
 
 ## Using the repository
 
@@ -64,7 +66,7 @@ committed files.
 ## Open items
 
 - The engine width is 4 points per cycle. Both widths synthesize to far more
-  than the plan's 38,000 cells (106,213 and 99,234), because the 31
+  than the plan's 38,000 cells (98,342 and 92,334), because the 31
   multipliers alone take about 1,000 cells each. Width 2 comes nearer, but it
   cancels only every second block, misses both latency targets, and its
   suspend and resume schedule is not built, so width 4 is kept.
@@ -72,3 +74,7 @@ committed files.
 - Clock tree, routing, GDS and the layout checks have not run on the real
   design.
 - Revision B (the soft-symbol handshake ECO) is not built.
+- The register block releases its address-phase flag (`u_regs.taken`) straight
+  from `hresetn`, so that a transfer in the first cycle after the reset is not
+  lost. Sign-off's crossing check lists it under the scheme "other", which it
+  does not verify.
