@@ -656,6 +656,62 @@ within 32 chips, and at a 64-chip spread the last 32 kept points are the worst.
 The figures and the limits that the model's tests hold them to are in the
 model's guide (``doc/model.rst``).
 
+Floorplan
+---------
+
+The die is 3,795 by 1,725 um (2.2:1, west to east) with a 10 um core inset.
+The nine macros (2,467,025 um2) stand in two rows of five columns, without
+90-degree rotation, so their met4 pins leave vertically.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Top row
+     - Bottom row
+   * - 1
+     - ``u_chip_buffer1`` (R0)
+     - ``u_chip_buffer0`` (MX)
+   * - 2
+     - ``u_tap_store`` (R0)
+     - none: register block and crossings
+   * - 3
+     - ``u_fft_bank2`` (R0)
+     - ``u_fft_bank0`` (MX)
+   * - 4
+     - ``u_fft_bank3`` (MY)
+     - ``u_fft_bank1`` (R180)
+   * - 5
+     - ``u_reorder_buffer`` (R0)
+     - ``u_soft_store`` (MX)
+
+Every macro's port-0 edge (the LEF's south edge, with 7 of the 9 read-address
+bits of a 512x32 macro) faces the 549.5 um middle channel, which holds most of
+the logic. The outer channels are about 160 um tall, and each macro's read data
+is registered on its outer edge. Banks 1 and 3 are mirrored, so all four banks'
+read-address pins stand at the corners of the 120 um gap between columns 3 and
+4, where the issue logic is placed. Column 1 is 45 um inside the west core edge,
+because its west side holds port-0 pins, and the other gaps are 55 um. Each
+macro has a 10 um halo, and the narrow channels between columns carry soft
+placement blockages so that their mouths do not congest. Macro top edges stand
+0.8 um above a multiple of 6.9 um.
+
+Live chips, replayed chips and taps enter on the west edge, LLRs and ``m_eq``
+on the east edge, and control, clocks, resets and test on the south edge.
+
+Signals route on met1 to met4, and met5 carries power only. The grid is met1
+rails, 1.6 um met4 straps at a 27.14 um pitch and 1.6 um met5 straps at a
+27.2 um pitch, with the macros' met4 rings joined to the met5 straps. VDD and
+VSS are fed at the west and east ends of the met5 straps, where the chip's grid
+continues, and the SRAMs' ``vccd1`` and ``vssd1`` join them. The static drop
+must stay within 3% of the supply per rail with every macro taken at 4 mW.
+
+On this first outline the placed cells, taps and macros fill 51% of the core.
+At the 2.2:1 shape a die of about 3,871 by 1,771 um brings that to 46%, and
+the outline is sized again at RTL freeze.
+
+Clocking is described in ``doc/clocking.rst``.
+
 Scan
 ----
 
