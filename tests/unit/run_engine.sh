@@ -16,17 +16,10 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
   sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$macros/$macro.v" > "$work/$macro.v"
 done
 
-# The butterfly comes from the RTL
-for file in wr_fft_butterfly.sv wr_twiddle_rom.sv; do
+# Take the butterfly and the bin unit from the RTL
+for file in wr_fft_butterfly.sv wr_twiddle_rom.sv wr_bin_unit.sv wr_reciprocal_rom.sv; do
   test -f "$root/rtl/$file" || { echo "FAIL missing rtl/$file"; exit 1; }
 done
-
-# Use the bin unit of the RTL once it is there
-bin_unit=$root/rtl/wr_bin_unit.sv
-if [ ! -f "$bin_unit" ]; then
-  bin_unit=$root/tests/unit/engine_bin_model.sv
-fi
-echo "bin unit: ${bin_unit#$root/}"
 
 python3 "$root/tests/unit/engine_golden.py" make --seed "$seed" --work "$work"
 
@@ -40,7 +33,7 @@ for width in 4 2; do
     "$root/rtl/wr_sram_512x32.sv" "$root/rtl/wr_sram_256x32.sv" "$root/rtl/wr_clock_gate.sv" \
     "$root/rtl/wr_fft_issue.sv" "$root/rtl/wr_fft_operation.sv" "$root/rtl/wr_fft_address.sv" \
     "$root/rtl/wr_bank_switch.sv" "$root/rtl/wr_fft_butterfly.sv" "$root/rtl/wr_twiddle_rom.sv" \
-    "$bin_unit" > "$work/build_$width.log" 2>&1 || { tail -40 "$work/build_$width.log"; exit 1; }
+    "$root/rtl/wr_bin_unit.sv" "$root/rtl/wr_reciprocal_rom.sv" > "$work/build_$width.log" 2>&1 || { tail -40 "$work/build_$width.log"; exit 1; }
 
   echo "running engine_tb at width $width"
   rm -f "$work/reorder_out.hex"
