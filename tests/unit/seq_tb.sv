@@ -257,7 +257,7 @@ module seq_tb;
       window_request <= 1'b0;
       period_index <= period_index + 1;
       window_a[period_index + 1] <= cycle;
-      period_s[period_index + 1] <= cycle + 1;
+      period_s[period_index + 1] <= cycle + 2;
       $display("cycle %0d: window %0d complete", cycle, window_block);
     end
   end
