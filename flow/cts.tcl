@@ -65,20 +65,34 @@ proc split_loads {loads size} {
   return [concat [split_loads [lrange $sorted 0 $half-1] $size] [split_loads [lrange $sorted $half end] $size]]
 }
 
-# The tree builder ends each branch on a net to up to 15 loads, which
-# between the macros spreads over 500 um and gave 0.4 ns of slew at the
-# typical corner. Give every such net a buffer beside its driver for each
-# group of nearby loads. Every sink gains the same stage, so the balance
-# holds.
+# The tree builder ends each branch on a net to up to 15 leaf buffers or
+# registers, which between the macros spreads over 500 um and gave 0.4 ns
+# of slew at the typical corner. Give every such net a buffer for each pair
+# of nearby loads, halfway between the driver and the pair. Every register
+# gains one stage, so the balance holds. The builder names its branch buffers clkbuf_* and its
+# leaf buffers clkbuf_leaf_*.
 set split 0
 foreach net [$block getNets] {
-  if {![string match *__leaf_* [$net getName]]} continue
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
+  if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} continue
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set branch_end 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]] ||
+        ([[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[$inst getMaster] getName]])} {
+      set branch_end 1
+    }
+  }
+  if {!$branch_end} continue
+  lassign [$driver getLocation] driver_x driver_y
   set group 0
   foreach part [split_loads $loads 2] {
     set pins [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 1}]] / [llength $part]) / 2}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 2}]] / [llength $part]) / 2}]
     insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name [$driver getName]_split_$group -net_name [$net getName]_split_$group
