@@ -126,3 +126,5 @@ model:
 
 clean:
 	rm -rf $(STAGE_DIR)/*.odb $(STAGE_DIR)/*.def $(LOG_DIR) $(ORFS_DIR) $(KIT_DIR)
+
+include flow/backend.mk

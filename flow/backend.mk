@@ -1,0 +1,35 @@
+# Back end: clock tree to final views
+
+FINAL := $(STAGE_DIR)/final
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+FINAL_GDS_FILES := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+                   $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                   $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+.PHONY: cts route final gds
+
+$(eval $(call stage,cts,$(PLACED)))
+$(eval $(call stage,repair_timing,$(STAGE_DIR)/cts.odb))
+$(eval $(call stage,global_route,$(STAGE_DIR)/repair_timing.odb))
+$(eval $(call stage,detail_route,$(STAGE_DIR)/global_route.odb))
+
+$(FINAL).odb: $(STAGE_DIR)/detail_route.odb flow/finish.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(LOG_DIR)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOG_DIR)/finish.log flow/finish.tcl
+
+# The technology file names the LEFs relative to the DEF's folder, or the
+# stream loses its vias with only a warning.
+$(FINAL).gds: $(FINAL).odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(FINAL).lyt \
+	  --lef-files $(CELL_LEFS) --reference-dir $(STAGE_DIR)
+	klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd design_name=wakerobin_eq -rd tech_file=$(FINAL).lyt -rd layer_map= \
+	  -rd in_def=$(FINAL).def -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$@
+
+cts: $(STAGE_DIR)/cts.odb
+route: $(STAGE_DIR)/detail_route.odb
+final: $(FINAL).odb
+gds: $(FINAL).gds
