@@ -1,0 +1,229 @@
+Clock tree
+==========
+
+The ``core_clk`` tree clocks 8,729 registers, the 18 clock pins of the
+nine SRAMs and five clock gates. The ``hclk`` tree clocks the 229 registers of
+the register block. You build both with ``make cts``, which runs
+``flow/cts.tcl`` on the placed database. The script runs OpenROAD's tree
+builder and then adds what the builder does not provide: a buffer at each
+clock pin, a split of every branch end, and a buffer of its own for each SRAM
+clock pin. It ends with a table of latency and slew by clock source and a
+table of the SRAM clock pins, both in ``build/logs/cts.log``.
+
+Roots
+-----
+
+Both clocks enter at the south edge. The ``core_clk`` pin lies below the
+issue gap between FFT banks 0 and 1, and a ``clkbuf_16`` placed just inside
+the pin drives the trunk north up the gap. The builder places the root buffer
+of the register tree at the centre of its sinks, which is in the middle
+channel near the middle of the die (about x = 1,900 um, y = 800 um), so the
+trunk runs about 800 um before it branches. The ``hclk`` pin lies below the
+register block, and its tree stays in the strip below the bottom row of
+macros.
+
+The buffer at the pin is needed because the SDC drives every input through a
+``buf_2``. Without it the root buffer saw a slew of 2 ns at the slow corner.
+
+Buffers
+-------
+
+The root buffer is a ``sky130_fd_sc_hd__clkbuf_16``, and the builder may use
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` for the rest. It chose
+``clkbuf_16`` throughout. Sinks are clustered by the builder's own sizing,
+which gave lower slew than any fixed cluster size or diameter that was tried
+on this floorplan.
+
+The builder ends each branch on a net to up to 15 leaf buffers or registers.
+Between the macros such a net spreads over 500 um or more, and it gave 0.4 ns
+of slew at the typical corner, against the sign-off limit of 150 ps on every
+clock pin. The script therefore splits every such branch end. Its loads are
+cut into pairs by position, and each pair gets a ``clkbuf_16`` halfway
+between the branch's driver and the pair. Every register gains exactly one
+stage, so the balance of the tree is kept. On an earlier placement the split
+cut the clock pins over 150 ps at the typical corner from 1,265 to 121. On
+the current one it splits 102 branch ends, and 130 pins remain over the
+limit, the worst at 0.23 ns. These figures rest on placement parasitics.
+
+SRAM clock pins
+---------------
+
+Each SRAM's read data is registered beside the macro in its wrapper
+(``port0_read_data`` and ``port1_read_data``), one cycle after the read. The
+SRAM clock pin and these capture registers should therefore see the same
+latency. The builder would instead put the 18 SRAM clock pins on a macro tree
+of their own and balance it with long chains of delay buffers. To avoid
+this, the script takes the pins off the clock net before the tree is built
+and hangs each one back afterwards:
+
+1. It finds the leaf buffers that clock the capture registers of the pin's
+   port, and takes the one nearest to the pin. The nearest is taken because
+   the placer pulls part of a port's capture registers towards their loads,
+   up to 1.5 mm away.
+2. It adds a twin of that leaf buffer, fed from the same branch and placed
+   halfway between the leaf buffer and the pin. The twin drives the pin
+   alone.
+
+The pin and its capture registers then have the same number of buffers from
+the root. At the slow corner every SRAM clock pin is within 0.3 ns of the
+mean of its capture registers (table below). An SRAM that is clocked late
+gives its address and write paths more time and its read path less. The read
+path starts only at the falling edge, so it has the larger margin.
+
+Clock gates
+-----------
+
+The five gates are ``wr_clock_gate`` wrappers around
+``sky130_fd_sc_hd__sdlclkp_1``. The builder gives each gate's output a tree
+of its own and treats the gates' clock inputs as one group of sinks on the
+``core_clk`` tree. It then balances that group's latency, gate and subtree
+included, against the register tree by inserting delay buffers above the
+faster one.
+
+Note that a gate's clock input is therefore reached 1.5 to 3 ns before its
+registers at the slow corner, and the enable path into the gate must meet
+setup against that earlier edge. Before repair, the enable of the butterfly
+datapath's gate missed by 3.3 ns for this reason. The repair after the tree
+closes it by buffering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Gate clock input at slow (ns)
+     - Registers' mean at slow (ns)
+   * - ``u_bin_unit/u_clock_gate``
+     - 3,145
+     - 1.57
+     - 4.22
+   * - ``u_fft_butterfly/u_clock_gate``
+     - 1,695
+     - 1.64
+     - 3.89
+   * - ``u_regenerator/u_clock_gate``
+     - 786
+     - 2.83
+     - 4.58
+   * - ``u_soft_mapper/u_clock_gate``
+     - 414
+     - 2.44
+     - 4.20
+   * - ``u_tap_in/u_clock_gate``
+     - 96
+     - 3.06
+     - 4.49
+
+Routing rule
+------------
+
+The clock nets are routed on met3 and met4 and reach their pins through the
+lower layers. They keep the default rule. A first run gave the trunks double
+spacing at global routing, and the route after timing repair then stopped
+with GRT-0229, so the rule was dropped.
+
+Latency
+-------
+
+The table gives the latency from the clock pins after the tree, with
+placement parasitics, on the placed database of 98,342 cells. A source is
+the clock pin for ungated registers, or the gate that clocks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Sinks
+     - Slow min (ns)
+     - Slow mean (ns)
+     - Slow max (ns)
+     - Fast min (ns)
+     - Fast max (ns)
+   * - ``core_clk``
+     - 2,593
+     - 4.06
+     - 4.50
+     - 4.93
+     - 1.49
+     - 1.81
+   * - ``u_bin_unit`` gate
+     - 3,145
+     - 4.06
+     - 4.22
+     - 4.35
+     - 1.46
+     - 1.58
+   * - ``u_fft_butterfly`` gate
+     - 1,695
+     - 3.74
+     - 3.89
+     - 4.01
+     - 1.34
+     - 1.45
+   * - ``u_regenerator`` gate
+     - 786
+     - 4.51
+     - 4.58
+     - 4.64
+     - 1.62
+     - 1.67
+   * - ``u_soft_mapper`` gate
+     - 414
+     - 4.12
+     - 4.20
+     - 4.25
+     - 1.48
+     - 1.54
+   * - ``u_tap_in`` gate
+     - 96
+     - 4.42
+     - 4.49
+     - 4.55
+     - 1.58
+     - 1.63
+   * - ``hclk``
+     - 229
+     - 1.53
+     - 1.57
+     - 1.59
+     - 0.55
+     - 0.57
+
+The ``core_clk`` sinks span 1.19 ns at the slow corner and 0.47 ns at the fast
+corner. Hold is repaired against this spread in ``flow/repair_timing.tcl``,
+which reads the constraints again once the tree is built, so that the port
+delays count from the registers' mean arrival.
+
+.. list-table:: SRAM clock pins against their capture registers, slow corner
+   :header-rows: 1
+
+   * - SRAM
+     - ``clk0`` (ns)
+     - ``clk1`` (ns)
+   * - ``u_chip_buffer0``
+     - +0.21
+     - +0.13
+   * - ``u_chip_buffer1``
+     - 0.00
+     - +0.07
+   * - ``u_tap_store``
+     - -0.16
+     - +0.22
+   * - ``u_fft_bank0``
+     - +0.03
+     - +0.04
+   * - ``u_fft_bank1``
+     - -0.06
+     - +0.03
+   * - ``u_fft_bank2``
+     - -0.12
+     - -0.09
+   * - ``u_fft_bank3``
+     - +0.04
+     - +0.08
+   * - ``u_reorder_buffer``
+     - +0.04
+     - +0.10
+   * - ``u_soft_store``
+     - +0.30
+     - -0.03
