@@ -9,7 +9,8 @@ re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after placement on its
 3,795 by 1,725 um die: two rows of five SRAM columns with the logic in the
 550 um middle channel. The design is **not signed off**: the layout has been
-taken through placement, and the open items are listed below.
+taken through placement and the clock tree, and the open items are listed
+below.
 
 ![Placed layout](runs/placed.png)
 
@@ -24,6 +25,7 @@ taken through placement, and the open items are listed below.
 | Cells after synthesis | 114,000 (1.5 times 76,000) | 98,342 at width 4 (95,019 without macros, buffers and ties); 92,334 at width 2 | `runs/synthesis-mapping.rst`, commit 99cfe0b |
 | Macro area | at least 2,467,000 um2 | 2,467,025 um2 | from the nine macros' LEF sizes |
 | Core clock setup at ss_100C_1v60, placed, func | 0 ns | -0.17 ns WNS, -1.3 ns TNS (estimate: placement parasitics, ideal clocks) | `runs/runs.rst` run 4, RTL of 90639fd |
+| Setup and hold after the clock tree and post-tree repair, func | 0 ns | setup +0.073 ns at ss, hold +0.037 ns at ff (estimate: placement parasitics, propagated clocks) | `make -f Makefile -f flow/backend.mk` through `repair_timing` on run 4, commit 0388c70 |
 | FFT issue loop to the banks' port-1 pins, placed | 0 ns | +7.39 ns (bank 0) to +8.76 ns (bank 3) | same run |
 | Hold at ff_n40C_1v95, placed | 0 ns | +0.057 ns | same run |
 | Scan shift at 25 MHz, placed | 0 ns | +6.12 ns setup | same run |
@@ -71,8 +73,9 @@ committed files.
   cancels only every second block, misses both latency targets, and its
   suspend and resume schedule is not built, so width 4 is kept.
 - Width 2 is not simulated.
-- Clock tree, routing, GDS and the layout checks have not run on the real
-  design.
+- Routing, GDS and the layout checks have not run through on the real design.
+  The first global route of the real design stopped with GRT-0229 (a vertical
+  edge over its limit) during repair on the routes' parasitics.
 - Revision B (the soft-symbol handshake ECO) is not built.
 - The register block releases its address-phase flag (`u_regs.taken`) straight
   from `hresetn`, so that a transfer in the first cycle after the reset is not
