@@ -83,6 +83,7 @@ RTL.
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
+- ``route-trunk-rule.rst``: clock tree and global route on runs 3 and 4 (B1: tree, repair to -0.29 ns, global route without overflow, -5.55 ns on route parasitics, GRT-0229 after repair; B2: tree, repair to +0.073 ns setup and +0.037 ns hold, global route with 336 overflowing edges)
 - ``placement-mode.rst``: wire-length global placement and plain port buffers (T1, T2)
 - ``synthesis-buffers.rst``: removing the synthesis buffers before placement (1, 2)
 - ``placement-repair.rst``: setup repair after placement, and run 4 in both modes (3, 4)
