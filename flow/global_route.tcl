@@ -10,13 +10,14 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 
 # Route signals on met1 to met4 and the clock on met3 and met4. Met5
-# carries only the power grid. Each layer's capacity is cut by the share
-# that its pins, rails and vias take.
+# carries only the power grid. The vertical layers keep most of their
+# capacity, because with 0.35 on met2 and 0.10 on met4 the issue gap's south
+# mouth overflowed.
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.0
 
 # The clock nets keep the default rule, because routing after repair
 # stopped with GRT-0229 while the trunks had double spacing.
