@@ -10,6 +10,40 @@ check_constrained
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Cut a set of loads in two across its longer side until each part holds
+# at most a given number.
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$wide ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{index a b} {
+    expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+  }} $index] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $size] [split_loads [lrange $sorted $half end] $size]]
+}
+
+# Buffer the scan enable as a tree with at most 24 loads on a net. Case
+# analysis holds it constant in both modes, so the placement repair left all
+# 8,945 loads on the port, and the antenna check of that one net took most
+# of an hour.
+set scan_net [[$block findBTerm $scan_enable_port] getNet]
+while {[llength [$scan_net getITerms]] > 1} {
+  set loads [$scan_net getITerms]
+  foreach part [split_loads $loads 24] {
+    set pins [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 1}]] / [llength $part] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 2}]] / [llength $part] / double($dbu)}]
+    insert_buffer -net [$scan_net getName] -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -location [list $x $y] -buffer_name scan_enable_buffer -net_name scan_enable
+  }
+  stage_message "scan enable port drives [llength [$scan_net getITerms]] loads"
+}
+
 # Take the SRAM clock pins off the clock net. Left on it, they would get a
 # macro tree of their own, balanced by long chains of delay buffers.
 set sram_clock_pins {}
@@ -47,23 +81,6 @@ foreach port {core_clk hclk} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
-
-# Cut a set of loads in two across its longer side until each part holds
-# at most a given number.
-proc split_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
-  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$wide ? 1 : 2}]
-  set sorted [lsort -integer -command [list apply {{index a b} {
-    expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
-  }} $index] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $size] [split_loads [lrange $sorted $half end] $size]]
-}
 
 # The tree builder ends each branch on a net to up to 15 leaf buffers or
 # registers, which between the macros spreads over 500 um and gave 0.4 ns
