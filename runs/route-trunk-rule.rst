@@ -1,5 +1,8 @@
-Clock tree and global route on run 3 (B1)
-=========================================
+Clock tree and global route (B1 to B3)
+======================================
+
+Run B1 on run 3
+---------------
 
 Run B1 took the placed database of run 3 (106,527 cells) through
 ``flow/cts.tcl``, ``flow/repair_timing.tcl`` and ``flow/global_route.tcl``
@@ -101,6 +104,68 @@ Its global route, without the trunk rule, ended with overflow::
    Total          2416178        603624           24.98%             4 /  5 / 336
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The average use is 25%, so the 336 overflowing edges are local hot spots. Their
-cause had not been found when the session ended, and no repair on the routes'
-parasitics, antenna repair or detailed route ran on the real design.
+The average use is 25%, so the 336 overflowing edges are local hot spots.
+The congestion report puts 270 of them between x = 1,800 and 2,700 um, at the
+issue gap's south mouth (y = 100 to 200 um) and at the gap's north end on the
+middle channel (y = 500 to 600 um). There the butterfly datapath's nets run
+vertically past the corners of FFT banks 0 and 1, and 166 of the edges lie in
+gcells that a macro covers entirely (capacity 0).
+
+The global route alone was then tried on the B2 database with four sets of
+layer adjustments, 4 threads each, without timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - met1
+     - met2
+     - met3
+     - met4
+     - Clock layers
+     - Overflowing edges
+   * - 0.45
+     - 0.35
+     - 0.15
+     - 0.10
+     - met1 to met4
+     - 269
+   * - 0.35
+     - 0.25
+     - 0.10
+     - 0.05
+     - met3 and met4
+     - 6
+   * - 0.30
+     - 0.25
+     - 0.05
+     - 0.05
+     - met3 and met4
+     - 4
+   * - 0.35
+     - 0.20
+     - 0.10
+     - 0.00
+     - met3 and met4
+     - 0
+
+The last set is now in ``flow/global_route.tcl``. The vertical layers carry
+the gap's traffic, so met2 and met4 needed the capacity.
+
+Run B3 on run 4
+---------------
+
+Run B3 ran the global route stage again on B2's repaired database with those
+adjustments. The route took 2.9 minutes without overflow, and the repair on
+its parasitics and the fresh route after it gave::
+
+   [global_route] global route: setup WNS -1.388 ns, TNS -106.5 ns at slow; hold WNS 0.044 ns, TNS 0.0 ns at fast
+   [global_route] after repair: setup WNS -0.393 ns, TNS -1.3 ns at slow; hold WNS -0.128 ns, TNS -0.3 ns at fast
+
+The antenna repair then ran for 45 minutes in its first check without a
+message. A stack sample showed it inside the antenna checker, and the check
+of ``scan_en`` alone took 110 s on a development layout where that net had
+1,978 loads. In run 4 the scan enable port drove all 8,945 scan flops
+directly, because case analysis holds it constant in both modes and the
+placement repair leaves constant nets alone. B3 was stopped, and
+``flow/cts.tcl`` now buffers the scan enable first, as a tree of ``buf_8``
+cells with at most 24 loads on a net (512, 32, 2 and 1 buffers by level).

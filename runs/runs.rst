@@ -9,6 +9,11 @@ at ``ff_n40C_1v95``. Overflow is the global placer's final overflow. No run
 was routed, so no DRC count exists yet. Area is that of every placed cell,
 taps and macros included, and its share of the core.
 
+Runs B1 to B3 continue a placement run through the clock tree and global
+route. Their figures are the last full report of the stage reached, with
+propagated clocks: B2's on placement parasitics after the repair that
+follows the tree, B1's and B3's on global-route parasitics.
+
 Runs marked *trial* used the RTL of the working tree before the top level was
 committed, with the first synthesis settings. The others used the committed
 RTL.
@@ -79,6 +84,33 @@ RTL.
      - 0.0994
      - not routed
      - 3,277,024 (51%)
+   * - B1
+     - run 3's placement, trunk rule at global route
+     - global route; stopped by GRT-0229 after the repair on route parasitics
+     - -5.55
+     - -1,052.6
+     - 0.003
+     - 0
+     - not routed
+     - 3,338,501 (52%)
+   * - B2
+     - run 4's placement
+     - global route, failed with congestion
+     - 0.073
+     - 0.0
+     - 0.037
+     - 336 edges
+     - not routed
+     - not recorded
+   * - B3
+     - as B2, met2 and met4 adjustments lowered
+     - global route and repair; stopped in antenna repair on ``scan_en``
+     - -0.393
+     - -1.3
+     - -0.128
+     - 0
+     - not routed
+     - not recorded
 
 Records of the runs that decided something:
 
