@@ -35,7 +35,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture test signoff model clean
+.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture test signoff check-layout model clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,8 +115,35 @@ test: check-floorplan
 	sh tests/run_bench.sh
 	sh tests/xprop/run.sh
 
-signoff: $(PLACED)
-	$(SIGNOFF) run signoff/wakerobin_eq.toml
+# Sign-off of the routed design, then the project's own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_FLAGS ?= --record
+signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
+	@status=0; \
+	$(SIGNOFF) run signoff/wakerobin_eq.toml $(SIGNOFF_FLAGS) || status=1; \
+	sh tests/scan/run.sh $(STAGE_DIR)/final.odb || status=1; \
+	sh tests/xprop/run.sh || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	exit $$status
+
+# Utilization, outline, clock insertion delay and skew of the routed layout,
+# at each corner. A square die must fail the outline check.
+check-layout: $(STAGE_DIR)/final.odb
+	@status=0; \
+	for corner in slow typical fast; do \
+	  CHECK_DB=$(STAGE_DIR)/final.odb CHECK_SPEF=$(STAGE_DIR)/final.spef CHECK_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_layout.tcl \
+	    > $(LOG_DIR)/check_layout_$$corner.log 2>&1 || status=1; \
+	  grep '^check_layout\|^  ' $(LOG_DIR)/check_layout_$$corner.log; \
+	done; \
+	CHECK_DB=$(STAGE_DIR)/final.odb CHECK_SPEF=$(STAGE_DIR)/final.spef CHECK_CASE=tests/cases/layout_square_die.tcl \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_layout.tcl > $(LOG_DIR)/check_layout_case.log 2>&1; \
+	if grep -q '^check_layout: FAIL outline' $(LOG_DIR)/check_layout_case.log; then \
+	  echo "check-layout: the square die fails the outline check as it must"; \
+	else \
+	  echo "check-layout: the square die passed the outline check"; status=1; \
+	fi; \
+	exit $$status
 
 check-scan: $(PLACED)
 	sh tests/scan/run.sh $(PLACED)
