@@ -35,7 +35,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture test signoff check-layout model clean
+.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture routed-picture test signoff check-layout model clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -108,6 +108,11 @@ picture: $(PLACED)
 	echo "read_db $(PLACED); write_def $(STAGE_DIR)/placed.def" | $(OPENROAD) -exit -no_init
 	klayout -zz -r flow/picture.py -rd def_path=$(STAGE_DIR)/placed.def \
 	  -rd lefs="$(CELL_LEFS)" -rd png=$(PICTURE) -rd pixels=1200
+
+# layout picture of the routed design, without the filler cells
+routed-picture: $(STAGE_DIR)/final.odb
+	klayout -zz -r flow/picture.py -rd def_path=$(STAGE_DIR)/final.def \
+	  -rd lefs="$(CELL_LEFS)" -rd png=runs/routed.png -rd pixels=1200
 
 test: check-floorplan
 	$(PYTHON) tests/model/run_model_tests.py

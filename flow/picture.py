@@ -57,7 +57,7 @@ for instance in design_top.each_inst():
         top.shapes(layers["address1"][0]).insert(address.transformed(instance.trans))
         label = pya.Text(owner, pya.Trans(box.left + 40000, box.center().y))
         top.shapes(layers["labels"][0]).insert(label)
-    elif name.startswith("sky130_fd_sc_hd") and "tapvpwrvgnd" not in name:
+    elif name.startswith("sky130_fd_sc_hd") and "tapvpwrvgnd" not in name and "__fill_" not in name:
         top.shapes(layers["cells"][0]).insert(box)
 for index in design.layer_indexes():
     info = design.get_info(index)

@@ -5,12 +5,14 @@ Each row is one run of the flow through placement, judged before any clock
 tree or routing. Setup is the worst slack at ``ss_100C_1v60`` in the ``func``
 mode, with the 5% OCV derates, the 10% SRAM derate and 0.35 ns of
 uncertainty, on placement parasitics and ideal clocks. Hold is the worst slack
-at ``ff_n40C_1v95``. Overflow is the global placer's final overflow. No run
-was routed, so no DRC count exists yet. Area is that of every placed cell,
+at ``ff_n40C_1v95``. Overflow is the global placer's final overflow, and the
+global router's for runs B1 to B4. Only B4 was routed in detail. Area is that of every placed cell,
 taps and macros included, and its share of the core.
 
-Runs B1 to B3 continue a placement run through the clock tree and global
-route. Their figures are the last full report of the stage reached, with
+Runs B1 to B4 continue a placement run through the clock tree and global
+route, and B4 through detailed route to GDS, where its figures are
+sign-off's own (extracted, per corner). P2 is the first run on the next
+outline. Their figures are the last full report of the stage reached, with
 propagated clocks: B2's on placement parasitics after the repair that
 follows the tree, B1's and B3's on global-route parasitics.
 
@@ -111,10 +113,29 @@ RTL.
      - 0
      - not routed
      - not recorded
+   * - B4
+     - run 4's placement, scan enable buffered (flow of 8cfd237)
+     - GDS and the whole sign-off; four detailed routes for antennas
+     - -0.575
+     - 21 endpoints, -4.0 in all
+     - -0.033
+     - 0
+     - 0 (router); sign-off DRC below
+     - 3,352,461 (52.2%)
+   * - P2
+     - RTL of 90639fd, die 4,035 by 1,834 um, density 0.55 (branch of the next floorplan)
+     - global route, repair and antenna repair; detailed route started
+     - -0.514
+     - -4.0
+     - 0.020
+     - 0
+     - not routed
+     - 3,293,354 placed (45%)
 
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
+- ``first-pass.rst``: run B4, the first full pass to GDS and sign-off, every class of violation, and the outline for 46%
 - ``route-trunk-rule.rst``: clock tree and global route on runs 3 and 4 (B1: tree, repair to -0.29 ns, global route without overflow, -5.55 ns on route parasitics, GRT-0229 after repair; B2: tree, repair to +0.073 ns setup and +0.037 ns hold, global route with 336 overflowing edges)
 - ``placement-mode.rst``: wire-length global placement and plain port buffers (T1, T2)
 - ``synthesis-buffers.rst``: removing the synthesis buffers before placement (1, 2)

@@ -58,3 +58,14 @@ reason = "requests and acknowledges of the four-phase configuration and counter 
 scheme = "qualified"
 from = ["u_regs.u_config_crossing.dest_data", "u_regs.u_counter_crossing.dest_data"]
 reason = "the handshake holds its data from the request on, and the receiving side takes it once, on the synchronized request"
+
+# register block bits that the register map leaves out
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every register is a 32-bit word, so the two low address bits are not decoded; NONSEQ and SEQ both start a transfer, so only htrans[1] is read; burst and protection are ignored by the register block; no register has a writable bit above bit 17"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a bit in these positions, and unused bits read 0"
