@@ -35,7 +35,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture routed-picture test signoff check-layout model clean
+.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture routed-picture test signoff check-layout model clean revb-rtl
 .DELETE_ON_ERROR:
 
 all: place
@@ -155,6 +155,15 @@ check-scan: $(PLACED)
 
 model:
 	sh model/murphi/run.sh
+
+# revision B: a copy of the frozen RTL with the ECO patch applied
+REVB_RTL := $(BUILD_ROOT)/revb/rtl
+
+revb-rtl:
+	rm -rf $(REVB_RTL)
+	mkdir -p $(dir $(REVB_RTL))
+	cp -r rtl $(REVB_RTL)
+	patch -d $(REVB_RTL) -p1 --no-backup-if-mismatch --forward < eco/revision_b.patch
 
 clean:
 	rm -rf $(STAGE_DIR)/*.odb $(STAGE_DIR)/*.def $(LOG_DIR) $(ORFS_DIR) $(KIT_DIR)

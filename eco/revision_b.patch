@@ -1,0 +1,88 @@
+--- a/wr_sequencer.sv
++++ b/wr_sequencer.sv
+@@ -287,6 +287,8 @@
+   logic        cancel_accept;
+   logic        tap_accept;
+   logic        ready_all;
++  logic        symbols_here;
++  logic        cancel_running;
+   logic        at_latest;
+   logic        raise_ready;
+   logic        reference_now;
+@@ -369,8 +371,8 @@
+   assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
+ 
+   // cancellation pass start and drop
+-  assign ready_all = replay_ready && replay_block == cancel_block
+-                  && symbols_ready && symbols_block == cancel_block;
++  assign symbols_here = symbols_ready && symbols_block == cancel_block;
++  assign ready_all    = replay_ready && replay_block == cancel_block;
+   assign at_latest = period_cycle >= latest_offset;
+   assign malformed = replay_malformed || symbols_malformed;
+   assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
+@@ -382,12 +384,13 @@
+                   && cancel_half_unsent && !engine_busy;
+ 
+   // The request is registered, so on an idle engine the pass starts a cycle
+-  // after its conditions hold. The timer counts from that earlier cycle.
+-  assign reference_now = cancel_state == CANCEL_WAIT
+-                      && (cancel_accept || (raise_ready && !engine_busy && !malformed));
++  // after its conditions hold. The timer counts from that earlier cycle. A
++  // pass started without its symbols takes its reference when they are ready.
++  assign reference_now = cancel_state == CANCEL_WAIT && symbols_here
++                      && (cancel_accept || cancel_running || (raise_ready && !engine_busy && !malformed));
+   assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && cancel_state == CANCEL_WAIT
+                          && !hc_holds_cancel && !cancel_place_found;
+-  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now
++  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now && !cancel_accept
+                       && (at_latest || malformed || half_drop || drop_missing_set);
+   assign raise_cancel  = raise_ready && !drop_now;
+ 
+@@ -549,8 +552,18 @@
+ 
+   assign expected_cancel_block = cancel_block;
+ 
+-  // A cancellation pass never runs past its reference cycle in this revision, so it is never abandoned
+-  assign job_abort = 1'b0;
++  // Track a pass that runs ahead of its symbols, and abandon it on a drop
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      cancel_running <= 1'b0;
++    end else if (reference_now || drop_now || window_taken) begin
++      cancel_running <= 1'b0;
++    end else if (cancel_accept && cancel_state == CANCEL_WAIT) begin
++      cancel_running <= 1'b1;
++    end
++  end
++
++  assign job_abort = drop_now && cancel_running;
+ 
+   // Channel spectra held in HL and HC
+   always_ff @(posedge clk or negedge reset_n) begin
+@@ -619,7 +632,7 @@
+   assign symbols_stale = symbols_ready && !store_claimed && !store_release
+                       && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
+ 
+-  assign regenerator_start = cancel_accept;
++  assign regenerator_start = symbols_here && (cancel_accept || cancel_running);
+   assign regenerated_ready = regenerator_done;
+   assign store_available   = store_owner == OWNER_MAPPER;
+ 
+@@ -632,7 +645,7 @@
+       store_owner    <= OWNER_MAPPER;
+     end else begin
+ 
+-      if (reference_now) begin
++      if (cancel_accept || (reference_now && !cancel_running)) begin
+         replay_claimed <= 1'b1;
+       end else if (replay_consumed) begin
+         replay_claimed <= 1'b0;
+@@ -649,7 +662,7 @@
+ 
+       case (store_owner)
+         OWNER_MAPPER: begin
+-          if (cancel_accept) begin
++          if (regenerator_start) begin
+             store_owner <= OWNER_REGENERATOR;
+           end
+         end
