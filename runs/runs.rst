@@ -120,7 +120,7 @@ RTL.
      - 21 endpoints, -4.0 in all
      - -0.033
      - 0
-     - 0 (router); sign-off DRC below
+     - 0 (sign-off DRC passes)
      - 3,352,461 (52.2%)
    * - P2
      - RTL of 90639fd, die 4,035 by 1,834 um, density 0.55 (branch of the next floorplan)
