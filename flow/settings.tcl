@@ -14,21 +14,21 @@ set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd
 set threads $::env(THREADS)
 
 # floorplan
-set die_area {0 0 3795 1725}
-set core_area {10 10 3785 1715}
+set die_area {0 0 4035 1834}
+set core_area {10 10 4025 1824}
 set site unithd
 set top_signal_layer met4
 
 # macro columns, west to east
 set west_margin 45.0
-set column_gap 55.0
+set column_gap 100.0
 set issue_gap 120.0
 set macro_halo 10.0
 
 # Macro rows. Each top edge stands 0.8 um above a multiple of 6.9 um, where
 # the router reaches the SRAM pins without overflow.
 set bottom_row_top 587.3
-set top_row_top 1553.3
+set top_row_top 1663.7
 
 # macros: owner instance, column, row, orientation
 # Every port-0 edge (the LEF's south edge) faces the middle channel.
@@ -66,7 +66,7 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # placement
-set place_density 0.60
+set place_density 0.55
 set tie_separation 5
 
 # scan

@@ -19,7 +19,7 @@ set target_columns {
 }
 set target_west_margin 40.0
 set target_issue_gap 120.0
-set target_middle_channel {500 600}
+set target_middle_channel {600 700}
 set target_outer_channel {140 180}
 # Placed utilization, repair buffers included. The tree and the timing
 # repair still add about 8 points, and 68% routed clean on met1 to met4.
