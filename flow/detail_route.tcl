@@ -17,7 +17,7 @@ proc route {pass} {
 route 1
 set pass 1
 while {[check_antennas -report_file $report_dir/antennas_$pass.rpt] && $pass < 4} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   global_connect
   incr pass
   route $pass
