@@ -659,7 +659,7 @@ model's guide (``doc/model.rst``).
 Floorplan
 ---------
 
-The die is 3,795 by 1,725 um (2.2:1, west to east) with a 10 um core inset.
+The die is 4,035 by 1,834 um (2.2:1, west to east) with a 10 um core inset.
 The nine macros (2,467,025 um2) stand in two rows of five columns, without
 90-degree rotation, so their met4 pins leave vertically.
 
@@ -686,12 +686,12 @@ The nine macros (2,467,025 um2) stand in two rows of five columns, without
      - ``u_soft_store`` (MX)
 
 Every macro's port-0 edge (the LEF's south edge, with 7 of the 9 read-address
-bits of a 512x32 macro) faces the 549.5 um middle channel, which holds most of
+bits of a 512x32 macro) faces the 659.9 um middle channel, which holds most of
 the logic. The outer channels are about 160 um tall, and each macro's read data
 is registered on its outer edge. Banks 1 and 3 are mirrored, so all four banks'
 read-address pins stand at the corners of the 120 um gap between columns 3 and
 4, where the issue logic is placed. Column 1 is 45 um inside the west core edge,
-because its west side holds port-0 pins, and the other gaps are 55 um. Each
+because its west side holds port-0 pins, and the other gaps are 100 um. Each
 macro has a 10 um halo, and the narrow channels between columns carry soft
 placement blockages so that their mouths do not congest. Macro top edges stand
 0.8 um above a multiple of 6.9 um.
@@ -706,9 +706,12 @@ VSS are fed at the west and east ends of the met5 straps, where the chip's grid
 continues, and the SRAMs' ``vccd1`` and ``vssd1`` join them. The static drop
 must stay within 3% of the supply per rail with every macro taken at 4 mW.
 
-On this first outline the placed cells, taps and macros fill 51% of the core.
-At the 2.2:1 shape a die of about 3,871 by 1,771 um brings that to 46%, and
-the outline is sized again at RTL freeze.
+The outline was sized at RTL freeze from the first full layout on a 3,795 by
+1,725 um die, whose standard cells (822,434 um2 after routing), taps
+(63,007 um2) and macros (2,467,020 um2) filled 52.2% of the core. This die
+puts the same area at 46.0%. The extra height went to the middle channel,
+which holds the logic, and the extra width to the narrow column gaps and the
+east margin.
 
 Clocking is described in ``doc/clocking.rst``.
 
