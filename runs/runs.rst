@@ -123,7 +123,7 @@ RTL.
      - 0 (sign-off DRC passes)
      - 3,352,461 (52.2%)
    * - P2
-     - RTL of 90639fd, die 4,035 by 1,834 um, density 0.55 (branch of the next floorplan)
+     - RTL of 90639fd, die 4,035 by 1,834 um, density 0.55 (flow of 8682f02)
      - global route, repair and antenna repair; detailed route started
      - -0.514
      - -4.0
@@ -135,6 +135,7 @@ RTL.
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
+- ``next-outline.rst``: run P2, the outline of 4,035 by 1,834 um through global route
 - ``first-pass.rst``: run B4, the first full pass to GDS and sign-off, every class of violation, and the outline for 46%
 - ``route-trunk-rule.rst``: clock tree and global route on runs 3 and 4 (B1: tree, repair to -0.29 ns, global route without overflow, -5.55 ns on route parasitics, GRT-0229 after repair; B2: tree, repair to +0.073 ns setup and +0.037 ns hold, global route with 336 overflowing edges)
 - ``placement-mode.rst``: wire-length global placement and plain port buffers (T1, T2)
