@@ -42,5 +42,5 @@ The floorplan check and the early sign-off (``signoff run --early`` on the
 placed database) pass on P2. Its detailed route was still running at 4
 threads when this was written, so it has no routed figures yet. Setup at
 global route is 0.14 ns worse than B4's, from longer wires around the wider
-gaps. Note that B4's own global-route figure was 0.95 ns worse than its
-sign-off figure, so neither is a close estimate of the routed result.
+gaps. Note that B4's global-route figure (-0.377 ns) was 0.2 ns better than
+its sign-off figure (-0.575 ns), so P2's routed result may be worse still.
