@@ -132,7 +132,15 @@ density not checked. Power came to 127.1 mW. The whole run ended::
    SIGNOFF FAIL wakerobin_eq (not signed off): 24 passed; failed: rtl, structure, slack, clocks, electrical;
    not applicable: frozen, rebuilt, levels, faults, record
 
-IR drop passed (``ir``, 2 of 2 items), with the macros taken at 4 mW each.
+IR drop passed, with the macros taken at 4 mW each and the supplies fed at
+the met5 strap ends (the SRAMs' power is an estimate)::
+
+   drop/VDD: 0.48256 % (at most 3), 8.69 mV at u_fft_bank0/u_macro (1872.87, 379.03)
+   drop/VSS: 0.46194 % (at most 3), 8.31 mV at u_fft_bank0/u_macro (1872.87, 379.03)
+
+Global route had no overflow on any edge, so the router wrote no congestion
+markers, and the layer use in the table above stands for the congestion
+map.
 
 Own checks
 ----------
@@ -151,6 +159,10 @@ Own checks
        ``core_clk`` insertion delay 3.95 to 5.04 ns at ss, 2.30 to 2.97 ns at
        tt and 1.59 to 2.08 ns at ff, a spread of 1.09, 0.67 and 0.49 ns over
        its 8,729 clock pins; ``hclk`` 1.49 to 1.55 ns at ss (0.06 ns)
+
+The four-state reset check (``sh tests/xprop/run.sh``) passed again, and its
+bad case failed as it must. The SDC sets no slew limit on clock paths, so no
+own clock-slew check is needed; sign-off's 150 ps check at typical is above.
 
 The ``core_clk`` spread is that of the whole tree, the gated branches and the
 SRAM clock pins included. The gate inputs are reached early by design
