@@ -128,7 +128,7 @@ signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/wakerobin_eq.toml $(SIGNOFF_FLAGS) || status=1; \
 	sh tests/scan/run.sh $(STAGE_DIR)/final.odb || status=1; \
 	sh tests/xprop/run.sh || status=1; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
+	make --no-print-directory check-layout || status=1; \
 	exit $$status
 
 # Utilization, outline, clock insertion delay and skew of the routed layout,
