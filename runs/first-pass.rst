@@ -132,6 +132,12 @@ density not checked. Power came to 127.1 mW. The whole run ended::
    SIGNOFF FAIL wakerobin_eq (not signed off): 24 passed; failed: rtl, structure, slack, clocks, electrical;
    not applicable: frozen, rebuilt, levels, faults, record
 
+A second whole run on the same layout at 36133eb, with the ``[[allow]]``
+entries and ``signoff/pending`` in place, ended ``SIGNOFF OPEN``: structure
+passed, and rtl, slack, clocks and electrical were open under their pending
+rows. Its figures equalled the first run's, and ``runs/signoff.csv`` did not
+change.
+
 IR drop passed, with the macros taken at 4 mW each and the supplies fed at
 the met5 strap ends (the SRAMs' power is an estimate)::
 

@@ -9,8 +9,8 @@ re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing on its first
 3,795 by 1,725 um die: two rows of five SRAM columns with the logic in the
 550 um middle channel. The design is **not signed off**. Its first full pass
-(run B4) reached GDS and ran the whole sign-off, and the misses are listed in
-`signoff/pending` and below.
+(run B4) reached GDS and ran the whole sign-off, which ends `SIGNOFF OPEN`
+with the misses listed in `signoff/pending` and below.
 
 ![Routed layout](runs/routed.png)
 
