@@ -261,6 +261,11 @@ module wakerobin_eq_tb;
   longint hold_target [2] = '{0, 0};
   longint hold_accept [2] = '{0, 0};
 
+  // LLR windows whose last beat the case places in a cycle of their period
+  logic [32:0] place_mem [WINDOWS_MAX];
+  longint place_target [WINDOWS_MAX];
+  longint place_accept [WINDOWS_MAX];
+
   // window faults and register writes in mid-traffic
   int first_window = 0;
   int malformed_block = -1;
@@ -607,6 +612,9 @@ module wakerobin_eq_tb;
             hold_accept[slot] <= core_cycle;
           end
         end
+        if (placed(stream, source_window[stream])) begin
+          place_accept[source_window[stream]] <= core_cycle;
+        end
 
         // The early tlast drops the pass; the paused LLR window must be half received then
         if (stream == REPLAY && tag == malformed_block) begin
@@ -683,6 +691,12 @@ module wakerobin_eq_tb;
         if (offer && gap_percent > 0 && !(source_valid[stream] && !moved)) begin
           offer = !chance(gap_percent);
         end
+
+        // Offer the last beat of a placed window in exactly its cycle, gap or not
+        if (streams_on && placed(stream, window) && beat == window_start[stream][window + 1] - 1
+            && !(source_valid[stream] && !moved)) begin
+          offer = place_target[window] != 0 && core_cycle + 1 >= place_target[window];
+        end
         if (source_valid[stream] && !moved) begin
           offer = 1'b1;
         end
@@ -703,6 +717,10 @@ module wakerobin_eq_tb;
       end
     end
   end
+
+  function automatic bit placed(input int stream, input int window);
+    return stream == LLR && window < window_count[stream] && place_mem[window][31:0] != NOT_CHECKED;
+  endfunction
 
   function automatic void check_window_wait(input int stream);
     int block;
@@ -1188,6 +1206,14 @@ module wakerobin_eq_tb;
   // Set the cycle of each held LLR beat once its period has started
   always @(posedge core_clk) begin : late_placement
     int live_block;
+    for (int window = 0; window < window_count[LLR]; window++) begin
+      if (placed(LLR, window) && place_target[window] == 0) begin
+        live_block = block_add(stream_tag(LLR, stream_beat(LLR, window_start[LLR][window])), lag_blocks);
+        if (window_accept_valid[live_block] && window_accept_cycle[live_block] > stream_start_cycle) begin
+          place_target[window] <= window_accept_cycle[live_block] + PERIOD_START + longint'(place_mem[window][31:0]);
+        end
+      end
+    end
     for (int slot = 0; slot < 2; slot++) begin
       if (hold_block[slot] >= 0 && hold_target[slot] == 0) begin
         live_block = block_add(hold_block[slot], lag_blocks);
@@ -1759,6 +1785,7 @@ module wakerobin_eq_tb;
       offer_mem[REPLAY][window] = replay_offer_mem[window];
       offer_mem[LLR][window] = llr_offer_mem[window];
     end
+    load_places();
     for (int entry = 0; entry < pass_count; entry++) begin
       pass_required[entry] = pass_mem[entry][9];
       pass_forbidden[entry] = 1'b0;
@@ -1770,6 +1797,38 @@ module wakerobin_eq_tb;
     end
     note($sformatf("CASE %s: lag %0d, %0d live beats, %0d tap sets, %0d replayed and %0d LLR windows, %0d passes",
                    case_dir, lag_blocks, chip_beats, window_count[TAP], window_count[REPLAY], window_count[LLR], pass_count));
+  endtask
+
+  // Read the optional llr_place.hex, one line per LLR window. Bit 32 marks a line that the file did not fill.
+  task automatic load_places();
+    int descriptor;
+    int count;
+    for (int window = 0; window < WINDOWS_MAX; window++) begin
+      place_mem[window] = {1'b1, NOT_CHECKED};
+      place_target[window] = 0;
+      place_accept[window] = 0;
+    end
+    count = window_count[LLR];
+    descriptor = $fopen({case_dir, "/llr_place.hex"}, "r");
+    if (descriptor != 0) begin
+      $fclose(descriptor);
+      $readmemh({case_dir, "/llr_place.hex"}, place_mem);
+      if ((count > 0 && place_mem[count - 1][32]) || !place_mem[count][32]) begin
+        fail_now($sformatf("case: llr_place.hex does not hold one line for each of the %0d LLR windows", count));
+      end
+    end
+    for (int window = 0; window < WINDOWS_MAX; window++) begin
+      if (window >= count || place_mem[window][32]) begin
+        place_mem[window] = {1'b0, NOT_CHECKED};
+      end
+    end
+    count = 0;
+    for (int window = 0; window < window_count[LLR]; window++) begin
+      count += int'(placed(LLR, window));
+    end
+    if (count > 0) begin
+      note($sformatf("PLACE the last beat of %0d LLR windows in a given cycle of their periods", count));
+    end
   endtask
 
   // Wait for the streams to drain and the last passes to leave
@@ -1897,6 +1956,12 @@ module wakerobin_eq_tb;
     if (malformed_block >= 0 && !pause_seen) begin
       report_error($sformatf("tti: the LLR window of block %0d was not half received when the replayed window ended",
                              malformed_block));
+    end
+    for (int window = 0; window < window_count[LLR]; window++) begin
+      if (placed(LLR, window) && (place_target[window] == 0 || place_accept[window] != place_target[window])) begin
+        report_error($sformatf("LLR window %0d: last beat taken at cycle %0d, placed at %0d",
+                               window, place_accept[window], place_target[window]));
+      end
     end
     for (int slot = 0; slot < 2; slot++) begin
       if (hold_block[slot] >= 0 && hold_accept[slot] != hold_target[slot]) begin
