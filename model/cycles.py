@@ -9,6 +9,11 @@ SYMBOLS_READY_DELAY = 8
 LIVE_READ_CYCLES = 128
 CHIP_LEAD_IN = 2
 
+# Revision B starts the regenerator at the reference cycle. Its chips enter
+# the regenerated transform 322 cycles later at the earliest (320 to
+# regenerate, 2 to hand the store to the engine).
+REGENERATOR_LEAD = 322
+
 
 def phase_lengths(points_per_cycle=4):
     """Issue plus drain cycles of every engine phase."""
@@ -37,6 +42,12 @@ FIRST_PASS_CYCLES = JOBS["first"]
 CANCEL_PASS_CYCLES = JOBS["cancel"]
 TAP_JOB_CYCLES = JOBS["taps"]
 WORST_PERIOD_CYCLES = FIRST_PASS_CYCLES + CANCEL_PASS_CYCLES + 2 * TAP_JOB_CYCLES
+
+
+def revision_b_cancel_cycles(start, reference):
+    """Engine cycles of a revision-B cancellation pass from its start and reference cycles."""
+    transform_start = max(start + phase_lengths()["chip_pair"], reference + REGENERATOR_LEAD)
+    return transform_start - start + CANCEL_PASS_CYCLES - phase_lengths()["chip_pair"]
 
 
 def latest_reference(tap_cycles):

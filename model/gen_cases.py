@@ -42,6 +42,9 @@ class Case:
     short_tap_set: bool = False
     code_plan: str = "tti"
     signal: str = None
+    revision: str = "a"
+    llr_place: tuple = ()
+    missing_llr: tuple = ()
 
 
 CASES = [
@@ -136,7 +139,10 @@ class Plan:
                 llr_offer = offer
                 if case.late_symbols is not None and window == FRAME_BASE + case.late_symbols:
                     llr_offer = self.beat(window + 2, LATE_OFFER_CHIP)
-                self.llrs.append(StreamWindow(block=cancelled, offer=llr_offer))
+                if window - FRAME_BASE in case.missing_llr:
+                    continue
+                self.llrs.append(StreamWindow(block=cancelled, offer=llr_offer,
+                                              hold=dict(case.llr_place).get(window - FRAME_BASE)))
         self.replays.sort(key=lambda window: window.offer)
         self.llrs.sort(key=lambda window: window.offer)
 
@@ -177,7 +183,7 @@ class CaseWriter:
     def run_model(self):
         plan = self.plan
         model = BlockModel(plan.live_chips, plan.tap_sets, plan.replays, plan.llrs, self.case.lag,
-                           control=self.case.control, core_reset=plan.reset_beat)
+                           control=self.case.control, core_reset=plan.reset_beat, revision=self.case.revision)
         end = live_offer_cycle(len(plan.live_chips)) + 2 * cycles.BLOCK_PERIOD
         model.run(end)
         self.model = model
@@ -257,6 +263,9 @@ class CaseWriter:
                 llr_words.append(int(beat == 239) << 64 | user << 48 | data)
         write_hex(directory / "llr.hex", llr_words, 17)
         write_hex(directory / "llr_offer.hex", [window.offer for window in plan.llrs], 8)
+        if case.llr_place:
+            write_hex(directory / "llr_place.hex", [NONE if window.hold is None else window.hold
+                                                    for window in plan.llrs], 8)
 
         # expected passes
         pass_words = []

@@ -35,6 +35,7 @@ class TapSet:
 class StreamWindow:
     block: int
     offer: int
+    hold: int = None
 
 
 @dataclass
@@ -72,6 +73,10 @@ class Period:
     state: str = "first"
     pre_taps: bool = False
     latest: int = 0
+    engine_free: int = 0
+    cancel_start: int = 0
+    replay_ready: int = 0
+    replay_index: int = -1
 
 
 class WindowStream:
@@ -122,9 +127,17 @@ class WindowStream:
         if decision == "wait":
             return
         if decision == "accept":
-            self.area = {"block": expected, "index": self.pointer, "ready": None}
+            self.area = {"block": expected, "index": self.pointer, "ready": None, "exact": window.hold is not None}
         self.mode = decision
         self.busy_until = t + self.beats - 1
+
+        # a placed window's last beat waits for its cycle of the period
+        if decision == "accept" and window.hold is not None:
+            placed = model.period.start + window.hold
+            if placed < self.busy_until:
+                model.problem(f"{self.name} window {window.block % FRAME_BLOCKS} cannot be placed at cycle "
+                              f"{window.hold} of its period")
+            self.busy_until = max(placed, self.busy_until)
 
     def holds(self, block, t):
         return self.area is not None and self.area["block"] == block and self.area["ready"] is not None \
@@ -140,7 +153,8 @@ class WindowStream:
 class BlockModel:
     """Which passes happen, with counters, for one bench run at 4 points per cycle."""
 
-    def __init__(self, live_chips, tap_sets, replays, llrs, lag, control=3, core_reset=None):
+    def __init__(self, live_chips, tap_sets, replays, llrs, lag, control=3, core_reset=None, revision="a"):
+        self.revision = revision
         self.live_chips = live_chips
         self.tap_sets = tap_sets
         self.lag = lag
@@ -171,6 +185,7 @@ class BlockModel:
         self.first_block = None
         self.period = None
         self.jobs = []
+        self.engine_free_at = t
         self.waiting_taps = None
         self.live_blocked_until = -1
         self.hl = None
@@ -348,8 +363,11 @@ class BlockModel:
     def step_engine(self, t):
         if self.jobs and t == self.jobs[0]["end"]:
             job = self.jobs.pop(0)
+            self.engine_free_at = t
             if job["on_end"] is not None:
                 job["on_end"](t)
+        if self.period is not None and self.period.state == "running":
+            self.follow_cancel(t, self.period)
         if not self.jobs:
             self.advance_period(t)
 
@@ -361,7 +379,9 @@ class BlockModel:
             self.begin_cancel(t, period)
             if self.jobs:
                 return
-        if period.state == "waiting":
+        if period.state == "waiting" and self.revision == "b":
+            self.wait_for_replay(t, period)
+        elif period.state == "waiting":
             replay_ready = self.replay.holds(period.expected, t)
             symbols_ready = self.symbols.holds(period.expected, t)
             if replay_ready and symbols_ready:
@@ -396,15 +416,61 @@ class BlockModel:
         period.state = "waiting"
 
     def start_cancel(self, t, period):
-        block = period.expected
-        self.passes.append(Pass(block=block, absolute_block=period.absolute_block - self.lag, cancel=True,
-                                emit=t + cycles.CANCEL_LATENCY, tap_set=self.hc_set,
-                                replay=self.replay.area["index"], llr=self.symbols.area["index"],
-                                epoch=self.epoch))
+        self.record_cancel(t, period, self.replay.area["index"])
         self.release_at(t + REPLAY_CONSUMED, self.replay)
         self.release_at(t + SYMBOLS_CONSUMED, self.symbols)
         self.start_job(t, "cancellation pass", cycles.CANCEL_PASS_CYCLES, period)
         period.state = "post"
+
+    # revision B: the pass starts on its replayed window and takes its reference from the symbols
+    def wait_for_replay(self, t, period):
+        replay_ready = self.replay.holds(period.expected, t)
+        symbols_ready = self.symbols.holds(period.expected, t)
+        start = max(self.engine_free_at, self.replay.area["ready"] + 1) if replay_ready else None
+
+        # a pass that would start in its latest cycle without its symbols is not started
+        if replay_ready and (start < period.latest or symbols_ready):
+            ready = self.replay.area["ready"]
+            if not self.replay.area["exact"] and ready > self.engine_free_at - MARGIN:
+                self.problem(f"replayed window of block {period.expected} ready {ready - self.engine_free_at} "
+                             f"cycles after the engine is free")
+            period.engine_free = self.engine_free_at
+            period.cancel_start = start
+            period.replay_ready = ready
+            period.replay_index = self.replay.area["index"]
+            self.release_at(period.cancel_start + REPLAY_CONSUMED, self.replay)
+            self.jobs.append({"kind": "cancellation pass", "start": period.cancel_start, "end": None,
+                              "on_end": None})
+            period.state = "running"
+            self.follow_cancel(t, period)
+        elif t >= period.latest:
+            self.drop_cancel(t, period)
+
+    def follow_cancel(self, t, period):
+        job = self.jobs[0]
+        if self.symbols.holds(period.expected, t):
+            area = self.symbols.area
+            if not area["exact"] and area["ready"] > period.cancel_start - MARGIN:
+                self.problem(f"soft symbols of block {period.expected} ready {area['ready'] - period.cancel_start} "
+                             f"cycles after the pass start, but their window is not placed")
+            reference = max(period.engine_free, period.replay_ready, area["ready"])
+            length = cycles.revision_b_cancel_cycles(job["start"], reference)
+            job["end"] = job["start"] + length
+            period.busy += length
+            self.record_cancel(reference, period, period.replay_index)
+            self.release_at(job["end"] - cycles.CANCEL_PASS_CYCLES + SYMBOLS_CONSUMED, self.symbols)
+            period.state = "post"
+            self.post_taps(t, period)
+        elif t >= period.latest:
+            job["end"] = t + 1
+            period.busy += job["end"] - job["start"]
+            self.drop_cancel(t, period)
+            self.post_taps(t, period)
+
+    def record_cancel(self, reference, period, replay_index):
+        self.passes.append(Pass(block=period.expected, absolute_block=period.absolute_block - self.lag, cancel=True,
+                                emit=reference + cycles.CANCEL_LATENCY, tap_set=self.hc_set,
+                                replay=replay_index, llr=self.symbols.area["index"], epoch=self.epoch))
 
     def drop_cancel(self, t, period):
         self.count("CANCEL_DROPPED", t)

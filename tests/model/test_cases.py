@@ -12,7 +12,7 @@ from model.gen_cases import CASES, HEADER
 ROOT = Path(__file__).resolve().parents[2]
 CASE_DIR = ROOT / "tests" / "cases"
 DIGITS = {"case": 8, "chips": 12, "taps": 11, "tap_offer": 8, "replay": 13, "replay_offer": 8, "llr": 17,
-          "llr_offer": 8, "passes": 8, "expected": 11}
+          "llr_offer": 8, "passes": 8, "expected": 11, "llr_place": 8}
 
 
 def read(case, name):
@@ -30,24 +30,28 @@ def test_vectors_are_current():
             writer = gen_cases.CaseWriter(case, signals)
             writer.run_model()
             writer.write(Path(directory) / case.name)
-            for name in DIGITS:
-                fresh = Path(directory) / case.name / f"{name}.hex"
-                committed = CASE_DIR / case.name / f"{name}.hex"
-                assert committed.exists(), f"{committed} missing, run python3 -m model.gen_cases"
+            fresh_names = sorted(path.name for path in (Path(directory) / case.name).iterdir())
+            committed_names = sorted(path.name for path in (CASE_DIR / case.name).glob("*.hex"))
+            assert fresh_names == committed_names, (case.name, fresh_names, committed_names)
+            for name in fresh_names:
+                fresh = Path(directory) / case.name / name
+                committed = CASE_DIR / case.name / name
                 assert filecmp.cmp(fresh, committed, shallow=False), f"{committed} differs from the model"
 
 
 def test_vector_format():
-    total = 0
+    total = {"a": 0, "b": 0}
     for case in CASES:
         words = read(case.name, "case")
         assert len(words) == 22
-        counts = {name: len(read(case.name, name)) for name in DIGITS if name != "case"}
+        counts = {name: len(read(case.name, name)) for name in DIGITS if name not in ("case", "llr_place")}
         assert [words[3], words[4], words[5], words[6], words[7], words[8], words[9], words[10]] == [
             counts["chips"], counts["taps"], counts["tap_offer"], counts["replay"], counts["replay_offer"],
             counts["llr"], counts["llr_offer"], counts["passes"]]
         assert counts["expected"] == 192 * counts["passes"] and words[20:] == [1100, 1400]
-        total += words[3]
+        total[case.revision] += words[3]
+        if case.llr_place:
+            assert len(read(case.name, "llr_place")) == counts["llr_offer"]
 
         # tlast on the last beat of every window and pass
         replay = read(case.name, "replay")
@@ -63,7 +67,8 @@ def test_vector_format():
             assert [word >> 41 & 1 for word in beats] == [0] * 191 + [1]
         taps = read(case.name, "taps")
         assert sum(word >> 38 & 1 for word in taps) == words[5]
-    assert total < 75 * 192, total / 192
+    assert total["a"] < 75 * 192, total["a"] / 192
+    assert total["b"] < 25 * 192, total["b"] / 192
     size = sum(path.stat().st_size for path in CASE_DIR.rglob("*.hex"))
     assert size < 10_000_000, size
 

@@ -1,5 +1,7 @@
 # Block model tests
 
+import dataclasses
+
 from model import cycles
 from model.gen_cases import CASES, FRAME_BASE, CaseWriter
 from model.sequencer import BlockModel, StreamWindow, TapSet
@@ -119,3 +121,40 @@ def test_replayed_window_order():
     assert [sent.block for sent in model.passes if sent.cancel] == [8, 11]
     assert model.counters["CANCEL_DROPPED"] == 2 and model.counters["WINDOW_DISCARDED"] == 2
     assert not model.problems, model.problems
+
+
+def test_revision_b_keeps_revision_a_vectors():
+    signals = {}
+    for case in CASES:
+        if case.revision != "a":
+            continue
+        revision_b = CaseWriter(dataclasses.replace(case, revision="b"), signals)
+        revision_b.run_model()
+        kept = writer(case.name)
+        assert not revision_b.model.problems, (case.name, revision_b.model.problems)
+        assert revision_b.model.passes == kept.model.passes, case.name
+        assert (revision_b.counters, revision_b.engine_max) == (kept.counters, kept.engine_max), case.name
+
+
+def placed_pass(replay_ready, symbols_ready):
+    """Cancelled blocks, drops and the third period's engine cycles, with that period's windows placed."""
+    latest = cycles.latest_reference(0)
+    live = list(range(192 * (FRAME_BASE + 10) - 40, 192 * (FRAME_BASE + 15)))
+    tap_sets = [TapSet(slot=0, cancelled=False, absolute_slot=15, offer=0),
+                TapSet(slot=0, cancelled=True, absolute_slot=15, offer=0)]
+    offer = 40 + 192 + 80
+    replays = [StreamWindow(block=FRAME_BASE + block, offer=offer) for block in (8, 9, 10, 11)]
+    llrs = [StreamWindow(block=FRAME_BASE + block, offer=offer) for block in (8, 9, 10, 11)]
+    replays[2].hold = latest + replay_ready - cycles.REPLAY_READY_DELAY
+    llrs[2].hold = latest + symbols_ready - cycles.SYMBOLS_READY_DELAY
+    model = BlockModel(live, tap_sets, replays, llrs, lag=2, control=3, revision="b")
+    model.run(len(live) * 4125 // 192 + 9000)
+    assert not model.problems, model.problems
+    return [sent.block for sent in model.passes if sent.cancel], model.counters["CANCEL_DROPPED"], model.periods[2].busy
+
+
+def test_revision_b_no_start_in_the_latest_cycle():
+    first = cycles.FIRST_PASS_CYCLES
+    assert placed_pass(-1, 0) == ([8, 9, 10, 11], 0, first + cycles.CANCEL_PASS_CYCLES)
+    assert placed_pass(-1, 1) == ([8, 9, 11], 1, first)
+    assert placed_pass(-2, 1) == ([8, 9, 11], 1, first + 2)
