@@ -64,6 +64,31 @@ CASES = [
 ]
 
 
+def after_start(delay, taps_before=0):
+    """Cycle after S of the last LLR beat whose symbols are ready delay cycles after the pass start."""
+    return cycles.FIRST_PASS_CYCLES + taps_before * cycles.TAP_JOB_CYCLES + delay - cycles.SYMBOLS_READY_DELAY
+
+
+def at_latest(taps, late=0):
+    """Cycle after S of the last LLR beat whose symbols are ready late cycles after the latest reference cycle."""
+    return cycles.latest_reference(taps * cycles.TAP_JOB_CYCLES) - cycles.SYMBOLS_READY_DELAY + late
+
+
+# Revision B. The placements give the cycle after the period start S in which
+# an LLR window's last beat is accepted. Blocks 10 and 12 to 14 have tap
+# transforms (cancelled ones before the pass, or live or cancelled ones after it).
+CASES += [
+    Case("revb_workload", seed=21, first=10, windows=8, code=16 * 5, revision="b",
+         llr_place=((10, after_start(0, taps_before=1)), (11, after_start(290)), (12, after_start(790)),
+                    (13, after_start(0)), (14, after_start(290)), (15, after_start(790)),
+                    (16, after_start(0)), (17, after_start(290)))),
+    Case("revb_late", seed=22, first=30, windows=6, code=16 * 9, revision="b",
+         llr_place=((31, at_latest(0)), (32, at_latest(0, late=1))), missing_llr=(34,)),
+    Case("revb_late_taps", seed=23, first=12, windows=5, lag=1, code=16 * 13, revision="b",
+         llr_place=((12, at_latest(1)), (13, at_latest(1, late=1))), missing_llr=(14,)),
+]
+
+
 def mixed_code_plan(seed):
     """Every symbol period uses 1 to 15 codes in turn, with a random modulation and gain each."""
     def plan(symbols):

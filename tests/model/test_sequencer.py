@@ -123,6 +123,41 @@ def test_replayed_window_order():
     assert not model.problems, model.problems
 
 
+def references(name):
+    """Cancellation reference cycles after S, by cancelled block."""
+    model = writer(name).model
+    starts = {(period.block - model.lag) % 200: period.start for period in model.periods}
+    return {sent.block: sent.emit - cycles.CANCEL_LATENCY - starts[sent.block]
+            for sent in model.passes if sent.cancel}
+
+
+def test_revision_b_workload():
+    assert passes("revb_workload", False) == list(range(10, 18))
+    assert passes("revb_workload", True) == list(range(8, 16))
+    first = cycles.FIRST_PASS_CYCLES
+    assert references("revb_workload") == {8: first + 522, 9: first + 290, 10: first + 790, 11: first,
+                                           12: first + 290, 13: first + 790, 14: first, 15: first + 290}
+
+    # the hold is the symbols' lateness less the 202 cycles the replay pair hides
+    busy = [period.busy for period in writer("revb_workload").model.periods]
+    assert busy == [2976, 2542, 3042, 2976, 2542, 3564, 2454, 2542]
+    assert writer("revb_workload").engine_max == first + cycles.CANCEL_PASS_CYCLES + 790 - 202 + 522
+
+
+def test_revision_b_latest_cycle():
+    late = writer("revb_late")
+    assert passes("revb_late", True) == [28, 29, 31, 33]
+    assert references("revb_late")[29] == cycles.latest_reference(0)
+    assert (late.counters["CANCEL_DONE"], late.counters["CANCEL_DROPPED"]) == (4, 2)
+    assert [period.busy for period in late.model.periods] == [2976, 3907, 2718, 2454, 2718, 2454]
+
+    taps = writer("revb_late_taps")
+    assert passes("revb_late_taps", True) == [11, 14, 15]
+    assert references("revb_late_taps")[11] == cycles.latest_reference(522)
+    assert (taps.counters["CANCEL_DONE"], taps.counters["CANCEL_DROPPED"]) == (3, 2)
+    assert [period.busy for period in taps.model.periods] == [3385, 2718, 2718, 2454, 2454]
+
+
 def test_revision_b_keeps_revision_a_vectors():
     signals = {}
     for case in CASES:
