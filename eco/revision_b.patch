@@ -1,15 +1,16 @@
 --- a/wr_sequencer.sv
 +++ b/wr_sequencer.sv
-@@ -287,6 +287,8 @@
+@@ -287,6 +287,9 @@
    logic        cancel_accept;
    logic        tap_accept;
    logic        ready_all;
 +  logic        symbols_here;
 +  logic        cancel_running;
++  logic        start_allowed;
    logic        at_latest;
    logic        raise_ready;
    logic        reference_now;
-@@ -369,8 +371,8 @@
+@@ -369,8 +372,8 @@
    assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
  
    // cancellation pass start and drop
@@ -20,7 +21,7 @@
    assign at_latest = period_cycle >= latest_offset;
    assign malformed = replay_malformed || symbols_malformed;
    assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
-@@ -382,12 +384,13 @@
+@@ -382,14 +385,18 @@
                    && cancel_half_unsent && !engine_busy;
  
    // The request is registered, so on an idle engine the pass starts a cycle
@@ -36,9 +37,15 @@
 -  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now
 +  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now && !cancel_accept
                        && (at_latest || malformed || half_drop || drop_missing_set);
-   assign raise_cancel  = raise_ready && !drop_now;
+-  assign raise_cancel  = raise_ready && !drop_now;
++  // A pass without its symbols must not start in its latest cycle, where it
++  // is dropped. Started there, it would take a reference after that cycle.
++  assign start_allowed = symbols_here || {1'b0, period_cycle} + 14'd1 < {1'b0, latest_offset};
++  assign raise_cancel  = raise_ready && !drop_now && start_allowed;
  
-@@ -549,8 +552,18 @@
+   assign tap_job_count = 2'(live_next_needed)
+                        + 2'(cancel_enable && cancel_next_needed)
+@@ -549,8 +556,18 @@
  
    assign expected_cancel_block = cancel_block;
  
@@ -59,7 +66,7 @@
  
    // Channel spectra held in HL and HC
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -619,7 +632,7 @@
+@@ -619,7 +636,7 @@
    assign symbols_stale = symbols_ready && !store_claimed && !store_release
                        && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
  
@@ -68,7 +75,7 @@
    assign regenerated_ready = regenerator_done;
    assign store_available   = store_owner == OWNER_MAPPER;
  
-@@ -632,7 +645,7 @@
+@@ -632,7 +649,7 @@
        store_owner    <= OWNER_MAPPER;
      end else begin
  
@@ -77,7 +84,7 @@
          replay_claimed <= 1'b1;
        end else if (replay_consumed) begin
          replay_claimed <= 1'b0;
-@@ -649,7 +662,7 @@
+@@ -649,7 +666,7 @@
  
        case (store_owner)
          OWNER_MAPPER: begin
