@@ -38,13 +38,13 @@ First review
    * - R4
      - A soft-symbol report that comes late, or never, in revision B delays the next first pass or stalls the engine.
      - serious
-     - A latest reference cycle per period (``S + 2717``, ``2195`` or ``1673``). A pass not started by then is dropped and its areas freed, and the tap transforms follow.
-     - ``late`` (revision A); revision B runs with the report at the limit, one cycle late and never
+     - A latest reference cycle per period (``S + 2717``, ``2195`` or ``1673``). A pass whose reference has not come by then is dropped, abandoned if it has started, and its areas freed, and the tap transforms follow. Revision B starts no pass without its symbols in the latest cycle.
+     - ``late`` (revision A). Revision B: ``revb_late`` and ``revb_late_taps`` with the report in the latest cycle (kept), one cycle after it and never (dropped), without and with tap transforms, pass with first-pass latency 1,100 and the 130-cycle live bound held; ``seq_revb_tb`` for the start one cycle before the latest cycle
    * - R5
      - Counting revision B's latency from the report gave latencies from 854 to 1,390 cycles.
      - serious
      - Both revisions offer the first cancellation beat exactly 1,400 cycles after the reference cycle.
-     - ``cancel_latency_spread`` of 0 in ``workload``
+     - ``cancel_latency_spread`` of 0 in ``workload``, and in ``revb_workload`` with the symbols ready at the pass start, 290 and 790 cycles after it, with and without back-pressure (revision B)
    * - R6
      - Slot changes inside blocks 13 and 26 were missed, and after reset the first bin sweep read channel regions that nobody wrote.
      - serious

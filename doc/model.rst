@@ -104,6 +104,35 @@ reading, and the testbench must agree:
   from the period's block or from the block being received. The model reports
   a case where it does.
 
+Revision B
+~~~~~~~~~~
+
+A case with ``revision="b"`` runs the block model in revision-B mode. The
+first pass, the tap transforms, the streams and the counters are shared with
+revision A. The cancellation pass starts in the later of the engine's free
+cycle and the cycle after its replayed window is ready, whether or not its
+symbols are ready, unless that start would fall in or after its latest cycle
+without them. Its reference cycle is the latest of the engine's free cycle,
+the replayed window's ready cycle and the symbols' ready cycle. The pass takes
+``1392 + max(0, d - 202)`` engine cycles, where ``d`` is the reference cycle
+less the start, and its output is due 1,400 cycles after the reference. A
+pass still without symbols in its latest cycle is dropped there and occupies
+the engine up to and including that cycle, and the tap transforms follow.
+
+These counts must be exact, because the hold enters ``ENGINE_CYCLES_MAX``.
+So the model reports a revision-B pass whose replayed window is ready less
+than 250 cycles before the engine is free, or whose symbols are ready less
+than 250 cycles before the pass starts, unless the symbols are placed: a case
+names LLR windows whose last beat the testbench holds to an exact cycle of
+the period (``llr_place``), and the model then knows their ready cycle.
+
+The bench sees only the largest count. In a one-off run on a copy of the
+revision-B RTL that printed the sequencer's busy count at every period start,
+every period of the three revision-B cases had the count that the model
+gives, and so did a period whose symbols came 199 to 204 and 250 cycles after
+the pass start, which places the bend at 202. That copy is not kept. In
+revision-B mode the model writes every revision-A case unchanged.
+
 Vectors
 -------
 
@@ -134,6 +163,9 @@ every change to the model.
    * - ``tap_offer.hex``, ``replay_offer.hex``, ``llr_offer.hex``
      - tap set or window
      - live beat index from which it is offered, 8 digits
+   * - ``llr_place.hex``, revision-B cases only
+     - LLR window
+     - cycle after ``S`` of its period in which its last beat is accepted, ``0xFFFFFFFF`` for none, 8 digits
    * - ``passes.hex``
      - pass, in output order
      - ``{22'b0, required, cancel, block[7:0]}``, 8 digits
@@ -169,9 +201,9 @@ least 600 cycles before the reset or is cut by it.
 Cases
 -----
 
-Blocks are the live block periods of the stream, 72 in all. Block numbers
-are those in the frame, and the cancelled blocks are the live ones minus
-``LAG``.
+Blocks are the live block periods of the stream, 72 in all for revision A
+and 23 for revision B. Block numbers are those in the frame, and the
+cancelled blocks are the live ones minus ``LAG``.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +280,24 @@ are those in the frame, and the cancelled blocks are the live ones minus
      - 6.2
      - 7
      - both resets at chip 150 of block 161
+   * - ``revb_workload``
+     - 2
+     - 10 to 17
+     - 9.2
+     - 16
+     - revision B, symbols ready at the pass start, 290 and 790 cycles after it in turn (3,564 engine cycles)
+   * - ``revb_late``
+     - 2
+     - 30 to 35
+     - 7.2
+     - 10
+     - revision B, symbols of blocks 29 and 30 ready at ``S + 2717`` and ``S + 2718``, no LLR window for block 32 (3,907 engine cycles)
+   * - ``revb_late_taps``
+     - 1
+     - 12 to 16
+     - 6.2
+     - 8
+     - revision B, symbols of blocks 11 and 12 ready at ``S + 2195`` and ``S + 2196``, no LLR window for block 13, one tap job in each of these periods (3,385 engine cycles)
 
 In ``late`` the cancellation of block 30 is dropped at its latest cycle, and
 its LLR window arrives in the next period and is discarded. The cancellation
@@ -260,9 +310,10 @@ The tap set of slot 0 is written over that of slot 13, which is then neither
 the current nor the next live slot. In ``lag50`` the regenerator scrambles
 the cancelled window of block 0 across the frame restart.
 
-The vectors hold for revision B as well. Its pass for block 30 starts without
-the symbols and is abandoned at the same latest cycle, and that period stays
-below the engine count of the first period (2,972 cycles). The model does not
+The ``late`` vectors do not hold for revision B in the ``late`` run, because
+the testbench holds two LLR windows to the latest cycle itself and revision B
+then keeps the engine busy for 3,907 cycles in the first of those periods.
+``revb_late`` places the same windows through the case. The model does not
 describe the suspended passes of engine width 2.
 
 Accuracy

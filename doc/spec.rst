@@ -102,6 +102,9 @@ follow each other without gaps or overlaps.
    * - Worst period
      - first pass, cancellation pass, both tap kinds
      - 3,498 of 4,125
+   * - Worst period, revision B
+     - first pass, a pass held until its latest reference cycle, the period's tap transforms
+     - 3,907 of 4,125
 
 A chip pair starts with two cycles without issue. A chip buffer has two ports,
 so the first butterfly's four points are read over two cycles, and the
@@ -110,11 +113,21 @@ job starts.
 
 In a cancellation pass the regenerated transform starts at the later of the
 end of the replay pair and the cycle the regenerated chips are ready. The
-regenerator starts with the pass and always takes exactly 320 cycles, so in
-revision A the regenerated transform never waits.
+regenerator always takes exactly 320 cycles. In revision A it starts with the
+pass, so the regenerated transform never waits.
+
+In revision B the regenerator starts at the pass's reference cycle (see
+Latency), and the regenerated transform can start 322 cycles after it. The
+replay pair hides the first 202 cycles of a late reference, so a pass whose
+reference cycle comes ``d`` cycles after its start takes
+``1392 + max(0, d - 202)`` cycles. With the reference at the latest cycle of
+a period and the pass started at ``S + 1062``, the pass ends at
+``S + 3907 - T``, and the period's tap transforms end at ``S + 3907``.
 
 The engine's busy cycles in each period are counted, and the largest count
-since reset is readable as ``ENGINE_CYCLES_MAX``. The testbench reports it as
+since reset is readable as ``ENGINE_CYCLES_MAX``. The cycles in which a
+revision-B pass waits for its symbols are counted as busy, because the engine
+takes no other job meanwhile. The testbench reports the count as
 ``block_period_cycles``.
 
 Latency
@@ -144,18 +157,24 @@ engine.
 The first pass occupies the engine from cycle ``S`` to ``S + 1061``, and its
 first 64 outputs are in the reorder buffer by then. The other 128 are copied
 from the banks in the 128 cycles after the inverse transform, ahead of the
-reader. A cancellation pass ends 1,392 cycles after its start.
+reader. In revision A a cancellation pass ends 1,392 cycles after its start.
 
 In revision A the reference cycle is the first cycle in which all of the
 following hold: the engine is free after the first pass (``S + 1062``) and
 after any cancelled tap transforms that must run before the pass (522 cycles
 more), the replayed window is ready, and the window's soft symbols are ready.
 The pass starts in that cycle when the engine has just finished a job, and one
-cycle later when it was idle, because the job request is registered. In
-revision B the pass starts without the soft symbols, only the regenerator and
-the regenerated transform wait for them, and the reference cycle is the later
-of the pass start and the cycle the symbols are ready. In both revisions the
-output timer counts from the reference cycle.
+cycle later when it was idle, because the job request is registered.
+
+In revision B the pass starts on the first two conditions alone, in the same
+way, and only the regenerator and the regenerated transform wait for the soft
+symbols. The reference cycle is the later of the cycle the pass starts from
+(the cycle before its start on an idle engine, as in revision A) and the cycle
+the symbols are ready. It is therefore the same cycle as in revision A, the
+latest of the engine's free cycle, the replayed window's ready cycle and the
+symbols' ready cycle, and only the engine's occupation differs. In both
+revisions the output timer counts from the reference cycle, so the
+cancellation latency is 1,400 cycles whenever the symbols come.
 
 A stream is ready a fixed time after its last beat is accepted (cycle ``L``):
 
@@ -195,10 +214,20 @@ transforms.
      - ``S + 1673``
 
 A pass whose reference cycle has not come by the latest cycle is dropped at
-that cycle. In revision B this can happen after the pass has started, and the
-engine then abandons it. A dropped pass is counted in ``CANCEL_DROPPED``, its
-replay area and soft-symbol store are freed, and no ``m_eq`` beat is sent for
-it. The tap transforms follow at once.
+that cycle, and a pass whose reference cycle is the latest cycle is kept. A
+dropped pass is counted in ``CANCEL_DROPPED``, its replay area and
+soft-symbol store are freed, and no ``m_eq`` beat is sent for it. The tap
+transforms follow at once, those of the cancelled slot included, so the next
+period's pass finds its channel spectra in ``HC``.
+
+In revision B a pass can be dropped after it has started. The engine then
+abandons it in the latest cycle, and the tap transforms start in the next
+cycle. A pass without its symbols is not started in the latest cycle itself,
+because its drop would then have to wait for the start and would lose to
+symbols that come one cycle later. Such a pass is dropped in that cycle
+without starting. In both revisions a kept pass ends at most 1,393 cycles
+after its reference cycle, so the engine is free by ``S + 4110`` and the next
+first pass starts on time.
 
 Engine width 2
 ~~~~~~~~~~~~~~

@@ -55,7 +55,15 @@ Live beat ``k`` is offered from cycle ``T0 + floor(k * 4125 / 192)``, or as
 soon as the previous beat has moved. A tap set, replayed window or LLR window
 is offered once the live beat named in its ``*_offer.hex`` entry has been
 offered, and its beats follow back to back. A source never drops ``tvalid``
-before its beat moves. A core or hclk reset named in ``case.hex`` is asserted
+before its beat moves.
+
+A case may also hold ``llr_place.hex``, one line per LLR window. A window
+with a value other than ``0xFFFFFFFF`` has its last beat held until cycle
+``S + value`` of its own period, where ``S`` is two cycles after the period's
+last live chip, and offered then without a random gap. The run fails unless
+the beat is accepted in exactly that cycle, so the soft symbols are ready at
+``S + value + 8``. Live beat offers alone place a window only to about 21
+cycles. A core or hclk reset named in ``case.hex`` is asserted
 when its live beat is first offered, off the clock edge, and held for exactly
 4 cycles of its own clock.
 
@@ -258,6 +266,95 @@ following:
   completes, because a transfer is applied at a block boundary.
 - Before the first window after a reset, the current live slot in the choice
   of a live tap place is the slot of the block being received.
+
+Revision B
+----------
+
+``tests/eco/run_revb.sh`` applies the revision-B patch to a copy of the RTL
+(``make revb-rtl``), builds the same testbench against ``build/revb/rtl`` in
+``build/revb/bench/`` and runs the twelve runs of ``eco/design_revb.json``.
+The first four use the revision-B cases, which ``model/gen_cases.py`` writes
+with the model in revision-B mode. The other eight are revision-A cases whose
+vectors the model writes byte for byte the same in revision-B mode (a model
+test checks this), because their symbols are always ready before the pass
+starts. The ``late`` run is not among them, because the testbench itself
+holds two of its LLR windows to the latest cycle, which changes revision B's
+engine count. ``revb_late`` covers the same ground.
+
+The script also runs ``tests/eco/seq_revb_tb.sv``, a cycle-exact testbench of
+the sequencer alone with an engine stand-in. It drives the replayed window
+and the symbols ready in chosen cycles of nine periods and checks the pass
+start, the regenerator start, the reference cycle (from the output timer),
+the drop cycle, the abandon, the tap transforms after it and each period's
+busy count. Finally it checks that revision A fails both testbenches: the
+sequencer testbench on ``rtl/wr_sequencer.sv``, and ``revb_late`` on the
+testbench built from ``rtl/``. The script fails if any of these results is
+otherwise. ``make test`` runs it, and it takes about 80 seconds, most of it
+in its four Verilator builds.
+
+.. list-table:: Revision-B runs at commit 9ad13e4
+   :header-rows: 1
+   :widths: 34 36 10 10 10
+
+   * - Run
+     - What it checks
+     - ``block_period_cycles``
+     - Cancellation passes
+     - Verdict
+   * - ``+test=workload +case=revb_workload``
+     - eight blocks whose symbols are ready at the pass start, 290 and 790 cycles after it
+     - 3,564
+     - 8 sent
+     - pass
+   * - ``+test=workload +case=revb_workload +stall=40 +gap=30 +seed=3``
+     - the same with random ``m_eq`` back-pressure and source gaps
+     - 3,564
+     - 8 sent
+     - pass
+   * - ``+test=workload +case=revb_late``
+     - periods without tap transforms: symbols at ``S + 2717`` (kept), at ``S + 2718`` (dropped) and never (dropped)
+     - 3,907
+     - 4 sent, 2 dropped
+     - pass
+   * - ``+test=workload +case=revb_late_taps``
+     - the same in periods with one tap job (limit ``S + 2195``): cancelled taps before the kept pass, live taps after the pass dropped one cycle late, cancelled taps after the pass that never gets symbols
+     - 3,385
+     - 3 sent, 2 dropped
+     - pass
+   * - ``stalls``, ``modulation``, ``tti``, ``lag40``, ``lag50``, ``replay_burst``, ``reset_core``, ``reset_both``
+     - the revision-A cases on revision B
+     - not printed
+     - as revision A
+     - pass
+
+Every run has first-pass latency 1,100 and cancellation latency 1,400 with a
+spread of 0, and the four revision-B runs print these as ``FIGURE`` lines.
+The 130-cycle bound on a live beat's wait held in every run. The longest wait
+that the runs report, 527 cycles, is the first window's wait for the live tap
+transforms after the reset (bound 660). All twelve runs take 7 seconds.
+
+The first version of the patch failed the sequencer testbench in period 5,
+where the replayed window is ready one cycle before the latest cycle and the
+symbols one cycle after it. The pass was started in the latest cycle, its drop
+waited for that start, and the symbols then gave it a reference cycle past
+the limit, so it was kept (8 errors, the script ended with exit 1). The patch
+now starts no pass without its symbols in the latest cycle. The top-level
+runs cannot place a replayed window to the cycle, because the chip input
+takes a window's last replayed beat a few cycles after it is offered, so this
+corner is checked by the sequencer testbench alone.
+
+These bad inputs were also run by hand on the built testbench and failed as
+they should: ``revb_workload`` with bit 0 of one cancellation beat changed
+(``pass 8 cancel beat 100`` mismatch), and ``revb_late`` with an LLR window
+placed at ``S + 100``, before its beats can arrive (``LLR window 1: last beat
+taken at cycle 9939, placed at 9799``).
+
+Not run for revision B: the gate-level runs, coverage, mutants and the
+four-state reset check, because no revision-B netlist exists, and an abandon
+in the replay pair's first stage or just after it. That needs a replayed
+window that becomes ready about 130 cycles before the latest cycle, which the
+testbench cannot place, and the sequencer testbench's engine stand-in has no
+phases.
 
 Known misses
 ------------

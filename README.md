@@ -47,7 +47,7 @@ also needs the `rumur` package.
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, early sign-off on the placed database, and `make test` |
-| `make test` | model self-tests, unit tests, the top-level bench, the four-state reset check and the floorplan check |
+| `make test` | model self-tests, unit tests, the top-level bench, the revision-B runs, the four-state reset check and the floorplan check |
 | `make cells` | synthesis at both engine widths with cell counts |
 | `make place` | synthesis, floorplan, power grid, scan, placement and stitching into `build/` |
 | `make check-scan` | a shift simulation through every scan chain of the placed design |
@@ -55,6 +55,8 @@ also needs the `rumur` package.
 | `make check-layout` | utilization, outline, clock insertion delay and skew of the routed layout at each corner |
 | `make gds` | clock tree, repair, routing, fill and GDS into `build/final.*` |
 | `make revb-rtl` | a copy of the RTL with the revision-B patch in `build/revb/rtl` |
+| `sh tests/eco/run_revb.sh` | the revision-B runs of `eco/design_revb.json` and the revision-B sequencer testbench on that copy, and the check that revision A fails them |
+| `sh eco/sequencer_cells.sh` | generic cells and flops of the sequencer in both revisions |
 | `make model` | the Murphi models of region ownership and of the issue pipeline |
 | `python3 -m model.gen_cases` | regenerates the bench vectors in `tests/cases/` |
 
@@ -100,9 +102,11 @@ same name in the netlist, which points to names rather than to the RTL (see
   is kept. The width-2 suspend and resume schedule is not in the frozen RTL.
   A version of it passed its own simulation but changed the width-4 netlist,
   so it was not taken.
-- Revision B is a patch that has not been verified: the model has no
-  revision-B mode yet, so the tests of review item R4 do not exist
-  (`eco/README.rst`).
+- Revision B is a patch whose RTL passes its twelve bench runs against the
+  model's revision-B mode and a cycle-exact sequencer testbench, after a fix
+  to the patch for a pass started in its latest cycle. It has no netlist, so
+  the gate-level runs, coverage and mutants have not been run on it, and an
+  abandon inside the replay pair is not tested (`eco/README.rst`).
 - The register block releases its address-phase flag (`u_regs.taken`) straight
   from `hresetn`, so that a transfer in the first cycle after the reset is not
   lost. Sign-off's crossing check lists it under the scheme "other", which it
