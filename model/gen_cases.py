@@ -42,6 +42,9 @@ class Case:
     short_tap_set: bool = False
     code_plan: str = "tti"
     signal: str = None
+    revision: str = "a"
+    llr_place: tuple = ()
+    missing_llr: tuple = ()
 
 
 CASES = [
@@ -58,6 +61,31 @@ CASES = [
     Case("reset_hclk", seed=19, first=140, windows=3, code=16 * 311, hclk_reset=(141, 100)),
     Case("reset_both", seed=20, first=160, windows=5, lag=40, code=0, core_reset=(161, 150),
          hclk_reset=(161, 150)),
+]
+
+
+def after_start(delay, taps_before=0):
+    """Cycle after S of the last LLR beat whose symbols are ready delay cycles after the pass start."""
+    return cycles.FIRST_PASS_CYCLES + taps_before * cycles.TAP_JOB_CYCLES + delay - cycles.SYMBOLS_READY_DELAY
+
+
+def at_latest(taps, late=0):
+    """Cycle after S of the last LLR beat whose symbols are ready late cycles after the latest reference cycle."""
+    return cycles.latest_reference(taps * cycles.TAP_JOB_CYCLES) - cycles.SYMBOLS_READY_DELAY + late
+
+
+# Revision B. The placements give the cycle after the period start S in which
+# an LLR window's last beat is accepted. Blocks 10 and 12 to 14 have tap
+# transforms (cancelled ones before the pass, or live or cancelled ones after it).
+CASES += [
+    Case("revb_workload", seed=21, first=10, windows=8, code=16 * 5, revision="b",
+         llr_place=((10, after_start(0, taps_before=1)), (11, after_start(290)), (12, after_start(790)),
+                    (13, after_start(0)), (14, after_start(290)), (15, after_start(790)),
+                    (16, after_start(0)), (17, after_start(290)))),
+    Case("revb_late", seed=22, first=30, windows=6, code=16 * 9, revision="b",
+         llr_place=((31, at_latest(0)), (32, at_latest(0, late=1))), missing_llr=(34,)),
+    Case("revb_late_taps", seed=23, first=12, windows=5, lag=1, code=16 * 13, revision="b",
+         llr_place=((12, at_latest(1)), (13, at_latest(1, late=1))), missing_llr=(14,)),
 ]
 
 
@@ -136,7 +164,10 @@ class Plan:
                 llr_offer = offer
                 if case.late_symbols is not None and window == FRAME_BASE + case.late_symbols:
                     llr_offer = self.beat(window + 2, LATE_OFFER_CHIP)
-                self.llrs.append(StreamWindow(block=cancelled, offer=llr_offer))
+                if window - FRAME_BASE in case.missing_llr:
+                    continue
+                self.llrs.append(StreamWindow(block=cancelled, offer=llr_offer,
+                                              hold=dict(case.llr_place).get(window - FRAME_BASE)))
         self.replays.sort(key=lambda window: window.offer)
         self.llrs.sort(key=lambda window: window.offer)
 
@@ -177,7 +208,7 @@ class CaseWriter:
     def run_model(self):
         plan = self.plan
         model = BlockModel(plan.live_chips, plan.tap_sets, plan.replays, plan.llrs, self.case.lag,
-                           control=self.case.control, core_reset=plan.reset_beat)
+                           control=self.case.control, core_reset=plan.reset_beat, revision=self.case.revision)
         end = live_offer_cycle(len(plan.live_chips)) + 2 * cycles.BLOCK_PERIOD
         model.run(end)
         self.model = model
@@ -257,6 +288,9 @@ class CaseWriter:
                 llr_words.append(int(beat == 239) << 64 | user << 48 | data)
         write_hex(directory / "llr.hex", llr_words, 17)
         write_hex(directory / "llr_offer.hex", [window.offer for window in plan.llrs], 8)
+        if case.llr_place:
+            write_hex(directory / "llr_place.hex", [NONE if window.hold is None else window.hold
+                                                    for window in plan.llrs], 8)
 
         # expected passes
         pass_words = []

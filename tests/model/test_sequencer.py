@@ -1,5 +1,7 @@
 # Block model tests
 
+import dataclasses
+
 from model import cycles
 from model.gen_cases import CASES, FRAME_BASE, CaseWriter
 from model.sequencer import BlockModel, StreamWindow, TapSet
@@ -119,3 +121,75 @@ def test_replayed_window_order():
     assert [sent.block for sent in model.passes if sent.cancel] == [8, 11]
     assert model.counters["CANCEL_DROPPED"] == 2 and model.counters["WINDOW_DISCARDED"] == 2
     assert not model.problems, model.problems
+
+
+def references(name):
+    """Cancellation reference cycles after S, by cancelled block."""
+    model = writer(name).model
+    starts = {(period.block - model.lag) % 200: period.start for period in model.periods}
+    return {sent.block: sent.emit - cycles.CANCEL_LATENCY - starts[sent.block]
+            for sent in model.passes if sent.cancel}
+
+
+def test_revision_b_workload():
+    assert passes("revb_workload", False) == list(range(10, 18))
+    assert passes("revb_workload", True) == list(range(8, 16))
+    first = cycles.FIRST_PASS_CYCLES
+    assert references("revb_workload") == {8: first + 522, 9: first + 290, 10: first + 790, 11: first,
+                                           12: first + 290, 13: first + 790, 14: first, 15: first + 290}
+
+    # the hold is the symbols' lateness less the 202 cycles the replay pair hides
+    busy = [period.busy for period in writer("revb_workload").model.periods]
+    assert busy == [2976, 2542, 3042, 2976, 2542, 3564, 2454, 2542]
+    assert writer("revb_workload").engine_max == first + cycles.CANCEL_PASS_CYCLES + 790 - 202 + 522
+
+
+def test_revision_b_latest_cycle():
+    late = writer("revb_late")
+    assert passes("revb_late", True) == [28, 29, 31, 33]
+    assert references("revb_late")[29] == cycles.latest_reference(0)
+    assert (late.counters["CANCEL_DONE"], late.counters["CANCEL_DROPPED"]) == (4, 2)
+    assert [period.busy for period in late.model.periods] == [2976, 3907, 2718, 2454, 2718, 2454]
+
+    taps = writer("revb_late_taps")
+    assert passes("revb_late_taps", True) == [11, 14, 15]
+    assert references("revb_late_taps")[11] == cycles.latest_reference(522)
+    assert (taps.counters["CANCEL_DONE"], taps.counters["CANCEL_DROPPED"]) == (3, 2)
+    assert [period.busy for period in taps.model.periods] == [3385, 2718, 2718, 2454, 2454]
+
+
+def test_revision_b_keeps_revision_a_vectors():
+    signals = {}
+    for case in CASES:
+        if case.revision != "a":
+            continue
+        revision_b = CaseWriter(dataclasses.replace(case, revision="b"), signals)
+        revision_b.run_model()
+        kept = writer(case.name)
+        assert not revision_b.model.problems, (case.name, revision_b.model.problems)
+        assert revision_b.model.passes == kept.model.passes, case.name
+        assert (revision_b.counters, revision_b.engine_max) == (kept.counters, kept.engine_max), case.name
+
+
+def placed_pass(replay_ready, symbols_ready):
+    """Cancelled blocks, drops and the third period's engine cycles, with that period's windows placed."""
+    latest = cycles.latest_reference(0)
+    live = list(range(192 * (FRAME_BASE + 10) - 40, 192 * (FRAME_BASE + 15)))
+    tap_sets = [TapSet(slot=0, cancelled=False, absolute_slot=15, offer=0),
+                TapSet(slot=0, cancelled=True, absolute_slot=15, offer=0)]
+    offer = 40 + 192 + 80
+    replays = [StreamWindow(block=FRAME_BASE + block, offer=offer) for block in (8, 9, 10, 11)]
+    llrs = [StreamWindow(block=FRAME_BASE + block, offer=offer) for block in (8, 9, 10, 11)]
+    replays[2].hold = latest + replay_ready - cycles.REPLAY_READY_DELAY
+    llrs[2].hold = latest + symbols_ready - cycles.SYMBOLS_READY_DELAY
+    model = BlockModel(live, tap_sets, replays, llrs, lag=2, control=3, revision="b")
+    model.run(len(live) * 4125 // 192 + 9000)
+    assert not model.problems, model.problems
+    return [sent.block for sent in model.passes if sent.cancel], model.counters["CANCEL_DROPPED"], model.periods[2].busy
+
+
+def test_revision_b_no_start_in_the_latest_cycle():
+    first = cycles.FIRST_PASS_CYCLES
+    assert placed_pass(-1, 0) == ([8, 9, 10, 11], 0, first + cycles.CANCEL_PASS_CYCLES)
+    assert placed_pass(-1, 1) == ([8, 9, 11], 1, first)
+    assert placed_pass(-2, 1) == ([8, 9, 11], 1, first + 2)
