@@ -6,14 +6,35 @@ FINAL_GDS_FILES := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
                    $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
                    $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: cts route final gds
+.PHONY: cts route final gds routed-report
 
 $(eval $(call stage,cts,$(PLACED)))
 $(eval $(call stage,repair_timing,$(STAGE_DIR)/cts.odb))
 $(eval $(call stage,global_route,$(STAGE_DIR)/repair_timing.odb))
 $(eval $(call stage,detail_route,$(STAGE_DIR)/global_route.odb))
 
-$(FINAL).odb: $(STAGE_DIR)/detail_route.odb flow/finish.tcl $(FLOW_SETTINGS)
+# extraction of a routed database at the slow and fast corners
+$(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extract.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(LOG_DIR)
+	for corner in slow fast; do \
+	  EXTRACT_CORNER=$$corner STAGE_INPUT=$< STAGE_OUTPUT=$(STAGE_DIR)/$*_$$corner.spef \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/extract_$*_$$corner.log flow/extract.tcl || exit 1; \
+	done
+
+# repair on the extracted routes, and route what it changed
+$(STAGE_DIR)/repair_routed.odb: $(STAGE_DIR)/detail_route.odb $(STAGE_DIR)/detail_route_slow.spef $(STAGE_DIR)/detail_route_fast.spef flow/repair_routed.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(LOG_DIR)
+	SPEF_SLOW=$(STAGE_DIR)/detail_route_slow.spef SPEF_FAST=$(STAGE_DIR)/detail_route_fast.spef \
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOG_DIR)/repair_routed.log flow/repair_routed.tcl
+
+# timing of the repaired routes on their own extraction
+routed-report: $(STAGE_DIR)/repair_routed_slow.spef $(STAGE_DIR)/repair_routed_fast.spef
+	SPEF_SLOW=$(STAGE_DIR)/repair_routed_slow.spef SPEF_FAST=$(STAGE_DIR)/repair_routed_fast.spef \
+	STAGE_INPUT=$(STAGE_DIR)/repair_routed.odb STAGE_OUTPUT=$(STAGE_DIR)/routed_report \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/routed_report.log flow/report_routed.tcl
+
+$(FINAL).odb: $(STAGE_DIR)/repair_routed.odb flow/finish.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(LOG_DIR)/finish.log flow/finish.tcl

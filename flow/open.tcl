@@ -93,3 +93,12 @@ proc report_stage_timing {} {
   report_checks -path_delay max -corner slow -group_path_count 3
   report_checks -path_delay min -corner fast -group_path_count 1
 }
+
+# Report slack and electrical misses on extracted parasitics.
+proc report_routed {step} {
+  tee -quiet -variable slews {report_check_types -max_slew -max_capacitance -violators}
+  set over [regexp -all -line {\(VIOLATED\)} $slews]
+  stage_message [format "%s: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns, TNS %.1f ns at fast; %d slew and capacitance misses" \
+    $step [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner fast -min] [total_negative_slack -corner fast -min] $over]
+}

@@ -1,0 +1,216 @@
+# Repair on the extracted routes
+
+source [file join [file dirname [info script]] open.tcl]
+open_stage
+read_timing_views
+set_dont_use $dont_use_cells
+set_wire_estimates
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set block [ord::get_db_block]
+set stage_dir [file dirname $::env(STAGE_OUTPUT)]
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+
+# Read the routed wires' parasitics, extracted at each corner with the
+# kit's rules for it. The routes' own estimate left 2,041 slew and 229
+# capacitance misses on the SRAM nets and 0.2 ns of setup unseen.
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+
+report_routed "extracted"
+report_checks -path_delay max -corner slow -group_path_count 2
+report_checks -path_delay min -corner fast -group_path_count 1
+
+# Hang a port register whose clock comes more than 0.46 ns after the mean of
+# its clock's registers on the nearby leaf net whose registers are clocked
+# nearest that mean. The limit at port registers is 0.5 ns, and the core
+# reset synchronizer, alone on a leaf at the die's south edge, came 0.53 ns
+# late on run B4.
+# The mean is taken midway between early and late arrival. The late
+# arrival at the slow corner carries the SDC's 5% derate, so it is divided
+# by 1.05 to compare.
+proc clock_pin_arrival {inst} {
+  return [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] / 1.05}]
+}
+proc leaf_arrival {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
+      lappend times [clock_pin_arrival [$iterm getInst]]
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 1e9}]
+}
+set mean [mean_clock_arrival core_clk slow]
+set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set leaf_nets {}
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {$output ne "NULL" && [string match clkbuf_leaf_*_core_clk* [[$output getInst] getName]]} {
+    lappend leaf_nets $net
+  }
+}
+set rehung_nets {}
+foreach cell [lsort -unique [lmap cell $port_cells {get_full_name $cell}]] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [lsearch -exact $leaf_nets $clock_net] < 0} continue
+  set late [expr {[clock_pin_arrival $inst] - $mean}]
+  if {$late <= 0.46} continue
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach net $leaf_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > 400 * [$block getDbUnitsPerMicron]} continue
+    lappend best [list [expr {abs([leaf_arrival $net] - $mean)}] $net]
+  }
+  set target [lindex [lsort -real -index 0 $best] 0 1]
+  if {$target eq "" || $target eq $clock_net} continue
+  if {[llength [lsearch -all -exact $rehung_nets $target]] >= 3} continue
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $target
+  lappend rehung_nets $clock_net $target
+  stage_message [format "%s: clock %.3f ns after the mean, moved from %s to %s" $cell $late [$clock_net getName] [$target getName]]
+}
+report_routed "port registers rehung"
+
+# Note where each cell stands and what it is.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# repair slew, capacitance, setup and hold
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+
+# Drive the scan enable's first net, which runs from the south edge to the
+# root of its buffer tree, from a strong buffer beside the port. Case
+# analysis holds the port constant, so repair_design leaves that net alone,
+# and its slew was 1.70 ns at the typical corner.
+set dbu [$block getDbUnitsPerMicron]
+set box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
+insert_buffer -net $scan_enable_port -buffer_cell sky130_fd_sc_hd__buf_16 \
+  -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 15}]] \
+  -buffer_name scan_enable_pin_buffer -net_name scan_enable_pin
+
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# The typical corner, with the SRAMs' 10% derate, missed hold by 0.064 ns
+# where the fast corner missed by 0.033 ns, so the margin at the fast corner
+# is twice the flow's usual one.
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2 -verbose
+
+# Legalize with every unchanged cell locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Drop the wires of every net on a new, resized or moved cell, so that the
+# router draws them again to the new pins.
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [cell_state $inst]} continue
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set removed [llength [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+foreach net $rehung_nets {
+  dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+stage_message "$added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_routed.rpt
+
+# Route what changed. Where the router finds a pin without an access point
+# (DRT-1231) it stops, since a new cell can stand under the wires of nets
+# that were not changed. The wires of every net on the cells within 5 um of
+# that pin are then dropped as well, and the route runs again.
+proc route_changes {name} {
+  global report_dir block
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 1} {$attempt <= 30} {incr attempt} {
+    set log $report_dir/$name.log
+    if {![catch {tee -quiet -file $log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}} message]} {
+      stage_message "$name: routed in attempt $attempt"
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> cell_name]} {
+      error "$name: $message"
+    }
+    set box [[$block findInst $cell_name] getBBox]
+    set margin [expr {5 * $dbu}]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set dropped 0
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    stage_message "$name: no access point on $cell_name, wires of $dropped nets around it dropped"
+  }
+  error "$name: no clean route after 30 attempts"
+}
+
+# Repair antennas on the new global routes and route. Mend what the wires
+# still break once more.
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+global_connect
+route_changes repair_routed
+if {[check_antennas -report_file $report_dir/antennas_repair_routed.rpt]} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  global_connect
+  route_changes repair_routed_2
+}
+
+check_antennas -verbose -report_file $report_dir/antennas.rpt
+check_supplies
+report_design_area
+save_stage
