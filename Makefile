@@ -49,7 +49,10 @@ synth: $(SYNTH_NETLIST)
 	@tclsh flow/count_cells.tcl $(SYNTH_STAT) $(FFT_POINTS_PER_CYCLE)
 
 # Yosys's ABC hangs where TMPDIR is long, so it gets a short one.
+# The stock makefile does not know the project's synthesis script, so its
+# results are removed first and always made again here.
 $(SYNTH_NETLIST): $(RTL_FILES) $(KIT_VIEWS) flow/config.mk $(wildcard flow/synth.tcl) constraints/func.sdc constraints/common.sdc
+	rm -rf $(dir $(SYNTH_NETLIST))
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	  WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
 	  $(SYNTH_NETLIST)
