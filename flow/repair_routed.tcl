@@ -22,6 +22,9 @@ report_routed "extracted"
 report_checks -path_delay max -corner slow -group_path_count 2
 report_checks -path_delay min -corner fast -group_path_count 1
 
+# Let the global router follow every change from here on.
+global_route -start_incremental
+
 # Hang a port register whose clock comes more than 0.46 ns after the mean of
 # its clock's registers on the nearby leaf net whose registers are clocked
 # nearest that mean. The limit at port registers is 0.5 ns, and the core
@@ -88,7 +91,6 @@ foreach inst [$block getInsts] {
 
 # repair slew, capacitance, setup and hold
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
 
 # Drive the scan enable's first net, which runs from the south edge to the
 # root of its buffer tree, from a strong buffer beside the port. Case
