@@ -3,6 +3,7 @@
 module wr_fft_address (
   input  logic [1:0]      transform,
   input  logic            cancelled,
+  input  logic            regenerated_output,
   input  logic [1:0]      stage,
   input  logic            antenna,
   input  logic [5:0]      butterfly,
@@ -35,7 +36,7 @@ module wr_fft_address (
         offset = 2'd0;
       end
       default: begin
-        base = 3'b111;
+        base = {2'b11, ~regenerated_output};
         offset = 2'd0;
       end
     endcase

@@ -44,6 +44,7 @@ module wr_fft_operation #(
   logic [7:0]      position;
   logic [1:0]      bin_rotation;
   logic [3:0][2:0] bin_base;
+  logic            regenerated_output;
 
   // Split the index
   assign pair = phase == PHASE_PAIR;
@@ -88,15 +89,19 @@ module wr_fft_operation #(
 
   assign required = pair ? {previous, source, antenna} : {1'b0, previous, source};
 
+  // At width 2 a cancellation pass keeps its output spectrum in G
+  assign regenerated_output = (FFT_POINTS_PER_CYCLE == 2) & (kind == KIND_CANCEL);
+
   // transform mapping
   wr_fft_address u_address (
-    .transform    (transform),
-    .cancelled    (cancelled),
-    .stage        (stage),
-    .antenna      (antenna),
-    .butterfly    (butterfly),
-    .rotation     (transform_rotation),
-    .bank_address (transform_address)
+    .transform          (transform),
+    .cancelled          (cancelled),
+    .regenerated_output (regenerated_output),
+    .stage              (stage),
+    .antenna            (antenna),
+    .butterfly          (butterfly),
+    .rotation           (transform_rotation),
+    .bank_address       (transform_address)
   );
 
   // Bin mapping: R0, R1 and the pass's H0, H1 in four banks from digitsum(p)

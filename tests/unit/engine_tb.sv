@@ -10,6 +10,7 @@ module engine_tb;
   localparam logic [1:0] KIND_FIRST = 2'd0;
   localparam logic [1:0] KIND_CANCEL = 2'd1;
   localparam logic [1:0] KIND_TAPS = 2'd2;
+  localparam logic [1:0] KIND_RESUME = 2'd3;
   localparam bit WIDE = FFT_POINTS_PER_CYCLE == 4;
 
   // Job lengths: a chip pair takes two lead-in cycles before its first butterfly
@@ -20,13 +21,16 @@ module engine_tb;
   localparam int INVERSE = WIDE ? 266 : 523;
   localparam int TAP_JOB = PAIR;
   localparam int FIRST_JOB = CHIP_PAIR + BINS + INVERSE;
-  localparam int CANCEL_JOB = CHIP_PAIR + REGENERATED + BINS + INVERSE;
+  // At width 2 a cancellation pass stops after its bin sweep and a resume job runs its inverse
+  // transform, whose first butterfly issues a cycle after the accept
+  localparam int CANCEL_JOB = CHIP_PAIR + REGENERATED + BINS + (WIDE ? INVERSE : 0);
+  localparam int RESUME_JOB = INVERSE + 1;
   localparam int LATE_READY = WIDE ? 600 : 1100;
-  localparam int LATE_JOB = LATE_READY + (WIDE ? 2 : 1) + REGENERATED + BINS + INVERSE;
+  localparam int LATE_JOB = LATE_READY + (WIDE ? 2 : 1) + REGENERATED + BINS + (WIDE ? INVERSE : 0);
   localparam int ABORT_AT = WIDE ? 900 : 1600;
   localparam int STALL_AT = WIDE ? 300 : 600;
   localparam int STALL_CYCLES = 20;
-  localparam int JOBS = 7;
+  localparam int JOBS = WIDE ? 7 : 9;
 
   logic clk;
   logic reset_n;
@@ -596,9 +600,17 @@ module engine_tb;
     add_job(1, "cancelled tap job", KIND_TAPS, 1'b1, 2'd2, 0, TAP_JOB, 0);
     add_job(2, "first pass", KIND_FIRST, 1'b0, 2'd0, int'(job_words[1]), FIRST_JOB, 0);
     add_job(3, "cancellation pass", KIND_CANCEL, 1'b1, 2'd2, int'(job_words[2]), CANCEL_JOB, 320);
-    add_job(4, "late cancellation pass", KIND_CANCEL, 1'b1, 2'd2, int'(job_words[2]), LATE_JOB, LATE_READY);
-    add_job(5, "abandoned cancellation pass", KIND_CANCEL, 1'b1, 2'd2, int'(job_words[2]), 0, 320);
-    add_job(6, "stalled live tap job", KIND_TAPS, 1'b0, 2'd1, 0, TAP_JOB + STALL_CYCLES, 0);
+    if (WIDE) begin
+      add_job(4, "late cancellation pass", KIND_CANCEL, 1'b1, 2'd2, int'(job_words[2]), LATE_JOB, LATE_READY);
+      add_job(5, "abandoned cancellation pass", KIND_CANCEL, 1'b1, 2'd2, int'(job_words[2]), 0, 320);
+      add_job(6, "stalled live tap job", KIND_TAPS, 1'b0, 2'd1, 0, TAP_JOB + STALL_CYCLES, 0);
+    end else begin
+      add_job(4, "resumed cancellation pass", KIND_RESUME, 1'b1, 2'd2, 0, RESUME_JOB, 0);
+      add_job(5, "late cancellation pass", KIND_CANCEL, 1'b1, 2'd2, int'(job_words[2]), LATE_JOB, LATE_READY);
+      add_job(6, "resumed late cancellation pass", KIND_RESUME, 1'b1, 2'd2, 0, RESUME_JOB, 0);
+      add_job(7, "abandoned cancellation pass", KIND_CANCEL, 1'b1, 2'd2, int'(job_words[2]), 0, 320);
+      add_job(8, "stalled live tap job", KIND_TAPS, 1'b0, 2'd1, 0, TAP_JOB + STALL_CYCLES, 0);
+    end
 
     reset_n = 1'b0;
     cycle = 0;
