@@ -53,3 +53,28 @@ def revision_b_cancel_cycles(start, reference):
 def latest_reference(tap_cycles):
     """Latest reference cycle after S for a period with tap_cycles of tap transforms."""
     return BLOCK_PERIOD - CHIP_MARGIN - CANCEL_PASS_CYCLES - tap_cycles
+
+
+# Engine width 2: the cancellation pass stops after its bin sweep and resumes
+# with its inverse transform behind the next period's first pass.
+FIRST_PASS_LATENCY_WIDTH2 = 1870
+RESUME_LATENCY = 700
+RESUME_CYCLES = 650
+
+
+def timing(points_per_cycle=4):
+    """Job lengths, latencies and the latest reference cycle rule of one engine width."""
+    jobs = job_lengths(points_per_cycle)
+    phase = phase_lengths(points_per_cycle)
+    if points_per_cycle == 4:
+        return {"first": jobs["first"], "cancel": jobs["cancel"], "taps": jobs["taps"],
+                "before_suspend": jobs["cancel"], "resume": 0,
+                "first_latency": FIRST_PASS_LATENCY, "cancel_latency": CANCEL_LATENCY}
+    return {"first": jobs["first"], "cancel": jobs["cancel"], "taps": jobs["taps"],
+            "before_suspend": jobs["cancel"] - phase["inverse"], "resume": RESUME_CYCLES,
+            "first_latency": FIRST_PASS_LATENCY_WIDTH2, "cancel_latency": RESUME_LATENCY}
+
+
+def latest_reference_at(tap_cycles, points_per_cycle=4):
+    """Latest reference cycle after S; at width 2 only the part before the suspension must fit."""
+    return BLOCK_PERIOD - CHIP_MARGIN - timing(points_per_cycle)["before_suspend"] - tap_cycles

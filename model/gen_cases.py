@@ -45,6 +45,7 @@ class Case:
     revision: str = "a"
     llr_place: tuple = ()
     missing_llr: tuple = ()
+    width: int = 4
 
 
 CASES = [
@@ -86,6 +87,16 @@ CASES += [
          llr_place=((31, at_latest(0)), (32, at_latest(0, late=1))), missing_llr=(34,)),
     Case("revb_late_taps", seed=23, first=12, windows=5, lag=1, code=16 * 13, revision="b",
          llr_place=((12, at_latest(1)), (13, at_latest(1, late=1))), missing_llr=(14,)),
+]
+
+# Engine width 2: cancellation passes in periods of even live blocks only, so
+# these cases replay windows for those blocks alone and end on an odd block.
+WIDTH2_CASES = [
+    Case("width2_workload", seed=11, first=10, windows=8, code=16 * 5, signal="workload", width=2),
+    Case("width2_late", seed=22, first=30, windows=10, code=16 * 9, late_symbols=34, missing_replay=36,
+         short_tap_set=True, width=2),
+    Case("width2_reset", seed=23, first=120, windows=10, code=16 * 7, core_reset=(124, 60),
+         width=2),
 ]
 
 
@@ -156,6 +167,8 @@ class Plan:
         for epoch_beat, windows in self.epochs:
             first_offer = self.beat(windows[0] + 1, FIRST_OFFER_CHIP)
             for window in windows:
+                if case.width == 2 and window % 2:
+                    continue
                 cancelled = window - case.lag
                 offer = first_offer if window == windows[0] else self.beat(window + 1, 0)
                 replay_offer = first_offer if case.replay_burst else offer
@@ -208,7 +221,8 @@ class CaseWriter:
     def run_model(self):
         plan = self.plan
         model = BlockModel(plan.live_chips, plan.tap_sets, plan.replays, plan.llrs, self.case.lag,
-                           control=self.case.control, core_reset=plan.reset_beat, revision=self.case.revision)
+                           control=self.case.control, core_reset=plan.reset_beat, revision=self.case.revision,
+                           points_per_cycle=self.case.width)
         end = live_offer_cycle(len(plan.live_chips)) + 2 * cycles.BLOCK_PERIOD
         model.run(end)
         self.model = model
@@ -316,7 +330,7 @@ class CaseWriter:
             NONE if plan.hclk_beat is None else plan.hclk_beat,
             counters["BLOCKS_DONE"], counters["CANCEL_DONE"], counters["LIVE_DROPPED"],
             counters["CANCEL_DROPPED"], counters["WINDOW_DISCARDED"], counters["TAP_ERRORS"],
-            self.engine_max, cycles.FIRST_PASS_LATENCY, cycles.CANCEL_LATENCY,
+            self.engine_max, self.model.timing["first_latency"], self.model.timing["cancel_latency"],
         ]
         write_hex(directory / "case.hex", words, 8)
         return words
@@ -333,7 +347,7 @@ def main():
     signals = {}
     total_blocks = 0
     failed = False
-    for case in CASES:
+    for case in CASES + WIDTH2_CASES:
         if arguments.case and case.name not in arguments.case:
             continue
         print(f"case {case.name}: running the block model", flush=True)

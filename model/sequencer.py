@@ -77,6 +77,8 @@ class Period:
     cancel_start: int = 0
     replay_ready: int = 0
     replay_index: int = -1
+    cancel_alive: bool = True
+    closed: bool = False
 
 
 class WindowStream:
@@ -112,6 +114,9 @@ class WindowStream:
             return
         expected = model.expected_block()
         if not model.cancel_enable:
+            decision = "ignore"
+        elif model.width == 2 and expected is not None and window.block % FRAME_BLOCKS == expected \
+                and model.period.closed:
             decision = "ignore"
         elif expected is None:
             decision = "wait"
@@ -151,10 +156,13 @@ class WindowStream:
 
 
 class BlockModel:
-    """Which passes happen, with counters, for one bench run at 4 points per cycle."""
+    """Which passes happen, with counters, for one bench run."""
 
-    def __init__(self, live_chips, tap_sets, replays, llrs, lag, control=3, core_reset=None, revision="a"):
+    def __init__(self, live_chips, tap_sets, replays, llrs, lag, control=3, core_reset=None, revision="a",
+                 points_per_cycle=4):
         self.revision = revision
+        self.width = points_per_cycle
+        self.timing = cycles.timing(points_per_cycle)
         self.live_chips = live_chips
         self.tap_sets = tap_sets
         self.lag = lag
@@ -186,6 +194,7 @@ class BlockModel:
         self.period = None
         self.jobs = []
         self.engine_free_at = t
+        self.suspended = None
         self.waiting_taps = None
         self.live_blocked_until = -1
         self.hl = None
@@ -379,6 +388,9 @@ class BlockModel:
             self.begin_cancel(t, period)
             if self.jobs:
                 return
+        # At width 2 a period with tap transforms has its latest cycle inside the first pass
+        if period.state == "waiting" and self.width == 2 and period.latest < period.start + self.timing["first"]:
+            self.drop_cancel(t, period, at=max(period.start + 1, period.latest))
         if period.state == "waiting" and self.revision == "b":
             self.wait_for_replay(t, period)
         elif period.state == "waiting":
@@ -395,7 +407,8 @@ class BlockModel:
             self.post_taps(t, period)
 
     def begin_cancel(self, t, period):
-        if not self.cancel_enable:
+        if not self.cancel_enable or not period.cancel_alive:
+            period.closed = True
             period.state = "post"
             return
         cancel_slot = slot_of_block(period.expected)
@@ -410,17 +423,34 @@ class BlockModel:
             def loaded(end, stored=stored, slot=cancel_slot):
                 self.hc = slot
                 self.hc_set = stored
-            self.start_job(t, "cancelled taps", cycles.TAP_JOB_CYCLES, period, loaded)
-        tap_cycles = cycles.TAP_JOB_CYCLES * (period.pre_taps + period.live_post + period.cancel_post)
-        period.latest = period.start + cycles.latest_reference(tap_cycles)
+            self.start_job(t, "cancelled taps", self.timing["taps"], period, loaded)
+        tap_cycles = self.timing["taps"] * (period.pre_taps + period.live_post + period.cancel_post)
+        period.latest = period.start + cycles.latest_reference_at(tap_cycles, self.width)
         period.state = "waiting"
 
     def start_cancel(self, t, period):
-        self.record_cancel(t, period, self.replay.area["index"])
         self.release_at(t + REPLAY_CONSUMED, self.replay)
         self.release_at(t + SYMBOLS_CONSUMED, self.symbols)
-        self.start_job(t, "cancellation pass", cycles.CANCEL_PASS_CYCLES, period)
+        if self.width == 2:
+            # the pass is sent after its resumed inverse transform, so it is listed then
+            self.suspended = Pass(block=period.expected, absolute_block=period.absolute_block - self.lag, cancel=True,
+                                  emit=t + self.timing["cancel_latency"], tap_set=self.hc_set,
+                                  replay=self.replay.area["index"], llr=self.symbols.area["index"], epoch=self.epoch)
+            self.start_job(t, "cancellation pass to its suspension", self.timing["before_suspend"], period)
+        else:
+            self.record_cancel(t, period, self.replay.area["index"])
+            self.start_job(t, "cancellation pass", self.timing["cancel"], period)
+        period.closed = True
         period.state = "post"
+
+    def resume_cancel(self, t, period):
+        sent = self.suspended
+        self.suspended = None
+        start = max(t, self.jobs[-1]["end"]) if self.jobs else t
+        sent.emit = start + self.timing["cancel_latency"]
+        self.passes.append(sent)
+        self.resumes.append((sent.block, start))
+        self.start_job(t, "resumed cancellation pass", self.timing["resume"], period)
 
     # revision B: the pass starts on its replayed window and takes its reference from the symbols
     def wait_for_replay(self, t, period):
@@ -472,8 +502,9 @@ class BlockModel:
                                 emit=reference + cycles.CANCEL_LATENCY, tap_set=self.hc_set,
                                 replay=replay_index, llr=self.symbols.area["index"], epoch=self.epoch))
 
-    def drop_cancel(self, t, period):
-        self.count("CANCEL_DROPPED", t)
+    def drop_cancel(self, t, period, at=None):
+        period.closed = True
+        self.count("CANCEL_DROPPED", t if at is None else at)
         for stream in (self.replay, self.symbols):
             if stream.area is not None and stream.area["block"] == period.expected:
                 stream.free()
@@ -491,7 +522,7 @@ class BlockModel:
                 def loaded(end, stored=stored, slot=slot):
                     self.hl = slot
                     self.hl_set = stored
-                self.start_job(t, "live taps", cycles.TAP_JOB_CYCLES, period, loaded)
+                self.start_job(t, "live taps", self.timing["taps"], period, loaded)
         if period.cancel_post and self.cancel_enable:
             slot = slot_of_block(period.block + 1 - self.lag)
             stored = self.stored_set(slot, True, t, f"cancelled taps after block {period.block}")
@@ -499,7 +530,7 @@ class BlockModel:
                 def loaded(end, stored=stored, slot=slot):
                     self.hc = slot
                     self.hc_set = stored
-                self.start_job(t, "cancelled taps", cycles.TAP_JOB_CYCLES, period, loaded)
+                self.start_job(t, "cancelled taps", self.timing["taps"], period, loaded)
 
     # live beats
     def step_live(self, t, beat):
@@ -529,8 +560,8 @@ class BlockModel:
                     def loaded(end, stored=stored, slot=slot_of_block(window)):
                         self.hl = slot
                         self.hl_set = stored
-                    self.start_job(t, "live taps", cycles.TAP_JOB_CYCLES, self.period, loaded)
-                    self.waiting_taps = t + cycles.TAP_JOB_CYCLES
+                    self.start_job(t, "live taps", self.timing["taps"], self.period, loaded)
+                    self.waiting_taps = t + self.timing["taps"]
                     return beat
         self.accepted.append(t)
         self.frame(beat, t)
@@ -548,12 +579,16 @@ class BlockModel:
         self.epoch_periods.append(period)
         self.live_blocked_until = start + cycles.LIVE_READ_CYCLES + 2
         self.passes.append(Pass(block=block, absolute_block=absolute_block, cancel=False,
-                                emit=start - 1 + cycles.FIRST_PASS_LATENCY, tap_set=self.hl_set,
+                                emit=start - 1 + self.timing["first_latency"], tap_set=self.hl_set,
                                 guard_zero=(block == self.first_block), epoch=self.epoch))
+        if self.width == 2:
+            period.cancel_alive = block % 2 == 0
 
         def first_done(end, period=period):
             period.state = "first_done"
-        self.start_job(start, "first pass", cycles.FIRST_PASS_CYCLES, period, first_done)
+        self.start_job(start, "first pass", self.timing["first"], period, first_done)
+        if self.suspended is not None:
+            self.resume_cancel(start, period)
 
     # core reset
     def reset(self, t):
@@ -579,6 +614,7 @@ class BlockModel:
 
     def run(self, end_cycle):
         self.releases = []
+        self.resumes = []
         self.hl_set = -1
         self.hc_set = -1
         self.epoch = 0
