@@ -122,6 +122,7 @@ test: check-floorplan
 	for script in tests/unit/run_*.sh tests/unit/seq_run.sh; do sh $$script || exit 1; done
 	sh tests/run_bench.sh
 	sh tests/eco/run_revb.sh
+	sh tests/width2/run.sh
 	sh tests/xprop/run.sh
 
 # Sign-off of the routed design, then the project's own checks. Every step

@@ -1,6 +1,8 @@
 // wakerobin-eq top-level testbench
 
-module wakerobin_eq_tb;
+module wakerobin_eq_tb #(
+  parameter int FFT_POINTS_PER_CYCLE = 4
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -12,15 +14,17 @@ module wakerobin_eq_tb;
   localparam int TTI_BLOCKS = 40;
   localparam int WINDOW_LAST_CHIP = 31;
   localparam int PERIOD_START = 2;
-  localparam int FIRST_PASS_CYCLES = 1062;
-  localparam int CANCEL_PASS_CYCLES = 1392;
-  localparam int TAP_JOB_CYCLES = 522;
+  // At width 2 the cancellation pass counts only up to its suspension after the bin sweep
+  localparam bit SPLIT = FFT_POINTS_PER_CYCLE == 2;
+  localparam int FIRST_PASS_CYCLES = SPLIT ? 1832 : 1062;
+  localparam int CANCEL_PASS_CYCLES = SPLIT ? 1832 : 1392;
+  localparam int TAP_JOB_CYCLES = SPLIT ? 1035 : 522;
   localparam int CHIP_MARGIN_CYCLES = 16;
   localparam int LATEST_OFFSET = BLOCK_CYCLES - CHIP_MARGIN_CYCLES - CANCEL_PASS_CYCLES;
   localparam int REPLAY_READY_DELAY = 3;
   localparam int LLR_READY_DELAY = 8;
-  localparam int CHIP_WAIT_MAX = 130;
-  localparam int CHIP_WAIT_MAX_AFTER_RESET = 660;
+  localparam int CHIP_WAIT_MAX = SPLIT ? 258 : 130;
+  localparam int CHIP_WAIT_MAX_AFTER_RESET = SPLIT ? 1301 : 660;
   localparam int TAP_WAIT_MAX = 55000;
   localparam int PASS_BEATS = 192;
   localparam int SINK_STALL_CYCLES = 4500;
@@ -145,7 +149,9 @@ module wakerobin_eq_tb;
   // Tie the bus ready to the only slave
   assign ahb_hready = ahb_hreadyout;
 
-  wakerobin_eq dut (
+  wakerobin_eq #(
+    .FFT_POINTS_PER_CYCLE (FFT_POINTS_PER_CYCLE)
+  ) dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .hclk            (hclk),
@@ -318,6 +324,9 @@ module wakerobin_eq_tb;
   int first_pass_total = 0;
   int cancel_latency_min = 0;
   int cancel_latency_max = 0;
+  int resume_latency_min = 0;
+  int resume_latency_max = 0;
+  string cancelled_blocks = "";
   int cancel_pass_total = 0;
 
   // Report a check that failed; the run stops after a few
@@ -842,7 +851,8 @@ module wakerobin_eq_tb;
                                replay_ready_valid[block], llr_ready_valid[block]));
         return;
       end
-      reference = window_accept_cycle[live_block] + PERIOD_START + FIRST_PASS_CYCLES + period_tap_cycles[live_block];
+      reference = window_accept_cycle[live_block] + PERIOD_START + FIRST_PASS_CYCLES
+                + (SPLIT ? 0 : period_tap_cycles[live_block]);
       if (replay_ready_cycle[block] > reference) begin
         reference = replay_ready_cycle[block];
       end
@@ -861,7 +871,10 @@ module wakerobin_eq_tb;
         note($sformatf("OUTPUT pass %s waited for the stalled sink, latency %0d", pass_name(key), latency));
         return;
       end
-      if (latency != int'(case_word[CASE_CANCEL_LATENCY])) begin
+      // At width 2 the timer runs from the resume behind the next period's first pass
+      if (SPLIT) begin
+        check_resume(key, block_add(live_block, 1));
+      end else if (latency != int'(case_word[CASE_CANCEL_LATENCY])) begin
         report_error($sformatf("pass %s first beat %0d cycles after its reference cycle %0d (S %0d, taps %0d, replay %0d, llr %0d), expected %0d",
                                pass_name(key), latency, reference, window_accept_cycle[live_block] + PERIOD_START,
                                period_tap_cycles[live_block], replay_ready_cycle[block], llr_ready_cycle[block],
@@ -873,6 +886,7 @@ module wakerobin_eq_tb;
           report_error($sformatf("pass %s placed at the latest reference cycle but its reference is %0d", pass_name(key), reference));
         end
       end
+      cancelled_blocks = {cancelled_blocks, $sformatf(" %0d", block)};
       if (cancel_pass_total == 0 || latency < cancel_latency_min) begin
         cancel_latency_min = latency;
       end
@@ -882,6 +896,28 @@ module wakerobin_eq_tb;
       cancel_pass_total++;
     end
     pass_latency = latency;
+  endtask
+
+  // Check a resumed pass against the next period's start
+  task automatic check_resume(input logic [8:0] key, input int next_block);
+    longint resume;
+    int latency;
+    if (!window_accept_valid[next_block]) begin
+      report_error($sformatf("pass %s sent with no completion of window %0d seen", pass_name(key), next_block));
+      return;
+    end
+    resume = window_accept_cycle[next_block] + PERIOD_START + FIRST_PASS_CYCLES;
+    latency = int'(core_cycle - resume);
+    if (latency != int'(case_word[CASE_CANCEL_LATENCY])) begin
+      report_error($sformatf("pass %s first beat %0d cycles after its resume at cycle %0d (window %0d), expected %0d",
+                             pass_name(key), latency, resume, next_block, case_word[CASE_CANCEL_LATENCY]));
+    end
+    if (cancel_pass_total == 0 || latency < resume_latency_min) begin
+      resume_latency_min = latency;
+    end
+    if (cancel_pass_total == 0 || latency > resume_latency_max) begin
+      resume_latency_max = latency;
+    end
   endtask
 
   // Compare one m_eq beat with the model's
@@ -1943,7 +1979,16 @@ module wakerobin_eq_tb;
     note($sformatf("LATENCY first pass %0d to %0d over %0d passes, cancellation %0d to %0d over %0d passes",
                    first_latency_min, first_latency_max, first_pass_total,
                    cancel_latency_min, cancel_latency_max, cancel_pass_total));
-    if (test_name == "workload") begin
+    if (SPLIT) begin
+      note($sformatf("WIDTH2 cancelled blocks%s", cancelled_blocks));
+      note($sformatf("FIGURE width2_block_period_cycles %0d", engine_cycles));
+      note($sformatf("FIGURE width2_first_pass_latency %0d", first_latency_max));
+      note($sformatf("FIGURE width2_first_pass_latency_spread %0d", first_latency_max - first_latency_min));
+      note($sformatf("FIGURE width2_cancel_latency %0d", cancel_latency_max));
+      note($sformatf("FIGURE width2_cancel_latency_spread %0d", cancel_latency_max - cancel_latency_min));
+      note($sformatf("FIGURE width2_resume_latency %0d", resume_latency_max));
+      note($sformatf("FIGURE width2_resume_latency_spread %0d", resume_latency_max - resume_latency_min));
+    end else if (test_name == "workload") begin
       if (first_pass_total == 0 || cancel_pass_total == 0) begin
         report_error("workload: no first pass or no cancellation pass to measure");
       end
@@ -1992,7 +2037,7 @@ module wakerobin_eq_tb;
     void'($value$plusargs("case_dir=%s", case_dir));
     case (test_name)
       "workload", "stalls", "late", "modulation", "tti", "lag40", "lag50", "replay_burst",
-      "reset_core", "reset_hclk", "reset_both", "config": ;
+      "reset_core", "reset_hclk", "reset_both", "config", "width2": ;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("RUN test %s, case %s, core_clk %0.3f ns, hclk %0.1f ns, seed %0d, m_eq stall %0d%%, source gap %0d%%",
