@@ -3,7 +3,6 @@
 module wr_fft_address (
   input  logic [1:0]      transform,
   input  logic            cancelled,
-  input  logic            regenerated_output,
   input  logic [1:0]      stage,
   input  logic            antenna,
   input  logic [5:0]      butterfly,
@@ -36,7 +35,7 @@ module wr_fft_address (
         offset = 2'd0;
       end
       default: begin
-        base = {2'b11, ~regenerated_output};
+        base = 3'b111;
         offset = 2'd0;
       end
     endcase

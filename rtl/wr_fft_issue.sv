@@ -82,6 +82,11 @@ module wr_fft_issue #(
   localparam logic [1:0] KIND_FIRST = 2'd0;
   localparam logic [1:0] KIND_CANCEL = 2'd1;
   localparam logic [1:0] KIND_TAPS = 2'd2;
+  // Resume jobs come only at width 2. Each width-2 insertion in this file ends
+  // with a line directive, so that the width-4 code keeps the line numbers that
+  // the frozen netlist's flops carry as source attributes.
+  localparam logic [1:0] KIND_RESUME = 2'd3;
+`line 85 "rtl/wr_fft_issue.sv" 0
   localparam logic [1:0] PHASE_PAIR = 2'd0;
   localparam logic [1:0] PHASE_REGENERATED = 2'd1;
   localparam logic [1:0] PHASE_BIN = 2'd2;
@@ -94,8 +99,6 @@ module wr_fft_issue #(
   localparam logic [1:0] SOURCE_TAPS = 2'd2;
   localparam logic [1:0] SOURCE_SOFT = 2'd3;
   localparam bit FAST = FFT_POINTS_PER_CYCLE == 4;
-  localparam bit SPLIT = FFT_POINTS_PER_CYCLE == 2;
-  localparam logic [1:0] KIND_RESUME = 2'd3;
 
   // job
   logic        busy;
@@ -105,9 +108,6 @@ module wr_fft_issue #(
   logic [7:0]  live_base;
   logic        generation;
   logic        accept;
-  logic        resume_accept;
-  logic        regenerated_output;
-  logic        copy_regenerated;
   logic        start_issue;
   logic        abort;
   logic [1:0]  place_now;
@@ -242,10 +242,6 @@ module wr_fft_issue #(
 
   // Accept a waiting job in the first free cycle
   assign accept = job_request & ~busy;
-
-  // At width 2 a cancellation pass stops after its bin sweep and comes back as a resume job for its inverse transform
-  assign resume_accept = SPLIT & accept & (job_kind == KIND_RESUME);
-  assign regenerated_output = SPLIT & (kind == KIND_CANCEL);
   assign start_issue = FAST & accept & (job_kind == KIND_TAPS);
   assign abort = job_abort & busy;
   assign place_now = accept ? tap_place : place;
@@ -375,7 +371,7 @@ module wr_fft_issue #(
     end else begin
       if (accept) begin
         busy <= 1'b1;
-        kind <= resume_accept ? KIND_CANCEL : job_kind;
+        kind <= job_kind;
         cancelled <= job_cancelled_taps;
         place <= tap_place;
         bin_noise <= noise;
@@ -384,9 +380,19 @@ module wr_fft_issue #(
         replay_read <= job_kind == KIND_CANCEL;
         tap_read <= job_kind == KIND_TAPS;
       end
-      if (resume_accept) begin
-        phase <= PHASE_INVERSE;
+
+      // At width 2 a cancellation pass stops after its bin sweep and comes back
+      // as a resume job for its inverse transform
+      if (!FAST) begin
+        if (accept & (job_kind == KIND_RESUME)) begin
+          kind <= KIND_CANCEL;
+          phase <= PHASE_INVERSE;
+        end
+        if (issue & current_last & (phase == PHASE_BIN) & (kind == KIND_CANCEL)) begin
+          issued_all <= 1'b1;
+        end
       end
+`line 378 "rtl/wr_fft_issue.sv" 0
 
       // Step to the next operation, or to the next phase after the last one
       if (issue) begin
@@ -400,10 +406,7 @@ module wr_fft_issue #(
               issued_all <= kind == KIND_TAPS;
             end
             PHASE_REGENERATED: phase <= PHASE_BIN;
-            PHASE_BIN: begin
-              phase <= PHASE_INVERSE;
-              issued_all <= SPLIT & (kind == KIND_CANCEL);
-            end
+            PHASE_BIN: phase <= PHASE_INVERSE;
             default: issued_all <= 1'b1;
           endcase
         end else begin
@@ -490,10 +493,17 @@ module wr_fft_issue #(
         lead_pending <= 1'b0;
       end
       if (accept) begin
-        lead_pending <= (job_kind != KIND_TAPS) & ~resume_accept;
+        lead_pending <= job_kind != KIND_TAPS;
         lead_regenerated <= 1'b0;
         lead_count <= '0;
       end
+      // Skip the lead reads of a resume job
+      if (!FAST) begin
+        if (accept & (job_kind == KIND_RESUME)) begin
+          lead_pending <= 1'b0;
+        end
+      end
+`line 482 "rtl/wr_fft_issue.sv" 0
       if (issue & current_last & (phase == PHASE_PAIR) & (kind == KIND_CANCEL)) begin
         lead_pending <= 1'b1;
         lead_regenerated <= 1'b1;
@@ -639,14 +649,13 @@ module wr_fft_issue #(
   assign {tag_generation, tag_transform, tag_stage, tag_antenna, tag_butterfly} = butterfly_tag_out;
 
   wr_fft_address u_write_address (
-    .transform          (tag_transform),
-    .cancelled          (cancelled),
-    .regenerated_output (regenerated_output),
-    .stage              (tag_stage),
-    .antenna            (tag_antenna),
-    .butterfly          (tag_butterfly),
-    .rotation           (tag_rotation),
-    .bank_address       (tag_address)
+    .transform    (tag_transform),
+    .cancelled    (cancelled),
+    .stage        (tag_stage),
+    .antenna      (tag_antenna),
+    .butterfly    (tag_butterfly),
+    .rotation     (tag_rotation),
+    .bank_address (tag_address)
   );
 
   assign butterfly_write = butterfly_valid_out & (tag_generation == generation);
@@ -693,10 +702,17 @@ module wr_fft_issue #(
       if (~write_next[bank]) begin
         bank_write_address[bank] <= {3'b110, following_word};
       end else if (bin_write) begin
-        bank_write_address[bank] <= {2'b11, ~regenerated_output, bin_position_out[7:2]};
+        bank_write_address[bank] <= {3'b111, bin_position_out[7:2]};
       end else begin
         bank_write_address[bank] <= tag_address[bank];
       end
+      // Keep a width-2 cancellation pass's output spectrum and inverse transform in G
+      if (!FAST) begin
+        if ((kind == KIND_CANCEL) & (bin_write | (tag_transform == TRANSFORM_INVERSE))) begin
+          bank_write_address[bank][6] <= 1'b0;
+        end
+      end
+`line 684 "rtl/wr_fft_issue.sv" 0
     end
   end
 
@@ -722,7 +738,6 @@ module wr_fft_issue #(
   assign copy_start = outputs_written;
   assign copy_read_next = copy_start | (copy_active & (copy_output != 8'd191));
   assign copy_output_next = copy_start ? 8'd64 : copy_output + 8'd1;
-  assign copy_regenerated = SPLIT & (copy_start ? (kind == KIND_CANCEL) : copy_cancel);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -750,7 +765,14 @@ module wr_fft_issue #(
 
   always_ff @(posedge clk) begin
     copy_output <= copy_output_next;
-    copy_read_address <= {2'b11, ~copy_regenerated, copy_output_next[7:2]};
+    copy_read_address <= {3'b111, copy_output_next[7:2]};
+    // Copy a width-2 cancellation pass's outputs from G
+    if (!FAST) begin
+      if (copy_start ? (kind == KIND_CANCEL) : copy_cancel) begin
+        copy_read_address[6] <= 1'b0;
+      end
+    end
+`line 737 "rtl/wr_fft_issue.sv" 0
     copy_output1 <= copy_output;
     copy_bank1 <= copy_output_bank;
     copy_output2 <= copy_output1;

@@ -44,7 +44,6 @@ module wr_fft_operation #(
   logic [7:0]      position;
   logic [1:0]      bin_rotation;
   logic [3:0][2:0] bin_base;
-  logic            regenerated_output;
 
   // Split the index
   assign pair = phase == PHASE_PAIR;
@@ -89,19 +88,15 @@ module wr_fft_operation #(
 
   assign required = pair ? {previous, source, antenna} : {1'b0, previous, source};
 
-  // At width 2 a cancellation pass keeps its output spectrum in G
-  assign regenerated_output = (FFT_POINTS_PER_CYCLE == 2) & (kind == KIND_CANCEL);
-
   // transform mapping
   wr_fft_address u_address (
-    .transform          (transform),
-    .cancelled          (cancelled),
-    .regenerated_output (regenerated_output),
-    .stage              (stage),
-    .antenna            (antenna),
-    .butterfly          (butterfly),
-    .rotation           (transform_rotation),
-    .bank_address       (transform_address)
+    .transform    (transform),
+    .cancelled    (cancelled),
+    .stage        (stage),
+    .antenna      (antenna),
+    .butterfly    (butterfly),
+    .rotation     (transform_rotation),
+    .bank_address (transform_address)
   );
 
   // Bin mapping: R0, R1 and the pass's H0, H1 in four banks from digitsum(p)
@@ -118,6 +113,15 @@ module wr_fft_operation #(
       rotation = bin_rotation;
       for (int bank = 0; bank < 4; bank++) begin
         bank_address[bank] = {bin_base[2'(bank) - bin_rotation], position[7:2]};
+      end
+    end
+
+    // At width 2 a cancellation pass keeps its output spectrum in G, and its inverse transform works there
+    if (FFT_POINTS_PER_CYCLE == 2) begin
+      if ((kind == KIND_CANCEL) & (transform == TRANSFORM_INVERSE) & ~bin) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          bank_address[bank][6] = 1'b0;
+        end
       end
     end
   end
