@@ -249,6 +249,22 @@ The ``workload`` run prints these figures for sign-off:
    * - ``first_pass_latency_spread``, ``cancel_latency_spread``
      - largest minus smallest latency over the run
 
+Width-4 netlist check
+---------------------
+
+The width-4 RTL is frozen, and the width-2 statements must leave its netlist
+exactly as it was. ``tests/width2/check_width4.sh REFERENCE`` synthesizes the
+RTL at width 4 from scratch into ``build/check_width4/`` (``make synth``, 4
+threads, about 2.5 minutes), prints the cell counts and compares the netlist
+byte for byte with ``REFERENCE``. It prints ``PASS`` when they are equal, and
+otherwise the number of differing lines, the first of them and ``FAIL``.
+Neither CI nor ``make test`` runs it, because it needs the frozen netlist,
+which is not in the repository.
+
+At commit 491444a the check passed against the frozen netlist, with 98,342
+cells, and failed against a copy of it with one source attribute changed
+(``wr_fft_issue.sv:341.3`` to ``342.3``), with 2 lines differing.
+
 Readings of the specification
 -----------------------------
 
