@@ -73,8 +73,8 @@ First review
    * - R11
      - At 2 points per cycle a slot-change period needs more than 4,125 cycles for the first pass and tap transforms alone.
      - serious
-     - At width 2 one block in two is cancelled, with the pass suspended and resumed around the next first pass. Width 2 is not the delivered configuration.
-     - width-2 simulation (not built yet)
+     - At width 2 one block in two is cancelled, with the pass suspended after its bin sweep and resumed behind the next first pass. Width 2 is not the delivered configuration.
+     - ``tests/width2/run.sh``: ``width2_workload``, ``width2_late`` and ``width2_reset`` pass with the resumed passes' first beats 700 cycles after the resume (spread 0), and ``width2_bad_latency`` fails as it must; the engine unit test at width 2
    * - R12
      - With a write 2 cycles after the read and offsets 0 and 2, half of the bins met on one bank's port 0.
      - minor

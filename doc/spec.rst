@@ -244,16 +244,68 @@ cycle. The bin sweep is unchanged.
      - Cycles
    * - First pass
      - 1,832
-   * - Cancellation pass
-     - 2,355
+   * - Cancellation pass up to its suspension (replay pair, regenerated transform, bin sweep)
+     - 1,832
+   * - Resume of a cancellation pass (inverse transform)
+     - 524
    * - Tap transforms of one slot kind
      - 1,035
 
-A first pass and a cancellation pass no longer fit in one period
-(4,187 cycles). The sequencer then starts a cancellation pass only in periods
-of even ``w``, suspends it 16 cycles before the next first pass and resumes it
-after that pass, so one block in two is cancelled. The cancellation latency
-target is then not held, and width 2 is not the delivered configuration.
+A first pass and a whole cancellation pass no longer fit in one period
+(4,187 cycles), so the cancellation pass is split. Only the periods of even
+live blocks ``w`` run one, for replayed window ``w - LAG``, and one block in
+two is cancelled. The pass stops after its bin sweep, which writes the output
+spectrum over ``G`` instead of ``Y``, because the next first pass uses ``Y``.
+The next period, whose block is odd and which runs no cancellation pass of its
+own, resumes the pass behind its first pass. The resume job runs the inverse
+transform in ``G`` and copies the outputs to the reorder buffer as a whole pass
+does.
+
+The table gives one pair of periods, with ``S`` the start of the even period,
+``S'`` the start of the next one (``S + 4125`` when the windows come at the
+chip rate), ``R`` the pass's reference cycle and ``T`` the length of the even
+period's tap transforms.
+
+.. list-table:: Block periods at 2 points per cycle
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``S``
+     - The first pass of live window ``w`` starts.
+   * - ``S + 1832``
+     - The first pass has ended. This is the earliest reference cycle of the
+       cancellation pass.
+   * - ``S + 1868``
+     - First ``m_eq`` beat of the first pass, 1,870 cycles after the window's
+       last live chip is accepted.
+   * - ``S + 2277 - T``
+     - Latest reference cycle, ``S + 4125 - 16 - 1832 - T``, because only the
+       part of the pass before its suspension must end before the next first
+       pass. With the tap transforms of one slot kind or more in the period it
+       is ``S + 1242`` or earlier, inside the first pass, so the pass is
+       dropped there and the tap transforms run after the first pass.
+   * - ``R + 1832``
+     - The pass is suspended after its bin sweep, at the latest in
+       ``S + 4109``, 16 cycles before the next first pass can start.
+   * - ``S'``
+     - The first pass of live window ``w + 1`` starts. The sequencer requests
+       the resume in the period's first cycles, and the request waits for the
+       engine.
+   * - ``S' + 1832``
+     - The resume job starts as the first pass ends, and the pass's output
+       timer is loaded for 700 cycles.
+   * - ``S' + 2356``
+     - The resume job has ended, and the period's tap transforms, if any,
+       start.
+   * - ``S' + 2532``
+     - First ``m_eq`` beat of the cancellation pass, 700 cycles after the
+       resume started.
+
+With ``R = S + 1832`` and periods 4,125 cycles apart, the cancellation
+latency counted from the reference cycle is 4,825 cycles. A core reset clears
+a suspended pass, and it is not sent. The cancellation latency target is not
+held at width 2, and width 2 is not the delivered configuration.
 
 Arithmetic
 ----------

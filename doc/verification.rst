@@ -249,6 +249,73 @@ The ``workload`` run prints these figures for sign-off:
    * - ``first_pass_latency_spread``, ``cancel_latency_spread``
      - largest minus smallest latency over the run
 
+Width-2 runs
+------------
+
+``tests/width2/run.sh`` builds the bench with ``FFT_POINTS_PER_CYCLE = 2`` into
+``build/width2_bench/`` and runs it once for each width-2 case with
+``+test=width2 +case=NAME``. These runs are not among the twelve above, and
+``make test`` runs the script after them. The script prints a line and the
+figures for each case and ends with ``BENCH PASS`` when the three cases pass
+and the bad case fails. It takes about 75 seconds with its build.
+
+At width 2 the bench expects each first pass 1,870 cycles after the window's
+last live chip, a live beat to wait at most 258 cycles (1,301 until the first
+pass after a reset), and it takes a pass's reference cycle as the latest of
+``S + 1832``, the replayed window's last beat plus 3 and the LLR window's last
+beat plus 8. A pass is checked against its resume behind the next period's
+first pass: its first beat must come exactly ``case.hex`` word 21 (700) cycles
+after ``S' + 1832``, where ``S'`` is the next period's start (see the
+specification, section Engine width 2). The cases come from the model like the
+others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Case
+     - What it checks
+     - Cancelled blocks
+   * - ``width2_workload``
+     - eight blocks from block 10, with passes in the periods of even blocks only
+     - 10, 12, 14
+   * - ``width2_late``
+     - a late LLR window, a missing replayed window and a short tap set, with three passes dropped, one window discarded and one tap error
+     - 30, 36
+   * - ``width2_reset``
+     - a core reset while the pass of block 120 is suspended, so that pass is not sent
+     - 126
+   * - ``width2_bad_latency``
+     - ``width2_workload`` with a resume latency of 701 in ``case.hex``, which must fail
+     - none
+
+The three cases printed the same figures in the run at commit 491444a, and
+``width2_bad_latency`` failed with ``pass 10 cancel first beat 700 cycles
+after its resume at cycle 19781 (window 13), expected 701``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - ``width2_block_period_cycles``
+     - 3,664
+     - ``ENGINE_CYCLES_MAX``, the first pass and the pass up to its suspension
+   * - ``width2_first_pass_latency``, spread
+     - 1,870, 0
+     - the largest latency measured, largest minus smallest
+   * - ``width2_cancel_latency``, spread
+     - 4,825, 0
+     - counted from the reference cycle, one period plus 700
+   * - ``width2_resume_latency``, spread
+     - 700, 0
+     - counted from the resume at ``S' + 1832``
+
+The engine unit test (``tests/unit/run_engine.sh``) runs its jobs at both
+widths. At width 2 the cancellation pass stops after 1,832 cycles, its resume
+takes 524, and the outputs match the golden data.
+
 Width-4 netlist check
 ---------------------
 
