@@ -305,7 +305,8 @@ period's tap transforms.
 With ``R = S + 1832`` and periods 4,125 cycles apart, the cancellation
 latency counted from the reference cycle is 4,825 cycles. A core reset clears
 a suspended pass, and it is not sent. The cancellation latency target is not
-held at width 2, and width 2 is not the delivered configuration.
+held at width 2, and width 2 is not the delivered configuration. The schedule
+is that of revision A, and revision B has not been run at width 2.
 
 Arithmetic
 ----------

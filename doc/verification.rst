@@ -289,7 +289,7 @@ others.
      - ``width2_workload`` with a resume latency of 701 in ``case.hex``, which must fail
      - none
 
-The three cases printed the same figures in the run at commit 491444a, and
+The three cases printed the same figures in the run at commit c5411ac, and
 ``width2_bad_latency`` failed with ``pass 10 cancel first beat 700 cycles
 after its resume at cycle 19781 (window 13), expected 701``.
 
@@ -325,12 +325,19 @@ RTL at width 4 from scratch into ``build/check_width4/`` (``make synth``, 4
 threads, about 2.5 minutes), prints the cell counts and compares the netlist
 byte for byte with ``REFERENCE``. It prints ``PASS`` when they are equal, and
 otherwise the number of differing lines, the first of them and ``FAIL``.
-Neither CI nor ``make test`` runs it, because it needs the frozen netlist,
-which is not in the repository.
+Neither CI nor ``make test`` runs it, because it needs a reference netlist
+(the frozen one, or a synthesis of the frozen RTL), which is not in the
+repository.
 
-At commit 491444a the check passed against the frozen netlist, with 98,342
-cells, and failed against a copy of it with one source attribute changed
-(``wr_fft_issue.sv:341.3`` to ``342.3``), with 2 lines differing.
+The frozen netlist was made with the flow as it was before register arrays
+were mapped to one register per word (commit 61463c1). With that flow the
+branch's width-4 RTL gave the frozen netlist exactly (98,342 cells), and the
+check failed against a copy of it with one source attribute changed
+(``wr_fft_issue.sv:341.3`` to ``342.3``). Commit 7ccca53, the base of the
+branch, no longer gives the frozen netlist from its own RTL with its own flow
+(98,206 cells, 421,417 lines differ), so the check at commit c5411ac took
+that commit's synthesis as the reference. It passed, and it failed against a
+copy with the same one-line change, with 2 lines differing.
 
 Readings of the specification
 -----------------------------
