@@ -313,8 +313,13 @@ the cancelled window of block 0 across the frame restart.
 The ``late`` vectors do not hold for revision B in the ``late`` run, because
 the testbench holds two LLR windows to the latest cycle itself and revision B
 then keeps the engine busy for 3,907 cycles in the first of those periods.
-``revb_late`` places the same windows through the case. The model does not
-describe the suspended passes of engine width 2.
+``revb_late`` places the same windows through the case.
+
+At engine width 2 the model suspends and resumes the cancellation passes as
+the specification describes (section Engine width 2), for the cases
+``width2_workload``, ``width2_late`` and ``width2_reset``. It books 650
+cycles for a resume job, where the RTL takes 524 in the engine unit test. The
+width-2 vectors come out the same with either length.
 
 Accuracy
 --------
