@@ -82,6 +82,11 @@ module wr_fft_issue #(
   localparam logic [1:0] KIND_FIRST = 2'd0;
   localparam logic [1:0] KIND_CANCEL = 2'd1;
   localparam logic [1:0] KIND_TAPS = 2'd2;
+  // Resume jobs come only at width 2. Each width-2 insertion in this file ends
+  // with a line directive, so that the width-4 code keeps the line numbers that
+  // the frozen netlist's flops carry as source attributes.
+  localparam logic [1:0] KIND_RESUME = 2'd3;
+`line 85 "rtl/wr_fft_issue.sv" 0
   localparam logic [1:0] PHASE_PAIR = 2'd0;
   localparam logic [1:0] PHASE_REGENERATED = 2'd1;
   localparam logic [1:0] PHASE_BIN = 2'd2;
@@ -376,6 +381,19 @@ module wr_fft_issue #(
         tap_read <= job_kind == KIND_TAPS;
       end
 
+      // At width 2 a cancellation pass stops after its bin sweep and comes back
+      // as a resume job for its inverse transform
+      if (!FAST) begin
+        if (accept & (job_kind == KIND_RESUME)) begin
+          kind <= KIND_CANCEL;
+          phase <= PHASE_INVERSE;
+        end
+        if (issue & current_last & (phase == PHASE_BIN) & (kind == KIND_CANCEL)) begin
+          issued_all <= 1'b1;
+        end
+      end
+`line 378 "rtl/wr_fft_issue.sv" 0
+
       // Step to the next operation, or to the next phase after the last one
       if (issue) begin
         if (current_last) begin
@@ -479,6 +497,13 @@ module wr_fft_issue #(
         lead_regenerated <= 1'b0;
         lead_count <= '0;
       end
+      // Skip the lead reads of a resume job
+      if (!FAST) begin
+        if (accept & (job_kind == KIND_RESUME)) begin
+          lead_pending <= 1'b0;
+        end
+      end
+`line 482 "rtl/wr_fft_issue.sv" 0
       if (issue & current_last & (phase == PHASE_PAIR) & (kind == KIND_CANCEL)) begin
         lead_pending <= 1'b1;
         lead_regenerated <= 1'b1;
@@ -681,6 +706,13 @@ module wr_fft_issue #(
       end else begin
         bank_write_address[bank] <= tag_address[bank];
       end
+      // Keep a width-2 cancellation pass's output spectrum and inverse transform in G
+      if (!FAST) begin
+        if ((kind == KIND_CANCEL) & (bin_write | (tag_transform == TRANSFORM_INVERSE))) begin
+          bank_write_address[bank][6] <= 1'b0;
+        end
+      end
+`line 684 "rtl/wr_fft_issue.sv" 0
     end
   end
 
@@ -734,6 +766,13 @@ module wr_fft_issue #(
   always_ff @(posedge clk) begin
     copy_output <= copy_output_next;
     copy_read_address <= {3'b111, copy_output_next[7:2]};
+    // Copy a width-2 cancellation pass's outputs from G
+    if (!FAST) begin
+      if (copy_start ? (kind == KIND_CANCEL) : copy_cancel) begin
+        copy_read_address[6] <= 1'b0;
+      end
+    end
+`line 737 "rtl/wr_fft_issue.sv" 0
     copy_output1 <= copy_output;
     copy_bank1 <= copy_output_bank;
     copy_output2 <= copy_output1;

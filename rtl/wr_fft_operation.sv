@@ -115,6 +115,15 @@ module wr_fft_operation #(
         bank_address[bank] = {bin_base[2'(bank) - bin_rotation], position[7:2]};
       end
     end
+
+    // At width 2 a cancellation pass keeps its output spectrum in G, and its inverse transform works there
+    if (FFT_POINTS_PER_CYCLE == 2) begin
+      if ((kind == KIND_CANCEL) & (transform == TRANSFORM_INVERSE) & ~bin) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          bank_address[bank][6] = 1'b0;
+        end
+      end
+    end
   end
 
 endmodule

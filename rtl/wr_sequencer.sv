@@ -129,8 +129,8 @@ module wr_sequencer #(
   localparam logic [1:0] CANCEL_WAIT    = 2'd1;
   localparam logic [1:0] CANCEL_STARTED = 2'd2;
 
-  // Latest reference cycle after S with no tap transforms: 4125 - 16 - 1392
-  localparam int LATEST_NO_TAPS = 2717;
+  // Latest reference cycle after S with no tap transforms: 4125 - 16 - 1392, at width 2 4125 - 16 - 1832
+  localparam int LATEST_NO_TAPS = (FFT_POINTS_PER_CYCLE == 2) ? 2277 : 2717;
   localparam int TAP_JOB_CYCLES = (FFT_POINTS_PER_CYCLE == 2) ? 1035 : 522;
   localparam int LATEST_ONE_TAP    = clamp_latest(LATEST_NO_TAPS - TAP_JOB_CYCLES);
   localparam int LATEST_TWO_TAPS   = clamp_latest(LATEST_NO_TAPS - 2 * TAP_JOB_CYCLES);
@@ -140,8 +140,8 @@ module wr_sequencer #(
   // register and eq_out's four cycles from output_start to tvalid. The first
   // timer is loaded one cycle after A, so it is one cycle shorter again.
   localparam int OUTPUT_LEAD  = 4;
-  localparam int FIRST_TIMER  = 1100 - OUTPUT_LEAD - 3;
-  localparam int CANCEL_TIMER = 1400 - OUTPUT_LEAD - 2;
+  localparam int FIRST_TIMER  = ((FFT_POINTS_PER_CYCLE == 2) ? 1870 : 1100) - OUTPUT_LEAD - 3;
+  localparam int CANCEL_TIMER = ((FFT_POINTS_PER_CYCLE == 2) ? 700 : 1400) - OUTPUT_LEAD - 2;
 
   // place lookup
 
@@ -368,6 +368,41 @@ module wr_sequencer #(
   assign cancel_accept = job_accept && job_request && job_kind == JOB_CANCEL;
   assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
 
+  // Width-2 suspension. Each width-2 insertion in this file ends with a line
+  // directive, so that the width-4 code keeps the line numbers that the frozen
+  // netlist's flops carry as source attributes.
+  localparam logic [1:0] JOB_RESUME = 2'd3;
+
+  if (FFT_POINTS_PER_CYCLE == 2) begin : g_resume
+    logic       pending;
+    logic       request;
+    logic       accept;
+    logic [7:0] block;
+
+    // Resume a suspended pass behind the next period's first pass
+    assign request = step == STEP_CANCEL_TAPS && request_free && pending && !window_taken;
+    assign accept  = job_accept && job_request && job_kind == JOB_RESUME;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        pending <= 1'b0;
+        block   <= 8'd0;
+      end else if (cancel_accept) begin
+        pending <= 1'b1;
+        block   <= cancel_block;
+      end else if (request) begin
+        pending <= 1'b0;
+      end
+    end
+  end else begin : g_resume
+    // Give width 4 the same names as constants. A declared signal, even an
+    // unused one, changes the order of the width-4 elaboration.
+    localparam bit         request = 1'b0;
+    localparam bit         accept  = 1'b0;
+    localparam logic [7:0] block   = 8'd0;
+  end
+`line 370 "rtl/wr_sequencer.sv" 0
+
   // cancellation pass start and drop
   assign ready_all = replay_ready && replay_block == cancel_block
                   && symbols_ready && symbols_block == cancel_block;
@@ -543,6 +578,21 @@ module wr_sequencer #(
             end
           end
         endcase
+
+        // Send a width-2 resume first. The step and the tap request stay as they
+        // were, so the case above runs again in the next free cycle.
+        if (FFT_POINTS_PER_CYCLE == 2) begin
+          if (g_resume.request) begin
+            job_request        <= 1'b1;
+            job_kind           <= JOB_RESUME;
+            step               <= step;
+            job_cancelled_taps <= job_cancelled_taps;
+            tap_place          <= tap_place;
+            request_slot       <= request_slot;
+            request_tap_noise  <= request_tap_noise;
+          end
+        end
+`line 546 "rtl/wr_sequencer.sv" 0
       end
     end
   end
@@ -709,6 +759,14 @@ module wr_sequencer #(
       end else if (cancel_timer_run) begin
         cancel_timer <= cancel_timer - 11'd1;
       end
+
+      // Start the width-2 cancellation timer when the suspended pass resumes
+      if (FFT_POINTS_PER_CYCLE == 2) begin
+        cancel_timer_run   <= g_resume.accept || (cancel_timer_run && !cancel_fire);
+        cancel_timer       <= g_resume.accept ? 11'(CANCEL_TIMER) : cancel_timer - 11'(cancel_timer_run && !cancel_fire);
+        cancel_timer_block <= g_resume.accept ? g_resume.block : cancel_timer_block;
+      end
+`line 712 "rtl/wr_sequencer.sv" 0
     end
   end
 
