@@ -10,8 +10,8 @@
    logic        at_latest;
    logic        raise_ready;
    logic        reference_now;
-@@ -369,8 +372,8 @@
-   assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
+@@ -404,8 +407,8 @@
+ `line 370 "rtl/wr_sequencer.sv" 0
  
    // cancellation pass start and drop
 -  assign ready_all = replay_ready && replay_block == cancel_block
@@ -21,7 +21,7 @@
    assign at_latest = period_cycle >= latest_offset;
    assign malformed = replay_malformed || symbols_malformed;
    assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
-@@ -382,14 +385,18 @@
+@@ -417,14 +420,18 @@
                    && cancel_half_unsent && !engine_busy;
  
    // The request is registered, so on an idle engine the pass starts a cycle
@@ -45,7 +45,7 @@
  
    assign tap_job_count = 2'(live_next_needed)
                         + 2'(cancel_enable && cancel_next_needed)
-@@ -549,8 +556,18 @@
+@@ -599,8 +606,18 @@
  
    assign expected_cancel_block = cancel_block;
  
@@ -66,7 +66,7 @@
  
    // Channel spectra held in HL and HC
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -619,7 +636,7 @@
+@@ -669,7 +686,7 @@
    assign symbols_stale = symbols_ready && !store_claimed && !store_release
                        && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
  
@@ -75,7 +75,7 @@
    assign regenerated_ready = regenerator_done;
    assign store_available   = store_owner == OWNER_MAPPER;
  
-@@ -632,7 +649,7 @@
+@@ -682,7 +699,7 @@
        store_owner    <= OWNER_MAPPER;
      end else begin
  
@@ -84,7 +84,7 @@
          replay_claimed <= 1'b1;
        end else if (replay_consumed) begin
          replay_claimed <= 1'b0;
-@@ -649,7 +666,7 @@
+@@ -699,7 +716,7 @@
  
        case (store_owner)
          OWNER_MAPPER: begin
