@@ -94,9 +94,20 @@ foreach row {top bottom} {
   }
   set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
   foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
-    if {[$east xMin] - [$west xMax] > ($column_gap + 1) * $dbu} continue
     set y_low [expr {max([$west yMin], [$east yMin])}]
     set y_high [expr {min([$west yMax], [$east yMax])}]
+
+    # The issue gap stays open only next to the middle channel, where the
+    # banks' read-address pins stand. Left open along its whole height, it
+    # filled with butterfly logic whose routes detoured out of it (-13.5 ns
+    # at global route).
+    if {[$east xMin] - [$west xMax] > ($column_gap + 1) * $dbu} {
+      if {$row eq "bottom"} {
+        set y_high [expr {$y_high - round($issue_reach * $dbu)}]
+      } else {
+        set y_low [expr {$y_low + round($issue_reach * $dbu)}]
+      }
+    }
     set blockage [odb::dbBlockage_create $block [$west xMax] $y_low [$east xMin] $y_high]
     $blockage setSoft
   }

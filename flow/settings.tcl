@@ -23,6 +23,7 @@ set top_signal_layer met4
 set west_margin 45.0
 set column_gap 100.0
 set issue_gap 120.0
+set issue_reach 120.0
 set macro_halo 10.0
 
 # Macro rows. Each top edge stands 0.8 um above a multiple of 6.9 um, where

@@ -9,13 +9,18 @@ proc extract_fa {args} {
 }
 
 # Map register arrays to one register per word right after the design is
-# read, ahead of the stock script's memory passes. Those merged each
-# pipeline array into one wide word named NAME[0][BIT], so 2,083 of the RTL's
-# registers had no partner in the RTL-to-layout comparison.
+# read, and keep every flip-flop. The stock memory passes merged each
+# pipeline array into one wide word named NAME[0][BIT], and the optimizer
+# shares flip-flops with equal inputs and drops constant or unread ones, so
+# that the RTL-to-layout comparison found no partner for them or for the
+# registers that read them (6,033 of 9,000 registers unproved). Keeping them
+# costs 103 cells.
 proc hierarchy {args} {
   yosys hierarchy {*}$args
   yosys memory_collect
   yosys memory_map
+  yosys proc
+  yosys setattr -set keep 1 t:\$*dff* t:\$_*DFF*
   rename hierarchy {}
 }
 
