@@ -110,15 +110,23 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2 -verbose
 
 # Legalize with every unchanged cell locked, so that only new and resized
-# cells move.
+# cells move. Each of those keeps a site free on either side, because the
+# router found no access point on cells that a new cell abutted (DRT-1231)
+# on run B4.
 set locked {}
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_cells $name
   }
 }
+set_placement_padding -instances [get_cells -quiet $changed_cells] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
