@@ -775,10 +775,11 @@ read-address pins stand at the corners of the 120 um gap between columns 3 and
 4, where the issue logic is placed. Column 1 is 45 um inside the west core edge,
 because its west side holds port-0 pins, and the other gaps are 100 um. Each
 macro has a 10 um halo, and the narrow channels between columns carry soft
-placement blockages so that their mouths do not congest. The issue gap is
-blocked the same way except for the 120 um next to the middle channel, where
-the read-address pins stand, so that the placer does not fill it with
-butterfly logic. Macro top edges stand
+placement blockages so that their mouths do not congest. The issue gap and
+column 2's free bottom slot are blocked the same way except for the 120 um
+next to the middle channel, where the read-address pins and the register
+block stand, so that the placer does not fill the issue gap with butterfly
+logic. Macro top edges stand
 0.8 um above a multiple of 6.9 um.
 
 Live chips, replayed chips and taps enter on the west edge, LLRs and ``m_eq``

@@ -97,10 +97,11 @@ foreach row {top bottom} {
     set y_low [expr {max([$west yMin], [$east yMin])}]
     set y_high [expr {min([$west yMax], [$east yMax])}]
 
-    # The issue gap stays open only next to the middle channel, where the
-    # banks' read-address pins stand. Left open along its whole height, it
-    # filled with butterfly logic whose routes detoured out of it (-13.5 ns
-    # at global route).
+    # The wide gaps (the issue gap and column 2's free bottom slot) stay
+    # open only next to the middle channel, where the banks' read-address
+    # pins and the register block stand. Left open along its whole height,
+    # the issue gap filled with butterfly logic whose routes detoured out of
+    # it (-13.5 ns at global route).
     if {[$east xMin] - [$west xMax] > ($column_gap + 1) * $dbu} {
       if {$row eq "bottom"} {
         set y_high [expr {$y_high - round($issue_reach * $dbu)}]

@@ -166,7 +166,7 @@ foreach {name height} [list bottom $lower top $upper] {
 result "columns and channels" $problems
 
 # Check that no cell stands in a macro's halo, and that the narrow channels
-# between macros and the outer parts of the issue gaps carry soft blockages.
+# between macros and the outer parts of the wide gaps carry soft blockages.
 set problems {}
 set halo [expr {round($macro_halo * $dbu)}]
 set keepouts [lmap inst [dict values $srams] {
@@ -190,8 +190,8 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-if {$soft != 6} {
-  lappend problems "$soft soft blockages cover the narrow channels and the issue gaps' outer parts, not 6"
+if {$soft != 7} {
+  lappend problems "$soft soft blockages cover the narrow channels and the wide gaps' outer parts, not 7"
 }
 result "keep-outs" $problems
 
