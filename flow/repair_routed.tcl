@@ -168,14 +168,67 @@ stage_message "$added cells added, $changed resized or moved, $removed removed; 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_routed.rpt
 
 # Route what changed. Where the router finds a pin without an access point
-# (DRT-1231) it stops, since a new cell can stand under the wires of nets
-# that were not changed. The wires of every net on the cells within 5 um of
-# that pin are then dropped as well, and the route runs again.
-proc route_changes {name} {
-  global report_dir block
+# (DRT-1231) it stops. On run B4 that happened on an unchanged cell beside a
+# new one, and on a new buffer whose site gave its pins no access at all. An
+# unchanged cell gets the wires of the nets around it dropped, and a new or
+# resized cell, or one that fails twice, is moved off its site. The route
+# then runs again.
+proc move_cell {inst} {
+  global block
   set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set margin [expr {2 * $dbu}]
+  global_route -start_incremental
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] \
+    [expr {[$box xMax] + $margin}] [$box yMax]]
+  set locked {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  detailed_placement
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+
+proc drop_wires_around {inst} {
+  global block
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set dropped 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
+proc route_changes {name} {
+  global report_dir block changed_cells
+  set failed {}
   for {set attempt 1} {$attempt <= 30} {incr attempt} {
-    set log $report_dir/$name.log
+    set log $report_dir/${name}_$attempt.log
     if {![catch {tee -quiet -file $log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}} message]} {
       stage_message "$name: routed in attempt $attempt"
       return
@@ -186,24 +239,17 @@ proc route_changes {name} {
     if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> cell_name]} {
       error "$name: $message"
     }
-    set box [[$block findInst $cell_name] getBBox]
-    set margin [expr {5 * $dbu}]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    set dropped 0
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-      }
+    set inst [$block findInst $cell_name]
+    set place [lmap coordinate [$inst getLocation] {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+    if {[lsearch -exact $failed $cell_name] >= 0 || [lsearch -exact $changed_cells $cell_name] >= 0} {
+      move_cell $inst
+      set moved [lmap coordinate [$inst getLocation] {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+      stage_message "$name: no access point on $cell_name at $place, moved to $moved"
+    } else {
+      set dropped [drop_wires_around $inst]
+      stage_message "$name: no access point on $cell_name at $place, wires of $dropped nets around it dropped"
     }
-    stage_message "$name: no access point on $cell_name, wires of $dropped nets around it dropped"
+    lappend failed $cell_name
   }
   error "$name: no clean route after 30 attempts"
 }
