@@ -168,90 +168,34 @@ stage_message "$added cells added, $changed resized or moved, $removed removed; 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_routed.rpt
 
 # Route what changed. Where the router finds a pin without an access point
-# (DRT-1231) it stops. On run B4 that happened on an unchanged cell beside a
-# new one, and on a new buffer whose site gave its pins no access at all. An
-# unchanged cell gets the wires of the nets around it dropped, and a new or
-# resized cell, or one that fails twice, is moved off its site. The route
-# then runs again.
-proc move_cell {inst} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  set margin [expr {2 * $dbu}]
-  global_route -start_incremental
-  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] \
-    [expr {[$box xMax] + $margin}] [$box yMax]]
-  set locked {}
-  foreach other [$block getInsts] {
-    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-      $other setPlacementStatus LOCKED
-      lappend locked $other
-    }
-  }
-  detailed_placement
-  foreach other $locked {
-    $other setPlacementStatus PLACED
-  }
-  odb::dbBlockage_destroy $blockage
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-}
-
-proc drop_wires_around {inst} {
-  global block
-  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set dropped 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
-  return $dropped
-}
-
+# (DRT-1231) it stops. On run B4 each incremental attempt stopped after eight
+# minutes on other pins, of new and of unchanged cells alike, while the pin
+# access step itself found a point for every pin. After one such stop every
+# signal wire is dropped and the whole design is routed again along the
+# incremental global route's guides.
 proc route_changes {name} {
-  global report_dir block changed_cells
-  set failed {}
-  for {set attempt 1} {$attempt <= 30} {incr attempt} {
-    set log $report_dir/${name}_$attempt.log
-    if {![catch {tee -quiet -file $log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}} message]} {
-      stage_message "$name: routed in attempt $attempt"
-      return
-    }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> cell_name]} {
-      error "$name: $message"
-    }
-    set inst [$block findInst $cell_name]
-    set place [lmap coordinate [$inst getLocation] {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
-    if {[lsearch -exact $failed $cell_name] >= 0 || [lsearch -exact $changed_cells $cell_name] >= 0} {
-      move_cell $inst
-      set moved [lmap coordinate [$inst getLocation] {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
-      stage_message "$name: no access point on $cell_name at $place, moved to $moved"
-    } else {
-      set dropped [drop_wires_around $inst]
-      stage_message "$name: no access point on $cell_name at $place, wires of $dropped nets around it dropped"
-    }
-    lappend failed $cell_name
+  global report_dir block
+  set log $report_dir/${name}_incremental.log
+  if {![catch {tee -quiet -file $log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}} message]} {
+    stage_message "$name: routed incrementally"
+    return
   }
-  error "$name: no clean route after 30 attempts"
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]
+  if {![llength $pins]} {
+    error "$name: $message"
+  }
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  stage_message "$name: [llength $pins] pins without access points; wires of all $dropped nets dropped, routing again"
+  tee -quiet -file $report_dir/${name}_full.log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}
+  stage_message "$name: routed in full"
 }
 
 # Repair antennas on the new global routes and route. Mend what the wires
