@@ -170,11 +170,29 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # Route what changed. Where the router finds a pin without an access point
 # (DRT-1231) it stops. On run B4 each incremental attempt stopped after eight
 # minutes on other pins, of new and of unchanged cells alike, while the pin
-# access step itself found a point for every pin. After one such stop every
-# signal wire is dropped and the whole design is routed again along the
-# incremental global route's guides.
+# access step itself found a point for every pin. So the repair's changes
+# are routed with every signal wire dropped, along the incremental global
+# route's guides, and a later antenna round first tries an incremental route.
+proc drop_signal_wires {} {
+  global block
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  return $dropped
+}
+
+proc route_full {name} {
+  global report_dir
+  stage_message "$name: wires of [drop_signal_wires] nets dropped, routing in full"
+  tee -quiet -file $report_dir/${name}_full.log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}
+  stage_message "$name: routed in full"
+}
+
 proc route_changes {name} {
-  global report_dir block
+  global report_dir
   set log $report_dir/${name}_incremental.log
   if {![catch {tee -quiet -file $log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}} message]} {
     stage_message "$name: routed incrementally"
@@ -187,15 +205,8 @@ proc route_changes {name} {
   if {![llength $pins]} {
     error "$name: $message"
   }
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
-  }
-  stage_message "$name: [llength $pins] pins without access points; wires of all $dropped nets dropped, routing again"
-  tee -quiet -file $report_dir/${name}_full.log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}
-  stage_message "$name: routed in full"
+  stage_message "$name: [llength $pins] pins without access points"
+  route_full $name
 }
 
 # Repair antennas on the new global routes and route. Mend what the wires
@@ -203,7 +214,7 @@ proc route_changes {name} {
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 global_connect
-route_changes repair_routed
+route_full repair_routed
 if {[check_antennas -report_file $report_dir/antennas_repair_routed.rpt]} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   global_connect

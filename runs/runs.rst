@@ -124,17 +124,28 @@ RTL.
      - 3,352,461 (52.2%)
    * - P2
      - RTL of 90639fd, die 4,035 by 1,834 um, density 0.55 (flow of 8682f02)
-     - global route, repair and antenna repair; detailed route started
+     - global route, repair and antenna repair; detailed route stopped at iteration 8 (545 violations), superseded by N1
      - -0.514
      - -4.0
      - 0.020
      - 0
      - not routed
      - 3,293,354 placed (45%)
+   * - N1
+     - register arrays mapped per word (98,206 cells), P2's floorplan (flow of 7ccca53)
+     - global route, repair and antenna repair; stopped
+     - -13.509
+     - -159.3
+     - 0.041
+     - 0
+     - not routed
+     - not recorded
 
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
+- ``rtl-check.rst``: register names and kept flops for the RTL-to-layout check (before N2)
+- ``second-outline.rst``: runs N1 and N2 on the outline of 4,035 by 1,834 um, and the repair on extracted routes tried on B4
 - ``next-outline.rst``: run P2, the outline of 4,035 by 1,834 um through global route
 - ``first-pass.rst``: run B4, the first full pass to GDS and sign-off, every class of violation, and the outline for 46%
 - ``route-trunk-rule.rst``: clock tree and global route on runs 3 and 4 (B1: tree, repair to -0.29 ns, global route without overflow, -5.55 ns on route parasitics, GRT-0229 after repair; B2: tree, repair to +0.073 ns setup and +0.037 ns hold, global route with 336 overflowing edges)
