@@ -1,0 +1,92 @@
+Runs N1 and N2, and repair on extracted routes
+==============================================
+
+Runs N1 and N2 take the outline of 4,035 by 1,834 um (run P2's floorplan) with
+the synthesis changes of ``rtl-check.rst``. Both start from the RTL. Run B4's
+detailed route was used to build and try the repair on extracted routes
+before N2 reached it.
+
+Run N1: butterfly logic in the issue gap
+----------------------------------------
+
+N1 synthesized register arrays per word (98,206 cells). It placed at
+-0.193 ns and repaired to +0.019 ns after the clock tree on placement
+parasitics, but the global route's parasitics gave -20.5 ns, and the repair
+there left -13.5 ns::
+
+  [global_route] global route: setup WNS -20.461 ns, TNS -651.4 ns at slow
+  [global_route] after antenna repair: setup WNS -13.509 ns, TNS -159.3 ns at slow
+
+The worst path ran through the butterfly's twiddle product, with an
+``xor2_1`` taking 10.52 ns and an ``or3_1`` 3.92 ns. Those cells stood at
+x = 2,339 to 2,353 um, y = 240 to 333 um, deep in the bottom half of the
+120 um issue gap between banks 0 and 1, where the placer had put butterfly
+logic. Their nets left the gap by long detours, and the path ended through
+five ``buf_16`` wire buffers along the bottom outer channel. The routing
+layers had no overflow (met1 23%, met2 18%, met3 16%, met4 8%).
+
+The issue gap holds the issue logic only next to the middle channel, where
+the banks' read-address pins stand. N2's floorplan adds a soft blockage over
+each wide gap except its 120 um next to the middle channel, seven soft
+blockages in all. N1 was stopped.
+
+Run N2
+------
+
+N2 keeps every flop in synthesis (98,309 cells, 9,015 flops) and has the new
+blockages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at ss (ns)
+     - TNS (ns)
+     - Hold WNS at ff (ns)
+   * - detailed placement (placement parasitics, ideal clocks)
+     - -0.125
+     - -0.6
+     - 0.058
+   * - clock tree and repair (placement parasitics)
+     - +0.064
+     - 0.0
+     - 0.042
+   * - global route (route parasitics), before repair
+     - -7.044
+     - -423.6
+     - 0.022
+   * - after repair and antenna repair
+     - -0.676
+     - -7.5
+     - 0.053
+
+The floorplan check and the early sign-off pass on N2's placed database
+(utilization 45.3%).
+
+Repair on extracted routes
+--------------------------
+
+On run B4 the flow's own estimate after the global route missed most of what
+sign-off found (setup -0.377 ns against -0.575 ns, 193 slew misses against
+2,041). The flow now extracts the routed design at the slow and fast corners
+with the kit's worst and best rules (``flow/extract.tcl``), and the stage
+``flow/repair_routed.tcl`` repairs on those parasitics. On B4's detailed
+route its first report equalled sign-off's::
+
+  [repair_routed] extracted: setup WNS -0.575 ns, TNS -3.8 ns at slow; hold WNS -0.033 ns,
+                  TNS -0.0 ns at fast; 2270 slew and capacitance misses
+
+2,270 is sign-off's 2,041 slew and 229 capacitance misses. The stage moved
+the core reset synchronizer to a nearby leaf (its clock came 0.534 ns after
+the mean), buffered the scan enable at its port, and added 195 cells and
+resized or moved 201.
+
+Routing the changes incrementally failed: the router stopped on pins without
+an access point (DRT-1231) about eight minutes into each attempt, on new
+buffers and on unchanged cells near them (``load_slew1529``,
+``clkbuf_leaf_172_core_clk_regs``, a butterfly gate), although its pin
+access step had found a point for every pin. Dropping the wires around each
+such cell, and then padding new cells by a site, only moved the failure to
+other pins. The stage now routes once incrementally and, on that failure,
+drops every signal wire and routes the whole design along the incremental
+global route's guides.
