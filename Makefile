@@ -169,3 +169,4 @@ clean:
 	rm -rf $(STAGE_DIR)/*.odb $(STAGE_DIR)/*.def $(LOG_DIR) $(ORFS_DIR) $(KIT_DIR)
 
 include flow/backend.mk
+include flow/eco.mk

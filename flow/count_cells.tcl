@@ -2,6 +2,7 @@
 
 set report [lindex $argv 0]
 set width [lindex $argv 1]
+set label [expr {$argc > 2 ? [lindex $argv 2] : "FFT_POINTS_PER_CYCLE=$width"}]
 set channel [open $report]
 set text [read $channel]
 close $channel
@@ -33,4 +34,4 @@ if {$total eq ""} {
   error "$report gives no cell total"
 }
 set logic [expr {$total - $macros - $buffers}]
-puts "cells at FFT_POINTS_PER_CYCLE=$width: $total with $macros SRAMs, $logic without SRAMs, buffers and ties, $flops flops"
+puts "cells at $label: $total with $macros SRAMs, $logic without SRAMs, buffers and ties, $flops flops"

@@ -1,0 +1,55 @@
+# Revision B: synthesis and the physical ECO on the routed revision A
+
+REVB_VARIANT := revb
+REVB_RTL_FILES := $(addprefix $(REVB_RTL)/,$(notdir $(RTL_FILES)))
+REVB_NETLIST := $(ORFS_DIR)/results/sky130hd/wakerobin_eq/$(REVB_VARIANT)/1_2_yosys.v
+REVB_STAT := $(ORFS_DIR)/reports/sky130hd/wakerobin_eq/$(REVB_VARIANT)/synth_stat.txt
+
+.PHONY: synth-revb
+
+# patched copy of the RTL
+$(REVB_RTL_FILES) &: $(RTL_FILES) eco/revision_b.patch
+	make --no-print-directory revb-rtl
+
+# Same configuration as revision A, in a variant folder of its own.
+$(REVB_NETLIST): $(REVB_RTL_FILES) $(KIT_VIEWS) flow/config.mk $(wildcard flow/synth.tcl) constraints/func.sdc constraints/common.sdc
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=$(REVB_VARIANT) NUM_CORES=$(THREADS) \
+	  RTL_FILES="$(REVB_RTL_FILES)" FFT_POINTS_PER_CYCLE=4 \
+	  $(REVB_NETLIST)
+
+synth-revb: $(SYNTH_NETLIST) $(REVB_NETLIST)
+	@tclsh flow/count_cells.tcl $(SYNTH_STAT) 4 "revision A"
+	@tclsh flow/count_cells.tcl $(REVB_STAT) 4 "revision B"
+
+# The ECO runs on a routed revision-A database and both synthesized
+# netlists, each of which can be given on make's command line.
+ECO_START_DB ?= $(FINAL).odb
+ECO_START_NETLIST ?= $(SYNTH_NETLIST)
+ECO_NETLIST ?= $(REVB_NETLIST)
+ECO_DIR := $(STAGE_DIR)/eco
+ECO_FINAL := $(ECO_DIR)/final
+ECO_THREADS := 4
+
+.PHONY: eco eco-gds eco-equiv eco-signoff
+
+$(ECO_FINAL).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revision_b.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(ECO_DIR)/logs
+	STAGE_INPUT=$(abspath $(ECO_START_DB)) STAGE_OUTPUT=$@ THREADS=$(ECO_THREADS) \
+	  ECO_START_NETLIST=$(abspath $(ECO_START_NETLIST)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/revision_b.log eco/revision_b.tcl
+
+# same stream method as the revision-A GDS
+$(ECO_FINAL).gds: $(ECO_FINAL).odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(ECO_FINAL).lyt \
+	  --lef-files $(CELL_LEFS) --reference-dir $(ECO_DIR)
+	klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd design_name=wakerobin_eq -rd tech_file=$(ECO_FINAL).lyt -rd layer_map= \
+	  -rd in_def=$(ECO_FINAL).def -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$@
+
+eco: $(ECO_FINAL).odb
+	@cat $(ECO_DIR)/revision_b.rpt | sed -n '1,/^added/p'
+
+eco-gds: $(ECO_FINAL).gds
