@@ -53,3 +53,22 @@ eco: $(ECO_FINAL).odb
 	@cat $(ECO_DIR)/revision_b.rpt | sed -n '1,/^added/p'
 
 eco-gds: $(ECO_FINAL).gds
+
+# The ECO netlist must equal revision B, and the unpatched revision-A
+# netlist must fail the same check.
+ECO_BAD_NETLIST ?= $(basename $(ECO_START_DB)).v
+
+eco-equiv: $(ECO_FINAL).odb $(ECO_NETLIST)
+	sh eco/check_equiv.sh $(ECO_NETLIST) $(ECO_FINAL).v $(ECO_DIR)/equiv_final
+	@echo "eco-equiv: $(ECO_BAD_NETLIST) must fail"
+	@if sh eco/check_equiv.sh $(ECO_NETLIST) $(ECO_BAD_NETLIST) $(ECO_DIR)/equiv_bad; then \
+	  echo "eco-equiv: $(ECO_BAD_NETLIST) passed the check"; exit 1; \
+	fi
+
+# Sign-off of revision B, then its equivalence check. Both run, and the
+# target fails at the end if either failed.
+eco-signoff: $(ECO_FINAL).gds $(ECO_NETLIST)
+	@status=0; \
+	$(SIGNOFF) run signoff/wakerobin_eq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	make --no-print-directory eco-equiv || status=1; \
+	exit $$status
