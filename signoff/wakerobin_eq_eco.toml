@@ -1,0 +1,84 @@
+include = "signoff/wakerobin_eq.limits.toml"
+design = "eco/design_revb.json"
+
+[vars]
+revision_a = "build/final.odb"
+
+[files]
+synth = "build/orfs/results/sky130hd/wakerobin_eq/revb/1_2_yosys.v"
+odb = "build/eco/final.odb"
+gds = "build/eco/final.gds"
+
+# The ECO may add cells and move none. Its one new flop joins a leaf of the
+# core_clk tree, and the cells that the sweep removed are all in the
+# sequencer or antenna diodes on its dead nets.
+[frozen]
+start = "$revision_a"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["met5", "via4"]
+except = ["u_sequencer/cancel_running*", "u_sequencer/*", "ANTENNA_*"]
+reason = "revision B adds the register cancel_running, which joins an existing core_clk leaf and scan chain; the gates that its patch leaves dead in the sequencer, with their antenna diodes, are removed"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs, laid out with the gate areas that the flow adds to their LEFs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask pins to 0.04 ns, which no sky130_fd_sc_hd cell drives at the slow corner; the SDC's 1.5 ns limit holds them"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after synthesis"
+
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.taken"]
+modes = ["func"]
+reason = "the AHB address-phase flag is released by hresetn itself so that a transfer in the first cycle after the release is kept; the master drives IDLE until then, so the flag's input equals its reset value when it is released"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config_crossing.request", "u_regs.u_config_crossing.acknowledge", "u_regs.u_counter_crossing.request", "u_regs.u_counter_crossing.acknowledge", "u_regs.config_valid", "u_regs.core_in_reset", "u_sequencer.configured"]
+reason = "requests and acknowledges of the four-phase configuration and counter handshakes, and the core's configured, configuration-needed and in-reset levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config_crossing.dest_data", "u_regs.u_counter_crossing.dest_data"]
+reason = "the handshake holds its data from the request on, and the receiving side takes it once, on the synchronized request"
+
+# register block bits that the register map leaves out
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every register is a 32-bit word, so the two low address bits are not decoded; NONSEQ and SEQ both start a transfer, so only htrans[1] is read; burst and protection are ignored by the register block; no register has a writable bit above bit 17"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a bit in these positions, and unused bits read 0"
