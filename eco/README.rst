@@ -29,3 +29,95 @@ with the top-level testbench: ``workload``, ``stalls`` and ``tti`` passed
 to differ, because the pass whose symbols come at the latest reference cycle
 now holds the engine from ``S + 1062`` until the symbols come. Its cell cost
 has not been synthesized.
+
+Physical ECO
+------------
+
+Revision B is laid out as a change to the routed revision-A database, with
+macros, clock tree and power grid left as they are. You run it with::
+
+    make synth-revb
+    make eco ECO_START_DB=<routed revision-A final.odb>
+    make eco-gds
+    make eco-equiv
+    make eco-signoff
+
+``ECO_START_DB``, ``ECO_START_NETLIST`` (revision A's synthesized netlist)
+and ``ECO_NETLIST`` (revision B's) default to the build folder's
+``final.odb`` and the two ORFS results. The outputs are written to
+``build/eco``: ``final.odb``, ``final.def``, ``final.v`` (without fill and
+taps), ``final.gds`` and the report ``revision_b.rpt``, which lists every
+cell added, removed and moved. At most 250 cells may be added or moved
+together, and the script stops before routing when the patch needs more.
+
+The script ``revision_b.tcl`` works as follows:
+
+1. Both synthesized netlists are flattened with Yosys. Registers are matched
+   by name, and a register that synthesis kept under another name of a
+   merged set is matched through its output net.
+2. The inputs of every register, macro and output port are compared, first
+   by structure and then on 3,072 random patterns. Signals that cross a module
+   boundary under the same name in both revisions (``job_abort``,
+   ``regenerator_start``) are compared as cut points, and a changed one is
+   patched where the other modules read it.
+3. The revision-B cone of each changed input is copied into the database.
+   Revision-A nets are reused where the structure is equal, or where the
+   random patterns are equal (or inverse) and ABC proves the pair equal.
+4. Gates left without loads are removed with their antenna diodes.
+5. Each new flop is clocked from the nearest leaf of the clock tree that
+   clocks revision A's flops of the same clock, and is inserted into the
+   nearest scan chain of its clock at the place that lengthens it least.
+6. The patched netlist is checked against revision B with
+   ``check_equiv.sh``, and every register that still differs is patched in
+   a further round.
+7. New cells are placed near their fan-in and legalized with every other
+   cell locked. Fillers are removed before and placed again after.
+8. Wires are cleared on every net whose pins changed, and the design is
+   routed incrementally (``global_route -start_incremental`` and
+   ``-end_incremental``, then ``detailed_route``), with up to three antenna
+   repairs.
+
+Equivalence
+~~~~~~~~~~~
+
+``make eco-equiv`` compares ``build/eco/final.v`` with revision B's
+synthesized netlist. Both netlists are flattened with scan held off, every
+flop, SRAM and clock gate is cut into ports named after its instance, and
+ABC proves the logic between them equal (``cec``). When they differ, a
+miter swept by SAT lists every register or port that differs. The target
+also runs the check on the unpatched revision-A netlist, which must fail.
+
+Trial on run B4
+~~~~~~~~~~~~~~~
+
+The script was tried on the first full layout's database (run B4), with
+``ECO_CELL_LIMIT=300`` so that the run could go on past the budget check.
+The layout is not finished, so no sign-off figures exist yet.
+
+========================================  ============================
+Step                                      Result
+========================================  ============================
+Synthesis, revision A / B                 98,342 / 98,120 cells, 2 min 14 s each
+Registers changed (first comparison)      45 inputs and 2 cut points, 1 new flop
+Cells added after the first comparison    162
+Registers still different after it        44 (``noise``, ``request_tap_noise``,
+                                          ``request_slot``, ``job_kind`` and others)
+Cells added after the second round        290, over the limit of 250
+Cells removed                             280
+Check of the patched netlist              equal to revision B (ABC ``cec``)
+Check of the unpatched B4 netlist         fails (``cancel_running`` missing)
+New flop                                  ``clknet_leaf_226_core_clk_regs``, scan chain 2
+Detailed route                            stopped with DRT-1231
+========================================  ============================
+
+The 44 registers of the second round differ from revision A only when the
+replayed window is ready and the soft symbols are not, which the random
+patterns never met. Their cones are copied bit by bit, so the patch grows
+by 128 cells. Fixing them at the shared select net instead is the open
+step that would bring the patch under the limit.
+
+The detailed route stopped on ``cancel_timer[7]``, a locked flop of the
+patch, with DRT-1231 (its ``RESET_B`` pin has no access point) after
+about 10 minutes. A site of padding around every new cell did not change
+this. The sign-off trial (``--only frozen,layout``) has not been run,
+because no routed revision-B database exists yet.
