@@ -172,7 +172,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # minutes on other pins, of new and of unchanged cells alike, while the pin
 # access step itself found a point for every pin. So the repair's changes
 # are routed with every signal wire dropped, along the incremental global
-# route's guides, and a later antenna round first tries an incremental route.
+# route's guides.
 proc drop_signal_wires {} {
   global block
   set dropped 0
@@ -187,39 +187,19 @@ proc drop_signal_wires {} {
 proc route_full {name} {
   global report_dir
   stage_message "$name: wires of [drop_signal_wires] nets dropped, routing in full"
-  tee -quiet -file $report_dir/${name}_full.log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}
+  tee -quiet -file $report_dir/${name}_full.log \
+    [list detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1]
   stage_message "$name: routed in full"
 }
 
-proc route_changes {name} {
-  global report_dir
-  set log $report_dir/${name}_incremental.log
-  if {![catch {tee -quiet -file $log {detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1}} message]} {
-    stage_message "$name: routed incrementally"
-    return
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]
-  if {![llength $pins]} {
-    error "$name: $message"
-  }
-  stage_message "$name: [llength $pins] pins without access points"
-  route_full $name
-}
 
-# Repair antennas on the new global routes and route. Mend what the wires
-# still break once more.
+# Repair antennas on the new global routes and route. A further antenna
+# round would cost another full route (70 minutes at 8 threads on run N2),
+# so what the wires still break is reported and left.
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 global_connect
 route_full repair_routed
-if {[check_antennas -report_file $report_dir/antennas_repair_routed.rpt]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  global_connect
-  route_changes repair_routed_2
-}
 
 check_antennas -verbose -report_file $report_dir/antennas.rpt
 check_supplies
