@@ -7,10 +7,12 @@ per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing on its first
-3,795 by 1,725 um die: two rows of five SRAM columns with the logic in the
-550 um middle channel. The design is **not signed off**. Its first full pass
-(run B4) reached GDS and ran the whole sign-off, which ends `SIGNOFF OPEN`
-with the misses listed in `signoff/pending` and below.
+3,795 by 1,725 um die (run B4): two rows of five SRAM columns with the logic in
+the middle channel. The design is **not signed off**. Run B4 reached GDS and
+ran the whole sign-off, which ended `SIGNOFF OPEN` with the misses listed in
+`signoff/pending` and below. Run N2, on the 4,035 by 1,834 um die sized for
+46% and with the synthesis that keeps the RTL's registers, is routed; its
+repair on extracted routes was running when these figures were written.
 
 ![Routed layout](runs/routed.png)
 
@@ -22,17 +24,17 @@ with the misses listed in `signoff/pending` and below.
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; coverage and mutants pass | same run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 98,342 at width 4 (95,019 without macros, buffers and ties); 92,334 at width 2 | `runs/synthesis-mapping.rst`, commit 99cfe0b |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 98,309 at width 4 with every flop kept (run N2, commit e22d21f); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | `make synth`; `runs/rtl-check.rst`; width 2 at commit c5411ac |
 | Macro area | at least 2,467,000 um2 | 2,467,020 um2 | B4 |
-| Core clock setup at ss_100C_1v60, func, extracted | 0 ns | **-0.575 ns**, 21 endpoints (butterfly twiddle product) | B4 sign-off |
+| Core clock setup at ss_100C_1v60, func, extracted | 0 ns | **-0.575 ns**, 21 endpoints (butterfly twiddle product); N2 before its repair on extracted routes: **-1.120 ns**, same path | B4 sign-off; N2 `flow/repair_routed.tcl` first report |
 | Hold at every corner, both modes | 0 ns | **-0.033 ns** at ff, one endpoint (bank 3 `addr0[8]`) | B4 sign-off |
-| Slew, capacitance | SDC and Liberty limits | **2,041 pins over 1.5 ns at ss**, 229 over capacitance (SRAM nets) | B4 sign-off |
+| Slew, capacitance | SDC and Liberty limits | **2,041 pins over 1.5 ns at ss**, 229 over capacitance (SRAM nets); N2 before repair: 2,008 together | B4 sign-off; N2 first report |
 | Clock slew at typical, port skew | 150 ps, 0.5 ns | **4 pins at 178 ps**; one port register at 0.534 ns | B4 sign-off |
-| Equivalence, crossings, structure | pass | equiv and crossings pass; structure passes with the AHB bits of `[[allow]]`; the RTL-to-final check **fails** (3,417 registers unproved) | B4 sign-off, structure again at 78bf8b1 |
+| Equivalence, crossings, structure | pass | equiv and crossings pass; structure passes with the AHB bits of `[[allow]]`; the RTL-to-final check **fails** on B4 (3,417 registers unproved) and passes on a floorplan of N2's synthesis (8,742 of 9,072 registers proved, the rest on 64 random runs) | B4 sign-off; `runs/rtl-check.rst` |
 | Antennas, LVS, IR drop, power grid, routing layers | pass | pass | B4 sign-off |
 | DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | B4 sign-off |
 | Power | | 127.1 mW, with the macros at 4 mW each | B4 sign-off |
-| Utilization | 46% | **52.2%** on the first outline; 4,035 by 1,834 um gives 46% | `scripts/check_layout.tcl` on B4 |
+| Utilization | 46% | **52.2%** on the first outline (B4); 45.3% placed on the second (N2) | `scripts/check_layout.tcl` on B4; floorplan check on N2 |
 | Scan flush through all eight chains | pass | pass on the final database | `tests/scan/run.sh build/final.odb`, B4 |
 | Scan shift at 25 MHz | 0 ns | setup passes; the hold miss above is in shift too | B4 sign-off |
 
@@ -53,7 +55,10 @@ also needs the `rumur` package.
 | `make check-scan` | a shift simulation through every scan chain of the placed design |
 | `make signoff` | rebuilds through GDS, runs the whole `signoff run signoff/wakerobin_eq.toml --record`, the scan flush on the final database, the four-state check and the layout check |
 | `make check-layout` | utilization, outline, clock insertion delay and skew of the routed layout at each corner |
-| `make gds` | clock tree, repair, routing, fill and GDS into `build/final.*` |
+| `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, repair on the extracted routes, fill and GDS into `build/final.*` |
+| `make routed-report` | timing and electrical misses of the repaired routes on their own extraction |
+| `sh tests/width2/run.sh` | the width-2 runs and the check that a wrong resume latency fails |
+| `make synth-revb`, `make eco`, `make eco-equiv` | revision B's synthesis, the physical ECO on the routed revision A, and its equivalence check (unfinished, `eco/README.rst`) |
 | `make revb-rtl` | a copy of the RTL with the revision-B patch in `build/revb/rtl` |
 | `sh tests/eco/run_revb.sh` | the revision-B runs of `eco/design_revb.json` and the revision-B sequencer testbench on that copy, and the check that revision A fails them |
 | `sh eco/sequencer_cells.sh` | generic cells and flops of the sequencer in both revisions |
@@ -76,38 +81,49 @@ committed files.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 78bf8b1, for the delivered width of 4 points per
-cycle. The RTL is the same as at 90639fd, from which run B4 was built. After
-the freeze an RTL change needs a reason from a report, a review item or a
-failing test. The first pass called for none: its setup, slew and hold misses
-are taken by placement and repair. The cause of the failing RTL-to-final
-check is not yet found; 2,083 registers of the RTL have no partner of the
-same name in the netlist, which points to names rather than to the RTL (see
-`runs/first-pass.rst`). Revision B stays a patch in `eco/`.
+The RTL is frozen as it stands at commit fe1f487, for the delivered width of
+4 points per cycle. That commit added the width-2 suspend and resume schedule,
+written so that the width-4 netlist is byte for byte the one of the RTL
+before it (`tests/width2/check_width4.sh`). After the freeze an RTL change
+needs a reason from a report, a review item or a failing test. The
+butterfly's twiddle-product path, about 30 gates deep, is the setup miss of
+both routed runs, and is the candidate for such a change. Synthesis changed
+after the first pass so that the netlist keeps the RTL's registers
+(`runs/rtl-check.rst`), which is why run N2 started again from the RTL.
+Revision B stays a patch in `eco/`.
 
 ## Open items
 
-- Sign-off misses of run B4, each in `signoff/pending` with its figure:
-  setup -0.575 ns at ss (butterfly twiddle product), one hold endpoint
-  (-0.033 ns), slew and capacitance on the SRAM nets, four clock pins over
-  150 ps, one port register's skew, and the RTL-to-final check with 3,417
-  registers unproved. Utilization is 52.2% on the first outline.
-- The next floorplan (die 4,035 by 1,834 um, 46%) is placed and globally
-  routed without overflow (run P2), setup -0.514 ns after antenna repair on
-  global-route parasitics. Its detailed route had not finished.
+- Run B4's sign-off misses, each in `signoff/pending` with its figure: setup
+  -0.575 ns at ss (butterfly twiddle product), one hold endpoint (-0.033 ns),
+  slew and capacitance on the SRAM nets, four clock pins over 150 ps, one port
+  register's skew, and the RTL-to-final check. Utilization is 52.2% on that
+  outline.
+- Run N2 on the 46% outline: placed at -0.125 ns, -0.676 ns after global
+  route and antenna repair, detailed route clean, then -1.120 ns, hold
+  +0.019 ns and 2,008 slew and capacitance misses on its own extraction. Its
+  first repair on the extracted routes lost its finished route to a script
+  fault, and the repeat was running when these figures were written
+  (`runs/second-outline.rst`). The route after that repair leaves the
+  antennas it breaks, since a further round costs a full route.
+- The repair on extracted routes routes the whole design again, because the
+  router's incremental route stopped on pins without access points (DRT-1231)
+  on run B4.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
-  than the plan's 38,000 cells (98,342 and 92,334), because the 31
-  multipliers alone take about 1,000 cells each. Width 2 comes nearer, but it
-  cancels only every second block and misses both latency targets, so width 4
-  is kept. The width-2 suspend and resume schedule is not in the frozen RTL.
-  A version of it passed its own simulation but changed the width-4 netlist,
-  so it was not taken.
+  than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
+  because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
+  nearer, but it cancels only every second block and misses both latency
+  targets and the block-period goal, which the specification's limits hold,
+  so width 4 is kept. Width 2 runs its own schedule and tests
+  (`tests/width2/run.sh`).
 - Revision B is a patch whose RTL passes its twelve bench runs against the
-  model's revision-B mode and a cycle-exact sequencer testbench, after a fix
-  to the patch for a pass started in its latest cycle. It has no netlist, so
-  the gate-level runs, coverage and mutants have not been run on it, and an
-  abandon inside the replay pair is not tested (`eco/README.rst`).
+  model's revision-B mode and a cycle-exact sequencer testbench. Its physical
+  ECO (`eco/revision_b.tcl`) is not finished: on run B4 it needed 290 cells
+  against the limit of 250 and its route stopped on a pin without an access
+  point, so there is no revision-B layout, netlist sign-off or hand-off yet
+  (`eco/README.rst`).
 - The register block releases its address-phase flag (`u_regs.taken`) straight
   from `hresetn`, so that a transfer in the first cycle after the reset is not
   lost. Sign-off's crossing check lists it under the scheme "other", which it
   does not verify.
+- Hand-off views (LEF abstract, Liberty timing models) are not yet built.
