@@ -61,7 +61,29 @@ blockages.
      - 0.053
 
 The floorplan check and the early sign-off pass on N2's placed database
-(utilization 45.3%).
+(utilization 45.3%). The detailed route, once and without antenna rounds,
+took about 70 minutes at 8 threads and ended with no violation (48,601 after
+the first iteration) and 165 nets over the antenna rule. Extracted with the
+kit's rules, the repair stage's first report read::
+
+  [repair_routed] extracted: setup WNS -1.120 ns, TNS -7.4 ns at slow; hold WNS 0.019 ns,
+                  TNS 0.0 ns at fast; 2008 slew and capacitance misses
+
+The worst path is again the butterfly's twiddle product, from
+``g_slot[2].quadrant_2[1]`` to ``g_slot[2].turned_real[17]``, about 30 gates
+deep, launched 0.43 ns later than it is captured. No port register came more
+than 0.46 ns after the mean. The repair added 172 cells and resized or moved
+223, and by its own estimate left +0.028 ns of setup and +0.100 ns of hold.
+After antenna repair on the new global route (311 diodes, 35 nets still over
+on the global route) the whole design was routed again in about 70 minutes,
+to no violation, but the stage then stopped::
+
+  [ERROR ODB-0269] Unable to open $report_dir/$name.drc to write markers
+
+The route command had been passed to ``tee`` in braces, so its marker path was
+never substituted, and the routed database was not written. The stage now
+passes the command as a list and was run again at 12 threads, with no
+antenna round after its full route.
 
 Repair on extracted routes
 --------------------------
