@@ -149,9 +149,7 @@ module wakerobin_eq_tb #(
   // Tie the bus ready to the only slave
   assign ahb_hready = ahb_hreadyout;
 
-  wakerobin_eq #(
-    .FFT_POINTS_PER_CYCLE (FFT_POINTS_PER_CYCLE)
-  ) dut (
+  wakerobin_eq dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .hclk            (hclk),

@@ -17,8 +17,17 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
   sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $kit/sky130_sram_macros/verilog/$macro.v > $build/models/$macro.v
 done
 
-# Build the testbench with a width-2 engine
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Build the testbench with a width-2 engine. The testbench never overrides
+# the design's parameters, so the top level is copied with its default
+# width set to 2.
+rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("/wakerobin_eq.sv")))')
+sed 's/^  parameter int FFT_POINTS_PER_CYCLE = 4$/  parameter int FFT_POINTS_PER_CYCLE = 2/' rtl/wakerobin_eq.sv > $build/wakerobin_eq.sv
+if ! grep -q '^  parameter int FFT_POINTS_PER_CYCLE = 2$' $build/wakerobin_eq.sv; then
+  echo "FAIL the top level's width parameter was not found"
+  echo "BENCH FAIL"
+  exit 1
+fi
+rtl="$rtl $build/wakerobin_eq.sv"
 echo "building width-2 testbench in $build"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
     --top-module wakerobin_eq_tb -GFFT_POINTS_PER_CYCLE=2 -Mdir $build/obj -o wakerobin_eq_tb \
