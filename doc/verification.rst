@@ -465,10 +465,11 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. The runs catch 27 of the first 30 and 18 of the other 20 (one is
-proved equivalent and replaced). None of the five survivors below changes an
-output that an input sequence of normal operation can reach, so the bench does
-not try to catch them.
+logic. On the RTL of commit 342ebe0 the runs catch 27 of the first 30 and 17
+of the other 20 (one of each is proved equivalent and replaced), against
+floors of 85% and 70%. The width-2 merge moved the draw, so two of its six
+survivors are new and not yet analysed. They are listed as misses: each needs
+a run that catches it or a reason that no input sequence reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -477,18 +478,21 @@ not try to catch them.
    * - Mutant
      - Change
      - Why no run catches it
-   * - 2
-     - ``wr_sequencer.sv`` line 363, ``step == STEP_CANCEL`` in ``half_drop`` also true in ``STEP_CANCEL_TAPS``
-     - With the engine idle, that step lasts one cycle, two cycles after the window completes. The pass's replayed and LLR windows would have to be complete by then, but a window is accepted only once its period has started and takes at least 256 cycles.
    * - 12
      - ``test_enable`` of the bin unit's clock gate inverted
      - In function mode the bin unit's clock then never stops. The gate stops only a pipeline that holds no valid data, and the valid flags run on the free clock, so only the power changes.
    * - 17
      - ``read1_pending`` of ``u_fft_bank1`` stuck at 1
      - The wrapper loads port-1 data in every cycle. Every reader takes the data in the cycle after its read, before the next load.
-   * - 99
+   * - 26
+     - ``start_first_pass`` stuck at 1 as a condition in the logic of ``u_sequencer.first_timer_block``
+     - Not yet analysed (miss).
+   * - 102
+     - ``running_taps`` in ``wr_sequencer`` never reset
+     - Not yet analysed (miss).
+   * - 103
      - ``window_open`` in ``wr_chip_in`` never reset
      - It is read only together with ``framed``, which the reset clears, and it is written again at the block boundary that sets ``framed``. The ``reset_core`` run resets the core in mid-window.
-   * - 106
+   * - 109
      - case item ``HEAD`` of the soft mapper's ``beat`` logic stuck at 1
      - ``beat`` is then also cleared in ``DISCARD``. It is read only in ``FILL``, and ``HEAD`` clears it before every ``FILL``.
