@@ -140,6 +140,15 @@ RTL.
      - 0
      - not routed
      - not recorded
+   * - N2
+     - every flop kept (98,309 cells), wide gaps blocked (flow of e22d21f, repair stage of 7b7f5f8)
+     - detailed route without violations (165 antenna nets), extraction, repair on the extracted routes; its full route was running when recorded
+     - -0.125 placed (shift +5.834); -1.120 extracted before repair
+     - -0.6 placed; -7.4 extracted
+     - 0.058 placed; 0.019 extracted
+     - 0
+     - 0 after detailed route
+     - 45.3% placed
 
 Records of the runs that decided something:
 
