@@ -142,13 +142,13 @@ RTL.
      - not recorded
    * - N2
      - every flop kept (98,309 cells), wide gaps blocked (flow of e22d21f, repair stage of 7b7f5f8)
-     - detailed route without violations (165 antenna nets), extraction, repair on the extracted routes; its full route was running when recorded
-     - -0.125 placed (shift +5.834); -1.120 extracted before repair
-     - -0.6 placed; -7.4 extracted
-     - 0.058 placed; 0.019 extracted
+     - GDS and the whole sign-off, after a repair on its extracted routes and one full route (77 antenna nets)
+     - -4.824 (sign-off); -0.125 placed (shift +5.834); -1.120 extracted before repair
+     - 19 endpoints, -73.3 in all
+     - pass at every corner
      - 0
-     - 0 after detailed route
-     - 45.3% placed
+     - 0 after each detailed route
+     - 3,381,531 (46.49%)
 
 Records of the runs that decided something:
 

@@ -112,3 +112,57 @@ such cell, and then padding new cells by a site, only moved the failure to
 other pins. The stage now routes once incrementally and, on that failure,
 drops every signal wire and routes the whole design along the incremental
 global route's guides.
+
+The repeat, at 12 threads, added the same 172 cells and resized or moved the
+same 223, inserted 311 diodes on the new global route, routed the whole
+design in 74 minutes to no violation, and left 77 nets over the antenna rule.
+Utilization on the routed layout is 46.49% (``scripts/check_layout.tcl``),
+and the scan flush through all eight chains passes on it.
+
+Sign-off of run N2
+------------------
+
+The whole ``signoff run signoff/wakerobin_eq.toml --record`` on N2's final
+database (commit 342ebe0's testbench, the flow of 7b7f5f8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run B4
+     - Run N2
+   * - setup at ss_100C_1v60
+     - -0.575 ns, 21 endpoints
+     - -4.824 ns, 19 endpoints, -73.3 ns in all
+   * - hold at every corner
+     - -0.064 ns at tt, one endpoint
+     - pass
+   * - slew at ss / capacitance at ss
+     - 2,041 / 229 pins over
+     - 267 / 53 pins over
+   * - clock slew at tt, port skew
+     - 4 pins at 178 ps; 0.534 ns
+     - pass
+   * - RTL-to-final check
+     - 3,417 registers unproved
+     - pass
+   * - antennas
+     - pass
+     - 77 nets over
+   * - utilization
+     - 52.16%
+     - 46.49%
+
+Nearly all of N2's setup miss is one net. ``u_fft_butterfly/_23615_``, a
+``nor2_2`` in the twiddle product, drives 258 fF, with a slew of 4.3 ns::
+
+  2    0.26    4.32    3.34   15.23 ^ u_fft_butterfly/_23615_/Y (sky130_fd_sc_hd__nor2_2)
+  5    0.24    0.41    1.47   16.70 ^ u_fft_butterfly/wire603/X (sky130_fd_sc_hd__clkbuf_16)
+
+The repair had reported +0.028 ns for this path. It timed every net that it
+changed without wire (``EST-0027: no estimated parasitics. Using wire load
+models``), so a buffer that it placed far from its driver looked free, and the
+full route that followed drew the net at its true length. The next step is a
+second round on the new extraction, with the changed nets estimated from the
+incremental global route, and, for the path itself (about 30 gates), the RTL
+restructure noted in the README.
