@@ -6,13 +6,11 @@ two receive antennas in 256-point windows with per-bin MMSE weights, and once
 per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
-at 82.5 MHz, with nine SRAM macros, shown below after routing on its first
-3,795 by 1,725 um die (run B4): two rows of five SRAM columns with the logic in
-the middle channel. The design is **not signed off**. Run B4 reached GDS and
-ran the whole sign-off, which ended `SIGNOFF OPEN` with the misses listed in
-`signoff/pending` and below. Run N2, on the 4,035 by 1,834 um die sized for
-46% and with the synthesis that keeps the RTL's registers, is routed; its
-repair on extracted routes was running when these figures were written.
+at 82.5 MHz, with nine SRAM macros, shown below after routing on its
+4,035 by 1,834 um die (run N2): two rows of five SRAM columns with the logic in
+the middle channel. The design is **not signed off**. Run N2 reached GDS and
+ran the whole sign-off, which failed on setup (one butterfly net), slew and
+capacitance, and antennas, each listed in `signoff/pending` and below.
 
 ![Routed layout](runs/routed.png)
 
@@ -20,23 +18,24 @@ repair on extracted routes was running when these figures were written.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | whole `signoff run --record` on B4, commit 8cfd237 (`runs/signoff.csv`) |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | whole `signoff run --record` on N2, commit 342ebe0 (`runs/signoff.csv`) |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
-| Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; coverage and mutants pass | same run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 98,309 at width 4 with every flop kept (run N2, commit e22d21f); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | `make synth`; `runs/rtl-check.rst`; width 2 at commit c5411ac |
-| Macro area | at least 2,467,000 um2 | 2,467,020 um2 | B4 |
-| Core clock setup at ss_100C_1v60, func, extracted | 0 ns | **-0.575 ns**, 21 endpoints (butterfly twiddle product); N2 before its repair on extracted routes: **-1.120 ns**, same path | B4 sign-off; N2 `flow/repair_routed.tcl` first report |
-| Hold at every corner, both modes | 0 ns | **-0.033 ns** at ff, one endpoint (bank 3 `addr0[8]`) | B4 sign-off |
-| Slew, capacitance | SDC and Liberty limits | **2,041 pins over 1.5 ns at ss**, 229 over capacitance (SRAM nets); N2 before repair: 2,008 together | B4 sign-off; N2 first report |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | **4 pins at 178 ps**; one port register at 0.534 ns | B4 sign-off |
-| Equivalence, crossings, structure | pass | equiv and crossings pass; structure passes with the AHB bits of `[[allow]]`; the RTL-to-final check **fails** on B4 (3,417 registers unproved) and passes on a floorplan of N2's synthesis (8,742 of 9,072 registers proved, the rest on 64 random runs) | B4 sign-off; `runs/rtl-check.rst` |
-| Antennas, LVS, IR drop, power grid, routing layers | pass | pass | B4 sign-off |
-| DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | B4 sign-off |
-| Power | | 127.1 mW, with the macros at 4 mW each | B4 sign-off |
-| Utilization | 46% | **52.2%** on the first outline (B4); 45.3% placed on the second (N2) | `scripts/check_layout.tcl` on B4; floorplan check on N2 |
-| Scan flush through all eight chains | pass | pass on the final database | `tests/scan/run.sh build/final.odb`, B4 |
-| Scan shift at 25 MHz | 0 ns | setup passes; the hold miss above is in shift too | B4 sign-off |
+| Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 98,309 at width 4 with every flop kept; 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | N2 (commit e22d21f); `runs/rtl-check.rst`; width 2 at commit c5411ac |
+| Macro area | at least 2,467,000 um2 | 2,467,020 um2 | N2 |
+| Core clock setup at ss_100C_1v60, func, extracted | 0 ns | **-4.824 ns**, 19 endpoints, one net of the butterfly's twiddle product (B4: -0.575 ns, same path) | N2 sign-off |
+| Hold at every corner, both modes | 0 ns | pass | N2 sign-off |
+| Slew, capacitance | SDC and Liberty limits | **267 pins over 1.5 ns at ss, 53 over capacitance** (B4: 2,041 and 229) | N2 sign-off |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass | N2 sign-off |
+| Equivalence, RTL-to-final, crossings, structure | pass | pass (the RTL-to-final check rests 330 of 27,419 points on random runs) | N2 sign-off |
+| Antennas | pass | **77 nets over** (no antenna round after the last full route) | N2 sign-off |
+| IR drop, power grid, routing layers, placement, macros, LVS | pass | pass (LVS 11 of 11) | N2 sign-off |
+| DRC | 0 | running when this table was written; B4 passed (SRAM interiors are the kit's black boxes, density not checked) | N2 sign-off |
+| Utilization | 46% | 46.49% | `scripts/check_layout.tcl` on N2 |
+| Scan flush through all eight chains | pass | pass on the final database | `tests/scan/run.sh build/final.odb`, N2 |
+| Scan shift at 25 MHz, placed | 0 ns | +5.834 ns | N2 placement |
+| FFT issue loop to the banks' read-address pins, placed | 0 ns | +7.85 ns | N2 placement |
 
 ## Using the repository
 
@@ -94,18 +93,12 @@ Revision B stays a patch in `eco/`.
 
 ## Open items
 
-- Run B4's sign-off misses, each in `signoff/pending` with its figure: setup
-  -0.575 ns at ss (butterfly twiddle product), one hold endpoint (-0.033 ns),
-  slew and capacitance on the SRAM nets, four clock pins over 150 ps, one port
-  register's skew, and the RTL-to-final check. Utilization is 52.2% on that
-  outline.
-- Run N2 on the 46% outline: placed at -0.125 ns, -0.676 ns after global
-  route and antenna repair, detailed route clean, then -1.120 ns, hold
-  +0.019 ns and 2,008 slew and capacitance misses on its own extraction. Its
-  first repair on the extracted routes lost its finished route to a script
-  fault, and the repeat was running when these figures were written
-  (`runs/second-outline.rst`). The route after that repair leaves the
-  antennas it breaks, since a further round costs a full route.
+- Run N2's sign-off misses, each in `signoff/pending` with its figure: setup
+  -4.824 ns at ss on one net of the butterfly's twiddle product, which the
+  repair on extracted routes timed without wire and the full route that
+  followed drew long; 267 slew and 53 capacitance pins; 77 antenna nets,
+  because a further antenna round costs another full route
+  (`runs/second-outline.rst`).
 - The repair on extracted routes routes the whole design again, because the
   router's incremental route stopped on pins without access points (DRT-1231)
   on run B4.
