@@ -74,5 +74,6 @@ every register, at a cost of 103 cells. The RTL itself was not changed.
 Not settled: small test designs with the same structures (a clock gate from
 the kit, merged equal registers, constant bits under a gate) passed the check
 with the stock synthesis, so the failure needs the whole design to appear.
-The netlist with every flop kept passed the gate-level bench only as part of
-the later sign-off run, not on its own.
+Run N2, built from the netlist with every flop kept, passed the gate-level
+bench, the netlist equivalence and the RTL-to-final check in its whole
+sign-off run.
