@@ -152,6 +152,13 @@ database (commit 342ebe0's testbench, the flow of 7b7f5f8):
    * - utilization
      - 52.16%
      - 46.49%
+   * - DRC, LVS, IR drop, power
+     - pass, pass, pass, 127.1 mW
+     - pass, pass, pass, 128.7 mW
+
+The run ended ``SIGNOFF FAIL``. Besides the misses above, its clock, hold and
+RTL-to-final checks failed because run B4's pending rows for them had no miss
+left under them; those rows were removed.
 
 Nearly all of N2's setup miss is one net. ``u_fft_butterfly/_23615_``, a
 ``nor2_2`` in the twiddle product, drives 258 fF, with a slew of 4.3 ns::

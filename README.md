@@ -9,8 +9,10 @@ re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing on its
 4,035 by 1,834 um die (run N2): two rows of five SRAM columns with the logic in
 the middle channel. The design is **not signed off**. Run N2 reached GDS and
-ran the whole sign-off, which failed on setup (one butterfly net), slew and
-capacitance, and antennas, each listed in `signoff/pending` and below.
+ran the whole sign-off, which ended `SIGNOFF FAIL` on setup (one butterfly
+net), slew and capacitance, and antennas, each now listed in `signoff/pending`
+and below. Its clock, hold and RTL-to-final checks failed only on pending rows
+of run B4 that no longer had a miss under them; those rows are removed.
 
 ![Routed layout](runs/routed.png)
 
@@ -31,7 +33,8 @@ capacitance, and antennas, each listed in `signoff/pending` and below.
 | Equivalence, RTL-to-final, crossings, structure | pass | pass (the RTL-to-final check rests 330 of 27,419 points on random runs) | N2 sign-off |
 | Antennas | pass | **77 nets over** (no antenna round after the last full route) | N2 sign-off |
 | IR drop, power grid, routing layers, placement, macros, LVS | pass | pass (LVS 11 of 11) | N2 sign-off |
-| DRC | 0 | running when this table was written; B4 passed (SRAM interiors are the kit's black boxes, density not checked) | N2 sign-off |
+| DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | N2 sign-off |
+| Power | | 128.7 mW, with the macros at 4 mW each | N2 sign-off |
 | Utilization | 46% | 46.49% | `scripts/check_layout.tcl` on N2 |
 | Scan flush through all eight chains | pass | pass on the final database | `tests/scan/run.sh build/final.odb`, N2 |
 | Scan shift at 25 MHz, placed | 0 ns | +5.834 ns | N2 placement |
