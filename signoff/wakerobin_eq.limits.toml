@@ -126,3 +126,10 @@ max = 0
 [[goal]]
 figure = "bench_cancel_latency_spread"
 max = 0
+
+# outline fixed at RTL freeze: standard cells, taps and macros at 46% of the
+# core on a 2.2:1 rectangle, west to east, give a die of 4,035 by 1,834 um
+[[goal]]
+figure = "die_area_um2"
+min = 7399000
+max = 7401000
