@@ -24,10 +24,11 @@ set_case_analysis 0 [get_ports test_mode]
 source $constraints_dir/common.sdc
 
 # resets
-# Both resets are asserted asynchronously and released through two-flop
-# synchronizers, so only a bound on their delay is checked, not hold.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# The core reset is asserted and released asynchronously and reaches only
+# its two-flop synchronizer, so only a bound on its delay is checked, not
+# hold.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # west edge: chips and replayed chips
 set core_outside [at_mean_arrival core_clk]
@@ -70,6 +71,12 @@ set_input_delay {*}$host_outside -max 8.0 $ahb_inputs
 set_input_delay {*}$host_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$host_outside -max 8.0 $ahb_outputs
 set_output_delay {*}$host_outside -min 0.0 $ahb_outputs
+
+# hresetn is released on a rising edge of hclk, as AHB-Lite requires, under
+# the AHB budget. The address-phase flag and the reset synchronizer take it
+# straight, so their recovery and removal are timed against hclk.
+set_input_delay {*}$host_outside -max 8.0 [get_ports hresetn]
+set_input_delay {*}$host_outside -min 0.0 [get_ports hresetn]
 
 # south edge: scan chains, half a period of their own clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

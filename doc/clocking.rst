@@ -227,3 +227,101 @@ delays count from the registers' mean arrival.
    * - ``u_soft_store``
      - +0.30
      - -0.03
+
+Routed skew
+-----------
+
+``make check-layout`` runs ``scripts/check_layout.tcl`` on the final
+database with its extracted parasitics. It gives the insertion delay of
+every clock pin, registers and SRAM clock pins, by clock source, and the
+five earliest and latest pins. The table gives its figures for run N2
+(4,035 by 1,834 um), read with the typical extraction of the final
+database and each corner's cell library. The late arrival carries the
+SDC's 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Pins
+     - Slow min (ns)
+     - Slow mean (ns)
+     - Slow max (ns)
+     - Fast min (ns)
+     - Fast max (ns)
+   * - ``core_clk``, ungated
+     - 2,614
+     - 4.024
+     - 4.449
+     - 5.010
+     - 1.640
+     - 2.063
+   * - ``u_bin_unit`` gate
+     - 3,185
+     - 4.371
+     - 4.469
+     - 4.617
+     - 1.752
+     - 1.866
+   * - ``u_fft_butterfly`` gate
+     - 1,701
+     - 4.066
+     - 4.289
+     - 4.663
+     - 1.630
+     - 1.891
+   * - ``u_regenerator`` gate
+     - 786
+     - 4.335
+     - 4.403
+     - 4.459
+     - 1.728
+     - 1.783
+   * - ``u_soft_mapper`` gate
+     - 422
+     - 4.256
+     - 4.317
+     - 4.391
+     - 1.699
+     - 1.760
+   * - ``u_tap_in`` gate
+     - 96
+     - 4.415
+     - 4.485
+     - 4.525
+     - 1.755
+     - 1.804
+   * - ``core_clk``, all
+     - 8,804
+     - 4.024
+     - 4.415
+     - 5.010
+     - 1.630
+     - 2.063
+   * - ``hclk``
+     - 229
+     - 1.506
+     - 1.568
+     - 1.610
+     - 0.595
+     - 0.640
+
+The ``core_clk`` spread is 0.986 ns at the slow corner and 0.433 ns at the
+fast corner, and the ``hclk`` spread is 0.104 and 0.046 ns. The gated groups
+lie within 0.2 ns of one another in their means, so the spread comes from
+the ungated sinks at its two ends. The latest pins are the tap store's port-1
+clock pin and its capture registers (5.00 to 5.01 ns), at the far end of the
+top row's west half from the root, and an issue register beside them. The
+earliest are issue and butterfly registers near the root (4.02 to 4.07 ns).
+
+Two parts of the spread are taken on purpose. Each SRAM clock pin is hung on
+the leaf of its own capture registers, so that the macro and the registers
+that take its read data are clocked together rather than at the tree's mean.
+Port registers that the tree clocks more than 0.46 ns after the mean of
+their clock are moved to a nearby leaf in the repair on extracted routes,
+because the port budgets count from that mean. The rest is what the tree
+builder leaves between the near and far ends of the die. It is not reduced
+further, because timing is judged on the propagated clocks at every corner:
+hold is repaired against the actual arrivals, and the setup misses of the
+routed runs lie on paths inside the butterfly, whose registers are clocked
+within 0.6 ns of one another.

@@ -312,8 +312,14 @@ Resets
      - as for a core reset, then waits for a configuration
      - as for an hclk reset; the reset values are sent once both are released
 
-The minimum low time of each reset is 4 cycles of its own clock. An AHB
-transfer may start in the first cycle after ``hresetn`` is released. After a
+The minimum low time of each reset is 4 cycles of its own clock. Either
+reset may be asserted at any time. ``hresetn`` must be released
+synchronously to ``hclk``, as AHB-Lite requires, and arrive within the AHB
+budget of 8 ns after the rising edge. The address-phase flag and the hclk
+reset synchronizer are released by the port itself, so their recovery and
+removal are timed against ``hclk``. ``core_rst_n`` may be released at any
+time. An AHB transfer may start in the first cycle after ``hresetn`` is
+released. After a
 core reset the core accepts stream beats once it holds a configuration, and
 it sends ``m_eq`` beats only after a whole window has been received behind a
 block boundary and the live slot's taps.

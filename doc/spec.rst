@@ -229,6 +229,17 @@ without starting. In both revisions a kept pass ends at most 1,393 cycles
 after its reference cycle, so the engine is free by ``S + 4110`` and the next
 first pass starts on time.
 
+Engine width and size
+~~~~~~~~~~~~~~~~~~~~~
+
+The delivered engine width is ``FFT_POINTS_PER_CYCLE = 4``. The first plan
+estimated about 38,000 cells, but the 31 multipliers of the butterfly and
+the bin unit take about 1,000 cells each. Synthesis gave 98,342 cells at
+width 4 and 91,965 at width 2 with the same script, and 98,309 at width 4
+once every flop was kept. Width 2 cannot hold the block period or either
+latency target, so width 4 is kept and the planned size is corrected to
+about 98,000 cells. The design is neither padded nor cut to reach a count.
+
 Engine width 2
 ~~~~~~~~~~~~~~
 

@@ -122,9 +122,34 @@ proc clock_sinks {clock} {
   }
   return [lsort -unique $sinks]
 }
+# Name the clock gate above a sink, or the clock port where none is.
+proc clock_source {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return port
+}
+
 set problems {}
 foreach clock {core_clk hclk} {
   set arrivals {}
+  set named {}
+  set by_source [dict create]
   foreach pin [clock_sinks $clock] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
@@ -132,6 +157,20 @@ foreach clock {core_clk hclk} {
       continue
     }
     lappend arrivals $arrival
+    lappend named [list $arrival [get_full_name $pin]]
+    dict lappend by_source [clock_source $pin] $arrival
+  }
+  set named [lsort -real -index 0 $named]
+  foreach {label entries} [list earliest [lrange $named 0 4] latest [lrange $named end-4 end]] {
+    foreach entry $entries {
+      puts [format "check_layout: %s at %s, %s: %.3f ns at %s" $clock $corner $label {*}$entry]
+    }
+  }
+  dict for {source times} $by_source {
+    set times [lsort -real $times]
+    puts [format "check_layout: %s at %s from %s: %d clock pins, insertion delay %.3f to %.3f ns (mean %.3f)" \
+      $clock $corner $source [llength $times] [lindex $times 0] [lindex $times end] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
   }
   if {![llength $arrivals]} {
     lappend problems "$clock: no clock pins found"

@@ -41,7 +41,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs.taken"]
 modes = ["func"]
-reason = "the AHB address-phase flag is released by hresetn itself so that a transfer in the first cycle after the release is kept; the master drives IDLE until then, so the flag's input equals its reset value when it is released"
+reason = "the AHB address-phase flag is released by hresetn itself so that a transfer in the first cycle after the release is kept; hresetn is released synchronously to hclk, as AHB-Lite requires, and the SDC gives it the AHB input delay, so the flag's recovery and removal are timed against hclk; the master drives IDLE until then, so the flag's input equals its reset value when it is released"
 
 [[crossing]]
 scheme = "reset"
