@@ -56,19 +56,23 @@ module wr_fft_butterfly #(
     return value[15:0];
   endfunction
 
-  // Radix-4 digits of a 17-bit two's complement multiplier
-  function automatic booth_code_t booth_encode(input logic [16:0] multiplier);
+  // Radix-4 digits of a 17-bit two's complement multiplier, or of its negation
+  function automatic booth_code_t booth_encode(input logic [16:0] multiplier, input logic negate);
     logic [18:0] bits;
     booth_code_t code;
 
     bits = {multiplier[16], multiplier, 1'b0};
     for (int digit = 0; digit < 9; digit++) begin
       logic [2:0] group;
+      logic       below_zero;
+      logic       above_zero;
 
       group = bits[2*digit +: 3];
+      below_zero = group[2] & ~(group[1] & group[0]);
+      above_zero = ~group[2] & (group[1] | group[0]);
       code[digit].one = group[1] ^ group[0];
       code[digit].two = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
-      code[digit].negative = group[2] & ~(group[1] & group[0]);
+      code[digit].negative = negate ? above_zero : below_zero;
     end
     return code;
   endfunction
@@ -85,8 +89,9 @@ module wr_fft_butterfly #(
     return reduced;
   endfunction
 
-  // Booth rows of a product modulo 2^34, reduced to carry-save form
-  function automatic partial_t booth_product(input logic signed [16:0] multiplicand, input booth_code_t code);
+  // Booth rows of a product plus a constant modulo 2^34, reduced to carry-save form
+  function automatic partial_t booth_product(input logic signed [16:0] multiplicand, input booth_code_t code,
+                                             input logic [15:0] offset);
     logic [33:0] rows [10];
     logic [33:0] single;
     logic [33:0] double;
@@ -108,7 +113,7 @@ module wr_fft_butterfly #(
     for (int digit = 1; digit < 9; digit++) begin
       rows[digit][2*digit-2] = code[digit-1].negative;
     end
-    rows[9] = 34'(code[8].negative) << 16;
+    rows[9] = (34'(code[8].negative) << 16) | 34'(offset);
 
     for (int group = 0; group < 3; group++) begin
       level1[group] = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
@@ -341,68 +346,79 @@ module wr_fft_butterfly #(
       .cosine_minus_sine (cosine_minus_sine)
     );
 
-    // Operands for x times W[angle mod 64], turned per quadrant later
+    // Operands of the turned point times W[angle mod 64]
+    // The point is turned by (-j)^quadrant here, and the signs of its turned
+    // parts go into the Booth digits, so that the product sums need neither a
+    // quadrant select nor an inversion.
     logic [14:0]        cosine_1;
     logic [14:0]        plus_1;
     logic signed [15:0] minus_1;
     logic signed [16:0] sum_1;
     logic signed [15:0] real_1;
     logic signed [15:0] imag_1;
-    logic [1:0]         quadrant_1;
+    logic               negative_sum_1;
+    logic               negative_real_1;
+    logic               negative_imag_1;
+    logic               odd_quadrant;
+    logic signed [16:0] point_sum;
+    logic signed [16:0] point_difference;
 
+    assign odd_quadrant = slot_angle[slot][6];
+    assign point_sum = 17'($signed(slot_point[slot][15:0])) + 17'($signed(slot_point[slot][31:16]));
+    assign point_difference = 17'($signed(slot_point[slot][15:0])) - 17'($signed(slot_point[slot][31:16]));
+
+    // Pick the sum with gates, not with a multiplexer. Synthesis merges two
+    // adders behind a multiplexer into one, which puts the late quadrant
+    // bit in front of the carry chain.
     always_ff @(posedge gated_clk) begin
       cosine_1 <= cosine;
       plus_1 <= cosine_plus_sine;
       minus_1 <= cosine_minus_sine;
-      sum_1 <= 17'($signed(slot_point[slot][15:0])) + 17'($signed(slot_point[slot][31:16]));
-      real_1 <= slot_point[slot][15:0];
-      imag_1 <= slot_point[slot][31:16];
-      quadrant_1 <= slot_angle[slot][7:6];
+      sum_1 <= (point_difference & {17{odd_quadrant}}) | (point_sum & {17{!odd_quadrant}});
+      if (odd_quadrant) begin
+        real_1 <= slot_point[slot][31:16];
+        imag_1 <= slot_point[slot][15:0];
+      end else begin
+        real_1 <= slot_point[slot][15:0];
+        imag_1 <= slot_point[slot][31:16];
+      end
+      negative_sum_1 <= slot_angle[slot][7] ^ odd_quadrant;
+      negative_real_1 <= slot_angle[slot][7];
+      negative_imag_1 <= slot_angle[slot][7] ^ odd_quadrant;
     end
 
     // Products in carry-save form
-    partial_t   p1_2;
-    partial_t   p2_2;
-    partial_t   p3_2;
-    logic [1:0] quadrant_2;
+    // p1 carries the rounding constant for both parts, and p2 and p3 are kept
+    // negated. The Booth digits negate them exactly, so the constant is 8192
+    // where inverted products needed 8192 + 2.
+    partial_t p1_2;
+    partial_t p2_2;
+    partial_t p3_2;
 
     always_ff @(posedge gated_clk) begin
-      p1_2 <= booth_product(sum_1, booth_encode({2'b00, cosine_1}));
-      p2_2 <= booth_product(17'(real_1), booth_encode({2'b00, plus_1}));
-      p3_2 <= booth_product(17'(imag_1), booth_encode(17'(minus_1)));
-      quadrant_2 <= quadrant_1;
+      p1_2 <= booth_product(sum_1, booth_encode({2'b00, cosine_1}, negative_sum_1), 16'd8192);
+      p2_2 <= booth_product(17'(real_1), booth_encode({2'b00, plus_1}, !negative_real_1), 16'd0);
+      p3_2 <= booth_product(17'(imag_1), booth_encode(17'(minus_1), !negative_imag_1), 16'd0);
     end
 
-    // Product sums with rounding, turned per quadrant. A negated part is formed
-    // as round(-z, 14), which equals the negation of z rounded with 8191.
-    // Exactly one product of each sum is inverted, so the constant is 8192 + 2.
-    logic               negate_real;
-    logic               negate_imag;
+    // Product sums
+    // Each part is round(v, 14) of the exact turned part v. For a negated part
+    // v = -z this equals the negation of z rounded with 8191.
     partial_t           real_reduced;
     partial_t           imag_reduced;
     logic [18:0]        product_real;
     logic [18:0]        product_imag;
     logic signed [18:0] turned_real;
     logic signed [18:0] turned_imag;
-    logic               swap_3;
-
-    assign negate_real = quadrant_2[0] ^ quadrant_2[1];
-    assign negate_imag = quadrant_2[1];
 
     always_comb begin
       partial_t real_first;
-      partial_t real_second;
       partial_t imag_first;
-      partial_t imag_second;
 
-      real_first = compress(p1_2.sum ^ {34{negate_real}}, p1_2.carry ^ {34{negate_real}},
-                            p3_2.sum ^ {34{!negate_real}});
-      real_second = compress(real_first.sum, real_first.carry, p3_2.carry ^ {34{!negate_real}});
-      real_reduced = compress(real_second.sum, real_second.carry, 34'd8194);
-      imag_first = compress(p1_2.sum ^ {34{negate_imag}}, p1_2.carry ^ {34{negate_imag}},
-                            p2_2.sum ^ {34{!negate_imag}});
-      imag_second = compress(imag_first.sum, imag_first.carry, p2_2.carry ^ {34{!negate_imag}});
-      imag_reduced = compress(imag_second.sum, imag_second.carry, 34'd8194);
+      real_first = compress(p1_2.sum, p1_2.carry, p3_2.sum);
+      real_reduced = compress(real_first.sum, real_first.carry, p3_2.carry);
+      imag_first = compress(p1_2.sum, p1_2.carry, p2_2.sum);
+      imag_reduced = compress(imag_first.sum, imag_first.carry, p2_2.carry);
       product_real = 19'((real_reduced.sum + real_reduced.carry) >> 14);
       product_imag = 19'((imag_reduced.sum + imag_reduced.carry) >> 14);
     end
@@ -410,17 +426,10 @@ module wr_fft_butterfly #(
     always_ff @(posedge gated_clk) begin
       turned_real <= product_real;
       turned_imag <= product_imag;
-      swap_3 <= quadrant_2[0];
     end
 
     // Saturation
-    always_comb begin
-      if (swap_3) begin
-        slot_result[slot] = {saturate(20'(turned_real)), saturate(20'(turned_imag))};
-      end else begin
-        slot_result[slot] = {saturate(20'(turned_imag)), saturate(20'(turned_real))};
-      end
-    end
+    assign slot_result[slot] = {saturate(20'(turned_imag)), saturate(20'(turned_real))};
   end
 
   // Twiddle unit output
