@@ -87,12 +87,16 @@ The RTL is frozen as it stands at commit fe1f487, for the delivered width of
 4 points per cycle. That commit added the width-2 suspend and resume schedule,
 written so that the width-4 netlist is byte for byte the one of the RTL
 before it (`tests/width2/check_width4.sh`). After the freeze an RTL change
-needs a reason from a report, a review item or a failing test. The
-butterfly's twiddle-product path, about 30 gates deep, is the setup miss of
-both routed runs, and is the candidate for such a change. Synthesis changed
-after the first pass so that the netlist keeps the RTL's registers
-(`runs/rtl-check.rst`), which is why run N2 started again from the RTL.
-Revision B stays a patch in `eco/`.
+needs a reason from a report, a review item or a failing test. One such
+change has been made. Commit 90bccc0 restructures the butterfly's twiddle
+product, the setup miss of both routed runs (N2: -1.120 ns extracted, before
+repair), so that the point is turned before the products and the last cycle
+holds neither the quadrant select nor the inversion. Cycle counts and results
+are unchanged. The reason and the synthesized figures are in the run record
+*Butterfly twiddle product restructured*, and no layout has been made from
+that commit yet. Synthesis changed after the first pass so that the netlist
+keeps the RTL's registers (`runs/rtl-check.rst`), which is why run N2
+started again from the RTL. Revision B stays a patch in `eco/`.
 
 ## Open items
 
