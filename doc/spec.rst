@@ -792,6 +792,21 @@ VSS are fed at the west and east ends of the met5 straps, where the chip's grid
 continues, and the SRAMs' ``vccd1`` and ``vssd1`` join them. The static drop
 must stay within 3% of the supply per rail with every macro taken at 4 mW.
 
+Timing before the detailed route rests on wire estimates calibrated on the
+extraction of run N2 (flow of e22d21f). The global routes are estimated per
+layer, with the resistance of a minimum-width wire from the kit's extraction
+rules (1.665 ohm/um on met1 and met2 and 0.232 ohm/um on met3 and met4 at
+ss, 0.937 and 0.127 ohm/um at ff) and the capacitance extracted per layer
+(0.157 to 0.210 fF/um at ss, 0.129 to 0.176 fF/um at ff). The placement
+estimate knows only Steiner length, so it takes N2's extracted totals over
+the nets longer than 100 um per Steiner um, which are 1.69 ohm/um and
+0.213 fF/um at ss and 1.18 ohm/um and 0.175 fF/um at ff. It cannot see a
+route around a macro, which on N2 was up to 3.8 times the Steiner length, so
+paths that cross a macro are judged on the global routes. Before routing,
+every wire over 440 um is buffered, because on that length a 1x scan flop
+driving an SRAM pin and two antenna diodes reaches the 1.5 ns transition
+limit at ss.
+
 The outline was sized at RTL freeze from the first full layout on a 3,795 by
 1,725 um die, whose standard cells (822,434 um2 after routing), taps
 (63,007 um2) and macros (2,467,020 um2) filled 52.2% of the core. This die

@@ -42,13 +42,24 @@ proc read_constraints {sdc} {
   stage_message "read $sdc"
 }
 
-# Estimate wire parasitics on the signal layers.
+# Estimate wire parasitics at each corner.
 proc set_wire_estimates {} {
-  global top_signal_layer
-  set ::env(MIN_ROUTING_LAYER) met1
-  set ::env(MAX_ROUTING_LAYER) $top_signal_layer
-  set ::env(MIN_CLK_ROUTING_LAYER) met3
-  source $::platform_dir/setRC.tcl
+  global layer_rc via_resistance wire_rc
+  dict for {corner layers} $layer_rc {
+    dict for {layer values} $layers {
+      lassign $values resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    dict for {via resistance} $via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+  }
+  dict for {corner kinds} $wire_rc {
+    dict for {kind values} $kinds {
+      lassign $values resistance capacitance
+      set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance $capacitance
+    }
+  }
 }
 
 # Stop on any supply pin that is not on VDD or VSS.

@@ -20,9 +20,9 @@ proc report_slack {step} {
 }
 report_slack "before repair"
 
-# repair slew, capacitance and fanout
+# repair slew, capacitance, fanout and long wires
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design
+repair_design -max_wire_length $max_wire_length
 report_slack "after design repair"
 
 # repair setup, then hold at both corners

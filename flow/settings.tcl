@@ -97,6 +97,28 @@ set scan_flops {
   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxtp_1
 }
 
+# wire estimates
+# Resistance (kohm/um) and capacitance (pF/um) at each corner. The layer
+# values serve the global routes' estimate, the wire values the placement
+# estimate, which counts Steiner length only and so takes in the routes'
+# usual mix of layers, vias and detours.
+set layer_rc {
+  slow {met1 {1.665e-3 1.59e-4} met2 {1.665e-3 1.57e-4} met3 {2.32e-4 2.10e-4} met4 {2.32e-4 2.05e-4}}
+  fast {met1 {0.937e-3 1.40e-4} met2 {0.937e-3 1.29e-4} met3 {1.27e-4 1.76e-4} met4 {1.27e-4 1.71e-4}}
+}
+set via_resistance {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
+set wire_rc {
+  slow {signal {1.69e-3 2.13e-4} clock {1.36e-3 2.14e-4}}
+  fast {signal {1.18e-3 1.75e-4} clock {1.01e-3 1.77e-4}}
+}
+
+# repair
+# Longest wire that repair_design leaves unbuffered, in um. A 1x scan flop,
+# the weakest driver of the SRAM buses, reaches the 1.5 ns transition limit
+# at the slow corner on 103 fF. Less the SRAM pin (6.9 fF) and two antenna
+# diodes, that is 440 um of wire at 0.213 fF/um.
+set max_wire_length 440
+
 # timing
 set func_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 set shift_sdc $::env(PROJECT_DIR)/constraints/shift.sdc

@@ -154,6 +154,7 @@ Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
 - ``rtl-check.rst``: register names and kept flops for the RTL-to-layout check (before N2)
+- ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
 - ``second-outline.rst``: runs N1 and N2 on the outline of 4,035 by 1,834 um, and the repair on extracted routes tried on B4
 - ``next-outline.rst``: run P2, the outline of 4,035 by 1,834 um through global route
 - ``first-pass.rst``: run B4, the first full pass to GDS and sign-off, every class of violation, and the outline for 46%
