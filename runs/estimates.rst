@@ -409,7 +409,7 @@ Stage runs
 
 Runs E1 and E2 took N2's ``cts.odb`` through ``flow/repair_timing.tcl`` and
 ``flow/global_route.tcl`` with 4 threads, E1 with the calibrated estimates
-alone and E2 with the 440 um limit too. The repair after the
+alone and E2 with the 440 um limit too (flow of 156a854). The repair after the
 tree took 3.5 minutes in E2 and the global-route stage 13 minutes, with no
 overflow. E2's long-wire repair inserted 1,781 buffers in 1,562 nets after
 the tree and 759 in 472 nets on the global routes, and its utilization after
