@@ -11,6 +11,7 @@ module wr_bin_unit_tb;
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
   logic        clock_enable;
+  logic        scan_en = 1'b0;
   logic        valid_in = 1'b0;
   logic        cancel = 1'b0;
   logic [15:0] noise = '0;
@@ -28,7 +29,7 @@ module wr_bin_unit_tb;
     .clk          (clk),
     .reset_n      (reset_n),
     .clock_enable (clock_enable),
-    .scan_en      (1'b0),
+    .scan_en      (scan_en),
     .valid_in     (valid_in),
     .cancel       (cancel),
     .noise        (noise),
@@ -67,7 +68,7 @@ module wr_bin_unit_tb;
     end
   end
 
-  assign clock_enable = valid_in || (idle < LATENCY);
+  assign clock_enable = !scan_en && (valid_in || (idle < LATENCY));
 
   // Stimulus
   initial begin
@@ -114,6 +115,27 @@ module wr_bin_unit_tb;
       $display("FAIL: %0d of %0d vectors came out", checked, count);
       errors++;
     end
+
+    // Shift with scan_en high and the unit idle. The gate's test enable must
+    // clock the pipeline in every cycle, so the positions come out 13 cycles
+    // later although no bin is valid.
+    scan_en = 1'b1;
+    for (int step = 0; step < 3 * LATENCY; step++) begin
+      logic [7:0] shifted;
+      shifted = 8'(7 * (step - LATENCY) + 3);
+      position_in = 8'(7 * step + 3);
+      if (step >= LATENCY && position_out != shifted) begin
+        $display("scan shift step %0d: position %0d, expected %0d", step, position_out, shifted);
+        errors++;
+      end
+      if (valid_out) begin
+        $display("scan shift step %0d: valid_out high", step);
+        errors++;
+      end
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    $display("scan shift: %0d positions checked", 2 * LATENCY);
     if (errors == 0) begin
       $display("PASS: bin unit, %0d vectors, 0 mismatches", checked);
       $finish;
