@@ -120,6 +120,7 @@ routed-picture: $(STAGE_DIR)/final.odb
 test: check-floorplan
 	$(PYTHON) tests/model/run_model_tests.py
 	for script in tests/unit/run_*.sh tests/unit/seq_run.sh; do sh $$script || exit 1; done
+	sh tests/formal/run.sh
 	sh tests/run_bench.sh
 	sh tests/eco/run_revb.sh
 	sh tests/width2/run.sh
