@@ -465,34 +465,136 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. On the RTL of commit 342ebe0 the runs catch 27 of the first 30 and 17
-of the other 20 (one of each is proved equivalent and replaced), against
-floors of 85% and 70%. The width-2 merge moved the draw, so two of its six
-survivors are new and not yet analysed. They are listed as misses: each needs
-a run that catches it or a reason that no input sequence reaches it.
+logic, and only the twelve top-level runs count for it. In the run at commit
+71c1759 (``signoff run ... --only lock,design,bench,mutants``) they catch 27
+of the first 30 (90%) and 17 of the other 20 (85%), against floors of 85% and
+70%, and one of each is proved equivalent and replaced. A run at ba5d48a gave
+the same figures, because the new tests and proofs are below the top level.
+
+Six mutants survive the top-level runs, and none of them shows at the ports
+with the stimulus that the top-level bench applies. Five are now covered below
+the top level, by a unit testbench or a proof, and one is still a miss. The
+mutant numbers are those of the draw at 71c1759. A change elsewhere can move
+the draw, so every test and proof targets the behaviour and names no mutant.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 52
+   :widths: 8 34 58
 
    * - Mutant
      - Change
-     - Why no run catches it
+     - Covered by
    * - 12
      - ``test_enable`` of the bin unit's clock gate inverted
-     - In function mode the bin unit's clock then never stops. The gate stops only a pipeline that holds no valid data, and the valid flags run on the free clock, so only the power changes.
+     - Bin unit testbench (``tests/unit/run_arith.sh``). With ``scan_en`` high
+       and the unit idle every position must come out 13 cycles later,
+       because the gate takes ``scan_en`` on its test enable (specification,
+       section Scan). The mutant stops the pipeline there (26 errors).
    * - 17
      - ``read1_pending`` of ``u_fft_bank1`` stuck at 1
-     - The wrapper loads port-1 data in every cycle. Every reader takes the data in the cycle after its read, before the next load.
+     - Not covered (miss), see below.
    * - 26
-     - ``start_first_pass`` stuck at 1 as a condition in the logic of ``u_sequencer.first_timer_block``
-     - Not yet analysed (miss).
+     - ``start_first_pass`` stuck at 1 in the logic of ``u_sequencer.first_timer_block``
+     - Sequencer testbench ``seq_early_tb`` (``tests/unit/seq_run.sh``). A
+       window is taken at ``S + 1063``, while the first pass waits for its
+       timer, and is dropped. The waiting pass must keep its own block index.
+       The mutant sends it tagged with the dropped block.
    * - 102
      - ``running_taps`` in ``wr_sequencer`` never reset
-     - Not yet analysed (miss).
+     - Proofs ``sequencer_running_taps`` and ``issue_jobs``
+       (``tests/formal/run.sh``)
    * - 103
      - ``window_open`` in ``wr_chip_in`` never reset
-     - It is read only together with ``framed``, which the reset clears, and it is written again at the block boundary that sets ``framed``. The ``reset_core`` run resets the core in mid-window.
+     - Proof ``chip_in_window_open``
    * - 109
      - case item ``HEAD`` of the soft mapper's ``beat`` logic stuck at 1
-     - ``beat`` is then also cleared in ``DISCARD``. It is read only in ``FILL``, and ``HEAD`` clears it before every ``FILL``.
+     - Proof ``soft_mapper_beat_discard``
+
+The top-level runs cannot reach 12 and 26. ``scan_en`` drives only the test
+enables of the clock gates, so it changes no output of the RTL, and a window
+can complete while the previous first pass waits only if the live source sends
+a block's chips in about 1,000 cycles, faster than the chip rate that the
+bench keeps to.
+
+Running the proofs
+~~~~~~~~~~~~~~~~~~
+
+``tests/formal/run.sh`` writes changed copies of the RTL modules into
+``build/formal/``, builds each proof with Yosys (``read_slang``) as an
+AIGER model and solves it with ABC's ``dprove``. A proof compares a module
+with its changed copy at every output, from a start of zeros, with every
+input free and resets included. A check proves that a ``bad`` output never
+rises. Each proof is paired with a close variant that must fail, so a proof
+that passes for the wrong reason fails the script. ``make test`` runs it, and
+the nine runs take under a minute. A run that ABC leaves undecided after
+300 seconds (``ABC_SECONDS``) fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Run
+     - What it compares
+     - Expected
+   * - ``chip_in_window_open``
+     - ``wr_chip_in`` with ``window_open`` not reset
+     - equal
+   * - ``chip_in_open_unframed``
+     - ``wr_chip_in`` with a window opened by the first boundary after a reset
+     - differs
+   * - ``soft_mapper_beat_discard``
+     - ``wr_soft_mapper`` with ``beat`` also cleared in ``DISCARD``
+     - equal
+   * - ``soft_mapper_beat_head``
+     - ``wr_soft_mapper`` with ``beat`` cleared in ``DISCARD`` and not in ``HEAD``
+     - differs
+   * - ``issue_jobs``
+     - ``wr_fft_issue`` takes a job only when requested and idle, and ends only a job taken since the reset
+     - holds
+   * - ``issue_accept_busy``
+     - the same check with a job taken while the engine is busy
+     - fails
+   * - ``sequencer_running_taps``
+     - ``wr_sequencer`` with ``running_taps`` not reset, behind an engine that keeps the ``issue_jobs`` rule
+     - equal
+   * - ``sequencer_running_any``
+     - the same with ``running_taps`` set by every job
+     - differs
+   * - ``sequencer_running_taps_free``
+     - ``wr_sequencer`` with ``running_taps`` not reset and a free ``job_done``
+     - differs
+
+The sequencer and the engine share ``core_clk`` and ``core_reset_n``, and
+the sequencer's other inputs from the engine are left free, which only widens
+the proof. The two proofs together therefore show that the reset of
+``running_taps`` changes no output of the core. The last run shows that the
+engine rule is what masks the change. The engine rule is stated once
+as a tracker of the running job, in ``tests/formal/sequencer_env.sv`` as the
+sequencer's environment and in ``tests/formal/issue_jobs.sv`` as the check.
+
+Two modelling steps need care. A clock gate is modelled as an enable of the
+registers that it clocks, which is exact for a latch-based gate because its
+latch holds the enable from the low phase of the clock. The soft mapper and
+sequencer wrappers also compare an internal signal where the logic reads it
+(``beat`` in ``FILL``, ``running_taps`` while a job runs). An extra compared
+output can only make a proof harder to pass, and it lets ABC's induction
+close in seconds instead of timing out.
+
+Mutant 17
+~~~~~~~~~
+
+With ``read1_pending`` stuck at 1, the wrapper of FFT bank 1 loads its port-1
+data in every cycle, and the kit's model drives unknown data on ``dout1``
+from every rising edge until a read's data arrives after the falling edge. The wrapper's register then holds a
+read's data for one cycle instead of until the next read. Every reader uses
+the data only in that cycle, two cycles after its read was issued (the
+butterfly, the bin unit and the bank copy), so no output should change. The
+butterfly and the bin unit take other data in other cycles, but only as
+invalid entries of their pipelines.
+
+A proof of this needs the engine with both arithmetic pipelines. A proof of
+the same kind for the bin unit alone (its clock gate held open, compared with
+the gated unit where ``valid_out`` is high) was left undecided by ABC after
+500 seconds, because it compares two copies of every multiplier, and it is
+not in the script. The miss stays listed until the butterfly and the bin unit
+are shown to pass on only the data that they take with a valid input.

@@ -73,8 +73,7 @@ SCRIPT
 }
 
 # check NAME TOP FILES EXPECTED
-# Proves that the output bad of TOP never rises. EXPECTED is equal (never
-# rises) or differs.
+# Proves that the output bad of TOP never rises. EXPECTED is holds or fails.
 check() {
   echo "== $1: bad of $2 never rises, expected $4"
   cat > $build/$1.ys <<SCRIPT
@@ -85,6 +84,10 @@ opt_clean
 hierarchy -top $2
 SCRIPT
   solve $1
+  case $result in
+    equal) result=holds ;;
+    differs) result=fails ;;
+  esac
   verdict $1 $4
 }
 
@@ -110,9 +113,9 @@ prove soft_mapper_beat_head wr_soft_mapper_env "$mapper $(variant soft_mapper_be
 
 # engine: a job ends only after the engine has taken it since the reset
 check issue_jobs wr_fft_issue_jobs "rtl/wr_fft_operation.sv rtl/wr_fft_address.sv rtl/wr_fft_issue.sv
-  $(wrap tests/formal/issue_jobs.sv wr_fft_issue)" equal
+  $(wrap tests/formal/issue_jobs.sv wr_fft_issue)" holds
 check issue_accept_busy wr_fft_issue_jobs_variant "rtl/wr_fft_operation.sv rtl/wr_fft_address.sv
-  $(variant issue_accept_busy) $(wrap tests/formal/issue_jobs.sv wr_fft_issue _variant)" differs
+  $(variant issue_accept_busy) $(wrap tests/formal/issue_jobs.sv wr_fft_issue _variant)" fails
 
 # sequencer: running_taps needs no reset with such an engine, and needs one without it
 sequencer="rtl/wr_sequencer.sv $(wrap tests/formal/sequencer_env.sv wr_sequencer)
