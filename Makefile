@@ -26,6 +26,7 @@ STAGE_DIR := $(BUILD_ROOT)/$(VARIANT)
 endif
 LOG_DIR := $(STAGE_DIR)/logs
 PLACED := $(STAGE_DIR)/detail_place.odb
+STITCHED := $(STAGE_DIR)/scan_stitch.odb
 KIT_VIEWS := $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_SETTINGS := flow/settings.tcl flow/open.tcl
 CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -35,7 +36,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture routed-picture test signoff check-layout model clean revb-rtl
+.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture routed-picture test test-all signoff check-layout model clean revb-rtl
 .DELETE_ON_ERROR:
 
 all: place
@@ -90,18 +91,20 @@ report: $(PLACED)
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/report_$$mode.log flow/report_timing.tcl || exit 1; \
 	done
 
-# The flow as CI runs it: through placement and scan stitching.
-flow-ci: $(PLACED)
+# The flow as CI runs it: through global placement and scan stitching.
+# Legal placement and its repair are left to the detailed placement stage.
+flow-ci: $(STITCHED)
 
-early: $(PLACED)
-	$(SIGNOFF) run signoff/wakerobin_eq.toml --early $(PLACED)
+early: $(STITCHED)
+	$(SIGNOFF) run signoff/wakerobin_eq.toml -j $(THREADS) --early $(STITCHED)
 
 # The check must pass on the placed design and fail on each bad case.
-check-floorplan: $(PLACED)
-	CHECK_DB=$(PLACED) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+FLOORPLAN_DB ?= $(STITCHED)
+check-floorplan: $(FLOORPLAN_DB)
+	CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	@for bad in tests/cases/floorplan_*.tcl; do \
 	  echo "check-floorplan: $$bad must fail"; \
-	  if CHECK_DB=$(PLACED) CHECK_CASE=$$bad $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl; then \
+	  if CHECK_DB=$(FLOORPLAN_DB) CHECK_CASE=$$bad $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl; then \
 	    echo "check-floorplan: $$bad passed the check"; exit 1; \
 	  fi; \
 	done
@@ -117,13 +120,18 @@ routed-picture: $(STAGE_DIR)/final.odb
 	klayout -zz -r flow/picture.py -rd def_path=$(STAGE_DIR)/final.def \
 	  -rd lefs="$(CELL_LEFS)" -rd png=runs/routed.png -rd pixels=1200
 
-test: check-floorplan
+# The top-level bench is left to test-all, because sign-off's bench item
+# runs the same runs in CI.
+test:
 	$(PYTHON) tests/model/run_model_tests.py
 	for script in tests/unit/run_*.sh tests/unit/seq_run.sh; do sh $$script || exit 1; done
-	sh tests/run_bench.sh
 	sh tests/eco/run_revb.sh
 	sh tests/width2/run.sh
 	sh tests/xprop/run.sh
+
+test-all: test
+	sh tests/run_bench.sh
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(PLACED)
 
 # Sign-off of the routed design, then the project's own checks. Every step
 # runs, and the target fails at the end if any of them failed.

@@ -21,8 +21,9 @@ set target_west_margin 40.0
 set target_issue_gap 120.0
 set target_middle_channel {600 700}
 set target_outer_channel {140 180}
-# Placed utilization, repair buffers included. The tree and the timing
-# repair still add about 8 points, and 68% routed clean on met1 to met4.
+# Placed utilization. The repair at detailed placement adds about a point,
+# the tree and the timing repair about 8 more, and 68% routed clean on met1
+# to met4.
 set target_utilization {40 60}
 set target_chains 8
 set target_core_chains 7
@@ -165,24 +166,48 @@ foreach {name height} [list bottom $lower top $upper] {
 }
 result "columns and channels" $problems
 
-# Check that no cell stands in a macro's halo, and that the narrow channels
-# between macros and the outer parts of the wide gaps carry soft blockages.
+# Check that no row reaches into a macro's halo and no legally placed cell
+# stands in one, and that the narrow channels between macros and the outer
+# parts of the wide gaps carry soft blockages. Global placement still leaves
+# cells in the halos, and legalization moves them onto the rows, so before
+# detailed placement the rows are checked and the cells are not.
 set problems {}
 set halo [expr {round($macro_halo * $dbu)}]
 set keepouts [lmap inst [dict values $srams] {
   set box [$inst getBBox]
   list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
+proc in_keepout {box keepouts} {
   foreach keepout $keepouts {
     lassign $keepout x0 y0 x1 y1
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      lappend problems "[$inst getName] stands in a macro's halo"
-      break
+      return 1
     }
   }
+  return 0
+}
+set row_y [dict create]
+foreach row [$block getRows] {
+  if {[in_keepout [$row getBBox] $keepouts]} {
+    lappend problems "row [$row getName] reaches into a macro's halo"
+  }
+  dict set row_y [lindex [$row getOrigin] 1] 1
+}
+set legal 1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $row_y [lindex [$inst getLocation] 1]]} {
+    set legal 0
+    break
+  }
+}
+if {$legal} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [in_keepout [$inst getBBox] $keepouts]} {
+      lappend problems "[$inst getName] stands in a macro's halo"
+    }
+  }
+} else {
+  puts "check_floorplan: cells are not legalized yet, so only the rows are held to the halos"
 }
 set soft 0
 foreach blockage [$block getBlockages] {

@@ -17,7 +17,7 @@ done
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 echo "building testbench in $build"
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j ${THREADS:-4} \
     --top-module wakerobin_eq_tb -Mdir $build/obj -o wakerobin_eq_tb \
     -DFUNCTIONAL -DUNIT_DELAY=#0 \
     $rtl tb/wakerobin_eq_tb.sv $build/models/*.v \

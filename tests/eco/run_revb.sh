@@ -26,7 +26,7 @@ done
 build_bench() {
   rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open("design.json"))["files"]))' "$1")
   echo "revb: building the testbench against $1 in $2"
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j ${THREADS:-4} \
       --top-module wakerobin_eq_tb -Mdir $2 -o wakerobin_eq_tb \
       -DFUNCTIONAL -DUNIT_DELAY=#0 \
       $rtl tb/wakerobin_eq_tb.sv $build/models/*.v \
@@ -41,7 +41,7 @@ build_bench() {
 # Build the sequencer testbench against one sequencer
 build_sequencer() {
   echo "revb: building the sequencer testbench against $1 in $2"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  if ! verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module seq_revb_tb -Mdir $2 \
       $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/wr_sram_512x32.sv $1 rtl/wr_eq_out.sv \
       tests/eco/seq_revb_tb.sv > $2.log 2>&1; then

@@ -42,7 +42,7 @@ run_bench() {
   options=$4
   shift 4
   echo "building $name"
-  if ! verilator --binary --timing -j 4 --top-module "$top" $options \
+  if ! verilator --binary --timing -j ${THREADS:-4} --top-module "$top" $options \
       -Mdir "$work/obj_$name" -o "$top" "$@" > "$work/build_$name.log" 2>&1; then
     tail -20 "$work/build_$name.log"
     record 1 "$name build"

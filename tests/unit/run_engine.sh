@@ -25,7 +25,7 @@ python3 "$root/tests/unit/engine_golden.py" make --seed "$seed" --work "$work"
 
 for width in 4 2; do
   echo "building engine_tb at width $width"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     --top-module engine_tb -Mdir "$work/obj_$width" -o engine_tb \
     -GFFT_POINTS_PER_CYCLE=$width -GLEAD_IN=$lead_in -GWORK=\"$work\" \
     "$root/tests/unit/engine_tb.sv" "$root/tests/unit/engine_cells.sv" \

@@ -12,7 +12,7 @@ build() {
   name=$1
   bad=$2
   echo "building $name"
-  verilator --binary --timing -j 4 -Wno-fatal \
+  verilator --binary --timing -j ${THREADS:-4} -Wno-fatal \
     --top-module regs_tb -Mdir "$work/$name" -o regs_tb -GBAD_EXPECTATION=$bad \
     "$root/tests/unit/regs_tb.sv" "$root/rtl/wr_regs.sv" "$root/rtl/wr_cdc_handshake.sv" \
     "$root/rtl/wr_sync.sv" "$root/rtl/wr_reset_sync.sv" > "$work/$name.build.log" 2>&1 || {

@@ -74,7 +74,7 @@ run_bench() {
   unit=$2
   shift 2
   work=$build/obj_$(echo "$name" | tr ' ' '_')
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${THREADS:-4} \
       --top-module "streams_${unit}_tb" -Mdir "$work" -o sim \
       "tests/unit/streams_${unit}_tb.sv" "$@" > "$work.build.log" 2>&1; then
     tail -20 "$work.build.log"

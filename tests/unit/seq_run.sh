@@ -11,7 +11,7 @@ mkdir -p "$work"
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$work/sram_quiet.v"
 
 echo "building seq_tb in $work"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module seq_tb -Mdir "$work" \
   "$work/sram_quiet.v" "$root/rtl/wr_sram_512x32.sv" "$root/rtl/wr_sequencer.sv" "$root/rtl/wr_eq_out.sv" \
   "$root/tests/unit/seq_tb.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }

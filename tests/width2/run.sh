@@ -29,7 +29,7 @@ if ! grep -q '^  parameter int FFT_POINTS_PER_CYCLE = 2$' $build/wakerobin_eq.sv
 fi
 rtl="$rtl $build/wakerobin_eq.sv"
 echo "building width-2 testbench in $build"
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j ${THREADS:-2} \
     --top-module wakerobin_eq_tb -GFFT_POINTS_PER_CYCLE=2 -Mdir $build/obj -o wakerobin_eq_tb \
     -DFUNCTIONAL -DUNIT_DELAY=#0 \
     $rtl tb/wakerobin_eq_tb.sv $build/models/*.v \

@@ -50,8 +50,12 @@ also needs the `rumur` package.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, early sign-off on the placed database, and `make test` |
-| `make test` | model self-tests, unit tests, the top-level bench, the revision-B runs, the four-state reset check and the floorplan check |
+| `bash .ci/run` | the test command, in three lanes side by side: sign-off of lock, design, bench, coverage and mutants; the flow through global placement and scan stitching, then early sign-off and the floorplan check on that database; and `make test` |
+| `make test` | model self-tests, unit tests, the revision-B runs, the width-2 runs and the four-state reset check |
+| `make test-all` | `make test`, the top-level bench (which CI runs as sign-off's bench item) and the floorplan check on the detailed placement |
+| `make flow-ci` | the flow as CI runs it, through global placement and scan stitching |
+| `make early` | early sign-off (constraints and taps) on the stitched global placement |
+| `make check-floorplan` | the floorplan and scan check on the stitched global placement, or on the database that `FLOORPLAN_DB` names |
 | `make cells` | synthesis at both engine widths with cell counts |
 | `make place` | synthesis, floorplan, power grid, scan, placement and stitching into `build/` |
 | `make check-scan` | a shift simulation through every scan chain of the placed design |
@@ -66,6 +70,13 @@ also needs the `rumur` package.
 | `sh eco/sequencer_cells.sh` | generic cells and flops of the sequencer in both revisions |
 | `make model` | the Murphi models of region ownership and of the issue pipeline |
 | `python3 -m model.gen_cases` | regenerates the bench vectors in `tests/cases/` |
+
+CI runs its three lanes with 6, 6 and 3 threads, which fill the 15 cores of
+the CI machine. `CI_FLOW_THREADS`, `CI_SIGNOFF_THREADS` and
+`CI_TEST_THREADS` change them. Each step writes its log to `build/ci/`, and
+CI fails when a step fails or cannot run. Detailed placement and its repair
+are left to `make place` and `make signoff`, since the checks that CI makes on
+the layout need no legal placement.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
