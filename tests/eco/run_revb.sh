@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 build=build/revb/bench
 kit=$PDK_ROOT/sky130A/libs.ref
 period_ns=12.121
+jobs=${THREADS:-4}
 status=0
 mkdir -p $build/models
 
@@ -26,7 +27,7 @@ done
 build_bench() {
   rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open("design.json"))["files"]))' "$1")
   echo "revb: building the testbench against $1 in $2"
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $jobs \
       --top-module wakerobin_eq_tb -Mdir $2 -o wakerobin_eq_tb \
       -DFUNCTIONAL -DUNIT_DELAY=#0 \
       $rtl tb/wakerobin_eq_tb.sv $build/models/*.v \
@@ -38,13 +39,14 @@ build_bench() {
   fi
 }
 
-# Build the sequencer testbench against one sequencer
+# Build a sequencer testbench (seq_revb_tb by default) against one sequencer
 build_sequencer() {
-  echo "revb: building the sequencer testbench against $1 in $2"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-      --top-module seq_revb_tb -Mdir $2 \
+  bench=${3:-seq_revb_tb}
+  echo "revb: building $bench against $1 in $2"
+  if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+      --top-module $bench -Mdir $2 \
       $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/wr_sram_512x32.sv $1 rtl/wr_eq_out.sv \
-      tests/eco/seq_revb_tb.sv > $2.log 2>&1; then
+      tests/eco/$bench.sv > $2.log 2>&1; then
     tail -20 $2.log
     echo "revb: build failed, see $2.log"
     exit 1
@@ -79,6 +81,17 @@ else
   status=1
 fi
 
+# Check abandons in the replay pair's first stage and in the cycle after it
+build_sequencer build/revb/rtl/wr_sequencer.sv $build/abandon seq_abandon_tb
+$build/abandon/Vseq_abandon_tb > $build/abandon.run.log 2>&1
+grep '^FAIL' $build/abandon.run.log
+if grep -q '^PASS seq_abandon_tb' $build/abandon.run.log; then
+  echo "PASS seq_abandon_tb"
+else
+  echo "FAIL seq_abandon_tb, see $build/abandon.run.log"
+  status=1
+fi
+
 # Revision-B cases, then revision-A cases whose vectors the revision-B model writes unchanged
 while read -r plusargs; do
   run "$plusargs"
@@ -96,6 +109,32 @@ if grep -q '^PASS seq_revb_tb' $build/sequencer_rev_a.run.log; then
 else
   echo "PASS seq_revb_tb fails on revision A with $(grep -c '^FAIL cycle' $build/sequencer_rev_a.run.log) errors, first: $(grep -m1 '^FAIL cycle' $build/sequencer_rev_a.run.log)"
 fi
+build_sequencer rtl/wr_sequencer.sv $build/abandon_rev_a seq_abandon_tb
+$build/abandon_rev_a/Vseq_abandon_tb > $build/abandon_rev_a.run.log 2>&1
+if grep -q '^PASS seq_abandon_tb' $build/abandon_rev_a.run.log; then
+  echo "FAIL seq_abandon_tb passes on revision A"
+  status=1
+else
+  echo "PASS seq_abandon_tb fails on revision A with $(grep -c '^FAIL cycle' $build/abandon_rev_a.run.log) errors, first: $(grep -m1 '^FAIL cycle' $build/abandon_rev_a.run.log)"
+fi
+
+# A revision-B sequencer that never abandons must fail the abandon testbench
+mutant=$build/wr_sequencer_no_abandon.sv
+sed 's/assign job_abort = drop_now \&\& cancel_running;/assign job_abort = 1'"'"'b0;/' build/revb/rtl/wr_sequencer.sv > $mutant
+if [ "$(diff build/revb/rtl/wr_sequencer.sv $mutant | grep -c '^>')" != 1 ]; then
+  echo "FAIL the no-abandon mutation does not apply"
+  status=1
+else
+  build_sequencer $mutant $build/abandon_mutant seq_abandon_tb
+  $build/abandon_mutant/Vseq_abandon_tb > $build/abandon_mutant.run.log 2>&1
+  if grep -q '^PASS seq_abandon_tb' $build/abandon_mutant.run.log; then
+    echo "FAIL seq_abandon_tb passes on a sequencer that never abandons"
+    status=1
+  else
+    echo "PASS seq_abandon_tb fails on a sequencer that never abandons with $(grep -c '^FAIL cycle' $build/abandon_mutant.run.log) errors, first: $(grep -m1 '^FAIL cycle' $build/abandon_mutant.run.log)"
+  fi
+fi
+
 build_bench rtl $build/obj_rev_a
 log=$build/rev_a_revb_late.log
 $build/obj_rev_a/wakerobin_eq_tb +test=workload +case=revb_late +period_ns=$period_ns > $log 2>&1
@@ -104,6 +143,20 @@ case "$last" in
   "BENCH FAIL"*) echo "PASS revb_late fails on revision A: $last" ;;
   *) echo "FAIL revb_late on revision A ends with: $last"; status=1 ;;
 esac
+
+# Four-state reset check on the revision-B RTL, in its own folder
+echo "revb: four-state reset check on build/revb/rtl"
+revb_files=$(python3 -c 'import json; print(" ".join(json.load(open("eco/design_revb.json"))["files"]))')
+if ! RTL_FILES="$revb_files" BUILD_DIR=build/revb sh tests/xprop/run.sh > $build/xprop.log 2>&1; then
+  cat $build/xprop.log
+  echo "FAIL four-state reset check on revision B"
+  status=1
+elif ! grep -q cancel_running build/revb/xprop/wakerobin_eq_elab.v; then
+  echo "FAIL the four-state reset check did not elaborate revision B"
+  status=1
+else
+  grep '^PASS\|^FAIL\|passed' $build/xprop.log
+fi
 
 if [ $status -eq 0 ]; then
   echo "revb: all checks passed"
