@@ -1181,6 +1181,23 @@ module wakerobin_eq_tb #(
                    (slot + 1) % 15, (slot + 2) % 15, offer));
   endtask
 
+  // Cut the first period's replayed window short. Its pass is dropped while
+  // the cancelled tap transforms that must run before it are still waiting.
+  task automatic cut_first_replay_window();
+    int block;
+    int window;
+    block = block_add(first_window, -lag_blocks);
+    window = find_window(REPLAY, block);
+    if (window < 0) begin
+      fail_now("malformed_first: the case has no replayed window for the first period");
+      return;
+    end
+    cut_replay_window(window, MALFORMED_BEATS);
+    expect_no_cancel(block, 1'b1);
+    adjust_counter(CASE_WINDOW_DISCARDED, 1);
+    note($sformatf("MALFORMED replayed window of block %0d ends after %0d beats", block, MALFORMED_BEATS));
+  endtask
+
   // tti: tap sets offered early, a malformed replayed window while its LLR window is half
   // received, and cancellation off for the period before a cancelled slot change
   task automatic place_tti_events();
@@ -2048,6 +2065,14 @@ module wakerobin_eq_tb #(
     end
     if (test_name == "tti") begin
       place_tti_events();
+    end
+
+    // events that any test can add
+    if ($test$plusargs("cancelled_sets")) begin
+      inject_cancelled_sets();
+    end
+    if ($test$plusargs("malformed_first")) begin
+      cut_first_replay_window();
     end
     if (test_name == "lag40" || test_name == "lag50") begin
       lag_rewrite_block = block_add(first_window, 1);
