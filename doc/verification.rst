@@ -362,27 +362,51 @@ Revision B
 
 ``tests/eco/run_revb.sh`` applies the revision-B patch to a copy of the RTL
 (``make revb-rtl``), builds the same testbench against ``build/revb/rtl`` in
-``build/revb/bench/`` and runs the twelve runs of ``eco/design_revb.json``.
-The first four use the revision-B cases, which ``model/gen_cases.py`` writes
+``build/revb/bench/`` and runs the fourteen runs of ``eco/design_revb.json``.
+The first six use the revision-B cases, which ``model/gen_cases.py`` writes
 with the model in revision-B mode. The other eight are revision-A cases whose
 vectors the model writes byte for byte the same in revision-B mode (a model
 test checks this), because their symbols are always ready before the pass
 starts. The ``late`` run is not among them, because the testbench itself
 holds two of its LLR windows to the latest cycle, which changes revision B's
-engine count. ``revb_late`` covers the same ground.
+engine count. ``revb_late`` covers the same ground, and with
+``+cancelled_sets`` it also receives the ``late`` run's two extra cancelled
+tap sets. With ``+malformed_first`` the testbench cuts the first period's
+replayed window to 100 beats, so that its pass is dropped while the cancelled
+tap transforms that must run before it are still waiting for the engine.
+Both plusargs work in any test.
 
 The script also runs ``tests/eco/seq_revb_tb.sv``, a cycle-exact testbench of
 the sequencer alone with an engine stand-in. It drives the replayed window
 and the symbols ready in chosen cycles of nine periods and checks the pass
 start, the regenerator start, the reference cycle (from the output timer),
 the drop cycle, the abandon, the tap transforms after it and each period's
-busy count. Finally it checks that revision A fails both testbenches: the
-sequencer testbench on ``rtl/wr_sequencer.sv``, and ``revb_late`` on the
-testbench built from ``rtl/``. The script fails if any of these results is
-otherwise. ``make test`` runs it, and it takes about 80 seconds, most of it
-in its four Verilator builds.
+busy count. A second sequencer testbench, ``tests/eco/seq_abandon_tb.sv``, abandons
+passes in the replay pair's first stage and in the cycle after it. Its
+engine stand-in reads the replayed window in the pair's first stage and
+reports it consumed 129 cycles after the accept, as the issue unit does, and
+suppresses that report when the abandon falls in its cycle. Every period but
+the first runs both tap kinds, so its latest cycle is ``S + 1673``. The
+replayed window is ready so that the pass is abandoned 130, 64, 129 and 1
+cycles after its accept, in periods 1, 4, 6 and 8, and the symbols never
+come. For each abandon the testbench checks the pass start, the drop and the
+abandon in the latest cycle, the release of both areas and the count in
+``CANCEL_DROPPED`` in the next cycle, the live tap transforms from that
+cycle and the cancelled ones 522 cycles later, the period's busy count, and
+that the owner registers (``replay_claimed``, ``store_claimed`` and the
+store owner) are free two cycles after the abandon. In periods 2 and 9 the
+replayed window becomes ready 100 cycles after the drop and must be freed in
+the next cycle, and the other periods' passes must be kept.
 
-.. list-table:: Revision-B runs at commit 9ad13e4
+Finally the script checks that revision A fails the sequencer testbenches
+and ``revb_late``, and that a revision-B sequencer with ``job_abort`` tied to
+0 fails the abandon testbench. It also runs the four-state reset check
+(``tests/xprop/run.sh``) on ``build/revb/rtl`` in ``build/revb/xprop``. The
+script fails if any of these results is otherwise. ``make test`` runs it, and
+it takes about 2 minutes, most of it in its Verilator builds. ``THREADS``
+sets the Verilator job count (default 4).
+
+.. list-table:: Revision-B runs at commit 9915792
    :header-rows: 1
    :widths: 34 36 10 10 10
 
@@ -411,6 +435,16 @@ in its four Verilator builds.
      - 3,385
      - 3 sent, 2 dropped
      - pass
+   * - ``+test=workload +case=revb_late +cancelled_sets``
+     - ``revb_late`` with two more cancelled tap sets, the second of which must replace the older place at once
+     - 3,907
+     - 4 sent, 2 dropped
+     - pass
+   * - ``+test=workload +case=revb_workload +malformed_first``
+     - ``revb_workload`` with the first period's replayed window cut to 100 beats
+     - 3,564
+     - 7 sent, 1 dropped
+     - pass
    * - ``stalls``, ``modulation``, ``tti``, ``lag40``, ``lag50``, ``replay_burst``, ``reset_core``, ``reset_both``
      - the revision-A cases on revision B
      - not printed
@@ -418,10 +452,10 @@ in its four Verilator builds.
      - pass
 
 Every run has first-pass latency 1,100 and cancellation latency 1,400 with a
-spread of 0, and the four revision-B runs print these as ``FIGURE`` lines.
+spread of 0, and the six revision-B runs print these as ``FIGURE`` lines.
 The 130-cycle bound on a live beat's wait held in every run. The longest wait
 that the runs report, 527 cycles, is the first window's wait for the live tap
-transforms after the reset (bound 660). All twelve runs take 7 seconds.
+transforms after the reset (bound 660).
 
 The first version of the patch failed the sequencer testbench in period 5,
 where the replayed window is ready one cycle before the latest cycle and the
@@ -439,12 +473,63 @@ they should: ``revb_workload`` with bit 0 of one cancellation beat changed
 placed at ``S + 100``, before its beats can arrive (``LLR window 1: last beat
 taken at cycle 9939, placed at 9799``).
 
-Not run for revision B: the gate-level runs, coverage, mutants and the
-four-state reset check, because no revision-B netlist exists, and an abandon
-in the replay pair's first stage or just after it. That needs a replayed
-window that becomes ready about 130 cycles before the latest cycle, which the
-testbench cannot place, and the sequencer testbench's engine stand-in has no
-phases.
+The abandon testbench fails on revision B with 13 errors at commit 9915792.
+The abandons themselves meet the specification in all four periods. After the
+abandons 64, 129 and 1 cycles after the accept, however, ``replay_claimed``
+is still set, because only ``replay_consumed`` clears it and the first stage
+never reported the window consumed. With the claim set the sequencer never
+raises ``replay_stale``, so the late window of period 9 is not freed, and the
+passes of periods 10 and 11 are dropped because the area still holds it:
+
+.. code-block:: text
+
+   FAIL cycle 20179: period 4: replay area still claimed after the abandon
+   FAIL cycle 53500: late window freed is -1, expected 1774
+   FAIL cycle 53500: CANCEL_DROPPED is 8, expected 6
+
+After the abandon 130 cycles after the accept the claim is clear, and the
+late window of period 2 is freed in the next cycle. The testbench passes on a
+scratch copy of the sequencer in which ``drop_now`` also clears
+``replay_claimed``. The revision-A sequencer fails it with 25 errors and a
+revision-B sequencer that never abandons with 74. The sequencer testbench
+``seq_revb_tb`` and the four-state reset check (``reset_idle`` passes,
+``xprop_bad`` fails as it must) pass on revision B.
+
+The sign-off of revision B (``signoff/wakerobin_eq_eco.toml``) was run with
+``--only bench,coverage,mutants,gatesim`` at commit 9915792 and with
+``lock,design`` at commit 34c9fff, on a netlist from ``make synth-revb``
+(98,578 cells, 9,016 flops):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Item
+     - Verdict
+     - Result
+   * - ``lock``, ``design``
+     - pass
+     - 1 and 14 items
+   * - ``bench``
+     - pass
+     - 18 of 18 items
+   * - ``coverage``
+     - pass
+     - lines 97.5% (1,805 of 1,852), branches 96.6% (796 of 824)
+   * - ``gatesim``
+     - error
+     - the 14 runs pass on the synthesized netlist from every start state, and the final netlist was not run because ``build/eco/final.odb`` does not exist
+   * - ``mutants``
+     - pass
+     - 27 of 30 and 18 of 20 caught (see Mutants)
+   * - ``equiv``
+     - error
+     - not run, ``build/eco/final.odb`` does not exist
+
+Not run for revision B: the items that need the ECO layout (``equiv`` and
+the gate-level runs on the final netlist), timing and every layout check, and
+an abandon at the top level. The testbench cannot place a replayed window to
+the cycle, so the abandon testbench covers that case at the sequencer.
 
 Known misses
 ------------
@@ -496,3 +581,33 @@ a run that catches it or a reason that no input sequence reaches it.
    * - 109
      - case item ``HEAD`` of the soft mapper's ``beat`` logic stuck at 1
      - ``beat`` is then also cleared in ``DISCARD``. It is read only in ``FILL``, and ``HEAD`` clears it before every ``FILL``.
+
+Revision B has a draw of its own, because its sequencer differs. With the
+twelve runs of commit 34c9fff the runs caught 26 of 30 and 17 of 20. Two
+survivors were reachable and are now caught by runs added for them:
+
+- Mutant 25 (``cancelled`` stuck at 0 where the tap input picks the older
+  cancelled place) is caught by ``revb_late`` with ``+cancelled_sets``. Only
+  the revision-A ``late`` run sent the extra cancelled sets, and it is not run
+  on revision B.
+- Mutant 110 (``job_kind[0]`` forced to 1 in the live-taps step while a
+  request waits) turns a waiting cancelled tap request into a job of kind 3.
+  A request waits there only when the pass is dropped before the engine has
+  taken its cancelled tap transforms, which ``revb_workload`` with
+  ``+malformed_first`` does. The run catches it in the next first pass's data.
+
+At commit 9915792 the runs catch 27 of 30 (90%) and 18 of 20 (90%, one
+proved equivalent and replaced). Mutants 12, 17 and 109 are the revision-A
+mutants of the same numbers, in modules that revision B does not change, and
+105 is revision A's 103. The one new survivor changes nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 28
+     - the constant 1 of ``bin_activity - 1`` in ``wr_fft_issue`` inverted, so ``bin_activity`` stays at 20 once loaded
+     - ``bin_clock_enable`` then stays 1. The bin unit's gate is enabled by ``clock_enable && pipeline_busy``, and ``pipeline_busy`` is 1 only from 2 to 14 cycles after the last ``record_bin`` (latency 13), while the unchanged ``bin_activity`` keeps ``clock_enable`` at 1 for 20 cycles after it. The gate's enable is therefore ``pipeline_busy`` in both designs.

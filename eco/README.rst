@@ -38,32 +38,79 @@ reference cycle past the limit, so it was kept instead of dropped.
 Status
 ------
 
-These pass on the current patch, run by ``tests/eco/run_revb.sh`` at commit
-9ad13e4:
+Revision B fails one check, the abandon testbench ``tests/eco/seq_abandon_tb.sv``.
+A pass that is abandoned before its replayed window is consumed, that is in
+the replay pair's first stage (up to 129 cycles after its accept), leaves the
+register ``replay_claimed`` set, because only ``replay_consumed`` clears it.
+The drop itself is handled as the specification says: the abandon and the
+drop fall in the latest cycle, ``CANCEL_DROPPED`` counts it, both areas are
+released in the next cycle and the live tap transforms start in that cycle.
+The stale claim does its harm later. While it is set, ``replay_stale`` is
+never raised, so a replayed window that completes after its pass was dropped
+is not freed. It then holds the replay area into the next period, whose pass
+is dropped for want of its window, and the same happens in every later
+period. The specification requires that a late window costs only its own
+pass and that the sequencer returns the replay area whatever phase the engine
+was in. An abandon 130 cycles after the accept, one cycle after the first
+stage, is clean.
 
-- The twelve bench runs of ``design_revb.json`` on ``build/revb/rtl``: the
-  revision-B cases ``revb_workload`` (also with back-pressure and source
-  gaps), ``revb_late`` and ``revb_late_taps``, and eight revision-A cases
-  whose vectors the model writes unchanged in revision-B mode. Every run has
-  latencies of 1,100 and 1,400 with a spread of 0. ``block_period_cycles`` is
-  3,564 in ``revb_workload``, 3,907 in ``revb_late`` and 3,385 in
-  ``revb_late_taps``, each the model's figure.
-- The sequencer testbench ``tests/eco/seq_revb_tb.sv``, cycle by cycle over
-  nine periods. On the first patch it failed in period 5 with 8 errors.
-- The revision-A sequencer fails the sequencer testbench (13 errors), and the
-  revision-A RTL fails ``revb_late`` on ``ENGINE_CYCLES_MAX`` (2,976 against
-  3,907), as they must.
+The testbench passes on a scratch copy of the patched sequencer in which
+``replay_claimed`` is also cleared by ``drop_now``
+(``end else if (replay_consumed || drop_now) begin``), and
+``seq_revb_tb`` passes on that copy as well. The patch itself is unchanged.
+
+These were run on revision B at commit 9915792:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``tests/eco/run_revb.sh``, bench runs
+     - all 14 runs of ``design_revb.json`` pass, latencies 1,100 and 1,400 with a spread of 0
+   * - ``tests/eco/run_revb.sh``, ``seq_revb_tb``
+     - passes, and fails on the revision-A sequencer (13 errors)
+   * - ``tests/eco/run_revb.sh``, ``seq_abandon_tb``
+     - fails (13 errors, described above). The revision-A sequencer (25 errors) and a revision-B sequencer that never abandons (74 errors) fail it too.
+   * - ``tests/eco/run_revb.sh``, four-state reset check
+     - ``reset_idle`` passes on ``build/revb/rtl``, and ``xprop_bad`` fails as it must
+   * - ``make synth-revb``
+     - 98,578 cells with the nine SRAMs and 9,016 flops, against 98,309 and 9,015 for revision A from the same run (sources unchanged since 72b334f)
+   * - Sign-off ``bench``
+     - 18 of 18 items pass
+   * - Sign-off ``coverage``
+     - lines 97.5% (1,805 of 1,852), branches 96.6% (796 of 824), floors 90%
+   * - Sign-off ``gatesim`` on the synthesized netlist
+     - all 14 runs pass from every start state (three seeds and all ones)
+   * - Sign-off ``mutants``
+     - 27 of 30 caught (90%, floor 85%) and 18 of 20 in control logic (90%, floor 70%, one proved equivalent and replaced)
+   * - Sign-off ``lock`` and ``design`` (commit 34c9fff)
+     - pass, 1 and 14 items
+
+The first sign-off run of the same draw, with the twelve runs of commit
+34c9fff, caught 26 of 30 and 17 of 20. Two of its survivors are now caught by
+the two runs added since: the tap input's choice of a cancelled place (mutant
+25, by ``revb_late`` with ``+cancelled_sets``) and the sequencer's job kind
+while a tap request waits in the live-taps step (mutant 110, by
+``revb_workload`` with ``+malformed_first``). The five that survive cannot be
+observed at the ports. The reasons are given in the verification document,
+section Mutants.
 
 These have not been run for revision B:
 
-- The gate-level bench, coverage, mutants, the four-state reset check, timing
-  and a full synthesis. No revision-B netlist has been built.
-- An abandon in the replay pair's first stage, or in the cycle after it. The
-  testbench cannot place a replayed window to the cycle, because the chip
-  input takes a window's last replayed beat three cycles after it is offered.
-  The sequencer testbench's engine stand-in has no phases.
+- The sign-off items that need the ECO layout (``build/eco/final.odb``):
+  ``equiv`` and the gate-level runs on the final netlist (``gatesim``
+  item ``final/build``). Both ended with ERROR because the file does not
+  exist, so neither is a pass. No routed revision-B database exists yet.
+- Timing, the layout checks and every other sign-off item after synthesis.
 - The revision-A ``late`` run, whose own LLR placement the revision-A vectors
-  do not describe on revision B. ``revb_late`` replaces it.
+  do not describe on revision B. ``revb_late`` replaces it, and its extra
+  cancelled tap sets now run with ``revb_late`` (``+cancelled_sets``).
+- An abandon at the top level. The bench cannot place a replayed window to
+  the cycle, because the chip input takes a window's last replayed beat
+  three cycles after it is offered, so the abandon testbench covers it at
+  the sequencer.
 
 Cell cost
 ---------
