@@ -175,3 +175,4 @@ clean:
 
 include flow/backend.mk
 include flow/eco.mk
+include flow/views.mk

@@ -100,3 +100,10 @@ set scan_flops {
 # timing
 set func_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 set shift_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+
+# hand-off views, one extraction and cell library per corner
+set view_corners [dict create \
+  slow ss_100C_1v60 \
+  typical tt_025C_1v80 \
+  fast ff_n40C_1v95]
+set physical_only_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1}
