@@ -59,6 +59,7 @@ also needs the `rumur` package.
 | `make check-layout` | utilization, outline, clock insertion delay and skew of the routed layout at each corner |
 | `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, repair on the extracted routes, fill and GDS into `build/final.*` |
 | `make routed-report` | timing and electrical misses of the repaired routes on their own extraction |
+| `make views`, `make views-a`, `make views-b` | the hand-off views of both revisions, or of one, from their routed databases into `build/views/` (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode), checked by `scripts/check_views.tcl`; `make check-views` also runs its bad cases |
 | `sh tests/width2/run.sh` | the width-2 runs and the check that a wrong resume latency fails |
 | `make synth-revb`, `make eco`, `make eco-equiv` | revision B's synthesis, the physical ECO on the routed revision A, and its equivalence check (unfinished, `eco/README.rst`) |
 | `make revb-rtl` | a copy of the RTL with the revision-B patch in `build/revb/rtl` |
@@ -76,6 +77,7 @@ committed files.
 |---|---|
 | `doc/spec.rst` | the specification: framing, block period, arithmetic, memories and regions, engine, streams, resets |
 | `doc/interface.rst` | ports, streams and registers |
+| `doc/integration.rst` | the integration guide: views, pins, power, clocks, resets and the choice of revision |
 | `doc/design_review.rst` | review cases and the tests that cover them |
 | `doc/verification.rst` | the bench's runs and checks, known misses and surviving mutants |
 | `doc/model.rst` | the reference model and its accuracy figures |
