@@ -143,6 +143,7 @@ signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
 	sh tests/scan/run.sh $(STAGE_DIR)/final.odb || status=1; \
 	sh tests/xprop/run.sh || status=1; \
 	make --no-print-directory check-layout || status=1; \
+	make --no-print-directory check-views || status=1; \
 	exit $$status
 
 # Utilization, outline, clock insertion delay and skew of the routed layout,

@@ -21,20 +21,28 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/extract_$*_$$corner.log flow/extract.tcl || exit 1; \
 	done
 
-# repair on the extracted routes, and route what it changed
-$(STAGE_DIR)/repair_routed.odb: $(STAGE_DIR)/detail_route.odb $(STAGE_DIR)/detail_route_slow.spef $(STAGE_DIR)/detail_route_fast.spef flow/repair_routed.tcl $(FLOW_SETTINGS)
+# Repair on the extracted routes, in two rounds. Each round repairs on the
+# extraction of the routes before it and routes only what it changed, so
+# the second round sees the first round's new wires.
+define repair_round
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef flow/repair_routed.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
-	SPEF_SLOW=$(STAGE_DIR)/detail_route_slow.spef SPEF_FAST=$(STAGE_DIR)/detail_route_fast.spef \
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(LOG_DIR)/repair_routed.log flow/repair_routed.tcl
+	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef \
+	STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOG_DIR)/$(1).log flow/repair_routed.tcl
+endef
+
+$(eval $(call repair_round,repair_routed,detail_route))
+$(eval $(call repair_round,repair_routed2,repair_routed))
+ROUTED := repair_routed2
 
 # timing of the repaired routes on their own extraction
-routed-report: $(STAGE_DIR)/repair_routed_slow.spef $(STAGE_DIR)/repair_routed_fast.spef
-	SPEF_SLOW=$(STAGE_DIR)/repair_routed_slow.spef SPEF_FAST=$(STAGE_DIR)/repair_routed_fast.spef \
-	STAGE_INPUT=$(STAGE_DIR)/repair_routed.odb STAGE_OUTPUT=$(STAGE_DIR)/routed_report \
+routed-report: $(STAGE_DIR)/$(ROUTED)_slow.spef $(STAGE_DIR)/$(ROUTED)_fast.spef
+	SPEF_SLOW=$(STAGE_DIR)/$(ROUTED)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(ROUTED)_fast.spef \
+	STAGE_INPUT=$(STAGE_DIR)/$(ROUTED).odb STAGE_OUTPUT=$(STAGE_DIR)/routed_report \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/routed_report.log flow/report_routed.tcl
 
-$(FINAL).odb: $(STAGE_DIR)/repair_routed.odb flow/finish.tcl $(FLOW_SETTINGS)
+$(FINAL).odb: $(STAGE_DIR)/$(ROUTED).odb flow/finish.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(LOG_DIR)/finish.log flow/finish.tcl

@@ -10,6 +10,7 @@ read_constraints $func_sdc
 set block [ord::get_db_block]
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 set report_dir $stage_dir/reports
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 file mkdir $report_dir
 
 # Read the routed wires' parasitics, extracted at each corner with the
@@ -98,9 +99,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # and its slew was 1.70 ns at the typical corner.
 set dbu [$block getDbUnitsPerMicron]
 set box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
-insert_buffer -net $scan_enable_port -buffer_cell sky130_fd_sc_hd__buf_16 \
-  -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 15}]] \
-  -buffer_name scan_enable_pin_buffer -net_name scan_enable_pin
+if {[$block findInst scan_enable_pin_buffer] eq "NULL"} {
+  insert_buffer -net $scan_enable_port -buffer_cell sky130_fd_sc_hd__buf_16 \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 15}]] \
+    -buffer_name scan_enable_pin_buffer -net_name scan_enable_pin
+}
 
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
@@ -110,9 +113,9 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2 -verbose
 
 # Legalize with every unchanged cell locked, so that only new and resized
-# cells move. Each of those keeps a site free on either side, because the
-# router found no access point on cells that a new cell abutted (DRT-1231)
-# on run B4.
+# cells move and every kept wire still ends on its pin. Each changed cell
+# keeps a site free on either side, which leaves the router room to reach
+# the pins of its neighbours.
 set locked {}
 set changed_cells {}
 foreach inst [$block getInsts] {
@@ -165,43 +168,110 @@ dict for {name net} $touched {
   }
 }
 stage_message "$added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_routed.rpt
 
-# Route what changed. Where the router finds a pin without an access point
-# (DRT-1231) it stops. On run B4 each incremental attempt stopped after eight
-# minutes on other pins, of new and of unchanged cells alike, while the pin
-# access step itself found a point for every pin. So the repair's changes
-# are routed with every signal wire dropped, along the incremental global
-# route's guides.
-proc drop_signal_wires {} {
-  global block
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
+# Clear the access to every pin of those nets. A kept wire of another net
+# that lies over such a pin on li1 to met2, or a via down to it, leaves the
+# router no way onto the pin, and it stops with DRT-1231. Those nets are
+# routed again too.
+proc shape_layer {shape} {
+  if {![$shape isVia]} {
+    return [[$shape getTechLayer] getName]
   }
-  return $dropped
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return [[$via getBottomLayer] getName]
 }
 
-proc route_full {name} {
-  global report_dir
-  stage_message "$name: wires of [drop_signal_wires] nets dropped, routing in full"
-  tee -quiet -file $report_dir/${name}_full.log \
-    [list detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1]
-  stage_message "$name: routed in full"
+proc clear_pin_access {touched} {
+  global block
+  set bin 5000
+  set margin 200
+  set pins [dict create]
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [expr {[$box xMin] - $margin}]
+      set y0 [expr {[$box yMin] - $margin}]
+      set x1 [expr {[$box xMax] + $margin}]
+      set y1 [expr {[$box yMax] + $margin}]
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          dict lappend pins $i,$j [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set covering {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set covers 0
+    $itr begin $wire
+    while {!$covers && [$itr getNextPath $path]} {
+      while {!$covers && [$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[shape_layer $shape] ni {li1 met1 met2}} continue
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set i [expr {$x0 / $bin}]} {!$covers && $i <= $x1 / $bin} {incr i} {
+          for {set j [expr {$y0 / $bin}]} {!$covers && $j <= $y1 / $bin} {incr j} {
+            if {![dict exists $pins $i,$j]} continue
+            foreach box [dict get $pins $i,$j] {
+              lassign $box px0 py0 px1 py1
+              if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+                set covers 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$covers} {
+      lappend covering $net
+    }
+  }
+  foreach net $covering {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [llength $covering]
 }
+stage_message "[clear_pin_access $touched] nets over the pins of those nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$stage.rpt
 
-
-# Repair antennas on the new global routes and route. A further antenna
-# round would cost another full route (70 minutes at 8 threads on run N2),
-# so what the wires still break is reported and left.
+# Route only what changed, along the incremental global routes. The other
+# nets keep their wires.
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
-global_connect
-route_full repair_routed
+if {[dict size $touched]} {
+  detailed_route -output_drc $report_dir/$stage.drc -droute_end_iter 64 -verbose 1
+  stage_message "routed the changes"
+}
 
-check_antennas -verbose -report_file $report_dir/antennas.rpt
+# Mend antennas on the routed wires with diodes, and route what the diodes
+# changed, until the check passes or three rounds have run. The repair runs
+# only here, on a fully routed design, and one iteration at a time. Run
+# between the wire clearing and the route, it took the kept wires as its
+# source, legalized all 110,925 cells in its second and third iterations
+# and left pins under other nets' wires, and the route stopped with
+# DRT-1231 (runs/incremental-route.rst).
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_nets [check_antennas]
+  stage_message "antenna round $round: $antenna_nets nets over the rule"
+  if {$antenna_nets == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $report_dir/${stage}_antenna_$round.drc -droute_end_iter 64 -verbose 1
+}
+
+check_antennas -verbose -report_file $report_dir/antennas_$stage.rpt
 check_supplies
 report_design_area
 save_stage
