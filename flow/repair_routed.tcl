@@ -135,6 +135,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Drop the padding again. The diodes of the antenna repair may stand next to
+# a changed cell, and the placement check holds every cell to its padding.
+set_placement_padding -instances [get_cells -quiet $changed_cells] -left 0 -right 0
 global_connect
 check_supplies
 
