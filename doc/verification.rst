@@ -473,7 +473,7 @@ they should: ``revb_workload`` with bit 0 of one cancellation beat changed
 placed at ``S + 100``, before its beats can arrive (``LLR window 1: last beat
 taken at cycle 9939, placed at 9799``).
 
-The abandon testbench fails on revision B with 13 errors at commit 9915792.
+The abandon testbench failed on the earlier revision-B patch with 13 errors at commit 9915792.
 The abandons themselves meet the specification in all four periods. After the
 abandons 64, 129 and 1 cycles after the accept, however, ``replay_claimed``
 is still set, because only ``replay_consumed`` clears it and the first stage
@@ -490,7 +490,8 @@ passes of periods 10 and 11 are dropped because the area still holds it:
 After the abandon 130 cycles after the accept the claim is clear, and the
 late window of period 2 is freed in the next cycle. The testbench passes on a
 scratch copy of the sequencer in which ``drop_now`` also clears
-``replay_claimed``. The revision-A sequencer fails it with 25 errors and a
+``replay_claimed``, and the patch now does so. On the fixed patch
+``tests/eco/run_revb.sh`` passes whole. The revision-A sequencer fails it with 25 errors and a
 revision-B sequencer that never abandons with 74. The sequencer testbench
 ``seq_revb_tb`` and the four-state reset check (``reset_idle`` passes,
 ``xprop_bad`` fails as it must) pass on revision B.

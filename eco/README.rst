@@ -38,26 +38,21 @@ reference cycle past the limit, so it was kept instead of dropped.
 Status
 ------
 
-Revision B fails one check, the abandon testbench ``tests/eco/seq_abandon_tb.sv``.
-A pass that is abandoned before its replayed window is consumed, that is in
-the replay pair's first stage (up to 129 cycles after its accept), leaves the
-register ``replay_claimed`` set, because only ``replay_consumed`` clears it.
-The drop itself is handled as the specification says: the abandon and the
-drop fall in the latest cycle, ``CANCEL_DROPPED`` counts it, both areas are
-released in the next cycle and the live tap transforms start in that cycle.
-The stale claim does its harm later. While it is set, ``replay_stale`` is
-never raised, so a replayed window that completes after its pass was dropped
-is not freed. It then holds the replay area into the next period, whose pass
-is dropped for want of its window, and the same happens in every later
-period. The specification requires that a late window costs only its own
-pass and that the sequencer returns the replay area whatever phase the engine
-was in. An abandon 130 cycles after the accept, one cycle after the first
-stage, is clean.
+The abandon testbench ``tests/eco/seq_abandon_tb.sv`` found a fault in the
+earlier patch. A pass that was abandoned before its replayed window was
+consumed, that is in the replay pair's first stage (up to 129 cycles after
+its accept), left the register ``replay_claimed`` set, because only
+``replay_consumed`` cleared it. While it was set, ``replay_stale`` was never
+raised, so a replayed window that completed after its pass was dropped was
+not freed, and the pass of every later period was dropped for want of its
+window. The specification requires that a late window costs only its own
+pass. The patch now also clears ``replay_claimed`` with ``drop_now``, and
+``tests/eco/run_revb.sh`` passes whole on it (every bench run, both sequencer
+testbenches, the revision-A failures and the four-state check).
 
-The testbench passes on a scratch copy of the patched sequencer in which
-``replay_claimed`` is also cleared by ``drop_now``
-(``end else if (replay_consumed || drop_now) begin``), and
-``seq_revb_tb`` passes on that copy as well. The patch itself is unchanged.
+The figures below were taken on the earlier patch at commit 9915792, where
+the abandon testbench failed with 13 errors. The sign-off items have not yet
+been run again on the fixed patch.
 
 These were run on revision B at commit 9915792:
 

@@ -75,15 +75,18 @@
    assign regenerated_ready = regenerator_done;
    assign store_available   = store_owner == OWNER_MAPPER;
  
-@@ -682,7 +699,7 @@
+@@ -682,9 +699,9 @@
        store_owner    <= OWNER_MAPPER;
      end else begin
  
 -      if (reference_now) begin
 +      if (cancel_accept || (reference_now && !cancel_running)) begin
          replay_claimed <= 1'b1;
-       end else if (replay_consumed) begin
+-      end else if (replay_consumed) begin
++      end else if (replay_consumed || drop_now) begin
          replay_claimed <= 1'b0;
+       end
+       // Free a dropped pass's windows too. A window still being received is then taken through its tlast.
 @@ -699,7 +716,7 @@
  
        case (store_owner)

@@ -1,0 +1,101 @@
+Incremental routing after the repair on extracted routes
+========================================================
+
+Runs B4 and N2 repaired timing and electrical misses on their extracted
+routes and then had to route the whole design again (74 minutes at 12
+threads on N2), because the incremental detailed route stopped with
+DRT-1231. A full route draws the repaired nets anew, so N2's sign-off timed
+a design whose repaired net (``u_fft_butterfly/_23615_``, 258 fF) was not
+the one the repair had judged. These trials, all on run N2's databases at
+6 threads or fewer, found what stops the router and changed
+``flow/repair_routed.tcl`` so that a round routes only what it changed.
+
+What stops the router
+---------------------
+
+The first repair round on N2's ``detail_route.odb`` (173 cells added, 223
+resized or moved, 1,040 nets cleared) stops in the first iteration of the
+detailed route::
+
+    [ERROR DRT-1231] Pin u_chip_in/replay_count\[0\]$_DFF_PN0_/RESET_B does not have access point
+
+In the flow of run N2 the stage ran ``repair_antennas -iterations 3``
+between the wire clearing and the route. With the other nets still routed,
+the repair took the detailed routes as its source (``GRT-0121 repair_antennas
+should perform only one iteration when the routing source is detailed
+routing``), inserted 1,223, 350 and 311 diodes and, in its second and third
+iterations, legalized all 110,925 cells. Only 544 of the 1,040 cleared nets
+were still without wires when the route started. A second pin, the output of
+the resized and moved ``u_bin_unit/_47834_``, then had a wire of its own net
+ending on it and no access point either.
+
+Without that antenna repair the route still stopped on the same flop. The
+flop, its neighbours and its stored access points (three preferred) are as
+they were in the first route, and the pin access step passes. What changed
+around it are the routes of cleared nets. Its ``RESET_B`` pin, a 3.7 um
+li1 strip, lies under kept wires of five other nets: a met1 wire 0.06 um
+above it and four met2 wires across it. The first route drew those wires
+around routes that the round had cleared, so the router, which keeps every
+wire that it was not asked to route, finds no way onto the pin.
+
+Fix
+---
+
+1. After the wires of every net on a changed cell are cleared, the wires of
+   every other net with a wire or via on li1, met1 or met2 within 0.2 um
+   of a pin of those nets are cleared too, and routed again with
+   them (``clear_pin_access``).
+2. Antennas are mended only after the route, on the fully routed design,
+   one ``repair_antennas`` iteration at a time followed by a route, up to
+   three rounds, as the tool's warning asks.
+3. The padding that keeps a site free beside each changed cell is dropped
+   after their legalization. Left in place, the placement check after the
+   first antenna round failed on four cells that diodes abutted
+   (``DPL-0033``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (N2 database)
+     - Cells changed
+     - Nets routed again
+     - Detailed route
+   * - first round, antenna repair before the route (flow of N2)
+     - 396
+     - 1,040, plus 1,884 diodes
+     - DRT-1231 in iteration 0
+   * - first round, no antenna repair before the route
+     - 396
+     - 1,040
+     - DRT-1231 in iteration 0
+   * - first round, kept wires over the pins cleared (``clear_pin_access``)
+     - 396
+     - 1,040 and 7,659 over their pins
+     - 0 violations after 40 min at 6 threads (3 h 10 min of CPU); the
+       antenna round then stopped on the padding check, since fixed
+   * - second round on ``repair_routed.odb`` (after N2's full route), no clearing
+     - 80
+     - 211
+     - 0 violations after 16 min at 6 threads
+
+The second-round trial repaired from -4.824 ns (19 endpoints, -73.3 ns) to
+-2.328 ns (-28.3 ns) at ss_100C_1v60 on its own extraction, and from 320 to
+89 slew and capacitance misses. Its hold figure, -0.202 ns at ff_n40C_1v95,
+is the removal check of ``hresetn``, which the constraints began to time
+after the trial had repaired. The butterfly path that remained is the reason
+for the RTL change of commit 90bccc0 (``butterfly-restructure.rst``).
+
+Antenna rounds on the routed design of the second-round trial: the check
+found 80 nets, and one ``repair_antennas`` iteration inserted 210 diodes and
+legalized only those 122 cells. Diodes cannot be added to a net that already
+has one (``GRT-0243``), so such nets must be mended by the route itself.
+
+Not checked
+-----------
+
+Which of the cleared nets the flop's own reset net was has not been traced,
+and the router's source was not read, so the account above rests on the
+shapes around the pins and on the fix that made the route complete. The
+clearing routes about eight times as many nets as the repair changed, which
+makes the first round's route nearly as long as a full route. A narrower
+rule (met1 and vias only) has not been tried.
