@@ -23,17 +23,18 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 
 # Repair on the extracted routes, in two rounds. Each round repairs on the
 # extraction of the routes before it and routes only what it changed, so
-# the second round sees the first round's new wires.
+# the second round sees the first round's new wires. The last round also
+# mends antennas, in up to three rounds of diodes and routing.
 define repair_round
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef flow/repair_routed.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
-	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef \
+	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef ANTENNA_ROUNDS=$(3) \
 	STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(LOG_DIR)/$(1).log flow/repair_routed.tcl
 endef
 
-$(eval $(call repair_round,repair_routed,detail_route))
-$(eval $(call repair_round,repair_routed2,repair_routed))
+$(eval $(call repair_round,repair_routed,detail_route,0))
+$(eval $(call repair_round,repair_routed2,repair_routed,3))
 ROUTED := repair_routed2
 
 # timing of the repaired routes on their own extraction

@@ -259,13 +259,15 @@ if {[dict size $touched]} {
 }
 
 # Mend antennas on the routed wires with diodes, and route what the diodes
-# changed, until the check passes or three rounds have run. The repair runs
+# changed, until the check passes or the stage's rounds have run. Only the
+# last repair stage mends them, because each round costs a route of about a
+# quarter of an hour and the next stage's wires would break them again. The repair runs
 # only here, on a fully routed design, and one iteration at a time. Run
 # between the wire clearing and the route, it took the kept wires as its
 # source, legalized all 110,925 cells in its second and third iterations
 # and left pins under other nets' wires, and the route stopped with
 # DRT-1231 (runs/incremental-route.rst).
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   set antenna_nets [check_antennas]
   stage_message "antenna round $round: $antenna_nets nets over the rule"
   if {$antenna_nets == 0} break
