@@ -85,10 +85,31 @@ is the removal check of ``hresetn``, which the constraints began to time
 after the trial had repaired. The butterfly path that remained is the reason
 for the RTL change of commit 90bccc0 (``butterfly-restructure.rst``).
 
-Antenna rounds on the routed design of the second-round trial: the check
-found 80 nets, and one ``repair_antennas`` iteration inserted 210 diodes and
-legalized only those 122 cells. Diodes cannot be added to a net that already
-has one (``GRT-0243``), so such nets must be mended by the route itself.
+Antenna rounds on the routed design of the second-round trial, at 4
+threads: each round is one ``repair_antennas`` iteration and a route of what
+the diodes changed. The first iteration inserted 210 diodes and legalized
+only those cells (122 placements). Diodes cannot be added to a net that
+already has one (``GRT-0243``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets over the rule before it
+     - Route
+   * - 1
+     - 80
+     - 0 violations, 25 min (7.5 min of it pin access)
+   * - 2
+     - 10
+     - 0 violations, 15 min
+   * - 3
+     - 1
+     - 0 violations, 14 min
+
+One net was left, ``net5724`` to ``u_fft_bank1/u_macro/addr1[1]``, at a
+side-area ratio of 22,512 against 12,698 on met4. Three rounds took 54
+minutes, so only the last repair stage runs them.
 
 Not checked
 -----------
