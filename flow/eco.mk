@@ -50,8 +50,19 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb
 	  -rd in_def=$(ECO_FINAL).def -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$@
 
+# Count the cells that the ECO added, removed, resized and moved against
+# the start database. A moved copy of the result must fail the count.
+ECO_COUNT = COUNT_START_DB=$(abspath $(ECO_START_DB)) COUNT_DB=$(ECO_FINAL).odb \
+  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) eco/count_changes.tcl
+
 eco: $(ECO_FINAL).odb
 	@cat $(ECO_DIR)/revision_b.rpt | sed -n '1,/^added/p'
+	@COUNT_LIST=$(ECO_DIR)/changes.txt $(ECO_COUNT) > $(ECO_DIR)/logs/count_changes.log 2>&1; \
+	status=$$?; grep '^count_changes' $(ECO_DIR)/logs/count_changes.log; exit $$status
+	@echo "eco: tests/cases/eco_moved_cells.tcl must fail the count"
+	@if COUNT_CASE=tests/cases/eco_moved_cells.tcl $(ECO_COUNT) > $(ECO_DIR)/logs/count_case.log 2>&1; then \
+	  echo "eco: the moved copy passed the count"; exit 1; \
+	fi; grep '^count_changes: FAIL' $(ECO_DIR)/logs/count_case.log
 
 eco-gds: $(ECO_FINAL).gds
 
