@@ -123,23 +123,58 @@ The script ``revision_b.tcl`` works as follows:
    by structure and then on 3,072 random patterns. Signals that cross a module
    boundary under the same name in both revisions (``job_abort``,
    ``regenerator_start``) are compared as cut points, and a changed one is
-   patched where the other modules read it.
-3. The revision-B cone of each changed input is copied into the database.
-   Revision-A nets are reused where the structure is equal, or where the
-   random patterns are equal (or inverse) and ABC proves the pair equal.
-4. Gates left without loads are removed with their antenna diodes.
-5. Each new flop is clocked from the nearest leaf of the clock tree that
+   patched where the other modules read it. In each module with a changed
+   input, every other restructured input is proved equal by ABC, because a
+   change that needs a rare condition passes the random patterns.
+3. For each changed input ABC finds a pattern that tells the revisions
+   apart, and the patterns are added to the simulation.
+4. The changed inputs are mended where their cones share a net. Each gate
+   input in revision A's cones is forced to 0 and to 1, which gives the word
+   it must carry for every endpoint after it to equal revision B. A net of
+   either revision (or its inverse) that carries that word is connected
+   there instead, the net that mends most endpoints first. ABC proves each
+   such change on every endpoint it reaches before it is made, and the same
+   input of the gate's clones from the timing repair is moved too. A select
+   net shared by a bus is thus mended once, and the rest of each cone stays
+   in place.
+5. The revision-B cone of each input that nothing mends is copied into the
+   database. Revision-A nets are reused where the structure is equal, or
+   where the random patterns are equal (or inverse) and ABC proves the pair
+   equal.
+6. Gates left without loads are removed with their antenna diodes.
+7. Each new flop is clocked from the nearest leaf of the clock tree that
    clocks revision A's flops of the same clock, and is inserted into the
    nearest scan chain of its clock at the place that lengthens it least.
-6. The patched netlist is checked against revision B with
+   The chains are written to ``build/eco/logs/scan_stitch.log`` in the
+   stitch stage's form, for the scan test.
+8. The patched netlist is checked against revision B with
    ``check_equiv.sh``, and every register that still differs is patched in
    a further round.
-7. New cells are placed near their fan-in and legalized with every other
-   cell locked. Fillers are removed before and placed again after.
-8. Wires are cleared on every net whose pins changed, and the design is
-   routed incrementally (``global_route -start_incremental`` and
-   ``-end_incremental``, then ``detailed_route``), with up to three antenna
-   repairs.
+9. New cells are placed near their fan-in and legalized with every other
+   cell locked and a site kept free on either side of each new cell.
+   Fillers are removed before and placed again after.
+10. Wires are cleared on every net whose pins changed, and the design is
+    routed incrementally (``global_route -start_incremental`` and
+    ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
+    nets' wires), with up to three rounds of ``check_antennas``,
+    ``repair_antennas`` and ``detailed_route``.
+
+``ECO_PATCH_ONLY=1`` stops the script after step 8 and lists the patch in
+``build/eco/reports/patch.rpt``, which takes about six minutes.
+
+Cell count
+~~~~~~~~~~
+
+``make eco`` ends with ``count_changes.tcl``, which compares the cells of
+the start database and the ECO's database by name, filler aside. A cell is
+added, removed, resized (another master) or moved (another place or
+orientation). Added, resized and moved cells count against the limit of
+250 together, because a resized cell is a changed cell too. Removed cells
+are reported but not counted. The names go to ``build/eco/changes.txt``,
+and ``tclsh eco/frozen_except.tcl build/eco/changes.txt
+signoff/wakerobin_eq_eco.toml`` writes them into the sign-off's ``[frozen]``
+exceptions. The target also runs the count on a copy with 251 cells moved
+(``tests/cases/eco_moved_cells.tcl``), which must fail.
 
 Equivalence
 ~~~~~~~~~~~
@@ -150,6 +185,52 @@ flop, SRAM and clock gate is cut into ports named after its instance, and
 ABC proves the logic between them equal (``cec``). When they differ, a
 miter swept by SAT lists every register or port that differs. The target
 also runs the check on the unpatched revision-A netlist, which must fail.
+
+Run on run N2
+~~~~~~~~~~~~~
+
+The ECO was run on a copy of run N2's routed database (``final.odb``) and
+its synthesized revision-A netlist, at commit 72b334f of main, with
+``make BUILD_DIR=<build folder> THREADS=4 ECO_START_DB=<copy of N2's
+final.odb> synth-revb eco``. Revision A's synthesis there is identical to
+N2's netlist.
+
+========================================  ============================
+Step                                      Result
+========================================  ============================
+Synthesis, revision A / B                 98,309 / 98,578 cells, 4 min 13 s together
+Changed register inputs                   93 (45 by simulation, 48 more by ABC),
+                                          2 cut points, 1 new flop
+Nets connected in place                   24, mending 75 inputs
+Inputs copied from revision B             18 (``cancel_timer_block``, 7 bits of
+                                          ``cancel_dropped``, ``hl_valid``,
+                                          ``hc_valid``, ``store_owner``) and the
+                                          2 cut points
+Cells added / removed                     243 / 89 (11 of them antenna diodes)
+Check of the patched netlist              equal to revision B, no extra round
+New flop                                  ``clknet_leaf_239_core_clk_regs``, scan chain 2
+                                          (1,255 to 1,256 flops), first after
+                                          ``scan_in_buffer_2``
+Detailed route                            0 violations after 12 min at 4 threads,
+                                          440 nets cleared
+Antennas                                  103 nets over the rule, not repaired
+========================================  ============================
+
+Most of the 290 cells of the trial on run B4 were per-bit copies of bus
+registers (``noise``, ``request_tap_noise``, ``request_slot``, ``job_kind``,
+``cancel_timer``) whose load or select net changed. Connected at the shared
+nets, the same buses now cost 24 connections and a few gates each. The 243
+cells left are mostly the copied inputs, of which the 16-bit
+``cancel_dropped`` counter and ``cancel_timer_block`` are the largest, and
+the logic of ``reference_now``, ``drop_now`` and ``job_abort`` that the
+connections need. No smaller patch was written. The 14-bit comparison of
+``start_allowed`` is the part of the patch that revision A has no logic for.
+
+``repair_antennas`` stopped with a segmentation fault on the first run, in
+the session that had deleted the swept cells, after the detailed route had
+finished with 0 violations. The script now only reports the antenna check.
+Run N2 itself had 77 nets over the sign-off's antenna rule, so the ECO's
+share of the 103 nets has not been separated yet.
 
 Trial on run B4
 ~~~~~~~~~~~~~~~
