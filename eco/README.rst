@@ -172,8 +172,11 @@ orientation). Added, resized and moved cells count against the limit of
 250 together, because a resized cell is a changed cell too. Removed cells
 are reported but not counted. The names go to ``build/eco/changes.txt``,
 and ``tclsh eco/frozen_except.tcl build/eco/changes.txt
-signoff/wakerobin_eq_eco.toml`` writes them into the sign-off's ``[frozen]``
-exceptions. The target also runs the count on a copy with 251 cells moved
+signoff/wakerobin_eq_eco.toml`` writes into the sign-off's ``[frozen]``
+exceptions the names that its check counts as changes: removed, resized and
+moved cells, and added flops, which join the clock tree. The check takes
+added gates and removed antenna diodes for no change and fails a name that
+matches none, so these are left out. The target also runs the count on a copy with 251 cells moved
 (``tests/cases/eco_moved_cells.tcl``), which must fail.
 
 Equivalence
@@ -214,7 +217,18 @@ New flop                                  ``clknet_leaf_239_core_clk_regs``, sca
 Detailed route                            0 violations after 12 min at 4 threads,
                                           440 nets cleared
 Antennas                                  103 nets over the rule, not repaired
+Cell count (``count_changes.tcl``)        243 added, 89 removed, 0 resized, 0 moved
+Equivalence (``make eco-equiv``)          ECO netlist equal to revision B, N2's
+                                          netlist fails
+Sign-off ``--only frozen,equiv``          equiv passes (6 of 6); frozen passes
+                                          (9 of 9) with 79 exceptions
+Scan shift (``tests/scan/run.sh``)        9,016 scan flops, all 8 chains pass
 ========================================  ============================
+
+The sign-off counts 78 cells removed, because it leaves out the 11 antenna
+diodes that the sweep removed, and 693 nets rerouted. The GDS was written
+(``make eco-gds``), but DRC, LVS, timing and the other sign-off checks have
+not been run on the ECO layout.
 
 Most of the 290 cells of the trial on run B4 were per-bit copies of bus
 registers (``noise``, ``request_tap_noise``, ``request_slot``, ``job_kind``,

@@ -60,7 +60,8 @@ if {$list_path ne ""} {
   set channel [open $list_path w]
   foreach kind $kinds {
     foreach name [lsort $names($kind)] {
-      puts $channel "$kind $name"
+      set state [expr {[dict exists $final $name] ? [dict get $final $name] : [dict get $start $name]}]
+      puts $channel "$kind $name [lindex $state 0]"
     }
   }
   close $channel

@@ -4,12 +4,15 @@
 
 lassign $argv changes_path toml_path
 
-# every added, removed, resized or moved cell, by name
+# Every removed, resized or moved cell, and every added flop, which joins
+# the clock tree. The check takes added gates and removed antenna diodes
+# for no change of what is frozen, and fails a name that matches none.
 set names {}
 set channel [open $changes_path]
 foreach line [split [string trim [read $channel]] \n] {
-  lassign $line kind name
-  if {$kind in {added removed resized moved}} {
+  lassign $line kind name master
+  if {[string match *__diode_* $master]} continue
+  if {$kind in {removed resized moved} || ($kind eq "added" && [regexp {__s?e?df} $master])} {
     lappend names [string map {\\ ""} $name]
   }
 }
