@@ -2,22 +2,103 @@ include = "signoff/wakerobin_eq.limits.toml"
 design = "eco/design_revb.json"
 
 [vars]
-revision_a = "build/final.odb"
+revision_a = "build/n2/final.odb"
 
 [files]
 synth = "build/orfs/results/sky130hd/wakerobin_eq/revb/1_2_yosys.v"
 odb = "build/eco/final.odb"
 gds = "build/eco/final.gds"
 
-# The ECO may add cells and move none. Its one new flop joins a leaf of the
-# core_clk tree, and the cells that the sweep removed are all in the
-# sequencer or antenna diodes on its dead nets.
+# The ECO adds and removes cells in the sequencer and moves none. Its one
+# new flop joins a leaf of the core_clk tree. The exceptions are the cells
+# that eco/count_changes.tcl lists for the run, written by
+# eco/frozen_except.tcl.
 [frozen]
 start = "$revision_a"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["u_sequencer/cancel_running*", "u_sequencer/*", "ANTENNA_*"]
-reason = "revision B adds the register cancel_running, which joins an existing core_clk leaf and scan chain; the gates that its patch leaves dead in the sequencer, with their antenna diodes, are removed"
+except = [
+  "u_sequencer/_3988_",
+  "u_sequencer/_3989_",
+  "u_sequencer/_3990_",
+  "u_sequencer/_3994_",
+  "u_sequencer/_3995_",
+  "u_sequencer/_4049_",
+  "u_sequencer/_4050_",
+  "u_sequencer/_4051_",
+  "u_sequencer/_4730_",
+  "u_sequencer/_4731_",
+  "u_sequencer/_4739_",
+  "u_sequencer/_4740_",
+  "u_sequencer/_4741_",
+  "u_sequencer/_4742_",
+  "u_sequencer/_4743_",
+  "u_sequencer/_4744_",
+  "u_sequencer/_4745_",
+  "u_sequencer/_4746_",
+  "u_sequencer/_4747_",
+  "u_sequencer/_4748_",
+  "u_sequencer/_4749_",
+  "u_sequencer/_4750_",
+  "u_sequencer/_5026_",
+  "u_sequencer/_5027_",
+  "u_sequencer/_5028_",
+  "u_sequencer/_5029_",
+  "u_sequencer/_5081_",
+  "u_sequencer/_5082_",
+  "u_sequencer/_5125_",
+  "u_sequencer/_5127_",
+  "u_sequencer/_5128_",
+  "u_sequencer/_5400_",
+  "u_sequencer/_5401_",
+  "u_sequencer/_5796_",
+  "u_sequencer/_5804_",
+  "u_sequencer/_5807_",
+  "u_sequencer/_5808_",
+  "u_sequencer/_5811_",
+  "u_sequencer/_5823_",
+  "u_sequencer/_5826_",
+  "u_sequencer/_5828_",
+  "u_sequencer/_5864_",
+  "u_sequencer/_5969_",
+  "u_sequencer/_5970_",
+  "u_sequencer/_6273_",
+  "u_sequencer/_6285_",
+  "u_sequencer/_6422_",
+  "u_sequencer/_6424_",
+  "u_sequencer/_6425_",
+  "u_sequencer/_6426_",
+  "u_sequencer/_6449_",
+  "u_sequencer/_6450_",
+  "u_sequencer/_6451_",
+  "u_sequencer/_6461_",
+  "u_sequencer/_6478_",
+  "u_sequencer/_6479_",
+  "u_sequencer/_6676_",
+  "u_sequencer/_6677_",
+  "u_sequencer/_6678_",
+  "u_sequencer/_6679_",
+  "u_sequencer/_6680_",
+  "u_sequencer/_6681_",
+  "u_sequencer/_6682_",
+  "u_sequencer/_6683_",
+  "u_sequencer/_6684_",
+  "u_sequencer/_6685_",
+  "u_sequencer/_6686_",
+  "u_sequencer/_6687_",
+  "u_sequencer/_6688_",
+  "u_sequencer/_6689_",
+  "u_sequencer/_6972_",
+  "u_sequencer/_7129__52",
+  "u_sequencer/cancel_running$_DFFE_PN0P_",
+  "u_sequencer/wire1130",
+  "u_sequencer/wire1131",
+  "u_sequencer/wire1132",
+  "u_sequencer/wire626",
+  "u_sequencer/wire655",
+  "u_sequencer/wire872",
+]
+reason = "revision B adds the register cancel_running, which joins an existing core_clk leaf and scan chain, and the sequencer gates and antenna diodes of its patch; the gates that the patch leaves dead, with their antenna diodes, are removed"
 
 # modes
 [[mode]]
