@@ -16,7 +16,7 @@ The change ships as ``revision_b.patch`` against the frozen RTL, and
 the patch with ``diff -u`` against ``rtl/wr_sequencer.sv`` under the labels
 ``a/wr_sequencer.sv`` and ``b/wr_sequencer.sv``.
 
-The patch changes ``wr_sequencer.sv`` alone (28 lines added, 12 removed):
+The patch changes ``wr_sequencer.sv`` alone (29 lines added, 13 removed):
 
 - A cancellation pass starts once its replayed window is ready.
 - The regenerator starts when the soft symbols are ready, so the
@@ -238,7 +238,9 @@ The ECO was run on a copy of run N2's routed database (``final.odb``) and
 its synthesized revision-A netlist, at commit 72b334f of main, with
 ``make BUILD_DIR=<build folder> THREADS=4 ECO_START_DB=<copy of N2's
 final.odb> synth-revb eco``. Revision A's synthesis there is identical to
-N2's netlist.
+N2's netlist. The run used the patch before the ``drop_now`` fix above,
+which adds one term to the clear of ``replay_claimed``, so its cell counts
+are those of the earlier patch.
 
 ========================================  ============================
 Step                                      Result
