@@ -35,7 +35,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place report flow-ci early check-floorplan check-scan picture routed-picture test signoff check-layout model clean revb-rtl
+.PHONY: all synth cells floorplan place report read-nets flow-ci early check-floorplan check-scan picture routed-picture test signoff check-layout model clean revb-rtl
 .DELETE_ON_ERROR:
 
 all: place
@@ -76,7 +76,8 @@ $(eval $(call stage,pdn,$(STAGE_DIR)/pins.odb))
 $(eval $(call stage,taps,$(STAGE_DIR)/pdn.odb))
 $(eval $(call stage,scan_replace,$(STAGE_DIR)/taps.odb))
 $(eval $(call stage,global_place,$(STAGE_DIR)/scan_replace.odb))
-$(eval $(call stage,scan_stitch,$(STAGE_DIR)/global_place.odb))
+$(eval $(call stage,sram_capture,$(STAGE_DIR)/global_place.odb))
+$(eval $(call stage,scan_stitch,$(STAGE_DIR)/sram_capture.odb))
 $(eval $(call stage,detail_place,$(STAGE_DIR)/scan_stitch.odb))
 
 floorplan: $(STAGE_DIR)/taps.odb
@@ -89,6 +90,14 @@ report: $(PLACED)
 	  MODE=$$mode STAGE_INPUT=$(PLACED) STAGE_OUTPUT=$(STAGE_DIR)/report_$$mode \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/report_$$mode.log flow/report_timing.tcl || exit 1; \
 	done
+
+# SRAM read-data nets against the macros' load limit, on the slow
+# extraction if SPEF_SLOW names one
+READ_NETS_DB ?= $(PLACED)
+read-nets: $(READ_NETS_DB)
+	@mkdir -p $(LOG_DIR)
+	STAGE_INPUT=$(READ_NETS_DB) STAGE_OUTPUT=$(STAGE_DIR)/read_nets SPEF_SLOW=$(SPEF_SLOW) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/read_nets.log flow/report_read_nets.tcl
 
 # The flow as CI runs it: through placement and scan stitching.
 flow-ci: $(PLACED)
