@@ -58,8 +58,10 @@ and hangs each one back afterwards:
 
 1. It finds the leaf buffers that clock the capture registers of the pin's
    port, and takes the one nearest to the pin. The nearest is taken because
-   the placer pulls part of a port's capture registers towards their loads,
-   up to 1.5 mm away.
+   a port's capture registers can be spread over several leaves. Placed by
+   wire length alone they stood up to 1.5 mm from the macro, and the
+   capture stage (``flow/sram_capture.tcl``) now places each within about
+   27 um of its pin.
 2. It adds a twin of that leaf buffer, fed from the same branch and placed
    halfway between the leaf buffer and the pin. The twin drives the pin
    alone.

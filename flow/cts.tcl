@@ -105,11 +105,14 @@ foreach net [$block getNets] {
   }
   if {!$branch_end} continue
   lassign [$driver getLocation] driver_x driver_y
+  lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] core_x0 core_y0 core_x1 core_y1
   set group 0
   foreach part [split_loads $loads 2] {
     set pins [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 1}]] / [llength $part]) / 2}]
     set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 2}]] / [llength $part]) / 2}]
+    set x [expr {min(max($x, $core_x0), $core_x1)}]
+    set y [expr {min(max($y, $core_y0), $core_y1)}]
     insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name [$driver getName]_split_$group -net_name [$net getName]_split_$group
