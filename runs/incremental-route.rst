@@ -109,7 +109,7 @@ already has one (``GRT-0243``).
 
 One net was left, ``net5724`` to ``u_fft_bank1/u_macro/addr1[1]``, at a
 side-area ratio of 22,512 against 12,698 on met4. Three rounds took 54
-minutes, so only the last repair stage runs them.
+minutes.
 
 Not checked
 -----------

@@ -149,11 +149,42 @@ RTL.
      - 0
      - 0 after each detailed route
      - 3,381,531 (46.49%)
+   * - E2
+     - N2's clock tree, calibrated estimates and a 440 um wire limit (flow of 156a854)
+     - global route, repair and antenna repair; not routed in detail
+     - -0.751 (global-route estimate)
+     - not recorded
+     - 0.036
+     - 0
+     - not routed
+     - 47% placed
+   * - C1
+     - N2's netlist, SRAM capture registers placed at their pins (flow of f774b84, tree split fixed as in 474d8f9)
+     - global route, repair and antenna repair; not routed in detail
+     - -0.500 (global-route estimate); -0.128 placed
+     - -3.6
+     - 0.053
+     - 0
+     - not routed
+     - 3,281,918 placed
+   * - R1
+     - butterfly restructured (commit 90bccc0, 97,588 cells), calibrated estimates, ``hresetn`` timed (commit e92fd27; repair stage of 767cbb5)
+     - RESULT_STAGE
+     - RESULT_WNS
+     - RESULT_TNS
+     - RESULT_HOLD
+     - 0
+     - RESULT_DRC
+     - RESULT_AREA
 
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
 - ``rtl-check.rst``: register names and kept flops for the RTL-to-layout check (before N2)
+- ``incremental-route.rst``: the repair on extracted routes routed incrementally, the cause of DRT-1231 and the antenna rounds (trials on N2's databases)
+- ``butterfly-restructure.rst``: the twiddle product turned before the products (commit 90bccc0), synthesized timing before and after
+- ``sram-read-nets.rst``: SRAM capture registers placed at their pins (C1)
+- ``release-r1.rst``: run R1, the release run of ``make signoff``
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
 - ``second-outline.rst``: runs N1 and N2 on the outline of 4,035 by 1,834 um, and the repair on extracted routes tried on B4
 - ``next-outline.rst``: run P2, the outline of 4,035 by 1,834 um through global route
