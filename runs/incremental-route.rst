@@ -111,6 +111,22 @@ One net was left, ``net5724`` to ``u_fft_bank1/u_macro/addr1[1]``, at a
 side-area ratio of 22,512 against 12,698 on met4. Three rounds took 54
 minutes.
 
+On run R1
+---------
+
+The release run R1's repair (132 cells added, 103 resized or moved, 593
+nets cleared and 4,496 over their pins) stopped once more in the route's
+first iteration::
+
+    [ERROR DRT-1231] Pin u_regs/shown_cancel_done\[4\]$_DFFE_PN0P_/RESET_B does not have access point
+
+again on the reset pin of an unchanged flop. The stage now catches it,
+clears every net of the flop and the 116 nets over their pins, and routes
+again, up to three times. The second attempt went past the first
+iteration. Reset pins stopped the router in every case seen (B4's
+``cancel_timer[7]``, N2's ``replay_count[0]``, R1's ``shown_cancel_done[4]``),
+so the clearing rule does not yet cover what blocks them.
+
 Not checked
 -----------
 
