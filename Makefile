@@ -174,10 +174,19 @@ model:
 # revision B: a copy of the frozen RTL with the ECO patch applied
 REVB_RTL := $(BUILD_ROOT)/revb/rtl
 
+# An ECO patches the RTL of the layout it changes, which REVB_BASE can name
+# by commit. The files are given the time of extraction, so that they are
+# not older than the worktree's RTL that the rule depends on.
+REVB_BASE ?=
+
 revb-rtl:
 	rm -rf $(REVB_RTL)
 	mkdir -p $(dir $(REVB_RTL))
+ifeq ($(REVB_BASE),)
 	cp -r rtl $(REVB_RTL)
+else
+	git archive $(REVB_BASE) rtl | tar -x -m -C $(dir $(REVB_RTL))
+endif
 	patch -d $(REVB_RTL) -p1 --no-backup-if-mismatch --forward < eco/revision_b.patch
 
 clean:

@@ -29,16 +29,24 @@ ECO_START_DB ?= $(FINAL).odb
 ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_NETLIST ?= $(REVB_NETLIST)
 ECO_DIR := $(STAGE_DIR)/eco
+ECO_ROUTED := $(ECO_DIR)/routed
 ECO_FINAL := $(ECO_DIR)/final
-ECO_THREADS := 4
+ECO_THREADS ?= 4
+ECO_ANTENNA_ROUNDS ?= 3
 
 .PHONY: eco eco-gds eco-equiv eco-signoff
 
-$(ECO_FINAL).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revision_b.tcl $(FLOW_SETTINGS)
+$(ECO_ROUTED).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revision_b.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(ECO_DIR)/logs
 	STAGE_INPUT=$(abspath $(ECO_START_DB)) STAGE_OUTPUT=$@ THREADS=$(ECO_THREADS) \
 	  ECO_START_NETLIST=$(abspath $(ECO_START_NETLIST)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/revision_b.log eco/revision_b.tcl
+
+# Antenna diodes on the routed ECO, then fill. Its own session, because
+# repair_antennas crashed in the ECO's session after the sweep.
+$(ECO_FINAL).odb: $(ECO_ROUTED).odb eco/antennas.tcl $(FLOW_SETTINGS)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ THREADS=$(ECO_THREADS) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/antennas.log eco/antennas.tcl
 
 # same stream method as the revision-A GDS
 $(ECO_FINAL).gds: $(ECO_FINAL).odb
