@@ -51,8 +51,9 @@ pass. The patch now also clears ``replay_claimed`` with ``drop_now``, and
 testbenches, the revision-A failures and the four-state check).
 
 The figures below were taken on the earlier patch at commit 9915792, where
-the abandon testbench failed with 13 errors. The sign-off items have not yet
-been run again on the fixed patch.
+the abandon testbench failed with 13 errors. Of the sign-off items, only
+those on the ECO layout have been run on the fixed patch (section Run on run
+N2).
 
 These were run on revision B at commit 9915792:
 
@@ -96,8 +97,10 @@ These have not been run for revision B:
 
 - The sign-off items that need the ECO layout (``build/eco/final.odb``):
   ``equiv`` and the gate-level runs on the final netlist (``gatesim``
-  item ``final/build``). Both ended with ERROR because the file does not
-  exist, so neither is a pass. No routed revision-B database exists yet.
+  item ``final/build``). Both ended with ERROR because the file did not
+  exist, so neither is a pass. ``equiv`` has since passed on the ECO
+  layout of the fixed patch (section Run on run N2), and the gate-level
+  runs on its final netlist have not been made.
 - Timing, the layout checks and every other sign-off item after synthesis.
 - The revision-A ``late`` run, whose own LLR placement the revision-A vectors
   do not describe on revision B. ``revb_late`` replaces it, and its extra
@@ -142,19 +145,28 @@ Physical ECO
 Revision B is laid out as a change to the routed revision-A database, with
 macros, clock tree and power grid left as they are. You run it with::
 
-    make synth-revb
+    make synth-revb REVB_BASE=<commit of the layout's RTL>
     make eco ECO_START_DB=<routed revision-A final.odb>
     make eco-gds
     make eco-equiv
     make eco-signoff
 
+The patch must be applied to the RTL that the routed layout was
+synthesized from, which ``REVB_BASE`` names by commit. Without it the
+worktree's ``rtl/`` is patched, and any other change made there since the
+layout (such as the butterfly of commit 90bccc0 after run N2) would be
+copied into the layout as well.
+
 ``ECO_START_DB``, ``ECO_START_NETLIST`` (revision A's synthesized netlist)
 and ``ECO_NETLIST`` (revision B's) default to the build folder's
 ``final.odb`` and the two ORFS results. The outputs are written to
-``build/eco``: ``final.odb``, ``final.def``, ``final.v`` (without fill and
+``build/eco``: ``routed.odb`` (the routed patch), ``final.odb`` with its
+antenna diodes and fill, ``final.def``, ``final.v`` (without fill and
 taps), ``final.gds`` and the report ``revision_b.rpt``, which lists every
 cell added, removed and moved. At most 250 cells may be added or moved
 together, and the script stops before routing when the patch needs more.
+``ECO_CELL_LIMIT`` raises the limit for a trial, in the script and in the
+cell count alike.
 
 The script ``revision_b.tcl`` works as follows:
 
@@ -198,8 +210,14 @@ The script ``revision_b.tcl`` works as follows:
 10. Wires are cleared on every net whose pins changed, and the design is
     routed incrementally (``global_route -start_incremental`` and
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
-    nets' wires), with up to three rounds of ``check_antennas``,
-    ``repair_antennas`` and ``detailed_route``.
+    nets' wires). The result is ``routed.odb``, without fill.
+11. ``antennas.tcl`` then mends the antennas in a session of its own, with
+    up to three rounds (``ECO_ANTENNA_ROUNDS``) of ``check_antennas``,
+    ``repair_antennas`` with one iteration, ``check_placement``,
+    ``global_connect`` and ``detailed_route``, as the last repair stage of
+    the flow does. It places the fill and writes ``final.odb``, ``final.def``
+    and ``final.v``. ``repair_antennas`` stopped with a segmentation fault
+    when it ran in the ECO's own session, after the sweep had deleted cells.
 
 ``ECO_PATCH_ONLY=1`` stops the script after step 8 and lists the patch in
 ``build/eco/reports/patch.rpt``, which takes about six minutes.
@@ -211,7 +229,8 @@ Cell count
 the start database and the ECO's database by name, filler aside. A cell is
 added, removed, resized (another master) or moved (another place or
 orientation). Added, resized and moved cells count against the limit of
-250 together, because a resized cell is a changed cell too. Removed cells
+250 together, because a resized cell is a changed cell too. The diodes of
+the antenna repair are added cells. Removed cells
 are reported but not counted. The names go to ``build/eco/changes.txt``,
 and ``tclsh eco/frozen_except.tcl build/eco/changes.txt
 signoff/wakerobin_eq_eco.toml`` writes into the sign-off's ``[frozen]``
@@ -234,61 +253,100 @@ also runs the check on the unpatched revision-A netlist, which must fail.
 Run on run N2
 ~~~~~~~~~~~~~
 
-The ECO was run on a copy of run N2's routed database (``final.odb``) and
-its synthesized revision-A netlist, at commit 72b334f of main, with
-``make BUILD_DIR=<build folder> THREADS=4 ECO_START_DB=<copy of N2's
-final.odb> synth-revb eco``. Revision A's synthesis there is identical to
-N2's netlist. The run used the patch before the ``drop_now`` fix above,
-which adds one term to the clear of ``replay_claimed``, so its cell counts
-are those of the earlier patch.
+The ECO was run with the fixed patch on a copy of run N2's routed database
+(``final.odb``), with the scripts of commit fd64287 and 3 threads:
 
-========================================  ============================
-Step                                      Result
-========================================  ============================
-Synthesis, revision A / B                 98,309 / 98,578 cells, 4 min 13 s together
-Changed register inputs                   93 (45 by simulation, 48 more by ABC),
-                                          2 cut points, 1 new flop
-Nets connected in place                   24, mending 75 inputs
-Inputs copied from revision B             18 (``cancel_timer_block``, 7 bits of
-                                          ``cancel_dropped``, ``hl_valid``,
-                                          ``hc_valid``, ``store_owner``) and the
-                                          2 cut points
-Cells added / removed                     243 / 89 (11 of them antenna diodes)
-Check of the patched netlist              equal to revision B, no extra round
-New flop                                  ``clknet_leaf_239_core_clk_regs``, scan chain 2
-                                          (1,255 to 1,256 flops), first after
-                                          ``scan_in_buffer_2``
-Detailed route                            0 violations after 12 min at 4 threads,
-                                          440 nets cleared
-Antennas                                  103 nets over the rule, not repaired
-Cell count (``count_changes.tcl``)        243 added, 89 removed, 0 resized, 0 moved
-Equivalence (``make eco-equiv``)          ECO netlist equal to revision B, N2's
-                                          netlist fails
-Sign-off ``--only frozen,equiv``          equiv passes (6 of 6); frozen passes
-                                          (9 of 9) with 79 exceptions
-Scan shift (``tests/scan/run.sh``)        9,016 scan flops, all 8 chains pass
-========================================  ============================
+.. code-block:: sh
 
-The sign-off counts 78 cells removed, because it leaves out the 11 antenna
-diodes that the sweep removed, and 693 nets rerouted. The GDS was written
-(``make eco-gds``), but DRC, LVS, timing and the other sign-off checks have
-not been run on the ECO layout.
+    make BUILD_DIR=<build folder> THREADS=3 REVB_BASE=72b334f synth-revb
+    ECO_CELL_LIMIT=300 make BUILD_DIR=<build folder> THREADS=3 ECO_THREADS=3 \
+      ECO_START_DB=<copy of N2's final.odb> eco
 
-Most of the 290 cells of the trial on run B4 were per-bit copies of bus
-registers (``noise``, ``request_tap_noise``, ``request_slot``, ``job_kind``,
-``cancel_timer``) whose load or select net changed. Connected at the shared
-nets, the same buses now cost 24 connections and a few gates each. The 243
-cells left are mostly the copied inputs, of which the 16-bit
-``cancel_dropped`` counter and ``cancel_timer_block`` are the largest, and
-the logic of ``reference_now``, ``drop_now`` and ``job_abort`` that the
-connections need. No smaller patch was written. The 14-bit comparison of
-``start_allowed`` is the part of the patch that revision A has no logic for.
+Revision A's netlist is N2's own synthesized netlist, which is equal byte
+for byte to the one of the earlier run. Revision B is the RTL of commit
+72b334f, from which N2 was built, with the patch applied. The main branch's
+RTL now has the butterfly of commit 90bccc0 as well, which is not part of
+the ECO.
 
-``repair_antennas`` stopped with a segmentation fault on the first run, in
-the session that had deleted the swept cells, after the detailed route had
-finished with 0 violations. The script now only reports the antenna check.
-Run N2 itself had 77 nets over the sign-off's antenna rule, so the ECO's
-share of the 103 nets has not been separated yet.
+The first run, with the limit of 250, stopped before placement with 292
+cells added. The run was repeated with ``ECO_CELL_LIMIT=300`` to obtain the
+route and antenna figures, and the count was then run with the limit of
+250 again. The earlier run, on the patch before the ``drop_now`` fix, was
+made at commit 72b334f of main with 4 threads.
+
+========================================  ==========================  ==========================
+Step                                      Earlier patch               Fixed patch
+========================================  ==========================  ==========================
+Synthesis of revision B                   98,578 cells, 9,016 flops   98,761 cells, 9,016 flops
+Changed register inputs                   93 (48 by ABC), 2 cut       the same 93 and 2 cut
+                                          points, 1 new flop          points, 1 new flop
+Nets connected in place                   24, mending 75 inputs       23, mending 74 inputs
+Inputs copied from revision B             18                          19 (``replay_claimed`` added)
+Cells added / removed by the patch        243 / 89 (11 diodes)        292 / 96 (13 diodes)
+Check of the patched netlist              equal to revision B         equal to revision B
+New flop                                  leaf 239, scan chain 2      leaf 239, scan chain 2
+Detailed route                            0 violations, 12 min,       0 violations, 17 min,
+                                          440 nets cleared            521 nets cleared
+Antenna nets after the route              103                         105 (77 of N2, 28 new)
+Cell count, ``count_changes.tcl``         243 added, 0 resized,       292 added, 0 resized,
+                                          0 moved: PASS               0 moved: FAIL (over 250)
+``make eco-equiv``                        passes, N2's netlist fails  passes, N2's netlist fails
+Sign-off ``frozen``                       9 of 9 (79 exceptions)      9 of 9 (84 exceptions)
+Sign-off ``equiv``                        6 of 6                      6 of 6
+========================================  ==========================  ==========================
+
+The patch is over the limit of 250 by 42 cells before any antenna diode.
+The fix adds one term to the clear of ``replay_claimed``, and no net of
+revision A carries the new word, so that register's input is now copied
+from revision B. The rest of the growth comes from the new synthesis of
+revision B. The nets that the connections take from it lie further from
+revision A's logic, so the same kinds of connections need more cells than
+before (33, 36 and 41 cells where the earlier run needed 3, 18 and 1).
+
+Antennas
+~~~~~~~~
+
+N2's own database has 77 nets over the antenna rule (``check_antennas``
+on N2's ``final.odb``). The routed ECO has 105, and all 77 of N2's nets
+are among them, so 28 are caused by the ECO. Of these, 8 are new nets of
+the patch and 20 are nets of revision A whose wires the ECO drew again
+(``regenerator_start``, ``replay_claimed``, ``replay_consumed`` and others).
+
+``repair_antennas`` stopped with a segmentation fault again, this time in
+``antennas.tcl``'s own session, inside ``RepairAntennas::setDiodeLoc``. It
+names its diodes ``ANTENNA_<n>`` on from the number of diodes already
+there, and the sweep had removed 13 of N2's diodes, so the first new name
+was taken. ``antennas.tcl`` now holds the free names with placeholders
+during each repair. With these, one repair round inserted 280 diodes for
+the 105 nets and moved no cell. The ECO with its diodes therefore adds 572
+cells, which is more than twice the limit of 250. Mending only the 28 nets
+of the ECO would still leave the patch over the limit.
+
+The detailed route after the diodes did not converge. It began with 2,261
+violations and stayed at 143 (97 shorts and 46 spacing violations, 113 of
+them on met1) from its seventh to its ninth iteration, about 25 minutes
+into the stage, and it was stopped there. The ECO's ``final.odb`` for the
+checks below was therefore written with ``ECO_ANTENNA_ROUNDS=0``, that is
+without diodes and with the 105 antenna nets.
+
+The GDS of this database was written (``make eco-gds``). On it, the
+sign-off's ``routing`` check passes 6 of 6 items and ``antenna`` fails with
+the 105 nets, for example::
+
+    FAIL  antenna      0 of 1 items passed, 143 s
+            fail nets: 105 nets break an antenna rule: bank_port0_read_data[106]
+            on met3 at u_bank_switch/_5355_/A2 (ratio 417.86, at most 400.00), ...
+    PASS  routing      6 of 6 items passed, 370 s
+
+DRC and LVS (``signoff run signoff/wakerobin_eq_eco.toml --only drc,lvs``)
+were started on the same GDS but stopped before they finished, so neither
+is a pass.
+
+Not run on the ECO layout: timing, IR and power, the gate-level runs on the
+final netlist, the scan shift, and the sign-off items of the layout other
+than those above. Open are a patch within 250 cells, an antenna repair
+whose route converges, and the question of whether N2's own 77 antenna
+nets are to be mended by the ECO at all.
 
 Trial on run B4
 ~~~~~~~~~~~~~~~

@@ -33,15 +33,12 @@ except = [
   "u_sequencer/_4741_",
   "u_sequencer/_4742_",
   "u_sequencer/_4743_",
-  "u_sequencer/_4744_",
   "u_sequencer/_4745_",
-  "u_sequencer/_4746_",
   "u_sequencer/_4747_",
   "u_sequencer/_4748_",
   "u_sequencer/_4749_",
   "u_sequencer/_4750_",
   "u_sequencer/_5026_",
-  "u_sequencer/_5027_",
   "u_sequencer/_5028_",
   "u_sequencer/_5029_",
   "u_sequencer/_5081_",
@@ -53,6 +50,7 @@ except = [
   "u_sequencer/_5401_",
   "u_sequencer/_5796_",
   "u_sequencer/_5804_",
+  "u_sequencer/_5806_",
   "u_sequencer/_5807_",
   "u_sequencer/_5808_",
   "u_sequencer/_5811_",
@@ -72,6 +70,8 @@ except = [
   "u_sequencer/_6450_",
   "u_sequencer/_6451_",
   "u_sequencer/_6461_",
+  "u_sequencer/_6462_",
+  "u_sequencer/_6464_",
   "u_sequencer/_6478_",
   "u_sequencer/_6479_",
   "u_sequencer/_6676_",
@@ -96,6 +96,11 @@ except = [
   "u_sequencer/wire1132",
   "u_sequencer/wire626",
   "u_sequencer/wire655",
+  "u_sequencer/wire760",
+  "u_sequencer/wire761",
+  "u_sequencer/wire762",
+  "u_sequencer/wire763",
+  "u_sequencer/wire764",
   "u_sequencer/wire872",
 ]
 reason = "revision B adds the register cancel_running, which joins an existing core_clk leaf and scan chain, and the sequencer gates and antenna diodes of its patch; the gates that the patch leaves dead, with their antenna diodes, are removed"
