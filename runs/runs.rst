@@ -169,13 +169,13 @@ RTL.
      - 3,281,918 placed
    * - R1
      - butterfly restructured (commit 90bccc0, 97,588 cells), calibrated estimates, ``hresetn`` timed (commit e92fd27; repair stage of 767cbb5)
-     - RESULT_STAGE
-     - RESULT_WNS
-     - RESULT_TNS
-     - RESULT_HOLD
+     - detailed route signed off; the repair on its extracted routes stopped (DRT-1231, then no convergence)
+     - -0.004 (sign-off, before any routed repair); -0.130 extracted at the stage; -0.181 at global route
+     - 1 endpoint, -0.004 in all
+     - pass at every corner
      - 0
-     - RESULT_DRC
-     - RESULT_AREA
+     - 0 after the detailed route
+     - 3,398,773 (46.73%)
 
 Records of the runs that decided something:
 

@@ -4,11 +4,24 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set chain $::env(SCAN_BROKEN_CHAIN)
 
+# Follow buffers that the repair put on the chain, up to the scan input.
 proc scan_load {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return $iterm
+        }
+        set inst [$iterm getInst]
+        if {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
     }
+    set nets $next
   }
   error "[$net getName] drives no scan input"
 }
