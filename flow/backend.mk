@@ -21,10 +21,11 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/extract_$*_$$corner.log flow/extract.tcl || exit 1; \
 	done
 
-# Repair on the extracted routes, in two rounds. Each round repairs on the
-# extraction of the routes before it and routes only what it changed, so
-# the second round sees the first round's new wires. The last round also
-# mends antennas, in up to three rounds of diodes and routing.
+# Repair on the extracted routes. A round repairs on the extraction of the
+# routes before it, routes only what it changed and then mends antennas in
+# up to three rounds of diodes and routing. A second round, which would see
+# the first round's new wires, costs about another hour, so the flow runs
+# one.
 define repair_round
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef flow/repair_routed.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
@@ -33,9 +34,8 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE
 	  -log $(LOG_DIR)/$(1).log flow/repair_routed.tcl
 endef
 
-$(eval $(call repair_round,repair_routed,detail_route,0))
-$(eval $(call repair_round,repair_routed2,repair_routed,3))
-ROUTED := repair_routed2
+$(eval $(call repair_round,repair_routed,detail_route,3))
+ROUTED := repair_routed
 
 # timing of the repaired routes on their own extraction
 routed-report: $(STAGE_DIR)/$(ROUTED)_slow.spef $(STAGE_DIR)/$(ROUTED)_fast.spef

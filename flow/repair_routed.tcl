@@ -253,15 +253,50 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_$st
 # Route only what changed, along the incremental global routes. The other
 # nets keep their wires.
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+# The router can still stop with DRT-1231 on a reset pin of an unchanged
+# flop (run R1). Then every net of that flop, and every net over their
+# pins, is cleared too and the route is tried again.
+proc route_changes {name} {
+  global report_dir block
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log $report_dir/${name}_route_$attempt.log
+    if {![catch {tee -quiet -file $log [list detailed_route -output_drc $report_dir/$name.drc -droute_end_iter 64 -verbose 1]} error]} {
+      stage_message "$name: routed in attempt $attempt"
+      return
+    }
+    set handle [open $log]
+    set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {![llength $stuck]} {
+      error $error
+    }
+    set nets [dict create]
+    foreach {line pin} $stuck {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, whose cell is not in the design"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      stage_message "$name: attempt $attempt stopped with no access point at $pin"
+    }
+    stage_message "$name: [clear_pin_access $nets] more nets over their pins cleared"
+  }
+  error "$name: no complete route in three attempts"
+}
+
 if {[dict size $touched]} {
-  detailed_route -output_drc $report_dir/$stage.drc -droute_end_iter 64 -verbose 1
-  stage_message "routed the changes"
+  route_changes $stage
 }
 
 # Mend antennas on the routed wires with diodes, and route what the diodes
-# changed, until the check passes or the stage's rounds have run. Only the
-# last repair stage mends them, because each round costs a route of about a
-# quarter of an hour and the next stage's wires would break them again. The repair runs
+# changed, until the check passes or the stage's rounds have run. The repair runs
 # only here, on a fully routed design, and one iteration at a time. Run
 # between the wire clearing and the route, it took the kept wires as its
 # source, legalized all 110,925 cells in its second and third iterations
@@ -274,7 +309,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $report_dir/${stage}_antenna_$round.drc -droute_end_iter 64 -verbose 1
+  route_changes ${stage}_antenna_$round
 }
 
 check_antennas -verbose -report_file $report_dir/antennas_$stage.rpt

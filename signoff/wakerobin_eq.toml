@@ -28,6 +28,12 @@ lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask pins to 0.04 ns, which no sky130_fd_sc_hd cell drives at the slow corner; the SDC's 1.5 ns limit holds them"
 
+# AHB-Lite reset: released on a rising edge of hclk under the AHB budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
