@@ -6,13 +6,14 @@ two receive antennas in 256-point windows with per-bin MMSE weights, and once
 per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
-at 82.5 MHz, with nine SRAM macros, shown below after routing on its
-4,035 by 1,834 um die (run N2): two rows of five SRAM columns with the logic in
-the middle channel. The design is **not signed off**. Run N2 reached GDS and
-ran the whole sign-off, which ended `SIGNOFF FAIL` on setup (one butterfly
-net), slew and capacitance, and antennas, each now listed in `signoff/pending`
-and below. Its clock, hold and RTL-to-final checks failed only on pending rows
-of run B4 that no longer had a miss under them; those rows are removed.
+at 82.5 MHz, with nine SRAM macros, shown below after detailed routing on
+its 4,035 by 1,834 um die (run R1): two rows of five SRAM columns with the
+logic in the middle channel. The design is **not signed off**. Run R1, the
+first layout of the restructured butterfly, was signed off as routed, before
+any repair on its extracted routes, and misses setup by 4 ps on one of
+19,828 endpoints, with slew, capacitance, clock-slew and antenna misses. Each
+stands in `signoff/pending` and below. Revision B has no layout within its
+cell limit yet.
 
 ![Routed layout](runs/routed.png)
 
@@ -20,25 +21,25 @@ of run B4 that no longer had a miss under them; those rows are removed.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | whole `signoff run --record` on N2, commit 342ebe0 (`runs/signoff.csv`) |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R1's detailed route (`runs/release-r1.rst`), RTL of commit 90bccc0 |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 98,309 at width 4 with every flop kept; 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | N2 (commit e22d21f); `runs/rtl-check.rst`; width 2 at commit c5411ac |
-| Macro area | at least 2,467,000 um2 | 2,467,020 um2 | N2 |
-| Core clock setup at ss_100C_1v60, func, extracted | 0 ns | **-4.824 ns**, 19 endpoints, one net of the butterfly's twiddle product (B4: -0.575 ns, same path) | N2 sign-off |
-| Hold at every corner, both modes | 0 ns | pass | N2 sign-off |
-| Slew, capacitance | SDC and Liberty limits | **267 pins over 1.5 ns at ss, 53 over capacitance** (B4: 2,041 and 229) | N2 sign-off |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass | N2 sign-off |
-| Equivalence, RTL-to-final, crossings, structure | pass | pass (the RTL-to-final check rests 330 of 27,419 points on random runs) | N2 sign-off |
-| Antennas | pass | **77 nets over** (no antenna round after the last full route) | N2 sign-off |
-| IR drop, power grid, routing layers, placement, macros, LVS | pass | pass (LVS 11 of 11) | N2 sign-off |
-| DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | N2 sign-off |
-| Power | | 128.7 mW, with the macros at 4 mW each | N2 sign-off |
-| Utilization | 46% | 46.49% | `scripts/check_layout.tcl` on N2 |
-| Scan flush through all eight chains | pass | pass on the final database | `tests/scan/run.sh build/final.odb`, N2 |
-| Scan shift at 25 MHz, placed | 0 ns | +5.834 ns | N2 placement |
-| FFT issue loop to the banks' read-address pins, placed | 0 ns | +7.85 ns | N2 placement |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,588 at width 4 with every flop kept (R1; sign-off counts 97,579); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R1 (commit e92fd27); width 2 at commit c5411ac |
+| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R1 |
+| Core clock setup at ss_100C_1v60, func, extracted | 0 ns | **-0.004 ns**, 1 of 19,828 endpoints, in the bin unit (N2 after its repair: -4.824 ns) | R1 sign-off |
+| Hold at every corner, both modes | 0 ns | pass | R1 sign-off |
+| Slew, capacitance | SDC and Liberty limits | **771 pins over 1.5 ns at ss, 102 over capacitance** (no repair on extracted routes) | R1 sign-off |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | **151.4 ps on 4 of 9,009 clock pins**; port skew passes | R1 sign-off |
+| Equivalence, RTL-to-final, crossings, structure | pass | pass | R1 sign-off |
+| Antennas | pass | **130 nets over** (no diode round after the route) | R1 sign-off |
+| IR drop, power grid, routing layers, placement, macros, LVS | pass | pass (LVS 11 of 11) | R1 sign-off |
+| DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | R1 sign-off |
+| Power | | 128.3 mW, with the macros at 4 mW each | R1 sign-off |
+| Utilization | 46% | 46.73% | `scripts/check_layout.tcl` on R1 |
+| Core clock insertion delay, skew at ss | | 3.941 to 4.872 ns, 0.931 ns | `scripts/check_layout.tcl` on R1 |
+| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains, each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R1's final database |
+| Four-state reset check | pass | pass | CI at commit 3a264e2 (`tests/xprop/run.sh`) |
 
 ## Using the repository
 
@@ -107,22 +108,40 @@ product, the setup miss of both routed runs (N2: -1.120 ns extracted, before
 repair), so that the point is turned before the products and the last cycle
 holds neither the quadrant select nor the inversion. Cycle counts and results
 are unchanged. The reason and the synthesized figures are in the run record
-*Butterfly twiddle product restructured*, and no layout has been made from
-that commit yet. Synthesis changed after the first pass so that the netlist
+*Butterfly twiddle product restructured*, and run R1 is the first layout
+made from it. Synthesis changed after the first pass so that the netlist
 keeps the RTL's registers (`runs/rtl-check.rst`), which is why run N2
 started again from the RTL. Revision B stays a patch in `eco/`.
 
 ## Open items
 
-- Run N2's sign-off misses, each in `signoff/pending` with its figure: setup
-  -4.824 ns at ss on one net of the butterfly's twiddle product, which the
-  repair on extracted routes timed without wire and the full route that
-  followed drew long; 267 slew and 53 capacitance pins; 77 antenna nets,
-  because a further antenna round costs another full route
-  (`runs/second-outline.rst`).
-- The repair on extracted routes routes the whole design again, because the
-  router's incremental route stopped on pins without access points (DRT-1231)
-  on run B4.
+- Sign-off of revision A. Run R1 (`runs/release-r1.rst`) is the first layout
+  of the restructured butterfly. Its detailed route was signed off without
+  the repair on extracted routes, because that repair's incremental route
+  stopped on a reset pin with no access point (DRT-1231) and its retry in
+  the same session did not converge. Its misses stand in `signoff/pending`.
+  The next step is a repair stage whose retry starts a new session.
+- The incremental route after a repair (`runs/incremental-route.rst`). The
+  stage clears the wires of every net over the pins of the nets it changed,
+  which took N2's first round through with 0 violations, but run R1 still
+  stopped on a reset pin of an unchanged flop. Every stuck pin seen so far
+  is a reset pin.
+- Antennas. Three diode rounds after the route took N2's trial from 80 nets
+  to 1, an SRAM address net at a met4 side-area ratio of 22,512 against
+  12,698.
+- SRAM read-data nets. The capture registers are now placed at their pins
+  (`runs/sram-read-nets.rst`), which left 2 of 576 pins over the limit at
+  the global route of run C1, against 58 on N2. Run R1 was placed before
+  that stage was merged, and no routed layout has it yet.
+- Revision B. The patch passes every revision-B test, and the abandon
+  testbench found and now checks a fault in the earlier patch
+  (`eco/README.rst`). Its physical ECO on run N2 adds 292 cells against the
+  limit of 250, the diodes that mend its antennas would add 280 more, and
+  the route after them did not converge. There is no revision-B layout
+  within the limit, no revision-B sign-off and no revision-B views.
+- Hand-off views are built for revision A (`make views-a`,
+  `doc/integration.rst`), from run N2's database when they were tried. They
+  have not been built from run R1.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
@@ -130,14 +149,10 @@ started again from the RTL. Revision B stays a patch in `eco/`.
   targets and the block-period goal, which the specification's limits hold,
   so width 4 is kept. Width 2 runs its own schedule and tests
   (`tests/width2/run.sh`).
-- Revision B is a patch whose RTL passes its twelve bench runs against the
-  model's revision-B mode and a cycle-exact sequencer testbench. Its physical
-  ECO (`eco/revision_b.tcl`) is not finished: on run B4 it needed 290 cells
-  against the limit of 250 and its route stopped on a pin without an access
-  point, so there is no revision-B layout, netlist sign-off or hand-off yet
-  (`eco/README.rst`).
 - The register block releases its address-phase flag (`u_regs.taken`) straight
   from `hresetn`, so that a transfer in the first cycle after the reset is not
-  lost. Sign-off's crossing check lists it under the scheme "other", which it
-  does not verify.
-- Hand-off views (LEF abstract, Liberty timing models) are not yet built.
+  lost. `hresetn` is now released synchronously to `hclk` under the AHB budget,
+  and the flag's recovery and removal are timed. Sign-off's crossing check
+  still lists the flag under the scheme "other", which it does not verify.
+- Mutant 17 (FFT bank 1's port-1 data loaded in every cycle) has neither a
+  test that catches it nor a proof (`doc/verification.rst`).
