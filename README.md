@@ -21,7 +21,7 @@ cell limit yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R1's detailed route (`runs/release-r1.rst`), RTL of commit 90bccc0 |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R1's detailed route at commit 767cbb5 (branch `release-r1`, `runs/release-r1.rst`), RTL of commit 90bccc0 |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
@@ -33,7 +33,7 @@ cell limit yet.
 | Clock slew at typical, port skew | 150 ps, 0.5 ns | **151.4 ps on 4 of 9,009 clock pins**; port skew passes | R1 sign-off |
 | Equivalence, RTL-to-final, crossings, structure | pass | pass | R1 sign-off |
 | Antennas | pass | **130 nets over** (no diode round after the route) | R1 sign-off |
-| IR drop, power grid, routing layers, placement, macros, LVS | pass | pass (LVS 11 of 11) | R1 sign-off |
+| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.48%, VSS 0.47%; the rest pass (LVS 11 of 11) | R1 sign-off |
 | DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | R1 sign-off |
 | Power | | 128.3 mW, with the macros at 4 mW each | R1 sign-off |
 | Utilization | 46% | 46.73% | `scripts/check_layout.tcl` on R1 |
