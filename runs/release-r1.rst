@@ -97,6 +97,41 @@ synthesized netlist of commit e92fd27's synthesis. Its lines::
     FAIL  clocks       14 of 16 items passed
             fail slew/func/tt_025C_1v80: 151.43 ps (at most 150), u_chip_buffer1/port1_read_data[19]$_DFFE_PP_/CLK; 4 of 9009 pins over
 
+Worst slack per mode and corner, from the sign-off's timing reports (ns;
+TNS is 0 wherever the worst slack is positive, and -0.004 at func ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - ss_100C_1v60
+     - -0.004
+     - 0.247
+   * - func
+     - tt_025C_1v80
+     - 2.455
+     - 0.065
+   * - func
+     - ff_n40C_1v95
+     - 3.441
+     - 0.026
+   * - shift
+     - ss_100C_1v60
+     - 5.719
+     - 0.247
+   * - shift
+     - tt_025C_1v80
+     - 7.954
+     - 0.065
+   * - shift
+     - ff_n40C_1v95
+     - 8.780
+     - 0.026
+
 Every other item passed: lock, design, size, bench (block period 2,976,
 latencies 1,100 and 1,400, spreads 0), structure, coverage, equivalence,
 crossings, mutants (27 of 30 and 17 of 20), the gate-level bench on the
