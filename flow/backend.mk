@@ -27,11 +27,23 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 # the first round's new wires, costs about another hour, so the flow runs
 # one.
 define repair_round
-$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef flow/repair_routed.tcl $(FLOW_SETTINGS)
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef \
+    flow/repair_routed.tcl flow/clear_access.tcl flow/route_changes.tcl flow/clear_stuck.tcl flow/antennas.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
-	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef ANTENNA_ROUNDS=$(3) \
-	STAGE_INPUT=$$< STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef \
+	STAGE_INPUT=$$< STAGE_OUTPUT=$(STAGE_DIR)/$(1)_unrouted.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(LOG_DIR)/$(1).log flow/repair_routed.tcl
+	for attempt in 1 2 3; do \
+	  ROUTE_ATTEMPT=$$$$attempt STAGE_INPUT=$(STAGE_DIR)/$(1)_unrouted.odb STAGE_OUTPUT=$(STAGE_DIR)/$(1)_routed.odb \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/$(1)_route_$$$$attempt.log flow/route_changes.tcl; \
+	  status=$$$$?; \
+	  [ $$$$status -eq 0 ] && break; \
+	  [ $$$$status -eq 3 ] && [ $$$$attempt -lt 3 ] || exit 1; \
+	  STUCK_PINS=$(STAGE_DIR)/$(1)_routed.odb.stuck STAGE_INPUT=$(STAGE_DIR)/$(1)_unrouted.odb STAGE_OUTPUT=$(STAGE_DIR)/$(1)_unrouted.odb \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/$(1)_clear_$$$$attempt.log flow/clear_stuck.tcl || exit 1; \
+	done
+	ANTENNA_ROUNDS=$(3) STAGE_INPUT=$(STAGE_DIR)/$(1)_routed.odb STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOG_DIR)/$(1)_antennas.log flow/antennas.tcl
 endef
 
 $(eval $(call repair_round,repair_routed,detail_route,3))
