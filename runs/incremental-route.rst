@@ -120,10 +120,17 @@ first iteration::
 
     [ERROR DRT-1231] Pin u_regs/shown_cancel_done\[4\]$_DFFE_PN0P_/RESET_B does not have access point
 
-again on the reset pin of an unchanged flop. The stage now catches it,
-clears every net of the flop and the 116 nets over their pins, and routes
-again, up to three times. The second attempt went past the first
-iteration. Reset pins stopped the router in every case seen (B4's
+again on the reset pin of an unchanged flop. A retry in the same session,
+after every net of the flop and the 116 nets over their pins were cleared,
+went past the first iteration but stayed at 19,539 violations from its
+ninth iteration on. The same retry in a new session, from a database
+written before the route, routed with 0 violations in 16 minutes at 12
+threads (8,708, 2,941 and 959 violations after the first iterations). The
+repair stage is therefore split in three sessions: the repair and the
+clearing (``flow/repair_routed.tcl``), the route (``flow/route_changes.tcl``,
+which lists the stuck pins and ends with code 3, after which
+``flow/clear_stuck.tcl`` clears around them and make starts the route
+again, up to three times), and the antenna rounds (``flow/antennas.tcl``). Reset pins stopped the router in every case seen (B4's
 ``cancel_timer[7]``, N2's ``replay_count[0]``, R1's ``shown_cancel_done[4]``),
 so the clearing rule does not yet cover what blocks them.
 
