@@ -21,11 +21,12 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/extract_$*_$$corner.log flow/extract.tcl || exit 1; \
 	done
 
-# Repair on the extracted routes. A round repairs on the extraction of the
-# routes before it, routes only what it changed and then mends antennas in
-# up to three rounds of diodes and routing. A second round, which would see
-# the first round's new wires, costs about another hour, so the flow runs
-# one.
+# Repair on the extracted routes, in two rounds. A round repairs on the
+# extraction of the routes before it and routes only what it changed. The
+# first round's new nets are timed without wires, and on run R1 it left
+# -0.800 ns and a 395 fF net that it had made, so the second round repairs
+# on the extraction of the first round's routes, and only the second mends
+# antennas, in up to three rounds of diodes and routing.
 define repair_round
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef \
     flow/repair_routed.tcl flow/clear_access.tcl flow/route_changes.tcl flow/clear_stuck.tcl flow/antennas.tcl $(FLOW_SETTINGS)
@@ -46,8 +47,9 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE
 	  -log $(LOG_DIR)/$(1)_antennas.log flow/antennas.tcl
 endef
 
-$(eval $(call repair_round,repair_routed,detail_route,3))
-ROUTED := repair_routed
+$(eval $(call repair_round,repair_routed,detail_route,0))
+$(eval $(call repair_round,repair_routed2,repair_routed,3))
+ROUTED := repair_routed2
 
 # timing of the repaired routes on their own extraction
 routed-report: $(STAGE_DIR)/$(ROUTED)_slow.spef $(STAGE_DIR)/$(ROUTED)_fast.spef
