@@ -159,6 +159,68 @@ rejected (10 passed, 0 failed). The scan test's chain cut had to follow a
 buffer that the repair put on chain 3's input, and the fixed script is the
 one committed with this record.
 
+The repair, routed in a new session
+-----------------------------------
+
+Once the route retry in a new session had been found
+(``incremental-route.rst``), R1's repair was run again by hand with the
+scripts that ``flow/repair_routed.tcl``, ``flow/route_changes.tcl`` and
+``flow/clear_stuck.tcl`` became in commit cf1f994: the same repair (132
+cells added, 103 resized or moved), attempt 1 stopped on the same pin,
+6 + 116 nets were cleared, and attempt 2 routed with 0 violations. That
+database was finished without antenna rounds and signed off in the same
+way as the detailed route (``signoff run -j 10``, not recorded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1 as routed
+     - R1 after one repair round
+   * - setup WNS at func ss (ns)
+     - -0.004, 1 endpoint
+     - -0.800, 4 endpoints, -1.657 in all
+   * - hold WNS at ff, func and shift (ns)
+     - 0.026
+     - 0.044
+   * - slew pins over at ss / tt
+     - 771 / 6
+     - 271 / 9
+   * - capacitance pins over at ss / tt / ff
+     - 102 / 5 / 1
+     - 31 / 2 / 0
+   * - clock pins over 150 ps at tt
+     - 4 (151.4 ps)
+     - 9 (155.6 ps)
+   * - antenna nets
+     - 130
+     - 133
+   * - IR drop VDD / VSS
+     - 0.48% / 0.47%
+     - 0.48% / 0.47%
+   * - LVS
+     - 11 of 11
+     - 11 of 11
+   * - DRC
+     - 3 of 3
+     - 3 of 3
+   * - power (mW)
+     - 128.3
+     - 128.5
+   * - verdict
+     - SIGNOFF FAIL: 25 passed; failed: clocks, record; open: antenna, slack, electrical
+     - the same
+
+The round mended most slew and capacitance misses, but the nets that it made
+were timed without wires, and their routes made new misses: the worst
+setup path now runs through the bin unit, and ``u_bank_switch/_4780_``
+drives 395.5 fF against 115.4. This is what the second round exists for, so
+the flow runs two rounds again (commit after cf1f994), the second on the
+first round's extraction. The antenna rounds were run on the repaired
+database on their own (``flow/antennas.tcl``, 5 threads): 133 nets before
+the first round, 7 after it and 2 after the second and the third, each
+route ending with 0 violations. That database was not signed off.
+
 What was not run
 ----------------
 

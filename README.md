@@ -116,19 +116,21 @@ started again from the RTL. Revision B stays a patch in `eco/`.
 ## Open items
 
 - Sign-off of revision A. Run R1 (`runs/release-r1.rst`) is the first layout
-  of the restructured butterfly. Its detailed route was signed off without
-  the repair on extracted routes, because that repair's incremental route
-  stopped on a reset pin with no access point (DRT-1231) and its retry in
-  the same session did not converge. Its misses stand in `signoff/pending`.
-  The next step is a repair stage whose retry starts a new session.
+  of the restructured butterfly. Its detailed route, signed off as routed,
+  misses setup by 4 ps, with 771 slew, 102 capacitance, 4 clock-slew and 130
+  antenna misses. One repair round on its extracted routes, routed in a new
+  session after DRT-1231, cut slew and capacitance to 271 and 31 but left
+  -0.800 ns on nets that it had made, so the flow now runs two rounds. Its
+  diode rounds took the antennas from 133 nets to 2. A whole `make signoff`
+  of that flow, recorded, is the next run.
 - The incremental route after a repair (`runs/incremental-route.rst`). The
   stage clears the wires of every net over the pins of the nets it changed,
-  which took N2's first round through with 0 violations, but run R1 still
-  stopped on a reset pin of an unchanged flop. Every stuck pin seen so far
-  is a reset pin.
-- Antennas. Three diode rounds after the route took N2's trial from 80 nets
-  to 1, an SRAM address net at a met4 side-area ratio of 22,512 against
-  12,698.
+  and a route that still stops on a pin without an access point (every one
+  seen is a reset pin) is tried again in a new session, which routed R1's
+  repair with 0 violations. The cause inside the router is not known.
+- Antennas. Diode rounds after the route took N2's trial from 80 nets to 1
+  and R1's repaired route from 133 to 2; an SRAM address net on met4 resists
+  them.
 - SRAM read-data nets. The capture registers are now placed at their pins
   (`runs/sram-read-nets.rst`), which left 2 of 576 pins over the limit at
   the global route of run C1, against 58 on N2. Run R1 was placed before
