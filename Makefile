@@ -36,7 +36,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 export FLOW_HOME PDK_ROOT PROJECT_DIR KIT_DIR FFT_POINTS_PER_CYCLE RTL_FILES STAGE_DIR THREADS
 
-.PHONY: all synth cells floorplan place report read-nets flow-ci early check-floorplan check-scan picture routed-picture test test-all signoff check-layout model clean revb-rtl
+.PHONY: all synth cells floorplan place report read-nets flow-ci early check-floorplan check-scan picture routed-picture test test-all signoff signoff-b check-layout model clean revb-rtl
 .DELETE_ON_ERROR:
 
 all: place
@@ -143,8 +143,9 @@ test-all: test
 	sh tests/run_bench.sh
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(PLACED)
 
-# Sign-off of the routed design, then the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# Sign-off of the routed design, then the project's own checks, then
+# revision B. Every step runs, and the target fails at the end if any of
+# them failed.
 SIGNOFF_FLAGS ?= --record
 signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
 	@status=0; \
@@ -153,6 +154,19 @@ signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
 	sh tests/xprop/run.sh || status=1; \
 	make --no-print-directory check-layout || status=1; \
 	make --no-print-directory check-views || status=1; \
+	make --no-print-directory signoff-b || status=1; \
+	exit $$status
+
+# Revision B by ECO on revision A's final database: the cell count, the
+# sign-off of revision B with its equivalence check, the scan flush on the
+# ECO's database and the views.
+signoff-b: $(STAGE_DIR)/final.odb
+	@status=0; \
+	make --no-print-directory synth-revb || status=1; \
+	make --no-print-directory eco || status=1; \
+	make --no-print-directory eco-signoff || status=1; \
+	sh tests/scan/run.sh $(ECO_FINAL).odb || status=1; \
+	make --no-print-directory views-b || status=1; \
 	exit $$status
 
 # Utilization, outline, clock insertion delay and skew of the routed layout,

@@ -184,17 +184,23 @@ The script ``revision_b.tcl`` works as follows:
    apart, and the patterns are added to the simulation.
 4. The changed inputs are mended where their cones share a net. Each gate
    input in revision A's cones is forced to 0 and to 1, which gives the word
-   it must carry for every endpoint after it to equal revision B. A net of
-   either revision (or its inverse) that carries that word is connected
-   there instead, the net that mends most endpoints first. ABC proves each
-   such change on every endpoint it reaches before it is made, and the same
-   input of the gate's clones from the timing repair is moved too. A select
-   net shared by a bus is thus mended once, and the rest of each cone stays
-   in place.
+   it must carry for every endpoint after it to equal revision B. A net with
+   several gate inputs is forced as a whole too: with all its gate inputs,
+   and with those of each register bus that it alone reaches, less the gate
+   inputs whose endpoints neither level mends. An enable that each bit of a
+   bus reads at two gate inputs is thus mended at once, where no single
+   gate input could be. A net of either revision (or its inverse) that
+   carries the word is connected there instead, the net that mends most
+   endpoints first. ABC proves each such change on every endpoint it
+   reaches before it is made, and the same input of the gate's clones from
+   the timing repair is moved too. A select net shared by a bus is thus
+   mended once, and the rest of each cone stays in place.
 5. The revision-B cone of each input that nothing mends is copied into the
    database. Revision-A nets are reused where the structure is equal, or
    where the random patterns are equal (or inverse) and ABC proves the pair
-   equal.
+   equal. A net that an earlier mend has changed is not reused, nor one
+   after the gate inputs being mended, and a net that would still close a
+   loop through them in the database is not connected.
 6. Gates left without loads are removed with their antenna diodes.
 7. Each new flop is clocked from the nearest leaf of the clock tree that
    clocks revision A's flops of the same clock, and is inserted into the
@@ -204,14 +210,23 @@ The script ``revision_b.tcl`` works as follows:
 8. The patched netlist is checked against revision B with
    ``check_equiv.sh``, and every register that still differs is patched in
    a further round.
-9. New cells are placed near their fan-in and legalized with every other
-   cell locked and a site kept free on either side of each new cell.
-   Fillers are removed before and placed again after.
-10. Wires are cleared on every net whose pins changed, and the design is
+9. The new gates are mapped again for area. Copies follow revision B's
+   synthesis, which built each cone for its own endpoints, so cones copied
+   side by side repeat logic. The new gates are written as one block (its
+   inputs the nets they read, its outputs the nets that anything else
+   reads, in ``build/eco/patch_logic.blif``), Yosys maps it with ABC to the
+   cells that synthesis used, and the mapped block replaces the gates when
+   it is smaller. An output that the mapping leaves equal to another net
+   hands its loads to that net. The patched netlist is checked against
+   revision B again, and a difference stops the ECO.
+10. New cells are placed near their fan-in and legalized with every other
+    cell locked and a site kept free on either side of each new cell.
+    Fillers are removed before and placed again after.
+11. Wires are cleared on every net whose pins changed, and the design is
     routed incrementally (``global_route -start_incremental`` and
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
     nets' wires). The result is ``routed.odb``, without fill.
-11. ``antennas.tcl`` then mends the antennas in a session of its own, with
+12. ``antennas.tcl`` then mends the antennas in a session of its own, with
     up to three rounds (``ECO_ANTENNA_ROUNDS``) of ``check_antennas``,
     ``repair_antennas`` with one iteration, ``check_placement``,
     ``global_connect`` and ``detailed_route``, as the last repair stage of
@@ -219,7 +234,7 @@ The script ``revision_b.tcl`` works as follows:
     and ``final.v``. ``repair_antennas`` stopped with a segmentation fault
     when it ran in the ECO's own session, after the sweep had deleted cells.
 
-``ECO_PATCH_ONLY=1`` stops the script after step 8 and lists the patch in
+``ECO_PATCH_ONLY=1`` stops the script after step 9 and lists the patch in
 ``build/eco/reports/patch.rpt``, which takes about six minutes.
 
 Cell count

@@ -2,7 +2,7 @@ include = "signoff/wakerobin_eq.limits.toml"
 design = "eco/design_revb.json"
 
 [vars]
-revision_a = "build/n2/final.odb"
+revision_a = "build/final.odb"
 
 [files]
 synth = "build/orfs/results/sky130hd/wakerobin_eq/revb/1_2_yosys.v"
