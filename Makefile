@@ -159,11 +159,15 @@ signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
 
 # Revision B by ECO on revision A's final database: the cell count, the
 # sign-off of revision B with its equivalence check, the scan flush on the
-# ECO's database and the views.
+# ECO's database and the views. The [frozen] exceptions of revision B's
+# sign-off are written from the ECO's changes first (eco/frozen_except.tcl);
+# a run that changes them says so, and the file is committed.
 signoff-b: $(STAGE_DIR)/final.odb
 	@status=0; \
 	make --no-print-directory synth-revb || status=1; \
 	make --no-print-directory eco || status=1; \
+	tclsh eco/frozen_except.tcl $(STAGE_DIR)/eco/changes.txt signoff/wakerobin_eq_eco.toml || status=1; \
+	git diff --quiet -- signoff/wakerobin_eq_eco.toml 2>/dev/null || echo "signoff-b: the [frozen] exceptions of signoff/wakerobin_eq_eco.toml changed"; \
 	make --no-print-directory eco-signoff || status=1; \
 	sh tests/scan/run.sh $(ECO_FINAL).odb || status=1; \
 	make --no-print-directory views-b || status=1; \

@@ -49,6 +49,46 @@ proc leaf_arrival {net} {
 set mean [mean_clock_arrival core_clk slow]
 set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
   [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+# The timer leaves out the registers that a port reaches through buffers
+# alone where case analysis blocks the path, such as a scan chain's first
+# flop behind scan_in, which sign-off counts as a port register: on run R2
+# the first flop of chain 0, an SRAM capture register on its late leaf,
+# came 0.783 ns after the mean.
+proc buffered_port_registers {} {
+  global block
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set top [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$top getName]]} continue
+      dict set seen [$top getName] 1
+      foreach iterm [$top getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set forward [expr {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]}]
+        set backward [expr {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]}]
+        if {!$forward && !$backward} continue
+        if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+          set next [[$inst findITerm [expr {$forward ? "X" : "A"}]] getNet]
+          if {$next ne "NULL"} {
+            lappend queue $next
+          }
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+          lappend found [$inst getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+foreach name [buffered_port_registers] {
+  lappend port_cells [get_cells $name]
+}
 set leaf_nets {}
 foreach net [$block getNets] {
   set output [$net getFirstOutput]
@@ -105,7 +145,15 @@ if {[$block findInst scan_enable_pin_buffer] eq "NULL"} {
     -buffer_name scan_enable_pin_buffer -net_name scan_enable_pin
 }
 
-repair_design
+# Case analysis holds the scan enable at 0, so the design repair would
+# leave the nets of its buffer tree alone: on run R2 two of them drove
+# 17 and 18 buffers at a slew of 2.40 ns at the slow corner. The case is
+# lifted for the design repair, which also keeps 5% from the slew and
+# capacitance limits, since the extraction after the route put three pins
+# 0.4% over the slew limit and two 2% over their capacitance limits.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 # The typical corner, with the SRAMs' 10% derate, missed hold by 0.064 ns
 # where the fast corner missed by 0.033 ns, so the margin at the fast corner
