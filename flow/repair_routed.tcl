@@ -53,10 +53,11 @@ set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only
 # alone where case analysis blocks the path, such as a scan chain's first
 # flop behind scan_in, which sign-off counts as a port register: on run R2
 # the first flop of chain 0, an SRAM capture register on its late leaf,
-# came 0.783 ns after the mean.
+# came 0.783 ns after the mean. Only data pins count (D, SCD, Q), since the
+# scan enable reaches every flop through buffers.
 proc buffered_port_registers {} {
   global block
-  set found {}
+  set found [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -78,16 +79,23 @@ proc buffered_port_registers {} {
           if {$next ne "NULL"} {
             lappend queue $next
           }
-        } elseif {[$inst findITerm CLK] ne "NULL"} {
-          lappend found [$inst getName]
+        } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D SCD Q Q_N}} {
+          dict set found [$inst getName] $inst
         }
       }
     }
   }
-  return [lsort -unique $found]
+  return $found
 }
-foreach name [buffered_port_registers] {
-  lappend port_cells [get_cells $name]
+# Registers by their database names, which keep the escapes of a bus
+# index that the timer's names drop.
+set port_insts [dict create]
+foreach cell $port_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  dict set port_insts [$inst getName] $inst
+}
+dict for {name inst} [buffered_port_registers] {
+  dict set port_insts $name $inst
 }
 set leaf_nets {}
 foreach net [$block getNets] {
@@ -97,9 +105,9 @@ foreach net [$block getNets] {
   }
 }
 set rehung_nets {}
-foreach cell [lsort -unique [lmap cell $port_cells {get_full_name $cell}]] {
-  set inst [$block findInst $cell]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+foreach cell [lsort [dict keys $port_insts]] {
+  set inst [dict get $port_insts $cell]
+  if {[$inst findITerm CLK] eq "NULL"} continue
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net eq "NULL" || [lsearch -exact $leaf_nets $clock_net] < 0} continue
   set late [expr {[clock_pin_arrival $inst] - $mean}]
@@ -166,6 +174,7 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2 -verbose
 # the pins of its neighbours.
 set locked {}
 set changed_cells {}
+set firm_changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
@@ -175,12 +184,21 @@ foreach inst [$block getInsts] {
     }
   } else {
     lappend changed_cells $name
+    # A resized SRAM capture register is FIRM at its pin; it may move
+    # the few sites that its new width needs.
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm_changed $inst
+    }
   }
 }
 set_placement_padding -instances [get_cells -quiet $changed_cells] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm_changed {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
