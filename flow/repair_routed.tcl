@@ -92,7 +92,9 @@ proc buffered_port_registers {} {
 set port_insts [dict create]
 foreach cell $port_cells {
   set inst [sta::sta_to_db_inst $cell]
-  dict set port_insts [$inst getName] $inst
+  if {$inst ne "NULL"} {
+    dict set port_insts [$inst getName] $inst
+  }
 }
 dict for {name inst} [buffered_port_registers] {
   dict set port_insts $name $inst

@@ -134,6 +134,45 @@ again, up to three times), and the antenna rounds (``flow/antennas.tcl``). Reset
 ``cancel_timer[7]``, N2's ``replay_count[0]``, R1's ``shown_cancel_done[4]``),
 so the clearing rule does not yet cover what blocks them.
 
+On run R2
+---------
+
+Run R2 (``make signoff`` from a clean checkout of 7e8701d) ran the three
+sessions as committed. Each route that stopped did so at the pin access of
+the route's start, about five minutes in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Attempt 1
+     - Attempt 2
+     - Attempt 3
+   * - 1 (on the detailed route's extraction)
+     - 109 cells added, 81 resized or moved; 484 nets cleared and 3,971 over their pins
+     - DRT-1231 at ``u_chip_in/taken_block[7]`` ``RESET_B``
+     - DRT-1231 at ``u_sequencer/tap_errors[5]`` ``RESET_B``
+     - routed (08:35 to 08:57)
+   * - 2 (on round 1's extraction)
+     - 11 cells added, 6 resized or moved; 46 nets cleared and 586 over their pins
+     - DRT-1231 at ``u_sequencer/tap_errors[5]`` ``RESET_B``
+     - routed (09:05 to 09:16)
+     -
+
+``clear_stuck.tcl`` cleared the stuck flop's 6 nets and 100, 62 and 54 nets
+over their pins before the next attempt. The same flop,
+``u_sequencer/tap_errors[5]`` (``sdfrtp_1`` at 1,583.78 by 157.76 um, an
+unchanged cell in both rounds), stopped round 2 after it had been cleared
+and routed in round 1. Its ``RESET_B`` pin is a met1 bar of 3.73 by 0.14
+um (1,590.225 to 1,593.955 um at 158.54 um) with li1 and mcon below it, so
+the router can reach it only by a via from met2 onto that bar. That is read
+from the database (``odb`` pin shapes of the master, placed at R0); the
+wires near the bar were not listed. Every stuck pin seen on B4, N2, R1 and
+R2 is such a ``RESET_B`` bar of an ``sdfrtp``.
+
+The round 2 antenna rounds took 106 nets to 10, 1 and 0.
+
 Not checked
 -----------
 

@@ -1,0 +1,142 @@
+Run R2
+======
+
+Run R2 is ``make signoff THREADS=10 --record`` (the target's default flags)
+from a clean checkout of commit 7e8701d, with ``build/`` an empty cache
+folder. It is the first run of the repair on extracted routes in two rounds
+with incremental routing in sessions of its own, of the SRAM capture stage
+in a routed layout, and of the calibrated wire estimates from the start. It
+ran from 07:03 to 10:20 through sign-off, the scan flush, the four-state
+check and the layout check, and was stopped while it built revision A's
+views, so that the third repair round could start from its database.
+
+Stages
+------
+
+Figures are the flow's own reports (``build/logs``), setup at
+``ss_100C_1v60`` in ``func`` and hold at ``ff_n40C_1v95``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - detailed placement
+     - -0.214
+     - -1.9
+     - -0.094
+     - placement estimate
+   * - clock tree, before its repair
+     - -1.914
+     - -22.7
+     - -0.278
+     - 102 branch ends split, 18 SRAM clock pins on twins of leaves
+   * - after the tree's repair
+     - -0.077
+     - -0.1
+     - 0.040
+     - placement estimate
+   * - global route, before its repair
+     - -0.862
+     - -32.7
+     - -0.003
+     - calibrated estimate
+   * - global route, after repair and antenna repair
+     - -0.264
+     - -1.1
+     - 0.050
+     - no overflow
+   * - detailed route, extracted
+     - -0.135
+     - -0.2
+     - 0.039
+     - 42 min at 10 threads, 0 violations, 92 antenna nets, 758 slew and capacitance misses
+   * - repair round 1, extracted
+     - 0.140
+     - 0.0
+     - 0.100
+     - 109 cells added, 81 resized or moved; routed in the third attempt (``incremental-route.rst``); 83 slew and capacitance misses
+   * - repair round 2
+     - see sign-off
+     -
+     -
+     - 11 cells added, 6 resized or moved; routed in the second attempt; antennas 106, 10, 1, then 0 nets
+
+Sign-off
+--------
+
+``signoff run signoff/wakerobin_eq.toml --record`` on the final database:
+
+    SIGNOFF FAIL wakerobin_eq (not signed off): 25 passed; failed: antenna, slack, clocks, record; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, ss_100C_1v60
+     - 0.139
+     - 0.387
+   * - func, tt_025C_1v80
+     - 2.442
+     - 0.176
+   * - func, ff_n40C_1v95
+     - 3.428
+     - 0.094
+   * - shift, ss_100C_1v60
+     - 5.817
+     - 0.387
+   * - shift, tt_025C_1v80
+     - 8.007
+     - 0.176
+   * - shift, ff_n40C_1v95
+     - 8.797
+     - 0.094
+
+TNS is 0 in every mode and corner. The worst slacks are read from the
+sign-off's own reports (``build/signoff/wakerobin_eq/timing``).
+
+- Failed only on their pending rows, which no longer fail: antenna (0 nets),
+  slack (setup met), clock slew, record (R2's figures were written to
+  ``runs/signoff.csv``). The rows are removed.
+- Electrical, open: 45 pins over the 1.5 ns slew limit at ss in both modes,
+  42 of them on two nets of the scan enable's buffer tree (worst 2.401 ns
+  at ``scan_enable_buffer3103/A``, with the diodes of the antenna rounds on
+  them) and 3 at most 0.006 ns over; 2 pins over their capacitance limits
+  (``u_fft_butterfly/_31280_/Y`` 95.36 fF against 93.39,
+  ``u_bin_unit/_74936_/Y`` 66.46 against 65.01).
+- Clocks, failed: port skew 0.783 ns against 0.5 ns in func at ss, on
+  ``u_chip_buffer0/port1_read_data[28]``, the first flop of scan chain 0
+  and an SRAM capture register on a late leaf; 1 of 622 port registers.
+- Passed: lock, design, size, bench (16 of 16), coverage, structure, equiv,
+  crossings, mutants, gatesim (24 of 24), grid, placement, macros,
+  parasitics, corners, power (128.4 mW), rtl, ir, routing, constrained,
+  exceptions, sdc, lvs (11 of 11), drc (3 of 3; SRAM interiors are the
+  kit's black boxes, density not checked), goals.
+- Project checks of the same make: the scan flush through all eight chains
+  (10 passed, 0 failed; chain lengths 1,254 to 1,255 and 229, a cut chain 3
+  rejected), the four-state reset check (``reset_idle`` passes,
+  ``xprop_bad`` fails as it must), and the layout check at each corner (3
+  passed, 0 failed; utilization 46.75%, ``core_clk`` insertion 3.808 to
+  5.017 ns at ss, skew 1.208 ns, of which the SRAMs' late leaves are the
+  tail).
+
+Why each miss is left, and the fix
+----------------------------------
+
+- The scan enable's tree: ``func.sdc`` holds ``scan_en`` at 0 by case
+  analysis, so the design repair of every round left its nets alone, and
+  the antenna diodes on two of them added load. The third round lifts the
+  case for its design repair.
+- The three slew and two capacitance pins just over: the extraction after
+  the route read a little more than the repair's estimate. The third round
+  keeps 5% from both limits.
+- The port register: the round's rehang of late port registers took its
+  list from the timer's fanout of the ports, which case analysis cuts at
+  the scan input, and looked registers up by the timer's name, which drops
+  the escapes of a bus index. The third round also takes every register
+  whose data pin a port reaches through buffers, by its database name.
