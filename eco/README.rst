@@ -265,6 +265,21 @@ ABC proves the logic between them equal (``cec``). When they differ, a
 miter swept by SAT lists every register or port that differs. The target
 also runs the check on the unpatched revision-A netlist, which must fail.
 
+Run on run R1's repaired database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With net targets, the mapping for area and the sizing (steps 4, 5, 9 and
+the sizing before legalization), the ECO on a copy of run R1's database
+after one repair round and its diode rounds adds 187 cells: 137 gates, 34
+buffers, the flop ``cancel_running`` and 15 diodes; 53 cells are removed,
+none resized or moved, and ``count_changes.tcl`` passes it (187 of 250).
+The patched netlist equals revision B (``check_equiv.sh``), the route after
+it has 0 violations and two diode rounds leave 0 antenna nets. Setup misses
+by 5.080 ns at ss on the extraction, on revision A's abort logic in the
+issue unit, which revision B is the first to time. The run record
+*Revision-B ECO within the cell limit, and its timing* gives the figures,
+the path and what would close it. That database was not signed off.
+
 Run on run N2
 ~~~~~~~~~~~~~
 

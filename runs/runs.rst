@@ -177,6 +177,16 @@ RTL.
      - 0 after the detailed route
      - 3,398,773 (46.73%)
 
+   * - R2
+     - as R1, with the SRAM capture stage and the calibrated estimates from the start (``make signoff`` of commit 7e8701d from a clean checkout)
+     - signed off after two repair rounds on extracted routes, each routed incrementally (``release-r2.rst``)
+     - 0.139 (sign-off); -0.135 extracted after the detailed route; -0.264 at global route
+     - 0.0
+     - 0.094 at ff (sign-off)
+     - 0
+     - 0 after each route; DRC 3 of 3 at sign-off
+     - 3,400,372 (46.75%)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -185,6 +195,8 @@ Records of the runs that decided something:
 - ``butterfly-restructure.rst``: the twiddle product turned before the products (commit 90bccc0), synthesized timing before and after
 - ``sram-read-nets.rst``: SRAM capture registers placed at their pins (C1)
 - ``release-r1.rst``: run R1, the release run of ``make signoff``
+- ``release-r2.rst``: run R2, ``make signoff`` with two repair rounds on extracted routes, and its third round
+- ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's and R1's databases)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
 - ``second-outline.rst``: runs N1 and N2 on the outline of 4,035 by 1,834 um, and the repair on extracted routes tried on B4
 - ``next-outline.rst``: run P2, the outline of 4,035 by 1,834 um through global route

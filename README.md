@@ -60,14 +60,15 @@ also needs the `rumur` package.
 | `make cells` | synthesis at both engine widths with cell counts |
 | `make place` | synthesis, floorplan, power grid, scan, placement and stitching into `build/` |
 | `make check-scan` | a shift simulation through every scan chain of the placed design |
-| `make signoff` | rebuilds through GDS, runs the whole `signoff run signoff/wakerobin_eq.toml --record`, the scan flush on the final database, the four-state check, the layout check and the check of revision A's hand-off views; revision B's ECO is not yet part of it |
+| `make signoff` | rebuilds through GDS, runs the whole `signoff run signoff/wakerobin_eq.toml --record`, the scan flush on the final database, the four-state check, the layout check and the check of revision A's hand-off views, then `make signoff-b` |
+| `make signoff-b` | revision B on revision A's final database: its synthesis, the ECO and its cell count, the `[frozen]` exceptions written from the ECO's changes, `signoff run signoff/wakerobin_eq_eco.toml --record` with the equivalence check, the scan flush on the ECO's database and revision B's views |
 | `make check-layout` | utilization, outline, clock insertion delay and skew of the routed layout at each corner |
-| `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, a repair on the extracted routes that routes only what it changed and then mends antennas, fill and GDS into `build/final.*` |
+| `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, three rounds of repair on the extracted routes, each of which routes only what it changed (the second and third then mend antennas), fill and GDS into `build/final.*` |
 | `make read-nets` | every SRAM read-data net against the macros' load limit, on the placed database or on the extraction that `SPEF_SLOW` names |
 | `make routed-report` | timing and electrical misses of the repaired routes on their own extraction |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of both revisions, or of one, from their routed databases into `build/views/` (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode), checked by `scripts/check_views.tcl`; `make check-views` also runs its bad cases |
 | `sh tests/width2/run.sh` | the width-2 runs and the check that a wrong resume latency fails |
-| `make synth-revb`, `make eco`, `make eco-equiv` | revision B's synthesis, the physical ECO on the routed revision A, and its equivalence check (unfinished, `eco/README.rst`) |
+| `make synth-revb`, `make eco`, `make eco-equiv`, `make eco-signoff` | revision B's synthesis, the physical ECO on the routed revision A with its cell count, its equivalence check, and its sign-off (`eco/README.rst`) |
 | `make revb-rtl` | a copy of the RTL with the revision-B patch in `build/revb/rtl` |
 | `sh tests/eco/run_revb.sh` | the revision-B runs of `eco/design_revb.json` and the revision-B sequencer testbench on that copy, and the check that revision A fails them |
 | `sh eco/sequencer_cells.sh` | generic cells and flops of the sequencer in both revisions |
