@@ -140,3 +140,51 @@ Why each miss is left, and the fix
   the scan input, and looked registers up by the timer's name, which drops
   the escapes of a bus index. The third round also takes every register
   whose data pin a port reaches through buffers, by its database name.
+
+Third repair round
+------------------
+
+The third round (``flow/backend.mk``, ``repair_routed3``) was run by
+``make`` in R2's build at commit e32a33d, with the two earlier rounds'
+databases kept (``make -o`` on them, then ``touch`` in their order so that
+the later targets do not remake them; the earlier rounds ran with the
+earlier ``flow/repair_routed.tcl``). Two starts stopped before the route:
+the rehang then took every register that the scan enable reaches as a port
+register and moved six SRAM read flags, and a resized FIRM capture register
+could not move (DPL-0033); both were fixed in the script (commits 296fc97
+and e32a33d). The third start:
+
+- Rehung ``u_chip_buffer0/port1_read_data[28]`` (0.783 ns after the mean)
+  from ``clknet_leaf_277_core_clk_regs`` to ``clknet_leaf_280_core_clk_regs``.
+- 56 cells added, 37 resized or moved; 239 nets cleared and 3,184 over
+  their pins; routed in the first attempt (22 minutes); antennas 18, 1, 1,
+  then 0 nets.
+- ``make signoff`` in the same build then signed it off:
+
+    SIGNOFF FAIL wakerobin_eq (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``clocks`` failed only on its pending row for the port skew, which now
+passes, and the row is removed; the verdict with the new list is open on
+electrical alone. Setup WNS / hold WNS (ns): func ss 0.015 / 0.357, tt
+2.373 / 0.126, ff 3.386 / 0.060; shift ss 5.817 / 0.357, tt 8.007 / 0.126,
+ff 8.797 / 0.060; TNS 0. Antennas 0 nets, DRC 3 of 3, LVS 11 of 11, IR drop
+0.47% on each rail, power 128.5 mW, cell area 857,410 um2; the figures are
+recorded in ``runs/signoff.csv``.
+
+Electrical, open: 41 slew pins at ss in both modes and 4 capacitance pins.
+
+- ``u_chip_buffer0/u_macro/web0``, 2.391 ns, driven by
+  ``u_chip_buffer0/wire6661`` (98.16 fF against 81.49): the one net that
+  every antenna round of rounds 2 and 3 left over the rule, which now
+  carries 30 diodes (``ANTENNA_3095`` to ``ANTENNA_3124``).
+- ``u_bin_unit/regenerated_code_2[12]/Q``, 123.5 fF against 102.5 and a
+  slew of 1.80 ns, and ``u_bin_unit/_57899_/Y``, 31.16 fF against 26.56: nets
+  that the round's clearing routed again, which the repair had not seen on
+  their new wires.
+- ``u_bin_unit/_74936_/Y``, 66.38 fF against 65.01, as before the round.
+
+The third round's setup slack fell from 0.139 to 0.015 ns at ss. What
+would close the rest, not tried: an SRAM input pin's antenna mended by a
+layer jump or a buffer at the pin rather than by diodes; a last repair on
+the extraction of the nets that a round routed again, with no clearing of
+other nets.

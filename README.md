@@ -6,14 +6,15 @@ two receive antennas in 256-point windows with per-bin MMSE weights, and once
 per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
-at 82.5 MHz, with nine SRAM macros, shown below after detailed routing on
-its 4,035 by 1,834 um die (run R1): two rows of five SRAM columns with the
-logic in the middle channel. The design is **not signed off**. Run R1, the
-first layout of the restructured butterfly, was signed off as routed, before
-any repair on its extracted routes, and misses setup by 4 ps on one of
-19,828 endpoints, with slew, capacitance, clock-slew and antenna misses. Each
-stands in `signoff/pending` and below. Revision B has no layout within its
-cell limit yet.
+at 82.5 MHz, with nine SRAM macros, shown below after routing and three
+repair rounds on its 4,035 by 1,834 um die (run R2): two rows of five SRAM
+columns with the logic in the middle channel. The design is **not signed
+off**. Run R2 meets setup and hold at every corner in both modes, passes
+antennas, clocks, DRC, LVS and IR drop, and leaves 41 slew and 4
+capacitance pins over their limits at the slow corner, which stand in
+`signoff/pending`. Revision B's ECO is within its cell limit (185 of 250)
+and equal to revision B, but misses setup by about 5 ns on revision A's
+abort logic, which revision B is the first to time (`runs/revision-b-eco.rst`).
 
 ![Routed layout](runs/routed.png)
 
@@ -21,25 +22,26 @@ cell limit yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R1's detailed route at commit 767cbb5 (branch `release-r1`, `runs/release-r1.rst`), RTL of commit 90bccc0 |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R2 after its third repair round (`runs/release-r2.rst`), commit e32a33d; RTL of commit 90bccc0 |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,588 at width 4 with every flop kept (R1; sign-off counts 97,579); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R1 (commit e92fd27); width 2 at commit c5411ac |
-| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R1 |
-| Core clock setup at ss_100C_1v60, func, extracted | 0 ns | **-0.004 ns**, 1 of 19,828 endpoints, in the bin unit (N2 after its repair: -4.824 ns) | R1 sign-off |
-| Hold at every corner, both modes | 0 ns | pass | R1 sign-off |
-| Slew, capacitance | SDC and Liberty limits | **771 pins over 1.5 ns at ss, 102 over capacitance** (no repair on extracted routes) | R1 sign-off |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | **151.4 ps on 4 of 9,009 clock pins**; port skew passes | R1 sign-off |
-| Equivalence, RTL-to-final, crossings, structure | pass | pass | R1 sign-off |
-| Antennas | pass | **130 nets over** (no diode round after the route) | R1 sign-off |
-| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.48%, VSS 0.47%; the rest pass (LVS 11 of 11) | R1 sign-off |
-| DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | R1 sign-off |
-| Power | | 128.3 mW, with the macros at 4 mW each | R1 sign-off |
-| Utilization | 46% | 46.73% | `scripts/check_layout.tcl` on R1 |
-| Core clock insertion delay, skew at ss | | 3.941 to 4.872 ns, 0.931 ns | `scripts/check_layout.tcl` on R1 |
-| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains, each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R1's final database |
-| Four-state reset check | pass | pass | CI at commit 3a264e2 (`tests/xprop/run.sh`) |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,588 at width 4 with every flop kept (sign-off counts 97,579); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R2 (commit 7e8701d); width 2 at commit c5411ac |
+| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R2 |
+| Setup, worst slack per corner | 0 ns | func: 0.015 ns at ss_100C_1v60, 2.373 at tt, 3.386 at ff; shift: 5.817, 8.007, 8.797; TNS 0 | R2 sign-off |
+| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.357 ns at ss, 0.126 at tt, 0.060 at ff, in both modes | R2 sign-off |
+| Slew, capacitance | SDC and Liberty limits | **41 pins over 1.5 ns at ss (worst 2.391 ns at an SRAM's `web0`), 4 over capacitance (worst 123.5 fF against 102.5)**; R2 before its third round 45 and 2; R1 as routed 771 and 102 | R2 sign-off |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass; port skew 0.783 ns on one register before the third round | R2 sign-off |
+| Equivalence, RTL-to-final, crossings, structure | pass | pass | R2 sign-off |
+| Antennas | pass | pass (0 nets) | R2 sign-off |
+| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.47%, VSS 0.47%; the rest pass (LVS 11 of 11) | R2 sign-off |
+| DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | R2 sign-off |
+| Power | | 128.5 mW, with the macros at 4 mW each | R2 sign-off |
+| Utilization | 46% | 46.75% | `scripts/check_layout.tcl` on R2 before its third round |
+| Core clock insertion delay, skew at ss | | 3.808 to 5.017 ns, 1.208 ns | `scripts/check_layout.tcl` on R2 before its third round |
+| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` in R2's make signoff, before its third round |
+| Four-state reset check | pass | pass | R2's make signoff (`tests/xprop/run.sh`) |
+| Revision B: ECO cells added or moved | 250 | 185 (137 gates, 33 buffers, 1 flop, 14 diodes), 54 removed, 0 resized, 0 moved | `make eco` on R2's final database, commit e32a33d |
 
 ## Using the repository
 
@@ -116,35 +118,39 @@ started again from the RTL. Revision B stays a patch in `eco/`.
 
 ## Open items
 
-- Sign-off of revision A. Run R1 (`runs/release-r1.rst`) is the first layout
-  of the restructured butterfly. Its detailed route, signed off as routed,
-  misses setup by 4 ps, with 771 slew, 102 capacitance, 4 clock-slew and 130
-  antenna misses. One repair round on its extracted routes, routed in a new
-  session after DRT-1231, cut slew and capacitance to 271 and 31 but left
-  -0.800 ns on nets that it had made, so the flow now runs two rounds. Its
-  diode rounds took the antennas from 133 nets to 2. A whole `make signoff`
-  of that flow, recorded, is the next run.
-- The incremental route after a repair (`runs/incremental-route.rst`). The
-  stage clears the wires of every net over the pins of the nets it changed,
-  and a route that still stops on a pin without an access point (every one
-  seen is a reset pin) is tried again in a new session, which routed R1's
-  repair with 0 violations. The cause inside the router is not known.
-- Antennas. Diode rounds after the route took N2's trial from 80 nets to 1
-  and R1's repaired route from 133 to 2; an SRAM address net on met4 resists
-  them.
-- SRAM read-data nets. The capture registers are now placed at their pins
-  (`runs/sram-read-nets.rst`), which left 2 of 576 pins over the limit at
-  the global route of run C1, against 58 on N2. Run R1 was placed before
-  that stage was merged, and no routed layout has it yet.
-- Revision B. The patch passes every revision-B test, and the abandon
-  testbench found and now checks a fault in the earlier patch
-  (`eco/README.rst`). Its physical ECO on run N2 adds 292 cells against the
-  limit of 250, the diodes that mend its antennas would add 280 more, and
-  the route after them did not converge. There is no revision-B layout
-  within the limit, no revision-B sign-off and no revision-B views.
-- Hand-off views are built for revision A (`make views-a`,
-  `doc/integration.rst`), from run N2's database when they were tried. They
-  have not been built from run R1.
+- Sign-off of revision A. Run R2 (`runs/release-r2.rst`) was one `make
+  signoff` from a clean checkout of 7e8701d. After its two repair rounds it
+  met setup and hold everywhere and passed antennas, and left 45 slew and 2
+  capacitance pins and one port register 0.783 ns late. A third repair
+  round (commit e32a33d, run by make in the same build, the first two
+  rounds kept) mended those, but left 41 slew and 4 capacitance pins on
+  three other nets: an SRAM write-enable net that three antenna rounds gave
+  30 diodes, and two nets that the round routed again without timing them.
+  Sign-off of that layout: "SIGNOFF FAIL wakerobin_eq (not signed off): 27
+  passed; failed: clocks; open: electrical", where clocks failed only on
+  its pending row for the port skew that the round had mended; the row is
+  removed. A run from a clean checkout of the current flow has not been
+  made.
+- The incremental route after a repair (`runs/incremental-route.rst`). Every
+  stop of the router (DRT-1231) was at the `RESET_B` pin of an `sdfrtp`, a
+  met1 bar that only a via from met2 can reach. A retry in a new session,
+  after the stuck flop's nets and the nets over their pins are cleared,
+  routed every round of R2, in up to three attempts. The cause inside the
+  router is not known.
+- Antennas. Diode rounds after each route leave 0 nets on R2, but they add
+  diodes to the same net round after round where the violation sits at an
+  SRAM pin, which then breaks the slew and capacitance limits.
+- Revision B. The ECO now adds 185 cells on R2's final database, within the
+  limit of 250, is equal to revision B, routes with 0 violations and leaves
+  0 antenna nets (`eco/README.rst`). Setup misses by about 5 ns: revision B
+  makes `job_abort` live, and revision A's abort logic in the issue unit,
+  never timed before, lies on a one-cycle path from the sequencer's
+  registers to the issue unit's. Sizing the patch alone cannot close it.
+  Revision B's sign-off and views are in `runs/release-r2.rst` if that run
+  finished, and there is no release 1.0.
+- Hand-off views: `make views` builds them for both revisions; they were
+  checked for revision A on run N2's database, and R2's make signoff was
+  stopped while it built them.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
