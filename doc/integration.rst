@@ -289,19 +289,21 @@ differ only in the sequencer, which is described in the document Revision B.
 
 Both have the same first-pass and cancellation latencies, 1,100 and 1,400
 cycles. Revision B is laid out as a change to revision A's routed database.
-No routed revision-B database has been made yet, so ``make views`` fails for
-revision B, and only revision A's views exist.
+Revision B's routed database is made by ``make eco`` on revision A's final
+database; it does not sign off yet (``eco/README.rst``).
 
 Build record
 ------------
 
-Revision A's views were built with ``make check-views THREADS=3`` at commit
-67f413e, with ``REVISION_A_DB`` naming run N2's routed database, the one that
-run N2's sign-off read (the same checksum). Every view was built, the check
-passed on them, and each of the five bad cases failed it. Revision B's views
-were not built, since no routed revision-B database exists. The table gives
-figures read from revision A's timing models, at the smallest load for the
-clock-to-output arcs and for a rising edge.
+Revision A's views were built and checked by ``make check-views`` inside
+the ``make signoff THREADS=10`` of run R2 after its third repair round
+(commit e32a33d), from that run's final database. Every view was built, the
+check passed on them (7 passed), and each of the five bad cases failed it.
+Revision B's views come from a revision-B layout that does not sign off
+(setup misses by 4.9 ns, see the run record *Run R2*), so they are not for
+hand-off. The table gives figures that the check read from revision A's
+timing models, at the smallest load for the clock-to-output arc and for a
+rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -311,26 +313,18 @@ clock-to-output arcs and for a rising edge.
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk`` to ``m_eq_tdata[0]``
-     - 7.791
-     - 4.223
-     - 2.752
-   * - ``hclk`` to ``ahb_hrdata[0]``
-     - 7.783
-     - 3.885
-     - 2.400
+     - 8.012
+     - 4.308
+     - 2.793
    * - ``s_chip_tdata[0]`` setup to ``core_clk``
-     - -2.448
-     - -1.515
-     - -1.012
+     - -2.565
+     - -1.582
+     - -1.059
    * - ``s_chip_tdata[0]`` hold to ``core_clk``
-     - 2.496
-     - 1.537
-     - 1.025
+     - 2.613
+     - 1.604
+     - 1.072
    * - ``core_clk`` clock tree path, min to max
-     - 3.846 to 4.799
-     - 2.161 to 2.705
-     - 1.419 to 1.777
-   * - ``hclk`` clock tree path, min to max
-     - 1.354 to 1.454
-     - 0.762 to 0.822
-     - 0.519 to 0.559
+     - 3.835 to 4.915
+     - 2.147 to 2.798
+     - 1.405 to 1.846

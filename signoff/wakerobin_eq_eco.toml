@@ -18,90 +18,60 @@ start = "$revision_a"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 except = [
-  "u_sequencer/_3988_",
-  "u_sequencer/_3989_",
-  "u_sequencer/_3990_",
-  "u_sequencer/_3994_",
-  "u_sequencer/_3995_",
-  "u_sequencer/_4049_",
-  "u_sequencer/_4050_",
-  "u_sequencer/_4051_",
-  "u_sequencer/_4730_",
-  "u_sequencer/_4731_",
-  "u_sequencer/_4739_",
-  "u_sequencer/_4740_",
-  "u_sequencer/_4741_",
-  "u_sequencer/_4742_",
-  "u_sequencer/_4743_",
-  "u_sequencer/_4745_",
-  "u_sequencer/_4747_",
-  "u_sequencer/_4748_",
-  "u_sequencer/_4749_",
-  "u_sequencer/_4750_",
-  "u_sequencer/_5026_",
-  "u_sequencer/_5028_",
-  "u_sequencer/_5029_",
-  "u_sequencer/_5081_",
-  "u_sequencer/_5082_",
-  "u_sequencer/_5125_",
-  "u_sequencer/_5127_",
-  "u_sequencer/_5128_",
-  "u_sequencer/_5400_",
-  "u_sequencer/_5401_",
-  "u_sequencer/_5796_",
-  "u_sequencer/_5804_",
+  "u_sequencer/_4043_",
+  "u_sequencer/_5089_",
+  "u_sequencer/_5375_",
+  "u_sequencer/_5376_",
+  "u_sequencer/_5777_",
+  "u_sequencer/_5788_",
+  "u_sequencer/_5789_",
+  "u_sequencer/_5792_",
   "u_sequencer/_5806_",
-  "u_sequencer/_5807_",
-  "u_sequencer/_5808_",
-  "u_sequencer/_5811_",
-  "u_sequencer/_5823_",
-  "u_sequencer/_5826_",
-  "u_sequencer/_5828_",
-  "u_sequencer/_5864_",
-  "u_sequencer/_5969_",
-  "u_sequencer/_5970_",
-  "u_sequencer/_6273_",
-  "u_sequencer/_6285_",
-  "u_sequencer/_6422_",
-  "u_sequencer/_6424_",
+  "u_sequencer/_5818_",
+  "u_sequencer/_5845_",
+  "u_sequencer/_5846_",
+  "u_sequencer/_5849_",
+  "u_sequencer/_5883_",
+  "u_sequencer/_5950_",
+  "u_sequencer/_5951_",
+  "u_sequencer/_5952_",
+  "u_sequencer/_5953_",
+  "u_sequencer/_5954_",
+  "u_sequencer/_6247_",
+  "u_sequencer/_6248_",
+  "u_sequencer/_6249_",
+  "u_sequencer/_6250_",
+  "u_sequencer/_6252_",
+  "u_sequencer/_6253_",
+  "u_sequencer/_6254_",
   "u_sequencer/_6425_",
-  "u_sequencer/_6426_",
-  "u_sequencer/_6449_",
-  "u_sequencer/_6450_",
-  "u_sequencer/_6451_",
-  "u_sequencer/_6461_",
-  "u_sequencer/_6462_",
+  "u_sequencer/_6427_",
+  "u_sequencer/_6428_",
+  "u_sequencer/_6429_",
+  "u_sequencer/_6453_",
+  "u_sequencer/_6454_",
+  "u_sequencer/_6455_",
+  "u_sequencer/_6463_",
   "u_sequencer/_6464_",
-  "u_sequencer/_6478_",
-  "u_sequencer/_6479_",
-  "u_sequencer/_6676_",
-  "u_sequencer/_6677_",
-  "u_sequencer/_6678_",
-  "u_sequencer/_6679_",
-  "u_sequencer/_6680_",
-  "u_sequencer/_6681_",
-  "u_sequencer/_6682_",
-  "u_sequencer/_6683_",
-  "u_sequencer/_6684_",
-  "u_sequencer/_6685_",
-  "u_sequencer/_6686_",
-  "u_sequencer/_6687_",
-  "u_sequencer/_6688_",
-  "u_sequencer/_6689_",
-  "u_sequencer/_6972_",
-  "u_sequencer/_7129__52",
+  "u_sequencer/_6466_",
+  "u_sequencer/_6639_",
+  "u_sequencer/_7115__52",
   "u_sequencer/cancel_running$_DFFE_PN0P_",
-  "u_sequencer/wire1130",
-  "u_sequencer/wire1131",
-  "u_sequencer/wire1132",
-  "u_sequencer/wire626",
-  "u_sequencer/wire655",
-  "u_sequencer/wire760",
-  "u_sequencer/wire761",
-  "u_sequencer/wire762",
-  "u_sequencer/wire763",
-  "u_sequencer/wire764",
-  "u_sequencer/wire872",
+  "u_sequencer/load_slew664",
+  "u_sequencer/wire1276",
+  "u_sequencer/wire1277",
+  "u_sequencer/wire1278",
+  "u_sequencer/wire1279",
+  "u_sequencer/wire3869",
+  "u_sequencer/wire3888",
+  "u_sequencer/wire649",
+  "u_sequencer/wire650",
+  "u_sequencer/wire800",
+  "u_sequencer/wire801",
+  "u_sequencer/wire802",
+  "u_sequencer/wire803",
+  "u_sequencer/wire804",
+  "u_sequencer/wire805",
 ]
 reason = "revision B adds the register cancel_running, which joins an existing core_clk leaf and scan chain, and the sequencer gates and antenna diodes of its patch; the gates that the patch leaves dead, with their antenna diodes, are removed"
 

@@ -37,10 +37,11 @@ abort logic, which revision B is the first to time (`runs/revision-b-eco.rst`).
 | IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.47%, VSS 0.47%; the rest pass (LVS 11 of 11) | R2 sign-off |
 | DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | R2 sign-off |
 | Power | | 128.5 mW, with the macros at 4 mW each | R2 sign-off |
-| Utilization | 46% | 46.75% | `scripts/check_layout.tcl` on R2 before its third round |
-| Core clock insertion delay, skew at ss | | 3.808 to 5.017 ns, 1.208 ns | `scripts/check_layout.tcl` on R2 before its third round |
-| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` in R2's make signoff, before its third round |
-| Four-state reset check | pass | pass | R2's make signoff (`tests/xprop/run.sh`) |
+| Utilization | 46% | 46.76% | `scripts/check_layout.tcl` in R2's make signoff after its third round |
+| Core clock insertion delay, skew | | ss 4.027 to 5.119 ns (skew 1.092), tt 2.327 to 3.005 (0.678), ff 1.600 to 2.100 (0.500) | same |
+| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` in the same make signoff |
+| Four-state reset check | pass | pass | the same make signoff (`tests/xprop/run.sh`) |
+| Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in the same make signoff |
 | Revision B: ECO cells added or moved | 250 | 185 (137 gates, 33 buffers, 1 flop, 14 diodes), 54 removed, 0 resized, 0 moved | `make eco` on R2's final database, commit e32a33d |
 
 ## Using the repository
@@ -116,6 +117,19 @@ made from it. Synthesis changed after the first pass so that the netlist
 keeps the RTL's registers (`runs/rtl-check.rst`), which is why run N2
 started again from the RTL. Revision B stays a patch in `eco/`.
 
+## Release
+
+There is no release 1.0. A release needs both revisions signed off from one
+`make signoff` of a clean checkout, and neither is. The latest verdicts:
+
+| Level | Verdict | Run |
+|---|---|---|
+| Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF FAIL (27 passed; failed: clocks, on a stale pending row since removed; open: electrical, 41 slew and 4 capacitance pins) | R2 after its third repair round, commit e32a33d (`runs/release-r2.rst`) |
+| Revision B, `signoff/wakerobin_eq_eco.toml` | see `runs/release-r2.rst`, section Revision B | ECO on that run's final database |
+
+The misses still listed in `signoff/pending` are the slew and capacitance
+pins of revision A, with their figures and causes.
+
 ## Open items
 
 - Sign-off of revision A. Run R2 (`runs/release-r2.rst`) was one `make
@@ -148,9 +162,10 @@ started again from the RTL. Revision B stays a patch in `eco/`.
   registers to the issue unit's. Sizing the patch alone cannot close it.
   Revision B's sign-off and views are in `runs/release-r2.rst` if that run
   finished, and there is no release 1.0.
-- Hand-off views: `make views` builds them for both revisions; they were
-  checked for revision A on run N2's database, and R2's make signoff was
-  stopped while it built them.
+- Hand-off views: `make views` builds them for both revisions. Revision A's
+  were built and checked from R2's final database in its make signoff after
+  the third round; revision B's are built from a layout that does not sign
+  off.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
