@@ -188,3 +188,56 @@ would close the rest, not tried: an SRAM input pin's antenna mended by a
 layer jump or a buffer at the pin rather than by diodes; a last repair on
 the extraction of the nets that a round routed again, with no clearing of
 other nets.
+
+Revision B
+----------
+
+``make synth-revb eco THREADS=4 ECO_THREADS=4`` ran in R2's build on the
+final database of the third round (commit e32a33d), beside the make
+signoff. The ECO (``eco/revision_b.tcl``):
+
+- added 185 cells: 137 gates, 33 buffers, 1 flop and 14 diodes; removed 54;
+  resized 0; moved 0. ``count_changes.tcl`` passes it (185 of 250) and
+  fails the copy with 251 cells moved. The patched netlist equals revision
+  B (``check_equiv.sh``).
+- The new flop ``u_sequencer/cancel_running`` joins leaf
+  ``clknet_leaf_231_core_clk_regs`` and scan chain 2, which grows from
+  1,254 to 1,255 flops.
+- The route after the patch had 0 violations; one diode round left 0
+  antenna nets. The sizing put setup at -4.663 ns on placement estimates.
+
+``tclsh eco/frozen_except.tcl`` then wrote the 54 names of the
+``[frozen]`` exceptions, and ``make eco-signoff THREADS=4`` signed it off
+(``signoff run signoff/wakerobin_eq_eco.toml --record``). The make signoff's
+own ``eco-signoff`` step stopped at once, since that run was using the
+folder. Setup WNS / hold WNS (ns): func ss -4.893 / 0.359, tt 2.374 /
+0.128, ff 3.386 / 0.061; shift ss 5.816 / 0.359, tt 8.007 / 0.128, ff
+8.797 / 0.061.
+
+- Failed: design (``bench/runs``: 14 runs, at most 12, since
+  ``eco/design_revb.json`` has the two runs added to catch mutants 25 and
+  110), slack (func ss -4.893 ns from ``u_sequencer/job_request`` to
+  ``u_fft_issue/bank_write_enable[0]``, 118 of 19,830 endpoints, -200.4 ns
+  in all), electrical (48 slew and 7 capacitance pins at ss; worst
+  ``u_sequencer/_6215_/Y``, a revision-A gate whose net the patch extended,
+  at 115.4 fF against 63.18 and 2.631 ns).
+- Passed: lock, bench (18 of 18), size, structure, grid, mutants, equiv,
+  crossings, gatesim (28 of 28), coverage, antenna, frozen (9 of 9),
+  placement, parasitics, corners, macros, power, constrained, clocks,
+  exceptions, sdc, rtl, ir, routing, lvs (11 of 11).
+
+The verdict::
+
+    SIGNOFF FAIL wakerobin_eq_eco (not signed off): 27 passed; failed: design, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+DRC passed 3 of 3. The bench's block period is 3,564 engine cycles on
+revision B's runs (limit 4,125), the latencies 1,100 and 1,400 with a
+spread of 0, and power 130.5 mW; the figures are recorded in
+``runs/signoff.csv`` under ``wakerobin_eq_eco``. In the same make signoff,
+``make eco-equiv`` passed (and revision A's final netlist failed it, as it
+must), the scan flush on the ECO's database passed (10 passed, 0 failed;
+chain 2 now 1,255 flops), and revision B's views were built and checked
+(7 passed).
+
+The cause of the setup miss is in the run record *Revision-B ECO within
+the cell limit, and its timing*.

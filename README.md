@@ -125,10 +125,14 @@ There is no release 1.0. A release needs both revisions signed off from one
 | Level | Verdict | Run |
 |---|---|---|
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF FAIL (27 passed; failed: clocks, on a stale pending row since removed; open: electrical, 41 slew and 4 capacitance pins) | R2 after its third repair round, commit e32a33d (`runs/release-r2.rst`) |
-| Revision B, `signoff/wakerobin_eq_eco.toml` | see `runs/release-r2.rst`, section Revision B | ECO on that run's final database |
+| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF FAIL (27 passed; failed: design, 14 bench runs against at most 12; slack, -4.893 ns at ss in func; electrical, 48 slew and 7 capacitance pins) | ECO on that run's final database, `make eco-signoff` at commit e32a33d (`runs/release-r2.rst`, section Revision B) |
 
 The misses still listed in `signoff/pending` are the slew and capacitance
-pins of revision A, with their figures and causes.
+pins of revision A, with their figures and causes. Revision B's misses are
+not on a pending list: its configuration has none, and each is described
+in `runs/release-r2.rst` and `runs/revision-b-eco.rst` with its cause.
+Revision B's views are built and checked (`make views-b`), from a layout
+that does not sign off, and are not for hand-off.
 
 ## Open items
 
@@ -160,8 +164,10 @@ pins of revision A, with their figures and causes.
   makes `job_abort` live, and revision A's abort logic in the issue unit,
   never timed before, lies on a one-cycle path from the sequencer's
   registers to the issue unit's. Sizing the patch alone cannot close it.
-  Revision B's sign-off and views are in `runs/release-r2.rst` if that run
-  finished, and there is no release 1.0.
+  Its sign-off also fails the design check, since `eco/design_revb.json`
+  lists 14 bench runs and the limit is 12. The scan flush, the equivalence
+  check and revision B's views pass on its database. There is no release
+  1.0.
 - Hand-off views: `make views` builds them for both revisions. Revision A's
   were built and checked from R2's final database in its make signoff after
   the third round; revision B's are built from a layout that does not sign
