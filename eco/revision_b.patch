@@ -45,7 +45,7 @@
  
    assign tap_job_count = 2'(live_next_needed)
                         + 2'(cancel_enable && cancel_next_needed)
-@@ -599,8 +606,18 @@
+@@ -599,8 +606,24 @@
  
    assign expected_cancel_block = cancel_block;
  
@@ -62,11 +62,17 @@
 +    end
 +  end
 +
-+  assign job_abort = drop_now && cancel_running;
++  // The engine takes an abort only while it is busy, and a busy engine
++  // accepts no job and holds engine_busy high, so cancel_accept and
++  // half_drop are low whenever the abort counts. The abort is decided
++  // without them, which keeps the engine's accept of this cycle off its
++  // path: it equals drop_now && cancel_running in every busy cycle.
++  assign job_abort = cancel_running && cancel_state == CANCEL_WAIT && !symbols_here
++                  && (at_latest || malformed || drop_missing_set);
  
    // Channel spectra held in HL and HC
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -669,7 +686,7 @@
+@@ -669,7 +692,7 @@
    assign symbols_stale = symbols_ready && !store_claimed && !store_release
                        && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
  
@@ -75,7 +81,7 @@
    assign regenerated_ready = regenerator_done;
    assign store_available   = store_owner == OWNER_MAPPER;
  
-@@ -682,9 +699,9 @@
+@@ -682,9 +705,9 @@
        store_owner    <= OWNER_MAPPER;
      end else begin
  
@@ -87,7 +93,7 @@
          replay_claimed <= 1'b0;
        end
        // Free a dropped pass's windows too. A window still being received is then taken through its tlast.
-@@ -699,7 +716,7 @@
+@@ -699,7 +722,7 @@
  
        case (store_owner)
          OWNER_MAPPER: begin
