@@ -362,8 +362,8 @@ Revision B
 
 ``tests/eco/run_revb.sh`` applies the revision-B patch to a copy of the RTL
 (``make revb-rtl``), builds the same testbench against ``build/revb/rtl`` in
-``build/revb/bench/`` and runs the fourteen runs of ``eco/design_revb.json``.
-The first six use the revision-B cases, which ``model/gen_cases.py`` writes
+``build/revb/bench/`` and runs the twelve runs of ``eco/design_revb.json``.
+The first four use the revision-B cases, which ``model/gen_cases.py`` writes
 with the model in revision-B mode. The other eight are revision-A cases whose
 vectors the model writes byte for byte the same in revision-B mode (a model
 test checks this), because their symbols are always ready before the pass
@@ -374,7 +374,8 @@ engine count. ``revb_late`` covers the same ground, and with
 tap sets. With ``+malformed_first`` the testbench cuts the first period's
 replayed window to 100 beats, so that its pass is dropped while the cancelled
 tap transforms that must run before it are still waiting for the engine.
-Both plusargs work in any test.
+Both plusargs work in any test, and each is added to a run that also checks
+something else (see "Twelve runs" below).
 
 The script also runs ``tests/eco/seq_revb_tb.sv``, a cycle-exact testbench of
 the sequencer alone with an engine stand-in. It drives the replayed window
@@ -406,7 +407,7 @@ script fails if any of these results is otherwise. ``make test`` runs it, and
 it takes about 2 minutes, most of it in its Verilator builds. ``THREADS``
 sets the Verilator job count (default 4).
 
-.. list-table:: Revision-B runs at commit 9915792
+.. list-table:: Revision-B runs (list of twelve, branch bench-runs)
    :header-rows: 1
    :widths: 34 36 10 10 10
 
@@ -420,13 +421,13 @@ sets the Verilator job count (default 4).
      - 3,564
      - 8 sent
      - pass
-   * - ``+test=workload +case=revb_workload +stall=40 +gap=30 +seed=3``
-     - the same with random ``m_eq`` back-pressure and source gaps
+   * - ``+test=workload +case=revb_workload +stall=40 +gap=30 +seed=3 +malformed_first``
+     - the same with random ``m_eq`` back-pressure and source gaps, and the first period's replayed window cut to 100 beats: its pass is dropped (cycle 6,799) while the cancelled tap job still waits for the engine (accepted at 7,159)
      - 3,564
-     - 8 sent
+     - 7 sent, 1 dropped
      - pass
-   * - ``+test=workload +case=revb_late``
-     - periods without tap transforms: symbols at ``S + 2717`` (kept), at ``S + 2718`` (dropped) and never (dropped)
+   * - ``+test=workload +case=revb_late +cancelled_sets``
+     - periods without tap transforms: symbols at ``S + 2717`` (kept), at ``S + 2718`` (dropped) and never (dropped); and two more cancelled tap sets, the second of which must replace the older place at once
      - 3,907
      - 4 sent, 2 dropped
      - pass
@@ -435,16 +436,6 @@ sets the Verilator job count (default 4).
      - 3,385
      - 3 sent, 2 dropped
      - pass
-   * - ``+test=workload +case=revb_late +cancelled_sets``
-     - ``revb_late`` with two more cancelled tap sets, the second of which must replace the older place at once
-     - 3,907
-     - 4 sent, 2 dropped
-     - pass
-   * - ``+test=workload +case=revb_workload +malformed_first``
-     - ``revb_workload`` with the first period's replayed window cut to 100 beats
-     - 3,564
-     - 7 sent, 1 dropped
-     - pass
    * - ``stalls``, ``modulation``, ``tti``, ``lag40``, ``lag50``, ``replay_burst``, ``reset_core``, ``reset_both``
      - the revision-A cases on revision B
      - not printed
@@ -452,7 +443,7 @@ sets the Verilator job count (default 4).
      - pass
 
 Every run has first-pass latency 1,100 and cancellation latency 1,400 with a
-spread of 0, and the six revision-B runs print these as ``FIGURE`` lines.
+spread of 0, and the four revision-B runs print these as ``FIGURE`` lines.
 The 130-cycle bound on a live beat's wait held in every run. The longest wait
 that the runs report, 527 cycles, is the first window's wait for the live tap
 transforms after the reset (bound 660).
@@ -531,6 +522,75 @@ Not run for revision B: the items that need the ECO layout (``equiv`` and
 the gate-level runs on the final netlist), timing and every layout check, and
 an abandon at the top level. The testbench cannot place a replayed window to
 the cycle, so the abandon testbench covers that case at the sequencer.
+
+Twelve runs
+~~~~~~~~~~~
+
+The sign-off allows a bench twelve runs, and the list had fourteen
+(``design`` failed with ``bench/runs: 14 runs (at most 12)``). Two runs were
+folded into others, with no change to the testbench or the cases:
+
+- ``+case=revb_late`` alone is gone; ``+case=revb_late +cancelled_sets``
+  stays. ``+cancelled_sets`` only appends two tap sets for slots that the
+  cancelled places already hold, and changes none of the expected passes,
+  counters or figures. A scratch copy of the testbench that printed every
+  sequencer job accept, drop and abort gave the same events in the same cycles
+  for both runs, so the combined run checks all that ``revb_late`` checked.
+  ``run_revb.sh`` still runs ``revb_late`` alone on revision A, which must
+  fail (``counter 03c reads 2976, expected 3907``).
+- ``+malformed_first`` moved from its own ``revb_workload`` run to the stall
+  run. The plain ``revb_workload`` run stays as it was, and still gives the
+  sign-off figures. With the stalls and gaps, the cut window ends 22 cycles
+  later than without (the same scratch testbench: drop in cycle 6,799 instead
+  of 6,777), still while the first period's cancelled tap job waits for the
+  engine, which takes it in cycle 7,159 in both. The stall run therefore sends
+  7 cancellation passes under back-pressure instead of 8; the other 7 and the
+  plain run's 8 still cover those passes.
+
+The sign-off with ``--only design,bench,mutants`` (``signoff run
+signoff/wakerobin_eq_eco.toml -j 4 --only design,bench,mutants``) was run
+before the change (``--out /var/cache/wakerobin-eq/hb/so_before``) and after
+it (``so_after``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Fourteen runs
+     - Twelve runs
+   * - ``design``
+     - fail, 13 of 14 items (``bench/runs``)
+     - pass, 14 of 14 items
+   * - ``bench``
+     - pass, 18 of 18 items
+     - pass, 16 of 16 items
+   * - ``mutants``
+     - 27 of 30 (90%) and 18 of 20 (90%, one proved equivalent)
+     - the same draw, and every mutant has the same verdict
+   * - figures
+     - ``bench_block_period_cycles`` 3,564 (3,385 to 3,907 over the runs), first-pass latency 1,100, cancellation latency 1,400, spreads 0
+     - the same
+   * - ``rtl_simulation_s``
+     - 3.86 s
+     - 2.49 s
+
+The mutants that only the two revision-B runs with extra plusargs caught are
+still caught: 25 (the tap input's choice of a cancelled place) by
+``revb_late`` with ``+cancelled_sets``, and 109 (``job_kind[0]`` stuck at 1
+while a tap request waits) by the stall run with ``+malformed_first``
+(``pass 11 first beat 0`` mismatch); run by hand on the mutant check's
+build, both ``revb_workload`` runs without ``+malformed_first`` and both
+``revb_late`` runs pass with it. ``--only coverage`` gives the same figures and the same ``uncovered.txt`` with both lists: lines
+1,802 of 1,849 and branches 798 of 826. ``sh tests/eco/run_revb.sh`` passes
+whole (``revb: all checks passed``) with the twelve runs. For that, its
+no-abandon mutation now replaces the whole ``assign job_abort`` statement,
+which spans two lines since the patch stopped reading ``cancel_accept`` and
+``half_drop`` in it; the one-line ``sed`` no longer matched, and the script
+had ended with ``FAIL the no-abandon mutation does not apply`` before this
+change as well. The sequencer that never abandons fails the abandon
+testbench with 74 errors, as before. ``gatesim`` was not run again; the
+table above gives its result with the fourteen runs.
 
 Known misses
 ------------

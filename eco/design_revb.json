@@ -63,11 +63,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=revb_workload",
-      "+test=workload +case=revb_workload +stall=40 +gap=30 +seed=3",
-      "+test=workload +case=revb_late",
-      "+test=workload +case=revb_late_taps",
+      "+test=workload +case=revb_workload +stall=40 +gap=30 +seed=3 +malformed_first",
       "+test=workload +case=revb_late +cancelled_sets",
-      "+test=workload +case=revb_workload +malformed_first",
+      "+test=workload +case=revb_late_taps",
       "+test=stalls",
       "+test=modulation",
       "+test=tti",

@@ -120,7 +120,8 @@ fi
 
 # A revision-B sequencer that never abandons must fail the abandon testbench
 mutant=$build/wr_sequencer_no_abandon.sv
-sed 's/assign job_abort = drop_now \&\& cancel_running;/assign job_abort = 1'"'"'b0;/' build/revb/rtl/wr_sequencer.sv > $mutant
+# The statement spans two lines since the patch stopped reading cancel_accept and half_drop in it
+perl -0pe 's/assign job_abort = [^;]*;/assign job_abort = 1'"'"'b0;/' build/revb/rtl/wr_sequencer.sv > $mutant
 if [ "$(diff build/revb/rtl/wr_sequencer.sv $mutant | grep -c '^>')" != 1 ]; then
   echo "FAIL the no-abandon mutation does not apply"
   status=1
