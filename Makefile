@@ -143,18 +143,26 @@ test-all: test
 	sh tests/run_bench.sh
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(PLACED)
 
-# Sign-off of the routed design, then the project's own checks, then
-# revision B. Every step runs, and the target fails at the end if any of
-# them failed.
+# Sign-off of the routed design and the project's own checks, with
+# revision B beside them from the same final database. Revision B runs in
+# the background with its own cores and log, which is printed at the end.
+# Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES ?= 8
+REVB_THREADS ?= 4
+REVB_SIGNOFF_CORES ?= 5
 signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
-	@status=0; \
-	$(SIGNOFF) run signoff/wakerobin_eq.toml $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(LOG_DIR); status=0; \
+	make --no-print-directory signoff-b THREADS=$(REVB_THREADS) SIGNOFF_CORES=$(REVB_SIGNOFF_CORES) \
+	  > $(LOG_DIR)/signoff_b.log 2>&1 & revision_b=$$!; \
+	$(SIGNOFF) run signoff/wakerobin_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	sh tests/scan/run.sh $(STAGE_DIR)/final.odb || status=1; \
 	sh tests/xprop/run.sh || status=1; \
 	make --no-print-directory check-layout || status=1; \
 	make --no-print-directory check-views || status=1; \
-	make --no-print-directory signoff-b || status=1; \
+	wait $$revision_b || status=1; \
+	echo "signoff: revision B ($(LOG_DIR)/signoff_b.log)"; \
+	cat $(LOG_DIR)/signoff_b.log; \
 	exit $$status
 
 # Revision B by ECO on revision A's final database: the cell count, the
@@ -169,7 +177,7 @@ signoff-b: $(STAGE_DIR)/final.odb
 	tclsh eco/frozen_except.tcl $(STAGE_DIR)/eco/changes.txt signoff/wakerobin_eq_eco.toml || status=1; \
 	git diff --quiet -- signoff/wakerobin_eq_eco.toml 2>/dev/null || echo "signoff-b: the [frozen] exceptions of signoff/wakerobin_eq_eco.toml changed"; \
 	make --no-print-directory eco-signoff || status=1; \
-	sh tests/scan/run.sh $(ECO_FINAL).odb || status=1; \
+	BUILD_DIR=$(ECO_DIR) sh tests/scan/run.sh $(ECO_FINAL).odb || status=1; \
 	make --no-print-directory views-b || status=1; \
 	exit $$status
 

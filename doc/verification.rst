@@ -407,7 +407,7 @@ script fails if any of these results is otherwise. ``make test`` runs it, and
 it takes about 2 minutes, most of it in its Verilator builds. ``THREADS``
 sets the Verilator job count (default 4).
 
-.. list-table:: Revision-B runs (list of twelve, branch bench-runs)
+.. list-table:: Revision-B runs at commit 9e342db
    :header-rows: 1
    :widths: 34 36 10 10 10
 
@@ -549,8 +549,7 @@ folded into others, with no change to the testbench or the cases:
 
 The sign-off with ``--only design,bench,mutants`` (``signoff run
 signoff/wakerobin_eq_eco.toml -j 4 --only design,bench,mutants``) was run
-before the change (``--out /var/cache/wakerobin-eq/hb/so_before``) and after
-it (``so_after``):
+on the fourteen runs at commit 43271ef and on the twelve at 9e342db:
 
 .. list-table::
    :header-rows: 1

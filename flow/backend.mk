@@ -31,23 +31,32 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 # late, so a third round repairs those on the second round's extraction.
 # The second and third rounds mend antennas, in up to three rounds of
 # diodes and routing each.
+# A round with antenna repair first buffers the SRAM pins over the rule
+# (flow/antenna_pins.tcl, which exits with 2 where there are none) and
+# routes them, then adds diodes. Each route runs in sessions of its own
+# (flow/route_changes.sh).
 define repair_round
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef \
-    flow/repair_routed.tcl flow/clear_access.tcl flow/route_changes.tcl flow/clear_stuck.tcl flow/antennas.tcl $(FLOW_SETTINGS)
+    flow/repair_routed.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl \
+    flow/antenna_pins.tcl flow/antennas.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
 	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef \
 	STAGE_INPUT=$$< STAGE_OUTPUT=$(STAGE_DIR)/$(1)_unrouted.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(LOG_DIR)/$(1).log flow/repair_routed.tcl
-	for attempt in 1 2 3; do \
-	  ROUTE_ATTEMPT=$$$$attempt STAGE_INPUT=$(STAGE_DIR)/$(1)_unrouted.odb STAGE_OUTPUT=$(STAGE_DIR)/$(1)_routed.odb \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/$(1)_route_$$$$attempt.log flow/route_changes.tcl; \
+	LOG_DIR=$(LOG_DIR) sh flow/route_changes.sh $(STAGE_DIR)/$(1)_unrouted.odb $(STAGE_DIR)/$(1)_routed.odb $(1)
+	antenna_input=$(STAGE_DIR)/$(1)_routed.odb; \
+	if [ $(3) -gt 0 ]; then \
+	  STAGE_INPUT=$$$$antenna_input STAGE_OUTPUT=$(STAGE_DIR)/$(1)_pins.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(LOG_DIR)/$(1)_pins.log flow/antenna_pins.tcl; \
 	  status=$$$$?; \
-	  [ $$$$status -eq 0 ] && break; \
-	  [ $$$$status -eq 3 ] && [ $$$$attempt -lt 3 ] || exit 1; \
-	  STUCK_PINS=$(STAGE_DIR)/$(1)_routed.odb.stuck STAGE_INPUT=$(STAGE_DIR)/$(1)_unrouted.odb STAGE_OUTPUT=$(STAGE_DIR)/$(1)_unrouted.odb \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/$(1)_clear_$$$$attempt.log flow/clear_stuck.tcl || exit 1; \
-	done
-	ANTENNA_ROUNDS=$(3) STAGE_INPUT=$(STAGE_DIR)/$(1)_routed.odb STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  if [ $$$$status -eq 0 ]; then \
+	    LOG_DIR=$(LOG_DIR) sh flow/route_changes.sh $(STAGE_DIR)/$(1)_pins.odb $(STAGE_DIR)/$(1)_pins_routed.odb $(1)_pins || exit 1; \
+	    antenna_input=$(STAGE_DIR)/$(1)_pins_routed.odb; \
+	  elif [ $$$$status -ne 2 ]; then \
+	    exit 1; \
+	  fi; \
+	fi; \
+	ANTENNA_ROUNDS=$(3) STAGE_INPUT=$$$$antenna_input STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(LOG_DIR)/$(1)_antennas.log flow/antennas.tcl
 endef
 

@@ -89,6 +89,6 @@ eco-equiv: $(ECO_FINAL).odb $(ECO_NETLIST)
 # target fails at the end if either failed.
 eco-signoff: $(ECO_FINAL).gds $(ECO_NETLIST)
 	@status=0; \
-	$(SIGNOFF) run signoff/wakerobin_eq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/wakerobin_eq_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	make --no-print-directory eco-equiv || status=1; \
 	exit $$status
