@@ -111,9 +111,57 @@ revision B goes from the sequencer's registers through the drop decision to
 the issue unit's registers, and back through ``symbols_consumed`` to
 ``store_owner``. Sizing the patch alone cannot close 5 ns of old logic.
 
-What would close it, not tried: a patch that decides the abort a cycle
-ahead from registered terms (the latest-cycle compare is the same one as
-``start_allowed``'s), which changes the cycle of the abort and needs the
-specification's rule for abandoning a pass to be read again; or an ECO that
-may resize and move revision-A cells on the abort paths, which the
-``[frozen]`` placement rule and the cell limit count.
+Abort decided without the engine's accept
+-----------------------------------------
+
+In the patch, ``job_abort`` was ``drop_now && cancel_running``, and
+``drop_now`` reads ``cancel_accept`` twice, through ``reference_now`` and
+directly. ``cancel_accept`` is the engine's accept of the same cycle
+(``job_request & ~busy`` in the issue unit), so the abort path ran from the
+sequencer's ``job_request`` into the issue unit, back to the sequencer's drop
+decision and into the issue unit's abort gating again. The issue unit takes
+an abort only while it is busy (``abort = job_abort & busy``), and a busy
+engine accepts no job and holds ``engine_busy`` high, so ``cancel_accept``
+and ``half_drop`` are low in every cycle in which the abort counts. The
+patch now writes the abort without them::
+
+  assign job_abort = cancel_running && cancel_state == CANCEL_WAIT && !symbols_here
+                  && (at_latest || malformed || drop_missing_set);
+
+This is ``drop_now && cancel_running`` in every busy cycle. The revision-B
+netlist synthesized from it equals the one before
+(``eco/check_equiv.sh``: ``Networks are equivalent``, 9,010 registers on
+each side, commit 43271ef), so no run of the testbench changes.
+
+On run R2's final database (``make eco`` at 43271ef, then ``signoff run
+signoff/wakerobin_eq_eco.toml --only slack,electrical``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Earlier patch (R2, e32a33d)
+     - Abort without the accept (43271ef)
+   * - Cells added, removed
+     - 185, 54
+     - 208 (19 of them diodes), 58
+   * - Sizing estimate, worst setup
+     - -4.663 ns
+     - -1.743 ns
+   * - Setup at ss, func
+     - -4.893 ns, 118 endpoints, -200.4 ns
+     - -1.401 ns, 56 endpoints, -22.4 ns
+   * - Slew, capacitance pins at ss
+     - 48, 7
+     - 58, 10
+
+The worst paths now start at the engine's accept and end at
+``cancel_dropped``, ``store_owner[0]`` and the regenerator's ``sample``. On
+the way to ``cancel_dropped`` four small patch gates take 3.7 ns after
+``cancel_accept``. The ``store_owner[0]`` path takes ``regenerator_start``
+through the regenerator's old repeater chain across the die and back to
+the sequencer through a patch inverter placed at the far end, about 5 ns.
+The slew and capacitance misses are on old cells whose nets the patch gave
+new loads; the sizing step upsized some of them and then undid every resize
+of an old cell.
