@@ -196,7 +196,8 @@ Records of the runs that decided something:
 - ``sram-read-nets.rst``: SRAM capture registers placed at their pins (C1)
 - ``release-r1.rst``: run R1, the release run of ``make signoff``
 - ``release-r2.rst``: run R2, ``make signoff`` with two repair rounds on extracted routes, and its third round
-- ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's and R1's databases)
+- ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases)
+- ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
 - ``second-outline.rst``: runs N1 and N2 on the outline of 4,035 by 1,834 um, and the repair on extracted routes tried on B4
 - ``next-outline.rst``: run P2, the outline of 4,035 by 1,834 um through global route
