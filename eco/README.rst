@@ -163,8 +163,9 @@ and ``ECO_NETLIST`` (revision B's) default to the build folder's
 ``build/eco``: ``routed.odb`` (the routed patch), ``final.odb`` with its
 antenna diodes and fill, ``final.def``, ``final.v`` (without fill and
 taps), ``final.gds`` and the report ``revision_b.rpt``, which lists every
-cell added, removed and moved. At most 250 cells may be added or moved
-together, and the script stops before routing when the patch needs more.
+cell added, resized, removed and moved. At most 250 cells may be added,
+resized or moved together, and the script stops before routing when the
+patch needs more.
 ``ECO_CELL_LIMIT`` raises the limit for a trial, in the script and in the
 cell count alike.
 
@@ -177,7 +178,9 @@ The script ``revision_b.tcl`` works as follows:
    by structure and then on 3,072 random patterns. Signals that cross a module
    boundary under the same name in both revisions (``job_abort``,
    ``regenerator_start``) are compared as cut points, and a changed one is
-   patched where the other modules read it. In each module with a changed
+   patched where the other modules read it. Where the flow buffered such a
+   signal across the die, the highest buffer whose loads all move is moved
+   instead of its loads, so the new signal keeps the flow's repeaters. In each module with a changed
    input, every other restructured input is proved equal by ABC, because a
    change that needs a rare condition passes the random patterns.
 3. For each changed input ABC finds a pattern that tells the revisions
@@ -219,9 +222,12 @@ The script ``revision_b.tcl`` works as follows:
    it is smaller. An output that the mapping leaves equal to another net
    hands its loads to that net. The patched netlist is checked against
    revision B again, and a difference stops the ECO.
-10. New cells are placed near their fan-in and legalized with every other
-    cell locked and a site kept free on either side of each new cell.
+10. New cells are placed at the mean of their drivers and loads, the
+    drivers counted twice, and legalized with every other cell locked and
+    a site kept free on either side of each new cell.
     Fillers are removed before and placed again after.
+    Before legalization the patch is sized on placement estimates, as
+    described in section Sizing.
 11. Wires are cleared on every net whose pins changed, and the design is
     routed incrementally (``global_route -start_incremental`` and
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
@@ -234,8 +240,47 @@ The script ``revision_b.tcl`` works as follows:
     and ``final.v``. ``repair_antennas`` stopped with a segmentation fault
     when it ran in the ECO's own session, after the sweep had deleted cells.
 
-``ECO_PATCH_ONLY=1`` stops the script after step 9 and lists the patch in
-``build/eco/reports/patch.rpt``, which takes about six minutes.
+``ECO_PATCH_ONLY=1`` stops the script after the sizing, before
+legalization, and lists the patch in ``build/eco/reports/patch.rpt``. It
+takes about six minutes, and its last line gives the worst slack of the
+placement estimate. ``ECO_UNSIZED_DB`` names a database that the script
+writes just before the sizing, so that the sizing can be tried again on it
+alone.
+
+Sizing
+~~~~~~
+
+The mapped patch drives long wires from small cells, so it is sized before
+legalization with the new cells at their points. Every old net is held
+(dont-touch) except those that new cells touch.
+
+An old net over the slew or capacitance limit at the estimate gets a
+larger driver of the same kind first, up to four times its drive, if the
+larger cell fits in place. Such nets are not buffered, because a buffer
+before an SRAM input needs antenna diodes of its own. On run R2 this
+mends the write enable of ``u_chip_buffer0`` (``wire6661``, ``clkbuf_1``
+to ``clkbuf_2``), which fails the slew limit at sign-off in revision A
+already.
+
+``repair_design`` then repairs the patch's nets with a margin of 10% on
+slew and capacitance, since the routed wires came out longer than the
+estimate. It may resize an old cell that drives a patch net. The resize
+is kept when the larger cell fits on free sites to the right of its own
+origin, or else the largest smaller drive of the same cell that fits.
+Otherwise it is undone, the cell is held and the repair runs again, which
+then buffers the net. A kept resize counts against the limit, and the
+cell keeps its place.
+
+``repair_timing -setup`` then sizes the new gates and the old gates that
+share a net with them, flops, buffers and diodes aside. These passes
+insert no buffers and swap no pins, so that old gates keep their wiring,
+and the same rule as above decides which resizes of old gates are kept.
+Last, with every old cell held, the repair may buffer the patch's nets,
+within what the limit leaves after 30 cells kept for the antenna diodes
+of the route (``-max_buffer_percent``). Without that bound the repair
+spent 44 buffers on paths it could not mend, such as revision A's scan
+path to ``scan_out[6]``, which misses by 0.53 ns on the placement
+estimate and meets at sign-off.
 
 Cell count
 ~~~~~~~~~~
@@ -264,6 +309,14 @@ flop, SRAM and clock gate is cut into ports named after its instance, and
 ABC proves the logic between them equal (``cec``). When they differ, a
 miter swept by SAT lists every register or port that differs. The target
 also runs the check on the unpatched revision-A netlist, which must fail.
+
+Run on run R2
+~~~~~~~~~~~~~
+
+The ECO on run R2's final database with the sizing above is recorded in
+the run record *Revision-B ECO within the cell limit, and its timing*,
+section Timing closure on run R2, with its cell count, sign-off slack,
+electrical figures and what is left.
 
 Run on run R1's repaired database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

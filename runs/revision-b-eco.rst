@@ -117,3 +117,185 @@ ahead from registered terms (the latest-cycle compare is the same one as
 specification's rule for abandoning a pass to be read again; or an ECO that
 may resize and move revision-A cells on the abort paths, which the
 ``[frozen]`` placement rule and the cell limit count.
+
+Timing closure on run R2
+------------------------
+
+The ECO on run R2's final database, with the scripts of commit 43b0558,
+failed sign-off (``signoff run signoff/wakerobin_eq_eco.toml --only
+slack,electrical``) on setup at ss, by 1.401 ns over 56 endpoints, and on
+the electrical limits, with 58 slew and 10 capacitance pins over at ss.
+R2's own sign-off has 41 and 4 of these, on revision A's nets.
+
+Causes
+~~~~~~
+
+The cut point ``regenerator_start`` was patched by moving its loads in the
+regenerator to the new net one at a time. The loads of each buffer of the
+flow's repeater chain went over singly, so the new driver
+(``eco_mapped_117``) drove the head of the chain at x = 1191 um and the
+regenerator's gates at x = 3100 um at once, and was placed between them at
+x = 2514 um. The inverter ``eco_mapped_4`` that the sequencer's
+``store_owner`` logic reads took its input from the far end of the chain.
+``store_owner[0]`` and the regenerator's ``sample`` bits paid a round trip
+of about 5 ns::
+
+    2  75.39  0.4588  0.6634  11.6231 ^ u_sequencer/eco_mapped_117/Y (nor2_8)
+    1 266.29  0.4176  0.5679  12.1910 ^ u_regenerator/max_length6737/X (buf_16)
+    ...
+    2 149.81  0.3775  0.4608  15.5060 ^ u_regenerator/wire1095/X (buf_8)
+    2 138.21  0.1766  0.2440  15.7499 v u_sequencer/eco_mapped_4/Y (inv_12)
+    1 105.82  0.1131  0.3525  16.5253 v u_sequencer/wire6712/X (buf_16)
+                                      -1.1650   slack (VIOLATED)
+
+The sizing held every old cell, so old gates that now drive the patch or
+that the abort now reaches kept their revision-A drive.
+``u_sequencer/_3940_`` (``xor2_1``) drove 88 fF to the patch at a slew of
+2.74 ns, and ``u_fft_issue/_0974_`` (``nand2_2``, 11 loads) sat on every
+abort path into the issue unit. The placement also put a new gate at the
+mean of every pin on the nets it touches, so the 25 other loads of
+``u_sequencer/_2568_`` drew ``eco_mapped_124`` of the ``job_kind`` path
+60 um away from the rest of its cone.
+
+Changes
+~~~~~~~
+
+- A buffer of the flow whose loads all move to the new net of a cut point
+  moves in their place (``branch_heads``), so the new signal keeps the
+  repeater chain and its driver sits at the chain's head.
+- New cells are placed at the mean of their drivers and loads only.
+- Resizes of old cells by ``repair_design`` and ``repair_timing`` are
+  kept where the larger cell fits on its own sites, or the largest smaller
+  drive that fits, and count as resized. Old gates on the patch's nets are
+  free for the timing repair, without pin swaps.
+- ``repair_design`` works with a margin of 10% on slew and capacitance.
+- The timing repair may buffer the patch's nets last, up to the limit less
+  30 cells for the antenna diodes.
+- Old nets over the limits at the estimate get a larger driver in place,
+  and are not buffered.
+
+The sizing is described in ``eco/README.rst``, section Sizing.
+
+Results
+~~~~~~~
+
+The sizing was tried on the unsized patch (``ECO_UNSIZED_DB``) before each
+whole run. Its estimate, which the log's ``patch sized`` line gives, is
+the worst slack on placement parasitics in func mode.
+
+.. list-table:: Sizing on the unsized patch, ECO on run R2's final database
+   :header-rows: 1
+
+   * - Sizing
+     - Cells added and resized
+     - Estimated setup
+   * - Before (commit 43b0558)
+     - 189 and 0
+     - -1.743 ns, ``cancel_dropped[15]``
+   * - Resizes of old cells kept where they fit
+     - 193 and 2
+     - -1.507 ns, ``sample[4]``
+   * - And whole buffers of ``regenerator_start`` moved
+     - 184 and 2
+     - -1.004 ns, the regenerator's clock gate
+   * - And old gates on the patch's nets free, buffers unbounded
+     - 228 and 7
+     - -0.529 ns, ``scan_out[6]``
+   * - And buffers within the limit, smaller drives kept
+     - 188 and 8
+     - -0.529 ns, then ``job_kind[1]`` at -0.096 ns
+   * - And placement by drivers and loads
+     - 185 and 9
+     - -0.529 ns, no other endpoint
+
+``scan_out[6]`` is revision A's scan path from
+``u_soft_store/port1_read_data[25]``, which has no new cell on it and
+meets at sign-off (+0.455 ns).
+
+Whole runs, each the ECO, ``antennas.tcl`` with three rounds,
+``count_changes.tcl``, ``check_equiv.sh`` on ``build/eco/final.v`` and the
+sign-off's ``slack`` and ``electrical`` items:
+
+.. list-table:: ECO on run R2's final database
+   :header-rows: 1
+
+   * - Item
+     - Commit 43b0558, before
+     - Commit 01f231f
+     - Commit 9d19a28
+   * - Cells added (of them diodes)
+     - 208 (19)
+     - 264 (68)
+     - 201 (17)
+   * - Old cells resized, moved
+     - 0, 0
+     - 9, 0
+     - 8, 0
+   * - ``count_changes.tcl``
+     - PASS, 208 of 250
+     - FAIL, 273 of 250
+     - PASS, 209 of 250
+   * - Estimated setup at sizing
+     - -1.743 ns
+     - -0.529 ns
+     - -0.529 ns
+   * - Setup at ss, func
+     - -1.401 ns, 56 endpoints, TNS -22.4 ns
+     - -0.341 ns, 2 endpoints, TNS -0.572 ns
+     - -0.507 ns, 6 endpoints, TNS -1.019 ns
+   * - Setup at ss, shift
+     - +5.777 ns
+     - +5.777 ns
+     - +5.816 ns
+   * - Slew and capacitance pins over at ss
+     - 58 and 10
+     - 13 and 5
+     - 12 and 4
+   * - ``check_equiv.sh`` on ``final.v``
+     - not run here
+     - passes
+     - passes
+
+The first column is the ECO made with the scripts of commit 43b0558, from
+its sign-off reports. Commit 9d19a28 differs from commit 586a8bc in a
+comment only. Hold meets at every corner in both later runs (+0.060 ns at
+ff). Sign-off of commit 9d19a28, setup at ss::
+
+    fail setup/func/ss_100C_1v60: -0.50704 ns (at least 0),
+      u_sequencer/latest_offset[2]$_DFFE_PN1P_/Q to u_sequencer/hl_valid$_DFFE_PN0P_/D;
+      6 of 19830 endpoints miss, by 1.019 ns in all
+
+What is left
+~~~~~~~~~~~~
+
+Setup still misses at ss in func mode. On commit 9d19a28 the worst path
+ends in the patch gate ``eco_mapped_50`` (``a21oi_1``), which drives
+32.6 fF to ``hl_valid`` at a slew of 1.10 ns and takes 1.30 ns. The
+placement estimate put the same endpoint within the period, so the
+routed wire is longer than the estimate. On commit 01f231f the misses
+were ``job_kind[1]`` and ``job_kind[0]`` (-0.341 ns), from the input
+``s_chip_tvalid`` through six patch gates. Each run moved the worst
+endpoint to another short path of the patch, which suggests a sizing
+margin on the patch's own gates rather than a timing margin. A margin of
+0.3 ns on ``repair_timing`` was tried on the estimate and left
+``job_kind[1]`` where it was, with 15 buffers more.
+
+The electrical items fail on 12 slew and 4 capacitance pins at ss. Of
+these, 10 and 3 are revision A's nets, which R2's own sign-off fails too
+(``u_bin_unit/regenerated_code_2[12]``, 123.5 fF, and ``_57899_``,
+``_74936_``). The placement estimate does not see them over the limit, so
+the ECO leaves them. Two are the ECO's, on ``u_fft_issue/_1127_`` (102.1
+fF, at most 91.6 fF), which drives a net that the patch now loads. The
+write enable of ``u_chip_buffer0`` (2.39 ns on R2) now meets.
+
+Commit 01f231f was over the limit with 273 cells. It let the design repair
+buffer five SRAM data nets that were over the slew limit on the estimate
+alone, and the antenna rounds then added 11 diodes to each. Commit 586a8bc
+resizes drivers of such nets instead. Its own run stopped at the report,
+after the route, because the script file was changed while OpenROAD was
+still reading it; commit 9d19a28 was run from a copy of the script.
+
+Not run on these databases: the sign-off items other than ``slack`` and
+``electrical`` (DRC, LVS, antenna, frozen, the gate-level runs). The
+``[frozen]`` exceptions of the sign-off must take the 8 resized cells
+(``tclsh eco/frozen_except.tcl``) before the frozen check is run.
