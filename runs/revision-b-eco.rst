@@ -285,7 +285,9 @@ these, 10 and 3 are revision A's nets, which R2's own sign-off fails too
 (``u_bin_unit/regenerated_code_2[12]``, 123.5 fF, and ``_57899_``,
 ``_74936_``). The placement estimate does not see them over the limit, so
 the ECO leaves them. Two are the ECO's, on ``u_fft_issue/_1127_`` (102.1
-fF, at most 91.6 fF), which drives a net that the patch now loads. The
+fF, at most 91.6 fF), whose net ``job_done`` the patch now reads. The
+design repair gave it the buffer ``wire6724`` about 170 um away, and the
+route to it is longer than the estimate. The
 write enable of ``u_chip_buffer0`` (2.39 ns on R2) now meets.
 
 Commit 01f231f was over the limit with 273 cells. It let the design repair
