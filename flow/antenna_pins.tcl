@@ -1,4 +1,4 @@
-# SRAM pins over the antenna rule
+# Pins over the antenna rule
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clear_access.tcl]
@@ -25,31 +25,52 @@ set pins {}
 set current ""
 foreach line [split [read $handle] \n] {
   if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
-    set current [expr {$master in $sram_masters ? $pin : ""}]
+    set current $pin
   } elseif {[string match *VIOLATED* $line] && $current ne "" && $current ni $pins} {
     lappend pins $current
   }
 }
 close $handle
 
+# A cell's pin is buffered too where the net already has diodes and is
+# still over the rule. On run R3 the diodes of three rounds stood on other
+# met1 pieces than the 263 um met1 run into one gate (ratio 1166.95 against
+# 400), so none of them counted. The buffer is a buf_16, whose gate area
+# of 1.485 um2 is about ten times a small gate's.
+proc has_diodes {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Leave a pin that already has its buffer to the diodes.
 set buffered {}
 foreach pin $pins {
-  set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-  set driver [[$iterm getNet] getFirstOutput]
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    stage_message "$pin: no such cell, left to the diodes"
+    continue
+  }
+  set iterm [$inst findITerm [file tail $pin]]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  set macro [expr {[[$inst getMaster] getName] in $sram_masters}]
   if {$driver ne "NULL" && [string match antenna_buffer_* [file tail [[$driver getInst] getName]]]} {
     stage_message "$pin keeps its buffer [[$driver getInst] getName]"
-  } else {
+  } elseif {$macro || [has_diodes $net]} {
     lappend buffered $pin
   }
 }
 if {![llength $buffered]} {
-  stage_message "no SRAM pin to buffer"
+  stage_message "no pin to buffer"
   exit 2
 }
 
-# Place each buffer beside the macro's edge nearest to its pin, outside
-# the halo.
+# Place an SRAM pin's buffer beside the macro's edge nearest to the pin,
+# outside the halo, and a cell pin's buffer at the pin.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 set added {}
@@ -59,14 +80,21 @@ foreach pin $buffered {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set macro [$inst getBBox]
-  set bottom [expr {[$macro yMin] / double($dbu)}]
-  set top [expr {[$macro yMax] / double($dbu)}]
-  set gap [expr {$macro_halo + 3.0}]
-  set y [expr {$y - $bottom < $top - $y ? $bottom - $gap : $top + $gap}]
+  set cell sky130_fd_sc_hd__buf_16
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    set macro [$inst getBBox]
+    set bottom [expr {[$macro yMin] / double($dbu)}]
+    set top [expr {[$macro yMax] / double($dbu)}]
+    set gap [expr {$macro_halo + 3.0}]
+    set y [expr {$y - $bottom < $top - $y ? $bottom - $gap : $top + $gap}]
+    set cell sky130_fd_sc_hd__buf_4
+  }
   set index [llength $added]
-  insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
-    -buffer_name antenna_buffer_$index -net_name antenna_pin_$index
+  if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name antenna_buffer_$index -net_name antenna_pin_$index} message]} {
+    stage_message "$pin not buffered: $message"
+    continue
+  }
   set buffer [[[$iterm getNet] getFirstOutput] getInst]
   lappend added $buffer
   stage_message "[$buffer getName] drives $pin"
@@ -100,7 +128,7 @@ foreach buffer $added {
     }
   }
 }
-stage_message "[llength $added] SRAM pins buffered, [clear_pin_access $touched] nets over their pins to route again"
+stage_message "[llength $added] pins buffered, [clear_pin_access $touched] nets over their pins to route again"
 global_route -end_incremental
 
 # The route runs in sessions of its own (flow/route_changes.tcl).

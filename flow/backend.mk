@@ -21,7 +21,7 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOG_DIR)/extract_$*_$$corner.log flow/extract.tcl || exit 1; \
 	done
 
-# Repair on the extracted routes, in three rounds. A round repairs on the
+# Repair on the extracted routes, in four rounds. A round repairs on the
 # extraction of the routes before it and routes only what it changed. The
 # first round's new nets are timed without wires, and on run R1 it left
 # -0.800 ns and a 395 fF net that it had made, so the second round repairs
@@ -29,12 +29,14 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 # round left 45 slew pins on the scan enable's tree, 5 pins just over their
 # limits, diodes from its antenna rounds, and one port register 0.783 ns
 # late, so a third round repairs those on the second round's extraction.
-# The second and third rounds mend antennas, in up to three rounds of
-# diodes and routing each.
-# A round with antenna repair first buffers the SRAM pins over the rule
-# (flow/antenna_pins.tcl, which exits with 2 where there are none) and
-# routes them, then adds diodes. Each route runs in sessions of its own
-# (flow/route_changes.sh).
+# On run R3 the third round left 4 slew and 1 capacitance pins on nets that
+# it had changed, and one net over the antenna rule whose diodes did not
+# count, so a fourth round repairs on the third round's extraction.
+# The rounds after the first mend antennas. Each first buffers the pins
+# over the rule that diodes cannot mend (flow/antenna_pins.tcl, which exits
+# with 2 where there are none) and routes them, then adds diodes in up to
+# three rounds of diodes and routing. Each route runs in sessions of its
+# own (flow/route_changes.sh).
 define repair_round
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef \
     flow/repair_routed.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl \
@@ -63,7 +65,8 @@ endef
 $(eval $(call repair_round,repair_routed,detail_route,0))
 $(eval $(call repair_round,repair_routed2,repair_routed,3))
 $(eval $(call repair_round,repair_routed3,repair_routed2,3))
-ROUTED := repair_routed3
+$(eval $(call repair_round,repair_routed4,repair_routed3,3))
+ROUTED := repair_routed4
 
 # timing of the repaired routes on their own extraction
 routed-report: $(STAGE_DIR)/$(ROUTED)_slow.spef $(STAGE_DIR)/$(ROUTED)_fast.spef
