@@ -66,7 +66,27 @@ $(eval $(call repair_round,repair_routed,detail_route,0))
 $(eval $(call repair_round,repair_routed2,repair_routed,3))
 $(eval $(call repair_round,repair_routed3,repair_routed2,3))
 $(eval $(call repair_round,repair_routed4,repair_routed3,3))
-ROUTED := repair_routed4
+
+# The last slew and capacitance misses on the fourth round's extraction,
+# mended by a larger driver or a buffer beside it (flow/fix_electrical.tcl,
+# which exits with 2 where there are none), routed and checked for antennas.
+$(STAGE_DIR)/electrical.odb: $(STAGE_DIR)/repair_routed4.odb $(STAGE_DIR)/repair_routed4_slow.spef $(STAGE_DIR)/repair_routed4_fast.spef \
+    flow/fix_electrical.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl flow/antennas.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(LOG_DIR)
+	antenna_input=$<; \
+	SPEF_SLOW=$(STAGE_DIR)/repair_routed4_slow.spef SPEF_FAST=$(STAGE_DIR)/repair_routed4_fast.spef \
+	STAGE_INPUT=$< STAGE_OUTPUT=$(STAGE_DIR)/electrical_unrouted.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOG_DIR)/electrical.log flow/fix_electrical.tcl; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  LOG_DIR=$(LOG_DIR) sh flow/route_changes.sh $(STAGE_DIR)/electrical_unrouted.odb $(STAGE_DIR)/electrical_routed.odb electrical || exit 1; \
+	  antenna_input=$(STAGE_DIR)/electrical_routed.odb; \
+	elif [ $$status -ne 2 ]; then \
+	  exit 1; \
+	fi; \
+	ANTENNA_ROUNDS=3 STAGE_INPUT=$$antenna_input STAGE_OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LOG_DIR)/electrical_antennas.log flow/antennas.tcl
+ROUTED := electrical
 
 # timing of the repaired routes on their own extraction
 routed-report: $(STAGE_DIR)/$(ROUTED)_slow.spef $(STAGE_DIR)/$(ROUTED)_fast.spef

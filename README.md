@@ -63,10 +63,10 @@ also needs the `rumur` package.
 | `make cells` | synthesis at both engine widths with cell counts |
 | `make place` | synthesis, floorplan, power grid, scan, placement and stitching into `build/` |
 | `make check-scan` | a shift simulation through every scan chain of the placed design |
-| `make signoff` | rebuilds through GDS, runs the whole `signoff run signoff/wakerobin_eq.toml --record`, the scan flush on the final database, the four-state check, the layout check and the check of revision A's hand-off views, then `make signoff-b` |
+| `make signoff` | rebuilds through GDS, then runs the whole `signoff run signoff/wakerobin_eq.toml --record`, the scan flush on the final database, the four-state check, the layout check and the check of revision A's hand-off views, with `make signoff-b` beside them on its own cores (`REVB_THREADS`, `REVB_SIGNOFF_CORES`; log in `build/logs/signoff_b.log`) |
 | `make signoff-b` | revision B on revision A's final database: its synthesis, the ECO and its cell count, the `[frozen]` exceptions written from the ECO's changes, `signoff run signoff/wakerobin_eq_eco.toml --record` with the equivalence check, the scan flush on the ECO's database and revision B's views |
 | `make check-layout` | utilization, outline, clock insertion delay and skew of the routed layout at each corner |
-| `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, three rounds of repair on the extracted routes, each of which routes only what it changed (the second and third then mend antennas), fill and GDS into `build/final.*` |
+| `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, four rounds of repair on the extracted routes, each of which routes only what it changed (the later three then mend antennas, first with a buffer at each pin that diodes cannot mend), fill and GDS into `build/final.*` |
 | `make read-nets` | every SRAM read-data net against the macros' load limit, on the placed database or on the extraction that `SPEF_SLOW` names |
 | `make routed-report` | timing and electrical misses of the repaired routes on their own extraction |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of both revisions, or of one, from their routed databases into `build/views/` (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode), checked by `scripts/check_views.tcl`; `make check-views` also runs its bad cases |
