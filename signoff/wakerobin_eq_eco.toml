@@ -25,8 +25,11 @@ except = [
   "u_sequencer/_5777_",
   "u_sequencer/_5788_",
   "u_sequencer/_5789_",
+  "u_sequencer/_5791_",
   "u_sequencer/_5792_",
+  "u_sequencer/_5803_",
   "u_sequencer/_5806_",
+  "u_sequencer/_5808_",
   "u_sequencer/_5818_",
   "u_sequencer/_5845_",
   "u_sequencer/_5846_",
@@ -54,6 +57,7 @@ except = [
   "u_sequencer/_6463_",
   "u_sequencer/_6464_",
   "u_sequencer/_6466_",
+  "u_sequencer/_6638_",
   "u_sequencer/_6639_",
   "u_sequencer/_7115__52",
   "u_sequencer/cancel_running$_DFFE_PN0P_",
