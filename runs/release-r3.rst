@@ -169,3 +169,61 @@ old cells that the ECO resized in their place, which the check does not
 count as changed; ``eco/frozen_except.tcl`` now leaves them out. The
 electrical misses were revision A's pins above and ``u_fft_issue/_1127_/Y``
 at 104.9 fF against 91.56, a net of ``job_done`` that the patch extends.
+
+Run R5: the last electrical stage
+---------------------------------
+
+The fourth round's repair left the two nets as they were, so
+``flow/fix_electrical.tcl`` now mends what the fourth round's own
+extraction still shows over a limit: a driver gets the next larger cell of
+its kind, and a driver without one gets a ``buf_8`` beside it that takes
+every load. The cells are legalized alone, their nets routed in sessions of
+their own and checked for antennas (``flow/backend.mk``, stage
+``electrical``). The stage mended both nets: ``u_bank_switch/wire4761``
+went from ``buf_8`` to ``buf_12``, and ``u_bin_unit/_74936_`` (a ``nor4_4``)
+got a buffer. The route took one attempt, and the antenna check found 0
+nets.
+
+Run R5 is ``make -o build/repair_routed4.odb build/final.gds THREADS=6`` at
+commit b3201c6 in a copy of R4's build, with the checkout's files dated
+before it, then ``signoff run signoff/wakerobin_eq.toml -j 8 --record``,
+the scan flush and ``make check-layout``. ``signoff/pending`` is empty at
+that commit. The verdict::
+
+  SIGNOFF PASS wakerobin_eq: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R5
+   * - Setup WNS, func, ss / tt / ff (ns)
+     - 0.067 / 2.435 / 3.424
+   * - Setup WNS, shift, ss / tt / ff (ns)
+     - 5.817 / 8.007 / 8.797
+   * - Hold WNS, both modes, ss / tt / ff (ns)
+     - 0.386 / 0.175 / 0.102
+   * - TNS
+     - 0 everywhere
+   * - Slew, capacitance, fanout pins over
+     - 0, 0, 0 (worst slew 1.416 ns at ``u_soft_store/u_macro/addr0[7]``, worst capacitance 25.08 fF against 26.56)
+   * - Antenna nets
+     - 0
+   * - DRC, LVS
+     - 3 of 3 (236 KLayout rules), 11 of 11 (665,022 instances, 103,112 nets)
+   * - IR drop VDD, VSS
+     - 0.474%, 0.471%
+   * - Power
+     - 128.5 mW
+   * - Cells (synthesis, placed), cell area, utilization
+     - 97,579 and 105,127, 857,076 um2, 46.76%
+
+The scan flush passed on R5's final database (9,009 flops on eight chains).
+R5 did not build revision A's views; R3 built and checked them on its own
+final database (``check_views.tcl``: 7 passed). R5 is not a clean-checkout
+run. Its stages through the third round are R3's, made from a clean
+checkout of 43b0558, and ``flow/antenna_pins.tcl`` changed after that: at
+b3201c6 the second and third rounds also buffer a cell pin whose net has
+diodes and still breaks the rule, so a clean run of b3201c6 can differ
+from R5 from the second round on.

@@ -187,6 +187,36 @@ RTL.
      - 0 after each route; DRC 3 of 3 at sign-off
      - 3,400,372 (46.75%)
 
+   * - R3
+     - revision-B patch without the engine's accept, twelve revision-B runs, buffers at SRAM pins over the antenna rule (``make signoff`` of commit 43b0558 from a clean checkout)
+     - GDS and the whole sign-off after three repair rounds: antenna 1 net, 4 slew and 1 capacitance pins (``release-r3.rst``)
+     - 0.067 (sign-off)
+     - 0.0
+     - 0.102 at ff (sign-off)
+     - 0
+     - 0 after each route; DRC 3 of 3 at sign-off
+     - 3,400,300 (46.76%)
+
+   * - R4
+     - R3's build continued by make with a fourth round and a buffer at a cell pin over the antenna rule (commit 1743d32)
+     - sign-off open only on R3's 4 slew and 1 capacitance pins; antennas pass
+     - 0.067 (sign-off)
+     - 0.0
+     - 0.102 at ff (sign-off)
+     - 0
+     - DRC 3 of 3 at sign-off
+     - 46.76%
+
+   * - R5
+     - R4's build continued by make with the last electrical stage (commit b3201c6)
+     - SIGNOFF PASS of revision A
+     - 0.067 (sign-off)
+     - 0.0
+     - 0.102 at ff (sign-off)
+     - 0
+     - DRC 3 of 3 at sign-off
+     - 46.76%
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -196,6 +226,7 @@ Records of the runs that decided something:
 - ``sram-read-nets.rst``: SRAM capture registers placed at their pins (C1)
 - ``release-r1.rst``: run R1, the release run of ``make signoff``
 - ``release-r2.rst``: run R2, ``make signoff`` with two repair rounds on extracted routes, and its third round
+- ``release-r3.rst``: run R3 from a clean checkout, and runs R4 and R5, which continue its build to SIGNOFF PASS of revision A
 - ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases)
 - ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)

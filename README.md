@@ -6,15 +6,15 @@ two receive antennas in 256-point windows with per-bin MMSE weights, and once
 per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
-at 82.5 MHz, with nine SRAM macros, shown below after routing and three
-repair rounds on its 4,035 by 1,834 um die (run R2): two rows of five SRAM
-columns with the logic in the middle channel. The design is **not signed
-off**. Run R2 meets setup and hold at every corner in both modes, passes
-antennas, clocks, DRC, LVS and IR drop, and leaves 41 slew and 4
-capacitance pins over their limits at the slow corner, which stand in
-`signoff/pending`. Revision B's ECO is within its cell limit (185 of 250)
-and equal to revision B, but misses setup by about 5 ns on revision A's
-abort logic, which revision B is the first to time (`runs/revision-b-eco.rst`).
+at 82.5 MHz, with nine SRAM macros, shown below after routing, four
+repair rounds and a last electrical stage on its 4,035 by 1,834 um die (run
+R5): two rows of five SRAM columns with the logic in the middle channel.
+Revision A's layout of run R5 gives SIGNOFF PASS for `wakerobin_eq`. R5 was
+made by make in a copy of run R3's build, which a clean checkout started,
+with the fourth round and the electrical stage added after R3
+(`runs/release-r3.rst`). A clean-checkout `make signoff` of the current flow
+has not been run, and revision B misses setup by 0.534 ns at the slow
+corner, so there is no release.
 
 ![Routed layout](runs/routed.png)
 
@@ -22,27 +22,28 @@ abort logic, which revision B is the first to time (`runs/revision-b-eco.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R2 after its third repair round (`runs/release-r2.rst`), commit e32a33d; RTL of commit 90bccc0 |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R5 (`runs/release-r3.rst`), commit b3201c6; RTL of commit 90bccc0 |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,588 at width 4 with every flop kept (sign-off counts 97,579); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R2 (commit 7e8701d); width 2 at commit c5411ac |
-| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R2 |
-| Setup, worst slack per corner | 0 ns | func: 0.015 ns at ss_100C_1v60, 2.373 at tt, 3.386 at ff; shift: 5.817, 8.007, 8.797; TNS 0 | R2 sign-off |
-| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.357 ns at ss, 0.126 at tt, 0.060 at ff, in both modes | R2 sign-off |
-| Slew, capacitance | SDC and Liberty limits | **41 pins over 1.5 ns at ss (worst 2.391 ns at an SRAM's `web0`), 4 over capacitance (worst 123.5 fF against 102.5)**; R2 before its third round 45 and 2; R1 as routed 771 and 102 | R2 sign-off |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass; port skew 0.783 ns on one register before the third round | R2 sign-off |
-| Equivalence, RTL-to-final, crossings, structure | pass | pass | R2 sign-off |
-| Antennas | pass | pass (0 nets) | R2 sign-off |
-| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.47%, VSS 0.47%; the rest pass (LVS 11 of 11) | R2 sign-off |
-| DRC | 0 | pass (3 of 3 items; SRAM interiors are the kit's black boxes, density not checked) | R2 sign-off |
-| Power | | 128.5 mW, with the macros at 4 mW each | R2 sign-off |
-| Utilization | 46% | 46.76% | `scripts/check_layout.tcl` in R2's make signoff after its third round |
-| Core clock insertion delay, skew | | ss 4.027 to 5.119 ns (skew 1.092), tt 2.327 to 3.005 (0.678), ff 1.600 to 2.100 (0.500) | same |
-| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` in the same make signoff |
-| Four-state reset check | pass | pass | the same make signoff (`tests/xprop/run.sh`) |
-| Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in the same make signoff |
-| Revision B: ECO cells added or moved | 250 | 185 (137 gates, 33 buffers, 1 flop, 14 diodes), 54 removed, 0 resized, 0 moved | `make eco` on R2's final database, commit e32a33d |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept; 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R5; width 2 at commit c5411ac |
+| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R5 |
+| Setup, worst slack per corner | 0 ns | func: 0.067 ns at ss_100C_1v60, 2.435 at tt, 3.424 at ff; shift: 5.817, 8.007, 8.797; TNS 0 | R5 sign-off |
+| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.386 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R5 sign-off |
+| Slew, capacitance, fanout | SDC and Liberty limits | pass: 0 pins over at every corner (worst slew 1.416 ns at ss); R3 from a clean checkout 4 slew and 1 capacitance pins, R2 41 and 4 | R5 sign-off |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass (139.6 ps) | R5 sign-off |
+| Equivalence, RTL-to-final, crossings, structure | pass | pass | R5 sign-off |
+| Antennas | pass | pass (0 nets); R3 1 net | R5 sign-off |
+| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R5 sign-off |
+| DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R5 sign-off |
+| Power | | 128.5 mW, with the macros at 4 mW each | R5 sign-off |
+| Utilization | 46% | 46.76% | `scripts/check_layout.tcl` in R3's make signoff |
+| Core clock insertion delay, skew | | ss 3.811 to 5.015 ns (skew 1.204), tt 2.202 to 2.935 (0.733), ff 1.516 to 2.046 (0.530) | same |
+| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R5's final database |
+| Four-state reset check | pass | pass | R3's make signoff (`tests/xprop/run.sh`) |
+| Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R3's make signoff, from R3's final database |
+| Revision B: ECO cells added, resized or moved | 250 | 207 | `make eco` on R4's final database, commit 1743d32 |
+| Revision B: setup at ss | 0 ns | -0.534 ns, 6 endpoints, TNS -1.211 ns | R4's make signoff |
 
 ## Using the repository
 
@@ -120,58 +121,54 @@ started again from the RTL. Revision B stays a patch in `eco/`.
 ## Release
 
 There is no release 1.0. A release needs both revisions signed off from one
-`make signoff` of a clean checkout, and neither is. The latest verdicts:
+`make signoff` of a clean checkout. The latest verdicts:
 
 | Level | Verdict | Run |
 |---|---|---|
-| Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF FAIL (27 passed; failed: clocks, on a stale pending row since removed; open: electrical, 41 slew and 4 capacitance pins) | R2 after its third repair round, commit e32a33d (`runs/release-r2.rst`) |
-| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF FAIL (27 passed; failed: design, 14 bench runs against at most 12; slack, -4.893 ns at ss in func; electrical, 48 slew and 7 capacitance pins) | ECO on that run's final database, `make eco-signoff` at commit e32a33d (`runs/release-r2.rst`, section Revision B) |
+| Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed) | R5, commit b3201c6, in a copy of R3's build with the fourth round and the electrical stage (`runs/release-r3.rst`) |
+| Revision A, from a clean checkout | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, `make signoff` from a clean checkout of 43b0558 |
+| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF FAIL (27 passed; failed: frozen, 7 names of cells resized in place, since left out of the exceptions; slack, -0.534 ns at ss in func; electrical, revision A's 6 slew and 2 capacitance pins of R4 and `u_fft_issue/_1127_/Y` at 104.9 fF against 91.56) | ECO on R4's final database in R4's make signoff, commit 1743d32 |
 
-The misses still listed in `signoff/pending` are the slew and capacitance
-pins of revision A, with their figures and causes. Revision B's misses are
-not on a pending list: its configuration has none, and each is described
-in `runs/release-r2.rst` and `runs/revision-b-eco.rst` with its cause.
-Revision B's views are built and checked (`make views-b`), from a layout
-that does not sign off, and are not for hand-off.
+`signoff/pending` is empty. Revision B's misses are not on a pending list:
+its configuration has none, and each is described in `runs/release-r3.rst`
+and `runs/revision-b-eco.rst` with its cause. Revision B's views are built
+from a layout that does not sign off, and are not for hand-off.
 
 ## Open items
 
-- Sign-off of revision A. Run R2 (`runs/release-r2.rst`) was one `make
-  signoff` from a clean checkout of 7e8701d. After its two repair rounds it
-  met setup and hold everywhere and passed antennas, and left 45 slew and 2
-  capacitance pins and one port register 0.783 ns late. A third repair
-  round (commit e32a33d, run by make in the same build, the first two
-  rounds kept) mended those, but left 41 slew and 4 capacitance pins on
-  three other nets: an SRAM write-enable net that three antenna rounds gave
-  30 diodes, and two nets that the round routed again without timing them.
-  Sign-off of that layout: "SIGNOFF FAIL wakerobin_eq (not signed off): 27
-  passed; failed: clocks; open: electrical", where clocks failed only on
-  its pending row for the port skew that the round had mended; the row is
-  removed. A run from a clean checkout of the current flow has not been
-  made.
+- Sign-off of revision A from a clean checkout. Run R3 (`make signoff` from
+  a clean checkout of 43b0558) left one antenna net, whose diodes the router
+  joined to other met1 pieces than its 263 um met1 run, and 4 slew and 1
+  capacitance pins on nets that its third round changed without timing
+  them again. A fourth round (R4) mended the antenna net with a buffer at
+  the pin, but its design repair, which times a changed net without wires,
+  left the two nets as they were. The electrical stage then mended them by
+  a larger driver and a buffer, and R5 signs off. R5 was made by make in a
+  copy of R3's build, not from a clean checkout, and the pin stage changed
+  after R3, so the next clean-checkout `make signoff` is the one that can
+  close this item.
 - The incremental route after a repair (`runs/incremental-route.rst`). Every
   stop of the router (DRT-1231) was at the `RESET_B` pin of an `sdfrtp`, a
   met1 bar that only a via from met2 can reach. A retry in a new session,
   after the stuck flop's nets and the nets over their pins are cleared,
-  routed every round of R2, in up to three attempts. The cause inside the
-  router is not known.
-- Antennas. Diode rounds after each route leave 0 nets on R2, but they add
-  diodes to the same net round after round where the violation sits at an
-  SRAM pin, which then breaks the slew and capacitance limits.
-- Revision B. The ECO now adds 185 cells on R2's final database, within the
-  limit of 250, is equal to revision B, routes with 0 violations and leaves
-  0 antenna nets (`eco/README.rst`). Setup misses by about 5 ns: revision B
-  makes `job_abort` live, and revision A's abort logic in the issue unit,
-  never timed before, lies on a one-cycle path from the sequencer's
-  registers to the issue unit's. Sizing the patch alone cannot close it.
-  Its sign-off also fails the design check, since `eco/design_revb.json`
-  lists 14 bench runs and the limit is 12. The scan flush, the equivalence
-  check and revision B's views pass on its database. There is no release
-  1.0.
+  routed every round of R2 and R3, in up to three attempts. A round that
+  needs a fourth attempt stops the run. The cause inside the router is not
+  known.
+- Revision B. The patch now decides the abort without the engine's accept
+  of the cycle (equivalent to the earlier patch, `eco/check_equiv.sh`), the
+  bench has twelve runs, and the ECO sizes the patch and resizes old cells
+  in place within the limit (`runs/revision-b-eco.rst`). On R4's final
+  database it adds, resizes or moves 207 cells, is equal to revision B and
+  misses setup by 0.534 ns over 6 endpoints, on short patch paths whose
+  routed wires came out longer than the placement estimate, and
+  capacitance on the `job_done` net that the patch extends. Its `frozen`
+  check failed on names of cells resized in place, which
+  `eco/frozen_except.tcl` now leaves out; that fix has not been run
+  through revision B's sign-off. R3's revision-B sign-off was stopped by
+  the out-of-memory killer while four sign-off runs shared the machine.
 - Hand-off views: `make views` builds them for both revisions. Revision A's
-  were built and checked from R2's final database in its make signoff after
-  the third round; revision B's are built from a layout that does not sign
-  off.
+  were built and checked from R3's final database in its make signoff, not
+  from R5's; revision B's are built from a layout that does not sign off.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
