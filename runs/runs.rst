@@ -195,7 +195,7 @@ RTL.
      - 0.102 at ff (sign-off)
      - 0
      - 0 after each route; DRC 3 of 3 at sign-off
-     - 3,400,300 (46.76%)
+     - 46.76% (layout check)
 
    * - R4
      - R3's build continued by make with a fourth round and a buffer at a cell pin over the antenna rule (commit 1743d32)
