@@ -219,7 +219,7 @@ that commit. The verdict::
    * - Cells (synthesis, placed), cell area, utilization
      - 97,579 and 105,127, 857,076 um2, 46.76%
 
-The scan flush passed on R5's final database (9,009 flops on eight chains).
+The scan flush passed on R5's final database (9,009 flops on eight chains), and the layout check passed 3 of 3 at each corner (46.76%; core_clk insertion 3.811 to 5.015 ns at ss, 1.516 to 2.046 ns at ff).
 R5 did not build revision A's views; R3 built and checked them on its own
 final database (``check_views.tcl``: 7 passed). R5 is not a clean-checkout
 run. Its stages through the third round are R3's, made from a clean

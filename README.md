@@ -37,8 +37,8 @@ corner, so there is no release.
 | IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R5 sign-off |
 | DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R5 sign-off |
 | Power | | 128.5 mW, with the macros at 4 mW each | R5 sign-off |
-| Utilization | 46% | 46.76% | `scripts/check_layout.tcl` in R3's make signoff |
-| Core clock insertion delay, skew | | ss 3.811 to 5.015 ns (skew 1.204), tt 2.202 to 2.935 (0.733), ff 1.516 to 2.046 (0.530) | same |
+| Utilization | 46% | 46.76% | `scripts/check_layout.tcl` on R5's final database (`make check-layout`), 3 of 3 at each corner |
+| Core clock insertion delay, skew | | ss 3.811 to 5.015 ns (skew 1.204), tt 2.202 to 2.935 (0.733), ff 1.516 to 2.046 (0.530); the same on R3 | same |
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R5's final database |
 | Four-state reset check | pass | pass | R3's make signoff (`tests/xprop/run.sh`) |
 | Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R3's make signoff, from R3's final database |
