@@ -316,6 +316,12 @@ clock pin and its capture registers (5.00 to 5.01 ns), at the far end of the
 top row's west half from the root, and an issue register beside them. The
 earliest are issue and butterfly registers near the root (4.02 to 4.07 ns).
 
+On run R5, the signed-off layout, the same check gives 8,798 ``core_clk``
+pins from 3.811 to 5.015 ns at the slow corner (mean 4.269, spread 1.204
+ns), 2.202 to 2.935 ns at typical and 1.516 to 2.046 ns at fast (spread
+0.530 ns). The gated groups' means there run from 3.877 ns (``u_soft_mapper``)
+to 4.401 ns (``u_fft_butterfly``) at the slow corner.
+
 Two parts of the spread are taken on purpose. Each SRAM clock pin is hung on
 the leaf of its own capture registers, so that the macro and the registers
 that take its read data are clocked together rather than at the tree's mean.
