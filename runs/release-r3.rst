@@ -227,3 +227,23 @@ checkout of 43b0558, and ``flow/antenna_pins.tcl`` changed after that: at
 b3201c6 the second and third rounds also buffer a cell pin whose net has
 diodes and still breaks the rule, so a clean run of b3201c6 can differ
 from R5 from the second round on.
+
+Revision B on R5
+----------------
+
+``make signoff-b THREADS=4 SIGNOFF_CORES=5`` in R5's checkout at commit
+1213f6c (the ECO's frozen fix in) ran revision B on R5's final database.
+The ECO added 198 cells, resized 7 old cells in place and moved none (205
+of 250, and the 456-cell moved copy fails the count); the scan flush and
+the equivalence check ran in the same target. Its sign-off passed
+``frozen``, ``electrical`` (0 pins over), ``antenna``, LVS 11 of 11 and
+every other check but ``slack``::
+
+  setup/func/ss_100C_1v60: -0.3021 ns, u_fft_issue/busy to
+  u_sequencer/cancel_dropped[15], 3 of 19830 endpoints miss, by 0.607 ns
+
+The three endpoints are ``cancel_dropped[15]`` (-0.302), ``[14]``
+(-0.133) and ``u_fft_issue/bank_write_enable[0]`` (-0.172). Each path runs
+from the engine's accept or the sequencer's cancel state through patch
+gates into revision-A logic (the drop counter's increment, the abort
+gating), whose cells stay frozen unless the ECO resizes them in place.

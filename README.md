@@ -13,8 +13,8 @@ Revision A's layout of run R5 gives SIGNOFF PASS for `wakerobin_eq`. R5 was
 made by make in a copy of run R3's build, which a clean checkout started,
 with the fourth round and the electrical stage added after R3
 (`runs/release-r3.rst`). A clean-checkout `make signoff` of the current flow
-has not been run, and revision B misses setup by 0.534 ns at the slow
-corner, so there is no release.
+has not been run, and revision B, made by ECO on R5's database, misses
+setup by 0.302 ns at the slow corner, so there is no release.
 
 ![Routed layout](runs/routed.png)
 
@@ -42,8 +42,8 @@ corner, so there is no release.
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R5's final database |
 | Four-state reset check | pass | pass | R3's make signoff (`tests/xprop/run.sh`) |
 | Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R3's make signoff, from R3's final database |
-| Revision B: ECO cells added, resized or moved | 250 | 207 | `make eco` on R4's final database, commit 1743d32 |
-| Revision B: setup at ss | 0 ns | -0.534 ns, 6 endpoints, TNS -1.211 ns | R4's make signoff |
+| Revision B: ECO cells added, resized or moved | 250 | 205 (198 added, 7 resized in place, 0 moved; 58 removed) | `make signoff-b` on R5's final database, commit 1213f6c |
+| Revision B: setup at ss | 0 ns | -0.302 ns, 3 endpoints, TNS -0.607 ns; every other check passes | same |
 
 ## Using the repository
 
@@ -127,7 +127,8 @@ There is no release 1.0. A release needs both revisions signed off from one
 |---|---|---|
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed) | R5, commit b3201c6, in a copy of R3's build with the fourth round and the electrical stage (`runs/release-r3.rst`) |
 | Revision A, from a clean checkout | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, `make signoff` from a clean checkout of 43b0558 |
-| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF FAIL (27 passed; failed: frozen, 7 names of cells resized in place, since left out of the exceptions; slack, -0.534 ns at ss in func; electrical, revision A's 6 slew and 2 capacitance pins of R4 and `u_fft_issue/_1127_/Y` at 104.9 fF against 91.56) | ECO on R4's final database in R4's make signoff, commit 1743d32 |
+| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF FAIL (29 passed; failed: slack, -0.302 ns at ss in func over 3 endpoints) | ECO on R5's final database, `make signoff-b` at commit 1213f6c (`runs/release-r3.rst`) |
+| Revision B, earlier | SIGNOFF FAIL (27 passed; failed: frozen, slack -0.534 ns, electrical) | ECO on R4's final database in R4's make signoff, commit 1743d32 |
 
 `signoff/pending` is empty. Revision B's misses are not on a pending list:
 its configuration has none, and each is described in `runs/release-r3.rst`
@@ -157,15 +158,14 @@ from a layout that does not sign off, and are not for hand-off.
 - Revision B. The patch now decides the abort without the engine's accept
   of the cycle (equivalent to the earlier patch, `eco/check_equiv.sh`), the
   bench has twelve runs, and the ECO sizes the patch and resizes old cells
-  in place within the limit (`runs/revision-b-eco.rst`). On R4's final
-  database it adds, resizes or moves 207 cells, is equal to revision B and
-  misses setup by 0.534 ns over 6 endpoints, on short patch paths whose
-  routed wires came out longer than the placement estimate, and
-  capacitance on the `job_done` net that the patch extends. Its `frozen`
-  check failed on names of cells resized in place, which
-  `eco/frozen_except.tcl` now leaves out; that fix has not been run
-  through revision B's sign-off. R3's revision-B sign-off was stopped by
-  the out-of-memory killer while four sign-off runs shared the machine.
+  in place within the limit (`runs/revision-b-eco.rst`). On R5's final
+  database it adds 198 cells and resizes 7 in place (205 of 250), is equal
+  to revision B (and revision A's netlist fails the check), passes
+  `frozen`, `electrical`, DRC, LVS and the scan flush, and misses setup by
+  0.302 ns over 3 endpoints: the drop counter's top bits and one bank write
+  enable, on paths from the engine's accept through patch gates into
+  frozen revision-A logic. R3's revision-B sign-off was stopped by the
+  out-of-memory killer while four sign-off runs shared the machine.
 - Hand-off views: `make views` builds them for both revisions. Revision A's
   were built and checked from R3's final database in its make signoff, not
   from R5's; revision B's are built from a layout that does not sign off.
