@@ -617,8 +617,8 @@ of the first 30 (90%) and 17 of the other 20 (85%), against floors of 85% and
 the same figures, because the new tests and proofs are below the top level.
 
 Six mutants survive the top-level runs, and none of them shows at the ports
-with the stimulus that the top-level bench applies. Five are now covered below
-the top level, by a unit testbench or a proof, and one is still a miss. The
+with the stimulus that the top-level bench applies. All six are now covered
+below the top level, by a unit testbench or a proof. The
 mutant numbers are those of the draw at 71c1759. A change elsewhere can move
 the draw, so every test and proof targets the behaviour and names no mutant.
 
@@ -637,7 +637,11 @@ the draw, so every test and proof targets the behaviour and names no mutant.
        section Scan). The mutant stops the pipeline there (26 errors).
    * - 17
      - ``read1_pending`` of ``u_fft_bank1`` stuck at 1
-     - Not covered (miss), see below.
+     - SRAM wrapper testbench (``tests/unit/run_sram.sh``). On both wrappers
+       and both ports a read's word must arrive two rising edges after the
+       read is issued and hold bit for bit, with no X or Z bit, until the
+       next read's word arrives. The mutant loses the word one cycle after
+       it arrives (see below).
    * - 26
      - ``start_first_pass`` stuck at 1 in the logic of ``u_sequencer.first_timer_block``
      - Sequencer testbench ``seq_early_tb`` (``tests/unit/seq_run.sh``). A
@@ -728,21 +732,64 @@ close in seconds instead of timing out.
 Mutant 17
 ~~~~~~~~~
 
-With ``read1_pending`` stuck at 1, the wrapper of FFT bank 1 loads its port-1
-data in every cycle, and the kit's model drives unknown data on ``dout1``
-from every rising edge until a read's data arrives after the falling edge. The wrapper's register then holds a
-read's data for one cycle instead of until the next read. Every reader uses
-the data only in that cycle, two cycles after its read was issued (the
-butterfly, the bin unit and the bank copy), so no output should change. The
-butterfly and the bin unit take other data in other cycles, but only as
-invalid entries of their pipelines.
+With ``read1_pending`` stuck at 1, the wrapper of FFT bank 1
+(``wr_sram_512x32``) loads its port-1 data in every cycle. The kit's model
+drives unknown data on ``dout1`` from every rising edge until a read's data
+arrives after the falling edge, so the wrapper holds a read's word for one
+cycle instead of until the next read. The top-level runs still cannot reach
+it: every reader uses the data only in that cycle, two cycles after its read
+was issued (the butterfly, the bin unit and the bank copy), and the butterfly
+and the bin unit take other data in other cycles only as invalid entries of
+their pipelines. No output changes, so the mutant still survives the
+top-level runs, and the figures above, which count only those runs, stay as
+they are.
 
-A proof of this needs the engine with both arithmetic pipelines. A proof of
-the same kind for the bin unit alone (its clock gate held open, compared with
-the gated unit where ``valid_out`` is high) was left undecided by ABC after
-500 seconds, because it compares two copies of every multiplier, and it is
-not in the script. The miss stays listed until the butterfly and the bin unit
-are shown to pass on only the data that they take with a valid input.
+The SRAM wrapper testbench (``tests/unit/sram_wrapper_tb.sv``) tests the
+behaviour that the mutant breaks. It drives ``wr_sram_256x32`` and
+``wr_sram_512x32`` on the kit's models, each with its own seeded traffic:
+every word is written through port 0 while port 1 reads words already
+written, then each port on its own runs segments of back-to-back reads,
+reads with random gaps, idle gaps of 50 to 400 cycles and, on port 0,
+writes, at random addresses, with random address and data on a port that is not
+enabled, and 600 idle cycles end the run. At every falling edge it checks
+both ports. A read driven in cycle ``k``, which the macro samples at the edge
+that ends it, must show the written word in cycle ``k + 2``, and in every
+other cycle the port must hold the last read's word bit for bit, with no X
+or Z bit. The run fails if the traffic falls short of the checks: on each
+port at least 200 reads, 50 of them back to back, 200 held cycles with the
+other port busy and a word held for 200 cycles, and 100 held cycles of
+port 0 beside its own writes.
+
+``tests/unit/run_sram.sh`` builds the bench with Icarus, because the check
+for unknown bits needs four states, on quiet copies of the kit's models made
+as in ``tests/xprop/run.sh``, and runs it on the RTL (``SEED``, default 1).
+It then writes four changed copies into ``build/sram_unit/``, each wrapper
+with ``read0_pending`` and with ``read1_pending`` assigned ``1'b1``, and runs
+the bench with each copy in place of its wrapper. Each copy must fail on its
+own wrapper and port only, and a copy that passes fails the script.
+``make test`` runs it, and it takes about 4 seconds. With seed 1 every
+changed copy reads the held word as X:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Wrappers
+     - Result
+   * - RTL
+     - pass; per port 738 to 1,678 reads, 6,251 to 6,834 held cycles, longest hold 686 to 864 cycles
+   * - ``wr_sram_256x32``, ``read0_pending`` stuck at 1
+     - fails, 6,251 errors, the first in cycle 947
+   * - ``wr_sram_256x32``, ``read1_pending`` stuck at 1
+     - fails, 6,834 errors, the first in cycle 8
+   * - ``wr_sram_512x32``, ``read0_pending`` stuck at 1
+     - fails, 6,745 errors, the first in cycle 518
+   * - ``wr_sram_512x32``, ``read1_pending`` stuck at 1 (mutant 17)
+     - fails, 6,313 errors, the first in cycle 10, the cycle after the first read's word arrived
+
+The bench also failed, as it should, on scratch copies that loaded port 1
+with port 0's data, took port-1 data one cycle late, or loaded port 0 on its
+writes.
 
 Revision B's draw
 ~~~~~~~~~~~~~~~~~

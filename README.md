@@ -181,5 +181,9 @@ from a layout that does not sign off, and are not for hand-off.
   lost. `hresetn` is now released synchronously to `hclk` under the AHB budget,
   and the flag's recovery and removal are timed. Sign-off's crossing check
   still lists the flag under the scheme "other", which it does not verify.
-- Mutant 17 (FFT bank 1's port-1 data loaded in every cycle) has neither a
-  test that catches it nor a proof (`doc/verification.rst`).
+- Mutant 17 (FFT bank 1's port-1 data loaded in every cycle) is now covered
+  by the SRAM wrapper testbench (`tests/unit/run_sram.sh`), which checks that
+  each wrapper port holds a read's word, with no unknown bit, until the next
+  read's word arrives, and fails on the mutant. The top-level runs still
+  cannot reach it, so the sign-off figure still counts it as a survivor
+  (`doc/verification.rst`).
