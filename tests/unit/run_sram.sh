@@ -1,7 +1,5 @@
 #!/bin/sh
-# Run the SRAM wrapper testbench on the RTL, then on changed copies of each
-# wrapper with read0_pending or read1_pending stuck at 1, which must fail.
-# Four-state (Icarus), because the kit's models drive X between reads.
+# SRAM wrapper testbench
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

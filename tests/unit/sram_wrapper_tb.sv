@@ -1,17 +1,5 @@
 `timescale 1ns / 1ps
-// SRAM wrapper unit testbench, four-state (Icarus)
-//
-// Drives wr_sram_256x32 and wr_sram_512x32 on the kit's macro models with
-// seeded random traffic: a fill of every word through port 0, then segments
-// of back-to-back reads, random gaps, long idle gaps and port-0 writes on
-// each port independently. Every cycle it checks each port's read data:
-//
-// - a read driven in cycle k (sampled at the rising edge that ends it) must
-//   show its word in cycle k + 2, from the second rising edge on;
-// - in every other cycle the data must hold the last read's word exactly,
-//   with no X or Z bit, until the next read's word arrives.
-//
-// The data is sampled at the falling edge, half a cycle after it is loaded.
+// SRAM wrapper testbench
 
 // One wrapper with its stimulus, reference memory and checks
 module sram_wrapper_check #(
