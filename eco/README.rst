@@ -232,7 +232,10 @@ The script ``revision_b.tcl`` works as follows:
     routed incrementally (``global_route -start_incremental`` and
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
     nets' wires). The result is ``routed.odb``, without fill.
-12. ``antennas.tcl`` then mends the antennas in a session of its own, with
+12. ``timing.tcl`` repairs setup on the ECO's own extraction, in two
+    rounds, as described in section Setup on the extraction. The results
+    are ``timed.odb`` and ``timed2.odb``.
+13. ``antennas.tcl`` then mends the antennas in a session of its own, with
     up to three rounds (``ECO_ANTENNA_ROUNDS``) of ``check_antennas``,
     ``repair_antennas`` with one iteration, ``check_placement``,
     ``global_connect`` and ``detailed_route``, as the last repair stage of
@@ -281,6 +284,42 @@ of the route (``-max_buffer_percent``). Without that bound the repair
 spent 44 buffers on paths it could not mend, such as revision A's scan
 path to ``scan_out[6]``, which misses by 0.53 ns on the placement
 estimate and meets at sign-off.
+
+Setup on the extraction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizing above works on placement estimates, and on run R5's database
+it left -0.302 ns at sign-off on three endpoints. The paths run from the
+engine's ``busy`` flop through the patch into revision A's drop counter
+and abort gating, and the estimate had put them above zero. So the routed
+patch is extracted at the slow and fast corners (``flow/extract.tcl``)
+and ``timing.tcl`` repairs every endpoint under 0.03 ns on that
+extraction. On R5's extraction the flow's timer read -0.297 ns where
+sign-off read -0.302, and revision A's own paths from 0.047 ns up are
+left alone by the margin.
+
+The cells that the ECO added are free for the repair, and so is every
+old cell on a net of the paths or of the added cells. Every other cell
+and net is held. The repair first buffers, within what the limit leaves
+after the diode reserve and 15 resized cells, and resizes nothing. It
+then sizes, with each old cell that has no room to grow on its own sites
+held. An old cell that it resizes keeps the largest drive of its kind
+that fits between its origin and the next cell in its row, no larger
+than the repair's choice, or its own. No cell moves. New buffers are
+legalized alone with a free site on either side, and the changed nets
+and the kept wires over their pins are cleared and routed by
+``flow/route_changes.sh``, as in the flow's repair rounds.
+
+Each repair runs once in its session. A second repair, after a resize
+had been undone, stopped with RSZ-0074 on the undone cell's net, whose
+global route reached only one of its three pins. A round that finds no
+endpoint under the margin, or keeps no change, exits with 2 and the
+database is copied on. The second round repairs on the extraction of
+the first round's routes, because a resize cut back to its room leaves
+the first round's estimate short. Each round writes
+``build/eco/reports/timed.rpt`` or ``timed2.rpt`` with the endpoints it
+found and the cells that it added or resized, and the second reads the
+first's report so that both count against the limit.
 
 Cell count
 ~~~~~~~~~~

@@ -30,6 +30,7 @@ ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_NETLIST ?= $(REVB_NETLIST)
 ECO_DIR := $(STAGE_DIR)/eco
 ECO_ROUTED := $(ECO_DIR)/routed
+ECO_TIMED := $(ECO_DIR)/timed2
 ECO_FINAL := $(ECO_DIR)/final
 ECO_THREADS ?= 4
 ECO_ANTENNA_ROUNDS ?= 3
@@ -42,9 +43,39 @@ $(ECO_ROUTED).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revis
 	  ECO_START_NETLIST=$(abspath $(ECO_START_NETLIST)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/revision_b.log eco/revision_b.tcl
 
+# Setup repair of the routed ECO on its own extraction at the slow and fast
+# corners, within the cell limit (eco/timing.tcl, which exits with 2 where
+# no endpoint misses), and the route of what it changed, in two rounds: an
+# old cell that the first round resizes keeps only the drive that fits in
+# its place, so the second repairs on the extraction of the first's routes.
+define eco_timing_round
+$(ECO_DIR)/$(2)_slow.spef $(ECO_DIR)/$(2)_fast.spef &: $(ECO_DIR)/$(2).odb flow/extract.tcl $(FLOW_SETTINGS)
+	for corner in slow fast; do \
+	  THREADS=$(ECO_THREADS) EXTRACT_CORNER=$$$$corner STAGE_INPUT=$$< STAGE_OUTPUT=$(ECO_DIR)/$(2)_$$$$corner.spef \
+	    $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/extract_$(2)_$$$$corner.log flow/extract.tcl || exit 1; \
+	done
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_slow.spef $(ECO_DIR)/$(2)_fast.spef eco/timing.tcl \
+    flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl $(FLOW_SETTINGS)
+	THREADS=$(ECO_THREADS) ECO_REPORT=$(ECO_DIR)/revision_b.rpt ECO_TIMING_REPORTS="$(3)" \
+	SPEF_SLOW=$(ECO_DIR)/$(2)_slow.spef SPEF_FAST=$(ECO_DIR)/$(2)_fast.spef \
+	STAGE_INPUT=$$< STAGE_OUTPUT=$(ECO_DIR)/$(1)_unrouted.odb $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
+	  -log $(ECO_DIR)/logs/$(1).log eco/timing.tcl; \
+	status=$$$$?; \
+	if [ $$$$status -eq 0 ]; then \
+	  THREADS=$(ECO_THREADS) LOG_DIR=$(ECO_DIR)/logs sh flow/route_changes.sh $(ECO_DIR)/$(1)_unrouted.odb $$@ $(1) || exit 1; \
+	elif [ $$$$status -eq 2 ]; then \
+	  cp $$< $$@; \
+	else \
+	  exit 1; \
+	fi
+endef
+$(eval $(call eco_timing_round,timed,routed,))
+$(eval $(call eco_timing_round,timed2,timed,$(ECO_DIR)/reports/timed.rpt))
+
 # Antenna diodes on the routed ECO, then fill. Its own session, because
 # repair_antennas crashed in the ECO's session after the sweep.
-$(ECO_FINAL).odb: $(ECO_ROUTED).odb eco/antennas.tcl $(FLOW_SETTINGS)
+$(ECO_FINAL).odb: $(ECO_TIMED).odb eco/antennas.tcl $(FLOW_SETTINGS)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ THREADS=$(ECO_THREADS) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/antennas.log eco/antennas.tcl
 

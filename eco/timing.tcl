@@ -1,0 +1,406 @@
+# Setup repair of the revision-B ECO on its own extraction
+#
+# The ECO sizes its patch on placement estimates. On run R5's database it
+# left -0.302 ns at sign-off, on paths from the engine's accept through the
+# patch into revision A's drop counter and abort gating, where a nor4_4 of
+# the patch drove 45.6 fF of wire in 1.29 ns. This stage times the routed
+# ECO on the extraction of its own wires, and repairs the endpoints that
+# miss, within what the cell limit leaves:
+# - cells that the ECO added may be resized or buffered, since each counts
+#   as added either way;
+# - an old gate on a missing path may take a larger drive of its own kind
+#   where that fits on its own sites, and counts as resized;
+# - every other cell is held, and no cell moves.
+# The changed cells are legalized alone and their nets cleared; the route
+# follows in sessions of its own (flow/route_changes.sh). It exits with 2
+# when no endpoint misses.
+
+source [file join $::env(PROJECT_DIR) flow open.tcl]
+source [file join $::env(PROJECT_DIR) flow clear_access.tcl]
+set cell_limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 250}]
+# Diodes that the antenna repair after this stage may still add. It added
+# 14 on run R5's ECO.
+set diode_reserve 30
+# Margin of the repair over the sign-off's zero. On the extraction of run
+# R5's ECO the flow's timer read -0.297 ns where sign-off read -0.302.
+# Revision A's own paths from 0.047 ns up are left alone.
+set setup_margin 0.03
+
+open_stage
+read_timing_views
+set_dont_use $dont_use_cells
+set_wire_estimates
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+set stage [regsub {_unrouted$} [file rootname [file tail $::env(STAGE_OUTPUT)]] {}]
+set report_path [file dirname $::env(STAGE_OUTPUT)]/reports/$stage.rpt
+file mkdir [file dirname $report_path]
+
+# The ECO's own changes, from its report.
+set channel [open $::env(ECO_REPORT)]
+set section ""
+set eco_added [dict create]
+set eco_resized [dict create]
+set eco_moved 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(added|removed|resized|moved) \((\d+)\)$} $line -> section count]} {
+    if {$section eq "moved"} {
+      set eco_moved $count
+    }
+    continue
+  }
+  if {![string match "  *" $line]} {
+    set section ""
+    continue
+  }
+  set name [lindex [string trim $line] 0]
+  switch -- $section {
+    added { dict set eco_added $name 1 }
+    resized { dict set eco_resized $name 1 }
+  }
+}
+close $channel
+# and those of the rounds before this one, from their reports
+set earlier 0
+foreach path [expr {[info exists ::env(ECO_TIMING_REPORTS)] ? $::env(ECO_TIMING_REPORTS) : {}}] {
+  set channel [open $path]
+  set section ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(added|resized in place) \((\d+)\)$} $line -> section count]} continue
+    if {![string match "  *" $line]} {
+      set section ""
+      continue
+    }
+    set name [lindex [string trim $line] 0]
+    if {$section eq "added"} {
+      dict set eco_added $name 1
+      incr earlier
+    } elseif {$section eq "resized in place" && ![dict exists $eco_resized $name]} {
+      dict set eco_resized $name 1
+      incr earlier
+    }
+  }
+  close $channel
+}
+foreach name [dict keys $eco_added] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "the ECO's report names $name, which the database lacks"
+  }
+}
+set used [expr {[dict size $eco_added] + [dict size $eco_resized] + $eco_moved}]
+stage_message "the ECO changed $used cells: [dict size $eco_added] added, [dict size $eco_resized] resized, $eco_moved moved, $earlier of them in earlier rounds"
+
+proc worst_figures {} {
+  return [format "setup WNS %.3f ns, TNS %.3f ns at slow; hold WNS %.3f ns at fast" \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+}
+set before [worst_figures]
+
+# Write the report of a round that changes nothing, and leave with 2.
+proc end_unchanged {reason} {
+  set report [open $::report_path w]
+  puts $report "Setup repair of the ECO on its own extraction, $::env(STAGE_INPUT)"
+  puts $report "before: $::before"
+  puts $report $reason
+  puts $report "added (0)"
+  puts $report "resized in place (0)"
+  close $report
+  exit 2
+}
+stage_message "extracted: $before"
+
+# The endpoints under the margin, and the cells on their worst paths.
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+  -endpoint_path_count 1 -slack_max $setup_margin]
+if {![llength $paths]} {
+  stage_message "no endpoint under a slack of $setup_margin ns"
+  end_unchanged "no endpoint under $setup_margin ns, no change"
+}
+set path_insts [dict create]
+set path_nets [dict create]
+set lines {}
+foreach path $paths {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  lappend lines [format "  %8.3f  %s" [get_property $path slack] $endpoint]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} continue
+    dict set path_insts [$inst getName] $inst
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+      dict set path_nets [$net getName] $net
+    }
+  }
+}
+stage_message "[llength $paths] endpoints under $setup_margin ns, [dict size $path_insts] cells on their paths"
+puts [join $lines \n]
+
+proc is_state {master} {
+  return [expr {[regexp {__(s?e?df|s?dlclkp|dl[xr])} $master] || [string match sky130_sram_* $master]}]
+}
+
+# Placed cells by row, for the room that a resize in place has: from a
+# cell's left edge to the next cell's in its row, or the core's edge.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+proc room_of {inst} {
+  global rows block
+  set box [$inst getBBox]
+  set edge [[$block getCoreArea] xMax]
+  foreach other [dict get $rows [$box yMin]] {
+    if {$other eq $inst} continue
+    set left [[$other getBBox] xMin]
+    if {$left >= [$box xMin] && $left < $edge} {
+      set edge $left
+    }
+  }
+  return [expr {$edge - [$box xMin]}]
+}
+# The larger drives of a cell's kind that fit in its room, smallest first.
+proc drives_in_place {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__.*_)(\d+)$} $name -> stem drive]} {
+    return {}
+  }
+  set room [room_of $inst]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      if {[string first $stem $other] == 0 &&
+          [regexp {^\d+$} [string range $other [string length $stem] end] other_drive] &&
+          $other_drive > $drive && [$master getWidth] <= $room} {
+        lappend found [list $other_drive $master]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# Free for the repair: the ECO's added cells, and every old cell on a net
+# of the paths or of the added cells. Held: every other cell and net.
+set free_nets $path_nets
+dict for {name one} $eco_added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set free_nets [$net getName] $net
+    }
+  }
+}
+set free_old [dict create]
+dict for {name net} $free_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $eco_added [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
+      dict set free_old [$inst getName] [$inst getMaster]
+    }
+  }
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $eco_added $name] && ![dict exists $free_old $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+stage_message "[dict size $free_nets] nets and [dict size $free_old] old cells free, [llength $held_insts] cells held"
+
+global_route -start_incremental
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+set eco_masters [dict create]
+dict for {name one} $eco_added {
+  dict set eco_masters $name [[$block findInst $name] getMaster]
+}
+
+# Buffers first, then sizes, in two repairs. The buffering cannot place a
+# buffer in front of a held cell (RSZ-3006), so every cell on the free nets
+# stays free for it, and it resizes nothing. The sizing then holds each
+# old cell that has no room to grow on its own sites: on run R5's ECO the
+# repair chose larger drives for the engine's busy flop and its inverter
+# twice, and both had to be undone. A repair after such an undo, in the
+# same session, stopped with RSZ-0074, so nothing is undone between the
+# two. Buffers are allowed what the limit leaves after the diode reserve
+# and a reserve of 15 resized old cells.
+set spare [expr {$cell_limit - $used - $diode_reserve - 15}]
+if {$spare > 0} {
+  set percent [expr {100.0 * $spare / [llength [$block getInsts]]}]
+  stage_message "buffering with up to $spare buffers"
+  # On the second round of run R5's ECO the buffering stopped at once with
+  # RSZ-0074 on the net of a cell resized in the first round, whose global
+  # route reached one of its three pins. The sizing then goes on alone.
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "buffer,split" \
+      -max_buffer_percent $percent -max_passes 200} message]} {
+    stage_message "buffering stopped: $message"
+  }
+  stage_message "buffered: [worst_figures]"
+}
+set no_room 0
+dict for {name master} $free_old {
+  set inst [$block findInst $name]
+  if {![llength [drives_in_place $inst]]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+    incr no_room
+  }
+}
+stage_message "sizing, with $no_room old cells without room held"
+if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -max_passes 200} message]} {
+  stage_message "sizing stopped: $message"
+}
+stage_message "sized: [worst_figures]"
+
+# An old cell that the repair made larger keeps the largest drive of its
+# kind that fits in its room, no larger than the repair's choice, or its
+# own.
+set resized_old [dict create]
+set undone {}
+dict for {name master} $free_old {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getMaster] eq $master} continue
+  set chosen [$inst getMaster]
+  $inst swapMaster $master
+  set kept ""
+  foreach candidate [drives_in_place $inst] {
+    if {[$candidate getWidth] <= [$chosen getWidth]} {
+      set kept $candidate
+    }
+  }
+  if {$kept eq ""} {
+    lappend undone $name
+    continue
+  }
+  $inst swapMaster $kept
+  stage_message "$name resized in place from [$master getName] to [$kept getName] (repair chose [$chosen getName])"
+  dict set resized_old $name $master
+}
+if {[llength $undone]} {
+  stage_message "resizes of [join $undone {, }] undone, for want of room"
+}
+stage_message "resizes kept in place: [worst_figures]"
+set cleared_insts {}
+
+# Changed cells: new ones, the ECO's cells resized here, and old ones
+# resized in place.
+set new_here {}
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    lappend new_here $inst
+  }
+}
+set eco_resized_here 0
+dict for {name master} $eco_masters {
+  if {[[$block findInst $name] getMaster] ne $master} {
+    incr eco_resized_here
+  }
+}
+if {![llength $new_here] && ![dict size $resized_old] && !$eco_resized_here} {
+  stage_message "no change that holds in place"
+  end_unchanged "no change that holds in place"
+}
+set resized_again 0
+dict for {name master} $resized_old {
+  if {[dict exists $eco_resized $name]} {
+    incr resized_again
+  }
+}
+set total [expr {$used + [llength $new_here] + [dict size $resized_old] - $resized_again}]
+stage_message "[llength $new_here] cells added and [dict size $resized_old] old cells resized here: $total of $cell_limit with the ECO's"
+if {$total + $diode_reserve > $cell_limit} {
+  error "$total cells changed, with $diode_reserve kept for diodes over the limit of $cell_limit"
+}
+
+# Legalize the new buffers alone, a free site either side, as the ECO does.
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_here $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $new_here {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[llength $new_here]} {
+  set_placement_padding -instances [get_cells [lmap inst $new_here {$inst getName}]] -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Clear the nets of every cell whose master or place changed, and the nets
+# over their pins.
+set changed [concat $new_here $cleared_insts]
+dict for {name master} $eco_masters {
+  set inst [$block findInst $name]
+  if {[$inst getMaster] ne $master} {
+    lappend changed $inst
+  }
+}
+dict for {name master} $resized_old {
+  lappend changed [$block findInst $name]
+}
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+stage_message "[llength $changed] cells changed, [clear_pin_access $touched] nets over their pins to route again"
+global_route -end_incremental
+set after [worst_figures]
+stage_message "repaired, changed nets estimated: $after"
+
+set report [open $report_path w]
+puts $report "Setup repair of the ECO on its own extraction, $::env(STAGE_INPUT)"
+puts $report "before: $before"
+puts $report "after, changed nets estimated: $after"
+puts $report ""
+puts $report "endpoints under $setup_margin ns before ([llength $paths])"
+puts $report [join $lines \n]
+puts $report "added ([llength $new_here])"
+foreach inst $new_here {
+  lassign [$inst getLocation] x y
+  puts $report [format "  %-50s %-28s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts $report "resized in place ([dict size $resized_old])"
+dict for {name master} $resized_old {
+  puts $report [format "  %-50s %s to %s" $name [$master getName] [[[$block findInst $name] getMaster] getName]]
+}
+close $report
+save_stage
