@@ -349,3 +349,72 @@ Not run on these databases: the sign-off items other than ``slack`` and
 ``electrical`` (DRC, LVS, antenna, frozen, the gate-level runs). The
 ``[frozen]`` exceptions of the sign-off must take the 8 resized cells
 (``tclsh eco/frozen_except.tcl``) before the frozen check is run.
+
+Setup on the ECO's extraction, run R5
+-------------------------------------
+
+The ECO on run R5's final database (``make signoff-b`` at commit 1213f6c)
+was within its limit and equal to revision B, and failed sign-off on setup
+alone::
+
+    fail setup/func/ss_100C_1v60: -0.3021 ns (at least 0),
+      u_fft_issue/busy$_DFFE_PN0P_/Q to u_sequencer/cancel_dropped[15]$_DFF_PN0_/D;
+      3 of 19830 endpoints miss
+
+The worst path leaves the engine's ``busy`` flop through its inverter
+``u_fft_issue/_1469_`` (``inv_2``, 88.4 fF, 0.70 ns), crosses to the
+sequencer on revision A's repeaters, runs through six patch gates, one of
+them a ``nor4_4`` that drove 45.6 fF in 1.29 ns, and ends in revision A's
+ripple increment of the drop counter. The second path starts at
+``cancel_state[2]`` (``sdfrtp_1``, 83.4 fF, 1.42 ns) and ends at
+``bank_write_enable[0]``. The sizing had judged both on placement
+estimates, which put them inside the period.
+
+The fix is a stage after the ECO's route that repairs setup on the routed
+patch's own extraction (``eco/timing.tcl``, ``eco/README.rst``, section
+Setup on the extraction), in two rounds. It was run by ``make signoff-b``
+in R5's checkout with ``eco/timing.tcl`` and ``flow/eco.mk`` of commit
+e63f57c, the other scripts being equal to that commit's.
+
+.. list-table:: Revision B on run R5's final database
+   :header-rows: 1
+
+   * - Step
+     - Before (commit 1213f6c)
+     - With the stage (commit e63f57c)
+   * - Setup on the routed patch's extraction, flow's timer
+     - -0.297 ns, 3 endpoints
+     - first round: 2 old cells resized in place (``_1469_`` to ``inv_4``,
+       ``cancel_state[2]`` to ``sdfrtp_2``), 0.047 ns estimated; its routes
+       extracted at 0.053 ns, so the second round changed nothing
+   * - Cells added, resized, moved (``count_changes.tcl``)
+     - 198, 7, 0 (205 of 250)
+     - 199, 9, 0 (208 of 250), 58 removed, 15 diodes from the antenna round
+   * - Sign-off setup, func, ss / tt / ff (ns)
+     - -0.302 at ss, TNS -0.607 (the other corners' reports were not kept)
+     - 0.017 / 2.439 / 3.426, TNS 0
+   * - Sign-off setup, shift, ss / tt / ff (ns)
+     - not kept
+     - 5.816 / 8.007 / 8.797
+   * - Sign-off hold, both modes, ss / tt / ff (ns)
+     - 0.101 at ff
+     - 0.386 / 0.175 / 0.102
+   * - Verdict
+     - SIGNOFF FAIL (29 passed; failed: slack)
+     - SIGNOFF PASS (30 passed)
+
+The worst path at sign-off is now revision A's ``job_request`` to the
+regenerator's clock gate (0.017 ns, 0.047 in the flow's timer), which the
+margin of 0.03 ns leaves alone. Electrical 0 pins over, antennas 0 nets,
+DRC and LVS (11 of 11) pass, IR drop 0.472% on VDD and 0.476% on VSS,
+130.5 mW. The frozen check passed with the 58 names of the ECO's
+exceptions, since resizes in place do not count there. The equivalence
+check passed on ``build/eco/final.v``, and revision A's netlist failed it.
+The scan flush passed on the ECO's database (9,010 flops; the new
+``cancel_running`` joined chain 1, which grew to 1,255 shifts).
+
+The buffering of both rounds stopped at once with RSZ-0074 on
+``u_fft_issue/_0245_``, the net of ``_1469_``, whose global route reached
+one of its three pins. The stage goes on with the sizing then, so only
+sizes were used here. The cause inside the global router is not known.
+

@@ -12,9 +12,11 @@ R5): two rows of five SRAM columns with the logic in the middle channel.
 Revision A's layout of run R5 gives SIGNOFF PASS for `wakerobin_eq`. R5 was
 made by make in a copy of run R3's build, which a clean checkout started,
 with the fourth round and the electrical stage added after R3
-(`runs/release-r3.rst`). A clean-checkout `make signoff` of the current flow
-has not been run, and revision B, made by ECO on R5's database, misses
-setup by 0.302 ns at the slow corner, so there is no release.
+(`runs/release-r3.rst`). Revision B, made by ECO on R5's final database,
+gives SIGNOFF PASS for `wakerobin_eq_eco` with the ECO's setup repair on its
+own extraction (`runs/revision-b-eco.rst`). Both were made from builds that
+earlier runs had started, and a release needs both from one clean-checkout
+`make signoff`, so there is no release yet.
 
 ![Routed layout](runs/routed.png)
 
@@ -42,8 +44,9 @@ setup by 0.302 ns at the slow corner, so there is no release.
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R5's final database |
 | Four-state reset check | pass | pass | R3's make signoff (`tests/xprop/run.sh`) |
 | Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R3's make signoff, from R3's final database |
-| Revision B: ECO cells added, resized or moved | 250 | 205 (198 added, 7 resized in place, 0 moved; 58 removed) | `make signoff-b` on R5's final database, commit 1213f6c |
-| Revision B: setup at ss | 0 ns | -0.302 ns, 3 endpoints, TNS -0.607 ns; every other check passes | same |
+| Revision B: ECO cells added, resized or moved | 250 | 208 (199 added, 9 resized in place, 0 moved; 58 removed) | `make signoff-b` on R5's final database, in R5's checkout with the ECO's timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
+| Revision B: setup, worst slack per corner | 0 ns | func: 0.017 ns at ss, 2.439 at tt, 3.426 at ff; shift: 5.816, 8.007, 8.797; TNS 0 (-0.302 ns at ss before the timing stage) | same |
+| Revision B: hold, slew, capacitance, antennas, DRC, LVS, IR, frozen, equivalence, scan flush | pass | hold 0.386, 0.175, 0.102 ns; 0 pins and 0 nets over; DRC 3 of 3, LVS 11 of 11; VDD 0.472%, VSS 0.476%; 130.5 mW; `cancel_running` joined chain 1 | same |
 
 ## Using the repository
 
@@ -65,7 +68,7 @@ also needs the `rumur` package.
 | `make place` | synthesis, floorplan, power grid, scan, placement and stitching into `build/` |
 | `make check-scan` | a shift simulation through every scan chain of the placed design |
 | `make signoff` | rebuilds through GDS, then runs the whole `signoff run signoff/wakerobin_eq.toml --record`, the scan flush on the final database, the four-state check, the layout check and the check of revision A's hand-off views, with `make signoff-b` beside them on its own cores (`REVB_THREADS`, `REVB_SIGNOFF_CORES`; log in `build/logs/signoff_b.log`) |
-| `make signoff-b` | revision B on revision A's final database: its synthesis, the ECO and its cell count, the `[frozen]` exceptions written from the ECO's changes, `signoff run signoff/wakerobin_eq_eco.toml --record` with the equivalence check, the scan flush on the ECO's database and revision B's views |
+| `make signoff-b` | revision B on revision A's final database: its synthesis, the ECO, its setup repair on its own extraction and its cell count, the `[frozen]` exceptions written from the ECO's changes, `signoff run signoff/wakerobin_eq_eco.toml --record` with the equivalence check, the scan flush on the ECO's database and revision B's views |
 | `make check-layout` | utilization, outline, clock insertion delay and skew of the routed layout at each corner |
 | `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, four rounds of repair on the extracted routes, each of which routes only what it changed (the later three then mend antennas, first with a buffer at each pin that diodes cannot mend), fill and GDS into `build/final.*` |
 | `make read-nets` | every SRAM read-data net against the macros' load limit, on the placed database or on the extraction that `SPEF_SLOW` names |
@@ -127,13 +130,11 @@ There is no release 1.0. A release needs both revisions signed off from one
 |---|---|---|
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed) | R5, commit b3201c6, in a copy of R3's build with the fourth round and the electrical stage (`runs/release-r3.rst`) |
 | Revision A, from a clean checkout | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, `make signoff` from a clean checkout of 43b0558 |
-| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF FAIL (29 passed; failed: slack, -0.302 ns at ss in func over 3 endpoints) | ECO on R5's final database, `make signoff-b` at commit 1213f6c (`runs/release-r3.rst`) |
+| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed) | ECO on R5's final database, `make signoff-b` in R5's checkout with `eco/timing.tcl` and `flow/eco.mk` of commit e63f57c (`runs/revision-b-eco.rst`) |
+| Revision B, before the timing stage | SIGNOFF FAIL (29 passed; failed: slack, -0.302 ns at ss in func over 3 endpoints) | ECO on R5's final database, `make signoff-b` at commit 1213f6c (`runs/release-r3.rst`) |
 | Revision B, earlier | SIGNOFF FAIL (27 passed; failed: frozen, slack -0.534 ns, electrical) | ECO on R4's final database in R4's make signoff, commit 1743d32 |
 
-`signoff/pending` is empty. Revision B's misses are not on a pending list:
-its configuration has none, and each is described in `runs/release-r3.rst`
-and `runs/revision-b-eco.rst` with its cause. Revision B's views are built
-from a layout that does not sign off, and are not for hand-off.
+`signoff/pending` is empty.
 
 ## Open items
 
@@ -155,20 +156,16 @@ from a layout that does not sign off, and are not for hand-off.
   routed every round of R2 and R3, in up to three attempts. A round that
   needs a fourth attempt stops the run. The cause inside the router is not
   known.
-- Revision B. The patch now decides the abort without the engine's accept
-  of the cycle (equivalent to the earlier patch, `eco/check_equiv.sh`), the
-  bench has twelve runs, and the ECO sizes the patch and resizes old cells
-  in place within the limit (`runs/revision-b-eco.rst`). On R5's final
-  database it adds 198 cells and resizes 7 in place (205 of 250), is equal
-  to revision B (and revision A's netlist fails the check), passes
-  `frozen`, `electrical`, DRC, LVS and the scan flush, and misses setup by
-  0.302 ns over 3 endpoints: the drop counter's top bits and one bank write
-  enable, on paths from the engine's accept through patch gates into
-  frozen revision-A logic. R3's revision-B sign-off was stopped by the
-  out-of-memory killer while four sign-off runs shared the machine.
+- Revision B. The ECO's sizing works on placement estimates, and on R5's
+  final database it missed setup by 0.302 ns on paths from the engine's
+  `busy` flop through the patch into frozen revision-A logic. A stage after
+  the route now repairs setup on the routed patch's own extraction, sizing
+  old cells only within their own sites, and the result signs off with 208
+  of 250 cells. Its buffering stopped with RSZ-0074 on one net in both
+  rounds, so only sizes were used (`runs/revision-b-eco.rst`).
 - Hand-off views: `make views` builds them for both revisions. Revision A's
   were built and checked from R3's final database in its make signoff, not
-  from R5's; revision B's are built from a layout that does not sign off.
+  from R5's.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
