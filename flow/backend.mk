@@ -35,12 +35,14 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 # The rounds after the first mend antennas. Each first buffers the pins
 # over the rule that diodes cannot mend (flow/antenna_pins.tcl, which exits
 # with 2 where there are none) and routes them, then adds diodes in up to
-# three rounds of diodes and routing. Each route runs in sessions of its
-# own (flow/route_changes.sh).
+# three rounds of diodes and routing (flow/antenna_rounds.sh). Each route
+# runs in sessions of its own (flow/route_changes.sh). On run R6 the route
+# of the first diode round stopped with DRT-1231 when it ran in the diodes'
+# session, where it could not be tried again.
 define repair_round
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef \
     flow/repair_routed.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl \
-    flow/antenna_pins.tcl flow/antennas.tcl $(FLOW_SETTINGS)
+    flow/antenna_pins.tcl flow/antenna_rounds.sh flow/antenna_diodes.tcl flow/antennas.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
 	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef \
 	STAGE_INPUT=$$< STAGE_OUTPUT=$(STAGE_DIR)/$(1)_unrouted.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
@@ -58,8 +60,7 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE
 	    exit 1; \
 	  fi; \
 	fi; \
-	ANTENNA_ROUNDS=$(3) STAGE_INPUT=$$$$antenna_input STAGE_OUTPUT=$$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(LOG_DIR)/$(1)_antennas.log flow/antennas.tcl
+	LOG_DIR=$(LOG_DIR) sh flow/antenna_rounds.sh $$$$antenna_input $$@ $(1) $(3)
 endef
 
 $(eval $(call repair_round,repair_routed,detail_route,0))
@@ -71,7 +72,7 @@ $(eval $(call repair_round,repair_routed4,repair_routed3,3))
 # mended by a larger driver or a buffer beside it (flow/fix_electrical.tcl,
 # which exits with 2 where there are none), routed and checked for antennas.
 $(STAGE_DIR)/electrical.odb: $(STAGE_DIR)/repair_routed4.odb $(STAGE_DIR)/repair_routed4_slow.spef $(STAGE_DIR)/repair_routed4_fast.spef \
-    flow/fix_electrical.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl flow/antennas.tcl $(FLOW_SETTINGS)
+    flow/fix_electrical.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl flow/antenna_rounds.sh flow/antenna_diodes.tcl flow/antennas.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
 	antenna_input=$<; \
 	SPEF_SLOW=$(STAGE_DIR)/repair_routed4_slow.spef SPEF_FAST=$(STAGE_DIR)/repair_routed4_fast.spef \
@@ -84,8 +85,7 @@ $(STAGE_DIR)/electrical.odb: $(STAGE_DIR)/repair_routed4.odb $(STAGE_DIR)/repair
 	elif [ $$status -ne 2 ]; then \
 	  exit 1; \
 	fi; \
-	ANTENNA_ROUNDS=3 STAGE_INPUT=$$antenna_input STAGE_OUTPUT=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(LOG_DIR)/electrical_antennas.log flow/antennas.tcl
+	LOG_DIR=$(LOG_DIR) sh flow/antenna_rounds.sh $$antenna_input $@ electrical 3
 ROUTED := electrical
 
 # timing of the repaired routes on their own extraction
