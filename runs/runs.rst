@@ -217,6 +217,16 @@ RTL.
      - DRC 3 of 3 at sign-off
      - 46.76%
 
+   * - R6
+     - ``make signoff`` from a clean checkout of 8d31633; stopped in the second round's first diode route (DRT-1231), then continued by make at commit 3ec8ebf
+     - second repair round, first diode route
+     - -0.041 (extracted, after round 1)
+     - 0.0
+     - 0.101 at ff (extracted, after round 1)
+     - 0
+     - DRT-1231 at the route
+     - n/a
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -227,7 +237,8 @@ Records of the runs that decided something:
 - ``release-r1.rst``: run R1, the release run of ``make signoff``
 - ``release-r2.rst``: run R2, ``make signoff`` with two repair rounds on extracted routes, and its third round
 - ``release-r3.rst``: run R3 from a clean checkout, and runs R4 and R5, which continue its build to SIGNOFF PASS of revision A
-- ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases)
+- ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
+- ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases, and its setup repair on its own extraction on R5's)
 - ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
 - ``second-outline.rst``: runs N1 and N2 on the outline of 4,035 by 1,834 um, and the repair on extracted routes tried on B4
