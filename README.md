@@ -147,9 +147,14 @@ There is no release 1.0. A release needs both revisions signed off from one
   the pin, but its design repair, which times a changed net without wires,
   left the two nets as they were. The electrical stage then mended them by
   a larger driver and a buffer, and R5 signs off. R5 was made by make in a
-  copy of R3's build, not from a clean checkout, and the pin stage changed
-  after R3, so the next clean-checkout `make signoff` is the one that can
-  close this item.
+  copy of R3's build, not from a clean checkout. Run R6, `make signoff`
+  from a clean checkout of 8d31633, stopped in the second round, where the
+  route of the first diode round hit DRT-1231 in the diodes' own session
+  and could not be tried again. The diode rounds now route in sessions of
+  their own with the retries (commit 3ec8ebf), which routed that round on
+  R6's database, and R6 was continued in its build from there
+  (`runs/release-r6.rst`). A clean-checkout `make signoff` of the current
+  flow is the run that can close this item.
 - The incremental route after a repair (`runs/incremental-route.rst`). Every
   stop of the router (DRT-1231) was at the `RESET_B` pin of an `sdfrtp`, a
   met1 bar that only a via from met2 can reach. A retry in a new session,
