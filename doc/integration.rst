@@ -189,9 +189,10 @@ The static drop inside the block, from the strap ends to the worst cell, must
 stay within 3% of the supply per rail with every macro taken at 4 mW. This
 is the block's whole share of the chip's budget, and the chip's grid must
 deliver the supply at the strap ends within what remains. The sign-off of
-run N2 (commit 342ebe0) found 0.48% on ``VDD`` (8.72 mV, at FFT bank 0) and
-0.47% on ``VSS`` (8.51 mV, at FFT bank 2), with ideal supplies at every pin,
-for a block power of 128.7 mW with every macro at 4 mW.
+run R5 (commit b3201c6) found 0.474% on ``VDD`` (8.54 mV, at FFT bank 0)
+and 0.471% on ``VSS`` (8.47 mV, at FFT bank 2), with ideal supplies at
+every pin, for a block power of 128.5 mW with every macro at 4 mW.
+Revision B on R5's database drew 130.5 mW, with 0.476% and 0.472%.
 
 Clocks
 ------
@@ -290,7 +291,8 @@ differ only in the sequencer, which is described in the document Revision B.
 Both have the same first-pass and cancellation latencies, 1,100 and 1,400
 cycles. Revision B is laid out as a change to revision A's routed database.
 Revision B's routed database is made by ``make eco`` on revision A's final
-database; it does not sign off yet (``eco/README.rst``).
+database (``eco/README.rst``). On run R5's database it signs off with 208
+changed cells.
 
 Build record
 ------------
@@ -299,9 +301,11 @@ Revision A's views were built and checked by ``make check-views`` inside
 the ``make signoff THREADS=10`` of run R2 after its third repair round
 (commit e32a33d), from that run's final database. Every view was built, the
 check passed on them (7 passed), and each of the five bad cases failed it.
-Revision B's views come from a revision-B layout that does not sign off
-(setup misses by 4.9 ns, see the run record *Run R2*), so they are not for
-hand-off. The table gives figures that the check read from revision A's
+Revision B's views were built and checked by ``make views-b`` inside the
+``make signoff-b`` of revision B on run R5's final database, with the
+ECO's setup repair of commit e63f57c, from a layout that signs off
+(7 passed, see the run record *Revision-B ECO within the cell limit, and
+its timing*). The table gives figures that the check read from revision A's
 timing models, at the smallest load for the clock-to-output arc and for a
 rising edge.
 

@@ -406,7 +406,7 @@ e63f57c, the other scripts being equal to that commit's.
 The worst path at sign-off is now revision A's ``job_request`` to the
 regenerator's clock gate (0.017 ns, 0.047 in the flow's timer), which the
 margin of 0.03 ns leaves alone. Electrical 0 pins over, antennas 0 nets,
-DRC and LVS (11 of 11) pass, IR drop 0.472% on VDD and 0.476% on VSS,
+DRC and LVS (11 of 11) pass, IR drop 0.476% on VDD and 0.472% on VSS,
 130.5 mW. The frozen check passed with the 58 names of the ECO's
 exceptions, since resizes in place do not count there. The equivalence
 check passed on ``build/eco/final.v``, and revision A's netlist failed it.

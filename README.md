@@ -47,7 +47,7 @@ earlier runs had started, and a release needs both from one clean-checkout
 | Hand-off views, revision B | built and checked | the same set; `check_views.tcl` 7 passed | `make views-b` in the `make signoff-b` of revision B on R5's final database, with the timing stage of commit e63f57c |
 | Revision B: ECO cells added, resized or moved | 250 | 208 (199 added, 9 resized in place, 0 moved; 58 removed) | `make signoff-b` on R5's final database, in R5's checkout with the ECO's timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
 | Revision B: setup, worst slack per corner | 0 ns | func: 0.017 ns at ss, 2.439 at tt, 3.426 at ff; shift: 5.816, 8.007, 8.797; TNS 0 (-0.302 ns at ss before the timing stage) | same |
-| Revision B: hold, slew, capacitance, antennas, DRC, LVS, IR, frozen, equivalence, scan flush | pass | hold 0.386, 0.175, 0.102 ns; 0 pins and 0 nets over; DRC 3 of 3, LVS 11 of 11; VDD 0.472%, VSS 0.476%; 130.5 mW; `cancel_running` joined chain 1 | same |
+| Revision B: hold, slew, capacitance, antennas, DRC, LVS, IR, frozen, equivalence, scan flush | pass | hold 0.386, 0.175, 0.102 ns; 0 pins and 0 nets over; DRC 3 of 3, LVS 11 of 11; VDD 0.476%, VSS 0.472%; 130.5 mW; `cancel_running` joined chain 1 | same |
 
 ## Using the repository
 
