@@ -305,8 +305,9 @@ after the diode reserve and 15 resized cells, and resizes nothing. It
 then sizes, with each old cell that has no room to grow on its own sites
 held. An old cell that it resizes keeps the largest drive of its kind
 that fits between its origin and the next cell in its row, no larger
-than the repair's choice, or its own. No cell moves. New buffers are
-legalized alone with a free site on either side, and the changed nets
+than the repair's choice, or its own. No old cell moves. New buffers and
+the ECO's own cells that the repair resized are legalized alone, with a
+free site on either side, and the changed nets
 and the kept wires over their pins are cleared and routed by
 ``flow/route_changes.sh``, as in the flow's repair rounds.
 

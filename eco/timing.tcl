@@ -297,7 +297,6 @@ if {[llength $undone]} {
   stage_message "resizes of [join $undone {, }] undone, for want of room"
 }
 stage_message "resizes kept in place: [worst_figures]"
-set cleared_insts {}
 
 # Changed cells: new ones, the ECO's cells resized here, and old ones
 # resized in place.
@@ -307,13 +306,13 @@ foreach inst [$block getInsts] {
     lappend new_here $inst
   }
 }
-set eco_resized_here 0
+set eco_resized_here {}
 dict for {name master} $eco_masters {
   if {[[$block findInst $name] getMaster] ne $master} {
-    incr eco_resized_here
+    lappend eco_resized_here [$block findInst $name]
   }
 }
-if {![llength $new_here] && ![dict size $resized_old] && !$eco_resized_here} {
+if {![llength $new_here] && ![dict size $resized_old] && ![llength $eco_resized_here]} {
   stage_message "no change that holds in place"
   end_unchanged "no change that holds in place"
 }
@@ -329,26 +328,29 @@ if {$total + $diode_reserve > $cell_limit} {
   error "$total cells changed, with $diode_reserve kept for diodes over the limit of $cell_limit"
 }
 
-# Legalize the new buffers alone, a free site either side, as the ECO does.
+# Legalize the new buffers and the ECO's resized cells alone, a free site
+# either side, as the ECO does. On run R6's ECO a resized a21oi_4 of the
+# patch overlapped its neighbour where it stood.
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+set movable [concat $new_here $eco_resized_here]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_here $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-foreach inst $new_here {
+foreach inst $movable {
   $inst setPlacementStatus PLACED
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {[llength $new_here]} {
-  set_placement_padding -instances [get_cells [lmap inst $new_here {$inst getName}]] -left 1 -right 1
+if {[llength $movable]} {
+  set_placement_padding -instances [get_cells [lmap inst $movable {$inst getName}]] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -360,13 +362,7 @@ check_supplies
 
 # Clear the nets of every cell whose master or place changed, and the nets
 # over their pins.
-set changed [concat $new_here $cleared_insts]
-dict for {name master} $eco_masters {
-  set inst [$block findInst $name]
-  if {[$inst getMaster] ne $master} {
-    lappend changed $inst
-  }
-}
+set changed [concat $new_here $eco_resized_here]
 dict for {name master} $resized_old {
   lappend changed [$block findInst $name]
 }
