@@ -109,3 +109,96 @@ with ``make -o build/repair_routed.odb -o build/repair_routed2.odb signoff
 THREADS=12`` at 23:20. The first round's database was kept because its
 recipe only checks antennas, which the new scripts do alike. R6 is
 therefore not a clean-checkout run of one commit.
+
+The second round's repair and route at 12 threads had given R3's figures
+(-0.041 ns and 0.101 ns extracted after round 1, 12 cells added, 12
+resized). The later rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - round 3, extracted before its repair
+     - 0.050
+     - 0.094
+     - 9 slew and capacitance misses; 5 cells added, 4 resized; routed in attempt 2; no pin over the antenna rule; diode round 0 nets
+   * - round 4, extracted before its repair
+     - 0.050
+     - 0.102
+     - 5 misses; 1 cell added; routed in attempt 2; diode round 0 nets
+   * - electrical stage
+     -
+     -
+     - 2 drivers over a limit: ``u_bank_switch/wire4761`` to ``buf_12``, and a buffer beside ``u_bin_unit/_74936_``; routed in attempt 1; 0 antenna nets
+   * - sign-off
+     - 0.050
+     - 0.102
+     - SIGNOFF PASS
+
+Every stop of the router in R6 was at ``u_sequencer/tap_errors[5]``'s
+``RESET_B`` pin, except one at ``u_chip_in/taken_block[7]`` in round 1, and
+each second or third attempt routed. The final database was written at
+23:49.
+
+Sign-off of revision A
+----------------------
+
+``signoff run signoff/wakerobin_eq.toml -j 8 --record`` in R6's make
+signoff gave::
+
+    SIGNOFF PASS wakerobin_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup WNS, func (ns)
+     - 0.050
+     - 2.434
+     - 3.423
+   * - Setup WNS, shift (ns)
+     - 5.812
+     - 8.005
+     - 8.796
+   * - Hold WNS, both modes (ns)
+     - 0.385
+     - 0.175
+     - 0.102
+   * - core_clk insertion delay (ns), ``make check-layout``
+     - 3.805 to 5.020
+     - 2.199 to 2.949
+     - 1.514 to 2.058
+
+TNS is 0 at every corner. The worst setup path is
+``u_bin_unit/channel_stage[1][3]`` to ``square_low_2[2][15]``. Slew,
+capacitance and fanout have 0 pins over (worst slew 1.413 ns at ss, at
+``u_soft_store``'s ``addr0[7]``), antennas 0 nets, DRC 3 of 3 and LVS 11
+of 11 pass, IR drop is 0.474% on ``VDD`` and 0.471% on ``VSS``, power
+128.5 mW, clock slew 140.75 ps at typical, and the bench's workload
+period 2,976 cycles. Mutants: 27 of 30 and 17 of 20 caught.
+
+The scan flush on the final database passed (9,009 flops on eight
+chains, each shifting exactly its length, and a netlist with chain 3 cut
+short rejected), the four-state check passed (2 passed), and the layout
+check passed 3 of 3 at each corner (46.76% of the core, 105,129 placed
+cells).
+
+Revision B beside it
+--------------------
+
+``make signoff`` starts revision B's ``make signoff-b`` in the background
+as a second make, and make passes no ``-o`` to it. It found the first
+round's database older than the new antenna scripts and began to build
+the repair rounds again at 4 threads, while revision A's sign-off read the
+final database. It was stopped at 23:57, when it had written only
+``repair_routed_unrouted.odb`` again, an intermediate that no later stage
+reads. The first round's database and its extraction were then dated
+after the new scripts (``touch``), so that make takes them as current, as
+the continuation's ``-o`` did, and ``make signoff-b THREADS=4
+SIGNOFF_CORES=5`` was run by hand at 00:08.

@@ -24,25 +24,25 @@ earlier runs had started, and a release needs both from one clean-checkout
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R5 (`runs/release-r3.rst`), commit b3201c6; RTL of commit 90bccc0 |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R6 (`runs/release-r6.rst`), commit 3ec8ebf; RTL of commit 90bccc0 |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept; 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R5; width 2 at commit c5411ac |
-| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R5 |
-| Setup, worst slack per corner | 0 ns | func: 0.067 ns at ss_100C_1v60, 2.435 at tt, 3.424 at ff; shift: 5.817, 8.007, 8.797; TNS 0 | R5 sign-off |
-| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.386 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R5 sign-off |
-| Slew, capacitance, fanout | SDC and Liberty limits | pass: 0 pins over at every corner (worst slew 1.416 ns at ss); R3 from a clean checkout 4 slew and 1 capacitance pins, R2 41 and 4 | R5 sign-off |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass (139.6 ps) | R5 sign-off |
-| Equivalence, RTL-to-final, crossings, structure | pass | pass | R5 sign-off |
-| Antennas | pass | pass (0 nets); R3 1 net | R5 sign-off |
-| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R5 sign-off |
-| DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R5 sign-off |
-| Power | | 128.5 mW, with the macros at 4 mW each | R5 sign-off |
-| Utilization | 46% | 46.76% | `scripts/check_layout.tcl` on R5's final database (`make check-layout`), 3 of 3 at each corner |
-| Core clock insertion delay, skew | | ss 3.811 to 5.015 ns (skew 1.204), tt 2.202 to 2.935 (0.733), ff 1.516 to 2.046 (0.530); the same on R3 | same |
-| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R5's final database |
-| Four-state reset check | pass | pass | R3's make signoff (`tests/xprop/run.sh`) |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept (94,373 without buffers and ties); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R6; width 2 at commit c5411ac |
+| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R6 |
+| Setup, worst slack per corner | 0 ns | func: 0.050 ns at ss_100C_1v60, 2.434 at tt, 3.423 at ff; shift: 5.812, 8.005, 8.796; TNS 0 | R6 sign-off |
+| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.385 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R6 sign-off |
+| Slew, capacitance, fanout | SDC and Liberty limits | pass: 0 pins over at every corner (worst slew 1.413 ns at ss); R3 from a clean checkout 4 slew and 1 capacitance pins | R6 sign-off |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass (140.75 ps; core_clk port skew 0.407 ns at ss) | R6 sign-off |
+| Equivalence, RTL-to-final, crossings, structure | pass | pass | R6 sign-off |
+| Antennas | pass | pass (0 nets) | R6 sign-off |
+| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R6 sign-off |
+| DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R6 sign-off |
+| Power | | 128.5 mW, with the macros at 4 mW each | R6 sign-off |
+| Utilization | 46% | 46.76% (105,129 placed cells) | `scripts/check_layout.tcl` on R6's final database (`make check-layout` in its make signoff), 3 of 3 at each corner |
+| Core clock insertion delay, skew | | ss 3.805 to 5.020 ns (skew 1.215), tt 2.199 to 2.949 (0.750), ff 1.514 to 2.058 (0.544) | same |
+| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R6's final database |
+| Four-state reset check | pass | pass | R6's make signoff (`tests/xprop/run.sh`) |
 | Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R3's make signoff, from R3's final database |
 | Hand-off views, revision B | built and checked | the same set; `check_views.tcl` 7 passed | `make views-b` in the `make signoff-b` of revision B on R5's final database, with the timing stage of commit e63f57c |
 | Revision B: ECO cells added, resized or moved | 250 | 208 (199 added, 9 resized in place, 0 moved; 58 removed) | `make signoff-b` on R5's final database, in R5's checkout with the ECO's timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
