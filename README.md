@@ -8,15 +8,15 @@ from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing, four
 repair rounds and a last electrical stage on its 4,035 by 1,834 um die (run
-R5): two rows of five SRAM columns with the logic in the middle channel.
-Revision A's layout of run R5 gives SIGNOFF PASS for `wakerobin_eq`. R5 was
-made by make in a copy of run R3's build, which a clean checkout started,
-with the fourth round and the electrical stage added after R3
-(`runs/release-r3.rst`). Revision B, made by ECO on R5's final database,
-gives SIGNOFF PASS for `wakerobin_eq_eco` with the ECO's setup repair on its
-own extraction (`runs/revision-b-eco.rst`). Both were made from builds that
-earlier runs had started, and a release needs both from one clean-checkout
-`make signoff`, so there is no release yet.
+R6): two rows of SRAM columns with the logic in the middle channel.
+Revision A's layout of run R6 gives SIGNOFF PASS for `wakerobin_eq`. R6
+started as `make signoff` from a clean checkout, stopped in the second
+repair round on a router fault of the diode rounds, and was continued in its
+own build by make after the fix (`runs/release-r6.rst`). Revision B, made by
+ECO on run R5's final database, gives SIGNOFF PASS for `wakerobin_eq_eco`
+with the ECO's setup repair on its own extraction (`runs/revision-b-eco.rst`).
+A release needs both from one clean-checkout `make signoff`, so there is no
+release yet.
 
 ![Routed layout](runs/routed.png)
 
@@ -129,7 +129,8 @@ There is no release 1.0. A release needs both revisions signed off from one
 
 | Level | Verdict | Run |
 |---|---|---|
-| Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed) | R5, commit b3201c6, in a copy of R3's build with the fourth round and the electrical stage (`runs/release-r3.rst`) |
+| Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed) | R6, `make signoff` from a clean checkout of 8d31633, stopped in the second round's diode route and continued in its build at commit 3ec8ebf (`runs/release-r6.rst`) |
+| Revision A, earlier | SIGNOFF PASS (29 passed) | R5, commit b3201c6, in a copy of R3's build with the fourth round and the electrical stage (`runs/release-r3.rst`) |
 | Revision A, from a clean checkout | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, `make signoff` from a clean checkout of 43b0558 |
 | Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed) | ECO on R5's final database, `make signoff-b` in R5's checkout with `eco/timing.tcl` and `flow/eco.mk` of commit e63f57c (`runs/revision-b-eco.rst`) |
 | Revision B, before the timing stage | SIGNOFF FAIL (29 passed; failed: slack, -0.302 ns at ss in func over 3 endpoints) | ECO on R5's final database, `make signoff-b` at commit 1213f6c (`runs/release-r3.rst`) |
