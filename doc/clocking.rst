@@ -320,7 +320,10 @@ On run R5, the signed-off layout, the same check gives 8,798 ``core_clk``
 pins from 3.811 to 5.015 ns at the slow corner (mean 4.269, spread 1.204
 ns), 2.202 to 2.935 ns at typical and 1.516 to 2.046 ns at fast (spread
 0.530 ns). The gated groups' means there run from 3.877 ns (``u_soft_mapper``)
-to 4.401 ns (``u_fft_butterfly``) at the slow corner.
+to 4.401 ns (``u_fft_butterfly``) at the slow corner. Run R6, which signs off
+with the current flow, gives 3.805 to 5.020 ns at the slow corner (mean
+4.265, spread 1.215 ns), 2.199 to 2.949 ns at typical and 1.514 to 2.058 ns
+at fast (spread 0.544 ns).
 
 Two parts of the spread are taken on purpose. Each SRAM clock pin is hung on
 the leaf of its own capture registers, so that the macro and the registers

@@ -200,7 +200,7 @@ Clocks
 ``core_clk`` (82.5 MHz) and ``hclk`` (50 MHz) are asynchronous to each other
 and enter on the south edge. Each drives a tree of its own inside the block.
 The table gives the insertion delay from the clock pin to the registers and
-SRAM clock pins, as ``make check-layout`` reads it on run N2's final
+SRAM clock pins, as ``make check-layout`` reads it on run R6's final
 database, with the typical extraction of that database and each corner's cell
 library. The late arrival includes the 5% derate of the constraints.
 
@@ -214,34 +214,34 @@ library. The late arrival includes the 5% derate of the constraints.
      - Latest (ns)
    * - ``core_clk``
      - slow
-     - 4.024
-     - 4.415
-     - 5.010
+     - 3.805
+     - 4.265
+     - 5.020
    * - ``core_clk``
      - typical
-     - 2.352
-     - 2.569
-     - 2.945
+     - 2.199
+     - 2.471
+     - 2.949
    * - ``core_clk``
      - fast
-     - 1.630
-     - 1.782
-     - 2.063
+     - 1.514
+     - 1.707
+     - 2.058
    * - ``hclk``
      - slow
-     - 1.506
-     - 1.568
-     - 1.610
+     - 1.526
+     - 1.590
+     - 1.648
    * - ``hclk``
      - typical
-     - 0.860
-     - 0.898
-     - 0.924
+     - 0.875
+     - 0.913
+     - 0.949
    * - ``hclk``
      - fast
-     - 0.595
-     - 0.622
-     - 0.640
+     - 0.602
+     - 0.631
+     - 0.656
 
 The port budgets count from the mean, so balance the chip's tree to the
 block's clock pins as sinks with the mean insertion delay of each corner.
@@ -298,8 +298,8 @@ Build record
 ------------
 
 Revision A's views were built and checked by ``make check-views`` inside
-the ``make signoff THREADS=10`` of run R2 after its third repair round
-(commit e32a33d), from that run's final database. Every view was built, the
+the ``make signoff THREADS=12`` of run R6 (continued at commit 3ec8ebf),
+from that run's final database, which signs off. Every view was built, the
 check passed on them (7 passed), and each of the five bad cases failed it.
 Revision B's views were built and checked by ``make views-b`` inside the
 ``make signoff-b`` of revision B on run R5's final database, with the
@@ -317,18 +317,18 @@ rising edge.
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk`` to ``m_eq_tdata[0]``
-     - 8.012
-     - 4.308
-     - 2.793
+     - 7.919
+     - 4.258
+     - 2.758
    * - ``s_chip_tdata[0]`` setup to ``core_clk``
-     - -2.565
-     - -1.582
-     - -1.059
+     - -2.472
+     - -1.533
+     - -1.024
    * - ``s_chip_tdata[0]`` hold to ``core_clk``
-     - 2.613
-     - 1.604
-     - 1.072
+     - 2.520
+     - 1.555
+     - 1.037
    * - ``core_clk`` clock tree path, min to max
-     - 3.835 to 4.915
-     - 2.147 to 2.798
-     - 1.405 to 1.846
+     - 3.598 to 4.830
+     - 2.019 to 2.754
+     - 1.324 to 1.815

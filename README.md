@@ -43,7 +43,7 @@ release yet.
 | Core clock insertion delay, skew | | ss 3.805 to 5.020 ns (skew 1.215), tt 2.199 to 2.949 (0.750), ff 1.514 to 2.058 (0.544) | same |
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R6's final database |
 | Four-state reset check | pass | pass | R6's make signoff (`tests/xprop/run.sh`) |
-| Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R3's make signoff, from R3's final database |
+| Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R6's make signoff, from R6's final database |
 | Hand-off views, revision B | built and checked | the same set; `check_views.tcl` 7 passed | `make views-b` in the `make signoff-b` of revision B on R5's final database, with the timing stage of commit e63f57c |
 | Revision B: ECO cells added, resized or moved | 250 | 208 (199 added, 9 resized in place, 0 moved; 58 removed) | `make signoff-b` on R5's final database, in R5's checkout with the ECO's timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
 | Revision B: setup, worst slack per corner | 0 ns | func: 0.017 ns at ss, 2.439 at tt, 3.426 at ff; shift: 5.816, 8.007, 8.797; TNS 0 (-0.302 ns at ss before the timing stage) | same |
@@ -171,9 +171,9 @@ There is no release 1.0. A release needs both revisions signed off from one
   of 250 cells. Its buffering stopped with RSZ-0074 on one net in both
   rounds, so only sizes were used (`runs/revision-b-eco.rst`).
 - Hand-off views: `make views` builds them for both revisions. Revision A's
-  were built and checked from R3's final database in its make signoff, not
-  from R5's. Revision B's were built from the ECO on R5's final database
-  that signs off, and `check_views.tcl` passed them (7 passed).
+  were built and checked from R6's final database in its make signoff.
+  Revision B's were built from the ECO on R5's final database that signs
+  off, and `check_views.tcl` passed them (7 passed).
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
