@@ -366,17 +366,7 @@ set changed [concat $new_here $eco_resized_here]
 dict for {name master} $resized_old {
   lappend changed [$block findInst $name]
 }
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+set touched [clear_cell_nets $changed]
 stage_message "[llength $changed] cells changed, [clear_pin_access $touched] nets over their pins to route again"
 global_route -end_incremental
 set after [worst_figures]

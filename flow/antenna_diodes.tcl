@@ -26,20 +26,13 @@ global_connect
 # Clear the nets that took a diode, and the nets over their pins. The route
 # follows in sessions of its own (flow/route_changes.sh), because a route in
 # this session stopped with DRT-1231 on run R6 and could not be tried again.
-set touched [dict create]
-set diodes 0
+set diodes {}
 foreach inst [$block getInsts] {
-  if {[dict exists $diodes_before [$inst getName]]} continue
-  incr diodes
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {![dict exists $diodes_before [$inst getName]]} {
+    lappend diodes $inst
   }
 }
-stage_message "$diodes diodes on [dict size $touched] nets, [clear_pin_access $touched] nets over their pins to route again"
+set touched [clear_cell_nets $diodes]
+stage_message "[llength $diodes] diodes on [dict size $touched] nets, [clear_pin_access $touched] nets over their pins to route again"
 global_route -end_incremental
 save_stage

@@ -117,17 +117,7 @@ global_connect
 check_supplies
 
 # Clear both nets of each buffer, and the nets over their pins.
-set touched [dict create]
-foreach buffer $added {
-  foreach iterm [$buffer getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+set touched [clear_cell_nets $added]
 stage_message "[llength $added] pins buffered, [clear_pin_access $touched] nets over their pins to route again"
 global_route -end_incremental
 

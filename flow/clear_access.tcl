@@ -73,3 +73,19 @@ proc clear_pin_access {touched} {
   }
   return [llength $covering]
 }
+
+# Clear the wires of every net on the given cells, and return those nets.
+proc clear_cell_nets {insts} {
+  set touched [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return $touched
+}

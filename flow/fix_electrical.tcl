@@ -96,17 +96,7 @@ global_connect
 check_supplies
 
 # Clear the nets of the changed cells, and the nets over their pins.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+set touched [clear_cell_nets $changed]
 stage_message "[llength $changed] cells changed, [clear_pin_access $touched] nets over their pins to route again"
 global_route -end_incremental
 save_stage
