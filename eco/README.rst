@@ -311,9 +311,12 @@ free site on either side, and the changed nets
 and the kept wires over their pins are cleared and routed by
 ``flow/route_changes.sh``, as in the flow's repair rounds.
 
-Each repair runs once in its session. A second repair, after a resize
-had been undone, stopped with RSZ-0074 on the undone cell's net, whose
-global route reached only one of its three pins. A round that finds no
+No resize is undone between the two repairs, because a repair after an
+undone resize stopped with RSZ-0074 on the undone cell's net. The
+buffering itself stopped with RSZ-0074 at once on R5's and R6's ECOs, on
+the net of the engine's ``busy`` inverter, whose global route reached one
+of its three pins. The stage then goes on with the sizing alone, so on
+those runs only sizes were used. A round that finds no
 endpoint under the margin, or keeps no change, exits with 2 and the
 database is copied on. The second round repairs on the extraction of
 the first round's routes, because a resize cut back to its room leaves
