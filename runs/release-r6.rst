@@ -202,3 +202,40 @@ reads. The first round's database and its extraction were then dated
 after the new scripts (``touch``), so that make takes them as current, as
 the continuation's ``-o`` did, and ``make signoff-b THREADS=4
 SIGNOFF_CORES=5`` was run by hand at 00:08.
+
+Revision B on R6
+----------------
+
+``make signoff-b`` at commit 3f3cad6, on R6's final database. The ECO
+added 184 cells and resized 7 in place before its timing stage, as on R5.
+The routed patch's extraction read -0.543 ns over 6 endpoints under
+0.03 ns. The first round resized 5 old cells in place (among them the
+busy inverter to ``inv_4`` and ``cancel_state[2]`` to ``sdfrtp_2``) and
+legalized one of the patch's own resized cells. Its routes extracted at
+-0.018 ns, and the second round resized ``u_sequencer/_3896_`` to
+``inv_6`` (-0.009 ns estimated). The buffering stopped with RSZ-0074 in
+both rounds, as on R5. ``count_changes.tcl``: 193 added, 12 resized, 0
+moved, 58 removed (205 of 250)::
+
+    FAIL  electrical   15 of 19 items passed
+        fail slew/func/ss_100C_1v60: 2 pins over; worst wire6724/A 1.676 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_fft_issue/_1127_/Y 104.6 fF (at most 91.56)
+    FAIL  slack        41 of 42 items passed
+        fail setup/func/ss_100C_1v60: -0.001437 ns (at least 0),
+          s_chip_tvalid to u_sequencer/job_kind[1]$_DFFE_PN0P_/D; 2 of 19830 endpoints miss
+    SIGNOFF FAIL wakerobin_eq_eco (not signed off): 28 passed; failed: slack, electrical
+
+Setup at tt and ff is 2.432 and 3.422 ns, shift 5.811, 8.004 and 8.796 ns,
+hold 0.385, 0.175 and 0.101 ns. Antennas, DRC, LVS, frozen, IR drop (VDD
+0.476%, VSS 0.472%) and the bench items pass.
+
+Both misses are on nets that the patch extends and that the timing stage
+does not mend. ``u_fft_issue/_1127_`` drives ``job_done``, which the patch
+now reads, through the ECO's buffer ``wire6724``, and the same net missed
+the capacitance limit on run R2's ECO. The stage repairs setup only, so
+a slew or capacitance miss on the extraction is left as it is. The setup
+miss starts at the input port ``s_chip_tvalid`` and runs through six patch
+gates to ``job_kind[1]``, as on commit 01f231f's ECO of R2. It was above
+the stage's margin of 0.03 ns on the flow's timer, or below it without a
+cell that had room to grow. The next step is an electrical repair of the
+ECO's nets on the same extraction, in the stage's rounds.
