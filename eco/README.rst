@@ -298,6 +298,14 @@ extraction. On R5's extraction the flow's timer read -0.297 ns where
 sign-off read -0.302, and revision A's own paths from 0.047 ns up are
 left alone by the margin.
 
+Drivers of nets that touch the ECO's cells and break the slew or
+capacitance limit on the extraction, in either mode, are mended in the
+same round. The ECO's own cell takes a larger drive of its kind, an old
+cell one that fits on its own sites, and otherwise a ``buf_8`` beside the
+driver takes every load. On R6's ECO the ``job_done`` driver that the
+patch extends (``u_fft_issue/_1127_``, 104.6 fF against 91.56) got such a
+buffer.
+
 The cells that the ECO added are free for the repair, and so is every
 old cell on a net of the paths or of the added cells. Every other cell
 and net is held. The repair first buffers, within what the limit leaves

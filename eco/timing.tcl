@@ -113,12 +113,44 @@ proc end_unchanged {reason} {
 }
 stage_message "extracted: $before"
 
-# The endpoints under the margin, and the cells on their worst paths.
+# Drivers of the patch's nets over the slew or capacitance limit, in
+# either mode. The ECO's design repair times a net without wires, and on
+# run R6's ECO the job_done net that the patch extends came out at 104.6 fF
+# against 91.56.
+unset_case_analysis [get_ports $scan_enable_port]
+tee -quiet -variable electrical_log {report_check_types -max_slew -max_capacitance -violators -corner slow}
+set_case_analysis 0 [get_ports $scan_enable_port]
+set over_drivers [dict create]
+foreach line [split $electrical_log \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set sta_net [get_nets -of_objects $pin]
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL"} continue
+  set on_patch 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[dict exists $eco_added [[$iterm getInst] getName]]} {
+      set on_patch 1
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$on_patch && $driver ne ""} {
+    dict set over_drivers [$driver getName] [list $driver $sta_net]
+  }
+}
+stage_message "[dict size $over_drivers] drivers of the patch's nets over a limit"
+# The endpoints under the margin, and the cells on their worst paths,
+# found after the report above, whose update of the timer left earlier
+# paths dangling (a segmentation fault on R6's ECO).
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
   -endpoint_path_count 1 -slack_max $setup_margin]
-if {![llength $paths]} {
+if {![llength $paths] && ![dict size $over_drivers]} {
   stage_message "no endpoint under a slack of $setup_margin ns"
-  end_unchanged "no endpoint under $setup_margin ns, no change"
+  end_unchanged "no endpoint under $setup_margin ns and no net of the patch over a limit, no change"
 }
 set path_insts [dict create]
 set path_nets [dict create]
@@ -297,6 +329,44 @@ if {[llength $undone]} {
   stage_message "resizes of [join $undone {, }] undone, for want of room"
 }
 stage_message "resizes kept in place: [worst_figures]"
+
+# Mend each driver over a limit by a larger drive of its kind, where it is
+# the ECO's own cell or has room on its own sites, or else by a buffer
+# beside it that takes every load.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {name pair} $over_drivers {
+  lassign $pair inst sta_net
+  set master [$inst getMaster]
+  set larger ""
+  if {[dict exists $eco_added $name]} {
+    if {[regexp {^(sky130_fd_sc_hd__\w+_)(\d+)$} [$master getName] -> stem drive]} {
+      foreach size {2 4 8 12 16} {
+        if {$size > $drive && [[ord::get_db] findMaster $stem$size] ne "NULL"} {
+          set larger [[ord::get_db] findMaster $stem$size]
+          break
+        }
+      }
+    }
+  } elseif {![dict exists $resized_old $name]} {
+    set larger [lindex [drives_in_place $inst] 0]
+  }
+  if {$larger ne ""} {
+    $inst swapMaster $larger
+    if {![dict exists $eco_added $name]} {
+      dict set resized_old $name $master
+    }
+    stage_message "$name resized from [$master getName] to [$larger getName] for its net's limits"
+    continue
+  }
+  $inst setDoNotTouch 0
+  lassign [$inst getLocation] x y
+  insert_buffer -net $sta_net -buffer_cell sky130_fd_sc_hd__buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_electrical_buffer_$index -net_name eco_electrical_net_$index
+  stage_message "$name: its loads moved to a new buffer beside it"
+  incr index
+}
 
 # Changed cells: new ones, the ECO's cells resized here, and old ones
 # resized in place.

@@ -237,5 +237,13 @@ a slew or capacitance miss on the extraction is left as it is. The setup
 miss starts at the input port ``s_chip_tvalid`` and runs through six patch
 gates to ``job_kind[1]``, as on commit 01f231f's ECO of R2. It was above
 the stage's margin of 0.03 ns on the flow's timer, or below it without a
-cell that had room to grow. The next step is an electrical repair of the
-ECO's nets on the same extraction, in the stage's rounds.
+cell that had room to grow. Commit LASTCOMMIT adds an electrical repair of the patch's nets on the
+same extraction to the stage. Run as a third round on the second
+round's routes of R6's ECO, with the extraction of those routes, it put
+a ``buf_8`` beside ``u_fft_issue/_1127_`` and one buffer of the setup
+repair, whose buffering did not stop this time (198 of 250 cells before
+the antenna repair). Its routes, extracted again, read 0 slew and
+capacitance misses and 0.042 ns of setup in the flow's timer, and
+``job_kind[1]`` 0.13 ns. Sign-off was not run on it. The flow's timer
+reads that input path about 0.13 ns better than sign-off, so the stage's
+margin of 0.03 ns does not cover it.
