@@ -237,7 +237,7 @@ a slew or capacitance miss on the extraction is left as it is. The setup
 miss starts at the input port ``s_chip_tvalid`` and runs through six patch
 gates to ``job_kind[1]``, as on commit 01f231f's ECO of R2. It was above
 the stage's margin of 0.03 ns on the flow's timer, or below it without a
-cell that had room to grow. Commit LASTCOMMIT adds an electrical repair of the patch's nets on the
+cell that had room to grow. Commit b6e3c41 adds an electrical repair of the patch's nets on the
 same extraction to the stage. Run as a third round on the second
 round's routes of R6's ECO, with the extraction of those routes, it put
 a ``buf_8`` beside ``u_fft_issue/_1127_`` and one buffer of the setup
