@@ -173,8 +173,11 @@ There is no release 1.0. A release needs both revisions signed off from one
   rounds, so only sizes were used (`runs/revision-b-eco.rst`). On R6's
   final database the same ECO misses setup by 0.0014 ns from the input
   `s_chip_tvalid` and the capacitance and slew limits on the `job_done`
-  net that the patch extends (104.6 fF against 91.56), which the stage,
-  a setup repair, leaves as they are (`runs/release-r6.rst`).
+  net that the patch extends (104.6 fF against 91.56), which the stage
+  then left as they were (`runs/release-r6.rst`). The stage now also
+  mends the patch's nets over the slew or capacitance limit; tried as a
+  third round on R6's ECO it left 0 misses on the flow's extraction, and
+  sign-off has not been run on it.
 - Hand-off views: `make views` builds them for both revisions. Revision A's
   were built and checked from R6's final database in its make signoff.
   Revision B's were built from the ECO on R5's final database that signs
