@@ -247,3 +247,24 @@ capacitance misses and 0.042 ns of setup in the flow's timer, and
 ``job_kind[1]`` 0.13 ns. Sign-off was not run on it. The flow's timer
 reads that input path about 0.13 ns better than sign-off, so the stage's
 margin of 0.03 ns does not cover it.
+
+``make signoff-b`` at commit 2c0f4f5 in R6's build (02:12, ``THREADS=8
+ECO_THREADS=8 SIGNOFF_CORES=10``, with ``ECO_START_DB`` naming a copy of
+R6's final database and its netlist with their dates, so that the ECO's
+own routed database stayed current) ran both rounds with the electrical
+repair. The first round buffered ``u_fft_issue/_1127_`` and resized the
+same 5 old cells; the second extracted at -0.016 ns, buffered once and
+resized ``u_sequencer/_3896_`` to ``inv_8``. ``count_changes.tcl``: 195
+added, 12 resized, 0 moved, 58 removed (207 of 250)::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        41 of 42 items passed
+        fail setup/func/ss_100C_1v60: -0.003839 ns (at least 0),
+          s_chip_tvalid to u_sequencer/job_kind[1]$_DFFE_PN0P_/D; 1 of 19830 endpoints miss
+    SIGNOFF FAIL wakerobin_eq_eco (not signed off): 29 passed; failed: slack
+
+The electrical misses are gone. The one miss left is the input path from
+``s_chip_tvalid``, which the flow's timer reads about 0.13 ns better than
+sign-off, so the stage's margin does not reach it. Why the two timers
+differ on that input path was not found in this run.
+

@@ -22,16 +22,16 @@ wakerobin_eq_eco,bench_cancel_latency,1400
 wakerobin_eq_eco,bench_cancel_latency_spread,0
 wakerobin_eq_eco,bench_first_pass_latency,1100
 wakerobin_eq_eco,bench_first_pass_latency_spread,0
-wakerobin_eq_eco,cell_area_um2,858334
+wakerobin_eq_eco,cell_area_um2,858356
 wakerobin_eq_eco,core_area_um2,7.27304e+06
 wakerobin_eq_eco,die_area_um2,7.40019e+06
 wakerobin_eq_eco,excepted_endpoints,662
 wakerobin_eq_eco,exceptions,11
-wakerobin_eq_eco,hold_slack_ns,0.101444
+wakerobin_eq_eco,hold_slack_ns,0.101594
 wakerobin_eq_eco,max_delays_ns,10
 wakerobin_eq_eco,period_ns,12.121
 wakerobin_eq_eco,power_mw,130.529
-wakerobin_eq_eco,setup_slack_ns,-0.001437
+wakerobin_eq_eco,setup_slack_ns,-0.003839
 wakerobin_eq_eco,synth_cells,97184
 wakerobin_eq_eco,timed_endpoints,41081
-wakerobin_eq_eco,wire_length_um,4.19348e+06
+wakerobin_eq_eco,wire_length_um,4.19345e+06

@@ -133,7 +133,8 @@ There is no release 1.0. A release needs both revisions signed off from one
 | Revision A, earlier | SIGNOFF PASS (29 passed) | R5, commit b3201c6, in a copy of R3's build with the fourth round and the electrical stage (`runs/release-r3.rst`) |
 | Revision A, from a clean checkout | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, `make signoff` from a clean checkout of 43b0558 |
 | Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed) | ECO on R5's final database, `make signoff-b` in R5's checkout with `eco/timing.tcl` and `flow/eco.mk` of commit e63f57c (`runs/revision-b-eco.rst`) |
-| Revision B on R6's final database | SIGNOFF FAIL (28 passed; failed: slack, -0.0014 ns at ss in func over 2 endpoints from `s_chip_tvalid`; electrical, 1 capacitance and 2 slew pins on the `job_done` net that the patch extends) | `make signoff-b` at commit 3f3cad6 in R6's build (`runs/release-r6.rst`) |
+| Revision B on R6's final database | SIGNOFF FAIL (29 passed; failed: slack, -0.0038 ns at ss in func at one endpoint, from the input `s_chip_tvalid`) | `make signoff-b` at commit 2c0f4f5 in R6's build, with the timing stage's electrical repair (`runs/release-r6.rst`) |
+| Revision B on R6's final database, earlier | SIGNOFF FAIL (28 passed; failed: slack, -0.0014 ns over 2 endpoints from `s_chip_tvalid`; electrical, 1 capacitance and 2 slew pins on the `job_done` net that the patch extends) | `make signoff-b` at commit 3f3cad6 in R6's build |
 | Revision B, before the timing stage | SIGNOFF FAIL (29 passed; failed: slack, -0.302 ns at ss in func over 3 endpoints) | ECO on R5's final database, `make signoff-b` at commit 1213f6c (`runs/release-r3.rst`) |
 | Revision B, earlier | SIGNOFF FAIL (27 passed; failed: frozen, slack -0.534 ns, electrical) | ECO on R4's final database in R4's make signoff, commit 1743d32 |
 
@@ -175,9 +176,10 @@ There is no release 1.0. A release needs both revisions signed off from one
   `s_chip_tvalid` and the capacitance and slew limits on the `job_done`
   net that the patch extends (104.6 fF against 91.56), which the stage
   then left as they were (`runs/release-r6.rst`). The stage now also
-  mends the patch's nets over the slew or capacitance limit; tried as a
-  third round on R6's ECO it left 0 misses on the flow's extraction, and
-  sign-off has not been run on it.
+  mends the patch's nets over the slew or capacitance limit. With it,
+  revision B on R6 passes the electrical limits and misses setup only, by
+  0.0038 ns on the input path from `s_chip_tvalid`, which the flow's timer
+  reads about 0.13 ns better than sign-off.
 - Hand-off views: `make views` builds them for both revisions. Revision A's
   were built and checked from R6's final database in its make signoff.
   Revision B's were built from the ECO on R5's final database that signs
