@@ -31,11 +31,23 @@ read_timing_views
 set_dont_use $dont_use_cells
 set_wire_estimates
 set ::clock_tree_built 1
-read_constraints $func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The extraction comes before the constraints: the SDC's port budgets take
+# as reference the register nearest the mean clock arrival, measured when
+# the SDC is read. Read ahead of the extraction, on run R6's ECO, it took a
+# register 0.13 ns early at the slow corner (u_bin_unit/hg_k1_3[0][18]
+# against sign-off's u_fft_butterfly/point2_out[1]), and the stage read
+# the input path s_chip_tvalid to u_sequencer/job_kind[1] at +0.12 ns where
+# sign-off read -0.004 ns; read after it, the stage reads 0.00 ns.
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
+read_constraints $func_sdc
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  if {[regexp {^([^,]+),(.+)$} $key -> clock label]} {
+    stage_message "port budgets of $clock count from $label"
+  }
+}
 set stage [regsub {_unrouted$} [file rootname [file tail $::env(STAGE_OUTPUT)]] {}]
 set report_path [file dirname $::env(STAGE_OUTPUT)]/reports/$stage.rpt
 file mkdir [file dirname $report_path]
