@@ -172,6 +172,8 @@ foreach path $paths {
   lappend lines [format "  %8.3f  %s" [get_property $path slack] $endpoint]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
+    # A port on the path (an input's start) has no cell.
+    if {[$pin is_top_level_port]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL"} continue
     dict set path_insts [$inst getName] $inst
