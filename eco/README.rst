@@ -232,9 +232,9 @@ The script ``revision_b.tcl`` works as follows:
     routed incrementally (``global_route -start_incremental`` and
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
     nets' wires). The result is ``routed.odb``, without fill.
-12. ``timing.tcl`` repairs setup on the ECO's own extraction, in two
-    rounds, as described in section Setup on the extraction. The results
-    are ``timed.odb`` and ``timed2.odb``.
+12. ``timing.tcl`` repairs setup on the ECO's own extraction, in up to
+    three rounds, as described in section Setup on the extraction. The
+    results are ``timed.odb``, ``timed2.odb`` and ``timed3.odb``.
 13. ``antennas.tcl`` then mends the antennas in a session of its own, with
     up to three rounds (``ECO_ANTENNA_ROUNDS``) of ``check_antennas``,
     ``repair_antennas`` with one iteration, ``check_placement``,
@@ -328,10 +328,13 @@ those runs only sizes were used. A round that finds no
 endpoint under the margin, or keeps no change, exits with 2 and the
 database is copied on. The second round repairs on the extraction of
 the first round's routes, because a resize cut back to its room leaves
-the first round's estimate short. Each round writes
-``build/eco/reports/timed.rpt`` or ``timed2.rpt`` with the endpoints it
-found and the cells that it added or resized, and the second reads the
-first's report so that both count against the limit.
+the first round's estimate short. The third repairs what the second
+round's routes leave under the margin; on run R6's ECO the second round
+ended on an estimate of +0.032 ns that its own route could change, and no
+run has yet shown whether that route kept it. Each round writes
+``build/eco/reports/timed.rpt``, ``timed2.rpt`` or ``timed3.rpt`` with the
+endpoints it found and the cells that it added or resized, and each reads
+the reports of the rounds before it so that all count against the limit.
 
 Cell count
 ~~~~~~~~~~

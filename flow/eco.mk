@@ -30,7 +30,7 @@ ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_NETLIST ?= $(REVB_NETLIST)
 ECO_DIR := $(STAGE_DIR)/eco
 ECO_ROUTED := $(ECO_DIR)/routed
-ECO_TIMED := $(ECO_DIR)/timed2
+ECO_TIMED := $(ECO_DIR)/timed3
 ECO_FINAL := $(ECO_DIR)/final
 ECO_THREADS ?= 4
 ECO_ANTENNA_ROUNDS ?= 3
@@ -48,6 +48,10 @@ $(ECO_ROUTED).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revis
 # no endpoint misses), and the route of what it changed, in two rounds: an
 # old cell that the first round resizes keeps only the drive that fits in
 # its place, so the second repairs on the extraction of the first's routes.
+# A third round repairs what the second's routes leave under the margin (on
+# run R6's ECO the second round left an estimate of +0.032 ns, on an
+# extraction that its own route then changed); where nothing is under the
+# margin it copies the database unchanged.
 define eco_timing_round
 $(ECO_DIR)/$(2)_slow.spef $(ECO_DIR)/$(2)_fast.spef &: $(ECO_DIR)/$(2).odb flow/extract.tcl $(FLOW_SETTINGS)
 	for corner in slow fast; do \
@@ -72,6 +76,7 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_slow.spef $(ECO_DIR)/$(
 endef
 $(eval $(call eco_timing_round,timed,routed,))
 $(eval $(call eco_timing_round,timed2,timed,$(ECO_DIR)/reports/timed.rpt))
+$(eval $(call eco_timing_round,timed3,timed2,$(ECO_DIR)/reports/timed.rpt $(ECO_DIR)/reports/timed2.rpt))
 
 # Antenna diodes on the routed ECO, then fill. Its own session, because
 # repair_antennas crashed in the ECO's session after the sweep.
