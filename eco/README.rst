@@ -298,6 +298,20 @@ extraction. On R5's extraction the flow's timer read -0.297 ns where
 sign-off read -0.302, and revision A's own paths from 0.047 ns up are
 left alone by the margin.
 
+The extraction is read before the constraints. The SDC's input and output
+budgets count from the register nearest the mean ``core_clk`` arrival,
+which it measures when it is read. Read ahead of the extraction, on R6's
+ECO, the SDC took ``u_bin_unit/hg_k1_3[0][18]``, 0.13 ns earlier at the
+slow corner than sign-off's ``u_fft_butterfly/point2_out[1]``, and the
+stage read the input path from ``s_chip_tvalid`` to
+``u_sequencer/job_kind[1]`` at +0.12 ns where sign-off read -0.004 ns.
+With the extraction first, a session of its own on the same ECO's routes
+and sign-off's SPEF read that path at 0.00 ns, against sign-off's
+-0.004 ns. The stage logs the register it takes as ``port budgets of
+core_clk count from``. The input port at the start of
+such a path has no cell, and the stage leaves it out of the cells that it
+frees.
+
 Drivers of nets that touch the ECO's cells and break the slew or
 capacitance limit on the extraction, in either mode, are mended in the
 same round. The ECO's own cell takes a larger drive of its kind, an old
