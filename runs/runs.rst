@@ -227,6 +227,16 @@ RTL.
      - DRT-1231 at the route
      - n/a
 
+   * - R7
+     - ``make signoff`` from a clean checkout of 255ff8b, both revisions, in one make
+     - SIGNOFF PASS of both revisions (revision B by ECO: setup 0.037 ns at ss, 209 of 250 cells)
+     - 0.050 (sign-off)
+     - 0.0
+     - 0.102 at ff (sign-off)
+     - 0
+     - DRC 3 of 3 at sign-off
+     - 46.76% (layout check)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -238,6 +248,7 @@ Records of the runs that decided something:
 - ``release-r2.rst``: run R2, ``make signoff`` with two repair rounds on extracted routes, and its third round
 - ``release-r3.rst``: run R3 from a clean checkout, and runs R4 and R5, which continue its build to SIGNOFF PASS of revision A
 - ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
+- ``release-r7.rst``: run R7, the release run: both revisions from one clean-checkout ``make signoff``
 - ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases, and its setup repair on its own extraction on R5's)
 - ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)

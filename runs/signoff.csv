@@ -27,11 +27,11 @@ wakerobin_eq_eco,core_area_um2,7.27304e+06
 wakerobin_eq_eco,die_area_um2,7.40019e+06
 wakerobin_eq_eco,excepted_endpoints,662
 wakerobin_eq_eco,exceptions,11
-wakerobin_eq_eco,hold_slack_ns,0.101594
+wakerobin_eq_eco,hold_slack_ns,0.101596
 wakerobin_eq_eco,max_delays_ns,10
 wakerobin_eq_eco,period_ns,12.121
-wakerobin_eq_eco,power_mw,130.529
-wakerobin_eq_eco,setup_slack_ns,-0.003839
+wakerobin_eq_eco,power_mw,130.527
+wakerobin_eq_eco,setup_slack_ns,0.037312
 wakerobin_eq_eco,synth_cells,97184
 wakerobin_eq_eco,timed_endpoints,41081
-wakerobin_eq_eco,wire_length_um,4.19345e+06
+wakerobin_eq_eco,wire_length_um,4.19366e+06
