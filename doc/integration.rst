@@ -189,10 +189,10 @@ The static drop inside the block, from the strap ends to the worst cell, must
 stay within 3% of the supply per rail with every macro taken at 4 mW. This
 is the block's whole share of the chip's budget, and the chip's grid must
 deliver the supply at the strap ends within what remains. The sign-off of
-run R5 (commit b3201c6) found 0.474% on ``VDD`` (8.54 mV, at FFT bank 0)
-and 0.471% on ``VSS`` (8.47 mV, at FFT bank 2), with ideal supplies at
-every pin, for a block power of 128.5 mW with every macro at 4 mW.
-Revision B on R5's database drew 130.5 mW, with 0.476% and 0.472%.
+run R7 (commit 255ff8b, release 1.0) found 0.474% on ``VDD`` (8.54 mV, at
+FFT bank 0) and 0.471% on ``VSS`` (8.47 mV, at FFT bank 2), with ideal
+supplies at every pin, for a block power of 128.5 mW with every macro at
+4 mW. Revision B in the same run drew 130.5 mW, with 0.476% and 0.472%.
 
 Clocks
 ------
@@ -200,7 +200,7 @@ Clocks
 ``core_clk`` (82.5 MHz) and ``hclk`` (50 MHz) are asynchronous to each other
 and enter on the south edge. Each drives a tree of its own inside the block.
 The table gives the insertion delay from the clock pin to the registers and
-SRAM clock pins, as ``make check-layout`` reads it on run R6's final
+SRAM clock pins, as ``make check-layout`` reads it on run R7's final
 database, with the typical extraction of that database and each corner's cell
 library. The late arrival includes the 5% derate of the constraints.
 
@@ -291,21 +291,20 @@ differ only in the sequencer, which is described in the document Revision B.
 Both have the same first-pass and cancellation latencies, 1,100 and 1,400
 cycles. Revision B is laid out as a change to revision A's routed database.
 Revision B's routed database is made by ``make eco`` on revision A's final
-database (``eco/README.rst``). On run R5's database it signs off with 208
+database (``eco/README.rst``). On run R7's database it signs off with 209
 changed cells.
 
 Build record
 ------------
 
-Revision A's views were built and checked by ``make check-views`` inside
-the ``make signoff THREADS=12`` of run R6 (continued at commit 3ec8ebf),
-from that run's final database, which signs off. Every view was built, the
-check passed on them (7 passed), and each of the five bad cases failed it.
-Revision B's views were built and checked by ``make views-b`` inside the
-``make signoff-b`` of revision B on run R5's final database, with the
-ECO's setup repair of commit e63f57c, from a layout that signs off
-(7 passed, see the run record *Revision-B ECO within the cell limit, and
-its timing*). The table gives figures that the check read from revision A's
+Both revisions' views were built and checked in run R7, the release run:
+``make signoff THREADS=12`` from a clean checkout of commit 255ff8b
+(release 1.0). Revision A's were built by ``make check-views`` from R7's
+final database, and the check passed them (7 passed) while each of its
+five bad cases failed it. Revision B's were built by ``make views-b`` in
+the same run's ``make signoff-b``, from the ECO on that database, and the
+check passed them (7 passed). Both layouts give SIGNOFF PASS
+(``runs/release-r7.rst``). The table gives figures that the check read from revision A's
 timing models, at the smallest load for the clock-to-output arc and for a
 rising edge.
 

@@ -8,15 +8,13 @@ from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing, four
 repair rounds and a last electrical stage on its 4,035 by 1,834 um die (run
-R6): two rows of SRAM columns with the logic in the middle channel.
-Revision A's layout of run R6 gives SIGNOFF PASS for `wakerobin_eq`. R6
-started as `make signoff` from a clean checkout, stopped in the second
-repair round on a router fault of the diode rounds, and was continued in its
-own build by make after the fix (`runs/release-r6.rst`). Revision B, made by
-ECO on run R5's final database, gives SIGNOFF PASS for `wakerobin_eq_eco`
-with the ECO's setup repair on its own extraction (`runs/revision-b-eco.rst`).
-A release needs both from one clean-checkout `make signoff`, so there is no
-release yet.
+R6; run R7's layout gives the same sign-off figures): two rows of SRAM columns with the logic
+in the middle channel.
+**Release 1.0 is commit 255ff8b.** Run R7, `make signoff THREADS=12` from a
+clean checkout of that commit, gives SIGNOFF PASS for `wakerobin_eq`
+(revision A) and for `wakerobin_eq_eco` (revision B, made by ECO on
+revision A's final database of the same run), in one make, and builds and
+checks the hand-off views of both (`runs/release-r7.rst`).
 
 ![Routed layout](runs/routed.png)
 
@@ -24,30 +22,30 @@ release yet.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R6 (`runs/release-r6.rst`), commit 3ec8ebf; RTL of commit 90bccc0 |
+| Block period, engine cycles of the worst period | 4,125 | 2,976 in the bench's workload; 3,498 by the specification's schedule | sign-off of run R7 (`runs/release-r7.rst`), commit 255ff8b; RTL of commit 90bccc0 |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | same run |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | same run |
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept (94,373 without buffers and ties); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R6; width 2 at commit c5411ac |
-| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R6 |
-| Setup, worst slack per corner | 0 ns | func: 0.050 ns at ss_100C_1v60, 2.434 at tt, 3.423 at ff; shift: 5.812, 8.005, 8.796; TNS 0 | R6 sign-off |
-| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.385 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R6 sign-off |
-| Slew, capacitance, fanout | SDC and Liberty limits | pass: 0 pins over at every corner (worst slew 1.413 ns at ss); R3 from a clean checkout 4 slew and 1 capacitance pins | R6 sign-off |
-| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass (140.75 ps; core_clk port skew 0.407 ns at ss) | R6 sign-off |
-| Equivalence, RTL-to-final, crossings, structure | pass | pass | R6 sign-off |
-| Antennas | pass | pass (0 nets) | R6 sign-off |
-| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R6 sign-off |
-| DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R6 sign-off |
-| Power | | 128.5 mW, with the macros at 4 mW each | R6 sign-off |
-| Utilization | 46% | 46.76% (105,129 placed cells) | `scripts/check_layout.tcl` on R6's final database (`make check-layout` in its make signoff), 3 of 3 at each corner |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept (94,373 without buffers and ties); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R7; width 2 at commit c5411ac |
+| Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R7 |
+| Setup, worst slack per corner | 0 ns | func: 0.050 ns at ss_100C_1v60, 2.434 at tt, 3.423 at ff; shift: 5.812, 8.005, 8.796; TNS 0 | R7 sign-off |
+| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.385 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R7 sign-off |
+| Slew, capacitance, fanout | SDC and Liberty limits | pass: 0 pins over at every corner (worst slew 1.413 ns at ss) | R7 sign-off |
+| Clock slew at typical, port skew | 150 ps, 0.5 ns | pass (140.75 ps; core_clk port skew 0.407 ns at ss) | R7 sign-off |
+| Equivalence, RTL-to-final, crossings, structure | pass | pass | R7 sign-off |
+| Antennas | pass | pass (0 nets) | R7 sign-off |
+| IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R7 sign-off |
+| DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R7 sign-off |
+| Power | | 128.5 mW, with the macros at 4 mW each | R7 sign-off |
+| Utilization | 46% | 46.76% (105,129 placed cells) | `scripts/check_layout.tcl` on R7's final database (`make check-layout` in its make signoff), 3 of 3 at each corner |
 | Core clock insertion delay, skew | | ss 3.805 to 5.020 ns (skew 1.215), tt 2.199 to 2.949 (0.750), ff 1.514 to 2.058 (0.544) | same |
-| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R6's final database |
-| Four-state reset check | pass | pass | R6's make signoff (`tests/xprop/run.sh`) |
-| Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R6's make signoff, from R6's final database |
-| Hand-off views, revision B | built and checked | the same set; `check_views.tcl` 7 passed | `make views-b` in the `make signoff-b` of revision B on R5's final database, with the timing stage of commit e63f57c |
-| Revision B: ECO cells added, resized or moved | 250 | 208 (199 added, 9 resized in place, 0 moved; 58 removed) | `make signoff-b` on R5's final database, in R5's checkout with the ECO's timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
-| Revision B: setup, worst slack per corner | 0 ns | func: 0.017 ns at ss, 2.439 at tt, 3.426 at ff; shift: 5.816, 8.007, 8.797; TNS 0 (-0.302 ns at ss before the timing stage) | same |
-| Revision B: hold, slew, capacitance, antennas, DRC, LVS, IR, frozen, equivalence, scan flush | pass | hold 0.386, 0.175, 0.102 ns; 0 pins and 0 nets over; DRC 3 of 3, LVS 11 of 11; VDD 0.476%, VSS 0.472%; 130.5 mW; `cancel_running` joined chain 1 | same |
+| Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R7's final database |
+| Four-state reset check | pass | pass | R7's make signoff (`tests/xprop/run.sh`) |
+| Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R7's make signoff, from R7's final database |
+| Hand-off views, revision B | built and checked | the same set; `check_views.tcl` 7 passed | `make views-b` in R7's `make signoff-b`, from revision B's final database |
+| Revision B: ECO cells added, resized or moved | 250 | 209 (196 added with 10 diodes, 13 resized in place, 0 moved; 58 removed) | `count_changes.tcl` in R7's `make signoff-b`, commit 255ff8b (`runs/release-r7.rst`) |
+| Revision B: setup, worst slack per corner | 0 ns | func: 0.037 ns at ss, 2.424 at tt, 3.418 at ff; shift: 5.811, 8.004, 8.796; TNS 0 (-0.527 ns extracted before the timing stage) | R7 sign-off of `wakerobin_eq_eco` |
+| Revision B: hold, slew, capacitance, antennas, DRC, LVS, IR, frozen, equivalence, scan flush | pass | hold 0.385, 0.175, 0.102 ns; 0 pins and 0 nets over; DRC 3 of 3, LVS 11 of 11; VDD 0.476%, VSS 0.472%; 130.5 mW; frozen 9 of 9; `cancel_running` joined chain 1 (1,255 flops) | same |
 
 ## Using the repository
 
@@ -124,66 +122,55 @@ started again from the RTL. Revision B stays a patch in `eco/`.
 
 ## Release
 
-There is no release 1.0. A release needs both revisions signed off from one
-`make signoff` of a clean checkout. The latest verdicts:
+Release 1.0 is commit 255ff8b. Its release run, R7, is one `make signoff
+THREADS=12` from a clean checkout of that commit with `build/` empty; make
+ended with status 0 (`runs/release-r7.rst`). The commits after it add only
+the run's record and documents. The verdicts:
 
 | Level | Verdict | Run |
 |---|---|---|
-| Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed) | R6, `make signoff` from a clean checkout of 8d31633, stopped in the second round's diode route and continued in its build at commit 3ec8ebf (`runs/release-r6.rst`) |
-| Revision A, earlier | SIGNOFF PASS (29 passed) | R5, commit b3201c6, in a copy of R3's build with the fourth round and the electrical stage (`runs/release-r3.rst`) |
-| Revision A, from a clean checkout | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, `make signoff` from a clean checkout of 43b0558 |
-| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed) | ECO on R5's final database, `make signoff-b` in R5's checkout with `eco/timing.tcl` and `flow/eco.mk` of commit e63f57c (`runs/revision-b-eco.rst`) |
-| Revision B on R6's final database | SIGNOFF FAIL (29 passed; failed: slack, -0.0038 ns at ss in func at one endpoint, from the input `s_chip_tvalid`) | `make signoff-b` at commit 2c0f4f5 in R6's build, with the timing stage's electrical repair (`runs/release-r6.rst`) |
-| Revision B on R6's final database, earlier | SIGNOFF FAIL (28 passed; failed: slack, -0.0014 ns over 2 endpoints from `s_chip_tvalid`; electrical, 1 capacitance and 2 slew pins on the `job_done` net that the patch extends) | `make signoff-b` at commit 3f3cad6 in R6's build |
-| Revision B, before the timing stage | SIGNOFF FAIL (29 passed; failed: slack, -0.302 ns at ss in func over 3 endpoints) | ECO on R5's final database, `make signoff-b` at commit 1213f6c (`runs/release-r3.rst`) |
-| Revision B, earlier | SIGNOFF FAIL (27 passed; failed: frozen, slack -0.534 ns, electrical) | ECO on R4's final database in R4's make signoff, commit 1743d32 |
+| Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) | R7, commit 255ff8b |
+| Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed; not applicable: rebuilt, levels, faults, record) | R7, commit 255ff8b, ECO on R7's revision-A final database |
+| Revision A, earlier | SIGNOFF PASS (29 passed) | R6, `make signoff` from a clean checkout of 8d31633, stopped in the second round's diode route and continued in its build at commit 3ec8ebf (`runs/release-r6.rst`) |
+| Revision B on R6's final database | SIGNOFF FAIL (29 passed; failed: slack, -0.0038 ns at ss in func at one endpoint, from the input `s_chip_tvalid`) | `make signoff-b` at commit 2c0f4f5 in R6's build; cause: the timing stage read the constraints before the extraction (fixed by commit 5bebda2) |
+| Revision B on R5's final database | SIGNOFF PASS (30 passed) | `make signoff-b` in R5's checkout with the timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
+| Revision A, from a clean checkout, earlier | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, commit 43b0558 |
 
-`signoff/pending` is empty.
+`signoff/pending` is empty: no item is waived or left to the tool.
+
+Hand-off views of both revisions are built by `make views` (or `make
+views-a`, `make views-b`) into `build/views/revision_a` and
+`build/views/revision_b`, and R7 built and checked both
+(`doc/integration.rst`).
 
 ## Open items
 
-- Sign-off of revision A from a clean checkout. Run R3 (`make signoff` from
-  a clean checkout of 43b0558) left one antenna net, whose diodes the router
-  joined to other met1 pieces than its 263 um met1 run, and 4 slew and 1
-  capacitance pins on nets that its third round changed without timing
-  them again. A fourth round (R4) mended the antenna net with a buffer at
-  the pin, but its design repair, which times a changed net without wires,
-  left the two nets as they were. The electrical stage then mended them by
-  a larger driver and a buffer, and R5 signs off. R5 was made by make in a
-  copy of R3's build, not from a clean checkout. Run R6, `make signoff`
-  from a clean checkout of 8d31633, stopped in the second round, where the
-  route of the first diode round hit DRT-1231 in the diodes' own session
-  and could not be tried again. The diode rounds now route in sessions of
-  their own with the retries (commit 3ec8ebf), which routed that round on
-  R6's database, and R6 was continued in its build from there
-  (`runs/release-r6.rst`). A clean-checkout `make signoff` of the current
-  flow is the run that can close this item.
+- Revision A's repair rounds and electrical stage read the constraints
+  before the extraction, so their port budgets count from a register
+  chosen on unextracted parasitics; sign-off reads the SPEF first. The
+  ECO's timing stage had the same order, and on R6's revision B it read
+  the input path from `s_chip_tvalid` 0.12 ns better than sign-off, which
+  failed it by 0.0038 ns (commit 5bebda2 changed the stage). Revision A's
+  stages were left as they are so that R7 reproduces R6; R7's revision A
+  passes sign-off with them, with its worst input path above its worst
+  register path.
 - The incremental route after a repair (`runs/incremental-route.rst`). Every
   stop of the router (DRT-1231) was at the `RESET_B` pin of an `sdfrtp`, a
   met1 bar that only a via from met2 can reach. A retry in a new session,
   after the stuck flop's nets and the nets over their pins are cleared,
-  routed every round of R2 and R3, in up to three attempts. A round that
+  routed every round of R2, R3 and R7 (with R7's diode rounds), in up to three attempts. A round that
   needs a fourth attempt stops the run. The cause inside the router is not
   known.
-- Revision B. The ECO's sizing works on placement estimates, and on R5's
-  final database it missed setup by 0.302 ns on paths from the engine's
-  `busy` flop through the patch into frozen revision-A logic. A stage after
-  the route now repairs setup on the routed patch's own extraction, sizing
-  old cells only within their own sites, and the result signs off with 208
-  of 250 cells. Its buffering stopped with RSZ-0074 on one net in both
-  rounds, so only sizes were used (`runs/revision-b-eco.rst`). On R6's
-  final database the same ECO misses setup by 0.0014 ns from the input
-  `s_chip_tvalid` and the capacitance and slew limits on the `job_done`
-  net that the patch extends (104.6 fF against 91.56), which the stage
-  then left as they were (`runs/release-r6.rst`). The stage now also
-  mends the patch's nets over the slew or capacitance limit. With it,
-  revision B on R6 passes the electrical limits and misses setup only, by
-  0.0038 ns on the input path from `s_chip_tvalid`, which the flow's timer
-  reads about 0.13 ns better than sign-off.
-- Hand-off views: `make views` builds them for both revisions. Revision A's
-  were built and checked from R6's final database in its make signoff.
-  Revision B's were built from the ECO on R5's final database that signs
-  off, and `check_views.tcl` passed them (7 passed).
+- Revision B. The ECO's sizing works on placement estimates, and the stage
+  after its route repairs setup and the patch's electrical limits on the
+  routed patch's own extraction, in three rounds. In R7 the extraction
+  read -0.527 ns before the stage and sign-off 0.037 ns after it, with 209
+  of 250 cells. Its buffering stopped with RSZ-0074 in every round, on
+  nets whose global routes do not reach every pin, so it used sizes and
+  one electrical buffer only; the cause inside the resizer is not known.
+- Hand-off views: `make views` builds them for both revisions. R7 built and
+  checked both from its final databases (7 passed each), and the check's
+  five bad cases failed it.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
