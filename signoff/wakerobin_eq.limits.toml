@@ -133,3 +133,8 @@ max = 0
 figure = "die_area_um2"
 min = 7399000
 max = 7401000
+
+# release 1.1: power on the bench's workload at typical, macros at 4 mW each
+[[goal]]
+figure = "power_mw"
+max = 115.0
