@@ -7,11 +7,15 @@ read_timing_views
 set_dont_use $dont_use_cells
 set_wire_estimates
 set ::clock_tree_built 1
-read_constraints $func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# Read the extraction before the constraints, as sign-off does. The SDC's
+# port budgets count from the register nearest the mean clock arrival when
+# the SDC is read, and on unextracted wires that was a register 0.13 ns
+# early at the slow corner on run R6's revision B.
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
+read_constraints $func_sdc
 
 # Mend each driver whose net is over a limit on its own extraction, by a
 # larger cell of its kind or, where there is none, a buffer beside it that

@@ -6,7 +6,6 @@ read_timing_views
 set_dont_use $dont_use_cells
 set_wire_estimates
 set ::clock_tree_built 1
-read_constraints $func_sdc
 set block [ord::get_db_block]
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 set report_dir $stage_dir/reports
@@ -16,8 +15,13 @@ file mkdir $report_dir
 # Read the routed wires' parasitics, extracted at each corner with the
 # kit's rules for it. The routes' own estimate left 2,041 slew and 229
 # capacitance misses on the SRAM nets and 0.2 ns of setup unseen.
+# Read the extraction before the constraints, as sign-off does. The SDC's
+# port budgets count from the register nearest the mean clock arrival when
+# the SDC is read, and on unextracted wires that was a register 0.13 ns
+# early at the slow corner on run R6's revision B.
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
+read_constraints $func_sdc
 
 report_routed "extracted"
 report_checks -path_delay max -corner slow -group_path_count 2

@@ -5,9 +5,12 @@ open_stage
 read_timing_views
 set_wire_estimates
 set ::clock_tree_built 1
-read_constraints $func_sdc
+
+# Read the extraction before the constraints, as sign-off does, so that
+# the port budgets count from the same register.
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
+read_constraints $func_sdc
 
 # report
 report_routed "extracted"
