@@ -64,6 +64,8 @@ clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
@@ -81,46 +83,6 @@ foreach port {core_clk hclk} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
-
-# The tree builder ends each branch on a net to up to 15 leaf buffers or
-# registers, which between the macros spreads over 500 um and gave 0.4 ns
-# of slew at the typical corner. Give every such net a buffer for each pair
-# of nearby loads, halfway between the driver and the pair. Every register
-# gains one stage, so the balance holds. The builder names its branch buffers clkbuf_* and its
-# leaf buffers clkbuf_leaf_*.
-set split 0
-foreach net [$block getNets] {
-  set output [$net getFirstOutput]
-  if {$output eq "NULL"} continue
-  set driver [$output getInst]
-  if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} continue
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set branch_end 0
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    if {[string match clkbuf_leaf_* [$inst getName]] ||
-        ([[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[$inst getMaster] getName]])} {
-      set branch_end 1
-    }
-  }
-  if {!$branch_end} continue
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] core_x0 core_y0 core_x1 core_y1
-  set group 0
-  foreach part [split_loads $loads 2] {
-    set pins [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 1}]] / [llength $part]) / 2}]
-    set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 2}]] / [llength $part]) / 2}]
-    set x [expr {min(max($x, $core_x0), $core_x1)}]
-    set y [expr {min(max($y, $core_y0), $core_y1)}]
-    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name [$driver getName]_split_$group -net_name [$net getName]_split_$group
-    incr group
-  }
-  incr split
-}
-stage_message "$split branch ends split"
 
 # find the leaf nets of the registers that capture SRAM read data
 set capture_leaves [dict create]
@@ -162,6 +124,113 @@ foreach {name pin} $sram_clock_pins {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree builder ends each branch on a net to up to 15 leaf buffers or
+# registers, which between the macros spreads over 500 um and gave 0.4 ns
+# of slew at the typical corner. Give every such net a buffer for each pair
+# of nearby loads, halfway between the driver and the pair, or three
+# quarters of the way where the pair holds a register, whose clock pin
+# must see no more than 0.150 ns at the typical corner. Every register
+# and every SRAM twin gains one stage, so the balance holds. The builder
+# names its branch buffers clkbuf_* and its leaf buffers clkbuf_leaf_*.
+# A pair's buffer starts as a clkbuf_4 and is sized up below only where
+# its loads need it, because on run R7's tree the same split with
+# clkbuf_16 made up a third of the tree's buffers.
+set split 0
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
+  if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set branch_end 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]] ||
+        ([[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[$inst getMaster] getName]])} {
+      set branch_end 1
+    }
+  }
+  if {!$branch_end} continue
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] core_x0 core_y0 core_x1 core_y1
+  set group 0
+  foreach part [split_loads $loads 2] {
+    set pins [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set weight [expr {"CLK" in [lmap iterm $part {[$iterm getMTerm] getName}] ? 0.75 : 0.5}]
+    set x [expr {$driver_x + $weight * ([tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 1}]] / [llength $part] - $driver_x)}]
+    set y [expr {$driver_y + $weight * ([tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 2}]] / [llength $part] - $driver_y)}]
+    set x [expr {min(max($x, $core_x0), $core_x1)}]
+    set y [expr {min(max($y, $core_y0), $core_y1)}]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name [$driver getName]_split_$group -net_name [$net getName]_split_$group
+    incr group
+  }
+  incr split
+}
+stage_message "$split branch ends split"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Size each clock buffer up, one drive step a pass, while any of its loads
+# sees more slew at the slow corner than 0.18 ns at a register or SRAM
+# clock pin or 0.35 ns at a buffer input. The 0.18 ns keeps clock pins
+# near 0.115 ns at the typical corner, where the limit is 0.150 ns.
+set larger_clock_buffer {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+proc clock_tree_buffers {block} {
+  set buffers {}
+  set nets [lmap port {core_clk hclk} {[$block findBTerm $port] getNet}]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+      if {[$inst findITerm $output] eq "NULL"} continue
+      if {$output eq "X"} {
+        lappend buffers $inst
+      }
+      lappend nets [[$inst findITerm $output] getNet]
+    }
+  }
+  return $buffers
+}
+proc load_slew_over {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    set limit [expr {[$inst findITerm X] ne "NULL" ? 0.35 : 0.18}]
+    if {$slew > $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set resized 0
+  foreach inst [clock_tree_buffers $block] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $larger_clock_buffer $master]} continue
+    if {[load_slew_over [[$inst findITerm X] getNet]]} {
+      replace_cell [$inst getName] [dict get $larger_clock_buffer $master]
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  stage_message "clock buffer sizing pass $pass: $resized sized up"
+  if {!$resized} break
+}
+set clock_buffers [dict create]
+foreach inst [clock_tree_buffers $block] {
+  dict incr clock_buffers [[$inst getMaster] getName]
+}
+stage_message "clock buffers: $clock_buffers"
 
 # legalize the tree
 detailed_placement
