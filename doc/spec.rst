@@ -832,5 +832,5 @@ Scan
 
 Full scan has eight chains. Chains 0 to 6 hold the ``core_clk`` flops,
 balanced, and chain 7 holds the ``hclk`` flops. The clock gates of the bin
-unit, soft mapper, regenerator, tap input and butterfly datapath take
-``scan_en`` on their test enable.
+unit, soft mapper, regenerator, tap input, butterfly datapath and bank switch
+take ``scan_en`` on their test enable.

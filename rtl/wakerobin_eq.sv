@@ -658,6 +658,7 @@ module wakerobin_eq #(
 
   wr_bank_switch u_bank_switch (
     .clk                          (core_clk),
+    .scan_en                      (scan_en),
     .soft_store_owner             (store_owner),
     .bank_read_enable             (bank_read_enable),
     .bank_read_address            (bank_read_address),

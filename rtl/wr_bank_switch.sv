@@ -2,6 +2,7 @@
 
 module wr_bank_switch (
   input  logic             clk,
+  input  logic             scan_en,
 
   // soft-symbol store owner: 0 soft mapper, 1 regenerator, 2 engine
   input  logic [1:0]       soft_store_owner,
@@ -230,8 +231,25 @@ module wr_bank_switch (
   // Chip words carry 20 bits
   assign chip_bits_unused = ^{chip_buffer_port0_read_data[0][31:20], chip_buffer_port1_read_data[0][31:20], chip_buffer_port0_read_data[1][31:20], chip_buffer_port1_read_data[1][31:20]};
 
-  // Hold the first two points of a two-port source, read a cycle early
+  // Hold the first two points of a two-port source, read a cycle early.
+  // A butterfly that takes them also reads chip or soft-store points in its
+  // issue cycle, two cycles before it uses the holds, so the holds are
+  // clocked only in the cycle after such a read.
+  logic hold_read;
+  logic hold_clk;
+
   always_ff @(posedge clk) begin
+    hold_read <= (|chip_read_enable) | soft_read_enable;
+  end
+
+  wr_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_read),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     case (hold_source)
       2'd0: begin
         hold0 <= chip_point(chip_buffer_port0_read_data[0][19:0]);
@@ -300,21 +318,35 @@ module wr_bank_switch (
   assign points_out[2] = point2_out;
   assign points_out[3] = point3_out;
 
+  logic write_clk;
+
+  wr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_capture),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_write
-    always_ff @(posedge clk) begin
-      if (write_capture) begin
-        write_data[bank] <= write_from_bin ? result : points_out[2'(bank) - write_rotation];
-      end
+    always_ff @(posedge write_clk) begin
+      write_data[bank] <= write_from_bin ? result : points_out[2'(bank) - write_rotation];
     end
   end
 
   // reorder buffer data, from the last inverse stage or the copy
   assign copy_data = bank_port1_read_data[copy_bank];
 
-  always_ff @(posedge clk) begin
-    if (reorder_capture) begin
-      reorder_data <= reorder_from_copy ? copy_data : point0_out;
-    end
+  logic reorder_clk;
+
+  wr_clock_gate u_reorder_gate (
+    .clk         (clk),
+    .enable      (reorder_capture),
+    .test_enable (scan_en),
+    .gated_clk   (reorder_clk)
+  );
+
+  always_ff @(posedge reorder_clk) begin
+    reorder_data <= reorder_from_copy ? copy_data : point0_out;
   end
 
   // Flag a request from anyone but the port's owner

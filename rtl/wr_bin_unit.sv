@@ -168,16 +168,41 @@ module wr_bin_unit (
   sample_t     channel_stage [1:4][2];
   sample_t     regenerated_stage [1:9];
 
+  // Clock the G delay line and the H*G products only while a cancellation
+  // bin moves through stages 1 to 9. A first pass adds no G, so its bins
+  // leave these registers and the H*G multipliers unchanged.
+  logic       cancel_clk;
+  logic [8:1] cancel_held;
+  logic       cancel_busy;
+
+  for (genvar stage = 1; stage <= 8; stage++) begin : g_cancel_held
+    assign cancel_held[stage] = valid_stage[stage] && cancel_stage[stage];
+  end
+
+  assign cancel_busy = (valid_in && cancel) || (|cancel_held);
+
+  wr_clock_gate u_cancel_gate (
+    .clk         (clk),
+    .enable      (cancel_busy),
+    .test_enable (scan_en),
+    .gated_clk   (cancel_clk)
+  );
+
+  always_ff @(posedge cancel_clk) begin
+    regenerated_stage[1] <= sample_t'(regenerated);
+    for (int stage = 2; stage <= 9; stage++) begin
+      regenerated_stage[stage] <= regenerated_stage[stage-1];
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     cancel_stage[1] <= cancel;
     position_stage[1] <= position_in;
     noise_stage[1] <= noise;
     received_stage[1] <= '{sample_t'(received0), sample_t'(received1)};
     channel_stage[1] <= '{sample_t'(channel0), sample_t'(channel1)};
-    regenerated_stage[1] <= sample_t'(regenerated);
     for (int stage = 2; stage <= 9; stage++) begin
       cancel_stage[stage] <= cancel_stage[stage-1];
-      regenerated_stage[stage] <= regenerated_stage[stage-1];
     end
     for (int stage = 2; stage <= LATENCY; stage++) begin
       position_stage[stage] <= position_stage[stage-1];
@@ -210,7 +235,7 @@ module wr_bin_unit (
   assign component_1[2] = channel_stage[1][1].re;
   assign component_1[3] = channel_stage[1][1].im;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge cancel_clk) begin
     regenerated_diff_2 <= 17'(regenerated_stage[1].im) - 17'(regenerated_stage[1].re);
     regenerated_sum_2 <= 17'(regenerated_stage[1].re) + 17'(regenerated_stage[1].im);
     regenerated_code_2 <= booth_encode(17'(regenerated_stage[1].re));
@@ -219,6 +244,9 @@ module wr_bin_unit (
       channel_real_code_2[antenna] <= booth_encode(17'(channel_stage[1][antenna].re));
       channel_imag_code_2[antenna] <= booth_encode(17'(channel_stage[1][antenna].im));
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 4; part++) begin
       square_low_2[part] <= component_1[part][7:0] * component_1[part][7:0];
       square_high_2[part] <= 15'($signed(component_1[part][15:8]) * $signed(component_1[part][15:8]));
@@ -232,13 +260,17 @@ module wr_bin_unit (
   partial_t    hg_k3_3 [2];
   logic [31:0] energy_3 [2];
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge cancel_clk) begin
     for (int antenna = 0; antenna < 2; antenna++) begin
-      logic [31:0] energy;
-
       hg_k1_3[antenna] <= narrow(booth_product(35'(channel_sum_2[antenna]), regenerated_code_2));
       hg_k2_3[antenna] <= narrow(booth_product(35'(regenerated_diff_2), channel_real_code_2[antenna]));
       hg_k3_3[antenna] <= narrow(booth_product(35'(regenerated_sum_2), channel_imag_code_2[antenna]));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      logic [31:0] energy;
 
       // |H|^2 stays below 2^32, so 32-bit sums are exact
       energy = (32'(square_high_2[2*antenna]) << 16) + (32'(square_cross_2[2*antenna]) << 9)

@@ -162,7 +162,6 @@ module wr_fft_butterfly #(
     shift_stage[1] <= shift;
     step_stage[1] <= twiddle_step;
     tag_stage[1] <= tag_in;
-    input_points <= {point3_in, point2_in, point1_in, point0_in};
     for (int stage = 2; stage <= INVERSE_MIDDLE; stage++) begin
       shift_stage[stage] <= shift_stage[stage-1];
     end
@@ -175,6 +174,21 @@ module wr_fft_butterfly #(
   end
 
   assign tag_out = tag_stage[LATENCY];
+
+  // Take the input points only with a butterfly. A bubble then passes the
+  // last butterfly's points on, and the adders and products do not switch.
+  logic input_clk;
+
+  wr_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_points <= {point3_in, point2_in, point1_in, point0_in};
+  end
 
   // Route selects
   logic twiddle_from_input;
@@ -287,6 +301,33 @@ module wr_fft_butterfly #(
   logic [31:0] slot_point [SLOTS];
   logic [7:0]  slot_angle [SLOTS];
 
+  // Load the multipliers' operands only in a butterfly's twiddle cycles, so
+  // that the products hold still in bubbles. The first twiddle cycle is
+  // registered a cycle ahead from the stage before, to keep the gate's
+  // enable off the route selects' fanout.
+  logic twiddle_next;
+  logic twiddle_ahead;
+  logic twiddle_load;
+  logic operand_clk;
+
+  assign twiddle_next = (valid_in && inverse)
+                     || (valid_stage[FORWARD_MIDDLE-1] && !inverse_stage[FORWARD_MIDDLE-1]);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      twiddle_ahead <= 1'b0;
+    end else begin
+      twiddle_ahead <= twiddle_next;
+    end
+  end
+
+  wr_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (twiddle_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
   if (HALF_RATE) begin : g_half_rate
     // A butterfly spends two cycles in the first twiddle stage, points 1 and
     // 2 in the first and point 3 in the second.
@@ -311,11 +352,13 @@ module wr_fft_butterfly #(
       held_angle <= angle3;
     end
 
+    assign twiddle_load = twiddle_ahead || second_cycle;
     assign slot_point[0] = second_cycle ? held_point : twiddle_in[1];
     assign slot_angle[0] = second_cycle ? held_angle : angle1;
     assign slot_point[1] = twiddle_in[2];
     assign slot_angle[1] = angle2;
   end else begin : g_full_rate
+    assign twiddle_load = twiddle_ahead;
     assign slot_point[0] = twiddle_in[1];
     assign slot_angle[0] = angle1;
     assign slot_point[1] = twiddle_in[2];
@@ -370,7 +413,7 @@ module wr_fft_butterfly #(
     // Pick the sum with gates, not with a multiplexer. Synthesis merges two
     // adders behind a multiplexer into one, which puts the late quadrant
     // bit in front of the carry chain.
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge operand_clk) begin
       cosine_1 <= cosine;
       plus_1 <= cosine_plus_sine;
       minus_1 <= cosine_minus_sine;
