@@ -45,17 +45,23 @@ while {[llength [$scan_net getITerms]] > 1} {
 }
 
 # Take the SRAM clock pins off the clock net. Left on it, they would get a
-# macro tree of their own, balanced by long chains of delay buffers.
+# macro tree of their own, balanced by long chains of delay buffers. Where
+# a port's clock gate drives the pin, the gate's clock input is taken off
+# instead, and the gate stays between it and the pin.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} continue
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins [$inst getName] $pin
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    }
+    lappend sram_clock_pins [$inst getName] $pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]
     $iterm disconnect
   }
 }
-stage_message "[expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
+stage_message "[expr {[llength $sram_clock_pins] / 4}] SRAM clock pins taken off the tree"
 
 # Build the tree. Its dummy loads stop the builder (CTS-0118) while both
 # corners' libraries are loaded, so none are used.
@@ -97,11 +103,11 @@ foreach inst [$block getInsts] {
 # The pin and the registers then see the same buffers from the root. The
 # nearest leaf is taken because the placer spreads a port's capture
 # registers towards their loads.
-foreach {name pin} $sram_clock_pins {
+foreach {name pin hung_inst hung_pin} $sram_clock_pins {
   if {![dict exists $capture_leaves $name/$pin]} {
     error "no registers capture the read data of $name/$pin"
   }
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[$block findInst $hung_inst] findITerm $hung_pin]
   set pin_box [$iterm getBBox]
   set distance {}
   foreach net [lsort -unique [dict get $capture_leaves $name/$pin]] {
@@ -117,10 +123,10 @@ foreach {name pin} $sram_clock_pins {
 
   $iterm connect $branch_net
   set twin [string map {/ _} $name]_$pin
-  insert_buffer -net [$branch_net getName] -load_pins [get_pins $name/$pin] \
+  insert_buffer -net [$branch_net getName] -load_pins [get_pins $hung_inst/$hung_pin] \
     -buffer_cell [[$leaf_buffer getMaster] getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name ${twin}_buffer -net_name ${twin}_net
-  stage_message "$name/$pin on a twin of [$leaf_buffer getName]"
+  stage_message "$hung_inst/$hung_pin on a twin of [$leaf_buffer getName]"
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -279,7 +285,7 @@ foreach source [lsort [dict keys $early]] {
     [tcl::mathfunc::max {*}[dict get $slew $source]]]
 }
 puts "SRAM clock pin                      pin   capture mean  difference (slow)"
-foreach {name pin} $sram_clock_pins {
+foreach {name pin hung_inst hung_pin} $sram_clock_pins {
   set at_pin [get_property [get_pins $name/$pin] arrival_max_rise]
   set capture [mean [dict get $late $name/$pin]]
   puts [format "%-32s %6.3f %9.3f %9.3f" $name/$pin $at_pin $capture [expr {$at_pin - $capture}]]
