@@ -75,18 +75,117 @@ path starts only at the falling edge, so it has the larger margin.
 Clock gates
 -----------
 
-The five gates are ``wr_clock_gate`` wrappers around
-``sky130_fd_sc_hd__sdlclkp_1``. The builder gives each gate's output a tree
-of its own and treats the gates' clock inputs as one group of sinks on the
-``core_clk`` tree. It then balances that group's latency, gate and subtree
-included, against the register tree by inserting delay buffers above the
-faster one.
+Every gate is a ``wr_clock_gate`` wrapper around
+``sky130_fd_sc_hd__sdlclkp_1``, and every gate takes ``scan_en`` on its test
+enable, so that a shift clocks every register. The table lists the gates
+with their enables. The two gates of the register block are on ``hclk`` and
+the others are on ``core_clk``. Flop bits are those of the elaborated RTL,
+and the open share is the share of the clock's edges that pass the gate in
+the bench's workload (42,512 ``core_clk`` and 25,767 ``hclk`` edges). Both
+come from ``python3 scripts/activity.py`` on the RTL with all seventeen
+gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Flop bits
+     - Enable
+     - Open
+   * - ``u_bin_unit/u_clock_gate``
+     - 2,421
+     - ``clock_enable`` from the issue unit, while a bin is in the pipeline
+     - 10.1%
+   * - ``u_bin_unit/u_cancel_gate``
+     - 899
+     - a cancellation bin at the input or in stages 1 to 8 (``cancel_busy``)
+     - 5.0%
+   * - ``u_fft_butterfly/u_clock_gate``
+     - 1,345
+     - ``clock_enable`` from the issue unit, while a butterfly is in the
+       pipeline
+     - 40.4%
+   * - ``u_fft_butterfly/u_input_gate``
+     - 128
+     - a butterfly at the input (``valid_in``)
+     - 38.5%
+   * - ``u_fft_butterfly/u_operand_gate``
+     - 294
+     - a butterfly's twiddle cycles, the first one registered a cycle ahead
+       (``twiddle_load``)
+     - 38.5%
+   * - ``u_bank_switch/u_hold_gate``
+     - 64
+     - a chip or soft-store read in the cycle before (``hold_read``)
+     - 7.3%
+   * - ``u_bank_switch/u_write_gate``
+     - 128
+     - ``write_capture``
+     - 48.2%
+   * - ``u_bank_switch/u_reorder_gate``
+     - 32
+     - ``reorder_capture``
+     - 7.2%
+   * - ``u_regenerator/u_clock_gate``
+     - 786
+     - a window that starts or is regenerated (``running``, ``start``)
+     - 6.0%
+   * - ``u_soft_mapper/u_clock_gate``
+     - 422
+     - a window that fills, or symbols in the pipeline
+     - 4.6%
+   * - ``u_tap_in/u_clock_gate``
+     - 96
+     - a tap set that fills
+     - 1.2%
+   * - ``u_chip_in/u_live_queue_gate``
+     - 96
+     - a live beat moving from the staging register into the queue
+       (``live_pending``)
+     - 4.1%
+   * - ``u_chip_in/u_replay_staging_gate``
+     - 40
+     - ``s_replay_tready``, or the replayed window's last beat in FILL
+     - 4.9%
+   * - ``u_chip_in/u_replay_queue_gate``
+     - 96
+     - a replayed beat moving into the queue (``replay_pending``)
+     - 4.8%
+   * - ``u_eq_out/u_word_gate``
+     - 128
+     - a reorder buffer word arriving for the output queue (``read_delay2``)
+     - 7.2%
+   * - ``u_regs/u_config_gate``
+     - 27
+     - an AHB write to CONTROL, LAG or SCRAMBLING_INIT, or the ``hclk``
+       reset
+     - 0.1%
+   * - ``u_regs/u_shown_gate``
+     - 126
+     - a counter copy from the core (``counter_valid``), or the ``hclk``
+       reset
+     - 0.1%
+
+The register block's gates are held open in the ``hclk`` reset. Their
+registers have an asynchronous reset, and a simulator applies such a reset
+only at a clock edge, so a reset held from time zero would otherwise never
+reach them. The shown counters also keep ``counter_valid`` on their data
+path, which leaves the counter crossing in its qualified form. The
+crossings' data and synchronizer registers are not gated.
+
+The builder gives each gate's output a tree of its own and treats the gates'
+clock inputs as one group of sinks on the ``core_clk`` tree. It then
+balances that group's latency, gate and subtree included, against the
+register tree by inserting delay buffers above the faster one. No tree has
+been built yet with the gates of the chip input, output unit and register
+block.
 
 Note that a gate's clock input is therefore reached 1.5 to 3 ns before its
 registers at the slow corner, and the enable path into the gate must meet
 setup against that earlier edge. Before repair, the enable of the butterfly
 datapath's gate missed by 3.3 ns for this reason. The repair after the tree
-closes it by buffering.
+closes it by buffering. The latency figures below come from a layout made
+before the other gates were added, and cover the five gates that it held.
 
 .. list-table::
    :header-rows: 1

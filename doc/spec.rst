@@ -832,5 +832,7 @@ Scan
 
 Full scan has eight chains. Chains 0 to 6 hold the ``core_clk`` flops,
 balanced, and chain 7 holds the ``hclk`` flops. The clock gates of the bin
-unit, soft mapper, regenerator, tap input, butterfly datapath and bank switch
-take ``scan_en`` on their test enable.
+unit, soft mapper, regenerator, tap input, butterfly datapath, bank switch,
+chip input, output unit and register block take ``scan_en`` on their test
+enable. The register block's gates are on ``hclk``, so their flops are in
+chain 7.

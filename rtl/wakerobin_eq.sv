@@ -112,6 +112,7 @@ module wakerobin_eq #(
     .hclk              (hclk),
     .hreset_n          (hclk_reset_n),
     .hreset_async_n    (hresetn),
+    .scan_en           (scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -319,6 +320,7 @@ module wakerobin_eq #(
   wr_chip_in u_chip_in (
     .clk                   (core_clk),
     .reset_n               (core_reset_n),
+    .scan_en               (scan_en),
     .configured            (configured),
     .enable                (enable),
     .cancel_enable         (cancel_enable),
@@ -764,6 +766,7 @@ module wakerobin_eq #(
   wr_eq_out u_eq_out (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
     .output_start  (output_start),
     .output_cancel (output_cancel),
     .output_block  (output_block),

@@ -3,6 +3,7 @@
 module wr_chip_in (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   // configuration
   input  logic        configured,
   input  logic        enable,
@@ -245,11 +246,19 @@ module wr_chip_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (live_pending) begin
-      live_queue_address[live_head ^ (live_count != 2'd0)] <= live_pending_address;
-      live_queue_data[live_head ^ (live_count != 2'd0)]    <= live_staging;
-    end
+  // Clock the queue only when a pending beat goes into it
+  logic live_queue_clk;
+
+  wr_clock_gate u_live_queue_gate (
+    .clk         (clk),
+    .enable      (live_pending),
+    .test_enable (scan_en),
+    .gated_clk   (live_queue_clk)
+  );
+
+  always_ff @(posedge live_queue_clk) begin
+    live_queue_address[live_head ^ (live_count != 2'd0)] <= live_pending_address;
+    live_queue_data[live_head ^ (live_count != 2'd0)]    <= live_staging;
   end
 
   // Zero the first window's leading guard chips
@@ -440,10 +449,17 @@ module wr_chip_in (
   end
 
   // Stage the beat, then queue it with its point
-  always_ff @(posedge clk) begin
-    if (s_replay_tready || (replay_state == REPLAY_FILL && replay_last)) begin
-      replay_staging <= s_replay_tdata;
-    end
+  logic replay_staging_clk;
+
+  wr_clock_gate u_replay_staging_gate (
+    .clk         (clk),
+    .enable      (s_replay_tready || (replay_state == REPLAY_FILL && replay_last)),
+    .test_enable (scan_en),
+    .gated_clk   (replay_staging_clk)
+  );
+
+  always_ff @(posedge replay_staging_clk) begin
+    replay_staging <= s_replay_tdata;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -463,11 +479,18 @@ module wr_chip_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replay_pending) begin
-      replay_queue_point[replay_head ^ (replay_count != 2'd0)] <= replay_pending_point;
-      replay_queue_data[replay_head ^ (replay_count != 2'd0)]  <= replay_staging;
-    end
+  logic replay_queue_clk;
+
+  wr_clock_gate u_replay_queue_gate (
+    .clk         (clk),
+    .enable      (replay_pending),
+    .test_enable (scan_en),
+    .gated_clk   (replay_queue_clk)
+  );
+
+  always_ff @(posedge replay_queue_clk) begin
+    replay_queue_point[replay_head ^ (replay_count != 2'd0)] <= replay_pending_point;
+    replay_queue_data[replay_head ^ (replay_count != 2'd0)]  <= replay_staging;
   end
 
   // Port 0: live chips first, then guard zeros, then replayed chips

@@ -3,6 +3,7 @@
 module wr_eq_out (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // pass start from the sequencer
   input  logic        output_start,
@@ -107,10 +108,18 @@ module wr_eq_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_delay2) begin
-      words[write_pointer] <= read_data;
-    end
+  // Clock the words only when a read's word arrives
+  logic word_clk;
+
+  wr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_delay2),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    words[write_pointer] <= read_data;
   end
 
 endmodule

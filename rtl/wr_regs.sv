@@ -5,6 +5,7 @@ module wr_regs (
   input  logic        hclk,
   input  logic        hreset_n,
   input  logic        hreset_async_n,
+  input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -138,18 +139,33 @@ module wr_regs (
   logic        config_ready;
   logic        config_done;
   logic        needed_seen;
+  logic        config_write;
+  logic        config_clk;
 
-  always_ff @(posedge hclk or negedge hreset_n) begin
+  assign config_write = write_strobe && (data_word == ADDRESS_CONTROL || data_word == ADDRESS_LAG
+                                         || data_word == ADDRESS_SCRAMBLING_INIT);
+
+  // Clock the configuration only when it is written, or in a reset. The gate
+  // is held open in a reset because a simulator applies an asynchronous reset
+  // only at an edge, and a reset held from the start has no edge of its own.
+  wr_clock_gate u_config_gate (
+    .clk         (hclk),
+    .enable      (config_write || !hreset_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge hreset_n) begin
     if (!hreset_n) begin
       control             <= 2'd0;
       lag_register        <= 7'd40;
       scrambling_register <= 18'd1;
-    end else if (write_strobe) begin
+    end else begin
+      // Only the three configuration words open the gate, so the last one is the default
       case (data_word)
-        ADDRESS_CONTROL:         control             <= ahb_hwdata[1:0];
-        ADDRESS_LAG:             lag_register        <= ahb_hwdata[6:0];
-        ADDRESS_SCRAMBLING_INIT: scrambling_register <= ahb_hwdata[17:0];
-        default: ;
+        ADDRESS_CONTROL: control             <= ahb_hwdata[1:0];
+        ADDRESS_LAG:     lag_register        <= ahb_hwdata[6:0];
+        default:         scrambling_register <= ahb_hwdata[17:0];
       endcase
     end
   end
@@ -158,8 +174,7 @@ module wr_regs (
   always_ff @(posedge hclk or negedge hreset_n) begin
     if (!hreset_n) begin
       config_dirty <= 1'b0;
-    end else if (write_strobe && (data_word == ADDRESS_CONTROL || data_word == ADDRESS_LAG
-                                  || data_word == ADDRESS_SCRAMBLING_INIT)) begin
+    end else if (config_write) begin
       config_dirty <= 1'b1;
     end else if (config_start) begin
       config_dirty <= 1'b0;
@@ -312,8 +327,19 @@ module wr_regs (
   assign new_output_late      = counter_data[111:96];
   assign new_first_copy       = counter_data[125];
 
-  // Show the last copy received
-  always_ff @(posedge hclk or negedge hreset_n) begin
+  // Show the last copy received. The gate clocks these registers only with
+  // a copy or in a reset, and counter_valid stays on their data path as
+  // well, so that the counter crossing keeps its qualified form.
+  logic shown_clk;
+
+  wr_clock_gate u_shown_gate (
+    .clk         (hclk),
+    .enable      (counter_valid || !hreset_n),
+    .test_enable (scan_en),
+    .gated_clk   (shown_clk)
+  );
+
+  always_ff @(posedge shown_clk or negedge hreset_n) begin
     if (!hreset_n) begin
       shown_blocks_done      <= '0;
       shown_cancel_done      <= '0;

@@ -46,7 +46,7 @@ build_sequencer() {
   if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module $bench -Mdir $2 \
       $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/wr_sram_512x32.sv $1 rtl/wr_eq_out.sv \
-      tests/eco/$bench.sv > $2.log 2>&1; then
+      rtl/wr_clock_gate.sv tests/unit/streams_cells.sv tests/eco/$bench.sv > $2.log 2>&1; then
     tail -20 $2.log
     echo "revb: build failed, see $2.log"
     exit 1

@@ -128,7 +128,7 @@ module seq_abandon_tb;
   );
 
   wr_eq_out u_eq_out (
-    .clk, .reset_n,
+    .clk, .reset_n, .scan_en (1'b0),
     .output_start, .output_cancel, .output_block, .output_busy, .output_done,
     .read_enable, .read_address, .read_data,
     .m_eq_tdata, .m_eq_tuser, .m_eq_tlast, .m_eq_tvalid, .m_eq_tready

@@ -102,8 +102,9 @@ wrap() {
 }
 
 # chip input: window_open needs no reset
-prove chip_in_window_open wr_chip_in "rtl/wr_chip_in.sv $(variant chip_in_window_open)" equal
-prove chip_in_open_unframed wr_chip_in "rtl/wr_chip_in.sv $(variant chip_in_open_unframed)" differs
+chip_in=$(variant chip_in_gold)
+prove chip_in_window_open wr_chip_in "$chip_in $(variant chip_in_window_open)" equal
+prove chip_in_open_unframed wr_chip_in "$chip_in $(variant chip_in_open_unframed)" differs
 
 # soft mapper: beat may also be cleared in DISCARD
 mapper="rtl/wr_tanh_rom.sv $(variant soft_mapper_gold) $(wrap tests/formal/soft_mapper_env.sv wr_soft_mapper)

@@ -5,9 +5,10 @@ from pathlib import Path
 
 # Each variant is a copy of one module with text replaced, renamed with _variant.
 # A name ending in _gold is an unchanged copy that keeps the module's name. Every
-# copy has its clock gate modelled as a register enable.
+# copy has its clock gates modelled as register enables.
 VARIANTS = {
     "soft_mapper_gold": ("rtl/wr_soft_mapper.sv", "wr_soft_mapper", []),
+    "chip_in_gold": ("rtl/wr_chip_in.sv", "wr_chip_in", []),
     # window_open without its reset
     "chip_in_window_open": ("rtl/wr_chip_in.sv", "wr_chip_in", [
         ("      window_open     <= 1'b0;\n", ""),
@@ -59,25 +60,27 @@ def ports(source, module):
     return found
 
 
-GATE = re.compile(r"wr_clock_gate u_clock_gate \(\s*\.clk\s*\((\w+)\),\s*\.enable\s*\((.*?)\),"
+GATE = re.compile(r"wr_clock_gate (\w+) \(\s*\.clk\s*\((\w+)\),\s*\.enable\s*\((.*?)\),"
                   r"\s*\.test_enable\s*\((.*?)\),\s*\.gated_clk\s*\((\w+)\)\s*\);", re.S)
 
 
 def ungate(text):
-    """Model the clock gate as an enable of the registers that it clocks.
+    """Model each clock gate as an enable of the registers that it clocks.
 
     The cell's latch holds GATE | SCE from the low phase, so a register on the
     gated clock loads at a rising edge exactly when the enable was high in the
     cycle that the edge ends.
     """
-    match = GATE.search(text)
-    if not match:
-        return text
-    clock, enable, test_enable, gated = match.groups()
-    text = text.replace(match[0], f"logic gate_open;\n  assign gate_open = ({enable}) | ({test_enable});")
-    text = text.replace(f"always_ff @(posedge {gated}) begin", f"always_ff @(posedge {clock}) if (gate_open) begin")
-    if f"posedge {gated}" in text:
-        sys.exit(f"a register on {gated} is not in the form that the enable model expects")
+    while match := GATE.search(text):
+        instance, clock, enable, test_enable, gated = match.groups()
+        opened = f"{instance}_open"
+        indent = text[text.rfind("\n", 0, match.start()) + 1:match.start()]
+        text = text.replace(match[0], f"logic {opened};\n{indent}assign {opened} = ({enable}) | ({test_enable});")
+        text = text.replace(f"always_ff @(posedge {gated}) begin", f"always_ff @(posedge {clock}) if ({opened}) begin")
+        if f"posedge {gated}" in text:
+            sys.exit(f"a register on {gated} is not in the form that the enable model expects")
+    if "wr_clock_gate" in text:
+        sys.exit("a clock gate is not in the form that the enable model expects")
     return text
 
 

@@ -81,6 +81,7 @@ module regs_tb #(
     .hclk              (hclk),
     .hreset_n          (hreset_n),
     .hreset_async_n    (hresetn),
+    .scan_en           (1'b0),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),

@@ -15,7 +15,8 @@ build() {
   verilator --binary --timing -j ${THREADS:-4} -Wno-fatal \
     --top-module regs_tb -Mdir "$work/$name" -o regs_tb -GBAD_EXPECTATION=$bad \
     "$root/tests/unit/regs_tb.sv" "$root/rtl/wr_regs.sv" "$root/rtl/wr_cdc_handshake.sv" \
-    "$root/rtl/wr_sync.sv" "$root/rtl/wr_reset_sync.sv" > "$work/$name.build.log" 2>&1 || {
+    "$root/rtl/wr_sync.sv" "$root/rtl/wr_reset_sync.sv" "$root/rtl/wr_clock_gate.sv" \
+    "$root/tests/unit/streams_cells.sv" > "$work/$name.build.log" 2>&1 || {
       tail -30 "$work/$name.build.log"
       echo "FAIL build of $name"
       exit 1

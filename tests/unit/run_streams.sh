@@ -51,7 +51,7 @@ lint_unit() {
   record "lint $top" $((verilator_status | yosys_status))
 }
 
-lint_unit wr_chip_in rtl/wr_chip_in.sv
+lint_unit wr_chip_in rtl/wr_chip_in.sv rtl/wr_clock_gate.sv $cells
 lint_unit wr_tap_in rtl/wr_tap_in.sv rtl/wr_clock_gate.sv $cells
 lint_unit wr_soft_mapper rtl/wr_soft_mapper.sv rtl/wr_tanh_rom.sv rtl/wr_clock_gate.sv $cells
 lint_unit wr_scrambler rtl/wr_scrambler.sv
@@ -120,7 +120,7 @@ simulate regenerator wr_regenerator rtl/wr_scrambler.sv \
   rtl/wr_regenerator.sv rtl/wr_clock_gate.sv $cells
 simulate soft_mapper wr_soft_mapper "" \
   rtl/wr_soft_mapper.sv rtl/wr_tanh_rom.sv rtl/wr_clock_gate.sv $cells
-simulate chip_in wr_chip_in "" rtl/wr_chip_in.sv
+simulate chip_in wr_chip_in "" rtl/wr_chip_in.sv rtl/wr_clock_gate.sv $cells
 simulate tap_in wr_tap_in "" rtl/wr_tap_in.sv rtl/wr_clock_gate.sv $cells
 
 echo

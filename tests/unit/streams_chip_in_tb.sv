@@ -43,7 +43,7 @@ module streams_chip_in_tb;
   logic        window_discarded;
   logic        window_malformed;
 
-  wr_chip_in dut (.*);
+  wr_chip_in dut (.scan_en (1'b0), .*);
 
   always #5 clk = ~clk;
 

@@ -43,7 +43,7 @@ synthesize() {
   echo "$top: $cells cells, worst setup slack $slack ns (ss_100C_1v60, 12.121 ns)"
 }
 
-synthesize wr_chip_in rtl/wr_chip_in.sv
+synthesize wr_chip_in rtl/wr_chip_in.sv rtl/wr_clock_gate.sv
 synthesize wr_tap_in rtl/wr_tap_in.sv rtl/wr_clock_gate.sv
 synthesize wr_soft_mapper rtl/wr_soft_mapper.sv rtl/wr_tanh_rom.sv rtl/wr_clock_gate.sv
 synthesize wr_scrambler rtl/wr_scrambler.sv
