@@ -32,6 +32,7 @@ RTL.
      - Overflow
      - DRC
      - Area (um2)
+     - Power (mW)
    * - T1 (trial)
      - 149,166 cells, area script without adder map
      - global placement, stopped after 34 min in timing-driven rebuffering
@@ -41,6 +42,7 @@ RTL.
      - 0.195 when stopped
      - not routed
      - n/a
+     - not measured
    * - T2 (trial)
      - as T1
      - detailed placement and stitching
@@ -50,6 +52,7 @@ RTL.
      - 0.0995
      - not routed
      - 3,461,962 (54%)
+     - not measured
    * - 1
      - 106,213 cells, Booth multipliers
      - detailed placement and stitching
@@ -59,6 +62,7 @@ RTL.
      - 0.0996
      - not routed
      - 3,301,000 (51%)
+     - not measured
    * - 2
      - as 1, synthesis buffers removed
      - detailed placement and stitching
@@ -68,6 +72,7 @@ RTL.
      - 0.0987
      - not routed
      - 3,294,313 (51%)
+     - not measured
    * - 3
      - 106,527 cells, chip window registered before the sequencer
      - detailed placement and stitching, setup repaired
@@ -77,6 +82,7 @@ RTL.
      - 0.0994
      - not routed
      - 3,297,456 (51%)
+     - not measured
    * - 4
      - 98,342 cells, shared Booth codes in the bin unit (RTL of 90639fd)
      - detailed placement and stitching, setup repaired
@@ -86,6 +92,7 @@ RTL.
      - 0.0994
      - not routed
      - 3,277,024 (51%)
+     - not measured
    * - B1
      - run 3's placement, trunk rule at global route
      - global route; stopped by GRT-0229 after the repair on route parasitics
@@ -95,6 +102,7 @@ RTL.
      - 0
      - not routed
      - 3,338,501 (52%)
+     - not measured
    * - B2
      - run 4's placement
      - global route, failed with congestion
@@ -104,6 +112,7 @@ RTL.
      - 336 edges
      - not routed
      - not recorded
+     - not measured
    * - B3
      - as B2, met2 and met4 adjustments lowered
      - global route and repair; stopped in antenna repair on ``scan_en``
@@ -113,6 +122,7 @@ RTL.
      - 0
      - not routed
      - not recorded
+     - not measured
    * - B4
      - run 4's placement, scan enable buffered (flow of 8cfd237)
      - GDS and the whole sign-off; four detailed routes for antennas
@@ -122,6 +132,7 @@ RTL.
      - 0
      - 0 (sign-off DRC passes)
      - 3,352,461 (52.2%)
+     - 127.1 (sign-off)
    * - P2
      - RTL of 90639fd, die 4,035 by 1,834 um, density 0.55 (flow of 8682f02)
      - global route, repair and antenna repair; detailed route stopped at iteration 8 (545 violations), superseded by N1
@@ -131,6 +142,7 @@ RTL.
      - 0
      - not routed
      - 3,293,354 placed (45%)
+     - not measured
    * - N1
      - register arrays mapped per word (98,206 cells), P2's floorplan (flow of 7ccca53)
      - global route, repair and antenna repair; stopped
@@ -140,6 +152,7 @@ RTL.
      - 0
      - not routed
      - not recorded
+     - not measured
    * - N2
      - every flop kept (98,309 cells), wide gaps blocked (flow of e22d21f, repair stage of 7b7f5f8)
      - GDS and the whole sign-off, after a repair on its extracted routes and one full route (77 antenna nets)
@@ -149,6 +162,7 @@ RTL.
      - 0
      - 0 after each detailed route
      - 3,381,531 (46.49%)
+     - 128.7 (sign-off)
    * - E2
      - N2's clock tree, calibrated estimates and a 440 um wire limit (flow of 156a854)
      - global route, repair and antenna repair; not routed in detail
@@ -158,6 +172,7 @@ RTL.
      - 0
      - not routed
      - 47% placed
+     - not measured
    * - C1
      - N2's netlist, SRAM capture registers placed at their pins (flow of f774b84, tree split fixed as in 474d8f9)
      - global route, repair and antenna repair; not routed in detail
@@ -167,6 +182,7 @@ RTL.
      - 0
      - not routed
      - 3,281,918 placed
+     - not measured
    * - R1
      - butterfly restructured (commit 90bccc0, 97,588 cells), calibrated estimates, ``hresetn`` timed (commit e92fd27; repair stage of 767cbb5)
      - detailed route signed off; the repair on its extracted routes stopped (DRT-1231, then no convergence)
@@ -176,6 +192,7 @@ RTL.
      - 0
      - 0 after the detailed route
      - 3,398,773 (46.73%)
+     - 128.3 (sign-off)
 
    * - R2
      - as R1, with the SRAM capture stage and the calibrated estimates from the start (``make signoff`` of commit 7e8701d from a clean checkout)
@@ -186,6 +203,7 @@ RTL.
      - 0
      - 0 after each route; DRC 3 of 3 at sign-off
      - 3,400,372 (46.75%)
+     - 128.5 (sign-off)
 
    * - R3
      - revision-B patch without the engine's accept, twelve revision-B runs, buffers at SRAM pins over the antenna rule (``make signoff`` of commit 43b0558 from a clean checkout)
@@ -196,6 +214,7 @@ RTL.
      - 0
      - 0 after each route; DRC 3 of 3 at sign-off
      - 46.76% (layout check)
+     - 128.5 (sign-off)
 
    * - R4
      - R3's build continued by make with a fourth round and a buffer at a cell pin over the antenna rule (commit 1743d32)
@@ -206,6 +225,7 @@ RTL.
      - 0
      - DRC 3 of 3 at sign-off
      - 46.76%
+     - not measured
 
    * - R5
      - R4's build continued by make with the last electrical stage (commit b3201c6)
@@ -216,6 +236,7 @@ RTL.
      - 0
      - DRC 3 of 3 at sign-off
      - 46.76%
+     - 128.5 (sign-off)
 
    * - R6
      - ``make signoff`` from a clean checkout of 8d31633; stopped in the second round's first diode route (DRT-1231), then continued by make at commit 3ec8ebf
@@ -226,6 +247,7 @@ RTL.
      - 0
      - DRT-1231 at the route
      - n/a
+     - 128.5 (sign-off, after its continuation)
 
    * - R7
      - ``make signoff`` from a clean checkout of 255ff8b, both revisions, in one make
@@ -236,6 +258,7 @@ RTL.
      - 0
      - DRC 3 of 3 at sign-off
      - 46.76% (layout check)
+     - 128.5 (sign-off); revision B 130.5
 
 Records of the runs that decided something:
 

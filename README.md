@@ -36,7 +36,7 @@ checks the hand-off views of both (`runs/release-r7.rst`).
 | Antennas | pass | pass (0 nets) | R7 sign-off |
 | IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R7 sign-off |
 | DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R7 sign-off |
-| Power | | 128.5 mW, with the macros at 4 mW each | R7 sign-off |
+| Power on the bench's workload at typical, each SRAM taken at 4 mW | 115.0 mW (goal of release 1.1) | open: 128.5 mW (revision A), 130.5 mW (revision B); listed in `signoff/pending` | R7 sign-off |
 | Utilization | 46% | 46.76% (105,129 placed cells) | `scripts/check_layout.tcl` on R7's final database (`make check-layout` in its make signoff), 3 of 3 at each corner |
 | Core clock insertion delay, skew | | ss 3.805 to 5.020 ns (skew 1.215), tt 2.199 to 2.949 (0.750), ff 1.514 to 2.058 (0.544) | same |
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R7's final database |
@@ -72,6 +72,8 @@ also needs the `rumur` package.
 | `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, four rounds of repair on the extracted routes, each of which routes only what it changed (the later three then mend antennas, first with a buffer at each pin that diodes cannot mend), fill and GDS into `build/final.*` |
 | `make read-nets` | every SRAM read-data net against the macros' load limit, on the placed database or on the extraction that `SPEF_SLOW` names |
 | `make routed-report` | timing and electrical misses of the repaired routes on their own extraction |
+| `make power-place`, `make power-cts`, `make power-final` | power at the typical corner on the bench's workload, run on the netlist of the detailed placement, the clock tree or the final database (or of the database that `POWER_DB` names), with a breakdown, the largest units and the largest nets, into `build/power/STAGE/` (`runs/power-report.rst`) |
+| `make check-power` | the power report on its bad cases (no activity, activity without the bin unit, a failed bench run), each of which must fail |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of both revisions, or of one, from their routed databases into `build/views/` (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode), checked by `scripts/check_views.tcl`; `make check-views` also runs its bad cases |
 | `sh tests/width2/run.sh` | the width-2 runs and the check that a wrong resume latency fails |
 | `make synth-revb`, `make eco`, `make eco-equiv`, `make eco-signoff` | revision B's synthesis, the physical ECO on the routed revision A with its cell count, its equivalence check, and its sign-off (`eco/README.rst`) |
@@ -120,6 +122,13 @@ made from it. Synthesis changed after the first pass so that the netlist
 keeps the RTL's registers (`runs/rtl-check.rst`), which is why run N2
 started again from the RTL. Revision B stays a patch in `eco/`.
 
+Release 1.1 changes the RTL for power: 17 clock gates in all (the five of
+the freeze, six in the bin unit, butterfly and bank switch, and six in the
+chip input, output unit and register block), each with `scan_en` on its
+test enable. Their reason is the register activity on the bench's workload
+(`scripts/activity.py`, `runs/power-recovery.rst`). Every output is the
+same in every cycle of the twelve bench runs.
+
 ## Release
 
 Release 1.0 is commit 255ff8b. Its release run, R7, is one `make signoff
@@ -136,7 +145,13 @@ the run's record and documents. The verdicts:
 | Revision B on R5's final database | SIGNOFF PASS (30 passed) | `make signoff-b` in R5's checkout with the timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
 | Revision A, from a clean checkout, earlier | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, commit 43b0558 |
 
-`signoff/pending` is empty: no item is waived or left to the tool.
+Release 1.1, the power recovery, has no release run yet. Its goal of
+115.0 mW stands in the limits and in `signoff/pending` with R7's figures
+until a clean-checkout `make signoff` gives both revisions' power within
+it. What has landed for it so far: the power report in the flow, the
+clock tree with smaller buffers, the RTL clock gates, the timed scan
+enable in the `shift` mode and the repair stages' reading order
+(`runs/power-recovery.rst`).
 
 Hand-off views of both revisions are built by `make views` (or `make
 views-a`, `make views-b`) into `build/views/revision_a` and
@@ -145,15 +160,19 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 
 ## Open items
 
-- Revision A's repair rounds and electrical stage read the constraints
-  before the extraction, so their port budgets count from a register
-  chosen on unextracted parasitics; sign-off reads the SPEF first. The
-  ECO's timing stage had the same order, and on R6's revision B it read
-  the input path from `s_chip_tvalid` 0.12 ns better than sign-off, which
-  failed it by 0.0038 ns (commit 5bebda2 changed the stage). Revision A's
-  stages were left as they are so that R7 reproduces R6; R7's revision A
-  passes sign-off with them, with its worst input path above its worst
-  register path.
+- Power: 128.5 mW (revision A) and 130.5 mW (revision B) on R7 against
+  the goal of 115.0 mW. About 40 mW of it is the SRAMs' own clock power
+  (13.8 pJ a clock edge at each of the 18 macro clock pins, whatever the
+  port does), on top of the 4 mW a macro that the limits add. The macro
+  clocks run in every cycle; gating each port's clock while the port is
+  idle is the next step (`runs/power-recovery.rst`).
+- The repair rounds and the electrical stage now read the extraction
+  before the constraints, as sign-off and the ECO's timing stage do
+  (commit 4a93486); no clean run has used that order yet.
+- The `shift` mode times `scan_en` as an input (commit afcf3fe). On W1's
+  extracted detailed route the flow's timer gives the scan-enable paths
+  19.8 ns of setup slack at ss and 0.88 ns of hold slack at ff; sign-off
+  has not yet timed a final database with it.
 - The incremental route after a repair (`runs/incremental-route.rst`). Every
   stop of the router (DRT-1231) was at the `RESET_B` pin of an `sdfrtp`, a
   met1 bar that only a via from met2 can reach. A retry in a new session,
