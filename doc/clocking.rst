@@ -173,6 +173,15 @@ reach them. The shown counters also keep ``counter_valid`` on their data
 path, which leaves the counter crossing in its qualified form. The
 crossings' data and synchronizer registers are not gated.
 
+Each of the 18 SRAM clock pins has a gate of its own in the SRAM wrapper,
+``u_port0_gate`` before ``clk0`` and ``u_port1_gate`` before ``clk1`` (for
+example ``u_fft_bank0/u_port1_gate``). They are not in the table above. Their
+enables are listed in the specification (section Macro clocks) and their open
+shares in the verification guide (section SRAM clock gates). They clock no
+register, and the tree stage hangs each one's clock input on the twin of its
+capture registers' leaf, where the SRAM clock pin would otherwise be. No
+tree has been built yet with these gates.
+
 The builder gives each gate's output a tree of its own and treats the gates'
 clock inputs as one group of sinks on the ``core_clk`` tree. It then
 balances that group's latency, gate and subtree included, against the

@@ -553,6 +553,59 @@ because its pipeline is exactly 16 cycles and positions are swept in order.
 when one does, so with equal offsets for ``G`` and ``Y`` the read and the
 write are never in the same bank and the sweep never stalls.
 
+Macro clocks
+~~~~~~~~~~~~
+
+Each macro clock pin has its own clock gate in the SRAM wrapper, ``u_port0_gate``
+in front of ``clk0`` and ``u_port1_gate`` in front of ``clk1``. A gate's enable
+must be high in every cycle in which its port is enabled (``csb`` low), and it
+should be low in as many idle cycles as possible. The gate latches its enable
+while the clock is low, ahead of the edge at which the macro samples ``csb``,
+so an enable must settle earlier in the cycle than the port's own enable.
+Where the port enable is decided late, by the engine's issue loop, the gate
+takes a wider flag from registers outside that loop instead. Nothing is added
+to the loop's path to ``addr1`` and ``csb1`` of the FFT banks. While its clock
+is stopped a macro holds its last read data, and the read-data registers of
+the wrapper stay on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Macro
+     - Port
+     - Gate enable
+   * - ``u_chip_buffer0``, ``u_chip_buffer1``
+     - 0
+     - a chip window is being read (``live_window_read`` or ``replay_window_read``), or the chip input writes (``buffer_write``)
+   * - ``u_chip_buffer0``, ``u_chip_buffer1``
+     - 1
+     - a chip window is being read
+   * - ``u_tap_store``
+     - 0
+     - the port's own enable, the registered ``tap_write``
+   * - ``u_tap_store``
+     - 1
+     - a tap job is accepted or still reading its taps (any bit of ``tap_place_busy``)
+   * - ``u_fft_bank0`` to ``u_fft_bank3``
+     - 0
+     - the engine was busy in the cycle before (``engine_active``, ``engine_busy`` registered)
+   * - ``u_fft_bank0`` to ``u_fft_bank3``
+     - 1
+     - ``engine_active``, or the bank's copy read (``copy_read_enable``)
+   * - ``u_soft_store``
+     - 0
+     - the engine owns the store, or the soft mapper or the regenerator writes
+   * - ``u_soft_store``
+     - 1
+     - the engine owns the store, or the regenerator reads
+   * - ``u_reorder_buffer``
+     - 0
+     - the port's own enable, the registered ``reorder_write_enable``
+   * - ``u_reorder_buffer``
+     - 1
+     - the port's own enable, ``reorder_read_enable`` of the output unit
+
 Engine
 ------
 
@@ -833,6 +886,6 @@ Scan
 Full scan has eight chains. Chains 0 to 6 hold the ``core_clk`` flops,
 balanced, and chain 7 holds the ``hclk`` flops. The clock gates of the bin
 unit, soft mapper, regenerator, tap input, butterfly datapath, bank switch,
-chip input, output unit and register block take ``scan_en`` on their test
-enable. The register block's gates are on ``hclk``, so their flops are in
-chain 7.
+chip input, output unit, register block and SRAM wrappers take ``scan_en``
+on their test enable. The register block's gates are on ``hclk``, so their
+flops are in chain 7.

@@ -249,6 +249,77 @@ The ``workload`` run prints these figures for sign-off:
    * - ``first_pass_latency_spread``, ``cancel_latency_spread``
      - largest minus smallest latency over the run
 
+SRAM clock gates
+----------------
+
+Every macro clock pin is gated while its port is idle (specification,
+section Macro clocks). ``scripts/sram_gates.py`` builds the bench with
+``scripts/sram_gates_top.sv`` around it, which puts a probe on each of the 18
+pins. The probe takes the port enable as the macro sees it at each rising
+edge of ``core_clk`` and fails the run if the pin did not rise in that cycle.
+It also counts the pin's rising edges, and the script reports the share of
+cycles in which each gate is open on the ``workload`` run, with the saving
+at 2.28 mW per pin clocked in every cycle (13.8 pJ per transition in the
+kit's typical view, at 82.5 MHz). With ``--all`` every run of the bench is
+made, and each must end with ``BENCH PASS`` and no miss. With ``--outputs``
+it writes every output of the core at each edge of both clocks, for a
+comparison of two builds (``--replace`` takes an RTL file in place of the
+one of the same name).
+
+``tests/unit/run_gates.sh`` runs all twelve runs and then a bad case, a copy
+of the top in which the soft-symbol store's port-1 gate follows only the
+regenerator's reads. The bad case must fail with misses on that port and no
+other. ``make test`` runs it. The three width-2 runs (``--width2``) and the
+twelve revision-B runs of ``eco/design_revb.json`` (``--replace`` with the
+patched sequencer from ``make revb-rtl``, and ``--run`` for each run) also
+pass with no miss. Both were run by hand and are not part of ``make test``.
+
+On the ``workload`` run (42,512 cycles, ``python3 scripts/sram_gates.py``)
+the gates are open as below. All 18 pins together save about 29.8 mW of the
+41.0 mW they take when clocked in every cycle. A gate that followed its port
+enable exactly would save 31.8 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Macro
+     - Port
+     - Port enabled
+     - Gate open
+   * - ``u_chip_buffer0``, ``u_chip_buffer1``
+     - 0
+     - 13.8%
+     - 13.8%
+   * - ``u_chip_buffer0``, ``u_chip_buffer1``
+     - 1
+     - 4.8%
+     - 4.9%
+   * - ``u_tap_store``
+     - 0, 1
+     - 1.2%
+     - 1.2%
+   * - ``u_fft_bank0`` to ``u_fft_bank3``
+     - 0
+     - 40.9%
+     - 51.1%
+   * - ``u_fft_bank0`` to ``u_fft_bank3``
+     - 1
+     - 42.2%
+     - 51.5%
+   * - ``u_soft_store``
+     - 0
+     - 11.7%
+     - 15.5%
+   * - ``u_soft_store``
+     - 1
+     - 6.9%
+     - 10.7%
+   * - ``u_reorder_buffer``
+     - 0, 1
+     - 7.2%
+     - 7.2%
+
 Width-2 runs
 ------------
 
@@ -735,12 +806,12 @@ Mutant 17
 With ``read1_pending`` stuck at 1, the wrapper of FFT bank 1
 (``wr_sram_512x32``) loads its port-1 data in every cycle. The kit's model
 drives unknown data on ``dout1`` from every rising edge until a read's data
-arrives after the falling edge, so the wrapper holds a read's word for one
-cycle instead of until the next read. The top-level runs still cannot reach
-it: every reader uses the data only in that cycle, two cycles after its read
-was issued (the butterfly, the bin unit and the bank copy), and the butterfly
-and the bin unit take other data in other cycles only as invalid entries of
-their pipelines. No output changes, so the mutant still survives the
+arrives after the falling edge, so the wrapper holds a read's word only
+until the next edge of the port's clock pin instead of until the next read.
+The top-level runs still cannot reach it: every reader uses the data only in
+that cycle, two cycles after its read was issued (the butterfly, the bin unit
+and the bank copy), and the butterfly and the bin unit take other data in
+other cycles only as invalid entries of their pipelines. No output changes, so the mutant still survives the
 top-level runs, and the figures above, which count only those runs, stay as
 they are.
 
@@ -751,24 +822,32 @@ every word is written through port 0 while port 1 reads words already
 written, then each port on its own runs segments of back-to-back reads,
 reads with random gaps, idle gaps of 50 to 400 cycles and, on port 0,
 writes, at random addresses, with random address and data on a port that is not
-enabled, and 600 idle cycles end the run. At every falling edge it checks
-both ports. A read driven in cycle ``k``, which the macro samples at the edge
-that ends it, must show the written word in cycle ``k + 2``, and in every
+enabled, and 600 idle cycles end the run. Each port's clock enable is high
+whenever the port is enabled, and in idle cycles it is high always, never or
+at random (30%) in each segment. ``scan_en`` is high in 2% of the cycles. At
+every falling edge it checks both ports. A read driven in cycle ``k``, which
+the macro samples at the edge that ends it, must show the written word in
+cycle ``k + 2``, and in every
 other cycle the port must hold the last read's word bit for bit, with no X
-or Z bit. The run fails if the traffic falls short of the checks: on each
+or Z bit. Each macro clock pin must rise in every cycle in which its port is
+enabled, and exactly in the cycles in which its gate is open (clock enable or
+``scan_en``). The run fails if the traffic falls short of the checks: on each
 port at least 200 reads, 50 of them back to back, 200 held cycles with the
-other port busy and a word held for 200 cycles, and 100 held cycles of
-port 0 beside its own writes.
+other port busy and a word held for 200 cycles, 1,000 cycles with the clock
+stopped, 200 of them holding a word, and 100 held cycles of port 0 beside its
+own writes, with ``scan_en`` high in 50 cycles.
 
 ``tests/unit/run_sram.sh`` builds the bench with Icarus, because the check
 for unknown bits needs four states, on quiet copies of the kit's models made
 as in ``tests/xprop/run.sh``, and runs it on the RTL (``SEED``, default 1).
-It then writes four changed copies into ``build/sram_unit/``, each wrapper
-with ``read0_pending`` and with ``read1_pending`` assigned ``1'b1``, and runs
-the bench with each copy in place of its wrapper. Each copy must fail on its
-own wrapper and port only, and a copy that passes fails the script.
-``make test`` runs it, and it takes about 4 seconds. With seed 1 every
-changed copy reads the held word as X:
+It then writes six changed copies into ``build/sram_unit/``, each wrapper
+with ``read0_pending`` and with ``read1_pending`` assigned ``1'b1``, and each
+wrapper with ``u_port1_gate`` on port 0's clock enable, and runs the bench
+with each copy in place of its wrapper. Each copy must fail on its own
+wrapper and port only, a gate copy must fail the clock check, and a copy that
+passes fails the script. ``make test`` runs it, and it takes about 9 seconds.
+With seed 1 every ``read_pending`` copy reads the held word as X in a cycle
+in which the clock runs:
 
 .. list-table::
    :header-rows: 1
@@ -777,15 +856,19 @@ changed copy reads the held word as X:
    * - Wrappers
      - Result
    * - RTL
-     - pass; per port 738 to 1,678 reads, 6,251 to 6,834 held cycles, longest hold 686 to 864 cycles
+     - pass; per port 851 to 1,356 reads, 6,929 to 7,370 held cycles, longest hold 599 to 1,214 cycles, 2,916 to 3,329 cycles with the clock stopped
    * - ``wr_sram_256x32``, ``read0_pending`` stuck at 1
-     - fails, 6,251 errors, the first in cycle 947
+     - fails, 6,691 errors, the first in cycle 628
    * - ``wr_sram_256x32``, ``read1_pending`` stuck at 1
-     - fails, 6,834 errors, the first in cycle 8
+     - fails, 6,432 errors, the first in cycle 9
    * - ``wr_sram_512x32``, ``read0_pending`` stuck at 1
-     - fails, 6,745 errors, the first in cycle 518
+     - fails, 6,703 errors, the first in cycle 521
    * - ``wr_sram_512x32``, ``read1_pending`` stuck at 1 (mutant 17)
-     - fails, 6,313 errors, the first in cycle 10, the cycle after the first read's word arrived
+     - fails, 6,386 errors, the first in cycle 6, the cycle after the first read's word arrived
+   * - ``wr_sram_256x32``, ``u_port1_gate`` on port 0's clock enable
+     - fails, 5,117 errors, port 1 enabled with its clock stopped in 418 cycles
+   * - ``wr_sram_512x32``, ``u_port1_gate`` on port 0's clock enable
+     - fails, 6,137 errors, port 1 enabled with its clock stopped in 251 cycles
 
 The bench also failed, as it should, on scratch copies that loaded port 1
 with port 0's data, took port-1 data one cycle late, or loaded port 0 on its

@@ -782,114 +782,172 @@ module wakerobin_eq #(
     .m_eq_tready   (m_eq_tready)
   );
 
+  // Macro clock enables. Each is high in every cycle in which its port may be
+  // enabled. The engine's bank and source reads are decided by the issue loop
+  // late in the cycle, so their gates take a wider flag from registers outside
+  // the loop: the engine was busy in the cycle before, a copy read is due, a
+  // tap job is accepted or reading its taps, a chip window is being read, or
+  // the engine owns the soft-symbol store.
+  localparam logic [1:0] OWNER_ENGINE = 2'd2;
+
+  logic       engine_active;
+  logic [1:0] chip_buffer_port0_clock_enable;
+  logic [1:0] chip_buffer_port1_clock_enable;
+  logic       tap_store_port1_clock_enable;
+  logic       soft_store_port0_clock_enable;
+  logic       soft_store_port1_clock_enable;
+  logic [3:0] bank_port1_clock_enable;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      engine_active <= 1'b0;
+    end else begin
+      engine_active <= engine_busy;
+    end
+  end
+
+  assign chip_buffer_port1_clock_enable = {2{live_window_read | replay_window_read}};
+  assign chip_buffer_port0_clock_enable = chip_buffer_port1_clock_enable | {2{buffer_write}};
+  assign tap_store_port1_clock_enable = |tap_place_busy;
+  assign soft_store_port1_clock_enable = (store_owner == OWNER_ENGINE) | regenerator_read_enable;
+  assign soft_store_port0_clock_enable = (store_owner == OWNER_ENGINE) | regenerator_write_enable | symbol_write;
+  assign bank_port1_clock_enable = {4{engine_active}} | copy_read_enable;
+
   // memories
 
   wr_sram_512x32 u_chip_buffer0 (
-    .clk              (core_clk),
-    .port0_enable     (chip_buffer_port0_enable[0]),
-    .port0_write      (chip_buffer_port0_write[0]),
-    .port0_address    (chip_buffer_port0_address[0]),
-    .port0_write_data (chip_buffer_port0_write_data[0]),
-    .port0_read_data  (chip_buffer_port0_read_data[0]),
-    .port1_enable     (chip_buffer_port1_enable[0]),
-    .port1_address    (chip_buffer_port1_address[0]),
-    .port1_read_data  (chip_buffer_port1_read_data[0])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (chip_buffer_port0_enable[0]),
+    .port0_clock_enable (chip_buffer_port0_clock_enable[0]),
+    .port0_write        (chip_buffer_port0_write[0]),
+    .port0_address      (chip_buffer_port0_address[0]),
+    .port0_write_data   (chip_buffer_port0_write_data[0]),
+    .port0_read_data    (chip_buffer_port0_read_data[0]),
+    .port1_enable       (chip_buffer_port1_enable[0]),
+    .port1_clock_enable (chip_buffer_port1_clock_enable[0]),
+    .port1_address      (chip_buffer_port1_address[0]),
+    .port1_read_data    (chip_buffer_port1_read_data[0])
   );
 
   wr_sram_512x32 u_chip_buffer1 (
-    .clk              (core_clk),
-    .port0_enable     (chip_buffer_port0_enable[1]),
-    .port0_write      (chip_buffer_port0_write[1]),
-    .port0_address    (chip_buffer_port0_address[1]),
-    .port0_write_data (chip_buffer_port0_write_data[1]),
-    .port0_read_data  (chip_buffer_port0_read_data[1]),
-    .port1_enable     (chip_buffer_port1_enable[1]),
-    .port1_address    (chip_buffer_port1_address[1]),
-    .port1_read_data  (chip_buffer_port1_read_data[1])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (chip_buffer_port0_enable[1]),
+    .port0_clock_enable (chip_buffer_port0_clock_enable[1]),
+    .port0_write        (chip_buffer_port0_write[1]),
+    .port0_address      (chip_buffer_port0_address[1]),
+    .port0_write_data   (chip_buffer_port0_write_data[1]),
+    .port0_read_data    (chip_buffer_port0_read_data[1]),
+    .port1_enable       (chip_buffer_port1_enable[1]),
+    .port1_clock_enable (chip_buffer_port1_clock_enable[1]),
+    .port1_address      (chip_buffer_port1_address[1]),
+    .port1_read_data    (chip_buffer_port1_read_data[1])
   );
 
   wr_sram_512x32 u_tap_store (
-    .clk              (core_clk),
-    .port0_enable     (tap_store_port0_enable),
-    .port0_write      (tap_store_port0_write),
-    .port0_address    (tap_store_port0_address),
-    .port0_write_data (tap_store_port0_write_data),
-    .port0_read_data  (tap_store_port0_read_data),
-    .port1_enable     (tap_store_port1_enable),
-    .port1_address    (tap_store_port1_address),
-    .port1_read_data  (tap_store_port1_read_data)
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (tap_store_port0_enable),
+    .port0_clock_enable (tap_store_port0_enable),
+    .port0_write        (tap_store_port0_write),
+    .port0_address      (tap_store_port0_address),
+    .port0_write_data   (tap_store_port0_write_data),
+    .port0_read_data    (tap_store_port0_read_data),
+    .port1_enable       (tap_store_port1_enable),
+    .port1_clock_enable (tap_store_port1_clock_enable),
+    .port1_address      (tap_store_port1_address),
+    .port1_read_data    (tap_store_port1_read_data)
   );
 
   wr_sram_512x32 u_fft_bank0 (
-    .clk              (core_clk),
-    .port0_enable     (bank_port0_enable[0]),
-    .port0_write      (bank_port0_write[0]),
-    .port0_address    (bank_port0_address[0]),
-    .port0_write_data (bank_port0_write_data[0]),
-    .port0_read_data  (bank_port0_read_data[0]),
-    .port1_enable     (bank_port1_enable[0]),
-    .port1_address    (bank_port1_address[0]),
-    .port1_read_data  (bank_port1_read_data[0])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (bank_port0_enable[0]),
+    .port0_clock_enable (engine_active),
+    .port0_write        (bank_port0_write[0]),
+    .port0_address      (bank_port0_address[0]),
+    .port0_write_data   (bank_port0_write_data[0]),
+    .port0_read_data    (bank_port0_read_data[0]),
+    .port1_enable       (bank_port1_enable[0]),
+    .port1_clock_enable (bank_port1_clock_enable[0]),
+    .port1_address      (bank_port1_address[0]),
+    .port1_read_data    (bank_port1_read_data[0])
   );
 
   wr_sram_512x32 u_fft_bank1 (
-    .clk              (core_clk),
-    .port0_enable     (bank_port0_enable[1]),
-    .port0_write      (bank_port0_write[1]),
-    .port0_address    (bank_port0_address[1]),
-    .port0_write_data (bank_port0_write_data[1]),
-    .port0_read_data  (bank_port0_read_data[1]),
-    .port1_enable     (bank_port1_enable[1]),
-    .port1_address    (bank_port1_address[1]),
-    .port1_read_data  (bank_port1_read_data[1])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (bank_port0_enable[1]),
+    .port0_clock_enable (engine_active),
+    .port0_write        (bank_port0_write[1]),
+    .port0_address      (bank_port0_address[1]),
+    .port0_write_data   (bank_port0_write_data[1]),
+    .port0_read_data    (bank_port0_read_data[1]),
+    .port1_enable       (bank_port1_enable[1]),
+    .port1_clock_enable (bank_port1_clock_enable[1]),
+    .port1_address      (bank_port1_address[1]),
+    .port1_read_data    (bank_port1_read_data[1])
   );
 
   wr_sram_512x32 u_fft_bank2 (
-    .clk              (core_clk),
-    .port0_enable     (bank_port0_enable[2]),
-    .port0_write      (bank_port0_write[2]),
-    .port0_address    (bank_port0_address[2]),
-    .port0_write_data (bank_port0_write_data[2]),
-    .port0_read_data  (bank_port0_read_data[2]),
-    .port1_enable     (bank_port1_enable[2]),
-    .port1_address    (bank_port1_address[2]),
-    .port1_read_data  (bank_port1_read_data[2])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (bank_port0_enable[2]),
+    .port0_clock_enable (engine_active),
+    .port0_write        (bank_port0_write[2]),
+    .port0_address      (bank_port0_address[2]),
+    .port0_write_data   (bank_port0_write_data[2]),
+    .port0_read_data    (bank_port0_read_data[2]),
+    .port1_enable       (bank_port1_enable[2]),
+    .port1_clock_enable (bank_port1_clock_enable[2]),
+    .port1_address      (bank_port1_address[2]),
+    .port1_read_data    (bank_port1_read_data[2])
   );
 
   wr_sram_512x32 u_fft_bank3 (
-    .clk              (core_clk),
-    .port0_enable     (bank_port0_enable[3]),
-    .port0_write      (bank_port0_write[3]),
-    .port0_address    (bank_port0_address[3]),
-    .port0_write_data (bank_port0_write_data[3]),
-    .port0_read_data  (bank_port0_read_data[3]),
-    .port1_enable     (bank_port1_enable[3]),
-    .port1_address    (bank_port1_address[3]),
-    .port1_read_data  (bank_port1_read_data[3])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (bank_port0_enable[3]),
+    .port0_clock_enable (engine_active),
+    .port0_write        (bank_port0_write[3]),
+    .port0_address      (bank_port0_address[3]),
+    .port0_write_data   (bank_port0_write_data[3]),
+    .port0_read_data    (bank_port0_read_data[3]),
+    .port1_enable       (bank_port1_enable[3]),
+    .port1_clock_enable (bank_port1_clock_enable[3]),
+    .port1_address      (bank_port1_address[3]),
+    .port1_read_data    (bank_port1_read_data[3])
   );
 
   wr_sram_256x32 u_soft_store (
-    .clk              (core_clk),
-    .port0_enable     (soft_store_port0_enable),
-    .port0_write      (soft_store_port0_write),
-    .port0_address    (soft_store_port0_address),
-    .port0_write_data (soft_store_port0_write_data),
-    .port0_read_data  (soft_store_port0_read_data),
-    .port1_enable     (soft_store_port1_enable),
-    .port1_address    (soft_store_port1_address),
-    .port1_read_data  (soft_store_port1_read_data)
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (soft_store_port0_enable),
+    .port0_clock_enable (soft_store_port0_clock_enable),
+    .port0_write        (soft_store_port0_write),
+    .port0_address      (soft_store_port0_address),
+    .port0_write_data   (soft_store_port0_write_data),
+    .port0_read_data    (soft_store_port0_read_data),
+    .port1_enable       (soft_store_port1_enable),
+    .port1_clock_enable (soft_store_port1_clock_enable),
+    .port1_address      (soft_store_port1_address),
+    .port1_read_data    (soft_store_port1_read_data)
   );
 
   wr_sram_512x32 u_reorder_buffer (
-    .clk              (core_clk),
-    .port0_enable     (reorder_port0_enable),
-    .port0_write      (reorder_port0_write),
-    .port0_address    (reorder_port0_address),
-    .port0_write_data (reorder_port0_write_data),
-    .port0_read_data  (reorder_port0_read_data),
-    .port1_enable     (reorder_port1_enable),
-    .port1_address    (reorder_port1_address),
-    .port1_read_data  (reorder_port1_read_data)
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .port0_enable       (reorder_port0_enable),
+    .port0_clock_enable (reorder_port0_enable),
+    .port0_write        (reorder_port0_write),
+    .port0_address      (reorder_port0_address),
+    .port0_write_data   (reorder_port0_write_data),
+    .port0_read_data    (reorder_port0_read_data),
+    .port1_enable       (reorder_port1_enable),
+    .port1_clock_enable (reorder_port1_enable),
+    .port1_address      (reorder_port1_address),
+    .port1_read_data    (reorder_port1_read_data)
   );
 
   // Status left for debug and the AHB fields the register block ignores

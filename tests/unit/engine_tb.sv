@@ -384,66 +384,81 @@ module engine_tb;
   // macros
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_chip_buffer
     wr_sram_512x32 u_chip_buffer (
-      .clk              (clk),
-      .port0_enable     (chip_buffer_port0_enable[buffer]),
-      .port0_write      (chip_buffer_port0_write[buffer]),
-      .port0_address    (chip_buffer_port0_address[buffer]),
-      .port0_write_data (chip_buffer_port0_write_data[buffer]),
-      .port0_read_data  (chip_buffer_port0_read_data[buffer]),
-      .port1_enable     (chip_buffer_port1_enable[buffer]),
-      .port1_address    (chip_buffer_port1_address[buffer]),
-      .port1_read_data  (chip_buffer_port1_read_data[buffer])
+      .clk                (clk),
+      .scan_en            (1'b0),
+      .port0_enable       (chip_buffer_port0_enable[buffer]),
+      .port0_clock_enable (chip_buffer_port0_enable[buffer]),
+      .port0_write        (chip_buffer_port0_write[buffer]),
+      .port0_address      (chip_buffer_port0_address[buffer]),
+      .port0_write_data   (chip_buffer_port0_write_data[buffer]),
+      .port0_read_data    (chip_buffer_port0_read_data[buffer]),
+      .port1_enable       (chip_buffer_port1_enable[buffer]),
+      .port1_clock_enable (chip_buffer_port1_enable[buffer]),
+      .port1_address      (chip_buffer_port1_address[buffer]),
+      .port1_read_data    (chip_buffer_port1_read_data[buffer])
     );
   end
 
   wr_sram_512x32 u_tap_store (
-    .clk              (clk),
-    .port0_enable     (tap_store_port0_enable),
-    .port0_write      (tap_store_port0_write),
-    .port0_address    (tap_store_port0_address),
-    .port0_write_data (tap_store_port0_write_data),
-    .port0_read_data  (tap_store_port0_read_data),
-    .port1_enable     (tap_store_port1_enable),
-    .port1_address    (tap_store_port1_address),
-    .port1_read_data  (tap_store_port1_read_data)
+    .clk                (clk),
+    .scan_en            (1'b0),
+    .port0_enable       (tap_store_port0_enable),
+    .port0_clock_enable (tap_store_port0_enable),
+    .port0_write        (tap_store_port0_write),
+    .port0_address      (tap_store_port0_address),
+    .port0_write_data   (tap_store_port0_write_data),
+    .port0_read_data    (tap_store_port0_read_data),
+    .port1_enable       (tap_store_port1_enable),
+    .port1_clock_enable (tap_store_port1_enable),
+    .port1_address      (tap_store_port1_address),
+    .port1_read_data    (tap_store_port1_read_data)
   );
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     wr_sram_512x32 u_fft_bank (
-      .clk              (clk),
-      .port0_enable     (bank_port0_enable[bank]),
-      .port0_write      (bank_port0_write[bank]),
-      .port0_address    (bank_port0_address[bank]),
-      .port0_write_data (bank_port0_write_data[bank]),
-      .port0_read_data  (bank_port0_read_data[bank]),
-      .port1_enable     (bank_port1_enable[bank]),
-      .port1_address    (bank_port1_address[bank]),
-      .port1_read_data  (bank_port1_read_data[bank])
+      .clk                (clk),
+      .scan_en            (1'b0),
+      .port0_enable       (bank_port0_enable[bank]),
+      .port0_clock_enable (bank_port0_enable[bank]),
+      .port0_write        (bank_port0_write[bank]),
+      .port0_address      (bank_port0_address[bank]),
+      .port0_write_data   (bank_port0_write_data[bank]),
+      .port0_read_data    (bank_port0_read_data[bank]),
+      .port1_enable       (bank_port1_enable[bank]),
+      .port1_clock_enable (bank_port1_enable[bank]),
+      .port1_address      (bank_port1_address[bank]),
+      .port1_read_data    (bank_port1_read_data[bank])
     );
   end
 
   wr_sram_256x32 u_soft_store (
-    .clk              (clk),
-    .port0_enable     (soft_store_port0_enable),
-    .port0_write      (soft_store_port0_write),
-    .port0_address    (soft_store_port0_address),
-    .port0_write_data (soft_store_port0_write_data),
-    .port0_read_data  (soft_store_port0_read_data),
-    .port1_enable     (soft_store_port1_enable),
-    .port1_address    (soft_store_port1_address),
-    .port1_read_data  (soft_store_port1_read_data)
+    .clk                (clk),
+    .scan_en            (1'b0),
+    .port0_enable       (soft_store_port0_enable),
+    .port0_clock_enable (soft_store_port0_enable),
+    .port0_write        (soft_store_port0_write),
+    .port0_address      (soft_store_port0_address),
+    .port0_write_data   (soft_store_port0_write_data),
+    .port0_read_data    (soft_store_port0_read_data),
+    .port1_enable       (soft_store_port1_enable),
+    .port1_clock_enable (soft_store_port1_enable),
+    .port1_address      (soft_store_port1_address),
+    .port1_read_data    (soft_store_port1_read_data)
   );
 
   wr_sram_512x32 u_reorder_buffer (
-    .clk              (clk),
-    .port0_enable     (reorder_port0_enable),
-    .port0_write      (reorder_port0_write),
-    .port0_address    (reorder_port0_address),
-    .port0_write_data (reorder_port0_write_data),
-    .port0_read_data  (reorder_port0_read_data),
-    .port1_enable     (reorder_port1_enable),
-    .port1_address    (reorder_port1_address),
-    .port1_read_data  (reorder_port1_read_data)
+    .clk                (clk),
+    .scan_en            (1'b0),
+    .port0_enable       (reorder_port0_enable),
+    .port0_clock_enable (reorder_port0_enable),
+    .port0_write        (reorder_port0_write),
+    .port0_address      (reorder_port0_address),
+    .port0_write_data   (reorder_port0_write_data),
+    .port0_read_data    (reorder_port0_read_data),
+    .port1_enable       (reorder_port1_enable),
+    .port1_clock_enable (reorder_port1_enable),
+    .port1_address      (reorder_port1_address),
+    .port1_read_data    (reorder_port1_read_data)
   );
 
   // job list

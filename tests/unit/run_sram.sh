@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${BUILD_DIR:-$root/build}/sram_unit
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seed=${SEED:-1}
 tb=$root/tests/unit/sram_wrapper_tb.sv
 rm -rf "$work"
@@ -55,8 +56,9 @@ done
 run_bench() {
   name=$1
   mkdir -p "$work/$name"
-  if ! iverilog -g2012 -s sram_wrapper_tb -o "$work/$name/sram_wrapper_tb.vvp" \
-      "$tb" "$2" "$3" "$work"/models/*.v > "$work/$name/build.log" 2>&1; then
+  if ! iverilog -g2012 -s sram_wrapper_tb -o "$work/$name/sram_wrapper_tb.vvp" -DFUNCTIONAL -DUNIT_DELAY= \
+      "$tb" "$2" "$3" "$root/rtl/wr_clock_gate.sv" "$work"/models/*.v \
+      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$work/$name/build.log" 2>&1; then
     head -20 "$work/$name/build.log"
     result=crash
     return
@@ -99,12 +101,43 @@ for wrapper in 256x32 512x32; do
     grep "^sram_wrapper_tb: " "$work/$name/run.log" | sed 's/^/  /'
     if [ "$result" != fail ]; then
       record 1 "$name must fail (bench result $result)"
-    elif grep "^FAIL" "$work/$name/run.log" | grep -qv "^FAIL wr_sram_$wrapper port $port "; then
+    elif grep "^FAIL" "$work/$name/run.log" | grep -qv "^FAIL wr_sram_$wrapper port $port[ :]"; then
       record 1 "$name failed, but also on a wrapper or port that it does not change"
     else
       record 0 "$name fails as it must"
     fi
   done
+done
+
+# A port-1 gate that follows port 0's clock enable must fail, and only on that port
+for wrapper in 256x32 512x32; do
+  name=mutant_${wrapper}_gate1
+  copy=$work/$name/wr_sram_$wrapper.sv
+  mkdir -p "$work/$name"
+  sed 's/^\( *\.enable *(\)port1_clock_enable)/\1port0_clock_enable)/' "$root/rtl/wr_sram_$wrapper.sv" > "$copy"
+  changed=$(diff "$root/rtl/wr_sram_$wrapper.sv" "$copy" | grep -c '^>')
+  if [ "$changed" -ne 1 ]; then
+    record 1 "$name: the change does not apply ($changed lines changed)"
+    continue
+  fi
+  echo "running sram_wrapper_tb with u_port1_gate of wr_sram_$wrapper on port 0's clock enable ($copy)"
+  if [ "$wrapper" = 256x32 ]; then
+    run_bench "$name" "$copy" "$root/rtl/wr_sram_512x32.sv"
+  else
+    run_bench "$name" "$root/rtl/wr_sram_256x32.sv" "$copy"
+  fi
+  grep -m2 "^FAIL" "$work/$name/run.log" | sed 's/^/  /'
+  grep "^FAIL .*enabled with the clock stopped" "$work/$name/run.log" | sed 's/^/  /'
+  grep "^sram_wrapper_tb: " "$work/$name/run.log" | sed 's/^/  /'
+  if [ "$result" != fail ]; then
+    record 1 "$name must fail (bench result $result)"
+  elif grep "^FAIL" "$work/$name/run.log" | grep -qv "^FAIL wr_sram_$wrapper port 1[ :]"; then
+    record 1 "$name failed, but also on a wrapper or port that it does not change"
+  elif ! grep -q "^FAIL wr_sram_$wrapper port 1: [0-9]* cycles enabled with the clock stopped" "$work/$name/run.log"; then
+    record 1 "$name failed, but not on the clock check"
+  else
+    record 0 "$name fails as it must"
+  fi
 done
 
 finish

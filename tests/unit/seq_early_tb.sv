@@ -114,10 +114,10 @@ module seq_early_tb;
   );
 
   wr_sram_512x32 u_reorder_buffer (
-    .clk,
-    .port0_enable (1'b0), .port0_write (1'b0), .port0_address (9'd0), .port0_write_data (32'd0),
+    .clk, .scan_en (1'b0),
+    .port0_enable (1'b0), .port0_clock_enable (1'b0), .port0_write (1'b0), .port0_address (9'd0), .port0_write_data (32'd0),
     .port0_read_data (),
-    .port1_enable (read_enable), .port1_address (read_address), .port1_read_data (read_data)
+    .port1_enable (read_enable), .port1_clock_enable (read_enable), .port1_address (read_address), .port1_read_data (read_data)
   );
 
   int errors = 0;

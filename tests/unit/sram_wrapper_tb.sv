@@ -17,39 +17,53 @@ module sram_wrapper_check #(
   localparam int SEGMENTS = 160;
   localparam int REPORT_LIMIT = 6;
 
+  logic                 scan_en = 1'b0;
   logic                 port0_enable = 1'b0;
+  logic                 port0_clock_enable = 1'b0;
   logic                 port0_write = 1'b0;
   logic [ADDR_BITS-1:0] port0_address = '0;
   logic [31:0]          port0_write_data = '0;
   logic [31:0]          port0_read_data;
   logic                 port1_enable = 1'b0;
+  logic                 port1_clock_enable = 1'b0;
   logic [ADDR_BITS-1:0] port1_address = '0;
   logic [31:0]          port1_read_data;
+  logic [1:0]           macro_clk;
 
   if (ADDR_BITS == 8) begin : g_256
     wr_sram_256x32 u_dut (
-      .clk              (clk),
-      .port0_enable     (port0_enable),
-      .port0_write      (port0_write),
-      .port0_address    (port0_address),
-      .port0_write_data (port0_write_data),
-      .port0_read_data  (port0_read_data),
-      .port1_enable     (port1_enable),
-      .port1_address    (port1_address),
-      .port1_read_data  (port1_read_data)
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .port0_enable       (port0_enable),
+      .port0_clock_enable (port0_clock_enable),
+      .port0_write        (port0_write),
+      .port0_address      (port0_address),
+      .port0_write_data   (port0_write_data),
+      .port0_read_data    (port0_read_data),
+      .port1_enable       (port1_enable),
+      .port1_clock_enable (port1_clock_enable),
+      .port1_address      (port1_address),
+      .port1_read_data    (port1_read_data)
     );
+
+    assign macro_clk = {u_dut.u_macro.clk1, u_dut.u_macro.clk0};
   end else begin : g_512
     wr_sram_512x32 u_dut (
-      .clk              (clk),
-      .port0_enable     (port0_enable),
-      .port0_write      (port0_write),
-      .port0_address    (port0_address),
-      .port0_write_data (port0_write_data),
-      .port0_read_data  (port0_read_data),
-      .port1_enable     (port1_enable),
-      .port1_address    (port1_address),
-      .port1_read_data  (port1_read_data)
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .port0_enable       (port0_enable),
+      .port0_clock_enable (port0_clock_enable),
+      .port0_write        (port0_write),
+      .port0_address      (port0_address),
+      .port0_write_data   (port0_write_data),
+      .port0_read_data    (port0_read_data),
+      .port1_enable       (port1_enable),
+      .port1_clock_enable (port1_clock_enable),
+      .port1_address      (port1_address),
+      .port1_read_data    (port1_read_data)
     );
+
+    assign macro_clk = {u_dut.u_macro.clk1, u_dut.u_macro.clk0};
   end
 
   // reference memory and the reads issued, by cycle
@@ -73,6 +87,13 @@ module sram_wrapper_check #(
   int longest_gap [2] = '{0, 0};
   int back_to_back [2] = '{0, 0};
   int port_errors [2] = '{0, 0};
+  int stopped_cycles [2] = '{0, 0};
+  int clock_misses [2] = '{0, 0};
+  int hold_stopped [2] = '{0, 0};
+  int scan_cycles = 0;
+
+  // Chance in percent that an idle port's clock runs, per segment
+  int idle_clock [2] = '{100, 100};
 
   function automatic int pick(input int low, input int high);
     pick = low + ($unsigned($random(seed)) % (high - low + 1));
@@ -99,6 +120,9 @@ module sram_wrapper_check #(
       address1 = address0 + 1'b1;
     end
     port0_enable <= (op0 != 0);
+    port0_clock_enable <= (op0 != 0) || (pick(0, 99) < idle_clock[0]);
+    port1_clock_enable <= (op1 != 0) || (pick(0, 99) < idle_clock[1]);
+    scan_en <= pick(0, 99) < 2;
     port0_write <= (op0 == 2) ? 1'b1 : (op0 == 1) ? 1'b0 : pick(0, 1);
     port0_address <= (op0 != 0) ? address0 : $random(seed);
     port0_write_data <= (op0 == 2) ? data0 : $random(seed);
@@ -186,6 +210,11 @@ module sram_wrapper_check #(
             default: length[port] = pick(10, 80);
           endcase
           rate[port] = pick(5, 60);
+          case (pick(0, 2))
+            0: idle_clock[port] = 0;
+            1: idle_clock[port] = 30;
+            default: idle_clock[port] = 100;
+          endcase
           if (port == 0) begin
             write_rate = pick(0, 40);
           end
@@ -224,6 +253,11 @@ module sram_wrapper_check #(
     done = 1'b1;
   end
 
+  // clock pins seen rising in this cycle, gates open and ports enabled at its edge
+  logic [1:0] clocked = '0;
+  logic [1:0] gate_open = '0;
+  logic [1:0] port_enabled = '0;
+
   // checks, at the falling edge of cycle `cycle`
   logic        have_data [2] = '{1'b0, 1'b0};
   logic [31:0] held [2];
@@ -248,6 +282,9 @@ module sram_wrapper_check #(
       what = "arrival";
     end else if (have_data[port]) begin
       hold_cycles[port]++;
+      if (!clocked[port]) begin
+        hold_stopped[port]++;
+      end
       if (busy[1 - port][cycle - 1] || busy[1 - port][cycle]) begin
         hold_other_busy[port]++;
       end
@@ -271,11 +308,50 @@ module sram_wrapper_check #(
     end
   endtask
 
+  // Take the gate and port enables as the macro sees them at the edge
+  always @(posedge clk) begin
+    gate_open = {port1_clock_enable | scan_en, port0_clock_enable | scan_en};
+    port_enabled = {port1_enable, port0_enable};
+    scan_cycles += scan_en;
+  end
+
+  always @(posedge macro_clk[0]) begin
+    clocked[0] = 1'b1;
+  end
+
+  always @(posedge macro_clk[1]) begin
+    clocked[1] = 1'b1;
+  end
+
+  // Check that each port is clocked in every cycle in which it is enabled,
+  // and exactly when its gate is open
+  task automatic check_clock(input int port);
+    if (port_enabled[port] && !clocked[port]) begin
+      port_errors[port]++;
+      clock_misses[port]++;
+      if (port_errors[port] <= REPORT_LIMIT) begin
+        $display("FAIL %s port %0d cycle %0d: port enabled with its clock stopped", NAME, port, cycle);
+      end
+    end else if (clocked[port] !== gate_open[port]) begin
+      port_errors[port]++;
+      if (port_errors[port] <= REPORT_LIMIT) begin
+        $display("FAIL %s port %0d cycle %0d: clock pin rose %0d, gate open %0d", NAME, port, cycle,
+                 clocked[port], gate_open[port]);
+      end
+    end
+    if (!clocked[port]) begin
+      stopped_cycles[port]++;
+    end
+  endtask
+
   always @(negedge clk) begin
     if (cycle >= 1 && cycle <= stop_cycle) begin
       check_port(0, port0_read_data);
       check_port(1, port1_read_data);
+      check_clock(0);
+      check_clock(1);
     end
+    clocked = '0;
   end
 
   assign errors = port_errors[0] + port_errors[1];
@@ -291,6 +367,22 @@ module sram_wrapper_check #(
         $display("FAIL %s port %0d: the traffic did not cover the checks", NAME, port);
         port_errors[port]++;
       end
+    end
+    for (int port = 0; port < 2; port++) begin
+      $display("%s port %0d: %0d cycles with the clock stopped, %0d of them holding read data, %0d enabled",
+               NAME, port, stopped_cycles[port], hold_stopped[port], clock_misses[port]);
+      if (clock_misses[port] != 0) begin
+        $display("FAIL %s port %0d: %0d cycles enabled with the clock stopped", NAME, port, clock_misses[port]);
+      end
+      if (stopped_cycles[port] < 1000 || hold_stopped[port] < 200) begin
+        $display("FAIL %s port %0d: too few cycles with the clock stopped", NAME, port);
+        port_errors[port]++;
+      end
+    end
+    $display("%s: %0d cycles with scan_en high", NAME, scan_cycles);
+    if (scan_cycles < 50) begin
+      $display("FAIL %s: too few cycles with scan_en high", NAME);
+      port_errors[0]++;
     end
     $display("%s port 0: %0d hold cycles next to its own writes", NAME, hold_own_write);
     if (hold_own_write < 100) begin

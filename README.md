@@ -82,6 +82,7 @@ also needs the `rumur` package.
 | `sh eco/sequencer_cells.sh` | generic cells and flops of the sequencer in both revisions |
 | `make model` | the Murphi models of region ownership and of the issue pipeline |
 | `python3 -m model.gen_cases` | regenerates the bench vectors in `tests/cases/` |
+| `python3 scripts/sram_gates.py` | the workload with a probe on each SRAM clock pin: the share of cycles each pin's gate is open and the estimated saving; `--all` runs every bench run and fails where an enabled port gets no clock edge (`tests/unit/run_gates.sh`, in `make test`, also runs its bad case) |
 
 CI runs its three lanes with 6, 6 and 3 threads, which fill the 15 cores of
 the CI machine. `CI_FLOW_THREADS`, `CI_SIGNOFF_THREADS` and
