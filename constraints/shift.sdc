@@ -15,10 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Bypass the reset synchronizers, as the tester does for the whole of a
-# scan test. The scan enable is left free and timed as an input below, so
-# that its tree, the shift through SI and the capture through D are all
-# checked at the shift period.
+# Select the scan path in every flop, open the clock gates and bypass the
+# reset synchronizers, as the tester does for the whole of a shift.
+set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds both resets released while it shifts, so that no chain
@@ -50,17 +49,3 @@ set_input_delay {*}$host_outside -max 10.0 $host_inputs
 set_input_delay {*}$host_outside -min 0.0 $host_inputs
 set_output_delay {*}$host_outside -max 10.0 $host_outputs
 set_output_delay {*}$host_outside -min 0.0 $host_outputs
-
-# scan enable, which reaches the flops and clock gates of both clocks
-set scan_enable [get_ports scan_en]
-set_input_delay {*}$core_outside -max 10.0 $scan_enable
-set_input_delay {*}$core_outside -min 0.0 $scan_enable
-set_input_delay {*}$host_outside -max 10.0 -add_delay $scan_enable
-set_input_delay {*}$host_outside -min 0.0 -add_delay $scan_enable
-
-# The tester changes the scan enable against each clock's own edge, so each
-# flop and clock gate is checked against the delay of its own clock. The
-# other clock's delay on the same pin is not a path, and would otherwise
-# meet the 10 ns crossing bound of common.sdc with the whole tree behind it.
-set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks hclk]
