@@ -150,8 +150,8 @@ Release 1.1, the power recovery, has no release run yet. Its goal of
 115.0 mW stands in the limits and in `signoff/pending` with R7's figures
 until a clean-checkout `make signoff` gives both revisions' power within
 it. What has landed for it so far: the power report in the flow, the
-clock tree with smaller buffers, the RTL clock gates, the timed scan
-enable in the `shift` mode and the repair stages' reading order
+clock tree with smaller buffers, the RTL clock gates of the registers and
+of the SRAM clock pins, and the repair stages' reading order
 (`runs/power-recovery.rst`).
 
 Hand-off views of both revisions are built by `make views` (or `make
@@ -170,10 +170,15 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 - The repair rounds and the electrical stage now read the extraction
   before the constraints, as sign-off and the ECO's timing stage do
   (commit 4a93486); no clean run has used that order yet.
-- The `shift` mode times `scan_en` as an input (commit afcf3fe). On W1's
-  extracted detailed route the flow's timer gives the scan-enable paths
-  19.8 ns of setup slack at ss and 0.88 ns of hold slack at ff; sign-off
-  has not yet timed a final database with it.
+- Scan enable is still held constant in both modes, so its tree and the
+  capture through D at the shift period are not timed. Timing it as an
+  input in `shift` (commit afcf3fe, reverted by 42878a9) gave the
+  scan-enable paths 19.8 ns of setup and 0.88 ns of hold slack on W1's
+  extracted detailed route, but failed early sign-off: each path from
+  `scan_en` into the other clock's flops is a crossing that must keep a
+  bound of at most 10 ns, and the 10 ns input budget alone fills it. The
+  fix needs the two clocks timed as one time base in `shift`, with the
+  crossing bounds kept to `func` (`runs/power-recovery.rst`).
 - The incremental route after a repair (`runs/incremental-route.rst`). Every
   stop of the router (DRT-1231) was at the `RESET_B` pin of an `sdfrtp`, a
   met1 bar that only a via from met2 can reach. A retry in a new session,
