@@ -245,7 +245,43 @@ setup was -0.361 ns at ss: input paths from ``s_llr_tvalid`` to
 soft-mapper registers whose clock arrives 0.63 ns before the registers'
 mean, from which the port budget counts. The spread of the register tree,
 and not the new logic, set that miss; it is the next thing to close,
-before the release run.
+before the release run. After the global route's repair W3 read -0.321 ns
+of setup and -0.006 ns of hold (-0.263 and 0.050 on W1), with 0 overflow.
+
+Its workload power at the global route, against W1's at the same stage
+with the macros' Liberty power added to it (128.912 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - W1
+     - New tree alone (W1's placement)
+     - W3, new tree and register gates
+   * - clock network
+     - 20.943
+     - 16.669
+     - 17.095
+   * - registers
+     - 17.074
+     - 17.071
+     - 14.292
+   * - combinational logic
+     - 15.125
+     - 15.123
+     - 15.308
+   * - macros, Liberty and 4 mW each
+     - 75.771
+     - 75.771
+     - 75.771
+   * - total
+     - 128.912
+     - 124.632
+     - 122.464
+
+The register gates took 2.8 mW from the registers and added 0.4 mW to the
+tree, which has 2,122 buffers with their branches. The SRAM gates come on
+top of this, against the macros' 39.6 mW of Liberty power.
 
 Power recovery by sizing
 ------------------------
