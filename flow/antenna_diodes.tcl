@@ -34,5 +34,8 @@ foreach inst [$block getInsts] {
 }
 set touched [clear_cell_nets $diodes]
 stage_message "[llength $diodes] diodes on [dict size $touched] nets, [clear_pin_access $touched] nets over their pins to route again"
+
+# Clear the nets whose kept wires meet their own pins past a router boundary.
+stage_message "[llength [clear_split_pins]] nets with a wire on their own pin past a router boundary to route again"
 global_route -end_incremental
 save_stage

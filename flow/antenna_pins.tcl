@@ -119,6 +119,9 @@ check_supplies
 # Clear both nets of each buffer, and the nets over their pins.
 set touched [clear_cell_nets $added]
 stage_message "[llength $added] pins buffered, [clear_pin_access $touched] nets over their pins to route again"
+
+# Clear the nets whose kept wires meet their own pins past a router boundary.
+stage_message "[llength [clear_split_pins]] nets with a wire on their own pin past a router boundary to route again"
 global_route -end_incremental
 
 # The route runs in sessions of its own (flow/route_changes.tcl).

@@ -89,3 +89,89 @@ proc clear_cell_nets {insts} {
   }
   return $touched
 }
+
+# The detailed router's first iteration works in squares of 7 by 7 gcells
+# from the die origin. A kept wire that runs onto its own net's pin past
+# such a boundary makes the router look for an access point of that pin in
+# the square beyond, and where the pin reaches past the boundary by less
+# than a via landing there is none, so it stops with DRT-1231 (run R7: the
+# RESET_B bar of an sdfrtp, 0.055 um past x = 627.9 um). Such nets are
+# cleared and routed again along their guides.
+proc clear_split_pins {} {
+  global block
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "no gcell grid, so the router's squares are not known"
+  }
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set x_size [expr {7 * $x_step}]
+  set y_size [expr {7 * $y_step}]
+  set landing [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set split {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+
+    # Find the narrow strips of its pins past a boundary.
+    set strips {}
+    foreach iterm [$net getITerms] {
+      foreach pair [$iterm getGeometries] {
+        lassign $pair layer rect
+        if {[$layer getType] ne "ROUTING"} continue
+        set x0 [$rect xMin]
+        set y0 [$rect yMin]
+        set x1 [$rect xMax]
+        set y1 [$rect yMax]
+        set x [expr {($x1 - $x_origin) / $x_size * $x_size + $x_origin}]
+        if {$x > $x0 && $x < $x1} {
+          if {$x1 - $x < $landing} {
+            lappend strips [list [$layer getName] $x $y0 $x1 $y1]
+          }
+          if {$x - $x0 < $landing} {
+            lappend strips [list [$layer getName] $x0 $y0 $x $y1]
+          }
+        }
+        set y [expr {($y1 - $y_origin) / $y_size * $y_size + $y_origin}]
+        if {$y > $y0 && $y < $y1} {
+          if {$y1 - $y < $landing} {
+            lappend strips [list [$layer getName] $x0 $y $x1 $y1]
+          }
+          if {$y - $y0 < $landing} {
+            lappend strips [list [$layer getName] $x0 $y0 $x1 $y]
+          }
+        }
+      }
+    }
+    if {![llength $strips]} continue
+
+    # Look for a wire of the net on such a strip, in the pin's layer.
+    set meets 0
+    $itr begin $wire
+    while {!$meets && [$itr getNextPath $path]} {
+      while {!$meets && [$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        set layer [[$shape getTechLayer] getName]
+        foreach strip $strips {
+          lassign $strip strip_layer sx0 sy0 sx1 sy1
+          if {$layer eq $strip_layer && [$shape xMin] < $sx1 && [$shape xMax] > $sx0
+              && [$shape yMin] < $sy1 && [$shape yMax] > $sy0} {
+            set meets 1
+            break
+          }
+        }
+      }
+    }
+    if {$meets} {
+      lappend split $net
+    }
+  }
+  foreach net $split {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $split
+}

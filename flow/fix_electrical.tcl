@@ -102,5 +102,8 @@ check_supplies
 # Clear the nets of the changed cells, and the nets over their pins.
 set touched [clear_cell_nets $changed]
 stage_message "[llength $changed] cells changed, [clear_pin_access $touched] nets over their pins to route again"
+
+# Clear the nets whose kept wires meet their own pins past a router boundary.
+stage_message "[llength [clear_split_pins]] nets with a wire on their own pin past a router boundary to route again"
 global_route -end_incremental
 save_stage

@@ -248,6 +248,9 @@ stage_message "$added cells added, $changed resized or moved, $removed removed; 
 # Clear the wires of every net over the pins of those nets.
 source [file join [file dirname [info script]] clear_access.tcl]
 stage_message "[clear_pin_access $touched] nets over the pins of those nets to route again"
+
+# Clear the nets whose kept wires meet their own pins past a router boundary.
+stage_message "[llength [clear_split_pins]] nets with a wire on their own pin past a router boundary to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$stage.rpt
 
 # The route runs in sessions of its own (flow/route_changes.tcl), so that
