@@ -230,3 +230,4 @@ clean:
 include flow/backend.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/power.mk
