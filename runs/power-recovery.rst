@@ -230,8 +230,19 @@ the workload the gates are open 1.2% (tap store) to 51.5% (FFT banks'
 read ports) of the cycles, and ``scripts/sram_gates.py`` estimates 29.8 of
 the pins' 41.0 mW saved at 2.28 mW per pin. ``tests/unit/run_gates.sh``
 fails any run in which an enabled port has no clock edge, and fails its
-bad case. No layout has been built with these gates yet, so the figure is
-an estimate from the views, not a measured one.
+bad case. No layout has been measured with these gates yet, so the figure is an
+estimate from the views, not a measured one.
+
+Run W4 is commit dff8bae through the clock tree. Its detailed placement
+read -0.683 ns of setup at ss with ideal clocks (W3: -0.284). The tree
+stage hung all 18 SRAM gates' clock inputs on twins of their capture
+registers' leaves, as commit 06c0771 intends, but a gate stays where the
+placer put it, and some stand far from their macro: ``u_tap_store``'s
+``clk1`` arrived 2.768 ns after its capture registers at ss, and both chip
+buffers' ``clk1`` about 1.6 ns after (the other pins 0.17 to 0.50 ns). Each
+macro's gates must be placed beside its clock pins before the tree, and
+the ``core_clk`` registers' insertion (5.88 to 6.97 ns at ss) brought
+closer to the gated branches, before the release run.
 
 Layout with the gates
 ---------------------

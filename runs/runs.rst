@@ -260,6 +260,39 @@ RTL.
      - 46.76% (layout check)
      - 128.5 (sign-off); revision B 130.5
 
+   * - W1
+     - ``make gds THREADS=12`` of commit 9f843ac (R7's flow) in a clean clone, the base of the power trials
+     - the third repair round when this was written; every stage compared equals R7's
+     - -0.263 at global route; -0.135 extracted after the detailed route
+     - -1.2 at global route
+     - 0.052 at global route
+     - 0
+     - round-1 route stopped at ``u_chip_in/taken_block[7]``, then ``u_sequencer/tap_errors[5]``, routed in attempt 3, as R7
+     - as R7
+     - 128.255 on the extracted detailed route (``runs/power-report.rst``)
+
+   * - W3
+     - commit be2c63c: the new clock tree and the register gates of both rounds, no SRAM gates
+     - global route
+     - -0.321 after its repair; -0.361 after the tree's repair
+     - -1.5
+     - -0.006
+     - 0
+     - not routed
+     - n/a
+     - 122.464 at global route (``runs/power-recovery.rst``)
+
+   * - W4
+     - commit dff8bae: W3 with the SRAM clock gates
+     - clock tree, when this was written
+     - -0.683 at detailed placement (ideal clocks)
+     - -4.4
+     - -0.129 at detailed placement
+     - n/a
+     - not routed
+     - n/a
+     - not measured
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -272,6 +305,8 @@ Records of the runs that decided something:
 - ``release-r3.rst``: run R3 from a clean checkout, and runs R4 and R5, which continue its build to SIGNOFF PASS of revision A
 - ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
 - ``release-r7.rst``: run R7, the release run: both revisions from one clean-checkout ``make signoff``
+- ``power-report.rst``: the power report on the bench's workload, and its figures on W1
+- ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the shift-mode attempt
 - ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases, and its setup repair on its own extraction on R5's)
 - ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
