@@ -1,13 +1,14 @@
 Clock tree
 ==========
 
-The ``core_clk`` tree clocks 8,729 registers, the 18 clock pins of the
-nine SRAMs and five clock gates. The ``hclk`` tree clocks the 229 registers of
-the register block. You build both with ``make cts``, which runs
+The ``core_clk`` tree clocks the block's registers, the register gates
+and, through a gate each, the 18 clock pins of the nine SRAMs. The
+``hclk`` tree clocks the 229 registers of the register block, two of its
+groups through gates. You build both with ``make cts``, which runs
 ``flow/cts.tcl`` on the placed database. The script runs OpenROAD's tree
 builder and then adds what the builder does not provide: a buffer at each
 clock pin, a split of every branch end, and a buffer of its own for each SRAM
-clock pin. It ends with a table of latency and slew by clock source and a
+clock pin's gate. It ends with a table of latency and slew by clock source and a
 table of the SRAM clock pins, both in ``build/logs/cts.log``.
 
 Roots

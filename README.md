@@ -123,10 +123,11 @@ made from it. Synthesis changed after the first pass so that the netlist
 keeps the RTL's registers (`runs/rtl-check.rst`), which is why run N2
 started again from the RTL. Revision B stays a patch in `eco/`.
 
-Release 1.1 changes the RTL for power: 17 clock gates in all (the five of
-the freeze, six in the bin unit, butterfly and bank switch, and six in the
-chip input, output unit and register block), each with `scan_en` on its
-test enable. Their reason is the register activity on the bench's workload
+Release 1.1 changes the RTL for power: 17 register clock gates in all
+(the five of the freeze, six in the bin unit, butterfly and bank switch,
+and six in the chip input, output unit and register block) and a gate
+before each of the 18 SRAM clock pins, each with `scan_en` on its test
+enable. Their reason is the register activity on the bench's workload
 (`scripts/activity.py`, `runs/power-recovery.rst`). Every output is the
 same in every cycle of the twelve bench runs.
 
