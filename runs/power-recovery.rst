@@ -33,7 +33,8 @@ Breakdown of run R7
 
 The report on W1's extracted detailed route (the last stage before the
 repair rounds, which change a few hundred cells) gives 128.255 mW, against
-sign-off's 128.5 mW on R7's final database. All 336,318 pins had activity,
+sign-off's 128.5 mW on R7's final database, and on W1's final database
+128.405 mW, 0.07% below sign-off's figure (``runs/power-report.rst``). All 336,318 pins had activity,
 and the workload ran 2,976-cycle block periods on the netlist, as on the
 RTL::
 

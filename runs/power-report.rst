@@ -110,7 +110,7 @@ A rebuild of run R7 (``make gds THREADS=12`` of commit 9f843ac) was reported
 at each stage with ``POWER_DB`` naming its databases, with 2 threads. The
 workload passed on every netlist (block period 2,976 cycles, the same
 figures as on the RTL) and annotated every pin of every stage. The detailed
-route, before the repair rounds, was reported as well. The figures are in
+route, before the four repair rounds, was reported as well. The figures are in
 mW. The macros are the SRAMs' 39.771 mW from Liberty and the 36 mW added.
 Leakage of the cells is under 0.001 mW at every stage.
 
@@ -149,6 +149,14 @@ Leakage of the cells is under 0.001 mW at every stage.
      - 75.771
      - 128.255
      - 336,318 of 336,318
+   * - ``final``
+     - extracted at typical, propagated
+     - 20.509
+     - 17.072
+     - 15.054
+     - 75.771
+     - 128.405
+     - 336,819 of 336,819
 
 The clock tree adds 20.4 mW in 1,705 cells, its twins and split buffers
 included. Up to the detailed route, the repair after the tree and on the
@@ -156,25 +164,138 @@ global routes adds 5,584 buffers and diodes, which take the repair group
 from 3.9 to 6.3 mW, while the extraction reads the clock tree 0.4 mW below
 the placement estimate.
 
-Sign-off of run R7 gave 128.5 mW on its final database. The report on
-the rebuild's detailed route, before the four repair rounds, gives 128.255
-mW, 0.2% below it. The rebuild had not reached its final database when
-this was written, so the comparison on the final database, with its units
-and nets, has not been made yet.
+The four repair rounds and the electrical stage add 320 buffers and diodes
+and 0.15 mW.
 
-Ten largest units on the detailed route, in mW, the SRAMs left out: the
-clock tree 20.469 (1,705 cells), ``u_fft_butterfly`` 7.208, the repair
-buffers 6.344, ``u_bin_unit`` 3.800, ``u_bank_switch`` 2.075,
-``u_chip_in`` 1.968, ``u_sequencer`` 1.689, ``u_fft_issue`` 1.529,
-``u_regs`` 1.230 and the port buffers 0.937. The ten largest nets by
-switching power are clock nets: the pin buffer's trunk
-``core_clk_pin3127`` (0.073 mW, 273 fF) and leaf and split nets of 187 to
-270 fF.
+Sign-off of run R7 gave 128.5 mW on its final database. The report on the
+rebuild's final database gives 128.405 mW, 0.07% below it. Read with the
+finish stage's ``final.spef``, which comes from the platform's rules, the
+same activity gives 128.713 mW (0.17% above), and the detailed route read
+with those rules gave 128.569 mW against 128.255 with the kit's nominal
+ones.
+
+The report on the final database (``build/power/final/power.txt``):
+
+::
+
+   group                 internal switching  total mW   share
+   clock network           11.042     9.466    20.509   16.0%
+   registers               15.462     1.610    17.072   13.3%
+   combinational logic      5.255     9.800    15.054   11.7%
+   macros                  39.619     0.000    75.771   59.0%
+   leakage                                     0.0004    0.0%
+   total                                      128.405  100.0%
+
+Ten largest units on the final database, in mW, the SRAMs left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Internal
+     - Switching
+     - Total
+   * - clock tree
+     - 1,705
+     - 11.030
+     - 9.465
+     - 20.495
+   * - ``u_fft_butterfly``
+     - 22,891
+     - 3.747
+     - 3.444
+     - 7.191
+   * - repair buffers
+     - 8,139
+     - 2.879
+     - 3.600
+     - 6.479
+   * - ``u_bin_unit``
+     - 42,896
+     - 2.020
+     - 1.775
+     - 3.795
+   * - ``u_bank_switch``
+     - 3,718
+     - 0.996
+     - 1.088
+     - 2.084
+   * - ``u_chip_in``
+     - 1,470
+     - 1.823
+     - 0.145
+     - 1.968
+   * - ``u_sequencer``
+     - 3,915
+     - 1.665
+     - 0.024
+     - 1.689
+   * - ``u_fft_issue``
+     - 2,040
+     - 1.162
+     - 0.367
+     - 1.529
+   * - ``u_regs``
+     - 1,670
+     - 1.229
+     - 0.000
+     - 1.230
+   * - port buffers
+     - 489
+     - 0.529
+     - 0.413
+     - 0.942
+
+The 28 units hold 52.635 mW. The ten largest nets by switching power are
+all on the ``core_clk`` tree, which toggles 0.165 times a nanosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - mW
+     - Capacitance (fF)
+   * - ``core_clk_pin3127``
+     - 0.074
+     - 278.4
+   * - ``clknet_5_26__leaf_core_clk_regs``
+     - 0.073
+     - 271.3
+   * - ``clknet_5_8__leaf_core_clk_regs_split_23178``
+     - 0.072
+     - 270.3
+   * - ``clknet_1_1_0_core_clk``
+     - 0.070
+     - 262.2
+   * - ``clknet_5_8__leaf_core_clk_regs``
+     - 0.065
+     - 245.0
+   * - ``clknet_5_31__leaf_core_clk_regs``
+     - 0.065
+     - 242.4
+   * - ``clknet_5_23__leaf_core_clk_regs``
+     - 0.059
+     - 218.9
+   * - ``clknet_5_16__leaf_core_clk_regs``
+     - 0.055
+     - 205.3
+   * - ``clknet_5_28__leaf_core_clk_regs_split_03281``
+     - 0.051
+     - 190.2
+   * - ``clknet_5_2__leaf_core_clk_regs_split_33144``
+     - 0.050
+     - 185.3
+
+The 103,016 nets carry 21.086 mW of switching, 0.210 mW of it on nets that
+ports drive.
 
 Bad cases
 ---------
 
-``make check-power`` on the clock tree's report:
+``make check-power`` on the clock tree's report (the final database's gives
+the same verdicts, with 195,819 of 336,819 pins, 58.14%, for the cut
+activity):
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +333,15 @@ Wall times with 2 threads:
    * - workload run with the SAIF dump
      - 72 to 103 s (5.6 s without the dump)
    * - extraction at typical
-     - 53 s (detailed route)
+     - 53 s (detailed route), 54 s (final)
    * - report
-     - 61 to 105 s
+     - 61 to 113 s
    * - ``make power-place``, ``make power-cts`` from the netlist on
      - 13 min 36 s, 14 min 2 s
+   * - ``make power-final`` from the start
+     - 15 min 35 s (netlist 4 s, build 677 s, run 86 s, extraction 54 s, report 113 s)
+   * - ``make check-power`` on the final database
+     - 94 s
 
 The detailed route was reported before the build took ``-O1``. On the clock
 tree's netlist the SAIF came out the same byte for byte with ``-Os``,
@@ -228,7 +353,8 @@ What was not checked
 
 The activity covers the whole run, reset and configuration included, which
 is sign-off's default window. Sign-off's own activity and its per-instance
-power were not compared with these, only its total. Glitches are not
+power were not compared with these, only its total, and sign-off was not run
+on the rebuild. Glitches are not
 counted, because the cells have no delay. The SRAM models drive their
 outputs unknown one nanosecond after each clock edge, which Verilator takes
 as 0, so a read-data pin that reads 1 falls and rises again in each read

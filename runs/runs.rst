@@ -262,14 +262,14 @@ RTL.
 
    * - W1
      - ``make gds THREADS=12`` of commit 9f843ac (R7's flow) in a clean clone, the base of the power trials
-     - the third repair round when this was written; every stage compared equals R7's
+     - final database; every stage compared equals R7's
      - -0.263 at global route; -0.135 extracted after the detailed route
      - -1.2 at global route
      - 0.052 at global route
      - 0
      - round-1 route stopped at ``u_chip_in/taken_block[7]``, then ``u_sequencer/tap_errors[5]``, routed in attempt 3, as R7
      - as R7
-     - 128.255 on the extracted detailed route (``runs/power-report.rst``)
+     - 128.405 on its final database (report; sign-off of R7: 128.5), 128.255 on the extracted detailed route (``runs/power-report.rst``)
 
    * - W3
      - commit be2c63c: the new clock tree and the register gates of both rounds, no SRAM gates
