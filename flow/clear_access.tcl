@@ -91,12 +91,12 @@ proc clear_cell_nets {insts} {
 }
 
 # The detailed router's first iteration works in squares of 7 by 7 gcells
-# from the die origin. A kept wire that runs onto its own net's pin past
-# such a boundary makes the router look for an access point of that pin in
-# the square beyond, and where the pin reaches past the boundary by less
-# than a via landing there is none, so it stops with DRT-1231 (run R7: the
-# RESET_B bar of an sdfrtp, 0.055 um past x = 627.9 um). Such nets are
-# cleared and routed again along their guides.
+# from the die origin. Where a pin reaches past such a boundary by less than
+# a via landing, and a kept wire of its own net starts at the boundary and
+# runs onto that strip, the square beyond takes up the pin, finds none of
+# its access points and stops the router with DRT-1231. Every stop of run
+# W1 was such a wire on the RESET_B bar of an sdfrtp, 0.055 um past the
+# boundary. Such nets are cleared and routed again along their guides.
 proc clear_split_pins {} {
   global block
   set grid [$block getGCellGrid]
@@ -122,6 +122,7 @@ proc clear_split_pins {} {
       foreach pair [$iterm getGeometries] {
         lassign $pair layer rect
         if {[$layer getType] ne "ROUTING"} continue
+        set name [$layer getName]
         set x0 [$rect xMin]
         set y0 [$rect yMin]
         set x1 [$rect xMax]
@@ -129,26 +130,27 @@ proc clear_split_pins {} {
         set x [expr {($x1 - $x_origin) / $x_size * $x_size + $x_origin}]
         if {$x > $x0 && $x < $x1} {
           if {$x1 - $x < $landing} {
-            lappend strips [list [$layer getName] $x $y0 $x1 $y1]
+            lappend strips [list $name x $x 1 $x $y0 $x1 $y1]
           }
           if {$x - $x0 < $landing} {
-            lappend strips [list [$layer getName] $x0 $y0 $x $y1]
+            lappend strips [list $name x $x -1 $x0 $y0 $x $y1]
           }
         }
         set y [expr {($y1 - $y_origin) / $y_size * $y_size + $y_origin}]
         if {$y > $y0 && $y < $y1} {
           if {$y1 - $y < $landing} {
-            lappend strips [list [$layer getName] $x0 $y $x1 $y1]
+            lappend strips [list $name y $y 1 $x0 $y $x1 $y1]
           }
           if {$y - $y0 < $landing} {
-            lappend strips [list [$layer getName] $x0 $y0 $x1 $y]
+            lappend strips [list $name y $y -1 $x0 $y0 $x1 $y]
           }
         }
       }
     }
     if {![llength $strips]} continue
 
-    # Look for a wire of the net on such a strip, in the pin's layer.
+    # Look for a wire of the net in the pin's layer that lies wholly past
+    # the boundary and runs onto such a strip.
     set meets 0
     $itr begin $wire
     while {!$meets && [$itr getNextPath $path]} {
@@ -157,9 +159,12 @@ proc clear_split_pins {} {
         if {[$shape isVia]} continue
         set layer [[$shape getTechLayer] getName]
         foreach strip $strips {
-          lassign $strip strip_layer sx0 sy0 sx1 sy1
-          if {$layer eq $strip_layer && [$shape xMin] < $sx1 && [$shape xMax] > $sx0
-              && [$shape yMin] < $sy1 && [$shape yMax] > $sy0} {
+          lassign $strip strip_layer axis line side sx0 sy0 sx1 sy1
+          if {$layer ne $strip_layer || [$shape xMin] >= $sx1 || [$shape xMax] <= $sx0
+              || [$shape yMin] >= $sy1 || [$shape yMax] <= $sy0} continue
+          set low [expr {$axis eq "x" ? [$shape xMin] : [$shape yMin]}]
+          set high [expr {$axis eq "x" ? [$shape xMax] : [$shape yMax]}]
+          if {$side > 0 ? $low >= $line : $high <= $line} {
             set meets 1
             break
           }

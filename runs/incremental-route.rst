@@ -182,3 +182,148 @@ shapes around the pins and on the fix that made the route complete. The
 clearing routes about eight times as many nets as the repair changed, which
 makes the first round's route nearly as long as a full route. A narrower
 rule (met1 and vias only) has not been tried.
+
+Pins past a boundary of the router's squares
+--------------------------------------------
+
+Run W1, ``make gds THREADS=12`` of commit 9f843ac (R7's flow), gave R7's
+figures stage by stage, and its routes stopped where R7's did. Round 1 (143
+cells added, 152 resized or moved, 743 nets cleared and 6,220 over their
+pins) stopped in attempt 1 at ``u_chip_in/taken_block[7]`` and in attempt 2
+at ``u_sequencer/tap_errors[5]``. Every later route except the electrical
+stage's then stopped once at ``tap_errors[5]``. These were round 2, its SRAM
+pin stage, its three diode rounds and rounds 3 and 4, so W1 had nine stops
+in all::
+
+    [ERROR DRT-1231] Pin u_chip_in/taken_block\[7\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The pin access step is not where it stops. That step ends with
+``#stdCellPinNoAp = 0``, and the stop comes later, in the first iteration of
+the detailed route (after 50% of it at ``taken_block[7]`` and after 80% at
+``tap_errors[5]``).
+
+Nothing had changed around the pin. ``taken_block[7]`` is an ``sdfrtp_1`` at
+617.78 by 775.20 um (MX), where the detailed route had it, and every cell
+within 10 um has the same master, location and orientation as there, so no
+new neighbour, padding or abutment is involved. Its stored access points are
+the detailed route's. Of the flop's six nets the round had cleared only the
+scan enable. Its ``RESET_B`` bar runs from 624.225 to 627.955 um at 777.00
+to 777.14 um, and its access points lie at least 0.145 um inside either end
+(the last one at 627.81 um). Its own reset net, ``net1439``, kept a via from
+met2 at the bar's west end and two met1 pieces on the bar's track. One runs
+from 627.67 to 627.97 um, and the other starts at 627.90 um and runs east to
+643.84 um. ``tap_errors[5]`` (``sdfrtp_1`` at 1,583.78 by 157.76 um, R0,
+also unchanged) is the same case, with its bar from 1,590.225 to 1,593.955
+um and ``net1432`` on met1 from 1,593.67 to 1,593.97 um and from 1,593.90 to
+1,604.25 um.
+
+The router's first iteration works on squares of 7 by 7 gcells (48.3 um with
+the 6.9 um gcells) from the die origin. 627.9 and 1,593.9 um are boundaries
+of such squares, and both bars reach 0.055 um past them, where no access
+point fits. The piece of the reset net that starts at the boundary lies
+wholly in the square beyond and runs onto that strip of the bar. That square
+therefore takes up the pin as well, finds none of its access points and
+stops the route. In the detailed route the net had no wire yet, and the
+route itself left it in two pieces that meet at the boundary. The clearing
+after a stop removed the reset net along with the flop's other nets, so the
+next attempt passed the flop and stopped at the next such pin. The attempt
+that routed ``tap_errors[5]`` drew ``net1432`` in the same two pieces again,
+which is why that flop stopped every following route, as it did on R6 and
+R7. A kept wire that crosses the boundary in one piece does not stop the
+router. Four other reset pins of W1 reach 0.055 um past a boundary under
+such a wire, and the electrical stage, whose input has ``net1432`` in one
+piece from 1,593.67 um, routed in attempt 1. Across the nine route inputs of
+W1, a kept wire of the pin's own net that lies wholly past a boundary, on a
+strip of the pin narrower than 0.2 um, is found exactly at the pins that
+stopped and nowhere else.
+
+``clear_split_pins`` (``flow/clear_access.tcl``) clears every net with such
+a wire, and the router draws the net again along its guides.
+``flow/repair_routed.tcl``, ``flow/antenna_pins.tcl``,
+``flow/antenna_diodes.tcl`` and ``flow/fix_electrical.tcl`` call it after
+the clearing over pins, and the retry stays for any other stop. On W1's
+inputs it clears ``net1439`` and ``net1432`` (36 and 30 pins) in round 1,
+``net1432`` in each of the seven routes after it, and nothing in the
+electrical stage. A route can draw such a piece again (the routed copy of
+round 1 has one on ``net1432``), and the next stage clears it. It stops the
+stage with an error when the database has no gcell grid, as it did on the
+clock-tree database.
+
+The trials ran ``flow/route_changes.tcl`` at 4 threads on copies of W1's
+route inputs, with the procedure applied as the stages now apply it before
+they write them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - W1, flow of release 1.0, 12 threads
+     - Copy with ``clear_split_pins``, 4 threads
+   * - round 1
+     - attempts 1 and 2 stopped, attempt 3 routed, 73 min in all
+     - attempt 1 routed, 0 violations, 62 min
+   * - round 2
+     - attempt 1 stopped, attempt 2 routed, 29 min
+     - attempt 1 routed, 0 violations, 31 min
+   * - round 2, SRAM pin stage
+     - attempt 1 stopped, attempt 2 routed, 19 min
+     - attempt 1 routed, 0 violations, 16 min (first form, below)
+   * - round 2, first diode round
+     - attempt 1 stopped, attempt 2 routed, 30 min
+     - attempt 1 routed, 0 violations, 39 min (first form)
+   * - round 2's other diode rounds, rounds 3 and 4
+     - attempt 1 stopped, attempt 2 routed, 14, 12, 13 and 11 min
+     - not routed (``net1432`` cleared in each)
+   * - electrical stage
+     - routed in attempt 1, 8 min
+     - not routed (nothing cleared)
+
+The same copy of round 1 without the procedure stopped at ``taken_block[7]``
+after 21 min at 4 threads. The first form of the procedure (commit 12e177d),
+without the condition that the wire lie wholly past the boundary, cleared 17
+nets in round 1 and 18 in the others (the six reset nets and two-pin nets on
+SRAM pins). With it round 1 routed in attempt 1 in 75 min and round 2 in 25
+min, both with 0 violations.
+
+The timing is unchanged in kind. Each routed copy was extracted at both
+corners with ``flow/extract.tcl`` and timed with release 1.0's constraints,
+as ``flow/report_routed.tcl`` does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Setup WNS at ss (ns)
+     - Hold WNS at ff (ns)
+     - Slew and capacitance misses
+   * - round 1, W1
+     - -0.041
+     - 0.101
+     - 32
+   * - round 1, with ``clear_split_pins``
+     - -0.026
+     - 0.101
+     - 29
+   * - round 2, W1
+     - 0.070
+     - 0.102
+     - 5
+   * - round 2, with ``clear_split_pins``
+     - 0.070
+     - 0.102
+     - 5
+
+The two reset nets drawn again have 398.8 and 326.8 um of wire in round 1
+against 397.1 and 324.5 um, and the worst slack at their pins moved by 0.011
+ns or less in both rounds.
+
+The router's source was not read, so how a square takes up a pin is inferred
+from the shapes and the trials, and why a wire that crosses the boundary in
+one piece does not stop it is not known. No whole ``make gds`` has run with
+the procedure, and the routes after round 2's first diode round were not
+tried. The stops of B4, N2 and R1 cannot be checked on their own databases.
+In W1's placement, R1's flop ``shown_cancel_done[4]`` has its bar 0.055 um
+past a boundary too (at 1,497.3 um), but no wire of its reset net starts
+there. The ECO's timing stage (``eco/timing.tcl``) does not call the
+procedure, and its routes did not stop on R7. The clearing over pins is
+unchanged.

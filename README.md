@@ -180,13 +180,13 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   bound of at most 10 ns, and the 10 ns input budget alone fills it. The
   fix needs the two clocks timed as one time base in `shift`, with the
   crossing bounds kept to `func` (`runs/power-recovery.rst`).
-- The incremental route after a repair (`runs/incremental-route.rst`). Every
-  stop of the router (DRT-1231) was at the `RESET_B` pin of an `sdfrtp`, a
-  met1 bar that only a via from met2 can reach. A retry in a new session,
-  after the stuck flop's nets and the nets over their pins are cleared,
-  routed every round of R2, R3 and R7 (with R7's diode rounds), in up to three attempts. A round that
-  needs a fourth attempt stops the run. The cause inside the router is not
-  known.
+- The incremental route after a repair (`runs/incremental-route.rst`). The
+  DRT-1231 stops came from a kept wire of the flop's own reset net that
+  starts exactly on a boundary of the router's 7-by-7-gcell squares, next
+  to a `RESET_B` bar that reaches 0.055 um past it. Such nets are now
+  cleared before each route (`clear_split_pins`). On copies of W1's inputs,
+  rounds 1 and 2 routed in attempt 1 with 0 violations; no whole run has
+  used the fix yet, and the retry stays as a safety net.
 - Revision B. The ECO's sizing works on placement estimates, and the stage
   after its route repairs setup and the patch's electrical limits on the
   routed patch's own extraction, in three rounds. In R7 the extraction
