@@ -15,9 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Select the scan path in every flop, open the clock gates and bypass the
-# reset synchronizers, as the tester does for the whole of a shift.
-set_case_analysis 1 [get_ports scan_en]
+# Bypass the reset synchronizers, as the tester does for the whole of a
+# scan test. The scan enable is left free and bounded below, so that its
+# tree, the shift through SI and the capture through D are all checked at
+# the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds both resets released while it shifts, so that no chain
@@ -49,3 +50,16 @@ set_input_delay {*}$host_outside -max 10.0 $host_inputs
 set_input_delay {*}$host_outside -min 0.0 $host_inputs
 set_output_delay {*}$host_outside -max 10.0 $host_outputs
 set_output_delay {*}$host_outside -min 0.0 $host_outputs
+
+# scan enable
+# It reaches the flops and clock gates of both clocks, which run from their
+# own ports, so a budget against either clock's edge would make its paths
+# into the other clock crossings, which the 10 ns input budget alone would
+# fill. The tester instead changes it between the shift and the capture, at
+# least 10 ns before a rising edge of either clock and at least 10 ns after
+# one. Its delay from the port to every scan-enable pin is bounded by those
+# 10 ns, whatever the latency of either tree, so that it settles before the
+# next edge; hold is not checked, since it never changes within 10 ns of
+# an edge.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

@@ -74,7 +74,10 @@ the result instead, as ``-reference_pin`` on a register clock pin, chosen
 with all three corners loaded. The timing models are made from the written
 ``func`` file, read without the helper, and any timer warning stops them.
 The constraints of the ``func`` mode are the
-ones to time the block with. The ``shift`` mode is for scan shift at 25 MHz.
+ones to time the block with. The ``shift`` mode is for scan test at 25 MHz.
+It holds ``test_mode`` and both resets at 1 and leaves ``scan_en`` free, so
+that its tree, the shift through the scan inputs and the capture through the
+data inputs are all checked at that period.
 
 Corners
 -------
@@ -172,7 +175,12 @@ The budget is the largest delay that you may spend outside the block, on an
 input from the launching register or on an output up to the capturing
 register. It counts from the clock's mean arrival at the block's registers,
 and the minimum is 0 ns in every case. The table gives the ``func`` mode. In
-the ``shift`` mode every port has 10 ns on either clock at 25 MHz. Inputs are driven in the block's
+the ``shift`` mode every port has 10 ns on either clock at 25 MHz, except
+``scan_en``, which reaches the scan-enable pins of both clocks. It has no
+budget against a clock edge: its delay from the port to every scan-enable pin
+is bounded by 10 ns, so change it between the shift and the capture, at
+least 10 ns before a rising edge of either clock and at least 10 ns after
+one. Hold is not checked against it. Inputs are driven in the block's
 sign-off by a ``sky130_fd_sc_hd__buf_2`` and outputs see a 20 fF load.
 
 Power

@@ -336,3 +336,48 @@ next attempt times them together there and keeps the crossing bounds of
 ``constraints/common.sdc`` to ``func``, which also puts the hold between
 the two trees (``core_clk`` about 3 ns later than ``hclk`` at ss) under
 check.
+
+The second attempt leaves ``scan_en`` free in ``shift`` with no budget
+against either clock. Its delay from the port to every scan-enable pin is
+bounded by ``set_max_delay 10.0 -ignore_clock_latency -from [get_ports
+scan_en]``, with ``set_false_path -hold`` from it, as for the core reset in
+``func``: the tester changes it between the shift and the capture, at least
+10 ns before and after any rising edge of either clock. The crossing bounds
+of ``constraints/common.sdc`` stay as they are in both modes. Early sign-off
+on the stitched placement of run W4 passed with it::
+
+    PASS  exceptions   3 of 3 items passed, 170 s
+    PASS  sdc          23 of 23 items passed, 171 s
+    PASS  constrained  19 of 19 items passed, 190 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n, scan_en
+    PASS  placement    2 of 2 items passed, 228 s
+    figures: timed_endpoints=49797 exceptions=12 excepted_endpoints=18756 max_delays_ns=10
+
+(40,750 timed endpoints with ``scan_en`` held). The shift figures before
+and after, from the flow's timer on W1's fourth repair round with its own
+extraction (``repair_routed4``, slow and fast), the constraints read after
+the parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``shift``
+     - endpoints
+     - setup WNS at ss
+     - hold WNS at ff
+   * - ``scan_en`` held at 1
+     - 22,867
+     - 5.812 ns (``u_regs/irq_status[1]``, crossing bound)
+     - 0.102 ns
+   * - ``scan_en`` bounded to 10 ns
+     - 31,895
+     - 2.115 ns (``scan_en`` to ``u_chip_buffer1/port0_read_data[26]/SCE``)
+     - 0.102 ns
+
+The scan-enable tree takes 7.44 ns at ss to its furthest pin, through
+``buf_8`` buffers of 16 to 18 loads with up to 1.18 ns of slew. The handed-over
+shift constraints are checked for the bound, the hold exception and the
+absence of case analysis on ``scan_en`` (``scripts/check_views.tcl``), and
+the new bad case ``tests/cases/views_scan_enable_held.tcl`` holds it again
+and must fail; that check was run on a shift file written by ``write_sdc``
+from W1's final database, not yet in ``make check-views``.

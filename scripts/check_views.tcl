@@ -248,8 +248,19 @@ foreach mode {func shift} {
   }
   puts "check_views: $top\_$mode.sdc: $driven driving cells, $referenced port delays from a reference pin"
 }
-if {![regexp {set_case_analysis 1 \[get_ports \{scan_en\}\]} $views(_shift.sdc)]} {
-  lappend problems "$top\_shift.sdc does not hold scan_en at 1"
+# The shift mode leaves the scan enable free and bounds its delay from the
+# port to 10 ns, without a hold check.
+set statements [split [regsub -all {\\\n\s*} $views(_shift.sdc) { }] "\n"]
+if {[llength [lsearch -all -regexp $statements {^set_case_analysis .*\{scan_en\}}]]} {
+  lappend problems "$top\_shift.sdc holds scan_en"
+}
+set bounds [lsearch -all -inline -regexp $statements {^set_max_delay .*-from \[get_ports \{scan_en\}\]}]
+if {[llength $bounds] != 1 || ![string match *-ignore_clock_latency* [lindex $bounds 0]] ||
+    ![regexp {([0-9.]+)\s*$} [lindex $bounds 0] -> bound] || $bound > 10.0} {
+  lappend problems "$top\_shift.sdc does not bound scan_en to 10 ns: $bounds"
+}
+if {![llength [lsearch -all -regexp $statements {^set_false_path .*-hold.*\{scan_en\}}]]} {
+  lappend problems "$top\_shift.sdc checks hold from scan_en"
 }
 result "constraints" $problems
 

@@ -171,15 +171,18 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 - The repair rounds and the electrical stage now read the extraction
   before the constraints, as sign-off and the ECO's timing stage do
   (commit 4a93486); no clean run has used that order yet.
-- Scan enable is still held constant in both modes, so its tree and the
-  capture through D at the shift period are not timed. Timing it as an
-  input in `shift` (commit afcf3fe, reverted by 42878a9) gave the
-  scan-enable paths 19.8 ns of setup and 0.88 ns of hold slack on W1's
-  extracted detailed route, but failed early sign-off: each path from
-  `scan_en` into the other clock's flops is a crossing that must keep a
-  bound of at most 10 ns, and the 10 ns input budget alone fills it. The
-  fix needs the two clocks timed as one time base in `shift`, with the
-  crossing bounds kept to `func` (`runs/power-recovery.rst`).
+- Scan enable in `shift`: it is no longer held there. Its delay from the
+  port to every scan-enable pin of either clock is bounded by 10 ns (the
+  tester changes it between shift and capture, at least 10 ns from any
+  clock edge), without a hold check, so its tree and the capture through D
+  are timed at the shift period. A budget against one clock's edge (commit
+  afcf3fe, reverted by 42878a9) failed early sign-off, since its paths into
+  the other clock are crossings that the 10 ns input budget alone fills. On
+  W1's extraction of its fourth repair round the shift mode times 31,895
+  endpoints instead of 22,867, its worst setup slack is 2.115 ns (the
+  scan-enable bound, 7.44 ns of tree at ss) instead of 5.812, and hold is
+  unchanged at 0.102 ns (`runs/power-recovery.rst`). No layout has been
+  signed off with it yet.
 - The incremental route after a repair (`runs/incremental-route.rst`). The
   DRT-1231 stops came from a kept wire of the flop's own reset net that
   starts exactly on a boundary of the router's 7-by-7-gcell squares, next
