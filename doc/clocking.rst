@@ -6,10 +6,19 @@ and, through a gate each, the 18 clock pins of the nine SRAMs. The
 ``hclk`` tree clocks the 229 registers of the register block, two of its
 groups through gates. You build both with ``make cts``, which runs
 ``flow/cts.tcl`` on the placed database. The script runs OpenROAD's tree
-builder and then adds what the builder does not provide: a buffer at each
-clock pin, a split of every branch end, and a buffer of its own for each SRAM
-clock pin's gate. It ends with a table of latency and slew by clock source and a
-table of the SRAM clock pins, both in ``build/logs/cts.log``.
+builder and then adds what the builder does not provide, in this order:
+
+1. a place beside its macro pin for each SRAM port's gate, before the tree;
+2. a buffer at each clock pin;
+3. the balance of the builder's branches (section Branch balance);
+4. each SRAM port's gate on the branch of its capture registers;
+5. a split of every branch end, and the buffers' sizing;
+6. the registers on port paths brought near the clock's mean (section
+   Registers on port paths), and the buffers' sizing again.
+
+It ends with a table of latency and slew by clock source, a table of the
+SRAM clock pins and the registers on port paths against the clock's mean,
+all in ``build/logs/cts.log``.
 
 Roots
 -----
@@ -30,21 +39,21 @@ Buffers
 -------
 
 The root buffer is a ``sky130_fd_sc_hd__clkbuf_16``, and the builder may use
-``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` for the rest. It chose
-``clkbuf_16`` throughout. Sinks are clustered by the builder's own sizing,
-which gave lower slew than any fixed cluster size or diameter that was tried
-on this floorplan.
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` for the rest. Sinks are
+clustered by 24 within 60 um.
 
 The builder ends each branch on a net to up to 15 leaf buffers or registers.
 Between the macros such a net spreads over 500 um or more, and it gave 0.4 ns
 of slew at the typical corner, against the sign-off limit of 150 ps on every
 clock pin. The script therefore splits every such branch end. Its loads are
-cut into pairs by position, and each pair gets a ``clkbuf_16`` halfway
-between the branch's driver and the pair. Every register gains exactly one
-stage, so the balance of the tree is kept. On an earlier placement the split
-cut the clock pins over 150 ps at the typical corner from 1,265 to 121. On
-the current one it splits 102 branch ends, and 130 pins remain over the
-limit, the worst at 0.23 ns. These figures rest on placement parasitics.
+cut into pairs by position, and each pair gets a ``clkbuf_4`` halfway
+between the branch's driver and the pair, or three quarters of the way
+where the pair holds a register. Every register gains exactly one stage,
+so the balance of the tree is kept. Each clock buffer is then sized up, one
+drive step a pass, while any of its loads sees more than 0.18 ns of slew at
+the slow corner at a register or SRAM pin, or 0.35 ns at a buffer input.
+Release 1.0's tree split with ``clkbuf_16`` throughout, which made up a
+third of its buffers (``runs/power-recovery.rst``).
 
 SRAM clock pins
 ---------------
@@ -52,26 +61,27 @@ SRAM clock pins
 Each SRAM's read data is registered beside the macro in its wrapper
 (``port0_read_data`` and ``port1_read_data``), one cycle after the read. The
 SRAM clock pin and these capture registers should therefore see the same
-latency. The builder would instead put the 18 SRAM clock pins on a macro tree
-of their own and balance it with long chains of delay buffers. To avoid
-this, the script takes the pins off the clock net before the tree is built
+latency. Each pin is driven by its port's gate (``u_port0_gate``,
+``u_port1_gate``). The builder would put the 18 pins on a macro tree of
+their own and balance it with long chains of delay buffers, so the script
+takes the gates' clock inputs off the clock net before the tree is built
 and hangs each one back afterwards:
 
-1. It finds the leaf buffers that clock the capture registers of the pin's
-   port, and takes the one nearest to the pin. The nearest is taken because
-   a port's capture registers can be spread over several leaves. Placed by
-   wire length alone they stood up to 1.5 mm from the macro, and the
-   capture stage (``flow/sram_capture.tcl``) now places each within about
-   27 um of its pin.
-2. It adds a twin of that leaf buffer, fed from the same branch and placed
-   halfway between the leaf buffer and the pin. The twin drives the pin
-   alone.
+1. Before the tree, it stands each gate just outside the macro's halo,
+   level with the pin, as a ``sdlclkp_4``. The placer leaves a gate near its
+   enable's logic: on run W4 three gates stood 550 to 1,000 um from their
+   pins, which then saw up to 4.6 ns of slew at the slow corner.
+2. After the tree, it finds the leaf buffers that clock the capture
+   registers of the pin's port, takes the one nearest to the pin, and hangs
+   the gate's clock input on that leaf buffer's branch. The gate then takes
+   the leaf buffer's place, and the pin and its capture registers have the
+   same number of stages from the root. A pin without a gate would get a
+   twin of the leaf buffer there instead.
 
-The pin and its capture registers then have the same number of buffers from
-the root. At the slow corner every SRAM clock pin is within 0.3 ns of the
-mean of its capture registers (table below). An SRAM that is clocked late
-gives its address and write paths more time and its read path less. The read
-path starts only at the falling edge, so it has the larger margin.
+At the slow corner every SRAM clock pin is within 0.21 ns of the mean of its
+capture registers (table below). An SRAM that is clocked late gives its
+address and write paths more time and its read path less. The read path
+starts only at the falling edge, so it has the larger margin.
 
 Clock gates
 -----------
@@ -179,51 +189,62 @@ Each of the 18 SRAM clock pins has a gate of its own in the SRAM wrapper,
 example ``u_fft_bank0/u_port1_gate``). They are not in the table above. Their
 enables are listed in the specification (section Macro clocks) and their open
 shares in the verification guide (section SRAM clock gates). They clock no
-register, and the tree stage hangs each one's clock input on the twin of its
-capture registers' leaf, where the SRAM clock pin would otherwise be. No
-tree has been built yet with these gates.
+register; section SRAM clock pins gives their place in the tree.
 
-The builder gives each gate's output a tree of its own and treats the gates'
-clock inputs as one group of sinks on the ``core_clk`` tree. It then
-balances that group's latency, gate and subtree included, against the
-register tree by inserting delay buffers above the faster one. No tree has
-been built yet with the gates of the chip input, output unit and register
-block.
+The builder gives each register gate's output a tree of its own and treats
+the gates' clock inputs as sinks of the ``core_clk`` tree, beside the root of
+the ungated registers' tree. It balances them with chains of delay buffers
+(``delaybuf_*``), and a gate's clock input is therefore reached 1.5 to 3 ns
+before its registers at the slow corner. The enable path into the gate must
+meet setup against that earlier edge; the repair after the tree closes it
+by buffering.
 
-Note that a gate's clock input is therefore reached 1.5 to 3 ns before its
-registers at the slow corner, and the enable path into the gate must meet
-setup against that earlier edge. Before repair, the enable of the butterfly
-datapath's gate missed by 3.3 ns for this reason. The repair after the tree
-closes it by buffering. The latency figures below come from a layout made
-before the other gates were added, and cover the five gates that it held.
+Branch balance
+--------------
 
-.. list-table::
-   :header-rows: 1
+The builder's balance is coarse. On run W4's placement, the branches' mean
+arrivals at the slow corner ran from 5.73 ns (the bin unit's gate, behind no
+delay chain) to 7.25 ns (the bank switch's reorder gate), the ungated
+registers sat behind six delay buffers, and the worst path at the global
+route ran from a register clocked at 7.18 ns to one clocked at 5.35 ns
+(``runs/clock-tree-balance.rst``). The script takes delay buffers out in
+two passes. The branches that no delay buffer serves set the target, their
+mean weighted by their registers. A delay buffer goes where every branch
+that it serves is later than the target by at least three quarters of its
+delay, and no other branch on its input net is more than 0.1 ns late, since
+its loads then slow the buffer that drives that net. On W4's placement this
+took out 14 of 30 delay buffers, and setup after the global route's repair
+went from -0.438 to -0.244 ns at the slow corner.
 
-   * - Gate
-     - Registers
-     - Gate clock input at slow (ns)
-     - Registers' mean at slow (ns)
-   * - ``u_bin_unit/u_clock_gate``
-     - 3,145
-     - 1.57
-     - 4.22
-   * - ``u_fft_butterfly/u_clock_gate``
-     - 1,695
-     - 1.64
-     - 3.89
-   * - ``u_regenerator/u_clock_gate``
-     - 786
-     - 2.83
-     - 4.58
-   * - ``u_soft_mapper/u_clock_gate``
-     - 414
-     - 2.44
-     - 4.20
-   * - ``u_tap_in/u_clock_gate``
-     - 96
-     - 3.06
-     - 4.49
+Registers on port paths
+-----------------------
+
+Sign-off holds every register on a port path to 0.5 ns of its clock's mean
+arrival at every corner (the mean of all registers, midway between early and
+late, macros and gates left out). The gated branches hold many of them: the
+output words behind the output unit's gate, the LLR registers behind the soft
+mapper's gate, and the chip input's queues. With the branches balanced as
+above, the output words still came 0.76 ns late and registers on the live
+chip valid 1.00 ns early. After the split and the sizing, the script:
+
+1. hangs the clock input of each gate whose port registers (or, where it
+   has none, all its registers) are more than 0.15 ns from the mean on the
+   net of the ungated tree, within 300 um of the gate, that brings them
+   nearest the mean, one gate to a net, in three passes;
+2. hangs each register on a port path that is still more than 0.3 ns from
+   the mean on another leaf of its own branch, driven from within 120 um,
+   whose registers are nearest the mean, at most two to a leaf;
+3. puts a ``clkbuf_4`` in front of the port registers of a leaf that are
+   still more than 0.3 ns early, in two passes, and sizes the buffers again.
+
+The late arrival at the slow corner carries the SDC's 5% derate and is
+divided by 1.05 before it is compared. On W4's placement the 624 ``core_clk``
+port registers then came -0.336 to +0.417 ns from the mean at the slow
+corner, and the 183 on ``hclk`` -0.130 to +0.130 ns, on placement parasitics.
+Moving a gate or a register costs some setup, since paths inside a branch
+are not looked at: after the tree's repair -0.369 ns became -0.400 ns, and
+the trials in ``runs/clock-tree-balance.rst`` give the figures at the global
+route.
 
 Routing rule
 ------------
@@ -236,9 +257,11 @@ with GRT-0229, so the rule was dropped.
 Latency
 -------
 
-The table gives the latency from the clock pins after the tree, with
-placement parasitics, on the placed database of 98,342 cells. A source is
-the clock pin for ungated registers, or the gate that clocks them.
+The table gives the latency at the clock pins after the tree, from the tree
+stage's report on trial V5p (the committed tree stage on run W4's placement,
+``runs/clock-tree-balance.rst``), with placement parasitics. A source is the
+clock pin for ungated registers, or the gate that clocks them; the SRAM
+port gates are left out, and the SRAM pins are in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -251,93 +274,178 @@ the clock pin for ungated registers, or the gate that clocks them.
      - Fast min (ns)
      - Fast max (ns)
    * - ``core_clk``
-     - 2,593
-     - 4.06
-     - 4.50
-     - 4.93
-     - 1.49
-     - 1.81
-   * - ``u_bin_unit`` gate
-     - 3,145
-     - 4.06
-     - 4.22
-     - 4.35
-     - 1.46
-     - 1.58
-   * - ``u_fft_butterfly`` gate
-     - 1,695
-     - 3.74
-     - 3.89
-     - 4.01
-     - 1.34
-     - 1.45
-   * - ``u_regenerator`` gate
-     - 786
-     - 4.51
-     - 4.58
-     - 4.64
-     - 1.62
-     - 1.67
-   * - ``u_soft_mapper`` gate
-     - 414
-     - 4.12
-     - 4.20
-     - 4.25
-     - 1.48
-     - 1.54
-   * - ``u_tap_in`` gate
-     - 96
-     - 4.42
-     - 4.49
-     - 4.55
-     - 1.58
-     - 1.63
+     - 2,015
+     - 5.070
+     - 5.636
+     - 6.211
+     - 1.724
+     - 2.093
    * - ``hclk``
-     - 229
-     - 1.53
-     - 1.57
-     - 1.59
-     - 0.55
-     - 0.57
+     - 76
+     - 2.289
+     - 2.354
+     - 2.459
+     - 0.780
+     - 0.840
+   * - ``u_bank_switch/u_hold_gate``
+     - 64
+     - 5.629
+     - 5.682
+     - 5.757
+     - 1.920
+     - 1.963
+   * - ``u_bank_switch/u_reorder_gate``
+     - 32
+     - 5.929
+     - 5.948
+     - 5.961
+     - 2.005
+     - 2.018
+   * - ``u_bank_switch/u_write_gate``
+     - 128
+     - 5.818
+     - 5.903
+     - 5.991
+     - 1.985
+     - 2.045
+   * - ``u_bin_unit/u_cancel_gate``
+     - 848
+     - 6.113
+     - 6.482
+     - 6.592
+     - 2.040
+     - 2.197
+   * - ``u_bin_unit/u_clock_gate``
+     - 2,337
+     - 5.366
+     - 5.731
+     - 5.932
+     - 1.842
+     - 2.032
+   * - ``u_chip_in/u_live_queue_gate``
+     - 96
+     - 5.816
+     - 5.863
+     - 5.987
+     - 1.978
+     - 2.046
+   * - ``u_chip_in/u_replay_queue_gate``
+     - 96
+     - 5.841
+     - 5.875
+     - 5.906
+     - 1.983
+     - 2.008
+   * - ``u_chip_in/u_replay_staging_gate``
+     - 40
+     - 5.918
+     - 5.955
+     - 5.994
+     - 2.008
+     - 2.034
+   * - ``u_eq_out/u_word_gate``
+     - 128
+     - 6.195
+     - 6.225
+     - 6.254
+     - 2.136
+     - 2.157
+   * - ``u_fft_butterfly/u_clock_gate``
+     - 1,273
+     - 5.078
+     - 5.555
+     - 6.117
+     - 1.727
+     - 2.066
+   * - ``u_fft_butterfly/u_input_gate``
+     - 128
+     - 5.641
+     - 5.694
+     - 5.745
+     - 1.916
+     - 1.952
+   * - ``u_fft_butterfly/u_operand_gate``
+     - 294
+     - 5.416
+     - 5.819
+     - 5.981
+     - 1.851
+     - 2.035
+   * - ``u_regenerator/u_clock_gate``
+     - 786
+     - 5.595
+     - 6.014
+     - 6.081
+     - 1.883
+     - 2.052
+   * - ``u_regs/u_config_gate``
+     - 27
+     - 2.426
+     - 2.450
+     - 2.463
+     - 0.813
+     - 0.825
+   * - ``u_regs/u_shown_gate``
+     - 126
+     - 2.414
+     - 2.462
+     - 2.561
+     - 0.810
+     - 0.849
+   * - ``u_soft_mapper/u_clock_gate``
+     - 422
+     - 5.710
+     - 6.123
+     - 6.221
+     - 1.952
+     - 2.123
+   * - ``u_tap_in/u_clock_gate``
+     - 96
+     - 5.599
+     - 5.643
+     - 5.699
+     - 1.895
+     - 1.927
 
-The ``core_clk`` sinks span 1.19 ns at the slow corner and 0.47 ns at the fast
-corner. Hold is repaired against this spread in ``flow/repair_timing.tcl``,
-which reads the constraints again once the tree is built, so that the port
-delays count from the registers' mean arrival.
+With the gated branches, the ``core_clk`` registers span 5.070 to 6.592 ns
+at the slow corner and 1.724 to 2.197 ns at the fast corner. Hold is
+repaired against this spread in ``flow/repair_timing.tcl``, which reads the
+constraints again once the tree is built, so that the port delays count
+from the registers' mean arrival.
 
-.. list-table:: SRAM clock pins against their capture registers, slow corner
+.. list-table:: SRAM clock pins against their capture registers, slow corner, trial V5p
    :header-rows: 1
 
    * - SRAM
      - ``clk0`` (ns)
      - ``clk1`` (ns)
    * - ``u_chip_buffer0``
-     - +0.21
-     - +0.13
+     - +0.06
+     - -0.10
    * - ``u_chip_buffer1``
-     - 0.00
-     - +0.07
+     - -0.04
+     - -0.13
    * - ``u_tap_store``
-     - -0.16
-     - +0.22
+     - -0.01
+     - -0.20
    * - ``u_fft_bank0``
-     - +0.03
-     - +0.04
+     - -0.15
+     - +0.20
    * - ``u_fft_bank1``
-     - -0.06
-     - +0.03
-   * - ``u_fft_bank2``
-     - -0.12
-     - -0.09
-   * - ``u_fft_bank3``
-     - +0.04
-     - +0.08
-   * - ``u_reorder_buffer``
-     - +0.04
+     - -0.01
      - +0.10
+   * - ``u_fft_bank2``
+     - +0.02
+     - -0.16
+   * - ``u_fft_bank3``
+     - -0.16
+     - -0.11
+   * - ``u_reorder_buffer``
+     - -0.13
+     - -0.07
    * - ``u_soft_store``
-     - +0.30
-     - -0.03
+     - -0.05
+     - +0.05
 
 Routed skew
 -----------

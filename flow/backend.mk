@@ -9,6 +9,7 @@ FINAL_GDS_FILES := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
 .PHONY: cts route final gds routed-report
 
 $(eval $(call stage,cts,$(PLACED)))
+$(STAGE_DIR)/cts.odb: flow/port_registers.tcl
 $(eval $(call stage,repair_timing,$(STAGE_DIR)/cts.odb))
 $(eval $(call stage,global_route,$(STAGE_DIR)/repair_timing.odb))
 $(eval $(call stage,detail_route,$(STAGE_DIR)/global_route.odb))
@@ -41,7 +42,7 @@ $(STAGE_DIR)/%_slow.spef $(STAGE_DIR)/%_fast.spef: $(STAGE_DIR)/%.odb flow/extra
 # session, where it could not be tried again.
 define repair_round
 $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb $(STAGE_DIR)/$(2)_slow.spef $(STAGE_DIR)/$(2)_fast.spef \
-    flow/repair_routed.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl \
+    flow/repair_routed.tcl flow/port_registers.tcl flow/clear_access.tcl flow/route_changes.sh flow/route_changes.tcl flow/clear_stuck.tcl \
     flow/antenna_pins.tcl flow/antenna_rounds.sh flow/antenna_diodes.tcl flow/antennas.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(LOG_DIR)
 	SPEF_SLOW=$(STAGE_DIR)/$(2)_slow.spef SPEF_FAST=$(STAGE_DIR)/$(2)_fast.spef \
