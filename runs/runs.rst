@@ -284,10 +284,43 @@ RTL.
 
    * - W4
      - commit dff8bae: W3 with the SRAM clock gates
-     - clock tree, when this was written
-     - -0.683 at detailed placement (ideal clocks)
-     - -4.4
-     - -0.129 at detailed placement
+     - global route
+     - -0.744 after its repair; -0.683 at detailed placement (ideal clocks)
+     - -10.7 at global route
+     - -0.003 at global route
+     - 0
+     - not routed
+     - n/a
+     - not measured
+
+   * - V5a
+     - W4's placement, the SRAM gates beside their pins (trial)
+     - global route
+     - -0.438 after its repair
+     - -10.1
+     - -0.081
+     - 0
+     - not routed
+     - n/a
+     - 95.963 at global route (``make power``)
+
+   * - V5c
+     - V5a with the late branches' delay buffers taken out (trial)
+     - global route
+     - -0.244 after its repair
+     - -3.0
+     - 0.005
+     - 0
+     - not routed
+     - n/a
+     - not measured
+
+   * - V5p
+     - W4's placement, the tree stage of commit 0277744 (trial)
+     - see ``clock-tree-balance.rst``
+     - -0.400 after the tree's repair
+     - -1.2
+     - 0.050 after the tree's repair
      - n/a
      - not routed
      - n/a
@@ -306,7 +339,8 @@ Records of the runs that decided something:
 - ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
 - ``release-r7.rst``: run R7, the release run: both revisions from one clean-checkout ``make signoff``
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
-- ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the shift-mode attempt
+- ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``
+- ``clock-tree-balance.rst``: the tree with the SRAM gates, its branches balanced and its registers on port paths near the clock's mean (trials V5a to V5p on W4's placement)
 - ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases, and its setup repair on its own extraction on R5's)
 - ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
