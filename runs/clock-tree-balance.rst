@@ -121,7 +121,7 @@ after the global route's repair and antenna step (GR).
      - 5.555 to 6.482
      - -0.35 to +0.43
      - -0.400
-     - see below
+     - -0.507 (-0.192 before the antenna step)
 
 V5a placed each SRAM port gate just outside its macro's halo, level with
 the pin, as a ``sdlclkp_4``, and hung its clock input on the branch of the
@@ -168,3 +168,21 @@ These are placement estimates; sign-off judges the extracted layout. The
 SRAM clock pins came -0.198 to +0.204 ns from their capture registers'
 mean at ss, and the worst clock pin slew at ss was 0.250 ns (the
 butterfly's gate), 0.244 ns on the ungated registers.
+
+Trial V5r moved only gates that hold at least eight registers on port
+paths, so that gates without them keep their branch's skew to their
+neighbours. One gate moved, the mean came 0.16 ns later, and the output
+words came +0.528 ns from it at ss, over sign-off's 0.5 ns; the trial was
+stopped after the tree.
+
+On V5p's global route the flow's repair reached -0.192 ns, and its
+antenna step -0.507 ns: the worst path then runs inside the butterfly,
+from ``g_slot[2].p1_2[8]`` clocked at 6.54 ns to ``g_slot[2].turned_real[17]``
+clocked at 4.72 ns. The butterfly's gate was one of those hung earlier.
+
+The workload power on V5p's global route (``make power`` with
+``POWER_STAGE=global_route``, 100% of 339,216 pins annotated from the
+workload's activity) is 95.525 mW: clock network 17.113, registers 14.395,
+combinational logic 16.862, macros 47.155 (their Liberty power and the
+specification's 4 mW a macro), leakage 0.0004. On W1's global route, with
+release 1.0's RTL and tree, the same report gave 128.912 mW.

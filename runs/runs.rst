@@ -317,14 +317,14 @@ RTL.
 
    * - V5p
      - W4's placement, the tree stage of commit 0277744 (trial)
-     - see ``clock-tree-balance.rst``
-     - -0.400 after the tree's repair
-     - -1.2
-     - 0.050 after the tree's repair
+     - global route
+     - -0.507 after its repair and antenna step (-0.192 before it); -0.400 after the tree's repair
+     - -3.5
+     - -0.037
+     - 0
+     - routed in detail after this was written (``clock-tree-balance.rst``)
      - n/a
-     - not routed
-     - n/a
-     - not measured
+     - 95.525 at global route (``make power``)
 
 Records of the runs that decided something:
 

@@ -156,8 +156,9 @@ of the SRAM clock pins, the repair stages' reading order
 (`runs/power-recovery.rst`), the tree stage for the gates (SRAM gates
 beside their pins, branches balanced, registers on port paths near the
 clock's mean: `runs/clock-tree-balance.rst`), and the scan enable timed
-in `shift`. On run W4's placement with the SRAM gates, the workload drew
-95.963 mW at the global route (trial V5a), against 128.9 mW on W1's.
+in `shift`. On run W4's placement with the committed tree stage, the
+workload drew 95.525 mW at the global route (trial V5p), against
+128.9 mW on W1's.
 
 Hand-off views of both revisions are built by `make views` (or `make
 views-a`, `make views-b`) into `build/views/revision_a` and
@@ -171,16 +172,18 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   release run. About 40 mW of R7's figure was the SRAMs' own clock power
   (13.8 pJ a clock edge at each of the 18 macro clock pins, whatever the
   port does). With each port's clock gated, the power report gave
-  95.963 mW at the global route of trial V5a (`runs/power-recovery.rst`,
-  `runs/clock-tree-balance.rst`); no routed layout with the gates exists
-  yet.
+  95.525 mW at the global route of trial V5p (`runs/power-recovery.rst`,
+  `runs/clock-tree-balance.rst`); no routed layout with the gates has been
+  signed off yet.
 - Clock tree with the gates: on W4's placement the committed tree stage
   gives -0.400 ns of setup after the tree's repair and its registers on
   port paths -0.336 to +0.417 ns from the clock's mean at ss, on placement
   parasitics, against sign-off's 0.5 ns. Moving gates and registers for
   the port limit costs 0.1 to 0.2 ns of setup at the global route against
-  the balance alone (trial V5c, -0.244 ns); whether the repair rounds on the
-  extracted routes close it is not yet known.
+  the balance alone (trial V5c, -0.244 ns). V5p's global route reached
+  -0.192 ns after repair and -0.507 ns after its antenna step, on a path
+  inside the butterfly between two of its gated branches; whether the
+  repair rounds on the extracted routes close it is not yet known.
 - The repair rounds and the electrical stage now read the extraction
   before the constraints, as sign-off and the ECO's timing stage do
   (commit 4a93486); no clean run has used that order yet.
