@@ -381,3 +381,35 @@ absence of case analysis on ``scan_en`` (``scripts/check_views.tcl``), and
 the new bad case ``tests/cases/views_scan_enable_held.tcl`` holds it again
 and must fail; that check was run on a shift file written by ``write_sdc``
 from W1's final database, not yet in ``make check-views``.
+
+Reading order of the repair rounds
+----------------------------------
+
+Commit 4a93486 made the repair rounds, the electrical stage and the
+routed report read the extraction before the constraints, as sign-off and
+the ECO's timing stage do, so that the port budgets count from the register
+nearest the mean on extracted wires. Round 1's repair
+(``flow/repair_routed.tcl`` of commit 0277744, which also takes its port
+registers from ``flow/port_registers.tcl``) was run alone on W1's detailed
+route with W1's slow and fast extraction, at 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 1 on W1's detailed route
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Port register moved
+     - Cells added
+   * - W1's own round (constraints first)
+     - -0.135
+     - 0.039
+     - ``u_chip_buffer0/port1_read_data[28]``, 0.792 ns late
+     - 143
+   * - commit 0277744 (extraction first)
+     - -0.135
+     - 0.044
+     - the same, to the same leaf
+     - 124
+
+The round's route was not run. No whole run has used the new order yet.

@@ -186,7 +186,10 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   repair rounds on the extracted routes close it is not yet known.
 - The repair rounds and the electrical stage now read the extraction
   before the constraints, as sign-off and the ECO's timing stage do
-  (commit 4a93486); no clean run has used that order yet.
+  (commit 4a93486). Round 1's repair with it, run alone on W1's detailed
+  route and its extraction, read the same setup (-0.135 ns) and hold
+  0.044 ns against 0.039 ns in W1's own round, moved the same port
+  register, and added 124 cells against 143; no whole run has used it yet.
 - Scan enable in `shift`: it is no longer held there. Its delay from the
   port to every scan-enable pin of either clock is bounded by 10 ns (the
   tester changes it between shift and capture, at least 10 ns from any
