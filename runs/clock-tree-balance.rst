@@ -186,3 +186,13 @@ workload's activity) is 95.525 mW: clock network 17.113, registers 14.395,
 combinational logic 16.862, macros 47.155 (their Liberty power and the
 specification's 4 mW a macro), leakage 0.0004. On W1's global route, with
 release 1.0's RTL and tree, the same report gave 128.912 mW.
+
+V5p's global route was routed in detail in a scratch build (``make`` of
+the repair round's database from V5p's global route, 12 threads), to see
+the router on the gated design before a release run. Its violations after
+each of the first eight iterations were 80,174, 56,727, 51,931, 16,800,
+6,898, 3,431, 2,264 and 1,736, against W1's 72,888, 50,584, 46,856,
+13,666, 3,257, 1,136, 622 and 307 on release 1.0's design: the gated
+design converges more slowly from the fifth iteration on. The ninth
+iteration had run for over 15 minutes when this record was written, and
+the route's end, its extraction and the repair rounds are not known.

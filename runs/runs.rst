@@ -322,7 +322,7 @@ RTL.
      - -3.5
      - -0.037
      - 0
-     - routed in detail after this was written (``clock-tree-balance.rst``)
+     - detailed route unfinished when written: 1,736 violations after 8 iterations (``clock-tree-balance.rst``)
      - n/a
      - 95.525 at global route (``make power``)
 
