@@ -326,6 +326,17 @@ RTL.
      - n/a
      - 95.525 at global route (``make power``)
 
+   * - R8
+     - commit cc50ef9, clean checkout, ``make signoff THREADS=12``; every database up to the global route equals V5p's
+     - detailed route, stopped after 5 h 46 min with 1 violation left after 46 iterations (W1: 0 after 21, 76 min)
+     - -0.507 at global route after its repair and antenna step (-0.192 before it)
+     - -3.5
+     - -0.037
+     - 0
+     - not ended (``release-r8.rst``)
+     - n/a
+     - 95.525 at global route (V5p's database)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -338,6 +349,7 @@ Records of the runs that decided something:
 - ``release-r3.rst``: run R3 from a clean checkout, and runs R4 and R5, which continue its build to SIGNOFF PASS of revision A
 - ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
 - ``release-r7.rst``: run R7, the release run: both revisions from one clean-checkout ``make signoff``
+- ``release-r8.rst``: run R8, the first release run of 1.1, stopped in its detailed route, whose slow convergence it records
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``
 - ``clock-tree-balance.rst``: the tree with the SRAM gates, its branches balanced and its registers on port paths near the clock's mean (trials V5a to V5p on W4's placement)

@@ -142,12 +142,18 @@ the run's record and documents. The verdicts:
 |---|---|---|
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) | R7, commit 255ff8b |
 | Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed; not applicable: rebuilt, levels, faults, record) | R7, commit 255ff8b, ECO on R7's revision-A final database |
+| Release 1.1, both revisions | no verdict: the run was stopped in its detailed route after 5 h 46 min | R8, `make signoff THREADS=12` from a clean checkout of cc50ef9 (`runs/release-r8.rst`) |
 | Revision A, earlier | SIGNOFF PASS (29 passed) | R6, `make signoff` from a clean checkout of 8d31633, stopped in the second round's diode route and continued in its build at commit 3ec8ebf (`runs/release-r6.rst`) |
 | Revision B on R6's final database | SIGNOFF FAIL (29 passed; failed: slack, -0.0038 ns at ss in func at one endpoint, from the input `s_chip_tvalid`) | `make signoff-b` at commit 2c0f4f5 in R6's build; cause: the timing stage read the constraints before the extraction (fixed by commit 5bebda2) |
 | Revision B on R5's final database | SIGNOFF PASS (30 passed) | `make signoff-b` in R5's checkout with the timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
 | Revision A, from a clean checkout, earlier | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, commit 43b0558 |
 
-Release 1.1, the power recovery, has no release run yet. Its goal of
+Release 1.1, the power recovery, has no finished release run yet. Its
+first, run R8 (`make signoff THREADS=12` from a clean checkout of commit
+cc50ef9), was stopped after 5 h 46 min in its detailed route, which had
+1 violation left after 46 iterations where W1's route of release 1.0's
+flow ended after 21 in 76 minutes (`runs/release-r8.rst`). Its databases
+up to the global route equal trial V5p's. Its goal of
 115.0 mW stands in the limits and in `signoff/pending` with R7's figures
 until a clean-checkout `make signoff` gives both revisions' power within
 it. What has landed for it so far: the power report in the flow, the
@@ -175,6 +181,14 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   95.525 mW at the global route of trial V5p (`runs/power-recovery.rst`,
   `runs/clock-tree-balance.rst`); no routed layout with the gates has been
   signed off yet.
+- Detailed route with the gates: R8's route converged far more slowly
+  than W1's from its fifth iteration on (6,898 violations against 3,257,
+  then 1,736 against 307 after the eighth), so a clean-checkout `make
+  signoff` no longer fits in one working session. Where the remaining
+  violations lie is not yet known; the candidates are the split buffers of
+  small gated branches packed among their registers at the die's edges,
+  the gates' own trees and the SRAM port gates beside the macro pins
+  (`runs/release-r8.rst`).
 - Clock tree with the gates: on W4's placement the committed tree stage
   gives -0.400 ns of setup after the tree's repair and its registers on
   port paths -0.336 to +0.417 ns from the clock's mean at ss, on placement
