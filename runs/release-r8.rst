@@ -155,7 +155,7 @@ the same router settings):
      -
 
 W1's route ended with 0 violations after iteration 21, 76 minutes in.
-R8's reached 1 violation after iteration 42, 4 h 30 min in, and then
+R8's reached 1 violation after iteration 42, 4 h 07 min in, and then
 ran the router's whole-die passes for that one short (iteration 46 took
 23.8 minutes). The two routes part from iteration 4 on: the first four
 iterations, which route everything, take the same time, while the later
@@ -182,28 +182,76 @@ What was looked at, and what it showed:
   ``clkbuf_16`` of a gated branch's own tree and up to eight
   ``clkbuf_4`` of the split of its branch ends, several of which drive
   one register. In W1 those registers hang on leaves of the ungated tree.
-- The places of the remaining violations are not known: the router
-  writes its report only at its end. A route of V5p's global route with
-  a report after every iteration (``-drc_report_iter_step 1``) was run
-  beside R8 on the three cores that R8 left free; it had finished
-  iteration 0 (80,174 violations, as R8) when stopped.
+- Where the violations are. After R8 was stopped, trial D1 routed V5p's
+  global route (the same database) again, on 12 threads, with the
+  router's settings of the flow and a report after every iteration
+  (``-drc_report_iter_step 1``), to stop after eight iterations. It gave
+  the same counts as R8 (80,174, 56,727, 51,931, 16,800, 6,898, 3,431);
+  its reports after iterations 4 and 5 are used here. The
+  remaining violations gather in a few places, and those places hold
+  signal nets of the logic, not the clock tree:
 
-The cause of the slow route is therefore not shown. Candidates, in the
-order in which the next trial should test them: the split buffers of
-small gated branches, packed among their registers at the die's edges;
-the gates' own trees, built by the tree builder for branches of 32 to
-128 registers in a small area; and the SRAM port gates beside the macro
-pins.
+  .. list-table::
+     :header-rows: 1
+
+     * - 100 um square (x, y in um)
+       - After iteration 4
+       - After iteration 5
+       - Nets named in the violations
+     * - 2,300, 800
+       - 917
+       - 589
+       - the butterfly's ``g_slot[0].u_twiddle_rom``, then the bank switch
+     * - 2,300, 900
+       - 535
+       - 256
+       - ``g_slot[0].u_twiddle_rom``
+     * - 2,700, 600
+       - 372
+       - 367
+       - butterfly logic, and ``VSS``/``VDD`` shapes
+     * - 2,700, 100
+       - 372
+       - 319
+       - butterfly logic
+     * - 2,800, 100
+       - 231
+       - 185
+       - butterfly logic
+     * - 2,200, 900
+       - 236
+       - 173
+       - ``g_slot[0].u_twiddle_rom``, bin unit
+     * - eight squares in all
+       - 3,145 of 6,898
+       - 2,126 of 3,431
+       -
+
+  Clock nets are named in 1 to 2% of the violations. The cells in those
+  squares are the butterfly's and bin unit's gates (``nand2``, ``xor2``,
+  ``o22ai``); their placement density in 10 um squares (up to 50 pins
+  and 94% of the area) is within the range of the whole die and of W1's
+  (W1's densest 10 um square holds 70 pins, V5p's 69).
+
+The slow route therefore comes from routing demand in the butterfly's
+first twiddle ROM and its neighbours, and in two butterfly places at
+the die's south edge and at y = 600 um, rather than from the clock
+tree's cells. The same places were not looked at in W1's route, whose
+reports were not kept, so why they route worse here than with release
+1.0's netlist and placement is not shown: the RTL gates changed the
+butterfly's and bank switch's netlists, and the placement of the gated
+netlist (run W4's) is a different one.
 
 Open after R8
 -------------
 
 - The release run. With R7's stages and this route, a clean-checkout
   ``make signoff`` takes longer than a session. The route must come back
-  to about W1's time before a release run is started: a trial from V5p's
-  global route with the router's report after every iteration locates the
-  violations; the tree stage's change is then judged by its route time
-  and its setup at the global route, before a release run.
+  to about W1's time (76 minutes, 0 violations) before a release run is
+  started. The next step is a placement change in the squares above (the
+  twiddle ROM and its neighbours: cell padding or a lower placement
+  density there), judged by a route of its own, with setup and power at
+  the global route.
 - Setup with the gates: -0.507 ns at the global route after the antenna
   step, inside the butterfly's gated branch (above). The repair rounds on
   the extracted routes have not run on a gated layout.

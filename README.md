@@ -184,10 +184,11 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 - Detailed route with the gates: R8's route converged far more slowly
   than W1's from its fifth iteration on (6,898 violations against 3,257,
   then 1,736 against 307 after the eighth), so a clean-checkout `make
-  signoff` no longer fits in one working session. Where the remaining
-  violations lie is not yet known; the candidates are the split buffers of
-  small gated branches packed among their registers at the die's edges,
-  the gates' own trees and the SRAM port gates beside the macro pins
+  signoff` no longer fits in one working session. A route of the same
+  database with a report after every iteration (trial D1) puts 62% of
+  the violations left after iteration 5 in eight 100 um squares, on the
+  signal nets of the butterfly's first twiddle ROM, the bank switch and
+  two butterfly places; clock nets are named in 1 to 2% of them
   (`runs/release-r8.rst`).
 - Clock tree with the gates: on W4's placement the committed tree stage
   gives -0.400 ns of setup after the tree's repair and its registers on
