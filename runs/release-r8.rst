@@ -3,11 +3,11 @@ Run R8, release run of 1.1, stopped in its detailed route
 
 Run R8 is ``make signoff THREADS=12`` from a clean checkout of commit
 cc50ef9, with ``build/`` an empty cache folder. It started at 07:32 and
-was stopped by hand at 13:18, 5 h 46 min in, still in its detailed
-route, since the session's time would not have let it reach sign-off:
-R7's repair rounds took about 50 minutes after its route and its
-sign-off of both revisions a further 2 h 10 min.
-R8 gives no verdict. Release 1.1 has no release run yet.
+was stopped at 13:18, 5 h 46 min in, still in its detailed route. After
+the route, R7's repair rounds took about 50 minutes and its sign-off of
+both revisions a further 2 h 10 min, so R8 would have ended well over
+eight hours after its start. R8 gives no verdict. Release 1.1 has no
+finished release run yet.
 
 Stages up to the global route
 -----------------------------
@@ -246,7 +246,7 @@ Open after R8
 -------------
 
 - The release run. With R7's stages and this route, a clean-checkout
-  ``make signoff`` takes longer than a session. The route must come back
+  ``make signoff`` takes more than eight hours. The route must come back
   to about W1's time (76 minutes, 0 violations) before a release run is
   started. The next step is a placement change in the squares above (the
   twiddle ROM and its neighbours: cell padding or a lower placement

@@ -184,7 +184,7 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 - Detailed route with the gates: R8's route converged far more slowly
   than W1's from its fifth iteration on (6,898 violations against 3,257,
   then 1,736 against 307 after the eighth), so a clean-checkout `make
-  signoff` no longer fits in one working session. A route of the same
+  signoff` takes more than eight hours. A route of the same
   database with a report after every iteration (trial D1) puts 62% of
   the violations left after iteration 5 in eight 100 um squares, on the
   signal nets of the butterfly's first twiddle ROM, the bank switch and
