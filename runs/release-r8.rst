@@ -186,8 +186,8 @@ What was looked at, and what it showed:
   global route (the same database) again, on 12 threads, with the
   router's settings of the flow and a report after every iteration
   (``-drc_report_iter_step 1``), to stop after eight iterations. It gave
-  the same counts as R8 (80,174, 56,727, 51,931, 16,800, 6,898, 3,431);
-  its reports after iterations 4 and 5 are used here. The
+  the same counts as R8 (80,174, 56,727, 51,931, 16,800, 6,898, 3,431,
+  2,264, 1,736); its reports after iterations 4, 5 and 7 are used here. The
   remaining violations gather in a few places, and those places hold
   signal nets of the logic, not the clock tree:
 
@@ -197,37 +197,46 @@ What was looked at, and what it showed:
      * - 100 um square (x, y in um)
        - After iteration 4
        - After iteration 5
+       - After iteration 7
        - Nets named in the violations
      * - 2,300, 800
        - 917
        - 589
+       - 343
        - the butterfly's ``g_slot[0].u_twiddle_rom``, then the bank switch
      * - 2,300, 900
        - 535
        - 256
+       - 158
        - ``g_slot[0].u_twiddle_rom``
      * - 2,700, 600
        - 372
        - 367
+       - 296
        - butterfly logic, and ``VSS``/``VDD`` shapes
      * - 2,700, 100
        - 372
        - 319
+       - 203
        - butterfly logic
      * - 2,800, 100
        - 231
        - 185
+       - 181
        - butterfly logic
      * - 2,200, 900
        - 236
        - 173
+       - 136
        - ``g_slot[0].u_twiddle_rom``, bin unit
-     * - eight squares in all
+     * - the eight fullest squares
        - 3,145 of 6,898
        - 2,126 of 3,431
+       - 1,443 of 1,736
        -
 
-  Clock nets are named in 1 to 2% of the violations. The cells in those
+  Clock nets make under 1% of the nets that the violations name (53 of
+  6,488 after iteration 5, 6 of 3,292 after iteration 7). The cells in those
   squares are the butterfly's and bin unit's gates (``nand2``, ``xor2``,
   ``o22ai``); their placement density in 10 um squares (up to 50 pins
   and 94% of the area) is within the range of the whole die and of W1's

@@ -186,9 +186,10 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   then 1,736 against 307 after the eighth), so a clean-checkout `make
   signoff` takes more than eight hours. A route of the same
   database with a report after every iteration (trial D1) puts 62% of
-  the violations left after iteration 5 in eight 100 um squares, on the
-  signal nets of the butterfly's first twiddle ROM, the bank switch and
-  two butterfly places; clock nets are named in 1 to 2% of them
+  the violations left after iteration 5, and 83% of those left after
+  iteration 7, in eight 100 um squares, on the signal nets of the
+  butterfly's first twiddle ROM, the bank switch and two butterfly
+  places; clock nets make under 1% of the nets that they name
   (`runs/release-r8.rst`).
 - Clock tree with the gates: on W4's placement the committed tree stage
   gives -0.400 ns of setup after the tree's repair and its registers on
