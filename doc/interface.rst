@@ -147,10 +147,10 @@ configuration. The ``tready`` of each input may fall for these reasons only:
      - ``tready`` low while
      - Longest, in normal operation
    * - ``s_chip``
-     - a first stage reads the chip buffers (the live window, or the replayed window, each once a period); the window's last chip waits for the engine or for the live tap transforms
+     - a first stage reads the chip buffers (the live window, or the replayed window, each once a period); the window's last chip waits at least 3 cycles, and longer for the engine or for the live tap transforms; live chips go to the chip buffers through a queue that takes two beats in three cycles, so back-to-back chips see ``tready`` low one cycle in three
      - 130 cycles at a time; 660 after a reset
    * - ``s_replay``
-     - the replay area holds a window whose pass has not read it; a newer window waits for its period
+     - the replay area holds a window whose pass has not read it; a newer window waits for its period; replayed beats go through a queue of their own that takes two beats in three cycles and shares the chip buffers' write port with the live chips, which go first; a window's last beat waits at least 3 cycles, and longer while live chips are written
      - one block period
    * - ``s_tap``
      - a live set waits for a free place
@@ -158,6 +158,10 @@ configuration. The ``tready`` of each input may fall for these reasons only:
    * - ``s_llr``
      - the soft-symbol store holds a window whose pass has not read it; a newer window waits
      - one block period
+
+An idle stream raises ``tready`` 2 cycles after ``tvalid`` for an LLR window
+or a replayed window that is discarded, 3 cycles after it for a replayed
+window that is kept, and 4 cycles after it for a tap set.
 
 A live block must have 192 chips. A replayed window must have 256 beats with
 ``s_replay_tlast`` on the last, a tap set 129 beats and an LLR window 240
@@ -169,7 +173,11 @@ the wrong length is counted in ``TAP_ERRORS``.
 cancellation beats never interleave. The first beat of a first pass is offered
 exactly 1,100 cycles after the window's last chip was accepted, and the first
 beat of a cancellation pass exactly 1,400 cycles after the pass's reference
-cycle. ``m_eq_tvalid`` stays high until the pass's last beat has moved.
+cycle, unless the pass waits. If the previous pass's last beat has not moved
+at least 6 cycles before the cycle in which the next pass's first beat is due,
+the new pass waits and ``OUTPUT_LATE`` is counted. Its first beat is then
+offered 6 cycles after that last beat. ``m_eq_tvalid`` stays high until the
+pass's last beat has moved.
 
 Registers
 ---------

@@ -136,7 +136,7 @@ Latency
 Both latencies end at the cycle in which the pass's first ``m_eq`` beat is
 first offered (``m_eq_tvalid`` rises). Both are set by an output timer, so
 they are constant by construction and independent of stalls inside the
-engine.
+engine, unless a pass waits for the previous one (see Output).
 
 .. list-table::
    :header-rows: 1
@@ -647,12 +647,11 @@ Output
 ~~~~~~
 
 The output unit sends a pass's 192 reorder-buffer words as ``m_eq`` beats,
-starting exactly at the timer. ``m_eq_tuser`` gives the block index, with bit
-8 set for a cancellation pass, and ``m_eq_tlast`` marks beat 191. If the sink
-holds ``m_eq_tready`` low so long that the previous pass has not finished at
-the next pass's timer, the new pass waits and ``OUTPUT_LATE`` is counted.
-Its first beat is then offered 6 cycles after the previous pass's last beat
-has moved.
+starting exactly at the timer unless the pass waits. ``m_eq_tuser`` gives the
+block index, with bit 8 set for a cancellation pass, and ``m_eq_tlast`` marks
+beat 191. If the previous pass's last beat has not moved at least 6 cycles
+before the next pass's timer, the new pass waits and ``OUTPUT_LATE`` is
+counted. Its first beat is then offered 6 cycles after that last beat.
 
 Streams
 -------
