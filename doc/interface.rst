@@ -183,7 +183,11 @@ Registers
 ---------
 
 The register block is an AHB-Lite slave on ``hclk``. Every transfer takes
-one data cycle with an OKAY response, except those listed under Errors.
+one data cycle with an OKAY response, except those listed under Errors and
+those just after an hclk reset, while the register block is still in reset. A
+transfer whose address phase is in the first cycle after ``hresetn`` is
+released gets two wait states, and one whose address phase is in the second
+cycle gets one.
 
 .. list-table::
    :header-rows: 1
@@ -232,12 +236,12 @@ one data cycle with an OKAY response, except those listed under Errors.
      - ``BLOCKS_DONE``
      - read
      - 0
-     - 15:0 first passes sent
+     - 15:0 first passes whose last beat has moved
    * - 0x024
      - ``CANCEL_DONE``
      - read
      - 0
-     - 15:0 cancellation passes sent
+     - 15:0 cancellation passes whose last beat has moved
    * - 0x028
      - ``LIVE_DROPPED``
      - read
@@ -262,7 +266,7 @@ one data cycle with an OKAY response, except those listed under Errors.
      - ``OUTPUT_LATE``
      - read
      - 0
-     - 15:0 passes whose first beat waited for the sink
+     - 15:0 passes that waited for the previous pass, counted 4 cycles before the first beat was due
    * - 0x03C
      - ``ENGINE_CYCLES_MAX``
      - read
@@ -272,7 +276,9 @@ one data cycle with an OKAY response, except those listed under Errors.
 Unused bits read 0 and ignore writes.
 
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A
-status bit is set when the matching counter is seen to change.
+status bit is set when the matching counter is seen to change. The first copy
+after a core reset sets the bits of the counters that are not 0, and the first
+copy after an hclk reset alone sets none.
 
 Counters
 ~~~~~~~~
@@ -281,7 +287,9 @@ The counters live in the core and are reset by ``core_rst_n``. The core sends
 a copy of all of them to the register block at every block boundary, and the
 registers show the last copy received. After an hclk reset they read 0 until
 the next copy arrives. After a core reset they read the last copy taken before
-it, until the first copy after it.
+it, until the first copy after it. A copy reaches the registers within 8 hclk
+cycles of its block boundary, and a boundary that comes while a copy is still
+crossing is copied as soon as that copy's handshake has ended.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -292,7 +300,12 @@ applies the values at its next block boundary. A write that meets a transfer
 in progress is not lost: its values are sent by the next transfer. Reading a
 register returns the value written, whether or not the core has applied it
 yet. ``STATUS.CONFIG_BUSY`` is high from the write until the core has
-acknowledged the transfer.
+acknowledged the transfer, and it falls within 20 hclk cycles of a write while
+the core runs. ``STATUS`` follows the core within 4 hclk cycles, and after
+both resets the configuration reaches the core within 20 hclk cycles of the
+later release. A write less than 10 hclk cycles before a block boundary, or
+less than 20 if it meets a transfer in progress, may be applied at that
+boundary or at the next.
 
 Errors
 ~~~~~~
