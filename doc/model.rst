@@ -318,8 +318,9 @@ then keeps the engine busy for 3,907 cycles in the first of those periods.
 At engine width 2 the model suspends and resumes the cancellation passes as
 the specification describes (section Engine width 2), for the cases
 ``width2_workload``, ``width2_late`` and ``width2_reset``. It books 650
-cycles for a resume job, where the RTL takes 524 in the engine unit test. The
-width-2 vectors come out the same with either length.
+cycles for a resume job, as the RTL takes behind a first pass. The 524 cycles
+of the engine unit test hold only for a resume without a first pass before it.
+The width-2 vectors come out the same with either length.
 
 Accuracy
 --------

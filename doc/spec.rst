@@ -257,20 +257,20 @@ cycle. The bin sweep is unchanged.
      - 1,832
    * - Cancellation pass up to its suspension (replay pair, regenerated transform, bin sweep)
      - 1,832
-   * - Resume of a cancellation pass (inverse transform)
-     - 524
+   * - Resume of a cancellation pass (inverse transform, whose first stage waits 126 cycles while the first pass's bank copy holds bank port 1 for 128)
+     - 650
    * - Tap transforms of one slot kind
      - 1,035
 
 A first pass and a whole cancellation pass no longer fit in one period
 (4,187 cycles), so the cancellation pass is split. Only the periods of even
 live blocks ``w`` run one, for replayed window ``w - LAG``, and one block in
-two is cancelled. The pass stops after its bin sweep, which writes the output
+two is cancelled. An odd period takes the windows of block ``w - LAG`` and
+frees them without a count. The pass stops after its bin sweep, which writes the output
 spectrum over ``G`` instead of ``Y``, because the next first pass uses ``Y``.
-The next period, whose block is odd and which runs no cancellation pass of its
-own, resumes the pass behind its first pass. The resume job runs the inverse
-transform in ``G`` and copies the outputs to the reorder buffer as a whole pass
-does.
+The next period resumes a suspended pass behind its first pass, whatever its
+block's parity. The resume job runs the inverse transform in ``G`` and copies
+the outputs to the reorder buffer as a whole pass does.
 
 The table gives one pair of periods, with ``S`` the start of the even period,
 ``S'`` the start of the next one (``S + 4125`` when the windows come at the
@@ -306,7 +306,7 @@ period's tap transforms.
    * - ``S' + 1832``
      - The resume job starts as the first pass ends, and the pass's output
        timer is loaded for 700 cycles.
-   * - ``S' + 2356``
+   * - ``S' + 2482``
      - The resume job has ended, and the period's tap transforms, if any,
        start.
    * - ``S' + 2532``
