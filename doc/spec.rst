@@ -125,7 +125,8 @@ a period and the pass started at ``S + 1062``, the pass ends at
 ``S + 3907 - T``, and the period's tap transforms end at ``S + 3907``.
 
 The engine's busy cycles in each period are counted, and the largest count
-since reset is readable as ``ENGINE_CYCLES_MAX``. The cycles in which a
+since reset is readable as ``ENGINE_CYCLES_MAX``. Live tap transforms that
+run before a first pass count before that pass's period starts. The cycles in which a
 revision-B pass waits for its symbols are counted as busy, because the engine
 takes no other job meanwhile. The testbench reports the count as
 ``block_period_cycles``.
@@ -160,16 +161,17 @@ from the banks in the 128 cycles after the inverse transform, ahead of the
 reader. In revision A a cancellation pass ends 1,392 cycles after its start.
 
 In revision A the reference cycle is the first cycle in which all of the
-following hold: the engine is free after the first pass (``S + 1062``) and
+following hold: the engine is free after the first pass (``S + 1062``, or
+``S`` in a period without a first pass) and
 after any cancelled tap transforms that must run before the pass (522 cycles
 more), the replayed window is ready, and the window's soft symbols are ready.
-The pass starts in that cycle when the engine has just finished a job, and one
-cycle later when it was idle, because the job request is registered.
+The pass starts in that cycle only when its request was already waiting, and
+one cycle later otherwise, because the job request is registered.
 
 In revision B the pass starts on the first two conditions alone, in the same
 way, and only the regenerator and the regenerated transform wait for the soft
 symbols. The reference cycle is the later of the cycle the pass starts from
-(the cycle before its start on an idle engine, as in revision A) and the cycle
+(the cycle before its start unless its request was waiting, as in revision A) and the cycle
 the symbols are ready. It is therefore the same cycle as in revision A, the
 latest of the engine's free cycle, the replayed window's ready cycle and the
 symbols' ready cycle, and only the engine's occupation differs. In both
@@ -195,7 +197,8 @@ A pass must leave the engine free for the tap transforms and for the next
 first pass, which can start 4,125 cycles after ``S``. With a margin of 16
 cycles for chip timing, the latest allowed reference cycle is
 ``S + 4125 - 16 - 1392 - T``, where ``T`` is the length of the period's tap
-transforms.
+transforms. ``T`` counts every tap transform that the period needs, whether
+or not its set has come.
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +666,10 @@ Live chips
 change of ``s_chip_tuser``. After any core reset the core drops live chips
 until the next boundary (the dropped part of a block is not counted), and fills the first window's 32 leading guard chips
 with zeros. A block whose index is not the previous index plus one (modulo
-200), or which ends before 192 chips, restarts the framing in the same way and
-is counted in ``LIVE_DROPPED``.
+200), or which ends before 192 chips, restarts the framing and is counted in
+``LIVE_DROPPED``. The block at which the error is seen starts the new framing,
+so only the window that needed the missing chips is lost. Setting ``ENABLE``
+restarts the framing as after a core reset.
 
 Window ``w`` is complete when chip 31 of block ``w + 1`` is accepted. The core
 holds ``s_chip_tready`` low while the first stage reads the live window (128
@@ -685,7 +690,7 @@ A tap set is 129 beats: 64 taps of antenna 0, 64 of antenna 1, then the noise
 term in bits 15:0, with ``s_tap_tlast`` on beat 128. ``s_tap_tuser[4:0]`` is
 the slot in the frame and ``s_tap_tuser[5]`` is set for a cancelled slot. A
 set with ``s_tap_tlast`` on any other beat is discarded and counted in
-``TAP_ERRORS``.
+``TAP_ERRORS``. A malformed set leaves the place it was written to empty.
 
 A live set is written to the live place that holds the same slot, else to a
 free place, else to the place whose slot is neither the current live slot nor
@@ -728,9 +733,11 @@ this section to leave open. Each has a testbench case.
 - When a pass is dropped, the replayed-chip and LLR inputs are told its block
   index. A complete window of that block is freed, one being received is taken
   through its tlast and discarded, and one not yet started is accepted and
-  discarded when it comes, until the expected index moves on. These windows
+  discarded when it comes, until the next period starts. These windows
   are not counted in ``WINDOW_DISCARDED``, because the drop is counted in
-  ``CANCEL_DROPPED``. A unit frees only a window of the dropped block.
+  ``CANCEL_DROPPED``. A unit frees only a window of the dropped block. A
+  window that starts after its pass was dropped and has its tlast early or
+  missing is counted in ``WINDOW_DISCARDED``.
 - A malformed replayed or LLR window drops only its pass. The period's first
   pass and tap transforms go on.
 - If a stream becomes ready in the cycle its pass is dropped, the drop wins.
