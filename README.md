@@ -28,15 +28,15 @@ checks the hand-off views of both (`runs/release-r7.rst`).
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
 | Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept (94,373 without buffers and ties); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R7; width 2 at commit c5411ac |
 | Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R7 |
-| Setup, worst slack per corner | 0 ns | func: 0.050 ns at ss_100C_1v60, 2.434 at tt, 3.423 at ff; shift: 5.812, 8.005, 8.796; TNS 0 | R7 sign-off |
-| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | 0.385 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R7 sign-off |
+| Setup, worst slack per corner | 0 ns | estimates, because the SRAMs are timed with their typical view at every corner (integration guide, section Corners): func: 0.050 ns at ss_100C_1v60, 2.434 at tt, 3.423 at ff; shift: 5.812, 8.005, 8.796; TNS 0 | R7 sign-off |
+| Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | estimates, as for setup: 0.385 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R7 sign-off |
 | Slew, capacitance, fanout | SDC and Liberty limits | pass: 0 pins over at every corner (worst slew 1.413 ns at ss) | R7 sign-off |
 | Clock slew at typical, port skew | 150 ps, 0.5 ns | pass (140.75 ps; core_clk port skew 0.407 ns at ss) | R7 sign-off |
 | Equivalence, RTL-to-final, crossings, structure | pass | pass | R7 sign-off |
 | Antennas | pass | pass (0 nets) | R7 sign-off |
 | IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R7 sign-off |
 | DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R7 sign-off |
-| Power on the bench's workload at typical, each SRAM taken at 4 mW | 115.0 mW (goal of release 1.1) | open: 128.5 mW (revision A), 130.5 mW (revision B); listed in `signoff/pending` | R7 sign-off |
+| Power on the bench's workload at typical, each SRAM taken at 4 mW | 115.0 mW (goal of release 1.1) | open: 128.5 mW (revision A), 130.5 mW (revision B), estimates because the SRAMs have a typical view only; listed in `signoff/pending` | R7 sign-off |
 | Utilization | 46% | 46.76% (105,129 placed cells) | `scripts/check_layout.tcl` on R7's final database (`make check-layout` in its make signoff), 3 of 3 at each corner |
 | Core clock insertion delay, skew | | ss 3.805 to 5.020 ns (skew 1.215), tt 2.199 to 2.949 (0.750), ff 1.514 to 2.058 (0.544) | same |
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R7's final database |
@@ -44,8 +44,8 @@ checks the hand-off views of both (`runs/release-r7.rst`).
 | Hand-off views, revision A | built and checked | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode; `check_views.tcl` 7 passed, and its five bad cases fail | `make check-views` in R7's make signoff, from R7's final database |
 | Hand-off views, revision B | built and checked | the same set; `check_views.tcl` 7 passed | `make views-b` in R7's `make signoff-b`, from revision B's final database |
 | Revision B: ECO cells added, resized or moved | 250 | 209 (196 added with 10 diodes, 13 resized in place, 0 moved; 58 removed) | `count_changes.tcl` in R7's `make signoff-b`, commit 255ff8b (`runs/release-r7.rst`) |
-| Revision B: setup, worst slack per corner | 0 ns | func: 0.037 ns at ss, 2.424 at tt, 3.418 at ff; shift: 5.811, 8.004, 8.796; TNS 0 (-0.527 ns extracted before the timing stage) | R7 sign-off of `wakerobin_eq_eco` |
-| Revision B: hold, slew, capacitance, antennas, DRC, LVS, IR, frozen, equivalence, scan flush | pass | hold 0.385, 0.175, 0.102 ns; 0 pins and 0 nets over; DRC 3 of 3, LVS 11 of 11; VDD 0.476%, VSS 0.472%; 130.5 mW; frozen 9 of 9; `cancel_running` joined chain 1 (1,255 flops) | same |
+| Revision B: setup, worst slack per corner | 0 ns | estimates, as for revision A: func: 0.037 ns at ss, 2.424 at tt, 3.418 at ff; shift: 5.811, 8.004, 8.796; TNS 0 (-0.527 ns extracted before the timing stage) | R7 sign-off of `wakerobin_eq_eco` |
+| Revision B: hold, slew, capacitance, antennas, DRC, LVS, IR, frozen, equivalence, scan flush | pass | hold 0.385, 0.175, 0.102 ns (estimates); 0 pins and 0 nets over; DRC 3 of 3, LVS 11 of 11; VDD 0.476%, VSS 0.472%; 130.5 mW (an estimate); frozen 9 of 9; `cancel_running` joined chain 1 (1,255 flops) | same |
 
 ## Using the repository
 
