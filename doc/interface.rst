@@ -159,9 +159,10 @@ configuration. The ``tready`` of each input may fall for these reasons only:
      - the soft-symbol store holds a window whose pass has not read it; a newer window waits
      - one block period
 
-An idle stream raises ``tready`` 2 cycles after ``tvalid`` for an LLR window
-or a replayed window that is discarded, 3 cycles after it for a replayed
-window that is kept, and 4 cycles after it for a tap set.
+An idle stream raises ``tready`` 2 cycles after ``tvalid`` for an LLR window,
+3 cycles after it for a replayed window (2 for one that is older than expected
+or comes while ``CONTROL.CANCEL_ENABLE`` is 0), and 4 cycles after it for a
+tap set.
 
 A live block must have 192 chips. A replayed window must have 256 beats with
 ``s_replay_tlast`` on the last, a tap set 129 beats and an LLR window 240
