@@ -297,7 +297,8 @@ Configuration
 
 ``CONTROL``, ``LAG`` and ``SCRAMBLING_INIT`` are sent together to the core. A
 write to any of them starts a transfer once the current one ends, and the core
-applies the values at its next block boundary. A write that meets a transfer
+applies the values at its next block boundary, or as soon as they arrive while
+the ``ENABLE`` that it holds is 0. A write that meets a transfer
 in progress is not lost: its values are sent by the next transfer. Reading a
 register returns the value written, whether or not the core has applied it
 yet. ``STATUS.CONFIG_BUSY`` is high from the write until the core has
