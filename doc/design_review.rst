@@ -38,7 +38,7 @@ First review
    * - R4
      - A soft-symbol report that comes late, or never, in revision B delays the next first pass or stalls the engine.
      - serious
-     - A latest reference cycle per period (``S + 2717``, ``2195`` or ``1673``). A pass whose reference has not come by then is dropped, abandoned if it has started, and its areas freed, and the tap transforms follow. Revision B starts no pass without its symbols in the latest cycle.
+     - A latest reference cycle per period (``S + 2717``, ``2195``, ``1673`` or ``1151``). A pass whose reference has not come by then is dropped, abandoned if it has started, and its areas freed, and the tap transforms follow. Revision B starts no pass without its symbols in the latest cycle.
      - ``late`` (revision A). Revision B: ``revb_late`` and ``revb_late_taps`` with the report in the latest cycle (kept), one cycle after it and never (dropped), without and with tap transforms, pass with first-pass latency 1,100 and the 130-cycle live bound held; ``seq_revb_tb`` for the start one cycle before the latest cycle
    * - R5
      - Counting revision B's latency from the report gave latencies from 854 to 1,390 cycles.

@@ -209,12 +209,19 @@ or not its set has come.
    * - none
      - 0
      - ``S + 2717``
-   * - one slot kind
+   * - one
      - 522
      - ``S + 2195``
-   * - both
+   * - two
      - 1,044
      - ``S + 1673``
+   * - three: the cancelled slot's before the pass, and both kinds that the next block needs
+     - 1,566
+     - ``S + 1151``
+
+With three, the latest cycle comes before ``S + 1584``, when the engine is
+free after a first pass and the cancelled slot's transforms, so the pass is
+dropped unless the period has no first pass.
 
 A pass whose reference cycle has not come by the latest cycle is dropped at
 that cycle, and a pass whose reference cycle is the latest cycle is kept. A
