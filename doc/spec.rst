@@ -675,8 +675,11 @@ until the next boundary (the dropped part of a block is not counted), and fills 
 with zeros. A block whose index is not the previous index plus one (modulo
 200), or which ends before 192 chips, restarts the framing and is counted in
 ``LIVE_DROPPED``. The block at which the error is seen starts the new framing,
-so only the window that needed the missing chips is lost. Setting ``ENABLE``
-restarts the framing as after a core reset.
+so only the window that needed the missing chips is lost. A block longer than
+192 chips is counted in ``LIVE_DROPPED`` at its 193rd chip. Its chips from
+there on are dropped, the framing restarts at the next boundary, and the
+block's own window is lost. Setting ``ENABLE`` restarts the framing as after a
+core reset.
 
 Window ``w`` is complete when chip 31 of block ``w + 1`` is accepted. The core
 holds ``s_chip_tready`` low while the first stage reads the live window (128
