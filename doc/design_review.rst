@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work started,
 and again later from the requirements and the plan alone. Each row gives a
 case that failed on the plan, its severity, the change that the
 specification now carries, and the test or run that must show the change
-holds. Bench runs are named by their ``+test`` argument (see
-``doc/verification.rst``), and model tests are in ``tests/model/``.
+holds. Bench runs are named by their ``+test`` argument (see the
+verification guide, section Runs), and model tests are in ``tests/model/``.
 
 First review
 ------------

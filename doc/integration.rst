@@ -299,8 +299,8 @@ differ only in the sequencer, which is described in the document Revision B.
 Both have the same first-pass and cancellation latencies, 1,100 and 1,400
 cycles. Revision B is laid out as a change to revision A's routed database.
 Revision B's routed database is made by ``make eco`` on revision A's final
-database (``eco/README.rst``). On run R7's database it signs off with 209
-changed cells.
+database (document Revision B, section Physical ECO). On run R7's database it
+signs off with 209 changed cells.
 
 Build record
 ------------

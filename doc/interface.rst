@@ -3,7 +3,7 @@ wakerobin-eq interface
 
 This document gives what is seen at the ports and registers of
 ``wakerobin_eq``. The processing behind them, the cycle counts and the number
-formats are in the specification (``doc/spec.rst``).
+formats are in the specification.
 
 Ports
 -----

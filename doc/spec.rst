@@ -11,7 +11,7 @@ channel-filtered spectrum from the received one, re-equalizes and adds them
 back. The block is one flat sky130hd design, ``wakerobin_eq``, clocked at
 82.5 MHz. This document is the reference for the RTL, the reference model
 (``model/``) and the testbench. Port and register details are in the interface
-document (``doc/interface.rst``).
+document.
 
 Framing
 -------
@@ -734,8 +734,9 @@ Ownership rules
 ~~~~~~~~~~~~~~~
 
 These rules settle cases that the Murphi models of the region hand-off and
-the issue pipeline (``model/murphi/``, ``doc/murphi.rst``) showed the rest of
-this section to leave open. Each has a testbench case.
+the issue pipeline (``model/murphi/``) showed the rest of this section to
+leave open (document Murphi models, section Findings). Each has a testbench
+case.
 
 - A pass is dropped at its start if its half of the reorder buffer still
   holds a pass that has not been completely sent, so a stalled sink never
@@ -816,7 +817,7 @@ points are as good as the middle ones. A multipath channel makes the MMSE
 filter longer than the channel, so its edge points carry more error even
 within 32 chips, and at a 64-chip spread the last 32 kept points are the worst.
 The figures and the limits that the model's tests hold them to are in the
-model's guide (``doc/model.rst``).
+reference model's guide, section Accuracy.
 
 Floorplan
 ---------
@@ -894,7 +895,7 @@ puts the same area at 46.0%. The extra height went to the middle channel,
 which holds the logic, and the extra width to the narrow column gaps and the
 east margin.
 
-Clocking is described in ``doc/clocking.rst``.
+The clock tree is described in the document Clock tree.
 
 Scan
 ----

@@ -76,7 +76,7 @@ also needs the `rumur` package.
 | `make check-power` | the power report on its bad cases (no activity, activity without the bin unit, a failed bench run), each of which must fail |
 | `make views`, `make views-a`, `make views-b` | the hand-off views of both revisions, or of one, from their routed databases into `build/views/` (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode), checked by `scripts/check_views.tcl`; `make check-views` also runs its bad cases |
 | `sh tests/width2/run.sh` | the width-2 runs and the check that a wrong resume latency fails |
-| `make synth-revb`, `make eco`, `make eco-equiv`, `make eco-signoff` | revision B's synthesis, the physical ECO on the routed revision A with its cell count, its equivalence check, and its sign-off (`eco/README.rst`) |
+| `make synth-revb`, `make eco`, `make eco-equiv`, `make eco-signoff` | revision B's synthesis, the physical ECO on the routed revision A with its cell count, its equivalence check, and its sign-off (document Revision B, section Physical ECO) |
 | `make revb-rtl` | a copy of the RTL with the revision-B patch in `build/revb/rtl` |
 | `sh tests/eco/run_revb.sh` | the revision-B runs of `eco/design_revb.json` and the revision-B sequencer testbench on that copy, and the check that revision A fails them |
 | `sh eco/sequencer_cells.sh` | generic cells and flops of the sequencer in both revisions |
@@ -169,7 +169,7 @@ workload drew 95.525 mW at the global route (trial V5p), against
 Hand-off views of both revisions are built by `make views` (or `make
 views-a`, `make views-b`) into `build/views/revision_a` and
 `build/views/revision_b`, and R7 built and checked both
-(`doc/integration.rst`).
+(integration guide, section Build record).
 
 ## Open items
 
@@ -252,4 +252,4 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   each wrapper port holds a read's word, with no unknown bit, until the next
   read's word arrives, and fails on the mutant. The top-level runs still
   cannot reach it, so the sign-off figure still counts it as a survivor
-  (`doc/verification.rst`).
+  (verification guide, section Mutant 17).
