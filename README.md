@@ -173,8 +173,9 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 
 ## Open items
 
-- Power: 128.5 mW (revision A) and 130.5 mW (revision B) on R7 against
-  the goal of 115.0 mW; signed-off figures of the gated design wait for the
+- Power: 128.5 mW (revision A) and 130.5 mW (revision B) on R7, estimates
+  because the SRAMs have a typical view only, against the goal of
+  115.0 mW; signed-off figures of the gated design wait for the
   release run. About 40 mW of R7's figure was the SRAMs' own clock power
   (13.8 pJ a clock edge at each of the 18 macro clock pins, whatever the
   port does). With each port's clock gated, the power report gave
