@@ -682,7 +682,7 @@ block's own window is lost. Setting ``ENABLE`` restarts the framing as after a
 core reset.
 
 Window ``w`` is complete when chip 31 of block ``w + 1`` is accepted. The core
-holds ``s_chip_tready`` low while the first stage reads the live window (128
+holds ``s_chip_tready`` low while the first stage reads the live window (129
 cycles), and on the window's last chip until the engine can start the first
 pass.
 

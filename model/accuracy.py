@@ -15,7 +15,7 @@ BLOCKS = 24
 SNR_DB = 30.0
 REGIONS = {"first": slice(0, 32), "middle": slice(32, 160), "last": slice(160, 192)}
 
-# limits in dB, see doc/model.rst
+# limits in dB, as in the model guide, section Accuracy
 LIMITS = {
     "float": -40.0,
     "edge_penalty": 1.0,

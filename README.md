@@ -105,6 +105,8 @@ committed files.
 | `doc/verification.rst` | the bench's runs and checks, known misses and surviving mutants |
 | `doc/model.rst` | the reference model and its accuracy figures |
 | `doc/murphi.rst` | the protocol models and what they settled |
+| `doc/clocking.rst` | the clock tree: sources, gates, balance and skew |
+| `eco/README.rst` | revision B: its change, patch and physical ECO |
 
 ## RTL freeze
 
@@ -164,7 +166,7 @@ beside their pins, branches balanced, registers on port paths near the
 clock's mean: `runs/clock-tree-balance.rst`), and the scan enable timed
 in `shift`. On run W4's placement with the committed tree stage, the
 workload drew 95.525 mW at the global route (trial V5p), against
-128.9 mW on W1's.
+128.9 mW on W1's, both estimates on the SRAMs' typical view.
 
 Hand-off views of both revisions are built by `make views` (or `make
 views-a`, `make views-b`) into `build/views/revision_a` and
@@ -179,7 +181,7 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   release run. About 40 mW of R7's figure was the SRAMs' own clock power
   (13.8 pJ a clock edge at each of the 18 macro clock pins, whatever the
   port does). With each port's clock gated, the power report gave
-  95.525 mW at the global route of trial V5p (`runs/power-recovery.rst`,
+  95.525 mW, an estimate, at the global route of trial V5p (`runs/power-recovery.rst`,
   `runs/clock-tree-balance.rst`); no routed layout with the gates has been
   signed off yet.
 - Detailed route with the gates: R8's route converged far more slowly
