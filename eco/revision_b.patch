@@ -10,8 +10,8 @@
    logic        at_latest;
    logic        raise_ready;
    logic        reference_now;
-@@ -404,8 +407,8 @@
- `line 370 "rtl/wr_sequencer.sv" 0
+@@ -405,8 +408,8 @@
+ `line 372 "rtl/wr_sequencer.sv" 0
  
    // cancellation pass start and drop
 -  assign ready_all = replay_ready && replay_block == cancel_block
@@ -21,7 +21,7 @@
    assign at_latest = period_cycle >= latest_offset;
    assign malformed = replay_malformed || symbols_malformed;
    assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
-@@ -417,14 +420,18 @@
+@@ -418,16 +421,20 @@
                    && cancel_half_unsent && !engine_busy;
  
    // The request is registered, so on an idle engine the pass starts a cycle
@@ -32,8 +32,10 @@
 +  // pass started without its symbols takes its reference when they are ready.
 +  assign reference_now = cancel_state == CANCEL_WAIT && symbols_here
 +                      && (cancel_accept || cancel_running || (raise_ready && !engine_busy && !malformed));
-   assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && cancel_state == CANCEL_WAIT
-                          && !hc_holds_cancel && !cancel_place_found;
+   // Drop for a missing set only on an idle engine, because the engine's
+   // job_done depends on job_abort, which an abort on this drop would drive.
+   assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && !engine_busy
+                          && cancel_state == CANCEL_WAIT && !hc_holds_cancel && !cancel_place_found;
 -  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now
 +  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now && !cancel_accept
                        && (at_latest || malformed || half_drop || drop_missing_set);
@@ -45,7 +47,7 @@
  
    assign tap_job_count = 2'(live_next_needed)
                         + 2'(cancel_enable && cancel_next_needed)
-@@ -599,8 +606,24 @@
+@@ -603,8 +610,24 @@
  
    assign expected_cancel_block = cancel_block;
  
@@ -72,7 +74,7 @@
  
    // Channel spectra held in HL and HC
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -669,7 +692,7 @@
+@@ -663,7 +686,7 @@
    assign symbols_stale = symbols_ready && !store_claimed && !store_release
                        && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
  
@@ -81,7 +83,7 @@
    assign regenerated_ready = regenerator_done;
    assign store_available   = store_owner == OWNER_MAPPER;
  
-@@ -682,9 +705,9 @@
+@@ -676,9 +699,9 @@
        store_owner    <= OWNER_MAPPER;
      end else begin
  
@@ -93,7 +95,7 @@
          replay_claimed <= 1'b0;
        end
        // Free a dropped pass's windows too. A window still being received is then taken through its tlast.
-@@ -699,7 +722,7 @@
+@@ -693,7 +716,7 @@
  
        case (store_owner)
          OWNER_MAPPER: begin

@@ -177,7 +177,6 @@ module wakerobin_eq #(
   logic [3:0]  place_valid;
   logic [4:0]  place_slot [4];
   logic [15:0] place_noise [4];
-  logic [3:0]  place_written;
   logic        tap_error;
   logic [4:0]  live_slot;
   logic [4:0]  next_live_slot;
@@ -257,7 +256,6 @@ module wakerobin_eq #(
     .place_valid            (place_valid),
     .place_slot             (place_slot),
     .place_noise            (place_noise),
-    .place_written          (place_written),
     .tap_error              (tap_error),
     .live_slot              (live_slot),
     .next_live_slot         (next_live_slot),
@@ -375,7 +373,6 @@ module wakerobin_eq #(
     .place_valid    (place_valid),
     .place_slot     (place_slot),
     .place_noise    (place_noise),
-    .place_written  (place_written),
     .tap_error      (tap_error)
   );
 

@@ -52,7 +52,6 @@ module wr_sequencer #(
   input  logic [3:0]  place_valid,
   input  logic [4:0]  place_slot [4],
   input  logic [15:0] place_noise [4],
-  input  logic [3:0]  place_written,
   input  logic        tap_error,
   output logic [4:0]  live_slot,
   output logic [4:0]  next_live_slot,
@@ -284,6 +283,7 @@ module wr_sequencer #(
   logic        half_drop;
 
   logic        request_free;
+  logic        engine_next_free;
   logic        cancel_accept;
   logic        tap_accept;
   logic        ready_all;
@@ -365,6 +365,7 @@ module wr_sequencer #(
 
   // job handshake
   assign request_free  = !job_request;
+  assign engine_next_free = !engine_busy || job_done || job_abort;
   assign cancel_accept = job_accept && job_request && job_kind == JOB_CANCEL;
   assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
 
@@ -401,7 +402,7 @@ module wr_sequencer #(
     localparam bit         accept  = 1'b0;
     localparam logic [7:0] block   = 8'd0;
   end
-`line 370 "rtl/wr_sequencer.sv" 0
+`line 372 "rtl/wr_sequencer.sv" 0
 
   // cancellation pass start and drop
   assign ready_all = replay_ready && replay_block == cancel_block
@@ -420,8 +421,10 @@ module wr_sequencer #(
   // after its conditions hold. The timer counts from that earlier cycle.
   assign reference_now = cancel_state == CANCEL_WAIT
                       && (cancel_accept || (raise_ready && !engine_busy && !malformed));
-  assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && cancel_state == CANCEL_WAIT
-                         && !hc_holds_cancel && !cancel_place_found;
+  // Drop for a missing set only on an idle engine, because the engine's
+  // job_done depends on job_abort, which an abort on this drop would drive.
+  assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && !engine_busy
+                         && cancel_state == CANCEL_WAIT && !hc_holds_cancel && !cancel_place_found;
   assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now
                       && (at_latest || malformed || half_drop || drop_missing_set);
   assign raise_cancel  = raise_ready && !drop_now;
@@ -508,13 +511,14 @@ module wr_sequencer #(
             end
           end
 
+          // Decide each tap job as the engine can take it, so that it reads
+          // the sets stored by then. A dropped pass's own cancelled
+          // transforms still run, for the later passes of its slot.
           STEP_CANCEL_TAPS: begin
             if (request_free) begin
-              if (cancel_state != CANCEL_WAIT || drop_now) begin
-                step <= STEP_LIVE_NEXT_TAPS;
-              end else if (hc_holds_cancel) begin
-                step <= STEP_CANCEL;
-              end else if (cancel_place_found) begin
+              if (!cancel_alive || hc_holds_cancel) begin
+                step <= (cancel_state == CANCEL_WAIT && !drop_now) ? STEP_CANCEL : STEP_LIVE_NEXT_TAPS;
+              end else if (engine_next_free && cancel_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;
                 job_cancelled_taps <= 1'b1;
@@ -522,7 +526,7 @@ module wr_sequencer #(
                 request_slot       <= cancel_slot;
                 request_tap_noise  <= place_noise[cancel_place];
                 step               <= STEP_CANCEL;
-              end else begin
+              end else if (!engine_busy) begin
                 step <= STEP_LIVE_NEXT_TAPS;
               end
             end
@@ -540,7 +544,7 @@ module wr_sequencer #(
           end
 
           STEP_LIVE_NEXT_TAPS: begin
-            if (request_free) begin
+            if (request_free && (engine_next_free || !live_next_needed)) begin
               if (live_next_needed && live_next_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;
@@ -554,7 +558,7 @@ module wr_sequencer #(
           end
 
           STEP_CANCEL_NEXT_TAPS: begin
-            if (request_free) begin
+            if (request_free && (engine_next_free || !(cancel_enable && cancel_next_needed))) begin
               if (cancel_enable && cancel_next_needed && cancel_next_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;
@@ -592,7 +596,7 @@ module wr_sequencer #(
             request_tap_noise  <= request_tap_noise;
           end
         end
-`line 546 "rtl/wr_sequencer.sv" 0
+`line 550 "rtl/wr_sequencer.sv" 0
       end
     end
   end
@@ -617,16 +621,6 @@ module wr_sequencer #(
       if (job_accept) begin
         running_taps      <= job_kind == JOB_TAPS;
         running_cancelled <= job_cancelled_taps;
-      end
-
-      // drop a spectrum whose tap set was sent again
-      for (int q = 0; q < 4; q++) begin
-        if (place_written[q] && q < 2 && place_slot[q] == hl_slot) begin
-          hl_valid <= 1'b0;
-        end
-        if (place_written[q] && q >= 2 && place_slot[q] == hc_slot) begin
-          hc_valid <= 1'b0;
-        end
       end
 
       if (job_done && running_taps && !running_cancelled) begin
@@ -766,7 +760,7 @@ module wr_sequencer #(
         cancel_timer       <= g_resume.accept ? 11'(CANCEL_TIMER) : cancel_timer - 11'(cancel_timer_run && !cancel_fire);
         cancel_timer_block <= g_resume.accept ? g_resume.block : cancel_timer_block;
       end
-`line 712 "rtl/wr_sequencer.sv" 0
+`line 706 "rtl/wr_sequencer.sv" 0
     end
   end
 

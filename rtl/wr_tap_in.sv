@@ -24,7 +24,6 @@ module wr_tap_in (
   output logic [3:0]  place_valid,
   output logic [4:0]  place_slot [4],
   output logic [15:0] place_noise [4],
-  output logic [3:0]  place_written,
   output logic        tap_error
 );
 
@@ -103,14 +102,12 @@ module wr_tap_in (
       slot             <= '0;
       claim_wait       <= '0;
       place_valid      <= '0;
-      place_written    <= '0;
       newest_cancelled <= 1'b0;
       tap_error        <= 1'b0;
       for (int q = 0; q < 4; q++) begin
         place_slot[q] <= '0;
       end
     end else begin
-      place_written <= '0;
       tap_error     <= 1'b0;
       case (state)
         HEAD: begin
@@ -144,7 +141,6 @@ module wr_tap_in (
               s_tap_tready       <= 1'b0;
               place_valid[place] <= 1'b1;
               place_slot[place]  <= slot;
-              place_written[place] <= 1'b1;
               if (place[1]) begin
                 newest_cancelled <= place[0];
               end

@@ -39,14 +39,14 @@ build_bench() {
   fi
 }
 
-# Build a sequencer testbench (seq_revb_tb by default) against one sequencer
+# Build a sequencer testbench (seq_revb_tb of tests/eco by default) against one sequencer
 build_sequencer() {
   bench=${3:-seq_revb_tb}
   echo "revb: building $bench against $1 in $2"
   if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module $bench -Mdir $2 \
       $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/wr_sram_512x32.sv $1 rtl/wr_eq_out.sv \
-      rtl/wr_clock_gate.sv tests/unit/streams_cells.sv tests/eco/$bench.sv > $2.log 2>&1; then
+      rtl/wr_tap_in.sv rtl/wr_clock_gate.sv tests/unit/streams_cells.sv ${4:-tests/eco}/$bench.sv > $2.log 2>&1; then
     tail -20 $2.log
     echo "revb: build failed, see $2.log"
     exit 1
@@ -89,6 +89,17 @@ if grep -q '^PASS seq_abandon_tb' $build/abandon.run.log; then
   echo "PASS seq_abandon_tb"
 else
   echo "FAIL seq_abandon_tb, see $build/abandon.run.log"
+  status=1
+fi
+
+# Tap sets sent again and late, on the revision-B sequencer
+build_sequencer build/revb/rtl/wr_sequencer.sv $build/taps seq_taps_tb tests/unit
+$build/taps/Vseq_taps_tb > $build/taps.run.log 2>&1
+grep '^FAIL' $build/taps.run.log
+if grep -q '^PASS seq_taps_tb' $build/taps.run.log; then
+  echo "PASS seq_taps_tb"
+else
+  echo "FAIL seq_taps_tb, see $build/taps.run.log"
   status=1
 fi
 

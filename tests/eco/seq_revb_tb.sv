@@ -113,7 +113,7 @@ module seq_revb_tb;
     .expected_valid, .expected_cancel_block, .replay_ready, .replay_block, .replay_discarded (1'b0), .replay_malformed (replay_malformed), .replay_release,
     .symbols_ready, .symbols_block, .symbols_discarded (1'b0), .symbols_malformed (symbols_malformed), .store_release, .store_available,
     .store_owner, .regenerator_start, .regenerator_done,
-    .place_valid, .place_slot, .place_noise, .place_written (4'b0), .tap_error (1'b0),
+    .place_valid, .place_slot, .place_noise, .tap_error (1'b0),
     .live_slot, .next_live_slot, .place_busy,
     .job_request, .job_kind, .job_block, .job_cancelled_taps, .tap_place, .noise, .regenerated_ready, .job_abort,
     .job_accept, .job_done, .replay_consumed, .symbols_consumed, .tap_place_busy, .engine_busy,

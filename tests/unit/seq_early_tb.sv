@@ -97,7 +97,7 @@ module seq_early_tb;
     .replay_malformed (1'b0), .replay_release,
     .symbols_ready (1'b0), .symbols_block (8'd0), .symbols_discarded (1'b0), .symbols_malformed (1'b0),
     .store_release, .store_available, .store_owner, .regenerator_start, .regenerator_done (1'b0),
-    .place_valid (4'b0011), .place_slot, .place_noise, .place_written (4'b0), .tap_error (1'b0),
+    .place_valid (4'b0011), .place_slot, .place_noise, .tap_error (1'b0),
     .live_slot, .next_live_slot, .live_slot_known, .place_busy,
     .job_request, .job_kind, .job_block, .job_cancelled_taps, .tap_place, .noise, .regenerated_ready, .job_abort,
     .job_accept, .job_done, .replay_consumed (1'b0), .symbols_consumed (1'b0), .tap_place_busy (4'b0), .engine_busy,

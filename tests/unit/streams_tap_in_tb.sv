@@ -23,7 +23,6 @@ module streams_tap_in_tb;
   logic [3:0]  place_valid;
   logic [4:0]  place_slot [4];
   logic [15:0] place_noise [4];
-  logic [3:0]  place_written;
   logic        tap_error;
 
 `ifdef STREAMS_NETLIST
@@ -55,6 +54,7 @@ module streams_tap_in_tb;
   int          beat_index = 0;
   int          expected_index = 0;
   logic [3:0]  written_seen = '0;
+  logic [3:0]  valid_before = '0;
   int          write_place = -1;
 
   task automatic fail(input string message);
@@ -82,7 +82,9 @@ module streams_tap_in_tb;
     if (tap_error) begin
       tap_errors <= tap_errors + 1;
     end
-    written_seen <= written_seen | place_written;
+    // a place that turns valid has taken a whole set
+    valid_before <= place_valid;
+    written_seen <= written_seen | (place_valid & ~valid_before);
     if (!configured && s_tap_tready) begin
       fail("tready high without a configuration");
     end
