@@ -403,7 +403,7 @@ class BlockModel:
                 self.start_cancel(t, period)
             elif t >= period.latest:
                 self.drop_cancel(t, period)
-        if period.state == "post":
+        if period.state in ("post", "post_cancel"):
             self.post_taps(t, period)
 
     def begin_cancel(self, t, period):
@@ -490,12 +490,10 @@ class BlockModel:
             self.record_cancel(reference, period, period.replay_index)
             self.release_at(job["end"] - cycles.CANCEL_PASS_CYCLES + SYMBOLS_CONSUMED, self.symbols)
             period.state = "post"
-            self.post_taps(t, period)
         elif t >= period.latest:
             job["end"] = t + 1
             period.busy += job["end"] - job["start"]
             self.drop_cancel(t, period)
-            self.post_taps(t, period)
 
     def record_cancel(self, reference, period, replay_index):
         self.passes.append(Pass(block=period.expected, absolute_block=period.absolute_block - self.lag, cancel=True,
@@ -513,16 +511,22 @@ class BlockModel:
     def release_at(self, t, stream):
         self.releases.append((t, stream))
 
+    # Each tap job takes the set stored when the engine is free for it
     def post_taps(self, t, period):
+        if self.jobs:
+            return
+        if period.state == "post":
+            period.state = "post_cancel"
+            if period.live_post:
+                slot = slot_of_block(period.block + 1)
+                stored = self.stored_set(slot, False, t, f"live taps after block {period.block}")
+                if stored is not None:
+                    def loaded(end, stored=stored, slot=slot):
+                        self.hl = slot
+                        self.hl_set = stored
+                    self.start_job(t, "live taps", self.timing["taps"], period, loaded)
+                    return
         period.state = "done"
-        if period.live_post:
-            slot = slot_of_block(period.block + 1)
-            stored = self.stored_set(slot, False, t, f"live taps after block {period.block}")
-            if stored is not None:
-                def loaded(end, stored=stored, slot=slot):
-                    self.hl = slot
-                    self.hl_set = stored
-                self.start_job(t, "live taps", self.timing["taps"], period, loaded)
         if period.cancel_post and self.cancel_enable:
             slot = slot_of_block(period.block + 1 - self.lag)
             stored = self.stored_set(slot, True, t, f"cancelled taps after block {period.block}")

@@ -193,3 +193,48 @@ def test_revision_b_no_start_in_the_latest_cycle():
     assert placed_pass(-1, 0) == ([8, 9, 10, 11], 0, first + cycles.CANCEL_PASS_CYCLES)
     assert placed_pass(-1, 1) == ([8, 9, 11], 1, first)
     assert placed_pass(-2, 1) == ([8, 9, 11], 1, first + 2)
+
+
+def slot_change_after_a_late_set(offer):
+    """Model of blocks 10 to 15 at LAG 2, with slot 1's live set offered from live beat OFFER."""
+    live = list(range(192 * (FRAME_BASE + 10) - 40, 192 * (FRAME_BASE + 16)))
+    tap_sets = [TapSet(slot=0, cancelled=False, absolute_slot=15, offer=0),
+                TapSet(slot=0, cancelled=True, absolute_slot=15, offer=0),
+                TapSet(slot=1, cancelled=False, absolute_slot=16, offer=offer)]
+    first = 40 + 192 + 80
+    replays = [StreamWindow(block=FRAME_BASE + block, offer=first) for block in range(8, 13)]
+    llrs = [StreamWindow(block=FRAME_BASE + block, offer=first) for block in range(8, 13)]
+    model = BlockModel(live, tap_sets, replays, llrs, lag=2, control=3)
+    return model.run(len(live) * 4125 // 192 + 9000)
+
+
+def test_tap_transforms_take_the_store_when_the_engine_is_free():
+    # Slot 1's set is written during the cancellation pass of block 13's
+    # period, before that period's live transforms start
+    model = slot_change_after_a_late_set(900)
+    period = next(period for period in model.periods if period.block == 13)
+    written = model.places[model.place_log[-1][1]].written
+    assert period.start + cycles.FIRST_PASS_CYCLES < written < period.start + cycles.FIRST_PASS_CYCLES \
+        + cycles.CANCEL_PASS_CYCLES, (written - period.start)
+    assert not model.problems, model.problems
+
+    # window 14's last chip does not wait for the live transforms
+    last_chip = 40 + 5 * 192 + 31
+    following = next(period for period in model.periods if period.block == 14)
+    assert following.start - 1 - model.offered[last_chip] < 130
+    assert period.busy == cycles.FIRST_PASS_CYCLES + cycles.CANCEL_PASS_CYCLES + 522
+    assert [sent.block for sent in model.passes if not sent.cancel] == list(range(10, 15))
+    assert [sent.tap_set for sent in model.passes if not sent.cancel][-1] == 2
+
+
+def test_new_set_of_the_held_slot_keeps_the_passes():
+    # A new set of slot 0 is offered 100 chips before window 4's last chip;
+    # HL keeps the first set's spectra, and no pass is dropped
+    live = list(range(192 * (FRAME_BASE + 2) - 40, 192 * (FRAME_BASE + 7)))
+    tap_sets = [TapSet(slot=0, cancelled=False, absolute_slot=15, offer=0),
+                TapSet(slot=0, cancelled=False, absolute_slot=15, offer=40 + 3 * 192 - 100 + 31)]
+    model = BlockModel(live, tap_sets, [], [], lag=2, control=1).run(len(live) * 4125 // 192 + 9000)
+    assert not model.problems, model.problems
+    assert [sent.block for sent in model.passes] == [2, 3, 4, 5]
+    assert [sent.tap_set for sent in model.passes] == [0, 0, 0, 0]
+    assert model.counters["LIVE_DROPPED"] == 0
