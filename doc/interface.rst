@@ -153,8 +153,8 @@ configuration. The ``tready`` of each input may fall for these reasons only:
      - the replay area holds a window whose pass has not read it; a newer window waits for its period; a first stage reads the chip buffers (130 cycles); replayed beats go through a queue of their own that takes two beats in three cycles and shares the chip buffers' write port with the live chips, which go first; a window's last beat waits at least 3 cycles, and longer while live chips are written
      - one block period
    * - ``s_tap``
-     - a live set waits for a free place
-     - one slot
+     - a live set waits for a free place; a set waits while a tap transform reads the place that it takes
+     - one slot for a live set without a free place; else 132 cycles, because a tap transform reads its place for 128 cycles from its start (at width 4) and the set then claims the place in 4 cycles
    * - ``s_llr``
      - the soft-symbol store holds a window whose pass has not read it; a newer window waits
      - one block period

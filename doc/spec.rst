@@ -52,6 +52,11 @@ input budget. A period holds up to three engine jobs, always in this order:
    block ``w + 1`` starts a new slot, and those of the cancelled slot if
    block ``w + 1 - LAG`` starts a new slot.
 
+The tap transforms of a period read the sets that the store holds when the
+engine starts them. The sequencer decides each tap transform job, and picks
+the place that it reads, in the cycle in which the engine becomes free for
+it, so a set that arrives while the period's passes run is used.
+
 Every job is a fixed sequence of phases. A phase issues its first operation in
 the cycle after the previous phase's last bank write, so phases and jobs
 follow each other without gaps or overlaps.
@@ -226,9 +231,12 @@ dropped unless the period has no first pass.
 A pass whose reference cycle has not come by the latest cycle is dropped at
 that cycle, and a pass whose reference cycle is the latest cycle is kept. A
 dropped pass is counted in ``CANCEL_DROPPED``, its replay area and
-soft-symbol store are freed, and no ``m_eq`` beat is sent for it. The tap
-transforms follow at once, those of the cancelled slot included, so the next
-period's pass finds its channel spectra in ``HC``.
+soft-symbol store are freed, and no ``m_eq`` beat is sent for it. The
+period's tap transforms follow at once, those of the cancelled slot included,
+so the next period's pass finds its channel spectra in ``HC``. A pass that is
+dropped before the engine reaches its own cancelled tap transforms does not
+cancel them. They run after the first pass if the store holds the set, and
+load ``HC`` for the later passes of the same slot.
 
 In revision B a pass can be dropped after it has started. The engine then
 abandons it in the latest cycle, and the tap transforms start in the next
@@ -691,7 +699,9 @@ block's slot, and the tap store holds that slot's set, the live tap transforms
 run first while the window's last chip waits. If the store does not hold the
 set, the block is dropped and counted in ``LIVE_DROPPED``. After a core reset
 the core therefore sends nothing until a complete new tap set for the block's
-slot has arrived.
+slot has arrived. ``HL`` and the store are read once for the window, when its
+last chip is admitted two cycles before it can be accepted, so a block is
+dropped only when neither held a complete set of its slot in that cycle.
 
 Taps
 ~~~~
@@ -709,8 +719,14 @@ live beat has been accepted after a core reset it is unknown, and no live
 place is replaced. If both places hold those two slots, the set waits, which
 can hold ``s_tap_tready`` low for up to one slot. A cancelled set is always accepted.
 It is written to the cancelled place of the same slot, else a free one, else
-the older one, so the tap stream never waits for the decoder. A pass whose
-set is overwritten before its transform is dropped.
+the older one, so the tap stream never waits for the decoder. Any set waits
+while a tap transform reads the place that it would take. A pass whose set is
+overwritten before its transform is dropped.
+
+A new set of the slot that ``HL`` or ``HC`` already holds leaves ``HL`` and
+``HC`` as they are. The passes of that slot go on with the spectra already
+held, and the new set is used from the next tap transform of that slot, which
+runs once ``HL`` or ``HC`` has held another slot, or after a core reset.
 
 A cancellation pass needs ``HC`` to hold its slot. If it does not and the
 store holds the set, the cancelled tap transforms run before the pass, and

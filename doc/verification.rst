@@ -428,6 +428,40 @@ following:
 - Before the first window after a reset, the current live slot in the choice
   of a live tap place is the slot of the block being received.
 
+Tap sets at the sequencer
+-------------------------
+
+``tests/unit/seq_taps_tb.sv`` runs the sequencer and the tap input together
+with a stand-in engine, whose tap transforms read their place for 128 cycles
+from the accept as the issue unit does at width 4. The live side offers each
+window's last chip at the chip rate and takes it as the chip input does, in
+the cycle after ``window_allowed``. Ten parts run one after the other, each
+after a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Checks
+   * - ``live_set_each_period``
+     - a new live set of the held slot in every period, ending 24 cycles after the window's last chip is offered: every first pass sent, no chip held over 130 cycles, no set held over 8
+   * - ``live_set_at_the_chip``
+     - new sets of the held slot ending 1, 2, 3 and 300 cycles before the last chip is taken: every pass sent, and ``HL`` keeps the first set's noise term
+   * - ``live_place_taken``
+     - a set of the next slot but one takes the held slot's place as the slot ends: the pass is sent
+   * - ``cancelled_set_then_malformed``
+     - a new cancelled set of the held slot, then a malformed one: no pass dropped, and ``HC`` keeps its noise term
+   * - ``live_set_during_the_pass``, ``live_set_during_the_first_pass``
+     - a live set of the next slot ending at ``S + 1632`` or ``S + 332``: the live transforms start at ``S + 2454`` or ``S + 1062``, and the next window's chip is not held
+   * - ``cancelled_set_after_the_start``, ``cancelled_place_taken``
+     - a cancelled set of the next slot at ``S + 200``, with and without the missing set of the current slot at ``S + 400`` and a third set that takes the older place: the cancelled transforms run in that period, and the next four passes start at ``S + 1062``
+   * - ``cancelled_set_before_its_transforms``, ``live_set_before_its_transforms``
+     - a new set of the slot whose transforms the period still has to run: taken within 8 cycles and read by them. A set offered in the transforms' first cycle waits for their reads, at most 132 cycles
+
+``tests/unit/seq_run.sh`` runs it in ``make test``, and
+``tests/eco/run_revb.sh`` runs it on the revision-B sequencer.
+
 Revision B
 ----------
 

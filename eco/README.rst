@@ -16,7 +16,7 @@ The change ships as ``revision_b.patch`` against the frozen RTL, and
 the patch with ``diff -u`` against ``rtl/wr_sequencer.sv`` under the labels
 ``a/wr_sequencer.sv`` and ``b/wr_sequencer.sv``.
 
-The patch changes ``wr_sequencer.sv`` alone (29 lines added, 13 removed):
+The patch changes ``wr_sequencer.sv`` alone (36 lines added, 13 removed):
 
 - A cancellation pass starts once its replayed window is ready.
 - The regenerator starts when the soft symbols are ready, so the

@@ -23,7 +23,7 @@ module seq_taps_tb;
   localparam int CHIP_WAIT_LIMIT = 130;
   localparam int FIRST_CHIP_WAIT_LIMIT = 660;
   localparam int SET_WAIT_LIMIT = 8;
-  localparam int READ_WAIT_LIMIT = 133;
+  localparam int READ_WAIT_LIMIT = 132;
 
   logic clk = 1'b0;
   logic reset_n = 1'b0;
