@@ -47,7 +47,7 @@
  
    assign tap_job_count = 2'(live_next_needed)
                         + 2'(cancel_enable && cancel_next_needed)
-@@ -603,8 +610,24 @@
+@@ -605,8 +612,24 @@
  
    assign expected_cancel_block = cancel_block;
  
@@ -74,7 +74,7 @@
  
    // Channel spectra held in HL and HC
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -663,7 +686,7 @@
+@@ -665,7 +688,7 @@
    assign symbols_stale = symbols_ready && !store_claimed && !store_release
                        && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
  
@@ -83,7 +83,7 @@
    assign regenerated_ready = regenerator_done;
    assign store_available   = store_owner == OWNER_MAPPER;
  
-@@ -676,9 +699,9 @@
+@@ -678,9 +701,9 @@
        store_owner    <= OWNER_MAPPER;
      end else begin
  
@@ -95,7 +95,7 @@
          replay_claimed <= 1'b0;
        end
        // Free a dropped pass's windows too. A window still being received is then taken through its tlast.
-@@ -693,7 +716,7 @@
+@@ -695,7 +718,7 @@
  
        case (store_owner)
          OWNER_MAPPER: begin

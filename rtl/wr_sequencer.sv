@@ -365,7 +365,7 @@ module wr_sequencer #(
 
   // job handshake
   assign request_free  = !job_request;
-  assign engine_next_free = !engine_busy || job_done || job_abort;
+  assign engine_next_free = !engine_busy || job_done;
   assign cancel_accept = job_accept && job_request && job_kind == JOB_CANCEL;
   assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
 
@@ -543,8 +543,10 @@ module wr_sequencer #(
             end
           end
 
+          // A drop in these steps can only abandon a started pass, and the
+          // engine is then free in the next cycle.
           STEP_LIVE_NEXT_TAPS: begin
-            if (request_free && (engine_next_free || !live_next_needed)) begin
+            if (request_free && (engine_next_free || drop_now || !live_next_needed)) begin
               if (live_next_needed && live_next_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;
@@ -558,7 +560,7 @@ module wr_sequencer #(
           end
 
           STEP_CANCEL_NEXT_TAPS: begin
-            if (request_free && (engine_next_free || !(cancel_enable && cancel_next_needed))) begin
+            if (request_free && (engine_next_free || drop_now || !(cancel_enable && cancel_next_needed))) begin
               if (cancel_enable && cancel_next_needed && cancel_next_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;
@@ -596,7 +598,7 @@ module wr_sequencer #(
             request_tap_noise  <= request_tap_noise;
           end
         end
-`line 550 "rtl/wr_sequencer.sv" 0
+`line 552 "rtl/wr_sequencer.sv" 0
       end
     end
   end
@@ -760,7 +762,7 @@ module wr_sequencer #(
         cancel_timer       <= g_resume.accept ? 11'(CANCEL_TIMER) : cancel_timer - 11'(cancel_timer_run && !cancel_fire);
         cancel_timer_block <= g_resume.accept ? g_resume.block : cancel_timer_block;
       end
-`line 706 "rtl/wr_sequencer.sv" 0
+`line 708 "rtl/wr_sequencer.sv" 0
     end
   end
 
