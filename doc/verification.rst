@@ -781,7 +781,10 @@ input free and resets included. A check proves that a ``bad`` output never
 rises. Each proof is paired with a close variant that must fail, so a proof
 that passes for the wrong reason fails the script. ``make test`` runs it, and
 the nine runs take under a minute. A run that ABC leaves undecided after
-300 seconds (``ABC_SECONDS``) fails.
+300 seconds (``ABC_SECONDS``) fails. ``dprove`` reports a trace that one of
+its later engines finds as ``NOT EQUIVALENT`` in capitals, so the script
+reads the verdict without regard to case. ``sequencer_running_any`` is such a
+run, with a trace of 11 frames.
 
 .. list-table::
    :header-rows: 1

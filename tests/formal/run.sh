@@ -36,10 +36,11 @@ SCRIPT
   fi
   timeout $abc_seconds yosys-abc -c "read_aiger $build/$name.aig; print_stats; dprove -T $abc_seconds" \
     > $build/$name.abc.log 2>&1
-  grep 'i/o\|equivalent\|asserted\|UNDECIDED' $build/$name.abc.log | sed 's/^/  /'
+  grep -i 'i/o\|equivalent\|asserted\|UNDECIDED' $build/$name.abc.log | sed 's/^/  /'
   if grep -q 'Networks are equivalent' $build/$name.abc.log; then
     result=equal
-  elif grep -q 'Networks are not equivalent' $build/$name.abc.log; then
+  # dprove prints NOT EQUIVALENT in capitals when a later engine finds the trace
+  elif grep -qi 'Networks are not equivalent' $build/$name.abc.log; then
     result=differs
   else
     result=undecided
