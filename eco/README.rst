@@ -124,20 +124,26 @@ to generic cells, from ``rtl/`` and from ``build/revb/rtl``.
      - Generic cells
      - Flops
    * - Revision A
-     - 2,956
+     - 2,917
      - 439
-   * - First revision-B patch
-     - 2,940
-     - 440
    * - Revision B
-     - 2,897
+     - 2,892
      - 440
 
 Revision B costs one flop, ``cancel_running``. The generic cell count falls
-by 59 (2.0%), which is within the scatter of the logic optimizer for changes
+by 25 (0.9%), which is within the scatter of the logic optimizer for changes
 of this size, so it should not be read as a saving. The block has 98,342
 cells at width 4 after mapping, so the sequencer's change is far below one
-per mille of it.
+per mille of it. Before the tap-set changes of commit c04b63b the script gave
+2,956 cells for revision A and 2,909 for revision B (2,897 when it was first
+run, with another Yosys), and the first revision-B patch gave 2,940.
+
+The sequencer's last two tap steps take an abandon from ``drop_now``, which
+the patch already changes, and not from ``job_abort``. ``job_abort`` is the
+constant 0 in revision A, so reading it there would make the inputs of
+``step``, ``job_request``, ``tap_place``, ``request_slot`` and
+``request_tap_noise`` differ between the revisions. With ``job_abort`` the
+script gave 2,866 and 2,945 cells.
 
 Physical ECO
 ------------
