@@ -154,7 +154,7 @@ configuration. The ``tready`` of each input may fall for these reasons only:
      - one block period
    * - ``s_tap``
      - a live set waits for a free place; a set waits while a tap transform reads the place that it takes
-     - one slot for a live set without a free place; else 132 cycles, because a tap transform reads its place for 128 cycles from its start (at width 4) and the set then claims the place in 4 cycles
+     - one slot for a live set without a free place; else 132 cycles, because a tap transform reads its place for 128 cycles from its start (256 at width 2) and the set then claims the place in 4 cycles
    * - ``s_llr``
      - the soft-symbol store holds a window whose pass has not read it; a newer window waits
      - one block period

@@ -433,7 +433,8 @@ Tap sets at the sequencer
 
 ``tests/unit/seq_taps_tb.sv`` runs the sequencer and the tap input together
 with a stand-in engine, whose tap transforms read their place for 128 cycles
-from the accept as the issue unit does at width 4. The live side offers each
+from the accept, as the engine unit testbench finds the issue unit doing at
+width 4. The live side offers each
 window's last chip at the chip rate and takes it as the chip input does, in
 the cycle after ``window_allowed``. Ten parts run one after the other, each
 after a reset:
