@@ -436,7 +436,7 @@ with a stand-in engine, whose tap transforms read their place for 128 cycles
 from the accept, as the engine unit testbench finds the issue unit doing at
 width 4. The live side offers each
 window's last chip at the chip rate and takes it as the chip input does, in
-the cycle after ``window_allowed``. Ten parts run one after the other, each
+the cycle after ``window_allowed``. Twelve parts run one after the other, each
 after a reset:
 
 .. list-table::
@@ -459,9 +459,17 @@ after a reset:
      - a cancelled set of the next slot at ``S + 200``, with and without the missing set of the current slot at ``S + 400`` and a third set that takes the older place: the cancelled transforms run in that period, and the next four passes start at ``S + 1062``
    * - ``cancelled_set_before_its_transforms``, ``live_set_before_its_transforms``
      - a new set of the slot whose transforms the period still has to run: taken within 8 cycles and read by them. A set offered in the transforms' first cycle waits for their reads, at most 132 cycles
+   * - ``live_transforms_after_a_drop``
+     - two windows dropped for a missing live set: the second one's period still starts the next slot's live transforms, at ``S + 4`` on the idle engine
+   * - ``cancelled_transforms_after_a_drop``
+     - a pass without symbols in a period that needs only the cancelled transforms after it: they start at ``S + 2199`` after the drop at ``S + 2195``, and at ``S + 2196`` after the abandon in revision B
 
-``tests/unit/seq_run.sh`` runs it in ``make test``, and
-``tests/eco/run_revb.sh`` runs it on the revision-B sequencer.
+The twelve parts run on the sequencer and tap input of commit 1f6966b, as
+far as their ports allow, gave 50 errors, and all parts but the last two
+failed. The last two pass there too, and they fail on a sequencer that moves
+a step a cycle late. ``tests/unit/seq_run.sh`` runs the testbench in
+``make test``, and ``tests/eco/run_revb.sh`` runs it on the revision-B
+sequencer with ``+revision_b``.
 
 Revision B
 ----------

@@ -124,26 +124,26 @@ to generic cells, from ``rtl/`` and from ``build/revb/rtl``.
      - Generic cells
      - Flops
    * - Revision A
-     - 2,917
+     - 2,926
      - 439
    * - Revision B
-     - 2,892
+     - 2,975
      - 440
 
-Revision B costs one flop, ``cancel_running``. The generic cell count falls
-by 25 (0.9%), which is within the scatter of the logic optimizer for changes
-of this size, so it should not be read as a saving. The block has 98,342
-cells at width 4 after mapping, so the sequencer's change is far below one
-per mille of it. Before the tap-set changes of commit c04b63b the script gave
+Revision B costs one flop, ``cancel_running``. The generic cell count rises
+by 49 (1.7%), which is within the scatter of the logic optimizer for changes
+of this size: before the tap-set changes of commit c04b63b the script gave
 2,956 cells for revision A and 2,909 for revision B (2,897 when it was first
-run, with another Yosys), and the first revision-B patch gave 2,940.
+run, with another Yosys), and one redundant term more in the cancelled-taps
+step of revision A gave 2,917 and 2,892. The block has 98,342 cells at width 4
+after mapping, so the sequencer's change is far below one per mille of it.
 
 The sequencer's last two tap steps take an abandon from ``drop_now``, which
 the patch already changes, and not from ``job_abort``. ``job_abort`` is the
 constant 0 in revision A, so reading it there would make the inputs of
 ``step``, ``job_request``, ``tap_place``, ``request_slot`` and
-``request_tap_noise`` differ between the revisions. With ``job_abort`` the
-script gave 2,866 and 2,945 cells.
+``request_tap_noise`` differ between the revisions, where with ``drop_now``
+they differ only through that net.
 
 Physical ECO
 ------------

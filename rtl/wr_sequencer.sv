@@ -560,7 +560,7 @@ module wr_sequencer #(
           end
 
           STEP_CANCEL_NEXT_TAPS: begin
-            if (request_free && (engine_next_free || drop_now || !(cancel_enable && cancel_next_needed))) begin
+            if (request_free && (engine_next_free || drop_now)) begin
               if (cancel_enable && cancel_next_needed && cancel_next_place_found) begin
                 job_request        <= 1'b1;
                 job_kind           <= JOB_TAPS;

@@ -94,7 +94,7 @@ fi
 
 # Tap sets sent again and late, on the revision-B sequencer
 build_sequencer build/revb/rtl/wr_sequencer.sv $build/taps seq_taps_tb tests/unit
-$build/taps/Vseq_taps_tb > $build/taps.run.log 2>&1
+$build/taps/Vseq_taps_tb +revision_b > $build/taps.run.log 2>&1
 grep '^FAIL' $build/taps.run.log
 if grep -q '^PASS seq_taps_tb' $build/taps.run.log; then
   echo "PASS seq_taps_tb"

@@ -193,6 +193,8 @@ module seq_taps_tb;
   int last_block = 0;
   int replay_delay = 300;
   int symbols_delay = 400;
+  int symbols_missing = -1;
+  bit revision_b = 1'b0;
 
   int set_count = 0;
   int set_slot [SETS_MAX];
@@ -353,7 +355,7 @@ module seq_taps_tb;
         replay_ready <= 1'b1;
         replay_block <= expected_cancel_block;
       end
-      if (cycle == s + symbols_delay - 1) begin
+      if (cycle == s + symbols_delay - 1 && frame_block(next_window - 1) != symbols_missing) begin
         symbols_ready <= 1'b1;
         symbols_block <= expected_cancel_block;
       end
@@ -428,9 +430,10 @@ module seq_taps_tb;
             job_period[job_count] = period;
             job_count++;
           end
-          $display("cycle %0d: %s tap transforms of slot %0d from place %0d, noise %h, S + %0d", cycle,
+          $display("cycle %0d: %s tap transforms of slot %0d from place %0d, noise %h, %s", cycle,
                    job_cancelled_taps ? "cancelled" : "live", u_sequencer.request_slot, tap_place,
-                   u_sequencer.request_tap_noise, period >= 0 ? cycle - period_start[period] : -1);
+                   u_sequencer.request_tap_noise,
+                   period >= 0 ? $sformatf("S + %0d", cycle - period_start[period]) : "before the first period");
         end
         default: ;
       endcase
@@ -483,6 +486,7 @@ module seq_taps_tb;
     last_block = last;
     replay_delay = 300;
     symbols_delay = 400;
+    symbols_missing = -1;
     set_count = 0;
     tap_index = 0;
     tap_beat = 0;
@@ -558,6 +562,7 @@ module seq_taps_tb;
   localparam int CHIP_TAKEN = 3;
 
   initial begin
+    revision_b = $test$plusargs("revision_b");
     repeat (5) @(posedge clk);
 
     // Fault cases of the live set held in HL. Each period from block 15 on
@@ -644,6 +649,8 @@ module seq_taps_tb;
                         FIRST_LENGTH + CANCEL_LENGTH);
       j = tap_job_in(14, 1'b1, 13);
       if (j < 0) fail("period 14 runs no cancelled tap transforms of slot 13");
+      else expect_equal("start of the cancelled tap transforms in period 14", job_cycle[j] - period_start[14],
+                        FIRST_LENGTH + CANCEL_LENGTH);
     end
     check_first_passes(10, 14, FIRST_CHIP_WAIT_LIMIT);
     check_cancel_passes(10, 14);
@@ -678,6 +685,9 @@ module seq_taps_tb;
       int j;
       j = tap_job_in(19, 1'b1, 13);
       if (j < 0) fail("period 19 runs no cancelled tap transforms of slot 13");
+      // the drop on the idle engine, one step without a job, then the request
+      else expect_equal("start of the cancelled tap transforms in period 19", job_cycle[j] - period_start[19],
+                        FIRST_LENGTH + 3);
     end
     for (int w = 20; w <= 23; w++) begin
       expect_equal($sformatf("start of the cancellation pass in period %0d", w), cancel_start[w], FIRST_LENGTH);
@@ -740,6 +750,43 @@ module seq_taps_tb;
     check_first_passes(11, 14, FIRST_CHIP_WAIT_LIMIT);
     check_cancel_passes(11, 14);
     expect_equal("LIVE_DROPPED", int'(live_dropped_count), 0);
+    end_case();
+
+    // Slot 0's live set never comes, so windows 12 and 13 are dropped. Their
+    // periods still run, and block 13's ends with slot 1's live transforms on
+    // an idle engine.
+    start_case("live_transforms_after_a_drop", 40, 1'b0, 12, 16);
+    add_set(1, 1'b0, 'h0a01, AT_START, 0, -3000);
+    run_case();
+    begin
+      int j;
+      j = tap_job_in(13, 1'b0, 1);
+      if (j < 0) fail("period 13 runs no live tap transforms of slot 1");
+      else expect_equal("start of the live tap transforms in period 13", job_cycle[j] - period_start[13], 4);
+    end
+    expect_equal("LIVE_DROPPED", int'(live_dropped_count), 2);
+    check_first_passes(14, 15, CHIP_WAIT_LIMIT);
+    end_case();
+
+    // The symbols of block 173 never come, and the period of block 19 needs
+    // only the cancelled transforms of slot 13 after it. Revision A drops the
+    // pass unstarted at its latest cycle, S + 2195; revision B abandons it
+    // there and starts the transforms in the next cycle.
+    start_case("cancelled_transforms_after_a_drop", 46, 1'b1, 16, 21);
+    add_set(1, 1'b0, 'h0b01, AT_START, 0, -3000);
+    add_set(12, 1'b1, 'h0b12, AT_START, 0, -2700);
+    add_set(13, 1'b1, 'h0b13, AT_START, 0, -2400);
+    symbols_missing = 19;
+    run_case();
+    begin
+      int j;
+      j = tap_job_in(19, 1'b1, 13);
+      if (j < 0) fail("period 19 runs no cancelled tap transforms of slot 13");
+      else expect_equal("start of the cancelled tap transforms in period 19", job_cycle[j] - period_start[19],
+                        revision_b ? 2196 : 2199);
+    end
+    expect_equal("CANCEL_DROPPED", int'(cancel_dropped), 1);
+    check_cancel_passes(20, 20);
     end_case();
 
     if (cases_failed == 0) $display("PASS seq_taps_tb");
