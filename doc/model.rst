@@ -322,6 +322,31 @@ cycles for a resume job, as the RTL takes behind a first pass. The 524 cycles
 of the engine unit test hold only for a resume without a first pass before it.
 The width-2 vectors come out the same with either length.
 
+Three more cases send tap sets again or late. A case names such sets by kind,
+slot and the live beat they are offered from (``moved_taps`` moves or drops
+a planned set, ``extra_taps`` sends another set of a planned slot), and every
+set of a slot carries that slot's taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - LAG
+     - First passes
+     - Content
+   * - ``taps_resent``
+     - 2
+     - 14 to 25 (``CONTROL`` 1)
+     - a new live set of slot 1 from chip 26 of blocks 17 to 26, five chips before each window's last chip
+   * - ``taps_live_late``
+     - 41
+     - 10 to 14
+     - slot 1's live set from chip 101 of block 14, during the cancellation pass of the period before the slot change
+   * - ``taps_cancelled_late``
+     - 46
+     - 16 to 23
+     - no cancelled set of slot 12 (passes of blocks 170 to 173 dropped), slot 13's from chip 40 of block 20, after the start of the period that loads it
+
 Accuracy
 --------
 

@@ -471,6 +471,15 @@ a step a cycle late. ``tests/unit/seq_run.sh`` runs the testbench in
 ``make test``, and ``tests/eco/run_revb.sh`` runs it on the revision-B
 sequencer with ``+revision_b``.
 
+``tests/unit/run_taps.sh`` runs the top-level testbench with
+``+test=workload`` on the cases ``taps_resent``, ``taps_live_late`` and
+``taps_cancelled_late`` (see the model's guide), on revision A and on
+revision B. They bring the first fault and the live and cancelled parts of
+the second to the ports: a first pass dropped, a live chip held for the live
+transforms beyond 130 cycles, or a cancellation pass late by the cancelled
+transforms fails the run. ``make test`` runs the script, and it takes about
+two minutes.
+
 Revision B
 ----------
 

@@ -46,6 +46,8 @@ class Case:
     llr_place: tuple = ()
     missing_llr: tuple = ()
     width: int = 4
+    moved_taps: tuple = ()
+    extra_taps: tuple = ()
 
 
 CASES = [
@@ -87,6 +89,19 @@ CASES += [
          llr_place=((31, at_latest(0)), (32, at_latest(0, late=1))), missing_llr=(34,)),
     Case("revb_late_taps", seed=23, first=12, windows=5, lag=1, code=16 * 13, revision="b",
          llr_place=((12, at_latest(1)), (13, at_latest(1, late=1))), missing_llr=(14,)),
+]
+
+# Tap sets sent again or late. Each entry of moved_taps and extra_taps is
+# (cancelled, slot, block, chip): the planned set of that kind and slot is
+# offered from the live beat of that block and chip instead (never, for block
+# None), or another set of its slot is sent from there.
+TAP_CASES = [
+    Case("taps_resent", seed=24, first=14, windows=12, code=16 * 3, control=1,
+         extra_taps=tuple((False, 1, window + 1, 26) for window in range(16, 26))),
+    Case("taps_live_late", seed=25, first=10, windows=5, lag=41, code=16 * 19,
+         moved_taps=((False, 1, 14, 101),)),
+    Case("taps_cancelled_late", seed=26, first=16, windows=8, lag=46, code=16 * 23,
+         moved_taps=((True, 12, None, 0), (True, 13, 20, 40))),
 ]
 
 # Engine width 2: cancellation passes in periods of even live blocks only, so
@@ -157,6 +172,16 @@ class Plan:
                                    offer=offer))
         if self.case.short_tap_set:
             sets.append(TapSet(slot=7, cancelled=False, absolute_slot=-1, offer=0, length=64))
+        for cancelled, slot, block, chip in self.case.moved_taps:
+            planned = next(tap_set for tap_set in sets if (tap_set.cancelled, tap_set.slot) == (cancelled, slot))
+            sets.remove(planned)
+            if block is not None:
+                sets.append(TapSet(slot=slot, cancelled=cancelled, absolute_slot=planned.absolute_slot,
+                                   offer=self.beat(FRAME_BASE + block, chip)))
+        for cancelled, slot, block, chip in self.case.extra_taps:
+            planned = next(tap_set for tap_set in sets if (tap_set.cancelled, tap_set.slot) == (cancelled, slot))
+            sets.append(TapSet(slot=slot, cancelled=cancelled, absolute_slot=planned.absolute_slot,
+                               offer=self.beat(FRAME_BASE + block, chip)))
         sets.sort(key=lambda tap_set: (tap_set.offer, tap_set.length == 129, tap_set.cancelled))
         self.tap_sets = sets
 
@@ -347,7 +372,7 @@ def main():
     signals = {}
     total_blocks = 0
     failed = False
-    for case in CASES + WIDTH2_CASES:
+    for case in CASES + WIDTH2_CASES + TAP_CASES:
         if arguments.case and case.name not in arguments.case:
             continue
         print(f"case {case.name}: running the block model", flush=True)
