@@ -387,6 +387,7 @@ module wakerobin_eq #(
     .cancel_enable         (cancel_enable),
     .expected_valid        (expected_valid),
     .expected_cancel_block (expected_cancel_block),
+    .live_window_complete  (window_complete),
     .s_llr_tdata           (s_llr_tdata),
     .s_llr_tuser           (s_llr_tuser),
     .s_llr_tlast           (s_llr_tlast),

@@ -301,7 +301,6 @@ module wr_chip_in (
   logic       is_newer;
   logic       taken_valid;
   logic [7:0] taken_block;
-  logic [7:0] previous_expected;
 
   logic [39:0] replay_staging;
   logic        replay_pending;
@@ -423,9 +422,7 @@ module wr_chip_in (
       replay_ready      <= 1'b0;
       taken_valid       <= 1'b0;
       taken_block       <= '0;
-      previous_expected <= '0;
     end else begin
-      previous_expected <= expected_cancel_block;
       if (replay_release) begin
         area_held    <= 1'b0;
         replay_delay <= 1'b0;
@@ -439,11 +436,15 @@ module wr_chip_in (
           replay_ready <= 1'b1;
         end
       end
-      if (replay_complete) begin
+      // Forget the taken window as each period starts, also when a change of
+      // LAG keeps the expected index. The clear lands at S with the new index.
+      // It wins over a window completed in the same cycle, because that window
+      // is ready at S + 1, before the period claims it, and is freed as stale.
+      if (hold) begin
+        taken_valid <= 1'b0;
+      end else if (replay_complete) begin
         taken_valid <= 1'b1;
         taken_block <= replay_block;
-      end else if (previous_expected != expected_cancel_block) begin
-        taken_valid <= 1'b0;
       end
     end
   end

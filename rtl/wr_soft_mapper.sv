@@ -10,6 +10,7 @@ module wr_soft_mapper (
   input  logic        cancel_enable,
   input  logic        expected_valid,
   input  logic [7:0]  expected_cancel_block,
+  input  logic        live_window_complete,
   // LLR stream
   input  logic [47:0] s_llr_tdata,
   input  logic [15:0] s_llr_tuser,
@@ -52,7 +53,7 @@ module wr_soft_mapper (
   logic          is_newer;
   logic          taken_valid;
   logic [7:0]    taken_block;
-  logic [7:0]    previous_expected;
+  logic          period_next;
   logic [LATENCY-1:0] valid_pipe;
   logic [LATENCY-2:0] first_pipe;
   logic          complete;
@@ -154,9 +155,9 @@ module wr_soft_mapper (
       symbols_ready     <= 1'b0;
       taken_valid       <= 1'b0;
       taken_block       <= '0;
-      previous_expected <= '0;
+      period_next       <= 1'b0;
     end else begin
-      previous_expected <= expected_cancel_block;
+      period_next <= live_window_complete;
       if (store_release) begin
         store_held    <= 1'b0;
         ready_delay    <= '0;
@@ -170,10 +171,13 @@ module wr_soft_mapper (
           symbols_ready <= 1'b1;
         end
       end
+      // Forget the taken window as each period starts, in step with the chip
+      // input. A window completed in the same cycle is ready only at S + 6,
+      // where the new period can claim it, so it stays taken.
       if (complete) begin
         taken_valid <= 1'b1;
         taken_block <= symbols_block;
-      end else if (previous_expected != expected_cancel_block) begin
+      end else if (period_next) begin
         taken_valid <= 1'b0;
       end
     end

@@ -2,14 +2,16 @@
 
 module streams_chip_in_tb;
 
-  localparam int REPLAY_WINDOWS = 16;
+  localparam int REPLAY_WINDOWS = 17;
 
-  localparam int FILL            = 0;
-  localparam int DISCARD_COUNTED = 1;
-  localparam int DISCARD_SILENT  = 2;
-  localparam int WAIT_THEN_FILL  = 3;
-  localparam int HELD_THEN_FILL  = 4;
-  localparam int RELEASE_MID     = 5;
+  localparam int FILL              = 0;
+  localparam int DISCARD_COUNTED   = 1;
+  localparam int DISCARD_SILENT    = 2;
+  localparam int WAIT_THEN_FILL    = 3;
+  localparam int HELD_THEN_FILL    = 4;
+  localparam int RELEASE_MID       = 5;
+  localparam int AGAIN_NEXT_PERIOD = 6;
+  localparam int SECOND_IN_PERIOD  = 7;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
@@ -69,6 +71,8 @@ module streams_chip_in_tb;
   int  replay_beat_index = 0;
   int  replay_point_index = 0;
   bit  live_done = 1'b0;
+  bit  live_hold = 1'b0;
+  bit  live_still = 1'b0;
   bit  replay_done = 1'b0;
   bit  allowed_before = 1'b0;
   int  engine_busy_left = 0;
@@ -192,7 +196,9 @@ module streams_chip_in_tb;
   end
 
   task automatic core_reset;
+    live_still = 1'b1;
     wait (replay_done);
+    live_still = 1'b0;
     @(negedge clk);
     reset_n = 1'b0;
     configured = 1'b0;
@@ -221,6 +227,11 @@ module streams_chip_in_tb;
       if (live[live_index][48]) begin
         core_reset();
       end
+      if (live_hold) begin
+        live_still = 1'b1;
+        while (live_hold) @(negedge clk);
+        live_still = 1'b0;
+      end
       repeat (live_index % 5 == 0 ? 2 : 0) @(negedge clk);
       s_chip_tvalid = 1'b1;
       {s_chip_tuser, s_chip_tdata} = live[live_index][47:0];
@@ -239,6 +250,7 @@ module streams_chip_in_tb;
     end else begin
       $display("PASS chip input live stream: %0d windows, %0d framing restarts", window_index, drops);
     end
+    live_still = 1'b1;
     live_done = 1'b1;
   end
 
@@ -260,6 +272,22 @@ module streams_chip_in_tb;
     replay_release = 1'b1;
     @(negedge clk);
     replay_release = 1'b0;
+  endtask
+
+  // wait until a live window completes, which starts the next period
+  task automatic wait_live_window;
+    int windows_before;
+    int waited;
+    windows_before = window_index;
+    waited = 0;
+    while (window_index == windows_before && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (window_index == windows_before) begin
+      fail("no live window completed before a window of the next period");
+    end
+    repeat (3) @(negedge clk);
   endtask
 
   task automatic expect_replay_wait(input string reason);
@@ -308,6 +336,15 @@ module streams_chip_in_tb;
         expect_replay_wait("area held");
         release_area();
       end
+      if (kind == AGAIN_NEXT_PERIOD) begin
+        wait_live_window();
+      end
+
+      // Keep the next window in this window's period
+      if (w + 1 < REPLAY_WINDOWS && int'(headers[w + 1][3:0]) == SECOND_IN_PERIOD) begin
+        live_hold = 1'b1;
+        wait (live_still);
+      end
 
       for (int n = 0; n < count; n++) begin
         send_replay_beat((n % 41 == 7) ? 2 : 0);
@@ -318,7 +355,7 @@ module streams_chip_in_tb;
       repeat (8) @(negedge clk);
 
       case (kind)
-        FILL, WAIT_THEN_FILL, HELD_THEN_FILL: begin
+        FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD: begin
           if (replay_ready_cycle != replay_last_accept + 3) begin
             fail($sformatf("replayed window %0d ready at L + %0d, expected L + 3", index,
                            replay_ready_cycle - replay_last_accept));
@@ -349,13 +386,16 @@ module streams_chip_in_tb;
           end
         end
       endcase
-      if (discards != discards_before + (kind == DISCARD_COUNTED ? 1 : 0)) begin
+      if (discards != discards_before + (kind == DISCARD_COUNTED || kind == SECOND_IN_PERIOD ? 1 : 0)) begin
         fail($sformatf("replayed window %0d (kind %0d) counted %0d discards", index, kind,
                        discards - discards_before));
       end
       if (malformed != malformed_before + int'(headers[w][47])) begin
         fail($sformatf("replayed window %0d gave %0d malformed pulses, expected %0d", index,
                        malformed - malformed_before, headers[w][47]));
+      end
+      if (kind == SECOND_IN_PERIOD) begin
+        live_hold = 1'b0;
       end
       if (errors == errors_before) begin
         $display("PASS chip input replayed window %0d, kind %0d", index, kind);

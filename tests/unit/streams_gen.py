@@ -74,7 +74,9 @@ def regenerator(out, rng, broken):
 
 
 # window scenario kinds, shared by the LLR and replay benches
-FILL, DISCARD_COUNTED, DISCARD_SILENT, WAIT_THEN_FILL, HELD_THEN_FILL, RELEASE_MID = range(6)
+(FILL, DISCARD_COUNTED, DISCARD_SILENT, WAIT_THEN_FILL, HELD_THEN_FILL, RELEASE_MID,
+ AGAIN_NEXT_PERIOD, SECOND_IN_PERIOD) = range(8)
+FILLED = (FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD)
 
 
 def window_scenarios(rng, beats):
@@ -85,20 +87,21 @@ def window_scenarios(rng, beats):
         if tlast_at is None:
             tlast_at = count - 1
         state = model.classify(index, expected)
-        if kind in (FILL, HELD_THEN_FILL):
+        if kind in (FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD, SECOND_IN_PERIOD):
             assert state == "expected"
         if kind == WAIT_THEN_FILL:
             assert state == "newer" and model.classify(index, after) == "expected"
         plan.append((kind, index, expected, after, count, tlast_at, keep))
 
     add(FILL, 10, 10)
+    add(AGAIN_NEXT_PERIOD, 10, 10)         # a period later, as after LAG + 1
     add(DISCARD_COUNTED, 150, 10)          # 60 behind
     add(DISCARD_COUNTED, 110, 10)          # 100 behind, still older
     add(WAIT_THEN_FILL, 11, 10, after=11)  # one ahead waits
     add(WAIT_THEN_FILL, 109, 10, after=109)  # 101 behind counts as newer
     add(FILL, 199, 199, keep=True)
     add(HELD_THEN_FILL, 0, 0)              # waits for the release of 199
-    add(DISCARD_COUNTED, 0, 0)             # the same window again
+    add(SECOND_IN_PERIOD, 0, 0)            # the same window again
     add(DISCARD_COUNTED, 1, 1, count=100, tlast_at=99)        # early tlast
     add(DISCARD_COUNTED, 2, 2, count=beats + 5, tlast_at=beats + 4)  # missing tlast
     add(DISCARD_SILENT, 3, 3)
@@ -128,7 +131,7 @@ def stream_windows(out, rng, broken, beats, beat_word, tlast_bit, expected_digit
             beat_count += 1
             stream.append((tlast << tlast_bit) | data_word)
             words.append(payload)
-        if kind in (FILL, WAIT_THEN_FILL, HELD_THEN_FILL):
+        if kind in FILLED:
             expected += words
     write_hex(os.path.join(out, "windows.hex"), headers, 12)
     write_hex(os.path.join(out, "beats.hex"), stream, (tlast_bit + 4) // 4)

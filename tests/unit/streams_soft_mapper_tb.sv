@@ -2,15 +2,17 @@
 
 module streams_soft_mapper_tb;
 
-  localparam int WINDOWS = 16;
+  localparam int WINDOWS = 17;
   localparam int BEATS = 240;
 
-  localparam int FILL            = 0;
-  localparam int DISCARD_COUNTED = 1;
-  localparam int DISCARD_SILENT  = 2;
-  localparam int WAIT_THEN_FILL  = 3;
-  localparam int HELD_THEN_FILL  = 4;
-  localparam int RELEASE_MID     = 5;
+  localparam int FILL              = 0;
+  localparam int DISCARD_COUNTED   = 1;
+  localparam int DISCARD_SILENT    = 2;
+  localparam int WAIT_THEN_FILL    = 3;
+  localparam int HELD_THEN_FILL    = 4;
+  localparam int RELEASE_MID       = 5;
+  localparam int AGAIN_NEXT_PERIOD = 6;
+  localparam int SECOND_IN_PERIOD  = 7;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
@@ -18,6 +20,7 @@ module streams_soft_mapper_tb;
   logic        cancel_enable = 1'b1;
   logic        expected_valid = 1'b0;
   logic [7:0]  expected_cancel_block = '0;
+  logic        live_window_complete = 1'b0;
   logic [47:0] s_llr_tdata = '0;
   logic [15:0] s_llr_tuser = '0;
   logic        s_llr_tlast = 1'b0;
@@ -108,6 +111,15 @@ module streams_soft_mapper_tb;
     store_release = 1'b0;
   endtask
 
+  // A live window completes and the next period starts with the same expected index
+  task automatic start_period;
+    @(negedge clk);
+    live_window_complete = 1'b1;
+    @(negedge clk);
+    live_window_complete = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
   // offer the first beat and check that it is not taken
   task automatic expect_wait(input string reason);
     int accepted_before;
@@ -183,6 +195,9 @@ module streams_soft_mapper_tb;
         expect_wait("store held");
         release_store();
       end
+      if (kind == AGAIN_NEXT_PERIOD) begin
+        start_period();
+      end
 
       for (int n = 0; n < count; n++) begin
         send_beat((n % 37 == 5) ? 3 : 0);
@@ -193,7 +208,7 @@ module streams_soft_mapper_tb;
       repeat (12) @(negedge clk);
 
       case (kind)
-        FILL, WAIT_THEN_FILL, HELD_THEN_FILL: begin
+        FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD: begin
           check_symbols(index);
           if (starts != starts_before + 1) begin
             fail($sformatf("window %0d gave %0d window_start pulses", index, starts - starts_before));
@@ -212,7 +227,7 @@ module streams_soft_mapper_tb;
           end
         end
       endcase
-      if (discards != discards_before + (kind == DISCARD_COUNTED ? 1 : 0)) begin
+      if (discards != discards_before + (kind == DISCARD_COUNTED || kind == SECOND_IN_PERIOD ? 1 : 0)) begin
         fail($sformatf("window %0d (kind %0d) counted %0d discards", index, kind, discards - discards_before));
       end
       if (malformed != malformed_before + int'(headers[w][47])) begin
