@@ -738,13 +738,18 @@ Replayed chips and LLRs
 
 In the period of live block ``w`` the core expects the replayed window and the
 LLRs of block ``w - LAG`` (modulo 200). ``LAG`` ranges from 1 to 99 blocks.
+When ``LAG`` is raised by one, two periods in a row expect the same block, and
+each of them takes its own windows of that block and runs its own pass.
 While ``CONTROL.CANCEL_ENABLE`` is 0 both streams accept and discard every
 window. On each stream a window whose index is the expected
-one is accepted when its area is free. A window that is older (up to 100
-blocks behind the expected index) is accepted and discarded through its tlast
-and counted in ``WINDOW_DISCARDED``. A newer window waits, with ``tready`` low,
-until its period. When a pass is dropped, whatever its streams had delivered
-is freed, so a late window costs only its own pass.
+one is accepted when its area is free. Once a stream has taken a complete
+window of the expected block in a period, a second window of that block in the
+same period is discarded through its tlast and counted in
+``WINDOW_DISCARDED``, whether or not the first one is still held. A window
+that is older (up to 100 blocks behind the expected index) is discarded and
+counted in the same way. A newer window waits, with ``tready`` low, until its
+period. When a pass is dropped, whatever its streams had delivered is freed,
+so a late window costs only its own pass.
 
 Ownership rules
 ~~~~~~~~~~~~~~~
@@ -759,8 +764,9 @@ case.
   has its unsent words overwritten.
 - When a pass is dropped, the replayed-chip and LLR inputs are told its block
   index. A complete window of that block is freed, one being received is taken
-  through its tlast and discarded, and one not yet started is accepted and
-  discarded when it comes, until the next period starts. These windows
+  through its tlast and discarded, and on a stream that has not delivered one
+  yet, a window not yet started is accepted and discarded when it comes,
+  until the next period starts. These windows
   are not counted in ``WINDOW_DISCARDED``, because the drop is counted in
   ``CANCEL_DROPPED``. A unit frees only a window of the dropped block. A
   window that starts after its pass was dropped and has its tlast early or

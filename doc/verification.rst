@@ -387,6 +387,42 @@ The engine unit test (``tests/unit/run_engine.sh``) runs its jobs at both
 widths. At width 2 the cancellation pass stops after 1,832 cycles, its resume
 takes 524, and the outputs match the golden data.
 
+LAG step runs
+-------------
+
+A change of ``LAG`` in mid-traffic cannot be written as a case of the bench,
+so it has its own directed top-level testbench, ``tests/directed/lag_step_tb.sv``.
+``tests/directed/run.sh`` builds it against ``rtl/`` (or the folder in
+``RTL_DIR``) and against a copy with the revision-B patch applied, and runs
+each case below on both. It fails unless all six runs pass, and ``make test``
+runs it. It takes about 25 seconds with its two builds.
+
+Every case writes ``LAG`` 40 and ``CONTROL`` 3, sends the live and cancelled
+tap sets of slots 1 and 13, and then live chips of blocks 20 to 24 at the chip
+rate. ``LAG`` 41 is written in the period of block 21, so the periods of blocks
+21 and 22 both expect block 181. Each period's replayed and LLR windows are
+offered at chips 40 and 60 of the block after its window (80 and 100 in the
+first period, which starts late behind the live tap transforms). At the end
+the testbench reads the counters over AHB and compares the passes at
+``m_eq``, in order, with the expected list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Case
+     - Windows of block 181
+     - Expected
+   * - ``again``
+     - one pair in each of the periods of blocks 21 and 22
+     - both passes of block 181 sent, ``CANCEL_DONE`` 4, nothing dropped or discarded
+   * - ``twice``
+     - as ``again``, and a third pair in the period of block 22 after its pass has read the second
+     - the third pair discarded and counted (``WINDOW_DISCARDED`` 2), ``CANCEL_DONE`` 4
+   * - ``cut_llr``
+     - as ``again``, but the LLR window in the period of block 21 ends after 100 beats
+     - that period's pass dropped (``CANCEL_DROPPED`` 1, ``WINDOW_DISCARDED`` 1), the next one sent, ``CANCEL_DONE`` 3
+
 Width-4 netlist check
 ---------------------
 

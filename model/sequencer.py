@@ -94,12 +94,14 @@ class WindowStream:
         self.mode = None
         self.first_offer = None
         self.area = None
+        self.taken_in = None
         self.discarded = []
 
     def step(self, t, model):
         if self.mode is not None and t == self.busy_until:
             if self.mode == "accept":
                 self.area["ready"] = t + self.ready_delay
+                self.taken_in = model.period
             elif self.mode == "discard":
                 model.count("WINDOW_DISCARDED", t)
                 self.discarded.append(self.pointer)
@@ -120,6 +122,9 @@ class WindowStream:
             decision = "ignore"
         elif expected is None:
             decision = "wait"
+        elif window.block % FRAME_BLOCKS == expected and self.taken_in is model.period:
+            # a second window of the expected block in one period
+            decision = "discard"
         elif window.block % FRAME_BLOCKS == expected:
             decision = "accept" if self.area is None else "wait"
         elif 1 <= block_distance(expected, window.block % FRAME_BLOCKS) <= 100:

@@ -123,6 +123,22 @@ def test_replayed_window_order():
     assert not model.problems, model.problems
 
 
+def test_second_window_in_one_period():
+    live = list(range(192 * (FRAME_BASE + 10) - 40, 192 * (FRAME_BASE + 14)))
+    tap_sets = [TapSet(slot=0, cancelled=False, absolute_slot=15, offer=0),
+                TapSet(slot=0, cancelled=True, absolute_slot=15, offer=0)]
+    offers = (40 + 192 + 80, 40 + 192 + 150, 40 + 384 + 80)
+    blocks = (FRAME_BASE + 8, FRAME_BASE + 8, FRAME_BASE + 9)
+    windows = [StreamWindow(block=block, offer=offer) for block, offer in zip(blocks, offers)]
+    symbols = [StreamWindow(block=block, offer=offer) for block, offer in zip(blocks, offers)]
+    model = BlockModel(live, tap_sets, windows, symbols, lag=2, control=3)
+    model.run(len(live) * 4125 // 192 + 9000)
+    assert model.replay.discarded == [1] and model.symbols.discarded == [1]
+    assert [sent.block for sent in model.passes if sent.cancel] == [8, 9]
+    assert model.counters["WINDOW_DISCARDED"] == 2
+    assert not model.problems, model.problems
+
+
 def references(name):
     """Cancellation reference cycles after S, by cancelled block."""
     model = writer(name).model

@@ -58,7 +58,7 @@ also needs the `rumur` package.
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command, in three lanes side by side: sign-off of lock, design, bench, coverage and mutants; the flow through global placement and scan stitching, then early sign-off and the floorplan check on that database; and `make test` |
-| `make test` | model self-tests, unit tests (with the top-level runs of the tap-set cases on both revisions), the revision-B runs, the width-2 runs and the four-state reset check |
+| `make test` | model self-tests, unit tests (with the top-level runs of the tap-set cases on both revisions), the revision-B runs, the LAG step runs, the width-2 runs and the four-state reset check |
 | `make test-all` | `make test`, the top-level bench (which CI runs as sign-off's bench item) and the floorplan check on the detailed placement |
 | `make flow-ci` | the flow as CI runs it, through global placement and scan stitching |
 | `make early` | early sign-off (constraints and taps) on the stitched global placement |
