@@ -20,7 +20,7 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
   sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $kit/sky130_sram_macros/verilog/$macro.v > $build/models/$macro.v
 done
 
-# Revision B is the RTL with the ECO patch applied to a copy
+# Patch a copy of the RTL for revision B
 echo "directed: patching a copy of $rtl_dir for revision B"
 rm -rf $build/revb_rtl
 cp -r $rtl_dir $build/revb_rtl
