@@ -229,6 +229,9 @@ module lag_step_tb;
       s_chip_tdata  = 40'({$urandom, $urandom});
       live_offered  = k + 1;
       while (!s_chip_tready) @(negedge core_clk);
+      if (position % BLOCK_CHIPS == 31 && position >= 2 * BLOCK_CHIPS) begin
+        $display("- live window %0d complete at core cycle %0d", s_chip_tuser - 1, core_cycle);
+      end
     end
     @(negedge core_clk);
     s_chip_tvalid = 1'b0;
@@ -285,17 +288,6 @@ module lag_step_tb;
         fail($sformatf("pass %03h: tlast on beat %0d", m_eq_tuser, beats_in_pass));
       end
       beats_in_pass = m_eq_tlast ? 0 : beats_in_pass + 1;
-    end
-  end
-
-  // periods, and windows discarded as the sequencer counts them
-  always @(posedge core_clk) begin
-    if (dut.window_complete) begin
-      $display("- live window %0d complete at core cycle %0d", dut.window_block, core_cycle);
-    end
-    if (dut.replay_discarded || dut.symbols_discarded) begin
-      $display("- %s window discarded at core cycle %0d", dut.replay_discarded ? "replayed" : "LLR",
-               core_cycle);
     end
   end
 
