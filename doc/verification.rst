@@ -775,11 +775,20 @@ of the first 30 (90%) and 17 of the other 20 (85%), against floors of 85% and
 70%, and one of each is proved equivalent and replaced. A run at ba5d48a gave
 the same figures, because the new tests and proofs are below the top level.
 
-Six mutants survive the top-level runs, and none of them shows at the ports
-with the stimulus that the top-level bench applies. All six are now covered
+Since the taken window is cleared at every period start, the chip input's
+``taken_block == head_block`` in ``is_expected`` matters only for a window
+that completes after the next period has started, which no top-level run
+applies. In the run at afb1012 (``signoff run ... --only bench,mutants``)
+the mutants catch 27 of 30 (90%) and 16 of 20 (80%). The only survivor
+beyond those below is that comparison stuck at 1, mutant 93 of that draw (in
+which the bin unit's gate is 15).
+
+Seven mutants survive the top-level runs, and none of them shows at the ports
+with the stimulus that the top-level bench applies. All seven are now covered
 below the top level, by a unit testbench or a proof. The
-mutant numbers are those of the draw at 71c1759. A change elsewhere can move
-the draw, so every test and proof targets the behaviour and names no mutant.
+mutant numbers are those of the draw at 71c1759, and 93 that of afb1012. A
+change elsewhere can move the draw, so every test and proof targets the
+behaviour and names no mutant.
 
 .. list-table::
    :header-rows: 1
@@ -811,6 +820,12 @@ the draw, so every test and proof targets the behaviour and names no mutant.
      - ``running_taps`` in ``wr_sequencer`` never reset
      - Proofs ``sequencer_running_taps`` and ``issue_jobs``
        (``tests/formal/run.sh``)
+   * - 93
+     - ``taken_block == head_block`` stuck at 1 in ``is_expected`` of ``wr_chip_in``
+     - Chip input testbench (``tests/unit/run_streams.sh``). A replayed
+       window completes after the next period has started and the expected
+       index has moved on, and the live stream is held until the next window.
+       That window, of the new index, must be accepted. The mutant discards it.
    * - 103
      - ``window_open`` in ``wr_chip_in`` never reset
      - Proof ``chip_in_window_open``

@@ -2,7 +2,7 @@
 
 module streams_chip_in_tb;
 
-  localparam int REPLAY_WINDOWS = 17;
+  localparam int REPLAY_WINDOWS = 19;
 
   localparam int FILL              = 0;
   localparam int DISCARD_COUNTED   = 1;
@@ -12,6 +12,7 @@ module streams_chip_in_tb;
   localparam int RELEASE_MID       = 5;
   localparam int AGAIN_NEXT_PERIOD = 6;
   localparam int SECOND_IN_PERIOD  = 7;
+  localparam int ACROSS_PERIODS    = 8;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
@@ -73,6 +74,7 @@ module streams_chip_in_tb;
   bit  live_done = 1'b0;
   bit  live_hold = 1'b0;
   bit  live_still = 1'b0;
+  int  previous_kind;
   bit  replay_done = 1'b0;
   bit  allowed_before = 1'b0;
   int  engine_busy_left = 0;
@@ -308,6 +310,7 @@ module streams_chip_in_tb;
     $readmemh("build/unit/streams/chip_in/expected.hex", replay_expected);
     @(posedge configured);
     repeat (30) @(negedge clk);
+    previous_kind = FILL;
 
     for (int w = 0; w < REPLAY_WINDOWS; w++) begin
       int kind;
@@ -351,11 +354,17 @@ module streams_chip_in_tb;
         if (kind == RELEASE_MID && n == 99) begin
           release_area();
         end
+        if (kind == ACROSS_PERIODS && n == 99) begin
+          wait_live_window();
+          live_hold = 1'b1;
+          wait (live_still);
+          expected_cancel_block = headers[w][27:20];
+        end
       end
       repeat (8) @(negedge clk);
 
       case (kind)
-        FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD: begin
+        FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD, ACROSS_PERIODS: begin
           if (replay_ready_cycle != replay_last_accept + 3) begin
             fail($sformatf("replayed window %0d ready at L + %0d, expected L + 3", index,
                            replay_ready_cycle - replay_last_accept));
@@ -394,9 +403,10 @@ module streams_chip_in_tb;
         fail($sformatf("replayed window %0d gave %0d malformed pulses, expected %0d", index,
                        malformed - malformed_before, headers[w][47]));
       end
-      if (kind == SECOND_IN_PERIOD) begin
+      if (kind == SECOND_IN_PERIOD || previous_kind == ACROSS_PERIODS) begin
         live_hold = 1'b0;
       end
+      previous_kind = kind;
       if (errors == errors_before) begin
         $display("PASS chip input replayed window %0d, kind %0d", index, kind);
       end

@@ -75,8 +75,8 @@ def regenerator(out, rng, broken):
 
 # window scenario kinds, shared by the LLR and replay benches
 (FILL, DISCARD_COUNTED, DISCARD_SILENT, WAIT_THEN_FILL, HELD_THEN_FILL, RELEASE_MID,
- AGAIN_NEXT_PERIOD, SECOND_IN_PERIOD) = range(8)
-FILLED = (FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD)
+ AGAIN_NEXT_PERIOD, SECOND_IN_PERIOD, ACROSS_PERIODS) = range(9)
+FILLED = (FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD, ACROSS_PERIODS)
 
 
 def window_scenarios(rng, beats):
@@ -87,7 +87,7 @@ def window_scenarios(rng, beats):
         if tlast_at is None:
             tlast_at = count - 1
         state = model.classify(index, expected)
-        if kind in (FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD, SECOND_IN_PERIOD):
+        if kind in (FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD, SECOND_IN_PERIOD, ACROSS_PERIODS):
             assert state == "expected"
         if kind == WAIT_THEN_FILL:
             assert state == "newer" and model.classify(index, after) == "expected"
@@ -95,6 +95,8 @@ def window_scenarios(rng, beats):
 
     add(FILL, 10, 10)
     add(AGAIN_NEXT_PERIOD, 10, 10)         # a period later, as after LAG + 1
+    add(ACROSS_PERIODS, 20, 20, after=21)  # completes after the next period starts
+    add(FILL, 21, 21)                      # in that period, and not held up by 20
     add(DISCARD_COUNTED, 150, 10)          # 60 behind
     add(DISCARD_COUNTED, 110, 10)          # 100 behind, still older
     add(WAIT_THEN_FILL, 11, 10, after=11)  # one ahead waits

@@ -2,7 +2,7 @@
 
 module streams_soft_mapper_tb;
 
-  localparam int WINDOWS = 17;
+  localparam int WINDOWS = 19;
   localparam int BEATS = 240;
 
   localparam int FILL              = 0;
@@ -13,6 +13,7 @@ module streams_soft_mapper_tb;
   localparam int RELEASE_MID       = 5;
   localparam int AGAIN_NEXT_PERIOD = 6;
   localparam int SECOND_IN_PERIOD  = 7;
+  localparam int ACROSS_PERIODS    = 8;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
@@ -111,7 +112,7 @@ module streams_soft_mapper_tb;
     store_release = 1'b0;
   endtask
 
-  // A live window completes and the next period starts with the same expected index
+  // A live window completes and the next period starts
   task automatic start_period;
     @(negedge clk);
     live_window_complete = 1'b1;
@@ -204,11 +205,15 @@ module streams_soft_mapper_tb;
         if (kind == RELEASE_MID && n == 99) begin
           release_store();
         end
+        if (kind == ACROSS_PERIODS && n == 99) begin
+          start_period();
+          expected_cancel_block = headers[w][27:20];
+        end
       end
       repeat (12) @(negedge clk);
 
       case (kind)
-        FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD: begin
+        FILL, WAIT_THEN_FILL, HELD_THEN_FILL, AGAIN_NEXT_PERIOD, ACROSS_PERIODS: begin
           check_symbols(index);
           if (starts != starts_before + 1) begin
             fail($sformatf("window %0d gave %0d window_start pulses", index, starts - starts_before));
