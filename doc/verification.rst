@@ -404,7 +404,9 @@ rate. ``LAG`` 41 is written in the period of block 21, so the periods of blocks
 offered at chips 40 and 60 of the block after its window (80 and 100 in the
 first period, which starts late behind the live tap transforms). At the end
 the testbench reads the counters over AHB and compares the passes at
-``m_eq``, in order, with the expected list.
+``m_eq``, in order, with the expected list. The block model keeps ``LAG``
+fixed over a run, so these expected results are written in the testbench,
+and the data of the passes is not checked.
 
 .. list-table::
    :header-rows: 1
