@@ -785,6 +785,11 @@ the mutants catch 27 of 30 (90%) and 16 of 20 (80%). The only survivor
 beyond those below is that comparison stuck at 1, mutant 93 of that draw (in
 which the bin unit's gate is 15).
 
+With the tap-set changes as well, the run at 3a726a6 (``signoff run ...
+--only lock,design,bench,coverage,mutants``) gives the same 27 of 30 (90%)
+and 16 of 20 (80%). Its seven survivors, 3, 15, 17, 93, 101, 102 and 107,
+are the behaviours of 26, 12, 17, 93, 102, 103 and 109 in the table below.
+
 Seven mutants survive the top-level runs, and none of them shows at the ports
 with the stimulus that the top-level bench applies. All seven are now covered
 below the top level, by a unit testbench or a proof. The
