@@ -602,7 +602,9 @@ foreach inst [clock_tree_buffers $block] {
 stage_message "clock buffers: $clock_buffers"
 
 # legalize the tree
+set_placement_padding -global -left $detail_place_padding -right $detail_place_padding
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

@@ -15,8 +15,10 @@ buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 # congestion estimate counts every tile over them as full and the
 # routability mode only spreads cells. The timing mode's rebuffering did not
 # finish in 20 minutes on the full netlist; the detailed placement stage
-# repairs the design instead.
-global_placement -density $place_density
+# repairs the design instead. Two sites of padding on each side of every
+# cell spread the butterfly's ROM logic, where the route of the gated netlist
+# otherwise took 46 iterations instead of 21.
+global_placement -density $place_density -pad_left $global_place_padding -pad_right $global_place_padding
 
 report_stage_timing
 save_stage

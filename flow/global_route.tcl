@@ -42,7 +42,9 @@ report_routed_slack "global route"
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
+set_placement_padding -global -left $detail_place_padding -right $detail_place_padding
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_repair.rpt
 report_routed_slack "after repair"
 

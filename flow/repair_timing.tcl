@@ -32,7 +32,9 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 report_slack "after hold repair"
 
 # legalize
+set_placement_padding -global -left $detail_place_padding -right $detail_place_padding
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

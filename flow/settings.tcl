@@ -68,6 +68,10 @@ set tap_distance 14
 
 # placement
 set place_density 0.55
+# Sites kept free on each side of every cell in global placement, and in
+# each legalization up to the global route
+set global_place_padding 2
+set detail_place_padding 1
 set tie_separation 5
 
 # scan
