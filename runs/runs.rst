@@ -337,6 +337,28 @@ RTL.
      - n/a
      - 95.525 at global route (V5p's database)
 
+   * - G1
+     - commit 1f6966b's RTL, cells padded by one site in global placement and one in legalization (trial)
+     - detailed route: 0 violations after iteration 8, 41 min on 6 threads
+     - -0.325 at global route after its repair and antenna step
+     - -2.1
+     - 0.031
+     - 0
+     - 0 router violations, 116 antenna nets before the repair rounds
+     - 3,420,248 (47%)
+     - 97.541 at global route (``make power``)
+
+   * - G2
+     - as G1, two sites in global placement and one in legalization (trial; the settings of commit ff12fe1)
+     - detailed route: 0 violations after iteration 5, 33 min on 6 threads
+     - -0.180 at global route after its repair and antenna step
+     - -1.7
+     - 0.024
+     - 0
+     - 0 router violations, 169 antenna nets before the repair rounds
+     - 3,446,646 (47%)
+     - 99.530 at global route (``make power``)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -350,6 +372,7 @@ Records of the runs that decided something:
 - ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
 - ``release-r7.rst``: run R7, the release run: both revisions from one clean-checkout ``make signoff``
 - ``release-r8.rst``: run R8, the first release run of 1.1, stopped in its detailed route, whose slow convergence it records
+- ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``
 - ``clock-tree-balance.rst``: the tree with the SRAM gates, its branches balanced and its registers on port paths near the clock's mean (trials V5a to V5p on W4's placement)

@@ -1,0 +1,125 @@
+Placement padding for the gated netlist's route
+===============================================
+
+Run R8's detailed route of the gated netlist converged far more slowly than
+W1's route of release 1.0's netlist: 1,736 violations after iteration 7
+against 307, and 1 left after iteration 42. Trial D1 placed most of the
+violations left after iteration 5 in eight 100 um squares over the
+butterfly's first twiddle ROM, the bank switch and two butterfly places
+(``release-r8.rst``). Without padding, cells there are placed edge to
+edge, up to 94% of a 10 um square's area, as elsewhere on the die, while
+the die as a whole is far from full (about 46% with the macros). Why the same
+density routed worse than in W1 was not shown.
+
+The fix pads every cell. Global placement gets ``-pad_left`` and
+``-pad_right``, which spread dense logic over more of the free area, and
+each legalization up to the global route keeps a free site beside every
+cell (``set_placement_padding -global``). The values are
+``global_place_padding`` and ``detail_place_padding`` in
+``flow/settings.tcl``.
+
+Trials G1 and G2
+----------------
+
+Both trials are clean clones of commit 1f6966b (the RTL before the tap-set
+and replayed-window changes) with the padding applied, built from
+synthesis through the detailed route with ``make route THREADS=6``, side by
+side. G1 pads by one site in global placement and one in legalization, G2
+by two and one. G2 is named T2 in the message of commit ff12fe1, which
+committed its settings.
+
+The first attempt of both stopped in the detailed placement's check::
+
+  [WARNING DPL-0011] Padding check failed (190).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+Every cell named was an SRAM capture register, which the capture stage
+places ``FIRM`` and edge to edge beside the read-data pins. Instance padding
+of 0 on those registers still failed the check (166 cells). The padding is
+now dropped before ``check_placement``, so the check holds every cell to
+legality and the tie cells to their own padding, as before. A trial
+legalization of G1's stitched database passed that way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - V5p = R8 (no padding)
+     - G1 (1 and 1)
+     - G2 (2 and 1)
+   * - Design area after detailed route (um2)
+     - not recorded
+     - 3,420,248 (47%)
+     - 3,446,646 (47%)
+   * - Setup WNS at ss after detailed placement (ns)
+     - -0.683
+     - -0.855
+     - -0.912
+   * - After the tree's repair (ns)
+     - -0.368
+     - -0.518
+     - -0.817 (hold -0.173 after legalization)
+   * - Global route, after its repair and antenna step (ns)
+     - -0.507 (hold -0.037)
+     - -0.325 (hold 0.031)
+     - -0.180 (hold 0.024)
+   * - Global-route usage met1 / met2 / met3 / met4 (%)
+     - met3 17.10, met4 7.68
+     - 27.62 / 21.68 / 16.55 / 6.43
+     - 32.18 / 24.37 / 16.29 / 6.27
+   * - Detailed-route violations after iterations 0, 1, 2, 3, 4, 5
+     - 80,174, 56,727, 51,931, 16,800, 6,898, 3,431
+     - 54,568, 28,980, 27,232, 2,966, 189, 5
+     - 48,568, 24,959, 21,694, 1,323, 6, 0
+   * - Last iteration, route time
+     - 1 violation after iteration 46, 4 h 34 min on 12 threads
+     - 0 after iteration 8, 41 min on 6 threads
+     - 0 after iteration 5, 33 min on 6 threads
+   * - Antenna nets after the detailed route
+     - not reached
+     - 116
+     - 169
+   * - Power on the workload at the global route (mW)
+     - 95.525
+     - 97.541
+     - 99.530
+
+W1, release 1.0's flow on its own netlist, ended its route with 0
+violations after iteration 21 in 76 minutes on 12 threads. The routes'
+iteration times are those of the router's log, without pin access.
+
+G2's power at the global route (``make power POWER_STAGE=global_route``),
+an estimate on the SRAMs' typical view:
+
+.. code-block:: text
+
+  group                 internal switching  total mW   share
+  clock network            9.421    10.520    19.941   20.0%
+  registers               12.845     1.669    14.514   14.6%
+  combinational logic      6.155    11.765    17.920   18.0%
+  macros                  11.004     0.000    47.155   47.4%
+  leakage                                     0.0004    0.0%
+  total                                       99.530  100.0%
+
+Against V5p the clock network draws 2.8 mW more and the logic 1.1 mW more,
+from the longer wires.
+
+Choice
+------
+
+G2's settings are committed (ff12fe1). Its route is the fastest and its
+global route has the best setup of the three. It costs 4.0 mW against V5p
+at the global route, well inside the 115.0 mW goal. The hold miss after the
+tree's repair comes from the padded legalization and is repaired at the
+global route.
+
+What was not run
+----------------
+
+- Neither trial ran the repair rounds or sign-off. G2 continues in its own
+  build through the repair rounds and the electrical stage.
+- Both trials used the RTL of 1f6966b. Run R9 (``release-r9.rst``), a
+  clean-checkout ``make signoff`` of ff12fe1, is the first run with the
+  padding and the RTL changes together.
+- The congestion map and the violations' places were not looked at on G1
+  or G2. Their routes ended too soon for that to matter.

@@ -125,6 +125,17 @@ made from it. Synthesis changed after the first pass so that the netlist
 keeps the RTL's registers (`runs/rtl-check.rst`), which is why run N2
 started again from the RTL. Revision B stays a patch in `eco/`.
 
+After release 1.0 three faults of the tap sets and replayed windows, seen
+at the ports with legal input, were mended: a new tap set of the slot that HL or HC
+holds no longer drops the passes of that slot, each of a period's tap
+transforms takes the sets stored when the engine starts it, and a window of
+a block that two periods expect, after LAG is raised by one, is accepted in
+each period. The tests that failed before the change are the tap-set unit
+testbench (`tests/unit/seq_taps_tb.sv`), the top-level tap-set cases
+(`tests/unit/run_taps.sh`) and the LAG step runs (`tests/directed/run.sh`).
+The revision-B patch is regenerated against the mended sequencer. No layout
+of this RTL has been signed off yet.
+
 Release 1.1 changes the RTL for power: 17 register clock gates in all
 (the five of the freeze, six in the bin unit, butterfly and bank switch,
 and six in the chip input, output unit and register block) and a gate
@@ -185,15 +196,13 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   `runs/clock-tree-balance.rst`); no routed layout with the gates has been
   signed off yet.
 - Detailed route with the gates: R8's route converged far more slowly
-  than W1's from its fifth iteration on (6,898 violations against 3,257,
-  then 1,736 against 307 after the eighth), so a clean-checkout `make
-  signoff` takes more than eight hours. A route of the same
-  database with a report after every iteration (trial D1) puts 62% of
-  the violations left after iteration 5, and 83% of those left after
-  iteration 7, in eight 100 um squares, on the signal nets of the
-  butterfly's first twiddle ROM, the bank switch and two butterfly
-  places; clock nets make under 1% of the nets that they name
-  (`runs/release-r8.rst`).
+  than W1's (1 violation left after 46 iterations and 4 h 34 min, against
+  0 after 21 and 76 min), with most violations in a few squares of the
+  butterfly's ROM logic (`runs/release-r8.rst`). Every cell is now padded
+  in placement (commit ff12fe1). On the RTL of 1f6966b the route then ends
+  with 0 violations after iteration 5, in 33 min on 6 threads, and setup
+  at the global route is -0.180 ns against -0.507 (trial G2,
+  `runs/route-padding.rst`). No signed-off layout uses it yet.
 - Clock tree with the gates: on W4's placement the committed tree stage
   gives -0.400 ns of setup after the tree's repair and its registers on
   port paths -0.336 to +0.417 ns from the clock's mean at ss, on placement
