@@ -34,7 +34,7 @@ foreach line [split $report \n] {
   set output [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $output] != 1} continue
   set cell [get_cells -of_objects $output]
-  dict set drivers [get_full_name $cell] [list $cell $net]
+  dict set drivers [get_full_name $cell] [list $cell $net $output]
 }
 stage_message "[dict size $drivers] drivers over a limit"
 if {![dict size $drivers]} {
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 set changed {}
 dict for {name pair} $drivers {
-  lassign $pair cell net
+  lassign $pair cell net output
   set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
   set larger ""
@@ -68,7 +68,10 @@ dict for {name pair} $drivers {
     stage_message "$name resized from $master to $larger"
     lappend changed $inst
   } else {
-    lassign [$inst getLocation] x y
+    # Stand the buffer at the driving pin. A macro's origin is hundreds of
+    # um from its pins, and on trial G2 a buffer placed there left an SRAM
+    # read-data pin at 152 fF against 27.6.
+    lassign [[sta::sta_to_db_pin $output] getAvgXY] found x y
     set index [llength $changed]
     insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
