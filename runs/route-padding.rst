@@ -113,11 +113,65 @@ at the global route, well inside the 115.0 mW goal. The hold miss after the
 tree's repair comes from the padded legalization and is repaired at the
 global route.
 
+G2's repair rounds and sign-off items
+-------------------------------------
+
+G2 went on in its own build through the four repair rounds and the
+electrical stage (``make routed-report THREADS=6``), then ``make gds`` and
+``signoff run signoff/wakerobin_eq.toml -j 3`` with the layout and timing
+items only. Each round's extraction, as the round's own first line gives
+it (setup at ss, hold at ff, pins over a slew or capacitance limit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction of
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Slew and capacitance misses
+   * - detailed route (read by round 1)
+     - -0.195
+     - -0.015
+     - 352
+   * - round 1 (read by round 2)
+     - -0.360
+     - 0.021
+     - 3
+   * - round 2
+     - 0.014
+     - 0.047
+     - 2
+   * - round 3
+     - 0.046
+     - 0.100
+     - 1
+   * - electrical stage (``routed_report``)
+     - 0.050
+     - 0.101
+     - 1
+
+Every one of the eleven incremental routes of the rounds and the
+electrical stage routed in its first attempt, with ``clear_split_pins`` and
+the rounds reading the extraction before the constraints.
+
+Sign-off of G2's final database passed placement (4 of 4), antenna (1 of
+1), parasitics (3 of 3), slack (42 of 42), corners (12 of 12) and grid (7 of
+7), and failed electrical (13 of 19)::
+
+  fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_fft_bank0/u_macro/dout0[26] 151.8 fF (at most 27.56)
+
+That pin was the one miss that the fourth round left: it drove a
+``clkbuf_2`` of the placement repair 100 um away, just over its limit. The
+electrical stage moved its load to a new ``buf_8`` at the location of the
+driving instance, which for a macro is its corner, 480 um from the pin. The
+stage now places that buffer at the driving pin (commit d0e1fd5). Run alone
+on G2's fourth round with that change, it put the buffer 15 um from the pin.
+
 What was not run
 ----------------
 
-- Neither trial ran the repair rounds or sign-off. G2 continues in its own
-  build through the repair rounds and the electrical stage.
+- G2's sign-off items macros, routing, power, IR, DRC, LVS, clocks and
+  goals had not ended when this was written, and G2 has no revision B.
 - Both trials used the RTL of 1f6966b. Run R9 (``release-r9.rst``), a
   clean-checkout ``make signoff`` of ff12fe1, is the first run with the
   padding and the RTL changes together.

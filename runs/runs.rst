@@ -359,6 +359,17 @@ RTL.
      - 3,446,646 (47%)
      - 99.530 at global route (``make power``)
 
+   * - R9
+     - commit ff12fe1 (padding and the mended RTL), clean checkout, ``make signoff THREADS=12``
+     - second repair round when recorded, not ended
+     - -0.334 after round 2's repair (-0.683 at global route after its repair and antenna step)
+     - -3.3 (extraction of round 1)
+     - 0.094
+     - 0
+     - 0 router violations after iteration 8 (``release-r9.rst``)
+     - n/a
+     - not measured
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -372,6 +383,7 @@ Records of the runs that decided something:
 - ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
 - ``release-r7.rst``: run R7, the release run: both revisions from one clean-checkout ``make signoff``
 - ``release-r8.rst``: run R8, the first release run of 1.1, stopped in its detailed route, whose slow convergence it records
+- ``release-r9.rst``: run R9, the first make signoff with the padding and the mended RTL, not ended when recorded
 - ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``
