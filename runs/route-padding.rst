@@ -155,10 +155,15 @@ electrical stage routed in its first attempt, with ``clear_split_pins`` and
 the rounds reading the extraction before the constraints.
 
 Sign-off of G2's final database passed placement (4 of 4), antenna (1 of
-1), parasitics (3 of 3), slack (42 of 42), corners (12 of 12) and grid (7 of
-7), and failed electrical (13 of 19)::
+1), parasitics (3 of 3), slack (42 of 42), corners (12 of 12), grid (7 of
+7) and power (4 of 4), and failed electrical (13 of 19) and clocks (14 of
+16)::
 
   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_fft_bank0/u_macro/dout0[26] 151.8 fF (at most 27.56)
+  fail slew/func/tt_025C_1v80: 153.29 ps (at most 150), u_chip_buffer0/port0_read_data[18]$_DFFE_PP_/CLK; 1 of 9012 pins over
+
+The clock slew miss is on one SRAM capture register's clock pin, in both
+modes; R7's worst was 140.75 ps. Its cause was not looked at.
 
 That pin was the one miss that the fourth round left: it drove a
 ``clkbuf_2`` of the placement repair 100 um away, just over its limit. The
@@ -170,8 +175,9 @@ on G2's fourth round with that change, it put the buffer 15 um from the pin.
 What was not run
 ----------------
 
-- G2's sign-off items macros, routing, power, IR, DRC, LVS, clocks and
-  goals had not ended when this was written, and G2 has no revision B.
+- G2's sign-off items macros, routing, IR, DRC, LVS and goals had not
+  ended when this was written, so G2 has no sign-off power figure, and G2
+  has no revision B.
 - Both trials used the RTL of 1f6966b. Run R9 (``release-r9.rst``), a
   clean-checkout ``make signoff`` of ff12fe1, is the first run with the
   padding and the RTL changes together.

@@ -215,6 +215,9 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   at the driving pin (commit d0e1fd5). Before, on trial G2, the buffer for
   an SRAM read-data pin stood at the macro's corner and sign-off found that
   pin at 151.8 fF against 27.56. No whole run has used the change yet.
+- Clock slew on G2: sign-off found one SRAM capture register's clock pin
+  at 153.29 ps at typical against 150 (`runs/route-padding.rst`); its
+  cause was not looked at.
 - Clock tree with the gates: on W4's placement the committed tree stage
   gives -0.400 ns of setup after the tree's repair and its registers on
   port paths -0.336 to +0.417 ns from the clock's mean at ss, on placement
