@@ -5,7 +5,7 @@ Run R9 is ``make signoff THREADS=12`` from a clean checkout of commit
 ff12fe1, with ``build/`` an empty cache folder. It is the first run with
 both the placement padding (``route-padding.rst``) and the RTL changes of
 the tap sets and replayed windows. It started at 02:21 and was still in
-its second repair round when this record was written, at 04:45, so it
+its third repair round when this record was written, at 05:00, so it
 gives no verdict. The electrical stage's fix (commit d0e1fd5) came after
 its checkout.
 
@@ -64,6 +64,11 @@ logs:
      - 0.094
      - 04:36
      - 16 misses; round 2 routed in its first attempt
+   * - extraction of round 2 (round 3)
+     - -0.410
+     - 0.055
+     - 04:56
+     - 6 misses; worst endpoint ``u_soft_mapper/beat[6]`` again
 
 The route's violations after iterations 0 to 8 were 50,774, 25,174,
 22,122, 1,912, 21, 9, 5, 5 and 0 (G2 on the RTL of 1f6966b: 0 after
@@ -84,13 +89,14 @@ repair, on an input from the east edge. Its path at the global route::
 About 1.7 ns of it is the wire from the pin to the soft mapper's beat
 logic, which the placement put further from the east edge than in G2. The
 round's repair could not buffer it (``RSZ-0075 makeBufferedNet failed``)
-and left -0.334 ns. Whether rounds 3 and 4 close it was not known when
-this was written. In G2 the same stages ended at +0.050 ns.
+and left -0.334 ns, and round 2's extraction reads -0.410 ns there. Whether
+rounds 3 and 4 close it was not known when this was written. G2's
+extraction of round 2 read +0.014 ns, and its rounds ended at +0.050 ns.
 
 Not run or not known
 --------------------
 
-- Rounds 3 and 4, the electrical stage, sign-off of both revisions,
+- The end of round 3, round 4, the electrical stage, sign-off of both revisions,
   revision B's ECO on the mended patch, the scan flush, the four-state
   check, the layout check and the views check.
 - Power was not measured on R9's databases.

@@ -361,10 +361,10 @@ RTL.
 
    * - R9
      - commit ff12fe1 (padding and the mended RTL), clean checkout, ``make signoff THREADS=12``
-     - second repair round when recorded, not ended
-     - -0.334 after round 2's repair (-0.683 at global route after its repair and antenna step)
-     - -3.3 (extraction of round 1)
-     - 0.094
+     - third repair round when recorded, not ended
+     - -0.410 on round 2's extraction (-0.683 at global route after its repair and antenna step)
+     - -1.4
+     - 0.055
      - 0
      - 0 router violations after iteration 8 (``release-r9.rst``)
      - n/a
