@@ -73,6 +73,15 @@ set place_density 0.55
 set global_place_padding 2
 set detail_place_padding 1
 set tie_separation 5
+# The soft mapper's registers that take the LLR stream's handshake, held
+# in global placement this far (um) west of the core's east edge, level
+# with the LLR pins
+set stream_control_registers {
+  state beat s_llr_tready head_seen head_block symbols_block complete
+  window_start window_discarded window_malformed store_held taken_valid
+  taken_block
+}
+set stream_control_offset 600.0
 
 # scan
 set scan_chains 8
