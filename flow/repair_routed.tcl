@@ -94,6 +94,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# Give the registers on a clock net whose clock pins see more than 0.22 ns
+# of slew at the slow corner, about 0.14 ns at the typical corner, where
+# the limit is 0.15 ns, a clock buffer of their own among them. On run R9's
+# second round four such nets, each driven by a clkbuf_16 from 50 to 570
+# um away, gave registers 0.30 to 0.47 ns; on trial G2 one SRAM capture
+# register's clock pin read 0.153 ns at the typical corner in sign-off.
+# The tree's clock gates are left alone.
+set dbu [$block getDbUnitsPerMicron]
+set clock_slew_limit 0.22
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] <= $clock_slew_limit} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  dict lappend slow_nets [$net getName] $pin
+}
+dict for {name pins} $slow_nets {
+  set xs [lmap pin $pins {lindex [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getAvgXY] 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+  insert_buffer -net $name -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew_net
+  stage_message [format "%d clock pins of %s on a clkbuf_8 at (%.1f, %.1f)" [llength $pins] $name $x $y]
+}
+
 # repair slew, capacitance, setup and hold
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
