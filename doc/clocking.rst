@@ -55,6 +55,17 @@ the slow corner at a register or SRAM pin, or 0.35 ns at a buffer input.
 Release 1.0's tree split with ``clkbuf_16`` throughout, which made up a
 third of its buffers (``runs/power-recovery.rst``).
 
+The tree is judged again on the routed wires. Each repair round on the
+extracted parasitics gives a register whose clock pin sees more than
+0.22 ns of slew at the slow corner, about 0.14 ns at the typical corner, a
+``clkbuf_8`` of its own beside the pin, driven from the same net. On run
+R9's second round four nets each had one such register, 50 to 570 um from
+a ``clkbuf_16``, at 0.30 to 0.47 ns; with the buffers in place none of
+the four read over 0.22 ns on the same parasitics, the buffers' new short
+nets having none until the next extraction. Such a register gains one stage
+of latency, and the round's timing repair follows. The clock gates' own
+clock pins are not changed by this step.
+
 SRAM clock pins
 ---------------
 
