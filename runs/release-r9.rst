@@ -5,8 +5,8 @@ Run R9 is ``make signoff THREADS=12`` from a clean checkout of commit
 ff12fe1, with ``build/`` an empty cache folder. It is the first run with
 both the placement padding (``route-padding.rst``) and the RTL changes of
 the tap sets and replayed windows. It started at 02:21 and was still in
-its third repair round when this record was written, at 05:00, so it
-gives no verdict. The electrical stage's fix (commit d0e1fd5) came after
+its third repair round when this record was written, at 05:00, and was
+stopped there when the session ended, so it gives no verdict. The electrical stage's fix (commit d0e1fd5) came after
 its checkout.
 
 Stages
@@ -89,8 +89,9 @@ repair, on an input from the east edge. Its path at the global route::
 About 1.7 ns of it is the wire from the pin to the soft mapper's beat
 logic, which the placement put further from the east edge than in G2. The
 round's repair could not buffer it (``RSZ-0075 makeBufferedNet failed``)
-and left -0.334 ns, and round 2's extraction reads -0.410 ns there. Whether
-rounds 3 and 4 close it was not known when this was written. G2's
+and left -0.334 ns, and round 2's extraction reads -0.410 ns there. Round
+3's own repair left -0.368 ns there (its log); the run was stopped before
+round 3's route ended. G2's
 extraction of round 2 read +0.014 ns, and its rounds ended at +0.050 ns.
 
 Not run or not known

@@ -361,7 +361,7 @@ RTL.
 
    * - R9
      - commit ff12fe1 (padding and the mended RTL), clean checkout, ``make signoff THREADS=12``
-     - third repair round when recorded, not ended
+     - stopped in its third repair round when the session ended
      - -0.410 on round 2's extraction (-0.683 at global route after its repair and antenna step)
      - -1.4
      - 0.055

@@ -156,7 +156,7 @@ the run's record and documents. The verdicts:
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) | R7, commit 255ff8b |
 | Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed; not applicable: rebuilt, levels, faults, record) | R7, commit 255ff8b, ECO on R7's revision-A final database |
 | Release 1.1, both revisions | no verdict: the run was stopped in its detailed route after 5 h 46 min | R8, `make signoff THREADS=12` from a clean checkout of cc50ef9 (`runs/release-r8.rst`) |
-| Padded flow and mended RTL, both revisions | no verdict: in its third repair round when recorded | R9, `make signoff THREADS=12` from a clean checkout of ff12fe1 (`runs/release-r9.rst`) |
+| Padded flow and mended RTL, both revisions | no verdict: stopped in its third repair round when the session ended | R9, `make signoff THREADS=12` from a clean checkout of ff12fe1 (`runs/release-r9.rst`) |
 | Revision A, earlier | SIGNOFF PASS (29 passed) | R6, `make signoff` from a clean checkout of 8d31633, stopped in the second round's diode route and continued in its build at commit 3ec8ebf (`runs/release-r6.rst`) |
 | Revision B on R6's final database | SIGNOFF FAIL (29 passed; failed: slack, -0.0038 ns at ss in func at one endpoint, from the input `s_chip_tvalid`) | `make signoff-b` at commit 2c0f4f5 in R6's build; cause: the timing stage read the constraints before the extraction (fixed by commit 5bebda2) |
 | Revision B on R5's final database | SIGNOFF PASS (30 passed) | `make signoff-b` in R5's checkout with the timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
