@@ -44,7 +44,7 @@ build_sequencer() {
   bench=${3:-seq_revb_tb}
   echo "revb: building $bench against $1 in $2"
   if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-      --top-module $bench -Mdir $2 \
+      --top-module $bench -Mdir $2 -Itests/unit \
       $build/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/wr_sram_512x32.sv $1 rtl/wr_eq_out.sv \
       rtl/wr_tap_in.sv rtl/wr_clock_gate.sv tests/unit/streams_cells.sv ${4:-tests/eco}/$bench.sv > $2.log 2>&1; then
     tail -20 $2.log

@@ -14,7 +14,7 @@ sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$work/sram_quiet
 for top in seq_tb seq_early_tb seq_taps_tb; do
   echo "building $top in $work/$top"
   verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --top-module $top -Mdir "$work/$top" \
+    --top-module $top -Mdir "$work/$top" -I"$root/tests/unit" \
     "$work/sram_quiet.v" "$root/rtl/wr_sram_512x32.sv" "$sequencer" "$root/rtl/wr_eq_out.sv" \
     "$root/rtl/wr_tap_in.sv" "$root/rtl/wr_clock_gate.sv" "$root/tests/unit/streams_cells.sv" \
     "$root/tests/unit/$top.sv" > "$work/$top.build.log" 2>&1 || { tail -30 "$work/$top.build.log"; exit 1; }
