@@ -509,6 +509,19 @@ a step a cycle late. ``tests/unit/seq_run.sh`` runs the testbench in
 ``make test``, and ``tests/eco/run_revb.sh`` runs it on the revision-B
 sequencer with ``+revision_b``.
 
+The five sequencer testbenches (``seq_tb``, ``seq_early_tb`` and
+``seq_taps_tb`` in ``tests/unit``, ``seq_revb_tb`` and ``seq_abandon_tb`` in
+``tests/eco``) include ``tests/unit/seq_harness.svh``. It holds the block
+period and job lengths, the clock, a signal for every port of the sequencer,
+and the instances of the sequencer, the output unit and the reorder buffer.
+The revision-B patch leaves the sequencer's ports as they are, so both
+revisions use it. Each testbench keeps its own live side, engine and
+regenerator stand-ins, because they differ in when the engine reports its
+reads, how an abandon is handled and whether the testbench resets between
+parts. If you write another sequencer testbench, include the file in its
+module and drive ``window_complete``, the tap places and the engine
+handshake yourself. Both scripts give Verilator the folder with ``-I``.
+
 ``tests/unit/run_taps.sh`` runs the top-level testbench with
 ``+test=workload`` on the cases ``taps_resent``, ``taps_live_late`` and
 ``taps_cancelled_late`` (see the model's guide), on revision A and on
