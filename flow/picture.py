@@ -27,6 +27,17 @@ design = pya.Layout()
 design.read(def_path, options)
 design_top = design.top_cell()
 
+# Macro placements as the DEF gives them. KLayout 0.30.8 places a mirrored
+# macro about its DEF point instead of within the box that starts there,
+# which drew the bottom row below the die and bank 3 over bank 2.
+with open(def_path) as handle:
+    text = handle.read()
+def_units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+placements = {}
+for name, x, y, orient in re.findall(
+        r"-\s+(\S+)\s+sky130_sram\S*\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
+    placements[name] = (float(x) / def_units, float(y) / def_units, orient)
+
 # Copy instance outlines, met5 straps and pins onto the picture's own layers.
 picture = pya.Layout()
 picture.dbu = design.dbu
@@ -44,17 +55,22 @@ for instance in design_top.each_inst():
     name = instance.cell.name
     if name not in sizes:
         continue
-    box = sizes[name].to_itype(design.dbu).transformed(instance.trans)
+    trans = instance.trans
+    box = sizes[name].to_itype(design.dbu).transformed(trans)
     if name.startswith("sky130_sram"):
+        x, y, orient = placements[str(instance.property("name"))]
+        shift = pya.Vector(round(x / design.dbu) - box.left, round(y / design.dbu) - box.bottom)
+        trans = pya.Trans(shift) * trans
+        box = box.moved(shift)
         top.shapes(layers["macros"][0]).insert(box)
         owner = str(instance.property("name")).split("/")[0]
         # Mark the port-0 edge (the LEF's south edge) and the port-1
         # address pins on the east side near it.
-        width = box.width() if instance.trans.angle % 2 == 0 else box.height()
+        width = box.width() if trans.angle % 2 == 0 else box.height()
         edge = pya.Box(0, 0, width, 12000)
         address = pya.Box(width - 30000, 60000, width, 110000)
-        top.shapes(layers["port0"][0]).insert(edge.transformed(instance.trans))
-        top.shapes(layers["address1"][0]).insert(address.transformed(instance.trans))
+        top.shapes(layers["port0"][0]).insert(edge.transformed(trans))
+        top.shapes(layers["address1"][0]).insert(address.transformed(trans))
         label = pya.Text(owner, pya.Trans(box.left + 40000, box.center().y))
         top.shapes(layers["labels"][0]).insert(label)
     elif name.startswith("sky130_fd_sc_hd") and "tapvpwrvgnd" not in name and "__fill_" not in name:
