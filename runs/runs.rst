@@ -370,6 +370,17 @@ RTL.
      - n/a
      - not measured
 
+   * - R10
+     - commit 7f84e8b (R9's with the stream control held east and clock buffers for slow clock pins), clean checkout, ``make signoff THREADS=12``
+     - sign-off of revision A: every check but goals, which failed on a pending row under which nothing failed; revision B's ECO over its cell limit (288 added, 22 resized); layout check failed on utilization
+     - 0.089 at sign-off (-0.421 at global route after its repair and antenna step)
+     - 0
+     - 0.077
+     - 0
+     - 0 violations after iteration 7 of the route; sign-off DRC 0 (``release-r10.rst``)
+     - 3,448,661 (47%; 47.42% by ``check_layout.tcl``, over its 46% +/- 1)
+     - 97.158 at sign-off (revision A)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -383,7 +394,8 @@ Records of the runs that decided something:
 - ``release-r6.rst``: run R6 from a clean checkout, its stop in the diode rounds and their routes in sessions of their own
 - ``release-r7.rst``: run R7, the release run: both revisions from one clean-checkout ``make signoff``
 - ``release-r8.rst``: run R8, the first release run of 1.1, stopped in its detailed route, whose slow convergence it records
-- ``release-r9.rst``: run R9, the first make signoff with the padding and the mended RTL, not ended when recorded
+- ``release-r9.rst``: run R9, the first make signoff with the padding and the mended RTL, stopped in its third repair round
+- ``release-r10.rst``: run R10, revision A of the mended RTL signed off but for a stale pending row, and revision B's ECO over its cell limit
 - ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``

@@ -8,13 +8,17 @@ from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing, four
 repair rounds and a last electrical stage on its 4,035 by 1,834 um die (run
-R6; run R7's layout gives the same sign-off figures): two rows of SRAM columns with the logic
-in the middle channel.
+R10, the RTL as it stands): two rows of SRAM columns with the logic in the
+middle channel.
 **Release 1.0 is commit 255ff8b.** Run R7, `make signoff THREADS=12` from a
 clean checkout of that commit, gives SIGNOFF PASS for `wakerobin_eq`
 (revision A) and for `wakerobin_eq_eco` (revision B, made by ECO on
 revision A's final database of the same run), in one make, and builds and
-checks the hand-off views of both (`runs/release-r7.rst`).
+checks the hand-off views of both (`runs/release-r7.rst`). The RTL has
+changed since for power and for three faults of the tap sets and replayed
+windows. Its latest run, R10, signs off revision A but for one stale
+pending row, and has no revision B yet, because the ECO went over its
+cell limit (section Release).
 
 ![Routed layout](runs/routed.png)
 
@@ -36,7 +40,7 @@ checks the hand-off views of both (`runs/release-r7.rst`).
 | Antennas | pass | pass (0 nets) | R7 sign-off |
 | IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R7 sign-off |
 | DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R7 sign-off |
-| Power on the bench's workload at typical, each SRAM taken at 4 mW | 115.0 mW (goal of release 1.1) | open: 128.5 mW (revision A), 130.5 mW (revision B), estimates because the SRAMs have a typical view only; listed in `signoff/pending` | R7 sign-off |
+| Power on the bench's workload at typical, each SRAM taken at 4 mW | 115.0 mW (goal of release 1.1) | 97.158 mW for revision A on the RTL as it stands, an estimate because the SRAMs have a typical view only; revision B not yet laid out. Release 1.0: 128.5 mW (A), 130.5 mW (B) | R10 sign-off; R7 sign-off |
 | Utilization | 46% | 46.76% (105,129 placed cells) | `scripts/check_layout.tcl` on R7's final database (`make check-layout` in its make signoff), 3 of 3 at each corner |
 | Core clock insertion delay, skew | | ss 3.805 to 5.020 ns (skew 1.215), tt 2.199 to 2.949 (0.750), ff 1.514 to 2.058 (0.544) | same |
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R7's final database |
@@ -133,8 +137,8 @@ a block that two periods expect, after LAG is raised by one, is accepted in
 each period. The tests that failed before the change are the tap-set unit
 testbench (`tests/unit/seq_taps_tb.sv`), the top-level tap-set cases
 (`tests/unit/run_taps.sh`) and the LAG step runs (`tests/directed/run.sh`).
-The revision-B patch is regenerated against the mended sequencer. No layout
-of this RTL has been signed off yet.
+The revision-B patch is regenerated against the mended sequencer. Run R10
+is the first layout of this RTL (section Release).
 
 Release 1.1 changes the RTL for power: 17 register clock gates in all
 (the five of the freeze, six in the bin unit, butterfly and bank switch,
@@ -156,29 +160,37 @@ the run's record and documents. The verdicts:
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) | R7, commit 255ff8b |
 | Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed; not applicable: rebuilt, levels, faults, record) | R7, commit 255ff8b, ECO on R7's revision-A final database |
 | Release 1.1, both revisions | no verdict: the run was stopped in its detailed route after 5 h 46 min | R8, `make signoff THREADS=12` from a clean checkout of cc50ef9 (`runs/release-r8.rst`) |
+| Revision A of the mended RTL | SIGNOFF FAIL (27 passed; failed: goals, only on the pending power row, under which nothing failed: 97.158 mW against 115.0) | R10, `make signoff THREADS=12` from a clean checkout of 7f84e8b (`runs/release-r10.rst`) |
+| Revision B of the mended RTL | not made: the ECO added 288 cells and resized 22 against the limit of 250 | R10's `make signoff-b`, commit 7f84e8b |
 | Padded flow and mended RTL, both revisions | no verdict: stopped in its third repair round when the session ended | R9, `make signoff THREADS=12` from a clean checkout of ff12fe1 (`runs/release-r9.rst`) |
 | Revision A, earlier | SIGNOFF PASS (29 passed) | R6, `make signoff` from a clean checkout of 8d31633, stopped in the second round's diode route and continued in its build at commit 3ec8ebf (`runs/release-r6.rst`) |
 | Revision B on R6's final database | SIGNOFF FAIL (29 passed; failed: slack, -0.0038 ns at ss in func at one endpoint, from the input `s_chip_tvalid`) | `make signoff-b` at commit 2c0f4f5 in R6's build; cause: the timing stage read the constraints before the extraction (fixed by commit 5bebda2) |
 | Revision B on R5's final database | SIGNOFF PASS (30 passed) | `make signoff-b` in R5's checkout with the timing stage of commit e63f57c (`runs/revision-b-eco.rst`) |
 | Revision A, from a clean checkout, earlier | SIGNOFF FAIL (27 passed; failed: antenna, 1 net; open: electrical, 4 slew and 1 capacitance pins) | R3, commit 43b0558 |
 
-Release 1.1, the power recovery, has no finished release run yet. Its
-first, run R8 (`make signoff THREADS=12` from a clean checkout of commit
-cc50ef9), was stopped after 5 h 46 min in its detailed route, which had
-1 violation left after 46 iterations where W1's route of release 1.0's
-flow ended after 21 in 76 minutes (`runs/release-r8.rst`). Its databases
-up to the global route equal trial V5p's. Its goal of
-115.0 mW stands in the limits and in `signoff/pending` with R7's figures
-until a clean-checkout `make signoff` gives both revisions' power within
-it. What has landed for it so far: the power report in the flow, the
-clock tree with smaller buffers, the RTL clock gates of the registers and
-of the SRAM clock pins, the repair stages' reading order
-(`runs/power-recovery.rst`), the tree stage for the gates (SRAM gates
-beside their pins, branches balanced, registers on port paths near the
-clock's mean: `runs/clock-tree-balance.rst`), and the scan enable timed
-in `shift`. On run W4's placement with the committed tree stage, the
-workload drew 95.525 mW at the global route (trial V5p), against
-128.9 mW on W1's, both estimates on the SRAMs' typical view.
+Release 1.1, the power recovery, has no finished release run. Its first
+run, R8, was stopped in a detailed route that converged far too slowly
+(`runs/release-r8.rst`), and its work stays in main: the power report in
+the flow, the clock tree with smaller buffers, the RTL clock gates of the
+registers and of the SRAM clock pins, the repair stages' reading order
+(`runs/power-recovery.rst`), the tree stage for the gates
+(`runs/clock-tree-balance.rst`) and the scan enable timed in `shift`.
+
+Run R10 (`make signoff THREADS=12` from a clean checkout of 7f84e8b,
+`runs/release-r10.rst`) is the first layout of the RTL as it stands that
+reached sign-off. It has the power work, the mends of the tap sets and
+replayed windows, the placement padding, the soft mapper's stream control
+held near the LLR pins in global placement, and clock buffers for slow
+clock pins in the repair rounds. Its revision A passed every sign-off
+check but goals, which failed only on the pending power row, since the
+goal was met: 97.158 mW on the bench's workload at typical (an estimate,
+the SRAMs having a typical view only) against 115.0. Setup is 0.089 ns at
+ss, hold 0.077 ns at tt, clock pin slew 120.8 ps at tt, IR drop 0.387%,
+and DRC, LVS and antennas are clean. The row was removed (commit 45b7d21)
+and sign-off was run again on R10's databases; see the record for that
+result. Revision B has no layout from R10: the ECO stopped at 288 cells
+added and 22 resized, against 250. The layout check also failed on R10:
+utilization is 47.42% against its 46% +/- 1.
 
 Hand-off views of both revisions are built by `make views` (or `make
 views-a`, `make views-b`) into `build/views/revision_a` and
@@ -187,53 +199,30 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 
 ## Open items
 
-- Power: 128.5 mW (revision A) and 130.5 mW (revision B) on R7, estimates
-  because the SRAMs have a typical view only, against the goal of
-  115.0 mW; signed-off figures of the gated design wait for the
-  release run. About 40 mW of R7's figure was the SRAMs' own clock power
-  (13.8 pJ a clock edge at each of the 18 macro clock pins, whatever the
-  port does). With each port's clock gated, the power report gave
-  95.525 mW, an estimate, at the global route of trial V5p (`runs/power-recovery.rst`,
-  `runs/clock-tree-balance.rst`); no routed layout with the gates has been
-  signed off yet.
-- Detailed route with the gates: R8's route converged far more slowly
-  than W1's (1 violation left after 46 iterations and 4 h 34 min, against
-  0 after 21 and 76 min), with most violations in a few squares of the
-  butterfly's ROM logic (`runs/release-r8.rst`). Every cell is now padded
-  in placement (commit ff12fe1). On the RTL of 1f6966b the route then ends
-  with 0 violations after iteration 5, in 33 min on 6 threads, and setup
-  at the global route is -0.180 ns against -0.507 (trial G2,
-  `runs/route-padding.rst`). Run R9, a clean-checkout `make signoff` of
-  ff12fe1 with the mended RTL, routed to 0 violations after iteration 8
-  in 23 min on 12 threads. No signed-off layout uses the padding yet.
-- Setup of R9: -0.410 ns on the extraction of its second repair round, on
-  the input `s_llr_tvalid` to the soft mapper's `beat` register, whose wire
-  from the east edge takes about 1.7 ns; the rounds' repair could not
-  buffer it. Trial G2, on the RTL of 1f6966b, ended its rounds at
-  +0.050 ns.
-  Whether R9's last rounds close it is not known (`runs/release-r9.rst`).
-- Electrical stage: a buffer for a driver without a larger size now stands
-  at the driving pin (commit d0e1fd5). Before, on trial G2, the buffer for
-  an SRAM read-data pin stood at the macro's corner and sign-off found that
-  pin at 151.8 fF against 27.56. No whole run has used the change yet.
-- Clock slew on G2: sign-off found one SRAM capture register's clock pin
-  at 153.29 ps at typical against 150 (`runs/route-padding.rst`); its
-  cause was not looked at.
-- Clock tree with the gates: on W4's placement the committed tree stage
-  gives -0.400 ns of setup after the tree's repair and its registers on
-  port paths -0.336 to +0.417 ns from the clock's mean at ss, on placement
-  parasitics, against sign-off's 0.5 ns. Moving gates and registers for
-  the port limit costs 0.1 to 0.2 ns of setup at the global route against
-  the balance alone (trial V5c, -0.244 ns). V5p's global route reached
-  -0.192 ns after repair and -0.507 ns after its antenna step, on a path
-  inside the butterfly between two of its gated branches; whether the
-  repair rounds on the extracted routes close it is not yet known.
-- The repair rounds and the electrical stage now read the extraction
-  before the constraints, as sign-off and the ECO's timing stage do
-  (commit 4a93486). Round 1's repair with it, run alone on W1's detailed
-  route and its extraction, read the same setup (-0.135 ns) and hold
-  0.044 ns against 0.039 ns in W1's own round, moved the same port
-  register, and added 124 cells against 143; no whole run has used it yet.
+- Revision B on the mended RTL. On R10's final database the ECO mapped a
+  patch of 214 cells (R7's whole ECO added 184 and resized 7 before its
+  route), and the sizing's design repair then inserted 91 buffers in 54
+  nets. Revision B changes `drop_now`, which in the mended sequencer also
+  decides the tap jobs, so 96 register inputs differ between the
+  revisions. Some of the buffered nets are old nets that gain a load in
+  the sequencer from far off, such as `symbols_malformed` from the soft
+  mapper's stream control, which R10 holds about 2.5 mm east of the
+  sequencer, and one new inverter's net took 12 buffers
+  (`runs/release-r10.rst`). Revision B is not signed off on the mended
+  RTL.
+- Utilization: `scripts/check_layout.tcl` reads 47.42% on R10 against its
+  46% +/- 1 (R7: 46.76%). The further 3,162 cells have not been broken
+  down.
+- Power: 97.158 mW for revision A on R10, within the goal of 115.0 mW,
+  an estimate because the SRAMs have a typical view only; revision B's
+  figure waits for its layout. R7's release-1.0 figures were 128.5 and
+  130.5 mW.
+- Electrical stage: a buffer for a driver without a larger size stands at
+  the driving pin (commit d0e1fd5). R10's electrical stage found 0
+  drivers over a limit, so no whole run has used the change yet.
+- Review findings 2 and 3 (the repair stages' reading order and the
+  incremental route) ran in R10's rounds, where every route ended in its
+  first attempt. Finding 1's bad case has not run in `make check-views`.
 - Scan enable in `shift`: it is no longer held there. Its delay from the
   port to every scan-enable pin of either clock is bounded by 10 ns (the
   tester changes it between shift and capture, at least 10 ns from any
@@ -244,15 +233,15 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   W1's extraction of its fourth repair round the shift mode times 31,895
   endpoints instead of 22,867, its worst setup slack is 2.115 ns (the
   scan-enable bound, 7.44 ns of tree at ss) instead of 5.812, and hold is
-  unchanged at 0.102 ns (`runs/power-recovery.rst`). No layout has been
-  signed off with it yet.
+  unchanged at 0.102 ns (`runs/power-recovery.rst`). R10's sign-off of
+  revision A timed it so in both modes, and its slack item passed.
 - The incremental route after a repair (`runs/incremental-route.rst`). The
   DRT-1231 stops came from a kept wire of the flop's own reset net that
   starts exactly on a boundary of the router's 7-by-7-gcell squares, next
   to a `RESET_B` bar that reaches 0.055 um past it. Such nets are now
   cleared before each route (`clear_split_pins`). On copies of W1's inputs,
-  rounds 1 and 2 routed in attempt 1 with 0 violations; no whole run has
-  used the fix yet, and the retry stays as a safety net.
+  rounds 1 and 2 routed in attempt 1 with 0 violations, and in R10 every
+  incremental route of the rounds did; the retry stays as a safety net.
 - Revision B. The ECO's sizing works on placement estimates, and the stage
   after its route repairs setup and the patch's electrical limits on the
   routed patch's own extraction, in three rounds. In R7 the extraction
@@ -261,8 +250,9 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   nets whose global routes do not reach every pin, so it used sizes and
   one electrical buffer only; the cause inside the resizer is not known.
 - Hand-off views: `make views` builds them for both revisions. R7 built and
-  checked both from its final databases (7 passed each), and the check's
-  five bad cases failed it.
+  checked both from its final databases (7 passed each). R10 built and
+  checked revision A's (7 passed), and each of the check's six bad cases
+  failed it.
 - The engine width is 4 points per cycle. Both widths synthesize to far more
   than the plan's 38,000 cells (98,342 and 91,965 with the same synthesis),
   because the 31 multipliers alone take about 1,000 cells each. Width 2 comes
