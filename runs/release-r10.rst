@@ -150,6 +150,23 @@ The pending row was removed (commit 45b7d21), and sign-off was run again
 on R10's databases at that commit; its result is given under
 *Sign-off again at 45b7d21*.
 
+Sign-off again at 45b7d21
+-------------------------
+
+With the row removed, ``signoff run signoff/wakerobin_eq.toml -j 8
+--record`` ran again in R10's checkout, moved to commit 45b7d21, on the
+same databases (08:42 to 09:27)::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS wakerobin_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures equal the first run's, and its ``runs/signoff.csv`` rows of
+``wakerobin_eq`` are committed. The commits between 7f84e8b and 45b7d21
+change documents, the sequencer testbenches, the layout picture and the
+pending list, and no input of the flow. This is sign-off of R10's
+revision A, but not a release: make's own run failed, and revision B has
+no layout.
+
 Revision B's ECO
 ----------------
 
@@ -204,6 +221,11 @@ layout check and revision B. Its other steps on revision A:
   clock gates, the tree serves them with 1,411 ``clkbuf_16``, 121
   ``clkbuf_8`` and 1,112 ``clkbuf_4``, and R10's round 1 added 424 cells,
   363 of them hold buffers.
+
+A trial of the sizing alone, on the same inputs with the ECO's design
+repair given no wire-length limit and no slew or capacitance margin,
+ended at 265 cells added and 34 resized, still over the limit, so the
+patch itself has to shrink.
 
 Not run or not known
 --------------------

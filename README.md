@@ -16,9 +16,10 @@ clean checkout of that commit, gives SIGNOFF PASS for `wakerobin_eq`
 revision A's final database of the same run), in one make, and builds and
 checks the hand-off views of both (`runs/release-r7.rst`). The RTL has
 changed since for power and for three faults of the tap sets and replayed
-windows. Its latest run, R10, signs off revision A but for one stale
-pending row, and has no revision B yet, because the ECO went over its
-cell limit (section Release).
+windows. Its latest run, R10, gives SIGNOFF PASS for revision A (on a
+second sign-off run after a stale pending row was removed), and has no
+revision B yet, because the ECO went over its cell limit (section
+Release).
 
 ![Routed layout](runs/routed.png)
 
@@ -160,7 +161,8 @@ the run's record and documents. The verdicts:
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) | R7, commit 255ff8b |
 | Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed; not applicable: rebuilt, levels, faults, record) | R7, commit 255ff8b, ECO on R7's revision-A final database |
 | Release 1.1, both revisions | no verdict: the run was stopped in its detailed route after 5 h 46 min | R8, `make signoff THREADS=12` from a clean checkout of cc50ef9 (`runs/release-r8.rst`) |
-| Revision A of the mended RTL | SIGNOFF FAIL (27 passed; failed: goals, only on the pending power row, under which nothing failed: 97.158 mW against 115.0) | R10, `make signoff THREADS=12` from a clean checkout of 7f84e8b (`runs/release-r10.rst`) |
+| Revision A of the mended RTL | SIGNOFF PASS (28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record) | `signoff run` at commit 45b7d21 on R10's databases, after the stale pending row was removed (`runs/release-r10.rst`) |
+| Revision A of the mended RTL, in make | SIGNOFF FAIL (27 passed; failed: goals, only on the pending power row, under which nothing failed: 97.158 mW against 115.0) | R10, `make signoff THREADS=12` from a clean checkout of 7f84e8b |
 | Revision B of the mended RTL | not made: the ECO added 288 cells and resized 22 against the limit of 250 | R10's `make signoff-b`, commit 7f84e8b |
 | Padded flow and mended RTL, both revisions | no verdict: stopped in its third repair round when the session ended | R9, `make signoff THREADS=12` from a clean checkout of ff12fe1 (`runs/release-r9.rst`) |
 | Revision A, earlier | SIGNOFF PASS (29 passed) | R6, `make signoff` from a clean checkout of 8d31633, stopped in the second round's diode route and continued in its build at commit 3ec8ebf (`runs/release-r6.rst`) |
@@ -186,9 +188,9 @@ check but goals, which failed only on the pending power row, since the
 goal was met: 97.158 mW on the bench's workload at typical (an estimate,
 the SRAMs having a typical view only) against 115.0. Setup is 0.089 ns at
 ss, hold 0.077 ns at tt, clock pin slew 120.8 ps at tt, IR drop 0.387%,
-and DRC, LVS and antennas are clean. The row was removed (commit 45b7d21)
-and sign-off was run again on R10's databases; see the record for that
-result. Revision B has no layout from R10: the ECO stopped at 288 cells
+and DRC, LVS and antennas are clean. The row was removed (commit 45b7d21),
+and sign-off run again on R10's databases at that commit gave SIGNOFF
+PASS. That is not a release: make's own run failed. Revision B has no layout from R10: the ECO stopped at 288 cells
 added and 22 resized, against 250. The layout check also failed on R10:
 utilization is 47.42% against its 46% +/- 1.
 
