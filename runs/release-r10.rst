@@ -225,7 +225,12 @@ layout check and revision B. Its other steps on revision A:
 A trial of the sizing alone, on the same inputs with the ECO's design
 repair given no wire-length limit and no slew or capacitance margin,
 ended at 265 cells added and 34 resized, still over the limit, so the
-patch itself has to shrink.
+patch itself has to shrink. The net that took 12 buffers, of a new
+inverter (``u_sequencer/eco__0613__inverted``, 2,254 um at the cells'
+points), drives three sequencer pins and an old wire buffer
+(``wire1265``) far from them; the patch is mapped again as one block, so
+one gate can serve loads that stand far apart. That reading comes from the
+nets of the unsized database, and no change was tried on it.
 
 Not run or not known
 --------------------
