@@ -147,7 +147,7 @@ configuration. The ``tready`` of each input may fall for these reasons only:
      - ``tready`` low while
      - Longest, in normal operation
    * - ``s_chip``
-     - a first stage reads the chip buffers (the live window, or the replayed window, each once a period); the window's last chip waits at least 3 cycles, and longer for the engine or for the live tap transforms; live chips go to the chip buffers through a queue that takes two beats in three cycles, so back-to-back chips see ``tready`` low one cycle in three
+     - a first stage reads the chip buffers (the live window, or the replayed window, each once a period); the window's last chip waits at least 3 cycles, and longer for the engine or for the live tap transforms; live chips go to the chip buffers through a queue that takes two beats in three cycles, so back-to-back chips see ``tready`` low one cycle in three; and ``tready`` is low for 2 cycles after a window's last chip is accepted, whether or not a first pass reads the window
      - 130 cycles at a time; 660 after a reset
    * - ``s_replay``
      - the replay area holds a window whose pass has not read it; a newer window waits for its period; a first stage reads the chip buffers (130 cycles); replayed beats go through a queue of their own that takes two beats in three cycles and shares the chip buffers' write port with the live chips, which go first; a window's last beat waits at least 3 cycles, and longer while live chips are written

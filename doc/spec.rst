@@ -691,8 +691,9 @@ core reset.
 
 Window ``w`` is complete when chip 31 of block ``w + 1`` is accepted. The core
 holds ``s_chip_tready`` low while the first stage reads the live window (129
-cycles), and on the window's last chip until the engine can start the first
-pass.
+cycles), on the window's last chip until the engine can start the first
+pass, and for 2 cycles after a window's last chip is accepted, whether or not
+a first pass reads the window.
 
 A first pass needs the live slot's channel spectra. If ``HL`` does not hold the
 block's slot, and the tap store holds that slot's set, the live tap transforms
