@@ -172,8 +172,11 @@ taps), ``final.gds`` and the report ``revision_b.rpt``, which lists every
 cell added, resized, removed and moved. At most 250 cells may be added,
 resized or moved together, and the script stops before routing when the
 patch needs more.
-``ECO_CELL_LIMIT`` raises the limit for a trial, in the script and in the
-cell count alike.
+``ECO_CELL_LIMIT`` raises the limit at which the scripts stop. The cell
+count at the end of ``make eco`` (section Cell count) always holds 250.
+The patch of the mended sequencer is over that limit, so ``make signoff-b``
+runs the ECO with ``ECO_CELL_LIMIT`` at 400 (``ECO_BUILD_LIMIT``), and
+revision B is laid out and checked while its count fails.
 
 The script ``revision_b.tcl`` works as follows:
 
@@ -229,7 +232,10 @@ The script ``revision_b.tcl`` works as follows:
    hands its loads to that net. The patched netlist is checked against
    revision B again, and a difference stops the ECO.
 10. New cells are placed at the mean of their drivers and loads, the
-    drivers counted twice, and legalized with every other cell locked and
+    drivers counted twice. An input that reads a net which the flow
+    buffered takes the branch nearest its cell, and the cells are then
+    placed again from those branches and take the nearest branches once
+    more. They are legalized with every other cell locked and
     a site kept free on either side of each new cell.
     Fillers are removed before and placed again after.
     Before legalization the patch is sized on placement estimates, as

@@ -1,6 +1,6 @@
 # Cell changes between two databases
 
-set limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 250}]
+set limit 250
 set list_path [expr {[info exists ::env(COUNT_LIST)] ? $::env(COUNT_LIST) : ""}]
 
 # Filler is removed and placed again by the ECO, so it is left out.
