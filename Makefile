@@ -173,12 +173,14 @@ signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
 # a run that changes them says so, and the file is committed.
 # The patch of the mended sequencer is over the 250-cell limit, which the
 # count of make eco holds and fails. The ECO scripts go on up to
-# ECO_BUILD_LIMIT, so that revision B is still laid out and checked.
+# ECO_BUILD_LIMIT in every step below, since a failed ECO is run again by
+# the steps that need its database.
 ECO_BUILD_LIMIT ?= 400
 signoff-b: $(STAGE_DIR)/final.odb
 	@status=0; \
+	export ECO_CELL_LIMIT=$(ECO_BUILD_LIMIT); \
 	make --no-print-directory synth-revb || status=1; \
-	ECO_CELL_LIMIT=$(ECO_BUILD_LIMIT) make --no-print-directory eco || status=1; \
+	make --no-print-directory eco || status=1; \
 	tclsh eco/frozen_except.tcl $(STAGE_DIR)/eco/changes.txt signoff/wakerobin_eq_eco.toml || status=1; \
 	git diff --quiet -- signoff/wakerobin_eq_eco.toml 2>/dev/null || echo "signoff-b: the [frozen] exceptions of signoff/wakerobin_eq_eco.toml changed"; \
 	make --no-print-directory eco-signoff || status=1; \
