@@ -175,8 +175,10 @@ patch needs more.
 ``ECO_CELL_LIMIT`` raises the limit at which the scripts stop. The cell
 count at the end of ``make eco`` (section Cell count) always holds 250.
 The patch of the mended sequencer is over that limit, so ``make signoff-b``
-runs the ECO with ``ECO_CELL_LIMIT`` at 400 (``ECO_BUILD_LIMIT``), and
-revision B is laid out and checked while its count fails.
+runs the ECO with ``ECO_CELL_LIMIT`` at 400 (``ECO_BUILD_LIMIT``), so
+that revision B is laid out as far as it goes while its count fails. On
+run R11 it routed, and stopped in its timing stage over that limit too
+(run record *Run R11, release 1.2 with revision B over its cell limit*).
 
 The script ``revision_b.tcl`` works as follows:
 

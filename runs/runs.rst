@@ -381,6 +381,17 @@ RTL.
      - 3,448,661 (47%; 47.42% by ``check_layout.tcl``, over its 46% +/- 1)
      - 97.158 at sign-off (revision A)
 
+   * - R11
+     - commit 542b4bd (R10's flow, with revision B's ECO built up to 400 cells), clean checkout, ``make signoff THREADS=12``; release 1.2
+     - sign-off of revision A: SIGNOFF PASS in make; layout identical to R10's; revision B's ECO stopped in its sizing (RSZ-3006), and again at ecdabfe in its timing stage (-4.280 ns extracted, -3.054 after sizing, 453 cells against the build limit of 400); layout check failed on utilization
+     - 0.089 at sign-off (-0.421 at global route after its repair and antenna step)
+     - 0
+     - 0.077
+     - 0
+     - 0 violations after iteration 7 of the route; sign-off DRC 0 (``release-r11.rst``)
+     - 3,448,661 (47%; 47.42% by ``check_layout.tcl``, over its 46% +/- 1)
+     - 97.158 at sign-off (revision A)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -396,6 +407,7 @@ Records of the runs that decided something:
 - ``release-r8.rst``: run R8, the first release run of 1.1, stopped in its detailed route, whose slow convergence it records
 - ``release-r9.rst``: run R9, the first make signoff with the padding and the mended RTL, stopped in its third repair round
 - ``release-r10.rst``: run R10, revision A of the mended RTL signed off but for a stale pending row, and revision B's ECO over its cell limit
+- ``release-r11.rst``: run R11, the release run of 1.2: revision A signed off in make, revision B over its cell limit, and the three attempts on the patch's size
 - ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``

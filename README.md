@@ -7,8 +7,8 @@ per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing, four
-repair rounds and a last electrical stage on its 4,035 by 1,834 um die (run
-R10, the RTL as it stands): two rows of SRAM columns with the logic in the
+repair rounds and a last electrical stage on its 4,035 by 1,834 um die (runs
+R10 and R11, the RTL as it stands, whose layouts are identical): two rows of SRAM columns with the logic in the
 middle channel.
 **Release 1.0 is commit 255ff8b.** Run R7, `make signoff THREADS=12` from a
 clean checkout of that commit, gives SIGNOFF PASS for `wakerobin_eq`
@@ -16,10 +16,10 @@ clean checkout of that commit, gives SIGNOFF PASS for `wakerobin_eq`
 revision A's final database of the same run), in one make, and builds and
 checks the hand-off views of both (`runs/release-r7.rst`). The RTL has
 changed since for power and for three faults of the tap sets and replayed
-windows. Its latest run, R10, gives SIGNOFF PASS for revision A (on a
-second sign-off run after a stale pending row was removed), and has no
-revision B yet, because the ECO went over its cell limit (section
-Release).
+windows. **Release 1.2 is commit 542b4bd, and it is not signed off.** Its
+release run, R11, gives SIGNOFF PASS for revision A in one make, but
+revision B's ECO needs more cells than the limit of 250, and the layout
+check fails on utilization (section Release).
 
 ![Routed layout](runs/routed.png)
 
@@ -33,6 +33,7 @@ Release).
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
 | Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept (94,373 without buffers and ties); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R7; width 2 at commit c5411ac |
 | Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R7 |
+| Revision A of release 1.2: setup, hold, clock pin slew, port skew, power, IR drop, DRC, LVS, antennas | as below | setup 0.089 ns at ss, 2.716 at tt, 3.650 at ff; hold 0.255, 0.077, 0.100 ns; 120.8 ps; 0.470 ns; 97.158 mW (an estimate); VDD 0.387%; DRC 0, LVS 11 of 11, 0 antenna nets; SIGNOFF PASS (28 passed) | R11 sign-off in make, commit 542b4bd (`runs/release-r11.rst`) |
 | Setup, worst slack per corner | 0 ns | estimates, because the SRAMs are timed with their typical view at every corner (integration guide, section Corners): func: 0.050 ns at ss_100C_1v60, 2.434 at tt, 3.423 at ff; shift: 5.812, 8.005, 8.796; TNS 0 | R7 sign-off |
 | Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | estimates, as for setup: 0.385 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R7 sign-off |
 | Slew, capacitance, fanout | SDC and Liberty limits | pass: 0 pins over at every corner (worst slew 1.413 ns at ss) | R7 sign-off |
@@ -42,7 +43,7 @@ Release).
 | IR drop, power grid, routing layers, placement, macros, LVS | 3% per rail; pass | VDD 0.474%, VSS 0.471%; the rest pass (LVS 11 of 11) | R7 sign-off |
 | DRC | 0 | pass (3 of 3 items, 236 KLayout rules; SRAM interiors are the kit's black boxes, density not checked) | R7 sign-off |
 | Power on the bench's workload at typical, each SRAM taken at 4 mW | 115.0 mW (goal of release 1.1) | 97.158 mW for revision A on the RTL as it stands, an estimate because the SRAMs have a typical view only; revision B not yet laid out. Release 1.0: 128.5 mW (A), 130.5 mW (B) | R10 sign-off; R7 sign-off |
-| Utilization | 46% | 46.76% (105,129 placed cells) | `scripts/check_layout.tcl` on R7's final database (`make check-layout` in its make signoff), 3 of 3 at each corner |
+| Utilization | 46% | fails on release 1.2: 47.42% (108,291 placed cells) on R11 against the check's 46% +/- 1; 46.76% (105,129 placed cells) on R7, release 1.0 | `scripts/check_layout.tcl` (`make check-layout`) in the make signoff of R11 (2 of 3 at each corner) and of R7 (3 of 3) |
 | Core clock insertion delay, skew | | ss 3.805 to 5.020 ns (skew 1.215), tt 2.199 to 2.949 (0.750), ff 1.514 to 2.058 (0.544) | same |
 | Scan flush through all eight chains | pass | pass: 9,009 scan flops on eight chains (1,254 to 1,255 and 229), each shifts exactly its length, and a chain cut short is rejected | `tests/scan/run.sh` on R7's final database |
 | Four-state reset check | pass | pass | R7's make signoff (`tests/xprop/run.sh`) |
@@ -72,7 +73,7 @@ also needs the `rumur` package.
 | `make place` | synthesis, floorplan, power grid, scan, placement and stitching into `build/` |
 | `make check-scan` | a shift simulation through every scan chain of the placed design |
 | `make signoff` | rebuilds through GDS, then runs the whole `signoff run signoff/wakerobin_eq.toml --record`, the scan flush on the final database, the four-state check, the layout check and the check of revision A's hand-off views, with `make signoff-b` beside them on its own cores (`REVB_THREADS`, `REVB_SIGNOFF_CORES`; log in `build/logs/signoff_b.log`) |
-| `make signoff-b` | revision B on revision A's final database: its synthesis, the ECO, its setup repair on its own extraction and its cell count, the `[frozen]` exceptions written from the ECO's changes, `signoff run signoff/wakerobin_eq_eco.toml --record` with the equivalence check, the scan flush on the ECO's database and revision B's views |
+| `make signoff-b` | revision B on revision A's final database: its synthesis, the ECO (whose scripts go on up to `ECO_BUILD_LIMIT` cells, 400), its setup repair on its own extraction and its cell count against 250, the `[frozen]` exceptions written from the ECO's changes, `signoff run signoff/wakerobin_eq_eco.toml --record` with the equivalence check, the scan flush on the ECO's database and revision B's views |
 | `make check-layout` | utilization, outline, clock insertion delay and skew of the routed layout at each corner |
 | `make gds` | clock tree, repair, routing, extraction at the slow and fast corners, four rounds of repair on the extracted routes, each of which routes only what it changed (the later three then mend antennas, first with a buffer at each pin that diodes cannot mend), fill and GDS into `build/final.*` |
 | `make read-nets` | every SRAM read-data net against the macros' load limit, on the placed database or on the extraction that `SPEF_SLOW` names |
@@ -151,6 +152,34 @@ same in every cycle of the twelve bench runs.
 
 ## Release
 
+Release 1.2 is commit 542b4bd. Its release run, R11, is one `make signoff
+THREADS=12` from a clean checkout of that commit with `build/` empty
+(`runs/release-r11.rst`). Revision A's layout is R10's, repeated exactly at
+the same thread count, and its sign-off in make gives SIGNOFF PASS. The
+release is not signed off, for two misses that stand in `signoff/pending`:
+
+- Revision B's ECO needs more than 250 cells. The patch of the mended
+  sequencer maps to 215 cells and 7 buffers or ties, and its sizing brings
+  it to 288 added and 37 resized. Three attempts on R10's database (sizing
+  alone, placing the cells from the nearest branches of buffered nets, and
+  a one-gate correction in the mend search) did not bring it under.
+  `make signoff-b` therefore runs the ECO up to 400 cells. In R11 it
+  stopped in its sizing (RSZ-3006), and run again in R11's build with
+  commit ecdabfe it routed the patch (331 added, 37 resized, 0 violations)
+  but missed setup by 4.28 ns on its extraction, and by 3.05 ns after a
+  round of sizing that went over 400 cells. Revision B has no layout of
+  release 1.2, and no sign-off.
+- The layout check reads 47.42% utilization against its 46% +/- 1.
+
+Changes since release 1.0: the power work of release 1.1 (register and
+SRAM clock gates, the smaller clock tree, 97.158 mW against 128.5), the
+three mends of the tap sets and replayed windows with their tests, the
+placement padding, the soft mapper's stream control held near the LLR
+pins in global placement, clock buffers for slow clock pins in the repair
+rounds, revision B's patch regenerated against the mended sequencer, the
+ECO's build limit, and the interface's list of reasons for a low
+`s_chip_tready`. Release 1.1 was never released, and its work is in 1.2.
+
 Release 1.0 is commit 255ff8b. Its release run, R7, is one `make signoff
 THREADS=12` from a clean checkout of that commit with `build/` empty; make
 ended with status 0 (`runs/release-r7.rst`). The commits after it add only
@@ -158,6 +187,8 @@ the run's record and documents. The verdicts:
 
 | Level | Verdict | Run |
 |---|---|---|
+| Release 1.2, revision A | SIGNOFF PASS (28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record) | R11, `make signoff THREADS=12` from a clean checkout of 542b4bd |
+| Release 1.2, revision B | no verdict: the ECO stopped in its sizing with RSZ-3006 (build limit 400); run again in R11's build at ecdabfe, it routed 368 changed cells and then stopped in its timing stage at -3.054 ns, over the build limit | R11's `make signoff-b`, commit 542b4bd, and again at ecdabfe |
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) | R7, commit 255ff8b |
 | Revision B, `signoff/wakerobin_eq_eco.toml` | SIGNOFF PASS (30 passed; not applicable: rebuilt, levels, faults, record) | R7, commit 255ff8b, ECO on R7's revision-A final database |
 | Release 1.1, both revisions | no verdict: the run was stopped in its detailed route after 5 h 46 min | R8, `make signoff THREADS=12` from a clean checkout of cc50ef9 (`runs/release-r8.rst`) |
@@ -201,23 +232,26 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 
 ## Open items
 
-- Revision B on the mended RTL. On R10's final database the ECO mapped a
-  patch of 214 cells (R7's whole ECO added 184 and resized 7 before its
-  route), and the sizing's design repair then inserted 91 buffers in 54
-  nets. Revision B changes `drop_now`, which in the mended sequencer also
-  decides the tap jobs, so 96 register inputs differ between the
-  revisions. Some of the buffered nets are old nets that gain a load in
-  the sequencer from far off, such as `symbols_malformed` from the soft
-  mapper's stream control, which R10 holds about 2.5 mm east of the
-  sequencer, and one new inverter's net took 12 buffers
-  (`runs/release-r10.rst`). Revision B is not signed off on the mended
-  RTL.
-- Utilization: `scripts/check_layout.tcl` reads 47.42% on R10 against its
-  46% +/- 1 (R7: 46.76%). The further 3,162 cells have not been broken
-  down.
-- Power: 97.158 mW for revision A on R10, within the goal of 115.0 mW,
-  an estimate because the SRAMs have a typical view only; revision B's
-  figure waits for its layout. R7's release-1.0 figures were 128.5 and
+- Revision B's cell count. The patch of the mended sequencer is 267 cells
+  as copied and 215 and 7 buffers or ties after its area mapping, before
+  any sizing, against a limit of 250 that must also hold the sizing's
+  buffers and the route's antenna diodes. Revision B changes `drop_now`,
+  which the mended sequencer's tap-job steps read, so 96 register inputs
+  differ between the revisions, and 39 of them (the tap request's place,
+  slot and noise, the step and the job kind among them) find no single net
+  to mend at: synthesis folded `drop_now` into both the bus enables and the
+  place selects, so each needs a change at two points at once. The ECO's
+  mend search does not yet make such changes (`runs/release-r11.rst`).
+- Utilization: `scripts/check_layout.tcl` reads 47.42% on R10 and R11
+  against its 46% +/- 1 (R7: 46.76%). From the stage databases, the
+  standard cells grow from 44.43% of the core after scan stitching to
+  45.49% after detailed placement, 46.23% after the clock tree, 47.02%
+  after the repair that follows it (2,440 buffers, 1,749 of them for long
+  wires under the 440 um limit) and 47.35% after global route. No change
+  has been tried.
+- Power: 97.158 mW for revision A on R10 and R11, within the goal of
+  115.0 mW, an estimate because the SRAMs have a typical view only;
+  revision B has no layout of the mended RTL. R7's release-1.0 figures were 128.5 and
   130.5 mW.
 - Electrical stage: a buffer for a driver without a larger size stands at
   the driving pin (commit d0e1fd5). R10's electrical stage found 0
