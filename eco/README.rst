@@ -16,14 +16,21 @@ The change ships as ``revision_b.patch`` against the frozen RTL, and
 the patch with ``diff -u`` against ``rtl/wr_sequencer.sv`` under the labels
 ``a/wr_sequencer.sv`` and ``b/wr_sequencer.sv``.
 
-The patch changes ``wr_sequencer.sv`` alone (36 lines added, 13 removed):
+Revision A keeps the start and drop of a cancellation pass in a module of
+its own, ``wr_cancel_start`` at the end of ``wr_sequencer.sv``. Synthesis
+keeps every module's boundary, so the module's outputs (the reference
+cycle, the drop, the request, the abort and the regenerator's start) stay
+nets that the rest of the sequencer reads as they are. The patch changes
+``wr_sequencer.sv`` alone (45 lines added, 13 removed), nearly all of it
+inside that module:
 
 - A cancellation pass starts once its replayed window is ready.
 - The regenerator starts when the soft symbols are ready, so the
   regenerated-chip transform, which waits for its chips, is the only job held.
 - The reference cycle is the later of the pass start and the cycle the
-  symbols are ready. A new register, ``cancel_running``, marks a pass that
-  runs ahead of its symbols.
+  symbols are ready. A new register in the module, ``running``
+  (``cancel_running`` in the sequencer), marks a pass that runs ahead of
+  its symbols.
 - A pass dropped while it runs is abandoned, its areas are freed, and the tap
   transforms start in the next cycle.
 - A pass without its symbols is not started in its latest cycle
@@ -124,26 +131,25 @@ to generic cells, from ``rtl/`` and from ``build/revb/rtl``.
      - Generic cells
      - Flops
    * - Revision A
-     - 2,926
+     - 2,852
      - 439
    * - Revision B
-     - 2,975
+     - 2,947
      - 440
 
-Revision B costs one flop, ``cancel_running``. The generic cell count rises
-by 49 (1.7%), which is within the scatter of the logic optimizer for changes
-of this size: before the tap-set changes of commit c04b63b the script gave
-2,956 cells for revision A and 2,909 for revision B (2,897 when it was first
-run, with another Yosys), and one redundant term more in the cancelled-taps
-step of revision A gave 2,917 and 2,892. The block has 98,342 cells at width 4
-after mapping, so the sequencer's change is far below one per mille of it.
+Revision B costs one flop, ``running`` in ``wr_cancel_start``. The generic
+cell count rises by 95 (3.3%), most of it for the comparison that keeps a
+pass without its symbols from starting in its latest cycle. The script
+flattens ``wr_cancel_start`` into the sequencer, where the block's synthesis
+keeps it apart. The block has about 97,600 cells at width 4 after mapping,
+so the sequencer's change is about one per mille of it.
 
-The sequencer's last two tap steps take an abandon from ``drop_now``, which
-the patch already changes, and not from ``job_abort``. ``job_abort`` is the
-constant 0 in revision A, so reading it there would make the inputs of
-``step``, ``job_request``, ``tap_place``, ``request_slot`` and
-``request_tap_noise`` differ between the revisions, where with ``drop_now``
-they differ only through that net.
+The sequencer's last two tap steps take an abandon from ``drop_now`` and
+not from ``job_abort``, which is the constant 0 in revision A. Both are
+outputs of ``wr_cancel_start``. Before the module was split off, synthesis
+folded ``drop_now`` into the enables and place selects of the tap request's
+registers, and on run R11 the ECO copied the revision-B cones of 39 of their
+inputs, which took the patch over its cell limit.
 
 Physical ECO
 ------------
@@ -187,13 +193,16 @@ The script ``revision_b.tcl`` works as follows:
    merged set is matched through its output net.
 2. The inputs of every register, macro and output port are compared, first
    by structure and then on 3,072 random patterns. Signals that cross a module
-   boundary under the same name in both revisions (``job_abort``,
-   ``regenerator_start``) are compared as cut points, and a changed one is
+   boundary under the same name in both revisions (the outputs of
+   ``wr_cancel_start``) are compared as cut points, and a changed one is
    patched where the other modules read it. Where the flow buffered such a
    signal across the die, the highest buffer whose loads all move is moved
    instead of its loads, so the new signal keeps the flow's repeaters. In each module with a changed
    input, every other restructured input is proved equal by ABC, because a
-   change that needs a rare condition passes the random patterns.
+   change that needs a rare condition passes the random patterns. The
+   proof takes the cut points that enter a module as shared inputs, as the
+   random patterns do, so an input that differs only behind a changed cut
+   point is left to the move of that cut point's loads.
 3. For each changed input ABC finds a pattern that tells the revisions
    apart, and the patterns are added to the simulation.
 4. The changed inputs are mended where their cones share a net. Each gate

@@ -279,16 +279,10 @@ module wr_sequencer #(
   logic        cancel_half_unsent;
   logic        first_half_sent;
   logic        sending_cancel;
-  logic        malformed;
-  logic        half_drop;
 
   logic        request_free;
   logic        engine_next_free;
-  logic        cancel_accept;
   logic        tap_accept;
-  logic        ready_all;
-  logic        at_latest;
-  logic        raise_ready;
   logic        reference_now;
   logic        drop_now;
   logic        drop_missing_set;
@@ -366,7 +360,6 @@ module wr_sequencer #(
   // job handshake
   assign request_free  = !job_request;
   assign engine_next_free = !engine_busy || job_done;
-  assign cancel_accept = job_accept && job_request && job_kind == JOB_CANCEL;
   assign tap_accept    = job_accept && job_request && job_kind == JOB_TAPS;
 
   // Width-2 suspension. Each width-2 insertion in this file ends with a line
@@ -388,7 +381,7 @@ module wr_sequencer #(
       if (!reset_n) begin
         pending <= 1'b0;
         block   <= 8'd0;
-      end else if (cancel_accept) begin
+      end else if (job_accept && job_request && job_kind == JOB_CANCEL) begin
         pending <= 1'b1;
         block   <= cancel_block;
       end else if (request) begin
@@ -404,30 +397,33 @@ module wr_sequencer #(
   end
 `line 372 "rtl/wr_sequencer.sv" 0
 
-  // cancellation pass start and drop
-  assign ready_all = replay_ready && replay_block == cancel_block
-                  && symbols_ready && symbols_block == cancel_block;
-  assign at_latest = period_cycle >= latest_offset;
-  assign malformed = replay_malformed || symbols_malformed;
-  assign raise_ready = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
-                    && !cancel_half_unsent;
-
-  // Hold the request back while the last cancellation pass is still being
-  // sent, and drop the pass if that is still so once the engine is free.
-  assign half_drop = step == STEP_CANCEL && request_free && cancel_state == CANCEL_WAIT && ready_all
-                  && cancel_half_unsent && !engine_busy;
-
-  // The request is registered, so on an idle engine the pass starts a cycle
-  // after its conditions hold. The timer counts from that earlier cycle.
-  assign reference_now = cancel_state == CANCEL_WAIT
-                      && (cancel_accept || (raise_ready && !engine_busy && !malformed));
   // Drop for a missing set only on an idle engine, because the engine's
   // job_done depends on job_abort, which an abort on this drop would drive.
   assign drop_missing_set = step == STEP_CANCEL_TAPS && request_free && !engine_busy
                          && cancel_state == CANCEL_WAIT && !hc_holds_cancel && !cancel_place_found;
-  assign drop_now      = cancel_state == CANCEL_WAIT && !reference_now
-                      && (at_latest || malformed || half_drop || drop_missing_set);
-  assign raise_cancel  = raise_ready && !drop_now;
+
+  // cancellation pass start and drop
+  wr_cancel_start u_cancel_start (
+    .waiting           (cancel_state == CANCEL_WAIT),
+    .in_step           (step == STEP_CANCEL),
+    .request_free      (request_free),
+    .engine_busy       (engine_busy),
+    .accept            (job_accept),
+    .cancel_request    (job_request && job_kind == JOB_CANCEL),
+    .replay_here       (replay_ready && replay_block == cancel_block),
+    .symbols_here      (symbols_ready && symbols_block == cancel_block),
+    .half_unsent       (cancel_half_unsent),
+    .missing_set       (drop_missing_set),
+    .replay_malformed  (replay_malformed),
+    .symbols_malformed (symbols_malformed),
+    .period_cycle      (period_cycle),
+    .latest_offset     (latest_offset),
+    .reference         (reference_now),
+    .drop              (drop_now),
+    .raise             (raise_cancel),
+    .abort             (job_abort),
+    .regenerator_start (regenerator_start)
+  );
 
   assign tap_job_count = 2'(live_next_needed)
                        + 2'(cancel_enable && cancel_next_needed)
@@ -605,9 +601,6 @@ module wr_sequencer #(
 
   assign expected_cancel_block = cancel_block;
 
-  // A cancellation pass never runs past its reference cycle in this revision, so it is never abandoned
-  assign job_abort = 1'b0;
-
   // Channel spectra held in HL and HC
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -665,7 +658,6 @@ module wr_sequencer #(
   assign symbols_stale = symbols_ready && !store_claimed && !store_release
                       && !(cancel_state == CANCEL_WAIT && symbols_block == cancel_block);
 
-  assign regenerator_start = cancel_accept;
   assign regenerated_ready = regenerator_done;
   assign store_available   = store_owner == OWNER_MAPPER;
 
@@ -695,7 +687,7 @@ module wr_sequencer #(
 
       case (store_owner)
         OWNER_MAPPER: begin
-          if (cancel_accept) begin
+          if (regenerator_start) begin
             store_owner <= OWNER_REGENERATOR;
           end
         end
@@ -896,5 +888,61 @@ module wr_sequencer #(
       counters_snapshot <= live_boundary;
     end
   end
+
+endmodule
+
+// Cancellation pass start and drop
+
+// This logic is a module of its own, so that synthesis keeps its outputs as
+// nets of their own. Revision B changes only this module and the claim of
+// the replayed window, and its ECO then moves the loads of these outputs.
+module wr_cancel_start (
+  input  logic        waiting,
+  input  logic        in_step,
+  input  logic        request_free,
+  input  logic        engine_busy,
+  input  logic        accept,
+  input  logic        cancel_request,
+  input  logic        replay_here,
+  input  logic        symbols_here,
+  input  logic        half_unsent,
+  input  logic        missing_set,
+  input  logic        replay_malformed,
+  input  logic        symbols_malformed,
+  input  logic [12:0] period_cycle,
+  input  logic [12:0] latest_offset,
+  output logic        reference,
+  output logic        drop,
+  output logic        raise,
+  output logic        abort,
+  output logic        regenerator_start
+);
+
+  logic accepted;
+  logic ready_all;
+  logic at_latest;
+  logic malformed;
+  logic raise_ready;
+  logic half_drop;
+
+  assign accepted    = accept && cancel_request;
+  assign ready_all   = replay_here && symbols_here;
+  assign at_latest   = period_cycle >= latest_offset;
+  assign malformed   = replay_malformed || symbols_malformed;
+  assign raise_ready = in_step && request_free && waiting && ready_all && !half_unsent;
+
+  // Hold the request back while the last cancellation pass is still being
+  // sent, and drop the pass if that is still so once the engine is free.
+  assign half_drop = in_step && request_free && waiting && ready_all && half_unsent && !engine_busy;
+
+  // The request is registered, so on an idle engine the pass starts a cycle
+  // after its conditions hold. The timer counts from that earlier cycle.
+  assign reference = waiting && (accepted || (raise_ready && !engine_busy && !malformed));
+  assign drop      = waiting && !reference && (at_latest || malformed || half_drop || missing_set);
+  assign raise     = raise_ready && !drop;
+
+  // A cancellation pass never runs past its reference cycle in this revision, so it is never abandoned
+  assign abort             = 1'b0;
+  assign regenerator_start = accepted;
 
 endmodule

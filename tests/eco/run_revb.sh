@@ -131,8 +131,7 @@ fi
 
 # A revision-B sequencer that never abandons must fail the abandon testbench
 mutant=$build/wr_sequencer_no_abandon.sv
-# The statement spans two lines since the patch stopped reading cancel_accept and half_drop in it
-perl -0pe 's/assign job_abort = [^;]*;/assign job_abort = 1'"'"'b0;/' build/revb/rtl/wr_sequencer.sv > $mutant
+perl -0pe 's/assign abort\s+= [^;]*;/assign abort = 1'"'"'b0;/' build/revb/rtl/wr_sequencer.sv > $mutant
 if [ "$(diff build/revb/rtl/wr_sequencer.sv $mutant | grep -c '^>')" != 1 ]; then
   echo "FAIL the no-abandon mutation does not apply"
   status=1

@@ -94,6 +94,10 @@ def write_variant(name, folder):
     text = ungate(text)
     if not name.endswith("_gold"):
         text = re.sub(rf"\bmodule {module}\b", f"module {module}_variant", text, count=1)
+        # Rename the file's other modules too, so the copy can be read beside the original
+        for other in re.findall(r"^module (\w+)", text, re.M):
+            if not other.endswith("_variant"):
+                text = re.sub(rf"\b{other}\b", f"{other}_variant", text)
     path = Path(folder) / f"{name}.sv"
     path.write_text(text)
     return path
