@@ -113,3 +113,30 @@ proc report_routed {step} {
     $step [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
     [worst_slack -corner fast -min] [total_negative_slack -corner fast -min] $over]
 }
+
+# Buffer long wires on the nets that reach an SRAM input or a port. Every
+# other net is held while repair_design runs, because the slew repair before
+# this call already keeps it within the limit.
+proc repair_long_wires {max_length} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    if {[llength [$net getBTerms]]} continue
+    set sram_input 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        set sram_input 1
+        break
+      }
+    }
+    if {!$sram_input} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  stage_message "[llength $held] nets held from the long-wire repair"
+  repair_design -max_wire_length $max_length
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}

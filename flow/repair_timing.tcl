@@ -20,9 +20,10 @@ proc report_slack {step} {
 }
 report_slack "before repair"
 
-# repair slew, capacitance, fanout and long wires
+# repair slew, capacitance and fanout, then long wires
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design -max_wire_length $max_wire_length
+repair_design
+repair_long_wires $max_wire_length
 report_slack "after design repair"
 
 # repair setup, then hold at both corners

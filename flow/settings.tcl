@@ -130,6 +130,12 @@ set wire_rc {
 # the weakest driver of the SRAM buses, reaches the 1.5 ns transition limit
 # at the slow corner on 103 fF. Less the SRAM pin (6.9 fF) and two antenna
 # diodes, that is 440 um of wire at 0.213 fF/um.
+# Only nets that reach an SRAM input or a port are held to it. Routes to the
+# SRAM pins run up to twice their Steiner length, and a port is driven from
+# outside by a buf_2 that no repair can resize. Every other net keeps the
+# transition limit through the slew repair alone. The repeaters that the
+# length rule put on those nets were mostly 8x to 16x buffers whose output
+# slew was about a tenth of the limit.
 set max_wire_length 440
 
 # timing
