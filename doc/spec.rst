@@ -907,11 +907,11 @@ the nets longer than 100 um per Steiner um, which are 1.69 ohm/um and
 0.213 fF/um at ss and 1.18 ohm/um and 0.175 fF/um at ff. It cannot see a
 route around a macro, which on N2 was up to 3.8 times the Steiner length, so
 paths that cross a macro are judged on the global routes. Before routing,
-every wire over 440 um that reaches an SRAM input or a port is buffered,
-because on that length a 1x scan flop driving an SRAM pin and two antenna
-diodes reaches the 1.5 ns transition limit at ss, and a port's driver is a
-buf_2 outside the block. Other nets are kept within the limit by the slew
-repair alone.
+every wire over 440 um is buffered that reaches an SRAM input or a port,
+or whose slew on the placement estimate exceeds 1.0 ns, because on that
+length a 1x scan flop driving an SRAM pin and two antenna diodes reaches the
+1.5 ns transition limit at ss, and a port's driver is a buf_2 outside the
+block. Other nets are kept within the limit by the slew repair alone.
 
 The outline was sized at RTL freeze from the first full layout on a 3,795 by
 1,725 um die, whose standard cells (822,434 um2 after routing), taps

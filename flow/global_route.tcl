@@ -40,7 +40,7 @@ report_routed_slack "global route"
 # incremental route after repair stopped with GRT-0229 (an edge usage of
 # 65535 against a limit of 2200), while a full route takes about 7 minutes.
 repair_design
-repair_long_wires $max_wire_length
+repair_long_wires $max_wire_length $long_wire_slew
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -verbose
 set_placement_padding -global -left $detail_place_padding -right $detail_place_padding

@@ -114,25 +114,42 @@ proc report_routed {step} {
     [worst_slack -corner fast -min] [total_negative_slack -corner fast -min] $over]
 }
 
-# Buffer long wires on the nets that reach an SRAM input or a port. Every
-# other net is held while repair_design runs, because the slew repair before
-# this call already keeps it within the limit.
-proc repair_long_wires {max_length} {
+# Buffer long wires on the nets that reach an SRAM input or a port, or whose
+# slew exceeds slew_limit (ns) at any pin. Every other net is held while
+# repair_design runs, because the slew repair before this call already keeps
+# it within the limit.
+proc repair_long_wires {max_length slew_limit} {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
     if {[llength [$net getBTerms]]} continue
-    set sram_input 0
+    set keep 0
+    set pins {}
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
-        set sram_input 1
-        break
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[$iterm isInputSignal]} {
+          set keep 1
+          break
+        }
+        continue
+      }
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    foreach pin $pins {
+      if {$keep} break
+      if {$pin ne "NULL" && [get_property $pin slew_max] > $slew_limit} {
+        set keep 1
       }
     }
-    if {!$sram_input} {
-      $net setDoNotTouch 1
+    if {!$keep} {
       lappend held $net
     }
+  }
+
+  # Hold the nets only after every slew has been read. A version that held
+  # each net as it went had not finished this loop after nine minutes.
+  foreach net $held {
+    $net setDoNotTouch 1
   }
   stage_message "[llength $held] nets held from the long-wire repair"
   repair_design -max_wire_length $max_length

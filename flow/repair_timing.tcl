@@ -23,7 +23,7 @@ report_slack "before repair"
 # repair slew, capacitance and fanout, then long wires
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design
-repair_long_wires $max_wire_length
+repair_long_wires $max_wire_length $long_wire_slew
 report_slack "after design repair"
 
 # repair setup, then hold at both corners

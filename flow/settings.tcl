@@ -137,6 +137,11 @@ set wire_rc {
 # length rule put on those nets were mostly 8x to 16x buffers whose output
 # slew was about a tenth of the limit.
 set max_wire_length 440
+# Nets whose slew is already over two thirds of the limit on the placement
+# estimate are held to the length rule too. Without it the weak drivers of
+# such nets (o21ai_4, inv_1) ended the global route with up to 27 antenna
+# diodes each past the limit.
+set long_wire_slew 1.0
 
 # timing
 set func_sdc $::env(PROJECT_DIR)/constraints/func.sdc

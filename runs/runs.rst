@@ -415,6 +415,7 @@ Records of the runs that decided something:
 - ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases, and its setup repair on its own extraction on R5's)
 - ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
+- Long-wire repair on SRAM, port and slow nets: the 440 um rule held to the nets that need it, with trials from R11's clock tree through global route
 - ``second-outline.rst``: runs N1 and N2 on the outline of 4,035 by 1,834 um, and the repair on extracted routes tried on B4
 - ``next-outline.rst``: run P2, the outline of 4,035 by 1,834 um through global route
 - ``first-pass.rst``: run B4, the first full pass to GDS and sign-off, every class of violation, and the outline for 46%

@@ -247,8 +247,11 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   standard cells grow from 44.43% of the core after scan stitching to
   45.49% after detailed placement, 46.23% after the clock tree, 47.02%
   after the repair that follows it (2,440 buffers, 1,749 of them for long
-  wires under the 440 um limit) and 47.35% after global route. No change
-  has been tried.
+  wires under the 440 um limit) and 47.35% after global route. The
+  long-wire rule now applies only to nets that reach an SRAM input or a
+  port or whose slew is over 1.0 ns. From R11's tree the stages then read
+  46.41% after the repair and 46.68% after global route. The routed figure
+  awaits a full run (record Long-wire repair on SRAM, port and slow nets).
 - Power: 97.158 mW for revision A on R10 and R11, within the goal of
   115.0 mW, an estimate because the SRAMs have a typical view only;
   revision B has no layout of the mended RTL. R7's release-1.0 figures were 128.5 and
