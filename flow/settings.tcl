@@ -130,17 +130,17 @@ set wire_rc {
 # the weakest driver of the SRAM buses, reaches the 1.5 ns transition limit
 # at the slow corner on 103 fF. Less the SRAM pin (6.9 fF) and two antenna
 # diodes, that is 440 um of wire at 0.213 fF/um.
-# Only nets that reach an SRAM input or a port are held to it. Routes to the
-# SRAM pins run up to twice their Steiner length, and a port is driven from
-# outside by a buf_2 that no repair can resize. Every other net keeps the
-# transition limit through the slew repair alone. The repeaters that the
-# length rule put on those nets were mostly 8x to 16x buffers whose output
-# slew was about a tenth of the limit.
+# The rule applies only to nets that reach an SRAM input or a port. Routes
+# to the SRAM pins run up to twice their Steiner length, and a port is driven
+# from outside by a buf_2 that no repair can resize. Other nets keep the
+# transition limit through the slew repair alone, and the repeaters that the
+# rule put on them were mostly 8x to 16x buffers whose output slew was about
+# a tenth of the limit.
 set max_wire_length 440
-# Nets whose slew is already over two thirds of the limit on the placement
-# estimate are held to the length rule too. Without it the weak drivers of
-# such nets (o21ai_4, inv_1) ended the global route with up to 27 antenna
-# diodes each past the limit.
+# The rule applies as well to nets whose slew on the placement estimate is
+# over two thirds of the limit. Without them, weak drivers such as o21ai_4
+# and inv_1 ended the global route with up to 27 antenna diodes each past
+# the limit.
 set long_wire_slew 1.0
 
 # timing

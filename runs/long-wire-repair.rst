@@ -197,8 +197,7 @@ Not checked
 The detailed route, extraction, antenna rounds and sign-off were not run,
 so the routed utilization is estimated at 46.75% from SPW's global route
 and R11's 0.07 points between global route and the final database. The
-flow as committed was run through both stages as trial SP, and its SPW
-form only through the trial's copy of the scripts, which differs from the
-committed one in comments and names alone. Setup after the tree's repair is
+committed scripts were run again through both stages from R11's tree and
+gave SPW's figures exactly (46.68%, the same stage reports). Setup after the tree's repair is
 0.001 ns below R11's, because both runs stop at the repair's 0.05 ns
 margin. Hold after the global route's repair is 0.023 ns below R11's.
