@@ -324,6 +324,9 @@ dict for {name master} $free_old {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst getMaster] eq $master} continue
   set chosen [$inst getMaster]
+  # A held cell that the repair resized is held again once its size is set
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
   set kept ""
   foreach candidate [drives_in_place $inst] {
@@ -332,10 +335,12 @@ dict for {name master} $free_old {
     }
   }
   if {$kept eq ""} {
+    $inst setDoNotTouch $held
     lappend undone $name
     continue
   }
   $inst swapMaster $kept
+  $inst setDoNotTouch $held
   stage_message "$name resized in place from [$master getName] to [$kept getName] (repair chose [$chosen getName])"
   dict set resized_old $name $master
 }
