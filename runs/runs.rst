@@ -392,6 +392,17 @@ RTL.
      - 3,448,661 (47%; 47.42% by ``check_layout.tcl``, over its 46% +/- 1)
      - 97.158 at sign-off (revision A)
 
+   * - R12
+     - commit c9cdd9d (``wr_cancel_start`` kept apart, long-wire rule held to SRAM inputs, ports and slow nets), clean checkout, ``make signoff THREADS=12``; release 1.3
+     - sign-off of revision A: every check but slack (5 endpoints, -0.067 ns at ss on an input path from ``s_chip_tvalid``); layout check passes at 46.69%; revision B's ECO routed 164 changed cells and stopped in its timing stage with ODB-0368
+     - -0.067 at sign-off (-0.419 at global route after its repair and antenna step)
+     - -0.217
+     - 0.101
+     - 0
+     - 0 violations after the route's last iteration; sign-off DRC 0 (``release-r12.rst``)
+     - 3,395,954 (47%; 46.69% by ``check_layout.tcl``)
+     - 95.700 at sign-off (revision A)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -408,6 +419,7 @@ Records of the runs that decided something:
 - ``release-r9.rst``: run R9, the first make signoff with the padding and the mended RTL, stopped in its third repair round
 - ``release-r10.rst``: run R10, revision A of the mended RTL signed off but for a stale pending row, and revision B's ECO over its cell limit
 - ``release-r11.rst``: run R11, the release run of 1.2: revision A signed off in make, revision B over its cell limit, and the three attempts on the patch's size
+- ``release-r12.rst``: run R12, the release run of 1.3: utilization within its target, revision A short by 0.067 ns on one input path, and revision B's patch within its cell limit until its timing stage stopped
 - ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``

@@ -7,8 +7,8 @@ per 50 us block period it regenerates a replayed window's transmitted chips
 from the turbo decoder's LLRs, subtracts their channel-filtered spectrum,
 re-equalizes and adds them back. It is one flat sky130hd block, `wakerobin_eq`,
 at 82.5 MHz, with nine SRAM macros, shown below after routing, four
-repair rounds and a last electrical stage on its 4,035 by 1,834 um die (runs
-R10 and R11, the RTL as it stands, whose layouts are identical): two rows of SRAM columns with the logic in the
+repair rounds and a last electrical stage on its 4,035 by 1,834 um die (run
+R12, the RTL and flow of release 1.3): two rows of SRAM columns with the logic in the
 middle channel.
 **Release 1.0 is commit 255ff8b.** Run R7, `make signoff THREADS=12` from a
 clean checkout of that commit, gives SIGNOFF PASS for `wakerobin_eq`
@@ -19,7 +19,11 @@ changed since for power and for three faults of the tap sets and replayed
 windows. **Release 1.2 is commit 542b4bd, and it is not signed off.** Its
 release run, R11, gives SIGNOFF PASS for revision A in one make, but
 revision B's ECO needs more cells than the limit of 250, and the layout
-check fails on utilization (section Release).
+check fails on utilization (section Release). **Release 1.3 is commit
+c9cdd9d, and it is not signed off either.** Its release run, R12, meets
+the utilization target (46.69%) and brings revision B's patch within the
+cell limit, but revision A misses setup by 0.067 ns on one input path and
+revision B's ECO stopped in its timing stage (section Release).
 
 ![Routed layout](runs/routed.png)
 
@@ -33,6 +37,7 @@ check fails on utilization (section Release).
 | Bench, gate-level bench, coverage, mutants | pass | pass on RTL, synthesized and final netlists; mutants 27 of 30 and 17 of 20 caught | same run |
 | Cells after synthesis | 114,000 (1.5 times 76,000) | 97,579 by sign-off's count at width 4 with every flop kept (94,373 without buffers and ties); 98,342 at width 4 and 91,965 at width 2 with the earlier synthesis | R7; width 2 at commit c5411ac |
 | Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 (4,035 by 1,834 um) | R7 |
+| Revision A of release 1.3: setup, hold, clock pin slew, port skew, power, IR drop, utilization | as below | setup -0.067 ns at ss (5 endpoints from `s_chip_tvalid`, SIGNOFF FAIL on slack alone), 2.668 at tt, 3.639 at ff; hold 0.376, 0.142, 0.101 ns; 126.8 ps; 0.491 ns; 95.700 mW (an estimate); VDD 0.377%; DRC 0, LVS 11 of 11; utilization 46.69% | R12 sign-off in make, commit c9cdd9d (`runs/release-r12.rst`) |
 | Revision A of release 1.2: setup, hold, clock pin slew, port skew, power, IR drop, DRC, LVS, antennas | as below | setup 0.089 ns at ss, 2.716 at tt, 3.650 at ff; hold 0.255, 0.077, 0.100 ns; 120.8 ps; 0.470 ns; 97.158 mW (an estimate); VDD 0.387%; DRC 0, LVS 11 of 11, 0 antenna nets; SIGNOFF PASS (28 passed) | R11 sign-off in make, commit 542b4bd (`runs/release-r11.rst`) |
 | Setup, worst slack per corner | 0 ns | estimates, because the SRAMs are timed with their typical view at every corner (integration guide, section Corners): func: 0.050 ns at ss_100C_1v60, 2.434 at tt, 3.423 at ff; shift: 5.812, 8.005, 8.796; TNS 0 | R7 sign-off |
 | Hold, worst slack per corner, 0.05 ns uncertainty | 0 ns | estimates, as for setup: 0.385 ns at ss, 0.175 at tt, 0.102 at ff, in both modes | R7 sign-off |
@@ -152,6 +157,28 @@ same in every cycle of the twelve bench runs.
 
 ## Release
 
+Release 1.3 is commit c9cdd9d. Its release run, R12, is one `make signoff
+THREADS=12` from a clean checkout of that commit with `build/` empty
+(`runs/release-r12.rst`). It is not signed off:
+
+- Revision A's sign-off fails on slack alone: setup misses by 0.067 ns at
+  ss on five bits of the tap request's noise, on an input path from
+  `s_chip_tvalid` through the chip input's window logic and the
+  sequencer's tap-step enable. Every other check passes, and so do the
+  layout check (46.69% utilization), the scan flush, the four-state check
+  and the views.
+- Revision B's patch now maps to 106 cells (R11: 215), and the ECO routed
+  148 added and 16 resized cells with 0 violations, 164 against the limit
+  of 250. Its timing stage stopped with ODB-0368 on a held cell that its
+  sizing had resized. Commit d9c7542 mends that, and `make eco` was run
+  again in R12's build; revision B has no sign-off from R12.
+
+Changes since release 1.2: the start and drop of a cancellation pass in
+a module of their own (`wr_cancel_start`, revision A's netlist proved
+equal to R11's), revision B's patch against it, the ECO's proofs on cut
+points and its mapping with a buffer in the library, and the long-wire
+rule held to SRAM inputs, ports and slow nets.
+
 Release 1.2 is commit 542b4bd. Its release run, R11, is one `make signoff
 THREADS=12` from a clean checkout of that commit with `build/` empty
 (`runs/release-r11.rst`). Revision A's layout is R10's, repeated exactly at
@@ -187,6 +214,8 @@ the run's record and documents. The verdicts:
 
 | Level | Verdict | Run |
 |---|---|---|
+| Release 1.3, revision A | SIGNOFF FAIL (27 passed; failed: slack, -0.067 ns at ss, 5 endpoints) | R12, `make signoff THREADS=12` from a clean checkout of c9cdd9d |
+| Release 1.3, revision B | no verdict: the ECO routed 164 changed cells and its timing stage stopped with ODB-0368 | R12's `make signoff-b`, commit c9cdd9d |
 | Release 1.2, revision A | SIGNOFF PASS (28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record) | R11, `make signoff THREADS=12` from a clean checkout of 542b4bd |
 | Release 1.2, revision B | no verdict: the ECO stopped in its sizing with RSZ-3006 (build limit 400); run again in R11's build at ecdabfe, it routed 368 changed cells and then stopped in its timing stage at -3.054 ns, over the build limit | R11's `make signoff-b`, commit 542b4bd, and again at ecdabfe |
 | Revision A, `signoff/wakerobin_eq.toml` | SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) | R7, commit 255ff8b |
@@ -232,26 +261,23 @@ views-a`, `make views-b`) into `build/views/revision_a` and
 
 ## Open items
 
-- Revision B's cell count. The patch of the mended sequencer is 267 cells
-  as copied and 215 and 7 buffers or ties after its area mapping, before
-  any sizing, against a limit of 250 that must also hold the sizing's
-  buffers and the route's antenna diodes. Revision B changes `drop_now`,
-  which the mended sequencer's tap-job steps read, so 96 register inputs
-  differ between the revisions, and 39 of them (the tap request's place,
-  slot and noise, the step and the job kind among them) find no single net
-  to mend at: synthesis folded `drop_now` into both the bus enables and the
-  place selects, so each needs a change at two points at once. The ECO's
-  mend search does not yet make such changes (`runs/release-r11.rst`).
-- Utilization: `scripts/check_layout.tcl` reads 47.42% on R10 and R11
-  against its 46% +/- 1 (R7: 46.76%). From the stage databases, the
-  standard cells grow from 44.43% of the core after scan stitching to
-  45.49% after detailed placement, 46.23% after the clock tree, 47.02%
-  after the repair that follows it (2,440 buffers, 1,749 of them for long
-  wires under the 440 um limit) and 47.35% after global route. The
-  long-wire rule now applies only to nets that reach an SRAM input or a
-  port or whose slew is over 1.0 ns. From R11's tree the stages then read
-  46.41% after the repair and 46.68% after global route. The routed figure
-  awaits a full run (record Long-wire repair on SRAM, port and slow nets).
+- Revision A's setup on R12: -0.067 ns at ss on five bits of
+  `request_tap_noise`, from `s_chip_tvalid` through the chip input's window
+  logic and the tap-step enable, ending at an `o21ai_0` per bit. A last
+  scripted ECO on the routed database (sizing those gates) or a larger
+  margin in the repair rounds has not been tried.
+- Revision B on R12: the patch is within the cell limit when routed (164
+  of 250), and the ECO's timing stage stopped with ODB-0368 before it
+  finished. Commit d9c7542 mends the stop; the ECO, its count, its sign-off
+  and its views have not run to the end on a release run.
+- Mutant 28 of R12's draw survives: the bin unit's clock gate held open by
+  a count-down that never counts. It changes only power. A proof that the
+  engine's datapath gates close once the engine is idle was tried and, as
+  written, failed on the unchanged RTL, so the survivor has no test yet.
+- Utilization: 46.69% on R12 by `scripts/check_layout.tcl`, within its
+  46% +/- 1 (R10 and R11: 47.42%), after the long-wire rule was held to
+  SRAM inputs, ports and slow nets (record Long-wire repair on SRAM, port
+  and slow nets).
 - Power: 97.158 mW for revision A on R10 and R11, within the goal of
   115.0 mW, an estimate because the SRAMs have a typical view only;
   revision B has no layout of the mended RTL. R7's release-1.0 figures were 128.5 and
