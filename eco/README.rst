@@ -185,6 +185,9 @@ runs the ECO with ``ECO_CELL_LIMIT`` at 400 (``ECO_BUILD_LIMIT``), so
 that revision B is laid out as far as it goes while its count fails. On
 run R11 it routed, and stopped in its timing stage over that limit too
 (run record *Run R11, release 1.2 with revision B over its cell limit*).
+With ``wr_cancel_start`` kept apart, run R12's patch routed with 164
+changed cells, and its timing stage stopped with ODB-0368 on a held cell
+(run record *Run R12, release 1.3 with revision A short by 0.067 ns*).
 
 The script ``revision_b.tcl`` works as follows:
 

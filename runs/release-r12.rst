@@ -92,6 +92,19 @@ buffered (-0.936 ns) and sized (-0.041 ns) and then stopped::
 The sizing had resized a cell that the stage holds, and the step that keeps
 each resize within the cell's room swapped its master without releasing it.
 Commit d9c7542 releases such a cell while its size is set and holds it
-again. ``make eco`` was started again in R12's build with that commit; its
-result was not in when this record was written. Revision B has no final
-database, count, sign-off or views from R12.
+again. ``make eco`` was started again in R12's build with that commit
+(``ECO_CELL_LIMIT=400 make eco THREADS=8``). Its three timing rounds gave::
+
+    [timed_unrouted] extracted: setup WNS -1.637 ns, TNS -49.430 ns at slow; hold WNS 0.099 ns at fast
+    [timed_unrouted] resizes kept in place: setup WNS -0.153 ns, TNS -0.495 ns at slow; hold WNS 0.099 ns at fast
+    [timed2_unrouted] extracted: setup WNS -0.375 ns, TNS -1.777 ns at slow; hold WNS 0.098 ns at fast
+    [timed2_unrouted] resizes kept in place: setup WNS 0.034 ns, TNS 0.000 ns at slow; hold WNS 0.098 ns at fast
+    [timed3_unrouted] extracted: setup WNS -0.422 ns, TNS -2.755 ns at slow; hold WNS 0.099 ns at fast
+    [timed3_unrouted] resizes kept in place: setup WNS 0.052 ns, TNS 0.000 ns at slow; hold WNS 0.099 ns at fast
+    [timed3_unrouted] 1 cells added and 0 old cells resized here: 191 of 400 with the ECO's
+
+Each round's route took back what its estimate had gained, so the third
+round's routes may miss as well; no extraction after them has run. The
+antenna rounds were still routing when this record was written, so the
+count with the antenna diodes, the sign-off, the scan flush and the views
+of revision B have not run. Revision B is not signed off from R12.

@@ -170,8 +170,11 @@ THREADS=12` from a clean checkout of that commit with `build/` empty
 - Revision B's patch now maps to 106 cells (R11: 215), and the ECO routed
   148 added and 16 resized cells with 0 violations, 164 against the limit
   of 250. Its timing stage stopped with ODB-0368 on a held cell that its
-  sizing had resized. Commit d9c7542 mends that, and `make eco` was run
-  again in R12's build; revision B has no sign-off from R12.
+  sizing had resized. Commit d9c7542 mends that. Run again in R12's
+  build, the timing stage's three rounds ended at 191 cells, each with an
+  estimate over zero that its own route took back (-0.422 ns on the third
+  round's extraction); its antenna rounds, count and sign-off have not run
+  to the end, so revision B has no sign-off from R12.
 
 Changes since release 1.2: the start and drop of a cancellation pass in
 a module of their own (`wr_cancel_start`, revision A's netlist proved
