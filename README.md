@@ -172,8 +172,8 @@ THREADS=12` from a clean checkout of that commit with `build/` empty
   of 250. Its timing stage stopped with ODB-0368 on a held cell that its
   sizing had resized. Commit d9c7542 mends that. Run again in R12's
   build, the timing stage's three rounds ended at 191 cells, each with an
-  estimate over zero that its own route took back (-0.422 ns on the third
-  round's extraction); its antenna rounds, count and sign-off have not run
+  estimate over zero that its own route took back (-0.422 ns on the
+  extraction of the second round's routes); its antenna rounds, count and sign-off have not run
   to the end, so revision B has no sign-off from R12.
 
 Changes since release 1.2: the start and drop of a cancellation pass in
