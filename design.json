@@ -22,6 +22,7 @@
     "rtl/wr_fft_address.sv",
     "rtl/wr_fft_operation.sv",
     "rtl/wr_fft_issue.sv",
+    "rtl/wr_cancel_start.sv",
     "rtl/wr_sequencer.sv",
     "rtl/wr_eq_out.sv",
     "rtl/wakerobin_eq.sv"

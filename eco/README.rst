@@ -12,17 +12,18 @@ started, and the tap transforms follow at once. The rules are in the
 specification, sections Block period, Latency and Latest reference cycle.
 
 The change ships as ``revision_b.patch`` against the frozen RTL, and
-``make revb-rtl`` applies it to a copy in ``build/revb/rtl``. You regenerate
-the patch with ``diff -u`` against ``rtl/wr_sequencer.sv`` under the labels
-``a/wr_sequencer.sv`` and ``b/wr_sequencer.sv``.
+``make revb-rtl`` applies it to a copy in ``build/revb/rtl``. The patch
+changes two files, ``wr_cancel_start.sv`` and ``wr_sequencer.sv``. You
+regenerate it with ``diff -u`` of each file against its copy in ``rtl/``,
+under the labels ``a/`` and ``b/`` followed by the file name.
 
 Revision A keeps the start and drop of a cancellation pass in a module of
-its own, ``wr_cancel_start`` at the end of ``wr_sequencer.sv``. Synthesis
+its own, ``wr_cancel_start`` in ``rtl/wr_cancel_start.sv``. Synthesis
 keeps every module's boundary, so the module's outputs (the reference
 cycle, the drop, the request, the abort and the regenerator's start) stay
-nets that the rest of the sequencer reads as they are. The patch changes
-``wr_sequencer.sv`` alone (45 lines added, 13 removed), nearly all of it
-inside that module:
+nets that the rest of the sequencer reads as they are. The patch adds 42
+lines and removes 12, 32 and 9 of them in ``wr_cancel_start.sv`` and the
+rest in ``wr_sequencer.sv``:
 
 - A cancellation pass starts once its replayed window is ready.
 - The regenerator starts when the soft symbols are ready, so the

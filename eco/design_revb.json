@@ -22,6 +22,7 @@
     "build/revb/rtl/wr_fft_address.sv",
     "build/revb/rtl/wr_fft_operation.sv",
     "build/revb/rtl/wr_fft_issue.sv",
+    "build/revb/rtl/wr_cancel_start.sv",
     "build/revb/rtl/wr_sequencer.sv",
     "build/revb/rtl/wr_eq_out.sv",
     "build/revb/rtl/wakerobin_eq.sv"

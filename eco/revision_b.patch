@@ -1,3 +1,79 @@
+--- a/wr_cancel_start.sv
++++ b/wr_cancel_start.sv
+@@ -4,6 +4,9 @@
+ // nets of their own. Revision B changes only this module and the claim of
+ // the replayed window, and its ECO then moves the loads of these outputs.
+ module wr_cancel_start (
++  input  logic        clk,
++  input  logic        reset_n,
++  input  logic        window_taken,
+   input  logic        waiting,
+   input  logic        in_step,
+   input  logic        request_free,
+@@ -22,7 +25,8 @@
+   output logic        drop,
+   output logic        raise,
+   output logic        abort,
+-  output logic        regenerator_start
++  output logic        regenerator_start,
++  output logic        running
+ );
+ 
+   logic accepted;
+@@ -31,9 +35,10 @@
+   logic malformed;
+   logic raise_ready;
+   logic half_drop;
++  logic start_allowed;
+ 
+   assign accepted    = accept && cancel_request;
+-  assign ready_all   = replay_here && symbols_here;
++  assign ready_all   = replay_here;
+   assign at_latest   = period_cycle >= latest_offset;
+   assign malformed   = replay_malformed || symbols_malformed;
+   assign raise_ready = in_step && request_free && waiting && ready_all && !half_unsent;
+@@ -43,13 +48,33 @@
+   assign half_drop = in_step && request_free && waiting && ready_all && half_unsent && !engine_busy;
+ 
+   // The request is registered, so on an idle engine the pass starts a cycle
+-  // after its conditions hold. The timer counts from that earlier cycle.
+-  assign reference = waiting && (accepted || (raise_ready && !engine_busy && !malformed));
+-  assign drop      = waiting && !reference && (at_latest || malformed || half_drop || missing_set);
+-  assign raise     = raise_ready && !drop;
+-
+-  // A cancellation pass never runs past its reference cycle in this revision, so it is never abandoned
+-  assign abort             = 1'b0;
+-  assign regenerator_start = accepted;
++  // after its conditions hold. The timer counts from that earlier cycle. A
++  // pass started without its symbols takes its reference when they are ready.
++  assign reference = waiting && symbols_here && (accepted || running || (raise_ready && !engine_busy && !malformed));
++  assign drop      = waiting && !reference && !accepted && (at_latest || malformed || half_drop || missing_set);
++
++  // A pass without its symbols must not start in its latest cycle, where it
++  // is dropped. Started there, it would take a reference after that cycle.
++  assign start_allowed = symbols_here || {1'b0, period_cycle} + 14'd1 < {1'b0, latest_offset};
++  assign raise         = raise_ready && !drop && start_allowed;
++
++  // Track a pass that runs ahead of its symbols, and abandon it on a drop
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      running <= 1'b0;
++    end else if (reference || drop || window_taken) begin
++      running <= 1'b0;
++    end else if (accepted && waiting) begin
++      running <= 1'b1;
++    end
++  end
++
++  // The engine takes an abort only while it is busy, and a busy engine
++  // accepts no job and holds engine_busy high, so accepted and half_drop
++  // are low whenever the abort counts. The abort is decided without them,
++  // which keeps the engine's accept of this cycle off its path: it equals
++  // drop && running in every busy cycle.
++  assign abort             = running && waiting && !symbols_here && (at_latest || malformed || missing_set);
++  assign regenerator_start = symbols_here && (accepted || running);
+ 
+ endmodule
 --- a/wr_sequencer.sv
 +++ b/wr_sequencer.sv
 @@ -282,8 +282,10 @@
@@ -51,77 +127,3 @@
          replay_claimed <= 1'b0;
        end
        // Free a dropped pass's windows too. A window still being received is then taken through its tlast.
-@@ -897,6 +904,9 @@
- // nets of their own. Revision B changes only this module and the claim of
- // the replayed window, and its ECO then moves the loads of these outputs.
- module wr_cancel_start (
-+  input  logic        clk,
-+  input  logic        reset_n,
-+  input  logic        window_taken,
-   input  logic        waiting,
-   input  logic        in_step,
-   input  logic        request_free,
-@@ -915,7 +925,8 @@
-   output logic        drop,
-   output logic        raise,
-   output logic        abort,
--  output logic        regenerator_start
-+  output logic        regenerator_start,
-+  output logic        running
- );
- 
-   logic accepted;
-@@ -924,9 +935,10 @@
-   logic malformed;
-   logic raise_ready;
-   logic half_drop;
-+  logic start_allowed;
- 
-   assign accepted    = accept && cancel_request;
--  assign ready_all   = replay_here && symbols_here;
-+  assign ready_all   = replay_here;
-   assign at_latest   = period_cycle >= latest_offset;
-   assign malformed   = replay_malformed || symbols_malformed;
-   assign raise_ready = in_step && request_free && waiting && ready_all && !half_unsent;
-@@ -936,13 +948,33 @@
-   assign half_drop = in_step && request_free && waiting && ready_all && half_unsent && !engine_busy;
- 
-   // The request is registered, so on an idle engine the pass starts a cycle
--  // after its conditions hold. The timer counts from that earlier cycle.
--  assign reference = waiting && (accepted || (raise_ready && !engine_busy && !malformed));
--  assign drop      = waiting && !reference && (at_latest || malformed || half_drop || missing_set);
--  assign raise     = raise_ready && !drop;
--
--  // A cancellation pass never runs past its reference cycle in this revision, so it is never abandoned
--  assign abort             = 1'b0;
--  assign regenerator_start = accepted;
-+  // after its conditions hold. The timer counts from that earlier cycle. A
-+  // pass started without its symbols takes its reference when they are ready.
-+  assign reference = waiting && symbols_here && (accepted || running || (raise_ready && !engine_busy && !malformed));
-+  assign drop      = waiting && !reference && !accepted && (at_latest || malformed || half_drop || missing_set);
-+
-+  // A pass without its symbols must not start in its latest cycle, where it
-+  // is dropped. Started there, it would take a reference after that cycle.
-+  assign start_allowed = symbols_here || {1'b0, period_cycle} + 14'd1 < {1'b0, latest_offset};
-+  assign raise         = raise_ready && !drop && start_allowed;
-+
-+  // Track a pass that runs ahead of its symbols, and abandon it on a drop
-+  always_ff @(posedge clk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      running <= 1'b0;
-+    end else if (reference || drop || window_taken) begin
-+      running <= 1'b0;
-+    end else if (accepted && waiting) begin
-+      running <= 1'b1;
-+    end
-+  end
-+
-+  // The engine takes an abort only while it is busy, and a busy engine
-+  // accepts no job and holds engine_busy high, so accepted and half_drop
-+  // are low whenever the abort counts. The abort is decided without them,
-+  // which keeps the engine's accept of this cycle off its path: it equals
-+  // drop && running in every busy cycle.
-+  assign abort             = running && waiting && !symbols_here && (at_latest || malformed || missing_set);
-+  assign regenerator_start = symbols_here && (accepted || running);
- 
- endmodule

@@ -12,7 +12,7 @@ for revision in a b; do
   if [ $revision = a ]; then source=rtl; else source=build/revb/rtl; fi
   echo "cells: wr_sequencer of revision $revision from $source"
   if ! yosys -q -l $build/$revision.log -p "
-      read_slang -G FFT_POINTS_PER_CYCLE=4 $source/wr_sequencer.sv
+      read_slang -G FFT_POINTS_PER_CYCLE=4 $source/wr_cancel_start.sv $source/wr_sequencer.sv
       hierarchy -top wr_sequencer
       synth -top wr_sequencer -flatten
       tee -o $build/$revision.stat stat" > /dev/null; then

@@ -69,7 +69,7 @@ run() {
 }
 
 build_bench build/revb/rtl $build/obj
-build_sequencer build/revb/rtl/wr_sequencer.sv $build/sequencer
+build_sequencer "build/revb/rtl/wr_cancel_start.sv build/revb/rtl/wr_sequencer.sv" $build/sequencer
 
 # Check the sequencer cycle by cycle
 $build/sequencer/Vseq_revb_tb > $build/sequencer.run.log 2>&1
@@ -82,7 +82,7 @@ else
 fi
 
 # Check abandons in the replay pair's first stage and in the cycle after it
-build_sequencer build/revb/rtl/wr_sequencer.sv $build/abandon seq_abandon_tb
+build_sequencer "build/revb/rtl/wr_cancel_start.sv build/revb/rtl/wr_sequencer.sv" $build/abandon seq_abandon_tb
 $build/abandon/Vseq_abandon_tb > $build/abandon.run.log 2>&1
 grep '^FAIL' $build/abandon.run.log
 if grep -q '^PASS seq_abandon_tb' $build/abandon.run.log; then
@@ -93,7 +93,7 @@ else
 fi
 
 # Tap sets sent again and late, on the revision-B sequencer
-build_sequencer build/revb/rtl/wr_sequencer.sv $build/taps seq_taps_tb tests/unit
+build_sequencer "build/revb/rtl/wr_cancel_start.sv build/revb/rtl/wr_sequencer.sv" $build/taps seq_taps_tb tests/unit
 $build/taps/Vseq_taps_tb +revision_b > $build/taps.run.log 2>&1
 grep '^FAIL' $build/taps.run.log
 if grep -q '^PASS seq_taps_tb' $build/taps.run.log; then
@@ -112,7 +112,7 @@ LIST
 
 # Both testbenches must fail on revision A's sequencer and RTL
 echo "revb: revision A must fail the revision-B checks"
-build_sequencer rtl/wr_sequencer.sv $build/sequencer_rev_a
+build_sequencer "rtl/wr_cancel_start.sv rtl/wr_sequencer.sv" $build/sequencer_rev_a
 $build/sequencer_rev_a/Vseq_revb_tb > $build/sequencer_rev_a.run.log 2>&1
 if grep -q '^PASS seq_revb_tb' $build/sequencer_rev_a.run.log; then
   echo "FAIL seq_revb_tb passes on revision A"
@@ -120,7 +120,7 @@ if grep -q '^PASS seq_revb_tb' $build/sequencer_rev_a.run.log; then
 else
   echo "PASS seq_revb_tb fails on revision A with $(grep -c '^FAIL cycle' $build/sequencer_rev_a.run.log) errors, first: $(grep -m1 '^FAIL cycle' $build/sequencer_rev_a.run.log)"
 fi
-build_sequencer rtl/wr_sequencer.sv $build/abandon_rev_a seq_abandon_tb
+build_sequencer "rtl/wr_cancel_start.sv rtl/wr_sequencer.sv" $build/abandon_rev_a seq_abandon_tb
 $build/abandon_rev_a/Vseq_abandon_tb > $build/abandon_rev_a.run.log 2>&1
 if grep -q '^PASS seq_abandon_tb' $build/abandon_rev_a.run.log; then
   echo "FAIL seq_abandon_tb passes on revision A"
@@ -130,13 +130,13 @@ else
 fi
 
 # A revision-B sequencer that never abandons must fail the abandon testbench
-mutant=$build/wr_sequencer_no_abandon.sv
-perl -0pe 's/assign abort\s+= [^;]*;/assign abort = 1'"'"'b0;/' build/revb/rtl/wr_sequencer.sv > $mutant
-if [ "$(diff build/revb/rtl/wr_sequencer.sv $mutant | grep -c '^>')" != 1 ]; then
+mutant=$build/wr_cancel_start_no_abandon.sv
+perl -0pe 's/assign abort\s+= [^;]*;/assign abort = 1'"'"'b0;/' build/revb/rtl/wr_cancel_start.sv > $mutant
+if [ "$(diff build/revb/rtl/wr_cancel_start.sv $mutant | grep -c '^>')" != 1 ]; then
   echo "FAIL the no-abandon mutation does not apply"
   status=1
 else
-  build_sequencer $mutant $build/abandon_mutant seq_abandon_tb
+  build_sequencer "$mutant build/revb/rtl/wr_sequencer.sv" $build/abandon_mutant seq_abandon_tb
   $build/abandon_mutant/Vseq_abandon_tb > $build/abandon_mutant.run.log 2>&1
   if grep -q '^PASS seq_abandon_tb' $build/abandon_mutant.run.log; then
     echo "FAIL seq_abandon_tb passes on a sequencer that never abandons"

@@ -120,11 +120,11 @@ check issue_accept_busy wr_fft_issue_jobs_variant "rtl/wr_fft_operation.sv rtl/w
   $(variant issue_accept_busy) $(wrap tests/formal/issue_jobs.sv wr_fft_issue _variant)" fails
 
 # sequencer: running_taps needs no reset with such an engine, and needs one without it
-sequencer="rtl/wr_sequencer.sv $(wrap tests/formal/sequencer_env.sv wr_sequencer)
+sequencer="rtl/wr_cancel_start.sv rtl/wr_sequencer.sv $(wrap tests/formal/sequencer_env.sv wr_sequencer)
   $(wrap tests/formal/sequencer_env.sv wr_sequencer _variant)"
 prove sequencer_running_taps wr_sequencer_env "$sequencer $(variant sequencer_running_taps)" equal
 prove sequencer_running_any wr_sequencer_env "$sequencer $(variant sequencer_running_any)" differs
-prove sequencer_running_taps_free wr_sequencer "rtl/wr_sequencer.sv $(variant sequencer_running_taps)" differs
+prove sequencer_running_taps_free wr_sequencer "rtl/wr_cancel_start.sv rtl/wr_sequencer.sv $(variant sequencer_running_taps)" differs
 
 total=$((passed + failed))
 echo "$passed of $total proofs as expected"
