@@ -320,6 +320,87 @@ enable exactly would save 31.8 mW.
      - 7.2%
      - 7.2%
 
+Datapath clock enables
+----------------------
+
+The issue unit (``u_fft_issue``) opens the clock gates of the butterfly and
+the bin unit while their operations are in flight. Every operation that it
+records loads an activity counter, 15 for the butterfly and 20 for the bin
+unit, and the enable is high in the cycle of the record and while the counter
+is not zero. After a last ``record_bin`` in cycle ``t`` the bin unit's enable
+is therefore high up to cycle ``t + 20`` and low from ``t + 21`` on. The
+butterfly's enable is low from ``t + 16`` on. Each gate cell is also enabled
+only while its unit's pipeline is busy, so an enable that is held too long
+changes neither the outputs nor the gated clock, and the top-level runs cannot
+see it.
+
+``tests/unit/run_enables.sh`` builds the bench with
+``tests/unit/enables_top.sv`` around it, which puts a probe on
+``record_bin`` with ``bin_clock_enable`` and on ``record_butterfly`` with
+``butterfly_clock_enable``. At every falling edge of ``core_clk`` the probe
+expects the enable high in exactly the cycles from a record to the end of its
+hold, and low in every other cycle. A core reset clears the hold. After the
+first record a run must also hold at least 10,000 cycles past the hold and
+one stretch of at least 1,000 cycles with the enable low, so a run in which
+the engine is never idle cannot pass. The probe also counts the rising edges
+of the unit's gated clock, which are reported and not checked.
+
+The script runs ``workload`` and ``reset_core`` on the RTL, and each must end
+with ``BENCH PASS`` and a pass from both probes. It then builds two copies of
+``wr_fft_issue.sv`` in which one counter never counts down (``- 5'd0`` for
+the bin unit, ``- 4'd0`` for the butterfly). Each ``sed`` must change exactly
+one line, and on ``workload`` each copy must fail on its own probe's hold
+while the bench and the other probe pass. ``make test`` runs it, and it takes
+about 100 seconds with its three builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 12 14 14 12
+
+   * - Run
+     - Unit
+     - Records
+     - Enabled
+     - Past the hold
+     - Longest closed
+     - Gated edges
+   * - ``workload``
+     - bin unit
+     - 4,096
+     - 4,416
+     - 31,476
+     - 5,872
+     - 4,288
+   * - ``workload``
+     - butterfly
+     - 16,384
+     - 17,477
+     - 19,465
+     - 5,605
+     - 17,160
+   * - ``reset_core``
+     - bin unit
+     - 2,304
+     - 2,484
+     - 17,767
+     - 5,872
+     - 2,412
+   * - ``reset_core``
+     - butterfly
+     - 10,752
+     - 11,427
+     - 10,924
+     - 5,605
+     - 11,232
+
+With the bin unit's counter held, its enable is high in all 31,476 cycles
+past the hold, the first of them cycle 6,897, 21 cycles after a record. With
+the butterfly's counter held, its enable is high in all 19,465. In both
+copies the gated clocks rise 4,288 and 17,160 times, as on the RTL. A copy
+with the bin unit's hold shortened to 19 cycles, run on ``workload`` outside
+the script, passed the bench and failed the probe with 16 cycles low within
+the hold.
+
 Width-2 runs
 ------------
 
@@ -859,6 +940,12 @@ can complete while the previous first pass waits only if the live source sends
 a block's chips in about 1,000 cycles, faster than the chip rate that the
 bench keeps to.
 
+The release draw of run R12 (commit c9cdd9d) has one more survivor, 28,
+which holds the bin unit's activity counter once it is loaded. Revision B's
+draw below has the same survivor. The datapath enable test (see Datapath
+clock enables) fails on that change with ``bin_clock_enable`` high in every
+cycle past the hold.
+
 Running the proofs
 ~~~~~~~~~~~~~~~~~~
 
@@ -1032,3 +1119,9 @@ mutants of the same numbers, in modules that revision B does not change, and
    * - 28
      - the constant 1 of ``bin_activity - 1`` in ``wr_fft_issue`` inverted, so ``bin_activity`` stays at 20 once loaded
      - ``bin_clock_enable`` then stays 1. The bin unit's gate is enabled by ``clock_enable && pipeline_busy``, and ``pipeline_busy`` is 1 only from 2 to 14 cycles after the last ``record_bin`` (latency 13), while the unchanged ``bin_activity`` keeps ``clock_enable`` at 1 for 20 cycles after it. The gate's enable is therefore ``pipeline_busy`` in both designs.
+
+Revision B leaves ``wr_fft_issue.sv`` as it is, so the datapath enable test
+covers mutant 28 below the top level, on revision A's bench. It checks
+``bin_clock_enable`` against the 20-cycle hold, and the same change fails it
+on ``workload``. The test also finds the gated clock rising in the same
+cycles with and without the change.

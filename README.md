@@ -94,6 +94,7 @@ also needs the `rumur` package.
 | `make model` | the Murphi models of region ownership and of the issue pipeline |
 | `python3 -m model.gen_cases` | regenerates the bench vectors in `tests/cases/` |
 | `python3 scripts/sram_gates.py` | the workload with a probe on each SRAM clock pin: the share of cycles each pin's gate is open and the estimated saving; `--all` runs every bench run and fails where an enabled port gets no clock edge (`tests/unit/run_gates.sh`, in `make test`, also runs its bad case) |
+| `sh tests/unit/run_enables.sh` | the workload and `reset_core` with a probe on the butterfly's and the bin unit's clock enables, each of which must fall exactly at the end of its hold after the last operation, and the two copies of the issue unit with a held count-down, each of which must fail (in `make test`) |
 
 CI runs its three lanes with 6, 6 and 3 threads, which fill the 15 cores of
 the CI machine. `CI_FLOW_THREADS`, `CI_SIGNOFF_THREADS` and
@@ -273,10 +274,13 @@ views-a`, `make views-b`) into `build/views/revision_a` and
   of 250), and the ECO's timing stage stopped with ODB-0368 before it
   finished. Commit d9c7542 mends the stop; the ECO, its count, its sign-off
   and its views have not run to the end on a release run.
-- Mutant 28 of R12's draw survives: the bin unit's clock gate held open by
-  a count-down that never counts. It changes only power. A proof that the
-  engine's datapath gates close once the engine is idle was tried and, as
-  written, failed on the unchanged RTL, so the survivor has no test yet.
+- Mutant 28 of R12's draw, a bin-unit activity count-down that never
+  counts, still survives the top-level runs, so the sign-off figure counts
+  it. The datapath enable test (`tests/unit/run_enables.sh`, in `make test`)
+  checks both activity holds on the bench's runs and fails on it. With the
+  mutant the gated clock still rises in the same cycles, because the gate
+  cell is also enabled only while the bin unit's pipeline is busy
+  (verification guide, section Datapath clock enables).
 - Utilization: 46.69% on R12 by `scripts/check_layout.tcl`, within its
   46% +/- 1 (R10 and R11: 47.42%), after the long-wire rule was held to
   SRAM inputs, ports and slow nets (record Long-wire repair on SRAM, port
