@@ -66,6 +66,19 @@ nets having none until the next extraction. Such a register gains one stage
 of latency, and the round's timing repair follows. The clock gates' own
 clock pins are not changed by this step.
 
+From the second round on, a register that misses setup on a path from an
+input port, and whose clock comes more than 0.1 ns before the mean at the
+slow corner, has its clock delayed by a ``clkbuf_2`` of its own, shared
+with the other such registers of its leaf net. The port budgets count from
+the mean, so such a register loses the difference from its input's budget.
+A register is delayed once, and only where its outputs keep 1 ns of setup
+slack and its other inputs 0.15 ns of hold slack. The buffer adds about
+0.2 ns at the slow corner, so the register stays within the 0.5 ns of the
+mean that sign-off allows registers on port paths. The repair's own
+sizing could not mend the tap-noise registers of the sequencer, which are
+clocked 0.32 ns before the mean and fed from ``s_chip_tvalid``
+(``runs/release-r13.rst``).
+
 SRAM clock pins
 ---------------
 

@@ -40,6 +40,12 @@ set dbu [$block getDbUnitsPerMicron]
 # against sign-off's u_fft_butterfly/point2_out[1]), and the stage read
 # the input path s_chip_tvalid to u_sequencer/job_kind[1] at +0.12 ns where
 # sign-off read -0.004 ns; read after it, the stage reads 0.00 ns.
+# Estimate every net from its placement first, so that the nets which the
+# repair makes or changes are timed with wires. The extraction replaces the
+# estimate on every routed net. Without it, on run R12's ECO, the repair
+# timed its new nets with pins alone (EST-0027) and split six loads onto a
+# buf_1 that drove 0.12 pF once routed, 1.8 ns where it had counted none.
+estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 read_constraints $func_sdc

@@ -122,6 +122,66 @@ dict for {name pins} $slow_nets {
   stage_message [format "%d clock pins of %s on a clkbuf_8 at (%.1f, %.1f)" [llength $pins] $name $x $y]
 }
 
+# Delay the clock of a register that misses setup on a path from an input
+# port while it is clocked before the mean, where the port budgets start.
+# On run R12 five tap-noise registers of the sequencer, fed from
+# s_chip_tvalid and clocked 0.32 ns before the mean at the slow corner,
+# stayed 0.04 to 0.07 ns short after every repair, with 9 ns to spare on
+# their own outputs. Such a register takes a clkbuf_2 of its own, shared
+# with its leaf net's other such registers, where its outputs keep 1 ns of
+# setup, its other inputs 0.15 ns of hold, and no such buffer drives it yet.
+# The buffer adds about 0.2 ns, so a register on a port path stays within
+# sign-off's 0.5 ns of the mean. The first round is left out, because its
+# repair mends most of what the detailed route leaves.
+set skew_early 0.1
+set skew_candidates [dict create]
+set skew_paths {}
+if {$stage ne "repair_routed_unrouted"} {
+  set skew_paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max 0.0]
+}
+foreach path $skew_paths {
+  if {![[get_property $path startpoint] is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  dict set skew_candidates [$inst getName] $inst
+}
+set skew_groups [dict create]
+foreach name [lsort [dict keys $skew_candidates]] {
+  set inst [dict get $skew_candidates $name]
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [string match clock_skew_buffer* [[[$clock_net getFirstOutput] getInst] getName]]} continue
+  set early [expr {$mean - [clock_pin_arrival $inst]}]
+  if {$early <= $skew_early} continue
+  set out_slack 1e9
+  set hold_slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      set out_slack [expr {min($out_slack, [get_property $pin slack_max])}]
+    } elseif {[[$iterm getMTerm] getName] ne "CLK"} {
+      set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+    }
+  }
+  if {$out_slack < 1.0 || $hold_slack < 0.15} {
+    stage_message [format "%s: clock %.3f ns before the mean, left alone (outputs %.3f ns, hold %.3f ns)" $name $early $out_slack $hold_slack]
+    continue
+  }
+  dict lappend skew_groups [$clock_net getName] $name
+}
+dict for {net_name names} $skew_groups {
+  set pins [lmap name $names {get_pins $name/CLK}]
+  set xs [lmap name $names {lindex [[[$block findInst $name] findITerm CLK] getAvgXY] 1}]
+  set ys [lmap name $names {lindex [[[$block findInst $name] findITerm CLK] getAvgXY] 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+  insert_buffer -net $net_name -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+    -location [list $x $y] -buffer_name clock_skew_buffer -net_name clock_skew_net
+  stage_message [format "%d registers of %s on a clkbuf_2 at (%.1f, %.1f): %s" [llength $names] $net_name $x $y [join $names " "]]
+}
+report_routed "clocks delayed"
+
 # repair slew, capacitance, setup and hold
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -146,7 +206,13 @@ if {[$block findInst scan_enable_pin_buffer] eq "NULL"} {
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# No pin swaps on routed nets: a swapped cell keeps its master and place, so
+# its nets are not routed again and their extracted parasitics still end on
+# the old pins. On run R12 the second to fourth rounds each ended their setup
+# repair with pin swaps alone (5, 6 and 3 cells), which the timer counted as
+# closing the tap-noise paths from s_chip_tvalid, and sign-off measured
+# -0.067 ns on them.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -verbose
 # The typical corner, with the SRAMs' 10% derate, missed hold by 0.064 ns
 # where the fast corner missed by 0.033 ns, so the margin at the fast corner
 # is twice the flow's usual one.
