@@ -171,11 +171,11 @@ signoff: $(STAGE_DIR)/final.gds $(SYNTH_NETLIST)
 # ECO's database and the views. The [frozen] exceptions of revision B's
 # sign-off are written from the ECO's changes first (eco/frozen_except.tcl);
 # a run that changes them says so, and the file is committed.
-# The patch of the mended sequencer is over the 250-cell limit, which the
-# count of make eco holds and fails. The ECO scripts go on up to
-# ECO_BUILD_LIMIT in every step below, since a failed ECO is run again by
-# the steps that need its database.
-ECO_BUILD_LIMIT ?= 400
+# The ECO scripts plan within ECO_BUILD_LIMIT in every step below, since a
+# failed ECO is run again by the steps that need its database. It is the
+# count's own limit of 250, now that the patch is routed within it; a run
+# may raise it to see how far over the limit an ECO would go.
+ECO_BUILD_LIMIT ?= 250
 signoff-b: $(STAGE_DIR)/final.odb
 	@status=0; \
 	export ECO_CELL_LIMIT=$(ECO_BUILD_LIMIT); \

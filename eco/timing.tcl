@@ -293,18 +293,24 @@ dict for {name one} $eco_added {
 # same session, stopped with RSZ-0074, so nothing is undone between the
 # two. Buffers are allowed what the limit leaves after the diode reserve
 # and a reserve of 15 resized old cells.
+# A buffering that stops leaves its last move half made, so the round is
+# then dropped unsaved and exits with 3, and make runs it again without
+# buffering. On R12's ECO one stopped with ODB-0373 (a load to be moved
+# onto a held net) and left -0.751 ns where its round had begun at
+# -0.007 ns; on run R5's ECO one stopped at once with RSZ-0074.
 set spare [expr {$cell_limit - $used - $diode_reserve - 15}]
-if {$spare > 0} {
+set buffering [expr {!([info exists ::env(ECO_NO_BUFFERING)] && $::env(ECO_NO_BUFFERING))}]
+if {$spare > 0 && $buffering} {
   set percent [expr {100.0 * $spare / [llength [$block getInsts]]}]
   stage_message "buffering with up to $spare buffers"
-  # On the second round of run R5's ECO the buffering stopped at once with
-  # RSZ-0074 on the net of a cell resized in the first round, whose global
-  # route reached one of its three pins. The sizing then goes on alone.
   if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "buffer,split" \
       -max_buffer_percent $percent -max_passes 200} message]} {
-    stage_message "buffering stopped: $message"
+    stage_message "buffering stopped: $message; the round is dropped"
+    exit 3
   }
   stage_message "buffered: [worst_figures]"
+} elseif {!$buffering} {
+  stage_message "no buffering in this run of the round"
 }
 set no_room 0
 dict for {name master} $free_old {

@@ -51,7 +51,8 @@ $(ECO_ROUTED).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revis
 # A third round repairs what the second's routes leave under the margin (on
 # run R6's ECO the second round left an estimate of +0.032 ns, on an
 # extraction that its own route then changed); where nothing is under the
-# margin it copies the database unchanged.
+# margin it copies the database unchanged. A round whose buffering stops
+# exits with 3, and runs again without buffering.
 define eco_timing_round
 $(ECO_DIR)/$(2)_slow.spef $(ECO_DIR)/$(2)_fast.spef &: $(ECO_DIR)/$(2).odb flow/extract.tcl $(FLOW_SETTINGS)
 	for corner in slow fast; do \
@@ -66,6 +67,13 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2)_slow.spef $(ECO_DIR)/$(
 	STAGE_INPUT=$$< STAGE_OUTPUT=$(ECO_DIR)/$(1)_unrouted.odb $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
 	  -log $(ECO_DIR)/logs/$(1).log eco/timing.tcl; \
 	status=$$$$?; \
+	if [ $$$$status -eq 3 ]; then \
+	  ECO_NO_BUFFERING=1 THREADS=$(ECO_THREADS) ECO_REPORT=$(ECO_DIR)/revision_b.rpt ECO_TIMING_REPORTS="$(3)" \
+	  SPEF_SLOW=$(ECO_DIR)/$(2)_slow.spef SPEF_FAST=$(ECO_DIR)/$(2)_fast.spef \
+	  STAGE_INPUT=$$< STAGE_OUTPUT=$(ECO_DIR)/$(1)_unrouted.odb $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
+	    -log $(ECO_DIR)/logs/$(1)_sized.log eco/timing.tcl; \
+	  status=$$$$?; \
+	fi; \
 	if [ $$$$status -eq 0 ]; then \
 	  THREADS=$(ECO_THREADS) LOG_DIR=$(ECO_DIR)/logs sh flow/route_changes.sh $(ECO_DIR)/$(1)_unrouted.odb $$@ $(1) || exit 1; \
 	elif [ $$$$status -eq 2 ]; then \
