@@ -169,7 +169,8 @@ In revision A the reference cycle is the first cycle in which all of the
 following hold: the engine is free after the first pass (``S + 1062``, or
 ``S`` in a period without a first pass) and
 after any cancelled tap transforms that must run before the pass (522 cycles
-more), the replayed window is ready, and the window's soft symbols are ready.
+more; in a period without a first pass they start at ``S + 3``, so the
+engine is free from ``S + 525``), the replayed window is ready, and the window's soft symbols are ready.
 The pass starts in that cycle only when its request was already waiting, and
 one cycle later otherwise, because the job request is registered.
 
