@@ -238,7 +238,8 @@ proc drives_in_place {inst} {
 }
 
 # Free for the repair: the ECO's added cells, and every old cell on a net
-# of the paths or of the added cells. Held: every other cell and net.
+# of the paths, of the added cells or of a buffer tree that holds such a
+# net. Held: every other cell and net.
 set free_nets $path_nets
 dict for {name one} $eco_added {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -248,6 +249,74 @@ dict for {name one} $eco_added {
     }
   }
 }
+# Buffer trees. The buffering rebuilds a driver's net together with the old
+# buffers behind it, removing them and joining their nets, so a held net in
+# such a tree stops it half made: on R12's ECO a buffering stopped with
+# ODB-0373 (an iterm connected to a held net) and left -0.751 ns where its
+# round had begun at -0.007 ns. Every net of a buffer tree that holds a free
+# net is therefore free as well, from its root driver to its last loads, and
+# so are the cells on it. Clock nets (those that reach a clock pin) are not
+# followed.
+proc is_buffer {inst} {
+  return [expr {![$inst isDoNotTouch] &&
+    [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]}]
+}
+proc is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [expr {[$net getSigType] ne "SIGNAL"}]
+}
+proc buffer_pins {inst} {
+  set in NULL
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set in [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set out [$iterm getNet]
+    }
+  }
+  return [list $in $out]
+}
+set tree_nets 0
+set tree_roots [dict create]
+foreach name [dict keys $free_nets] {
+  set net [dict get $free_nets $name]
+  if {[is_clock_net $net]} continue
+  # up to the tree's root
+  set seen [dict create [$net getName] 1]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set up [lindex [buffer_pins [$driver getInst]] 0]
+    if {$up eq "NULL" || [is_clock_net $up] || [dict exists $seen [$up getName]]} break
+    dict set seen [$up getName] 1
+    set net $up
+  }
+  # down to its last loads, once for each root
+  if {[dict exists $tree_roots [$net getName]]} continue
+  dict set tree_roots [$net getName] 1
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {![dict exists $free_nets [$net getName]]} {
+      dict set free_nets [$net getName] $net
+      incr tree_nets
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+      set down [lindex [buffer_pins [$iterm getInst]] 1]
+      if {$down eq "NULL" || [is_clock_net $down] || [dict exists $seen [$down getName]]} continue
+      dict set seen [$down getName] 1
+      lappend queue $down
+    }
+  }
+}
+stage_message "$tree_nets nets of buffer trees freed with the paths' nets"
 set free_old [dict create]
 dict for {name net} $free_nets {
   foreach iterm [$net getITerms] {

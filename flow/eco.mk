@@ -30,7 +30,7 @@ ECO_START_NETLIST ?= $(SYNTH_NETLIST)
 ECO_NETLIST ?= $(REVB_NETLIST)
 ECO_DIR := $(STAGE_DIR)/eco
 ECO_ROUTED := $(ECO_DIR)/routed
-ECO_TIMED := $(ECO_DIR)/timed3
+ECO_TIMED := $(ECO_DIR)/timed4
 ECO_FINAL := $(ECO_DIR)/final
 ECO_THREADS ?= 4
 ECO_ANTENNA_ROUNDS ?= 3
@@ -51,8 +51,10 @@ $(ECO_ROUTED).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revis
 # A third round repairs what the second's routes leave under the margin (on
 # run R6's ECO the second round left an estimate of +0.032 ns, on an
 # extraction that its own route then changed); where nothing is under the
-# margin it copies the database unchanged. A round whose buffering stops
-# exits with 3, and runs again without buffering.
+# margin it copies the database unchanged. A fourth round does the same
+# for the third's routes, which on R12's ECO took back what its estimate
+# had gained. A round whose buffering stops exits with 3, and runs again
+# without buffering.
 define eco_timing_round
 $(ECO_DIR)/$(2)_slow.spef $(ECO_DIR)/$(2)_fast.spef &: $(ECO_DIR)/$(2).odb flow/extract.tcl $(FLOW_SETTINGS)
 	for corner in slow fast; do \
@@ -85,6 +87,7 @@ endef
 $(eval $(call eco_timing_round,timed,routed,))
 $(eval $(call eco_timing_round,timed2,timed,$(ECO_DIR)/reports/timed.rpt))
 $(eval $(call eco_timing_round,timed3,timed2,$(ECO_DIR)/reports/timed.rpt $(ECO_DIR)/reports/timed2.rpt))
+$(eval $(call eco_timing_round,timed4,timed3,$(ECO_DIR)/reports/timed.rpt $(ECO_DIR)/reports/timed2.rpt $(ECO_DIR)/reports/timed3.rpt))
 
 # Antenna diodes on the routed ECO, then fill. Its own session, because
 # repair_antennas crashed in the ECO's session after the sweep.
