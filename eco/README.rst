@@ -179,16 +179,9 @@ taps), ``final.gds`` and the report ``revision_b.rpt``, which lists every
 cell added, resized, removed and moved. At most 250 cells may be added,
 resized or moved together, and the script stops before routing when the
 patch needs more.
-``ECO_CELL_LIMIT`` raises the limit at which the scripts stop. The cell
-count at the end of ``make eco`` (section Cell count) always holds 250.
-The patch of the mended sequencer is over that limit, so ``make signoff-b``
-runs the ECO with ``ECO_CELL_LIMIT`` at 400 (``ECO_BUILD_LIMIT``), so
-that revision B is laid out as far as it goes while its count fails. On
-run R11 it routed, and stopped in its timing stage over that limit too
-(run record *Run R11, release 1.2 with revision B over its cell limit*).
-With ``wr_cancel_start`` kept apart, run R12's patch routed with 164
-changed cells, and its timing stage stopped with ODB-0368 on a held cell
-(run record *Run R12, release 1.3 with revision A short by 0.067 ns*).
+``ECO_CELL_LIMIT`` sets the limit at which the scripts stop, and
+``make signoff-b`` sets it to ``ECO_BUILD_LIMIT``, 250, the limit that the
+cell count at the end of ``make eco`` (section Cell count) holds.
 
 The script ``revision_b.tcl`` works as follows:
 
@@ -260,8 +253,8 @@ The script ``revision_b.tcl`` works as follows:
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
     nets' wires). The result is ``routed.odb``, without fill.
 12. ``timing.tcl`` repairs setup on the ECO's own extraction, in up to
-    three rounds, as described in section Setup on the extraction. The
-    results are ``timed.odb``, ``timed2.odb`` and ``timed3.odb``.
+    four rounds, as described in section Setup on the extraction. The
+    results are ``timed.odb`` to ``timed4.odb``.
 13. ``antennas.tcl`` then mends the antennas in a session of its own, with
     up to three rounds (``ECO_ANTENNA_ROUNDS``) of ``check_antennas``,
     ``repair_antennas`` with one iteration, ``check_placement``,
@@ -348,8 +341,12 @@ patch extends (``u_fft_issue/_1127_``, 104.6 fF against 91.56) got such a
 buffer.
 
 The cells that the ECO added are free for the repair, and so is every
-old cell on a net of the paths or of the added cells. Every other cell
-and net is held. The repair first buffers, within what the limit leaves
+old cell on a net of the paths, of the added cells, or of a buffer tree
+that holds such a net, from the tree's root driver to its last loads
+(clock nets aside). Every other cell and net is held. The buffering
+rebuilds a driver's net together with the old buffers behind it, and a
+held net in such a tree stopped it half made (ODB-0373 on R12's ECO).
+The repair first buffers, within what the limit leaves
 after the diode reserve and 15 resized cells, and resizes nothing. It
 then sizes, with each old cell that has no room to grow on its own sites
 held. An old cell that it resizes keeps the largest drive of its kind
@@ -358,22 +355,22 @@ than the repair's choice, or its own. No old cell moves. New buffers and
 the ECO's own cells that the repair resized are legalized alone, with a
 free site on either side, and the changed nets
 and the kept wires over their pins are cleared and routed by
-``flow/route_changes.sh``, as in the flow's repair rounds.
+``flow/route_changes.sh``, as in the flow's repair rounds. Every net is
+estimated from its placement before the extraction is read, so that the
+nets that the repair makes or changes are timed with wires.
 
 No resize is undone between the two repairs, because a repair after an
-undone resize stopped with RSZ-0074 on the undone cell's net. The
-buffering itself stopped with RSZ-0074 at once on R5's and R6's ECOs, on
-the net of the engine's ``busy`` inverter, whose global route reached one
-of its three pins. The stage then goes on with the sizing alone, so on
-those runs only sizes were used. A round that finds no
+undone resize stopped with RSZ-0074 on the undone cell's net. A buffering
+that stops leaves its last move half made, so the round is then dropped
+unsaved and exits with 3, and make runs it again without buffering
+(log ``ROUND_sized.log``). A sizing that stops is reported and the round
+goes on from where it stopped. A round that finds no
 endpoint under the margin, or keeps no change, exits with 2 and the
 database is copied on. The second round repairs on the extraction of
 the first round's routes, because a resize cut back to its room leaves
-the first round's estimate short. The third repairs what the second
-round's routes leave under the margin; on run R6's ECO the second round
-ended on an estimate of +0.032 ns that its own route could change, and no
-run has yet shown whether that route kept it. Each round writes
-``build/eco/reports/timed.rpt``, ``timed2.rpt`` or ``timed3.rpt`` with the
+the first round's estimate short, and the third and fourth each repair
+what the routes of the round before leave under the margin. Each round writes
+``build/eco/reports/timed.rpt`` to ``timed4.rpt`` with the
 endpoints it found and the cells that it added or resized, and each reads
 the reports of the rounds before it so that all count against the limit.
 
