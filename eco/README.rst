@@ -341,12 +341,10 @@ patch extends (``u_fft_issue/_1127_``, 104.6 fF against 91.56) got such a
 buffer.
 
 The cells that the ECO added are free for the repair, and so is every
-old cell on a net of the paths, of the added cells, or of a buffer tree
-that holds such a net, from the tree's root driver to its last loads
-(clock nets aside). Every other cell and net is held. The buffering
-rebuilds a driver's net together with the old buffers behind it, and a
-held net in such a tree stopped it half made (ODB-0373 on R12's ECO).
-The repair first buffers, within what the limit leaves
+old cell on a net of the paths or of the added cells. Every other cell
+and net is held. Neither repair swaps a gate's inputs, since a swap
+connects a pin to a net that may be held (ODB-0373) and leaves wires
+that the route does not clear. The repair first buffers, within what the limit leaves
 after the diode reserve and 15 resized cells, and resizes nothing. It
 then sizes, with each old cell that has no room to grow on its own sites
 held. An old cell that it resizes keeps the largest drive of its kind

@@ -238,8 +238,7 @@ proc drives_in_place {inst} {
 }
 
 # Free for the repair: the ECO's added cells, and every old cell on a net
-# of the paths, of the added cells or of a buffer tree that holds such a
-# net. Held: every other cell and net.
+# of the paths or of the added cells. Held: every other cell and net.
 set free_nets $path_nets
 dict for {name one} $eco_added {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -249,74 +248,6 @@ dict for {name one} $eco_added {
     }
   }
 }
-# Buffer trees. The buffering rebuilds a driver's net together with the old
-# buffers behind it, removing them and joining their nets, so a held net in
-# such a tree stops it half made: on R12's ECO a buffering stopped with
-# ODB-0373 (an iterm connected to a held net) and left -0.751 ns where its
-# round had begun at -0.007 ns. Every net of a buffer tree that holds a free
-# net is therefore free as well, from its root driver to its last loads, and
-# so are the cells on it. Clock nets (those that reach a clock pin) are not
-# followed.
-proc is_buffer {inst} {
-  return [expr {![$inst isDoNotTouch] &&
-    [regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]}]
-}
-proc is_clock_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return [expr {[$net getSigType] ne "SIGNAL"}]
-}
-proc buffer_pins {inst} {
-  set in NULL
-  set out NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set in [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      set out [$iterm getNet]
-    }
-  }
-  return [list $in $out]
-}
-set tree_nets 0
-set tree_roots [dict create]
-foreach name [dict keys $free_nets] {
-  set net [dict get $free_nets $name]
-  if {[is_clock_net $net]} continue
-  # up to the tree's root
-  set seen [dict create [$net getName] 1]
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
-    set up [lindex [buffer_pins [$driver getInst]] 0]
-    if {$up eq "NULL" || [is_clock_net $up] || [dict exists $seen [$up getName]]} break
-    dict set seen [$up getName] 1
-    set net $up
-  }
-  # down to its last loads, once for each root
-  if {[dict exists $tree_roots [$net getName]]} continue
-  dict set tree_roots [$net getName] 1
-  set queue [list $net]
-  set seen [dict create [$net getName] 1]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {![dict exists $free_nets [$net getName]]} {
-      dict set free_nets [$net getName] $net
-      incr tree_nets
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
-      set down [lindex [buffer_pins [$iterm getInst]] 1]
-      if {$down eq "NULL" || [is_clock_net $down] || [dict exists $seen [$down getName]]} continue
-      dict set seen [$down getName] 1
-      lappend queue $down
-    }
-  }
-}
-stage_message "$tree_nets nets of buffer trees freed with the paths' nets"
 set free_old [dict create]
 dict for {name net} $free_nets {
   foreach iterm [$net getITerms] {
@@ -364,16 +295,20 @@ dict for {name one} $eco_added {
 # and a reserve of 15 resized old cells.
 # A buffering that stops leaves its last move half made, so the round is
 # then dropped unsaved and exits with 3, and make runs it again without
-# buffering. On R12's ECO one stopped with ODB-0373 (a load to be moved
-# onto a held net) and left -0.751 ns where its round had begun at
-# -0.007 ns; on run R5's ECO one stopped at once with RSZ-0074.
+# buffering. On run R5's ECO one stopped at once with RSZ-0074.
+# Neither repair swaps the inputs of a gate. A swap connects a gate's pin
+# to its other input's net, which the stage may hold: on run R13's ECO
+# every buffering and sizing of the first two rounds stopped so, with
+# ODB-0373 on u_fft_issue/_0892_, an input of the nor3_4 that drives
+# job_done, and with nothing held the repair swapped the pins of four gates
+# whose wires it does not clear.
 set spare [expr {$cell_limit - $used - $diode_reserve - 15}]
 set buffering [expr {!([info exists ::env(ECO_NO_BUFFERING)] && $::env(ECO_NO_BUFFERING))}]
 if {$spare > 0 && $buffering} {
   set percent [expr {100.0 * $spare / [llength [$block getInsts]]}]
   stage_message "buffering with up to $spare buffers"
   if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "buffer,split" \
-      -max_buffer_percent $percent -max_passes 200} message]} {
+      -max_buffer_percent $percent -max_passes 200 -skip_pin_swap} message]} {
     stage_message "buffering stopped: $message; the round is dropped"
     exit 3
   }
@@ -391,7 +326,8 @@ dict for {name master} $free_old {
   }
 }
 stage_message "sizing, with $no_room old cells without room held"
-if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -max_passes 200} message]} {
+if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -max_passes 200 \
+    -skip_pin_swap} message]} {
   stage_message "sizing stopped: $message"
 }
 stage_message "sized: [worst_figures]"
@@ -430,6 +366,7 @@ if {[llength $undone]} {
 }
 stage_message "resizes kept in place: [worst_figures]"
 
+set electrical_resized [dict create]
 # Mend each driver over a limit by a larger drive of its kind, where it is
 # the ECO's own cell or has room on its own sites, or else by a buffer
 # beside it that takes every load.
@@ -455,6 +392,7 @@ dict for {name pair} $over_drivers {
     $inst swapMaster $larger
     if {![dict exists $eco_added $name]} {
       dict set resized_old $name $master
+      dict set electrical_resized $name 1
     }
     stage_message "$name resized from [$master getName] to [$larger getName] for its net's limits"
     continue
@@ -494,6 +432,41 @@ dict for {name master} $resized_old {
 }
 set total [expr {$used + [llength $new_here] + [dict size $resized_old] - $resized_again}]
 stage_message "[llength $new_here] cells added and [dict size $resized_old] old cells resized here: $total of $cell_limit with the ECO's"
+# Where the round's changes and the diode reserve come over the limit,
+# resizes of old cells are undone, the one with the most setup slack at
+# its output first, until they fit. On run R13's ECO the first round
+# buffered with 42 cells and then resized 21 old cells where 15 were
+# reserved, 227 of 250 with the 30 kept for diodes over the limit. A
+# resize for a net's limits is kept.
+set over [expr {$total + $diode_reserve - $cell_limit}]
+if {$over > 0} {
+  set ranked {}
+  dict for {name master} $resized_old {
+    if {[dict exists $eco_resized $name] || [dict exists $electrical_resized $name]} continue
+    set worst 1e9
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || [catch {get_property $pin slack_max} slack] || ![string is double -strict $slack]} continue
+      set worst [expr {min($worst, $slack)}]
+    }
+    lappend ranked [list $worst $name $master]
+  }
+  foreach item [lsort -real -decreasing -index 0 $ranked] {
+    if {$over <= 0} break
+    lassign $item slack name master
+    set inst [$block findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+    dict unset resized_old $name
+    incr over -1
+    incr total -1
+    stage_message "$name back to [$master getName] within the limit (slack [format %.3f $slack] ns at its output)"
+  }
+  stage_message "within the limit: [worst_figures]; $total of $cell_limit"
+}
 if {$total + $diode_reserve > $cell_limit} {
   error "$total cells changed, with $diode_reserve kept for diodes over the limit of $cell_limit"
 }
