@@ -74,9 +74,10 @@ the mean, so such a register loses the difference from its input's budget.
 A register is delayed once, and only where its outputs keep 1 ns of setup
 slack and its other inputs 0.15 ns of hold slack. The buffer adds about
 0.2 ns at the slow corner, so the register stays within the 0.5 ns of the
-mean that sign-off allows registers on port paths. The repair's own
-sizing could not mend the tap-noise registers of the sequencer, which are
-clocked 0.32 ns before the mean and fed from ``s_chip_tvalid``
+mean that sign-off allows registers on port paths. On run R13's second
+round the step gave seven ``request_tap_noise`` registers of the
+sequencer, fed from ``s_chip_tvalid``, three such buffers, and the round
+read +0.008 ns where its extraction had read -0.063 ns
 (``runs/release-r13.rst``).
 
 SRAM clock pins

@@ -403,6 +403,17 @@ RTL.
      - 3,395,954 (47%; 46.69% by ``check_layout.tcl``)
      - 95.700 at sign-off (revision A)
 
+   * - R13
+     - commit 24f1c43 (routed repair rounds without pin swaps and with delayed clocks for early port registers; revision B's ECO at 250 with four timing rounds), clean checkout, ``make signoff THREADS=12``; stopped after revision A's sign-off
+     - sign-off of revision A: SIGNOFF PASS in make; revision B's timing rounds stopped with ODB-0373 in every buffering and sizing (pin swaps onto held nets), and the run was stopped in its second round
+     - 0.011 at sign-off (-0.419 at global route after its repair and antenna step)
+     - 0
+     - 0.100
+     - 0
+     - 0 violations after the route's last iteration; sign-off DRC 0 (``release-r13.rst``)
+     - 46.69% by sign-off's figure, 108,357 placed cells
+     - 95.713 at sign-off (revision A)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -420,6 +431,7 @@ Records of the runs that decided something:
 - ``release-r10.rst``: run R10, revision A of the mended RTL signed off but for a stale pending row, and revision B's ECO over its cell limit
 - ``release-r11.rst``: run R11, the release run of 1.2: revision A signed off in make, revision B over its cell limit, and the three attempts on the patch's size
 - ``release-r12.rst``: run R12, the release run of 1.3: utilization within its target, revision A short by 0.067 ns on one input path, and revision B's patch within its cell limit until its timing stage stopped
+- ``release-r13.rst``: run R13: revision A signed off with the tap-noise registers' clocks delayed, and revision B's timing rounds stopped by pin swaps onto held nets
 - ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``
