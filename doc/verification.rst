@@ -923,10 +923,11 @@ behaviour and names no mutant.
        (``tests/formal/run.sh``)
    * - 93
      - ``taken_block == head_block`` stuck at 1 in ``is_expected`` of ``wr_chip_in``
-     - Chip input testbench (``tests/unit/run_streams.sh``). A replayed
+     - Chip input period testbench (``tests/unit/run_mutants.sh``). A replayed
        window completes after the next period has started and the expected
        index has moved on, and the live stream is held until the next window.
-       That window, of the new index, must be accepted. The mutant discards it.
+       That window, of the new index, must be accepted. The mutant discards it
+       (see Survivors of the current draw).
    * - 103
      - ``window_open`` in ``wr_chip_in`` never reset
      - Proof ``chip_in_window_open``
@@ -1125,3 +1126,98 @@ covers mutant 28 below the top level, on revision A's bench. It checks
 ``bin_clock_enable`` against the 20-cycle hold, and the same change fails it
 on ``workload``. The test also finds the gated clock rising in the same
 cycles with and without the change.
+
+Survivors of the current draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 15, 93, 102 and 106 of the current draw survive the top-level runs.
+They have the behaviours of 12, 93, 103 and 109 in the table above. Only
+the top-level runs count for the sign-off figure, so all four stay survivors
+there. Two of them change a behaviour that the specification defines and are
+now caught below the top level. The other two change no output of their
+module under any inputs.
+
+``tests/unit/run_mutants.sh`` builds two unit benches with Verilator into
+``build/mutants/``, first on the RTL, where each must pass, and then on a
+changed copy of one RTL file for each caught survivor. Each ``sed`` must
+change exactly one line, and each copy must fail with its own message while
+the rest of its bench passes. A missing tool or file, a failed build, a crash,
+a timeout (``SIM_SECONDS``, default 300) or a copy that passes fails the
+script. ``make test`` runs it. Two runs took 37 and 47 seconds with their four
+builds on two threads (``THREADS``, default 2).
+
+The chip input period testbench (``tests/unit/chip_in_periods_tb.sv``) runs
+``wr_chip_in`` with a live stream and a stand-in sequencer that moves the
+expected index only at ``S``, as the core does. It checks that a replayed
+window of the expected index is taken, ready at ``L + 3`` with its data in the
+replay area, and that a second window of that index in the same period is
+discarded and counted once. A window of block 13 then pauses after 200 beats
+while the live stream completes a window, so the period of block 14 starts
+before block 13 completes. The live stream is then held, and the window of
+block 14 that follows in the same period must be taken. The streams testbench
+also fails on the comparison held at 1, but first on a window that it offers
+after moving the expected index with no period start between, which the core
+never does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Result
+   * - 93
+     - ``taken_block == head_block`` stuck at 1 in ``is_expected`` of ``wr_chip_in``
+     - Caught. The copy with ``(taken_valid && 1'b1)`` fails the period
+       testbench with ``window 14 discarded, expected it taken``, and every
+       other check of the run passes. The specification (section Replayed
+       chips and LLRs) has a window of the expected index accepted when its
+       area is free, and only a second window of a block already taken in the
+       period discarded.
+   * - 15
+     - ``scan_en`` inverted at the test enable of the bin unit's gate cell
+     - Caught. The bin unit testbench shifts with ``scan_en`` high and the
+       unit idle, and the specification (section Scan) has the bin unit's
+       gate take ``scan_en`` on its test enable. The copy with
+       ``.test_enable (!scan_en)`` holds position 185 through all 26 checked
+       shift steps, while its 6,750 vectors pass.
+   * - 106
+     - the case match of ``HEAD`` stuck at 1 in the logic of ``beat`` in ``wr_soft_mapper``
+     - Not observable, see below.
+   * - 102
+     - ``window_open`` in ``wr_chip_in`` never reset
+     - Not observable, see below.
+
+In the netlist that the mutant check simulates, the case of ``beat`` is a
+``$pmux`` whose two select bits are the matches of ``FILL`` and ``HEAD``.
+Yosys's ``pmuxtree`` turns it into two multiplexers, the outer one selected
+by the ``FILL`` match. With the ``HEAD`` match held at 1, ``beat`` takes its
+usual next value in ``FILL`` and is cleared in every other state, so the only
+change is that ``DISCARD`` (and the unused state code 3) clears it instead of
+holding it. ``beat`` is read by ``last_beat`` and ``window_start`` in
+``FILL``, by the set of ``store_held`` in ``FILL``, and by ``first_pipe``,
+whose bit reaches ``symbol_address`` only with the ``valid_pipe`` bit of an
+accepted ``FILL`` beat. ``FILL`` is entered only from ``HEAD``, which clears
+``beat`` in every cycle, and ``DISCARD`` leaves only to ``HEAD``, so ``beat``
+is the same in both designs in every ``FILL`` cycle. The proof
+``soft_mapper_beat_discard`` (``tests/formal/run.sh``) compares this copy with
+the RTL at every output and found them equal again, in 4.3 seconds. The soft
+mapper testbench also passes on it. If ``HEAD`` were to win in ``FILL`` as well, ``beat`` would stay 0, and
+a copy that holds it there fails the soft mapper testbench at its first
+window.
+
+With ``window_open`` never reset, the register keeps its value through a core
+reset. In the netlist that the check simulates it loads ``window_open_next``
+at every edge during a reset, and that is its own value there, because
+``seen_beat`` is held at 0 and no boundary is seen. Its readers are ``window_end`` and ``window_end_ahead``, both gated by
+``framed``, and its own hold in ``window_open_next``. A reset clears
+``framed``, and ``framed`` is set again only at a block boundary, which also
+writes ``window_open_next = framed && !framing_error`` in the same step. The
+old value is therefore never read, and framing, the guard zeros and every
+window completion are unchanged. The specification's reset table gives the
+clearing of every control flop as the reason for the minimum reset length,
+and for this flop nothing depends on it. The proof ``chip_in_window_open``, on a
+copy without the reset assignment, found it equal to the RTL again in 0.3
+seconds, and its pair ``chip_in_open_unframed`` differs as it must. The four-state reset check
+(``tests/xprop/run.sh``), which keeps the streams idle, also passes with the
+copy in place of ``wr_chip_in.sv``, with no unknown output in 5,000 cycles.
