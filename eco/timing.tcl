@@ -75,7 +75,7 @@ foreach line [split [read $channel] \n] {
     set section ""
     continue
   }
-  set name [lindex [string trim $line] 0]
+  regexp {^\s+(\S+)} $line -> name
   switch -- $section {
     added { dict set eco_added $name 1 }
     resized { dict set eco_resized $name 1 }
@@ -93,7 +93,7 @@ foreach path [expr {[info exists ::env(ECO_TIMING_REPORTS)] ? $::env(ECO_TIMING_
       set section ""
       continue
     }
-    set name [lindex [string trim $line] 0]
+    regexp {^\s+(\S+)} $line -> name
     if {$section eq "added"} {
       dict set eco_added $name 1
       incr earlier
@@ -316,16 +316,27 @@ if {$spare > 0 && $buffering} {
 } elseif {!$buffering} {
   stage_message "no buffering in this run of the round"
 }
+# Hold every old cell when the limit leaves no room for a resize, so that
+# the sizing works on the ECO's own cells alone. On a copy of run R13's
+# routed patch a second round that undid its seven resizes to fit read
+# -16.161 ns after them.
+set added_now 0
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    incr added_now
+  }
+}
+set resize_room [expr {$cell_limit - $diode_reserve - $used - $added_now}]
 set no_room 0
 dict for {name master} $free_old {
   set inst [$block findInst $name]
-  if {![llength [drives_in_place $inst]]} {
+  if {$resize_room <= 0 || ![llength [drives_in_place $inst]]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
     incr no_room
   }
 }
-stage_message "sizing, with $no_room old cells without room held"
+stage_message "sizing, with $no_room old cells without room held, room for $resize_room resizes"
 if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -max_passes 200 \
     -skip_pin_swap} message]} {
   stage_message "sizing stopped: $message"
@@ -389,7 +400,10 @@ dict for {name pair} $over_drivers {
     set larger [lindex [drives_in_place $inst] 0]
   }
   if {$larger ne ""} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster $larger
+    $inst setDoNotTouch $held
     if {![dict exists $eco_added $name]} {
       dict set resized_old $name $master
       dict set electrical_resized $name 1
