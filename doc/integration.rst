@@ -197,10 +197,10 @@ The static drop inside the block, from the strap ends to the worst cell, must
 stay within 3% of the supply per rail with every macro taken at 4 mW. This
 is the block's whole share of the chip's budget, and the chip's grid must
 deliver the supply at the strap ends within what remains. The sign-off of
-run R7 (commit 255ff8b, release 1.0) found 0.474% on ``VDD`` (8.54 mV, at
-FFT bank 0) and 0.471% on ``VSS`` (8.47 mV, at FFT bank 2), with ideal
-supplies at every pin, for a block power of 128.5 mW with every macro at
-4 mW. Revision B in the same run drew 130.5 mW, with 0.476% and 0.472%.
+run R14 (commit 4fca330, release 1.4) found at most 0.377% (6.785 mV) with
+ideal supplies at every pin, for a block power of 95.7 mW with every macro
+at 4 mW. Release 1.0's revision B (run R7) drew 130.5 mW, with 0.476% on
+``VDD`` and 0.472% on ``VSS``.
 
 Clocks
 ------
@@ -299,20 +299,20 @@ differ only in the sequencer, which is described in the document Revision B.
 Both have the same first-pass and cancellation latencies, 1,100 and 1,400
 cycles. Revision B is laid out as a change to revision A's routed database.
 Revision B's routed database is made by ``make eco`` on revision A's final
-database (document Revision B, section Physical ECO). On run R7's database it
-signs off with 209 changed cells.
+database (document Revision B, section Physical ECO). On run R7's database,
+before the mends of release 1.2, it signed off with 209 changed cells.
+Revision B of the current RTL has no signed-off layout.
 
 Build record
 ------------
 
-Both revisions' views were built and checked in run R7, the release run:
-``make signoff THREADS=12`` from a clean checkout of commit 255ff8b
-(release 1.0). Revision A's were built by ``make check-views`` from R7's
-final database, and the check passed them (7 passed) while each of its
-five bad cases failed it. Revision B's were built by ``make views-b`` in
-the same run's ``make signoff-b``, from the ECO on that database, and the
-check passed them (7 passed). Both layouts give SIGNOFF PASS
-(``runs/release-r7.rst``). The table gives figures that the check read from revision A's
+Revision A's views were built by ``make check-views`` in run R14, the
+release run of 1.4: ``make signoff THREADS=12`` from a clean checkout of
+commit 4fca330. The check passed them (7 passed) while each of its six bad
+cases failed it, and the layout gives SIGNOFF PASS
+(``runs/release-r14.rst``). Revision B's views were last built and checked
+in run R7 (release 1.0, ``runs/release-r7.rst``), from the ECO on that
+run's database. The table gives figures that the check read from revision A's
 timing models, at the smallest load for the clock-to-output arc and for a
 rising edge.
 
@@ -324,18 +324,18 @@ rising edge.
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk`` to ``m_eq_tdata[0]``
-     - 7.919
-     - 4.258
-     - 2.758
+     - 9.719
+     - 5.244
+     - 3.409
    * - ``s_chip_tdata[0]`` setup to ``core_clk``
-     - -2.472
-     - -1.533
-     - -1.024
+     - -3.923
+     - -2.330
+     - -1.551
    * - ``s_chip_tdata[0]`` hold to ``core_clk``
-     - 2.520
-     - 1.555
-     - 1.037
+     - 3.972
+     - 2.352
+     - 1.564
    * - ``core_clk`` clock tree path, min to max
-     - 3.598 to 4.830
-     - 2.019 to 2.754
-     - 1.324 to 1.815
+     - 5.026 to 6.640
+     - 2.825 to 3.714
+     - 1.864 to 2.410

@@ -414,6 +414,17 @@ RTL.
      - 46.69% by sign-off's figure, 108,357 placed cells
      - 95.713 at sign-off (revision A)
 
+   * - R14
+     - commit 4fca330 (R13's flow; revision B's timing rounds without pin swaps and with resizes undone to fit the limit), clean checkout, ``make signoff THREADS=12``; release 1.4
+     - sign-off of revision A: SIGNOFF PASS in make, final DEF byte for byte R13's; scan flush, four-state check, layout check and views pass; revision B's ECO stopped in its second timing round at 221 of 250 with 30 kept for diodes
+     - 0.011 at sign-off (-0.419 at global route after its repair and antenna step)
+     - 0
+     - 0.100
+     - 0
+     - 0 violations after the route's last iteration; sign-off DRC 0 (``release-r14.rst``)
+     - 46.69% by ``check_layout.tcl``, 108,357 placed cells
+     - 95.713 at sign-off (revision A)
+
 Records of the runs that decided something:
 
 - ``synthesis-mapping.rst``: Booth multipliers with the full-adder extraction left out (before run 1)
@@ -432,6 +443,7 @@ Records of the runs that decided something:
 - ``release-r11.rst``: run R11, the release run of 1.2: revision A signed off in make, revision B over its cell limit, and the three attempts on the patch's size
 - ``release-r12.rst``: run R12, the release run of 1.3: utilization within its target, revision A short by 0.067 ns on one input path, and revision B's patch within its cell limit until its timing stage stopped
 - ``release-r13.rst``: run R13: revision A signed off with the tap-noise registers' clocks delayed, and revision B's timing rounds stopped by pin swaps onto held nets
+- ``release-r14.rst``: run R14, the release run of 1.4: revision A signed off in make, revision B's ECO stopped in its second timing round, and the ECO at 42a3965 on a copy of the same database
 - ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``
