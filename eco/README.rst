@@ -13,17 +13,18 @@ specification, sections Block period, Latency and Latest reference cycle.
 
 The change ships as ``revision_b.patch`` against the frozen RTL, and
 ``make revb-rtl`` applies it to a copy in ``build/revb/rtl``. The patch
-changes two files, ``wr_cancel_start.sv`` and ``wr_sequencer.sv``. You
-regenerate it with ``diff -u`` of each file against its copy in ``rtl/``,
-under the labels ``a/`` and ``b/`` followed by the file name.
+changes three files, ``wr_cancel_start.sv``, ``wr_sequencer.sv`` and
+``wr_fft_issue.sv``. You regenerate it with ``diff -u`` of each file against
+its copy in ``rtl/``, under the labels ``a/`` and ``b/`` followed by the file
+name.
 
 Revision A keeps the start and drop of a cancellation pass in a module of
 its own, ``wr_cancel_start`` in ``rtl/wr_cancel_start.sv``. Synthesis
 keeps every module's boundary, so the module's outputs (the reference
 cycle, the drop, the request, the abort and the regenerator's start) stay
-nets that the rest of the sequencer reads as they are. The patch adds 42
-lines and removes 12, 32 and 9 of them in ``wr_cancel_start.sv`` and the
-rest in ``wr_sequencer.sv``:
+nets that the rest of the sequencer reads as they are. The patch adds 48
+lines and removes 14, 32 and 9 of them in ``wr_cancel_start.sv``, 10 and 3
+in ``wr_sequencer.sv`` and the rest in ``wr_fft_issue.sv``:
 
 - A cancellation pass starts once its replayed window is ready.
 - The regenerator starts when the soft symbols are ready, so the
@@ -36,6 +37,8 @@ rest in ``wr_sequencer.sv``:
   transforms start in the next cycle.
 - A pass without its symbols is not started in its latest cycle
   (``start_allowed``, no register).
+- The issue unit's ``job_done`` and ``symbols_consumed`` are not gated by
+  the abort.
 
 The last item fixes a miss of the first patch (commit b86d213). A pass whose
 replayed window became ready one cycle before the latest cycle on an idle

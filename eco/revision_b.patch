@@ -1,8 +1,8 @@
 --- a/wr_cancel_start.sv
 +++ b/wr_cancel_start.sv
 @@ -4,6 +4,9 @@
- // nets of their own. Revision B changes only this module and the claim of
- // the replayed window, and its ECO then moves the loads of these outputs.
+ // nets of their own. Revision B changes this module, the claim of the
+ // replayed window and two outputs of the issue unit that the abort gated.
  module wr_cancel_start (
 +  input  logic        clk,
 +  input  logic        reset_n,
@@ -127,3 +127,27 @@
          replay_claimed <= 1'b0;
        end
        // Free a dropped pass's windows too. A window still being received is then taken through its tlast.
+--- a/wr_fft_issue.sv
++++ b/wr_fft_issue.sv
+@@ -457,7 +457,7 @@
+   assign replay_window_read = replay_read;
+   // An abort outranks the abandoned job's own pulses in its cycle
+   assign replay_consumed = issue_registered & current_chip & (index == 9'd127) & (kind == KIND_CANCEL) & ~abort;
+-  assign symbols_consumed = issue_registered & current_soft & (index == 9'd63) & ~abort;
++  assign symbols_consumed = issue_registered & current_soft & (index == 9'd63);
+ 
+   for (genvar q = 0; q < 4; q++) begin : g_place
+     assign tap_place_busy[q] = ((accept & (job_kind == KIND_TAPS)) | tap_read) & (place_now == 2'(q));
+@@ -731,7 +731,11 @@
+     end
+   end
+ 
+-  assign job_done = phase_end & issued_all & busy & ~abort;
++  // Leave the abort out of job_done and symbols_consumed. It comes only while
++  // a cancellation pass waits for its symbols, so before its regenerated
++  // phase, and it would otherwise reach the sequencer's tap decisions twice
++  // across the die in one cycle.
++  assign job_done = phase_end & issued_all & busy;
+   assign outputs_written = phase_end & inverse_end & ~abort;
+ 
+   // Copy outputs 64 to 191 from the banks after the inverse transform

@@ -1,8 +1,8 @@
 // Cancellation pass start and drop
 
 // This logic is a module of its own, so that synthesis keeps its outputs as
-// nets of their own. Revision B changes only this module and the claim of
-// the replayed window, and its ECO then moves the loads of these outputs.
+// nets of their own. Revision B changes this module, the claim of the
+// replayed window and two outputs of the issue unit that the abort gated.
 module wr_cancel_start (
   input  logic        waiting,
   input  logic        in_step,
