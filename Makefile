@@ -136,6 +136,7 @@ test:
 	for script in tests/unit/run_*.sh tests/unit/seq_run.sh; do sh $$script || exit 1; done
 	sh tests/formal/run.sh
 	sh tests/eco/run_revb.sh
+	sh tests/eco/run_issue_abort.sh
 	sh tests/directed/run.sh
 	sh tests/width2/run.sh
 	sh tests/xprop/run.sh

@@ -46,6 +46,26 @@ engine was started in the latest cycle. Its drop waited a cycle for that
 start, and symbols that came one cycle after the latest cycle then gave it a
 reference cycle past the limit, so it was kept instead of dropped.
 
+The issue unit takes the abort in its own cycle and gates the abandoned
+job's pulses with it, except ``job_done`` and ``symbols_consumed``. An
+abort comes only while a cancellation pass runs ahead of its symbols. The
+sequencer's abort needs ``running``, which the reference clears in the
+cycle that starts the regenerator, and the regenerator's done level, which
+the issue unit waits for before its first soft read, is cleared by every
+release of the store, so it is low when a pass is accepted. A cancellation
+pass sets ``issued_all`` only in its inverse transform, after the
+regenerated phase. Gated by the abort, ``job_done`` carried it from the
+sequencer to the issue unit and back to the sequencer's tap decisions in
+one cycle, and on a copy of release run R14's final database the ECO's
+timing rounds left -0.317 ns at ss on that path.
+
+``sh tests/eco/run_issue_abort.sh`` proves with SymbiYosys, by k-induction,
+that the abort is low in every cycle of ``job_done`` and of
+``symbols_consumed`` of the revision-B issue unit, given that the
+sequencer abandons only cancellation passes and none after the
+regenerator's done has been seen in the job. The same proof must not
+close on a copy whose soft reads do not wait for the regenerator's done.
+
 Status
 ------
 

@@ -92,6 +92,7 @@ also needs the `rumur` package.
 | `make synth-revb`, `make eco`, `make eco-equiv`, `make eco-signoff` | revision B's synthesis, the physical ECO on the routed revision A with its cell count, its equivalence check, and its sign-off (document Revision B, section Physical ECO) |
 | `make revb-rtl` | a copy of the RTL with the revision-B patch in `build/revb/rtl` |
 | `sh tests/eco/run_revb.sh` | the revision-B runs of `eco/design_revb.json` and the revision-B sequencer testbench on that copy, and the check that revision A fails them |
+| `sh tests/eco/run_issue_abort.sh` | the proof (SymbiYosys, k-induction) that revision B's abort never meets the issue unit's `job_done` or `symbols_consumed`, which it does not gate, and the check that the proof does not close on a copy that reads the soft symbols before the regenerator is done (in `make test`) |
 | `sh eco/sequencer_cells.sh` | generic cells and flops of the sequencer in both revisions |
 | `make model` | the Murphi models of region ownership and of the issue pipeline |
 | `python3 -m model.gen_cases` | regenerates the bench vectors in `tests/cases/` |
