@@ -280,9 +280,10 @@ The script ``revision_b.tcl`` works as follows:
     results are ``timed.odb`` to ``timed4.odb``.
 13. ``antennas.tcl`` then mends the antennas in a session of its own, with
     up to three rounds (``ECO_ANTENNA_ROUNDS``) of ``check_antennas``,
-    ``repair_antennas`` with one iteration, ``check_placement``,
-    ``global_connect`` and ``detailed_route``, as the last repair stage of
-    the flow does. It places the fill and writes ``final.odb``, ``final.def``
+    ``repair_antennas`` with one iteration inside an incremental global
+    route, ``check_placement`` and ``global_connect``. As in the flow's
+    diode rounds, the nets that took a diode and the kept wires over their
+    pins are cleared and routed again, globally and then in detail. It places the fill and writes ``final.odb``, ``final.def``
     and ``final.v``. ``repair_antennas`` stopped with a segmentation fault
     when it ran in the ECO's own session, after the sweep had deleted cells.
 

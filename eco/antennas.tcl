@@ -1,6 +1,7 @@
 # Antenna repair of the revision-B ECO
 
 source [file join $::env(PROJECT_DIR) flow open.tcl]
+source [file join $::env(PROJECT_DIR) flow clear_access.tcl]
 open_stage
 set block [ord::get_db_block]
 set eco_dir [file dirname $::env(STAGE_OUTPUT)]
@@ -8,7 +9,7 @@ set report_dir $eco_dir/reports
 file mkdir $report_dir
 
 # Mend antennas on the ECO's routed wires with diodes, and route what the
-# diodes changed, as the last repair stage of the flow does.
+# diodes changed, as the flow's diode rounds do.
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]]
 set antenna_nets [check_antennas -report_file $report_dir/antennas_routed.rpt]
@@ -41,15 +42,35 @@ proc hold_diode_names {} {
   return $holders
 }
 
+# Clear the nets that took a diode and the kept wires over their pins, and
+# give them new global routes before the detailed route. Routed without
+# them on a copy of run R14's database, the ECO left two nets open, one of
+# them in 16 pieces, where the flow's own diode rounds, which clear and
+# route so, leave none.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && $antenna_nets > 0} {incr round} {
   set holders [hold_diode_names]
   stage_message "antenna round $round: [llength $holders] free diode names held"
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  global_route -start_incremental
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   foreach holder $holders {
     odb::dbInst_destroy $holder
   }
   check_placement -verbose
   global_connect
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend diodes $inst
+    }
+  }
+  set touched [clear_cell_nets $diodes]
+  stage_message "antenna round $round: [llength $diodes] diodes on [dict size $touched] nets, [clear_pin_access $touched] nets over their pins to route again"
+  stage_message "antenna round $round: [llength [clear_split_pins]] nets with a wire on their own pin past a router boundary to route again"
+  global_route -end_incremental
   detailed_route -output_drc $report_dir/antenna_$round.drc -droute_end_iter 64 -verbose 1
   set antenna_nets [check_antennas]
   stage_message "antenna round $round: $antenna_nets nets over the rule"

@@ -91,7 +91,7 @@ $(eval $(call eco_timing_round,timed4,timed3,$(ECO_DIR)/reports/timed.rpt $(ECO_
 
 # Antenna diodes on the routed ECO, then fill. Its own session, because
 # repair_antennas crashed in the ECO's session after the sweep.
-$(ECO_FINAL).odb: $(ECO_TIMED).odb eco/antennas.tcl $(FLOW_SETTINGS)
+$(ECO_FINAL).odb: $(ECO_TIMED).odb eco/antennas.tcl flow/clear_access.tcl $(FLOW_SETTINGS)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ THREADS=$(ECO_THREADS) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/antennas.log eco/antennas.tcl
 
