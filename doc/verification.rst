@@ -742,6 +742,18 @@ revision-B sequencer that never abandons with 74. The sequencer testbench
 ``seq_revb_tb`` and the four-state reset check (``reset_idle`` passes,
 ``xprop_bad`` fails as it must) pass on revision B.
 
+Revision B leaves the issue unit's ``job_done`` and ``symbols_consumed``
+ungated by the abort. ``tests/eco/run_issue_abort.sh`` proves with
+SymbiYosys, by k-induction on the revision-B ``wr_fft_issue`` alone, that
+the abort is low in every cycle in which either is high. The proof assumes
+two things of the sequencer: it abandons only cancellation passes, and it
+abandons none once the regenerator's done has been seen in the job. Both
+are argued from the sequencer's RTL (the abort needs ``running``, which the
+reference clears as it starts the regenerator) and are not proved, and no
+top-level run abandons a pass. On a copy of the issue unit whose soft reads
+do not wait for the regenerator's done, the induction fails, so the proof
+rests on that wait.
+
 The sign-off of revision B (``signoff/wakerobin_eq_eco.toml``) was run with
 ``--only bench,coverage,mutants,gatesim`` at commit 9915792 and with
 ``lock,design`` at commit 34c9fff, on a netlist from ``make synth-revb``

@@ -63,7 +63,7 @@ byte for byte R14's (record *Run R14, release 1.4*).
 ## Using the repository
 
 You need the tools of this machine's image: OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog,
 KLayout, the sky130A PDK with its SRAM macros in `$PDK_ROOT`, Python 3 with
 numpy, and the `signoff` command, which is the project's sign-off. `make model`
 also needs the `rumur` package.
