@@ -449,6 +449,7 @@ Records of the runs that decided something:
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``
 - ``clock-tree-balance.rst``: the tree with the SRAM gates, its branches balanced and its registers on port paths near the clock's mean (trials V5a to V5p on W4's placement)
 - ``revision-b-eco.rst``: the revision-B ECO brought within its cell limit, and its timing (trials on N2's, R1's and R2's databases, and its setup repair on its own extraction on R5's)
+- ``revision-b-trials.rst``: the revision-B ECO tried on B4's and N2's databases (the earlier and the fixed patch, N2's antennas), the patch's checks at commit 9915792, and notes on R2's sizing and R6's timing stage
 - ``antenna-pins.rst``: SRAM inputs over the antenna rule buffered at the pin in place of diodes (trial on R2's third round)
 - ``estimates.rst``: wire estimates calibrated on run N2's extraction, and the 440 um wire limit (stage runs E1 and E2 from N2's clock tree)
 - Long-wire repair on SRAM, port and slow nets: the 440 um rule held to the nets that need it, with trials from R11's clock tree through global route
