@@ -123,20 +123,6 @@ committed files.
 | `doc/clocking.rst` | the clock tree: sources, gates, balance and skew |
 | `eco/README.rst` | revision B: its change, patch and physical ECO |
 
-## Documents
-
-| Document | Contents |
-|---|---|
-| `doc/spec.rst` | the specification: framing, block period, arithmetic, memories and regions, engine, streams, resets |
-| `doc/interface.rst` | ports, streams and registers |
-| `doc/integration.rst` | the integration guide: views, pins, power, clocks, resets and the choice of revision |
-| `doc/design_review.rst` | review cases and the tests that cover them |
-| `doc/verification.rst` | the bench's runs and checks, known misses and surviving mutants |
-| `doc/model.rst` | the reference model and its accuracy figures |
-| `doc/murphi.rst` | the protocol models and what they settled |
-| `doc/clocking.rst` | the clock tree: sources, gates, balance and skew |
-| `eco/README.rst` | revision B: its change, patch and physical ECO |
-
 ## RTL
 
 The RTL is frozen for the delivered width of 4 points per cycle, and a
