@@ -11,24 +11,24 @@ the middle channel of its 4,035 by 1,834 um die. The picture shows revision
 A of release 1.4 after routing, four repair rounds and the electrical
 stage (run R14).
 
-**Release 1.4 is commit 4fca330. Revision A is signed off, and revision B
-is not.** Its release run, R14, is one `make signoff THREADS=12` from a
-clean checkout of that commit (`runs/release-r14.rst`). It gives SIGNOFF
-PASS for revision A, the RTL with the four mends of the tap sets and
-replayed windows, and revision A passes the layout check, the scan flush,
-the four-state check and the check of its views. Revision B's ECO stopped
-in its second timing round over its cell limit, so revision B has no
-layout, sign-off or views from R14. The last release signed off for both
-revisions is release 1.0 (commit 255ff8b, run R7), whose RTL still has
-the four faults (section RTL).
+**Release 1.5 is commit 266ce6a, run R15 (`runs/release-r15.rst`). Revision A
+is signed off, and revision B of the mended RTL is not.** R15 is one
+`make signoff THREADS=12` from a clean checkout of that commit. Revision
+A's final database is byte for byte that of R14 (release 1.4, commit
+4fca330), and every sign-off item that had ended when the record was
+written passed. Revision B's ECO was still in its timing rounds then, at
+-0.535 ns at ss on its own extraction, so revision B has no layout,
+sign-off or views from R15. The last layout of revision B that finished
+is release 1.0's (commit 255ff8b, run R7), whose RTL still has the four
+faults of the tap sets and replayed windows (section RTL).
 
 ![Routed layout](runs/routed.png)
 
 ## Targets and results
 
-Figures are those of run R14, `make signoff THREADS=12` from a clean
-checkout of commit 4fca330 (`runs/release-r14.rst`), unless the row
-names another run. Timing at the slow and fast corners is an estimate
+Revision A's figures are those of run R14, `make signoff THREADS=12`
+from a clean checkout of commit 4fca330 (`runs/release-r14.rst`), whose
+final database run R15 repeats byte for byte. Revision B's are R15's. Timing at the slow and fast corners is an estimate
 where a path touches an SRAM, because the SRAMs have a typical view only
 (integration guide, section Corners).
 
@@ -39,26 +39,21 @@ where a path touches an SRAM, because the SRAMs have a typical view only
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | the same runs pass, and each checks 1,400 exactly |
 | Bench, gate-level runs, coverage | pass | pass on RTL, synthesized and final netlists; lines 97.8%, branches 96.8% | the revision-B runs pass on the RTL (`make test`); no gate-level run |
 | Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 (one more proved equivalent) | not run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,609 by sign-off's count (94,395 logic cells, 8,993 registers) | 97,949 by the ECO's count in R14 (97,602 for revision A by the same count) |
-| Setup, worst slack at ss, tt, ff | 0 ns | func 0.011, 2.666, 3.637 ns; shift 1.948, 5.522, 7.288 ns; TNS 0 | no layout in R14; -0.317 ns at ss on the trial below |
-| Hold, worst slack at ss, tt, ff | 0 ns | 0.376, 0.170, 0.100 ns in both modes | no layout in R14 |
-| Slew, capacitance, fanout | SDC and Liberty limits | 0 pins over at every corner | no layout in R14; pass on the trial |
-| Clock pin slew at tt, port skew | 150 ps, 0.5 ns | 122.9 ps, 0.494 ns at ss | no layout in R14 |
-| Equivalence RTL to layout, crossings, structure, constraints | pass | pass | the patched netlist equals revision B's synthesis (`check_equiv.sh`); equiv, structure and crossings pass on the trial |
-| DRC, LVS, antennas | 0, pass, pass | 0 (3 of 3 items), 11 of 11, 0 nets | no layout in R14; on the trial two nets are open (LVS 10 of 11) |
-| IR drop per rail, every SRAM at 4 mW | 3% | 0.377% (6.785 mV) | no layout in R14 |
-| Power on the bench's workload at tt, every SRAM at 4 mW | 115.0 mW | 95.713 mW, an estimate | no layout in R14 |
-| Utilization of the core by standard cells | 46% +/- 1 | 46.69%, 108,357 placed cells | no layout in R14 |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,609 by sign-off's count (94,395 logic cells, 8,993 registers) | 97,978 by the ECO's count in R15 (97,602 for revision A by the same count) |
+| Setup, worst slack at ss, tt, ff | 0 ns | func 0.011, 2.666, 3.637 ns; shift 1.948, 5.522, 7.288 ns; TNS 0 | no layout in R15; -0.535 ns at ss on the extraction before its second timing round |
+| Hold, worst slack at ss, tt, ff | 0 ns | 0.376, 0.170, 0.100 ns in both modes | no layout in R15 |
+| Slew, capacitance, fanout | SDC and Liberty limits | 0 pins over at every corner | no layout in R15 |
+| Clock pin slew at tt, port skew | 150 ps, 0.5 ns | 122.9 ps, 0.494 ns at ss | no layout in R15 |
+| Equivalence RTL to layout, crossings, structure, constraints | pass | pass | the patched netlist equals revision B's synthesis (`check_equiv.sh`) in R15 |
+| DRC, LVS, antennas | 0, pass, pass | 0 (3 of 3 items), 11 of 11, 0 nets | no layout in R15 |
+| IR drop per rail, every SRAM at 4 mW | 3% | 0.377% (6.785 mV) | no layout in R15 |
+| Power on the bench's workload at tt, every SRAM at 4 mW | 115.0 mW | 95.713 mW, an estimate | no layout in R15 |
+| Utilization of the core by standard cells | 46% +/- 1 | 46.69%, 108,357 placed cells | no layout in R15 |
 | Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 | the same die |
 | Scan flush through the eight chains | pass | pass: every chain shifts exactly its length (1,252 and 229), and a chain cut short is rejected | not run |
 | Four-state reset check | pass | pass, and its bad case fails | run on revision B's RTL in `make test` |
 | Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) | built and checked | 7 passed, and the check's six bad cases fail | not built |
-| ECO cells added, resized or moved | 250 | | not counted in R14: the second timing round stopped at 221 with 30 kept for diodes; 242 on the trial |
-
-Run R13 (commit 24f1c43, `runs/release-r13.rst`) gave revision A the
-same layout and figures. The trial of revision B is `make eco` and `make
-eco-signoff` at commit 42a3965 on a copy of R13's final database, which is
-byte for byte R14's (record *Run R14, release 1.4*).
+| ECO cells added, resized or moved | 250 | | not counted in R15: 220 of 250 after the first timing round, with 30 kept for diodes |
 
 ## Using the repository
 
@@ -156,6 +151,7 @@ commit, with `build/` empty, recorded in `runs/`.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
+| 1.5 | 266ce6a | R15 (`runs/release-r15.rst`) | revision A: final database identical to R14's, every sign-off item ended by the record passed; revision B not finished when recorded (timing rounds at -0.535 ns) |
 | 1.4 | 4fca330 | R14 (`runs/release-r14.rst`) | revision A SIGNOFF PASS (28 passed); revision B not made: its ECO stopped in the second timing round over its cell limit |
 | 1.3 | c9cdd9d | R12 (`runs/release-r12.rst`) | not signed off: revision A missed setup by 0.067 ns at ss; revision B's timing stage stopped with ODB-0368 |
 | 1.2 | 542b4bd | R11 (`runs/release-r11.rst`) | not signed off: revision A SIGNOFF PASS, but the layout check failed at 47.42% utilization; revision B over its cell limit |
@@ -174,23 +170,25 @@ undone to fit the limit, and a fourth round; `wr_cancel_start` in a file
 of its own; the datapath clock-enable test; and the specification's
 latency of a pass in a period without a first pass.
 
-After release 1.4, commit 42a3965 mends the stop of revision B's second
-timing round, and `tests/unit/run_mutants.sh` tests two survivors of the
-mutant draw below the top level. Revision B's ECO at that commit is the
-trial named in the table above.
+Changes in release 1.5 since 1.4: revision B's timing rounds read names
+whole and hold old cells when the limit leaves no room (42a3965); revision
+B's patch leaves the issue unit's `job_done` and `symbols_consumed`
+ungated by the abort, with a proof (`tests/eco/run_issue_abort.sh`);
+revision B's antenna rounds route their diodes' nets again globally and in
+detail; two mutant survivors tested below the top level
+(`tests/unit/run_mutants.sh`). Revision A is unchanged.
 
 ## Open items
 
-- Revision B of the mended RTL has no sign-off. Revision B's ECO stopped in R14's second
-  timing round. At commit 42a3965, on a copy of the same database, it ends
-  within the limit (242 of 250) but misses setup by 0.317 ns at ss on 29
-  endpoints, from the sequencer's expected cancel block through the patch
-  and the issue unit's `job_done` to the tap-request registers, and leaves
-  two of its nets open. Its patch routes with 164 cells, and the timing
-  rounds have about 60 cells for buffers, resizes and the 22 diodes of the
-  antenna round. A smaller patch, a revision-A netlist that keeps the
-  abandon signal apart, or a new revision-A layout would each give the
-  rounds more room; none has been tried.
+- Revision B of the mended RTL has no sign-off. In R15 the ECO's patch
+  routed, and its first timing round took the extraction's -2.511 ns to
+  -0.650 ns estimated at 220 of 250 cells. The second round read -0.535 ns
+  on its extraction, on `u_sequencer/cancel_dropped[12]` (the drop
+  counter, whose enable is the drop that revision B's abandon now decides)
+  and `u_fft_issue/bank_write_enable[1]`. The tap-request registers, the
+  worst endpoints of the earlier trial through `job_done`, are no longer
+  the worst. The run's antenna rounds, count and sign-off of revision B had
+  not run when the record was written.
 - Revision A's margins are thin: setup 0.011 ns at ss and a port skew of
   0.494 ns against 0.5. The setup figure rests on the seven tap-noise
   registers whose clocks the second repair round delays
