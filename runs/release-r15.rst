@@ -8,8 +8,10 @@ than in run R14 (detailed placement 51 minutes, against two hours from
 start to final database for the whole of R14), so the run had not ended
 when this record was written at 21:05. Revision A's final DEF is byte for
 byte R14's (``md5sum``: a0fabbf44d41c7555e2813cf301a4509), so its
-figures are R14's, and every sign-off item that had ended by then passed,
-lvs (11 of 11), routing, slack (42 of 42), ir and power among them.
+figures are R14's. Its sign-off ended at 21:07::
+
+    SIGNOFF PASS wakerobin_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 Revision B was in its second timing round.
 
 Changes against run R14
@@ -78,5 +80,5 @@ take the abort through ``issue_next``.
 
 Not run when recorded: the rest of revision B's timing rounds, its antenna
 rounds with the new routing of the diodes' nets, its count, sign-off, scan
-flush and views, and revision A's remaining sign-off items, scan flush,
-four-state check, layout check and views.
+flush and views, and revision A's scan flush, four-state check, layout
+check and views.

@@ -15,8 +15,7 @@ stage (run R14).
 is signed off, and revision B of the mended RTL is not.** R15 is one
 `make signoff THREADS=12` from a clean checkout of that commit. Revision
 A's final database is byte for byte that of R14 (release 1.4, commit
-4fca330), and every sign-off item that had ended when the record was
-written passed. Revision B's ECO was still in its timing rounds then, at
+4fca330), and its sign-off gives SIGNOFF PASS (28 passed). Revision B's ECO was still in its timing rounds then, at
 -0.535 ns at ss on its own extraction, so revision B has no layout,
 sign-off or views from R15. The last layout of revision B that finished
 is release 1.0's (commit 255ff8b, run R7), whose RTL still has the four
@@ -151,7 +150,7 @@ commit, with `build/` empty, recorded in `runs/`.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 1.5 | 266ce6a | R15 (`runs/release-r15.rst`) | revision A: final database identical to R14's, every sign-off item ended by the record passed; revision B not finished when recorded (timing rounds at -0.535 ns) |
+| 1.5 | 266ce6a | R15 (`runs/release-r15.rst`) | revision A SIGNOFF PASS (28 passed), final database identical to R14's; revision B not finished when recorded (timing rounds at -0.535 ns) |
 | 1.4 | 4fca330 | R14 (`runs/release-r14.rst`) | revision A SIGNOFF PASS (28 passed); revision B not made: its ECO stopped in the second timing round over its cell limit |
 | 1.3 | c9cdd9d | R12 (`runs/release-r12.rst`) | not signed off: revision A missed setup by 0.067 ns at ss; revision B's timing stage stopped with ODB-0368 |
 | 1.2 | 542b4bd | R11 (`runs/release-r11.rst`) | not signed off: revision A SIGNOFF PASS, but the layout check failed at 47.42% utilization; revision B over its cell limit |
