@@ -12,7 +12,12 @@ figures are R14's. Its sign-off ended at 21:07::
 
     SIGNOFF PASS wakerobin_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Revision B was in its second timing round.
+The scan flush (10 passed, the cut chain rejected), the four-state check
+(``reset_idle`` passes, ``xprop_bad`` fails as it must) and the layout
+check at every corner (the square die fails its outline check) passed
+by 21:29.
+
+Revision B was in its third timing round at 21:29.
 
 Changes against run R14
 -----------------------
@@ -65,6 +70,7 @@ The timing rounds on the ECO's own extraction::
     [timed_unrouted] within the limit: setup WNS -0.650 ns, TNS -4.833 ns at slow; 220 of 250
     [timed2_unrouted] extracted: setup WNS -0.535 ns, TNS -3.562 ns at slow; hold WNS 0.100 ns at fast
     [timed2_unrouted] after, changed nets estimated: setup WNS -0.553 ns
+    [timed3_unrouted] extracted: setup WNS -0.536 ns, TNS -3.348 ns at slow; hold WNS 0.100 ns at fast
 
 The first round's 57 endpoints began with the issue unit's
 ``bank_write_enable[1]`` (-2.511 ns), ``issue_banks`` and the sequencer's
@@ -80,5 +86,4 @@ take the abort through ``issue_next``.
 
 Not run when recorded: the rest of revision B's timing rounds, its antenna
 rounds with the new routing of the diodes' nets, its count, sign-off, scan
-flush and views, and revision A's scan flush, four-state check, layout
-check and views.
+flush and views, and revision A's views.

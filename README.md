@@ -16,7 +16,7 @@ is signed off, and revision B of the mended RTL is not.** R15 is one
 `make signoff THREADS=12` from a clean checkout of that commit. Revision
 A's final database is byte for byte that of R14 (release 1.4, commit
 4fca330), and its sign-off gives SIGNOFF PASS (28 passed). Revision B's ECO was still in its timing rounds then, at
--0.535 ns at ss on its own extraction, so revision B has no layout,
+-0.536 ns at ss on its own extraction (third round), so revision B has no layout,
 sign-off or views from R15. The last layout of revision B that finished
 is release 1.0's (commit 255ff8b, run R7), whose RTL still has the four
 faults of the tap sets and replayed windows (section RTL).
