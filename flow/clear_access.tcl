@@ -180,3 +180,74 @@ proc clear_split_pins {} {
   }
   return $split
 }
+
+# The pins of a net, as sorted cell/pin and port names.
+proc net_pin_names {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A record of every signal net's pins and every cell's master, place and
+# orientation, for clear_changed_nets.
+proc record_connections {} {
+  global block
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [net_pin_names $net]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [list $nets $cells]
+}
+
+# Clear the wires of every signal net that a repair changed since the
+# record: a net whose pins differ from the record's, such as one that
+# took a new cell, or lost a cell that was removed, or had two inputs
+# swapped, and every net on a cell whose master, place or orientation
+# changed. A wire kept on such a net ends where the old pins were, so the
+# net stays open unless it is routed again. Returns the nets whose wires
+# were cleared here.
+proc clear_changed_nets {record} {
+  set cleared [dict create]
+  dict for {name net} [changed_nets $record] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set cleared $name $net
+    }
+  }
+  return $cleared
+}
+
+# The signal nets that changed since the record, as clear_changed_nets
+# counts them.
+proc changed_nets {record} {
+  global block
+  lassign $record nets cells
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $nets $name] && [dict get $nets $name] eq [net_pin_names $net]} continue
+    dict set changed $name $net
+  }
+  return $changed
+}
