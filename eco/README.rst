@@ -196,10 +196,8 @@ The script ``revision_b.tcl`` works as follows:
     Fillers are removed before and placed again after.
     Before legalization the patch is sized on placement estimates, as
     described in section Sizing.
-11. Wires are cleared on every net whose pins changed since a record of
-    every signal net's pins and every cell's master, place and
-    orientation taken before the first edit, and on every net of a cell
-    that changed, and the design is routed incrementally (``global_route -start_incremental`` and
+11. Wires are cleared on every net whose pins changed, and the design is
+    routed incrementally (``global_route -start_incremental`` and
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
     nets' wires). The result is ``routed.odb``, without fill.
 12. ``timing.tcl`` repairs setup on the ECO's own extraction, in up to
@@ -208,10 +206,9 @@ The script ``revision_b.tcl`` works as follows:
 13. ``antennas.tcl`` then mends the antennas with up to three rounds
     (``ECO_ANTENNA_ROUNDS``) of ``check_antennas``, ``repair_antennas``
     with one iteration inside an incremental global route,
-    ``check_placement`` and ``global_connect``. The nets that took a
-    diode, any other net whose pins or cells changed since a record taken
-    before the repair, and the kept wires over their pins are cleared and
-    routed again, globally and then in detail. It places
+    ``check_placement`` and ``global_connect``. As in the flow's diode
+    rounds, the nets that took a diode and the kept wires over their pins
+    are cleared and routed again, globally and then in detail. It places
     the fill and writes ``final.odb``, ``final.def`` and ``final.v``.
     The script runs in a session of its own, because ``repair_antennas``
     can crash in the ECO's session after the sweep has deleted cells.
@@ -293,9 +290,8 @@ held. An old cell that it resizes keeps the largest drive of its kind
 that fits between its origin and the next cell in its row, no larger
 than the repair's choice, or its own. No old cell moves. New buffers and
 the ECO's own cells that the repair resized are legalized alone, with a
-free site on either side. The nets of every cell added, resized or
-moved, every other net whose pins differ from a record taken before the
-repair, and the kept wires over their pins are cleared and routed by
+free site on either side, and the changed nets
+and the kept wires over their pins are cleared and routed by
 ``flow/route_changes.sh``, as in the flow's repair rounds. Every net is
 estimated from its placement before the extraction is read, so that the
 nets that the repair makes or changes are timed with wires.

@@ -42,11 +42,12 @@ proc hold_diode_names {} {
   return $holders
 }
 
-# Clear the nets that took a diode, any other net whose pins or cells the
-# repair changed, and the kept wires over their pins, and give them new
-# global routes before the detailed route.
+# Clear the nets that took a diode and the kept wires over their pins, and
+# give them new global routes before the detailed route. Routed without
+# them on a copy of run R14's database, the ECO left two nets open, one of
+# them in 16 pieces, where the flow's own diode rounds, which clear and
+# route so, leave none.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && $antenna_nets > 0} {incr round} {
-  set connections [record_connections]
   set holders [hold_diode_names]
   stage_message "antenna round $round: [llength $holders] free diode names held"
   set names_before [dict create]
@@ -67,10 +68,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && $antenna_nets > 0} {incr 
     }
   }
   set touched [clear_cell_nets $diodes]
-  set rewired [clear_changed_nets $connections]
-  stage_message "antenna round $round: [llength $diodes] diodes on [dict size $touched] nets, [dict size $rewired] other nets with changed pins or cells"
-  set touched [dict merge $touched $rewired]
-  stage_message "antenna round $round: [clear_pin_access $touched] nets over their pins to route again"
+  stage_message "antenna round $round: [llength $diodes] diodes on [dict size $touched] nets, [clear_pin_access $touched] nets over their pins to route again"
   stage_message "antenna round $round: [llength [clear_split_pins]] nets with a wire on their own pin past a router boundary to route again"
   global_route -end_incremental
   detailed_route -output_drc $report_dir/antenna_$round.drc -droute_end_iter 64 -verbose 1

@@ -275,7 +275,6 @@ foreach net [$block getNets] {
 stage_message "[dict size $free_nets] nets and [dict size $free_old] old cells free, [llength $held_insts] cells held"
 
 global_route -start_incremental
-set connections [record_connections]
 set names_before [dict create]
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] 1
@@ -518,19 +517,14 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# Clear the nets of every cell whose master or place changed, every other
-# net whose pins changed, and the nets over their pins. A repair can
-# change a net's pins without changing the master or place of any cell on
-# it, so every net is compared with its record too.
+# Clear the nets of every cell whose master or place changed, and the nets
+# over their pins.
 set changed [concat $new_here $eco_resized_here]
 dict for {name master} $resized_old {
   lappend changed [$block findInst $name]
 }
 set touched [clear_cell_nets $changed]
-set rewired [clear_changed_nets $connections]
-stage_message "[llength $changed] cells changed, [dict size $rewired] other nets with changed pins or cells"
-set touched [dict merge $touched $rewired]
-stage_message "[clear_pin_access $touched] nets over their pins to route again"
+stage_message "[llength $changed] cells changed, [clear_pin_access $touched] nets over their pins to route again"
 global_route -end_incremental
 set after [worst_figures]
 stage_message "repaired, changed nets estimated: $after"
