@@ -200,6 +200,16 @@ The script ``revision_b.tcl`` works as follows:
     routed incrementally (``global_route -start_incremental`` and
     ``-end_incremental``, then a plain ``detailed_route`` that keeps the other
     nets' wires). The result is ``routed.odb``, without fill.
+    A net of two or more pins that the incremental global route leaves
+    with neither wires nor a route was never marked for it, and
+    connecting its pins again does not mark it. Its pins therefore move to
+    a net made anew under the same name, which a second incremental global
+    route then routes (``route_skipped_nets`` in
+    ``flow/clear_access.tcl``). The timing rounds and the antenna rounds
+    do the same after their global routes. After each detailed route, and
+    on the database that each timing round and the antenna step read, the
+    ECO stops if a signal net of two or more pins has no wires
+    (``check_nets_routed``).
 12. ``timing.tcl`` repairs setup on the ECO's own extraction, in up to
     four rounds, as described in section Setup on the extraction. The
     results are ``timed.odb`` to ``timed4.odb``.

@@ -4,6 +4,7 @@ source [file join $::env(PROJECT_DIR) flow open.tcl]
 source [file join $::env(PROJECT_DIR) flow clear_access.tcl]
 open_stage
 set block [ord::get_db_block]
+check_nets_routed
 set eco_dir [file dirname $::env(STAGE_OUTPUT)]
 set report_dir $eco_dir/reports
 file mkdir $report_dir
@@ -43,10 +44,7 @@ proc hold_diode_names {} {
 }
 
 # Clear the nets that took a diode and the kept wires over their pins, and
-# give them new global routes before the detailed route. Routed without
-# them on a copy of run R14's database, the ECO left two nets open, one of
-# them in 16 pieces, where the flow's own diode rounds, which clear and
-# route so, leave none.
+# give them new global routes before the detailed route.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && $antenna_nets > 0} {incr round} {
   set holders [hold_diode_names]
   stage_message "antenna round $round: [llength $holders] free diode names held"
@@ -71,7 +69,10 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && $antenna_nets > 0} {incr 
   stage_message "antenna round $round: [llength $diodes] diodes on [dict size $touched] nets, [clear_pin_access $touched] nets over their pins to route again"
   stage_message "antenna round $round: [llength [clear_split_pins]] nets with a wire on their own pin past a router boundary to route again"
   global_route -end_incremental
+  set renewed [route_skipped_nets]
+  stage_message "antenna round $round: [llength $renewed] nets that the incremental global route left without a route routed again: [join $renewed {, }]"
   detailed_route -output_drc $report_dir/antenna_$round.drc -droute_end_iter 64 -verbose 1
+  check_nets_routed
   set antenna_nets [check_antennas]
   stage_message "antenna round $round: $antenna_nets nets over the rule"
 }

@@ -32,6 +32,7 @@ set_dont_use $dont_use_cells
 set_wire_estimates
 set ::clock_tree_built 1
 set block [ord::get_db_block]
+check_nets_routed
 set dbu [$block getDbUnitsPerMicron]
 # The extraction comes before the constraints: the SDC's port budgets take
 # as reference the register nearest the mean clock arrival, measured when
@@ -526,6 +527,8 @@ dict for {name master} $resized_old {
 set touched [clear_cell_nets $changed]
 stage_message "[llength $changed] cells changed, [clear_pin_access $touched] nets over their pins to route again"
 global_route -end_incremental
+set renewed [route_skipped_nets]
+stage_message "[llength $renewed] nets that the incremental global route left without a route routed again: [join $renewed {, }]"
 set after [worst_figures]
 stage_message "repaired, changed nets estimated: $after"
 

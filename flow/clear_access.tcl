@@ -180,3 +180,70 @@ proc clear_split_pins {} {
   }
   return $split
 }
+
+# Signal nets of two or more pins that have neither wires nor a global
+# route.
+proc nets_without_route {} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]]} continue
+    lappend found $net
+  }
+  return $found
+}
+
+# Give a global route to every net that the incremental global route just
+# closed left without one. Such a net had no wires and was never marked
+# for the incremental route, and connecting its pins again does not mark
+# it, so its pins move to a net made anew under the same name inside a
+# second incremental route. Returns the names of the nets so routed, and
+# stops if one still has no route.
+proc route_skipped_nets {} {
+  global block
+  set skipped [nets_without_route]
+  if {![llength $skipped]} {
+    return {}
+  }
+  set names {}
+  global_route -start_incremental
+  foreach old $skipped {
+    set name [$old getName]
+    lappend names $name
+    set new [odb::dbNet_create $block ${name}__renewed]
+    $new setSigType [$old getSigType]
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    foreach bterm [$old getBTerms] {
+      $bterm disconnect
+      $bterm connect $new
+    }
+    odb::dbNet_destroy $old
+    $new rename $name
+  }
+  global_route -end_incremental
+  set left [nets_without_route]
+  if {[llength $left]} {
+    error "[llength $left] nets still without a global route: [join [lmap net $left {$net getName}] {, }]"
+  }
+  return $names
+}
+
+# Stop where a signal net of two or more pins has no wires after the
+# detailed route.
+proc check_nets_routed {} {
+  global block
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend open [$net getName]
+  }
+  if {[llength $open]} {
+    error "[llength $open] nets of two or more pins without wires after the detailed route: [join $open {, }]"
+  }
+}

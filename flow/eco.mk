@@ -37,7 +37,7 @@ ECO_ANTENNA_ROUNDS ?= 3
 
 .PHONY: eco eco-gds eco-equiv eco-signoff
 
-$(ECO_ROUTED).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revision_b.tcl $(FLOW_SETTINGS)
+$(ECO_ROUTED).odb: $(ECO_START_DB) $(ECO_START_NETLIST) $(ECO_NETLIST) eco/revision_b.tcl flow/clear_access.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(ECO_DIR)/logs
 	STAGE_INPUT=$(abspath $(ECO_START_DB)) STAGE_OUTPUT=$@ THREADS=$(ECO_THREADS) \
 	  ECO_START_NETLIST=$(abspath $(ECO_START_NETLIST)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
