@@ -1,0 +1,93 @@
+Revision B's open net: runs E1 to E3
+=====================================
+
+``make signoff`` from a clean checkout of commit 55c26a2 fails revision
+B's routing check on one net that ``signoff/pending`` does not cover::
+
+    wakerobin_eq_eco:routing:opens: 1 of 103398 signal nets open: net7481
+    (u_sequencer/eco_mapped_15/Y on li1 at 1053.510 657.095 um does not
+    reach u_sequencer/eco_mapped_16/B)
+
+This record holds the runs that found the cause and the change that
+routes the net.
+
+Revision A's final database
+---------------------------
+
+``make final THREADS=12`` in a clean checkout of 55c26a2, with ``build/``
+an empty cache folder, started at 13:06 and wrote ``final.odb`` at 16:47
+(detailed placement 49 minutes). Its final DEF is byte for byte that of
+runs R13 to R15 (``md5sum``: a0fabbf44d41c7555e2813cf301a4509). Runs E1 to
+E3 start from copies of it and of both synthesized netlists, with
+``ECO_CELL_LIMIT=250 make eco`` and the start database and netlists held
+by ``make -o``.
+
+E1 and E2: the open repeats
+---------------------------
+
+E1 is the ECO at 55c26a2, E2 the ECO at commit b6f74c4, which compared
+every net's pins and cells with a record taken before each edit and
+cleared the nets that differed. Both ran side by side at four threads
+(``THREADS=4``, ``ECO_THREADS=4``, as ``make signoff`` runs revision B)
+and ended at 18:35:
+
+==============================  ==================  ==================
+Figure                          E1 (55c26a2)        E2 (b6f74c4)
+==============================  ==================  ==================
+patch after sizing              144 added, 15 old   144 added, 15 old
+                                resized, -3.200 ns  resized, -3.200 ns
+round 1 extraction, ss          -2.477 ns           -2.487 ns
+round 1 estimate, cells         -0.619 ns, 220      -0.632 ns, 220
+round 2 extraction, ss          -0.544 ns           -0.529 ns
+rounds 3 and 4                  no change           no change
+diodes                          4                   5
+cell count                      224 of 250          225 of 250
+routing check (``--only``)      net7481 open        net7481 open
+==============================  ==================  ==================
+
+The detailed route of the patch already differed in its first iteration
+(1,033 violations in E1, 989 in E2) although both cleared the same 277
+nets, and run R15's first extraction had read -2.511 ns, so the ECO does
+not repeat exactly from run to run. In E2 the record comparison cleared
+no further net in the patch's route, either timing round or the antenna
+round, so commit 30f3d0b reverted it.
+
+In both final databases net7481, between two cells of the mapped patch,
+had no wire and no global route (``getGuides`` empty), and it was the
+only signal net of two or more pins without wires, in ``routed.odb`` as
+in ``final.odb``; revision A's final database has none. Its name is of
+the kind that the resizer gives, and the patch's sizing is the only
+resizer step of the ECO's first session, which opens its incremental
+global route before any edit.
+Connecting its two pins again inside a new incremental global route
+left it unrouted (``rerouting 0 nets``). Moved to a net made anew under
+the same name, it took 13 guides.
+
+The change
+----------
+
+Commit a79305f adds ``route_skipped_nets`` and ``check_nets_routed`` to
+``flow/clear_access.tcl``. After each ``global_route -end_incremental`` of
+the patch's route, the timing rounds and the antenna rounds, every
+signal net of two or more pins that has neither wires nor guides moves to
+a net made anew under its name, and a second incremental global route
+routes it. The ECO stops if such a net has no wires after the patch's or
+an antenna round's detailed route, or in the database that a timing
+round or the antenna step reads.
+
+On E2's ``routed.odb`` the check fails, as it must, on net7481. A scratch
+session on the same database then ran ``route_skipped_nets`` (net7481),
+a detailed route at 12 threads (0 violations) and the check, which
+passed. ``signoff run`` with that database as ``files.odb`` and ``--only
+routing`` gave::
+
+    PASS  routing      6 of 6 items passed, 428 s
+
+That database has neither the timing rounds nor the antenna round, so
+it is not revision B's layout.
+
+E3: the whole ECO with the change
+---------------------------------
+
+E3 is the ECO at a79305f on the same copies, at eight threads, started
+at 19:09. Its result is added below when it ends.

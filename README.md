@@ -21,6 +21,13 @@ sign-off or views from R15. The last layout of revision B that finished
 is release 1.0's (commit 255ff8b, run R7), whose RTL still has the four
 faults of the tap sets and replayed windows (section RTL).
 
+`make signoff` at commit 55c26a2 fails revision B's routing check on one
+net, net7481, to which the ECO's incremental global route gave no route.
+The ECO now routes every such net and stops on a net left without wires
+(commit a79305f). On the same net's routed database that route passes
+the routing check, but no whole `make signoff` has run since, so no
+release follows 1.5 yet (`runs/eco-skipped-net.rst`).
+
 ![Routed layout](runs/routed.png)
 
 ## Targets and results
@@ -186,8 +193,13 @@ detail; two mutant survivors tested below the top level
   counter, whose enable is the drop that revision B's abandon now decides)
   and `u_fft_issue/bank_write_enable[1]`. The tap-request registers, the
   worst endpoints of the earlier trial through `job_done`, are no longer
-  the worst. The run's antenna rounds, count and sign-off of revision B had
-  not run when the record was written.
+  the worst. ECO runs E1 and E2 on R15's final database made again ended
+  their timing rounds at -0.544 and -0.529 ns on their extractions, at
+  224 and 225 of 250 cells, and left net7481 without wires; with the
+  change of a79305f the whole ECO and revision B's sign-off have not yet
+  run. The ECO does not repeat exactly from run to run: E1 and E2 cleared
+  the same nets for the patch's route, whose first detailed-route
+  iteration then differed (1,033 and 989 violations).
 - Revision A's margins are thin: setup 0.011 ns at ss and a port skew of
   0.494 ns against 0.5. The setup figure rests on the seven tap-noise
   registers whose clocks the second repair round delays
