@@ -89,5 +89,13 @@ it is not revision B's layout.
 E3: the whole ECO with the change
 ---------------------------------
 
-E3 is the ECO at a79305f on the same copies, at eight threads, started
-at 19:09. Its result is added below when it ends.
+E3 is the ECO at a79305f on the same copies, at eight threads
+(``THREADS=8``, ``ECO_THREADS=8``), started at 19:09. Its patch was
+E1's and E2's (144 cells added, 15 old cells resized, 277 nets cleared),
+and its route logged::
+
+    [routed] 1018 s: 1 nets that the incremental global route left without a route routed again: net7481
+    [routed] 1437 s: detailed route done, every signal net of two or more pins has wires
+
+with 0 violations after the last iteration. The timing rounds, the
+antenna round and the routing check follow.
