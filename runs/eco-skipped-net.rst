@@ -97,5 +97,12 @@ and its route logged::
     [routed] 1018 s: 1 nets that the incremental global route left without a route routed again: net7481
     [routed] 1437 s: detailed route done, every signal net of two or more pins has wires
 
-with 0 violations after the last iteration. The timing rounds, the
-antenna round and the routing check follow.
+with 0 violations after the last iteration. Its timing rounds then ran
+another course than E1's and E2's: in rounds 1 and 2 the buffering
+stopped (RSZ-0074 in round 1), so each round ran again with sizing
+alone. Round 1 read -2.431 ns at ss on its extraction and resized 16 old
+cells (175 of 250, estimate -1.047 ns), round 2 read -1.073 ns and
+estimated -0.830 ns. Neither round's global route left a net without a
+route, and the database that round 2 read had every net routed. At
+20:02, when this was written, round 2 was routing; rounds 3 and 4, the
+antenna round and the routing check had not run.
