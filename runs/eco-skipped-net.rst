@@ -106,3 +106,12 @@ estimated -0.830 ns. Neither round's global route left a net without a
 route, and the database that round 2 read had every net routed. At
 20:02, when this was written, round 2 was routing; rounds 3 and 4, the
 antenna round and the routing check had not run.
+
+Both buffering stops were RSZ-0074 on a net whose global route reached
+only one of its two pins (``u_sequencer/u_cancel_start/_041_`` in round
+1, ``u_sequencer/_2061_`` in round 2); E1 and E2 logged no RSZ-0074. E3
+differs from them in the second incremental global route of the patch's
+session and in its thread count, and which of the two, or the ECO's
+variation from run to run, brought the stops is not known. Renewing the
+skipped nets before the first ``global_route -end_incremental``, so that
+the session has one incremental route, has not been tried.

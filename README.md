@@ -199,7 +199,12 @@ detail; two mutant survivors tested below the top level
   change of a79305f the whole ECO and revision B's sign-off have not yet
   run. The ECO does not repeat exactly from run to run: E1 and E2 cleared
   the same nets for the patch's route, whose first detailed-route
-  iteration then differed (1,033 and 989 violations).
+  iteration then differed (1,033 and 989 violations). In run E3, with
+  the change of a79305f at eight threads, the buffering of timing rounds
+  1 and 2 stopped with RSZ-0074 on nets whose global routes reach one of
+  their two pins, and the rounds sized alone (-1.073 ns on round 2's
+  extraction); whether the second incremental global route of the
+  patch's session brought that on is not known.
 - Revision A's margins are thin: setup 0.011 ns at ss and a port skew of
   0.494 ns against 0.5. The setup figure rests on the seven tap-noise
   registers whose clocks the second repair round delays
