@@ -103,9 +103,12 @@ stopped (RSZ-0074 in round 1), so each round ran again with sizing
 alone. Round 1 read -2.431 ns at ss on its extraction and resized 16 old
 cells (175 of 250, estimate -1.047 ns), round 2 read -1.073 ns and
 estimated -0.830 ns. Neither round's global route left a net without a
-route, and the database that round 2 read had every net routed. At
-20:02, when this was written, round 2 was routing; rounds 3 and 4, the
-antenna round and the routing check had not run.
+route, and the database that round 2 read had every net routed. Rounds
+3 and 4 (sizing alone after their buffering stopped too) read -0.826 and
+-0.823 ns on their extractions, and neither global route left a net
+without a route. At 20:26, when this was last written, round 4 was
+routing, and the antenna round, the count and the routing check of E3
+had not run.
 
 Both buffering stops were RSZ-0074 on a net whose global route reached
 only one of its two pins (``u_sequencer/u_cancel_start/_041_`` in round
