@@ -688,7 +688,8 @@ so only the window that needed the missing chips is lost. A block longer than
 192 chips is counted in ``LIVE_DROPPED`` at its 193rd chip. Its chips from
 there on are dropped, the framing restarts at the next boundary, and the
 block's own window is lost. Setting ``ENABLE`` restarts the framing as after a
-core reset.
+core reset. Chips taken while ``ENABLE`` is 0 give no boundary, so the block of
+the first chip taken after ``ENABLE`` is set is dropped.
 
 Window ``w`` is complete when chip 31 of block ``w + 1`` is accepted. The core
 holds ``s_chip_tready`` low while the first stage reads the live window (129
