@@ -22,8 +22,8 @@ Revision A keeps the start and drop of a cancellation pass in a module of
 its own, ``wr_cancel_start`` in ``rtl/wr_cancel_start.sv``. Synthesis
 keeps every module's boundary, so the module's outputs (the reference
 cycle, the drop, the request, the abort and the regenerator's start) stay
-nets that the rest of the sequencer reads as they are. The patch adds 51
-lines and removes 15, 35 and 10 of them in ``wr_cancel_start.sv``, 10 and 3
+nets that the rest of the sequencer reads as they are. The patch adds 57
+lines and removes 15, 41 and 10 of them in ``wr_cancel_start.sv``, 10 and 3
 in ``wr_sequencer.sv`` and the rest in ``wr_fft_issue.sv``:
 
 - A cancellation pass starts once its replayed window is ready.
@@ -39,6 +39,13 @@ in ``wr_sequencer.sv`` and the rest in ``wr_fft_issue.sv``:
   (``start_allowed``, no register).
 - The issue unit's ``job_done`` and ``symbols_consumed`` are not gated by
   the abort.
+- The drop is written with ``held`` (the reference of a pass that the
+  engine does not accept in that cycle) in place of the reference, so that
+  it does not wait for the reference's gates, and the abort leaves out the
+  drop for a missing set, which needs an idle engine, so that the engine's
+  busy is not on its path. Both are the same functions of the registers as
+  the plain forms; the record of ECO run E4 gives the equivalence check
+  that showed it.
 
 A pass without its symbols must not start in its latest cycle. Such a
 start comes when its replayed window is ready one cycle before the latest
@@ -83,11 +90,11 @@ to generic cells, from ``rtl/`` and from ``build/revb/rtl``.
      - 2,852
      - 439
    * - Revision B
-     - 2,947
+     - 2,963
      - 440
 
 Revision B costs one flop, ``running`` in ``wr_cancel_start``. The generic
-cell count rises by 95 (3.3%), most of it for the comparison that keeps a
+cell count rises by 111 (3.9%), most of it for the comparison that keeps a
 pass without its symbols from starting in its latest cycle. The script
 flattens ``wr_cancel_start`` into the sequencer, where the block's synthesis
 keeps it apart. The block has about 97,600 cells at width 4 after mapping,
@@ -248,7 +255,11 @@ before an SRAM input needs antenna diodes of its own.
 
 ``repair_design`` then repairs the patch's nets with a margin of 10% on
 slew and capacitance, because the routed wires are longer than the
-estimate. It may resize an old cell that drives a patch net. The resize
+estimate. Wires are buffered for length only by the flow's rule
+(``repair_long_wires``): on nets that reach an SRAM input or a port, or
+whose slew is over two thirds of the limit. An old repeater net that a new
+cell reads is a patch net too, and buffering its wire for length would
+only slow the path that it carries. It may resize an old cell that drives a patch net. The resize
 is kept when the larger cell fits on free sites to the right of its own
 origin, or else the largest smaller drive of the same cell that fits.
 Otherwise it is undone, the cell is held and the repair runs again, which

@@ -20,11 +20,12 @@
  );
  
    logic accepted;
-@@ -31,9 +35,10 @@
+@@ -31,9 +35,11 @@
    logic malformed;
    logic raise_ready;
    logic half_drop;
 +  logic start_allowed;
++  logic held;
  
    assign accepted    = accept && cancel_request;
 -  assign ready_all   = replay_here && symbols_here;
@@ -32,7 +33,7 @@
    assign at_latest   = period_cycle >= latest_offset;
    assign malformed   = replay_malformed || symbols_malformed;
    assign raise_ready = in_step && request_free && waiting && ready_all && !half_unsent;
-@@ -43,13 +48,33 @@
+@@ -43,13 +49,38 @@
    assign half_drop = in_step && request_free && waiting && ready_all && half_unsent && !engine_busy;
  
    // The request is registered, so on an idle engine the pass starts a cycle
@@ -46,8 +47,13 @@
 -  assign regenerator_start = accepted;
 +  // after its conditions hold. The timer counts from that earlier cycle. A
 +  // pass started without its symbols takes its reference when they are ready.
-+  assign reference = waiting && symbols_here && (accepted || running || (raise_ready && !engine_busy && !malformed));
-+  assign drop      = waiting && !reference && !accepted && (at_latest || malformed || half_drop || missing_set);
++  // A pass that the engine does not accept in this cycle takes it through
++  // held. The drop is waiting && !reference && !accepted && (its causes),
++  // written with held in place of the reference so that it does not wait
++  // for the reference's own gates.
++  assign held      = symbols_here && (running || (raise_ready && !engine_busy && !malformed));
++  assign reference = waiting && ((symbols_here && accepted) || held);
++  assign drop      = waiting && !accepted && !held && (at_latest || malformed || half_drop || missing_set);
 +
 +  // A pass without its symbols must not start in its latest cycle, where it
 +  // is dropped. Started there, it would take a reference after that cycle.
@@ -66,11 +72,11 @@
 +  end
 +
 +  // The engine takes an abort only while it is busy, and a busy engine
-+  // accepts no job and holds engine_busy high, so accepted and half_drop
-+  // are low whenever the abort counts. The abort is decided without them,
-+  // which keeps the engine's accept of this cycle off its path: it equals
-+  // drop && running in every busy cycle.
-+  assign abort             = running && waiting && !symbols_here && (at_latest || malformed || missing_set);
++  // accepts no job and holds engine_busy high, so accepted, half_drop and
++  // missing_set are low whenever the abort counts. The abort is decided
++  // without them, which keeps the engine's accept and busy of this cycle
++  // off its path: it equals drop && running in every busy cycle.
++  assign abort             = running && waiting && !symbols_here && (at_latest || malformed);
 +  assign regenerator_start = symbols_here && (accepted || running);
  
  endmodule
