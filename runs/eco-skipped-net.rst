@@ -113,8 +113,23 @@ had not run.
 Both buffering stops were RSZ-0074 on a net whose global route reached
 only one of its two pins (``u_sequencer/u_cancel_start/_041_`` in round
 1, ``u_sequencer/_2061_`` in round 2); E1 and E2 logged no RSZ-0074. E3
-differs from them in the second incremental global route of the patch's
-session and in its thread count, and which of the two, or the ECO's
-variation from run to run, brought the stops is not known. Renewing the
-skipped nets before the first ``global_route -end_incremental``, so that
-the session has one incremental route, has not been tried.
+ended with the session in round 4's route, so it has no final database,
+count or routing check.
+
+Round 1 of ``eco/timing.tcl`` (commit 6de53c8), run again at four
+threads in a scratch session on each run's ``routed.odb`` with that run's
+extraction:
+
+- on E3's ``routed.odb``: 20 warnings RSZ-0075 (makeBufferedNet failed,
+  on seven drivers), then RSZ-0074 on ``u_sequencer/u_cancel_start/_041_``,
+  and the round is dropped, as in E3;
+- on E2's ``routed.odb`` with net7481 renewed by ``route_skipped_nets`` in
+  a second incremental global route: neither warning, and the round ends
+  at E2's own estimate, -0.632 ns at 220 of 250.
+
+So the second incremental global route and the renewed net do not by
+themselves stop the buffering; E3's patch route does, at four threads as
+at eight. Its guides differ from E2's on 50 nets of the patch, and on the
+nets named in the warnings they are the same as E2's, so the cause in
+E3's database is not known. A timing round whose buffering stops still
+runs again with sizing alone.
