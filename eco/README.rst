@@ -317,6 +317,12 @@ and the kept wires over their pins are cleared and routed by
 estimated from its placement before the extraction is read, so that the
 nets that the repair makes or changes are timed with wires.
 
+The buffering builds each net's tree from the incremental global route,
+which on a net that keeps its detailed wires can miss pins (RSZ-0075),
+and the repair then stops with RSZ-0074. The free nets' wires are
+therefore cleared before the incremental route opens, and the route after
+the repair lays them again along their guides.
+
 No resize is undone between the two repairs, because a repair after an
 undone resize can stop with RSZ-0074 on the undone cell's net. A buffering
 that stops leaves its last move half made, so the round is then dropped

@@ -275,6 +275,21 @@ foreach net [$block getNets] {
 }
 stage_message "[dict size $free_nets] nets and [dict size $free_old] old cells free, [llength $held_insts] cells held"
 
+# The buffering builds each net's tree from the incremental global route,
+# which on a net that keeps its detailed wires can miss pins: the repair
+# then warns RSZ-0075 and stops with RSZ-0074. The free nets' wires are
+# cleared before the incremental route opens, and the route after the
+# repair lays them again along their guides.
+set cleared 0
+dict for {name net} $free_nets {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+stage_message "wires of $cleared free nets cleared"
 global_route -start_incremental
 set names_before [dict create]
 foreach inst [$block getInsts] {
