@@ -18,64 +18,89 @@ start = "$revision_a"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 except = [
-  "u_sequencer/_4043_",
-  "u_sequencer/_5089_",
-  "u_sequencer/_5375_",
-  "u_sequencer/_5376_",
-  "u_sequencer/_5777_",
-  "u_sequencer/_5788_",
-  "u_sequencer/_5789_",
-  "u_sequencer/_5791_",
-  "u_sequencer/_5792_",
-  "u_sequencer/_5803_",
-  "u_sequencer/_5806_",
-  "u_sequencer/_5808_",
-  "u_sequencer/_5818_",
-  "u_sequencer/_5845_",
-  "u_sequencer/_5846_",
-  "u_sequencer/_5849_",
-  "u_sequencer/_5883_",
-  "u_sequencer/_5950_",
-  "u_sequencer/_5951_",
-  "u_sequencer/_5952_",
-  "u_sequencer/_5953_",
-  "u_sequencer/_5954_",
-  "u_sequencer/_6247_",
-  "u_sequencer/_6248_",
-  "u_sequencer/_6249_",
-  "u_sequencer/_6250_",
-  "u_sequencer/_6252_",
-  "u_sequencer/_6253_",
-  "u_sequencer/_6254_",
-  "u_sequencer/_6425_",
-  "u_sequencer/_6427_",
-  "u_sequencer/_6428_",
-  "u_sequencer/_6429_",
-  "u_sequencer/_6453_",
-  "u_sequencer/_6454_",
+  "u_fft_issue/_1300_",
+  "u_fft_issue/_1738_",
   "u_sequencer/_6455_",
-  "u_sequencer/_6463_",
-  "u_sequencer/_6464_",
-  "u_sequencer/_6466_",
-  "u_sequencer/_6638_",
-  "u_sequencer/_6639_",
-  "u_sequencer/_7115__52",
-  "u_sequencer/cancel_running$_DFFE_PN0P_",
-  "u_sequencer/load_slew664",
-  "u_sequencer/wire1276",
-  "u_sequencer/wire1277",
-  "u_sequencer/wire1278",
-  "u_sequencer/wire1279",
-  "u_sequencer/wire3869",
-  "u_sequencer/wire3888",
-  "u_sequencer/wire649",
-  "u_sequencer/wire650",
-  "u_sequencer/wire800",
-  "u_sequencer/wire801",
-  "u_sequencer/wire802",
-  "u_sequencer/wire803",
-  "u_sequencer/wire804",
-  "u_sequencer/wire805",
+  "u_sequencer/_6457_",
+  "u_sequencer/u_cancel_start/_077_",
+  "u_sequencer/u_cancel_start/_078_",
+  "u_sequencer/u_cancel_start/_079_",
+  "u_sequencer/u_cancel_start/_080_",
+  "u_sequencer/u_cancel_start/_081_",
+  "u_sequencer/u_cancel_start/_082_",
+  "u_sequencer/u_cancel_start/_085_",
+  "u_sequencer/u_cancel_start/_087_",
+  "u_sequencer/u_cancel_start/_088_",
+  "u_sequencer/u_cancel_start/_089_",
+  "u_sequencer/u_cancel_start/_092_",
+  "u_sequencer/u_cancel_start/_093_",
+  "u_sequencer/u_cancel_start/_094_",
+  "u_sequencer/u_cancel_start/_095_",
+  "u_sequencer/u_cancel_start/_095__97",
+  "u_sequencer/u_cancel_start/_096_",
+  "u_sequencer/u_cancel_start/_097_",
+  "u_sequencer/u_cancel_start/_100_",
+  "u_sequencer/u_cancel_start/_101_",
+  "u_sequencer/u_cancel_start/_102_",
+  "u_sequencer/u_cancel_start/_103_",
+  "u_sequencer/u_cancel_start/_104_",
+  "u_sequencer/u_cancel_start/_105_",
+  "u_sequencer/u_cancel_start/_107_",
+  "u_sequencer/u_cancel_start/_108_",
+  "u_sequencer/u_cancel_start/_110_",
+  "u_sequencer/u_cancel_start/_111_",
+  "u_sequencer/u_cancel_start/_112_",
+  "u_sequencer/u_cancel_start/_113_",
+  "u_sequencer/u_cancel_start/_114_",
+  "u_sequencer/u_cancel_start/_116_",
+  "u_sequencer/u_cancel_start/_117_",
+  "u_sequencer/u_cancel_start/_119_",
+  "u_sequencer/u_cancel_start/_119__52",
+  "u_sequencer/u_cancel_start/_120_",
+  "u_sequencer/u_cancel_start/_121_",
+  "u_sequencer/u_cancel_start/_122_",
+  "u_sequencer/u_cancel_start/_123_",
+  "u_sequencer/u_cancel_start/_124_",
+  "u_sequencer/u_cancel_start/_125_",
+  "u_sequencer/u_cancel_start/_126_",
+  "u_sequencer/u_cancel_start/_129_",
+  "u_sequencer/u_cancel_start/_130_",
+  "u_sequencer/u_cancel_start/_131_",
+  "u_sequencer/u_cancel_start/_132_",
+  "u_sequencer/u_cancel_start/_133_",
+  "u_sequencer/u_cancel_start/_134_",
+  "u_sequencer/u_cancel_start/_135_",
+  "u_sequencer/u_cancel_start/_136_",
+  "u_sequencer/u_cancel_start/_137_",
+  "u_sequencer/u_cancel_start/_139_",
+  "u_sequencer/u_cancel_start/_141_",
+  "u_sequencer/u_cancel_start/_141__53",
+  "u_sequencer/u_cancel_start/_143_",
+  "u_sequencer/u_cancel_start/_144_",
+  "u_sequencer/u_cancel_start/_145_",
+  "u_sequencer/u_cancel_start/_146_",
+  "u_sequencer/u_cancel_start/_147_",
+  "u_sequencer/u_cancel_start/_148_",
+  "u_sequencer/u_cancel_start/_149_",
+  "u_sequencer/u_cancel_start/_150_",
+  "u_sequencer/u_cancel_start/_151_",
+  "u_sequencer/u_cancel_start/_152_",
+  "u_sequencer/u_cancel_start/_153_",
+  "u_sequencer/u_cancel_start/_154_",
+  "u_sequencer/u_cancel_start/_155_",
+  "u_sequencer/u_cancel_start/_156_",
+  "u_sequencer/u_cancel_start/_158__55",
+  "u_sequencer/u_cancel_start/rebuffer5745",
+  "u_sequencer/u_cancel_start/rebuffer5755",
+  "u_sequencer/u_cancel_start/rebuffer6026",
+  "u_sequencer/u_cancel_start/rebuffer6027",
+  "u_sequencer/u_cancel_start/rebuffer6028",
+  "u_sequencer/u_cancel_start/rebuffer6029",
+  "u_sequencer/u_cancel_start/rebuffer6891",
+  "u_sequencer/u_cancel_start/rebuffer6892",
+  "u_sequencer/u_cancel_start/running$_DFFE_PN0P_",
+  "u_sequencer/u_cancel_start/wire1576",
+  "u_sequencer/u_cancel_start/wire1577",
 ]
 reason = "revision B adds the register cancel_running, which joins an existing core_clk leaf and scan chain, and the sequencer gates and antenna diodes of its patch; the gates that the patch leaves dead, with their antenna diodes, are removed"
 

@@ -17,16 +17,27 @@ is signed off, and revision B of the mended RTL is not.** R15 is one
 A's final database is byte for byte that of R14 (release 1.4, commit
 4fca330), and its sign-off gives SIGNOFF PASS (28 passed). Revision B's ECO was still in its timing rounds then, at
 -0.536 ns at ss on its own extraction (third round), so revision B has no layout,
-sign-off or views from R15. The last layout of revision B that finished
-is release 1.0's (commit 255ff8b, run R7), whose RTL still has the four
+sign-off or views from R15. The last released layout of revision B is
+release 1.0's (commit 255ff8b, run R7), whose RTL still has the four
 faults of the tap sets and replayed windows (section RTL).
 
 `make signoff` at commit 55c26a2 fails revision B's routing check on one
-net, net7481, to which the ECO's incremental global route gave no route.
-The ECO now routes every such net and stops on a net left without wires
-(commit a79305f). On the same net's routed database that route passes
-the routing check, but no whole `make signoff` has run since, so no
-release follows 1.5 yet (`runs/eco-skipped-net.rst`).
+net, net7481, to which the ECO's incremental global route gave no route,
+and revision B missed setup by 0.53 ns at ss in the ECO runs after it. The
+ECO now routes every such net and stops on a net left without wires
+(commit a79305f, `runs/eco-skipped-net.rst`); revision B's patch writes
+its drop and abort off the paths that missed, the patch's design repair
+buffers wires for length only by the flow's rule, and the timing rounds
+clear their free nets' wires so that their buffering runs (commits
+3da3832 and 1a18626, `runs/eco-setup.rst`). ECO run E5, made as `make
+signoff-b` makes revision B at 1a18626 on R15's final database made
+again, gives a finished layout of revision B of the mended RTL: 159 of
+250 cells, every net routed, and a sign-off without `--record` whose only
+failures were the three rows of `signoff/pending`, whose items now pass
+and which are removed, and the record of figures, which it did not write
+(setup +0.056 ns at ss, hold +0.100 ns at ff). Its scan flush and views
+pass. No whole `make signoff` has run since 1.5, so revision B of the
+mended RTL is not yet in a release.
 
 ![Routed layout](runs/routed.png)
 
@@ -34,32 +45,35 @@ release follows 1.5 yet (`runs/eco-skipped-net.rst`).
 
 Revision A's figures are those of run R14, `make signoff THREADS=12`
 from a clean checkout of commit 4fca330 (`runs/release-r14.rst`), whose
-final database run R15 repeats byte for byte. Revision B's are R15's. Timing at the slow and fast corners is an estimate
+final database run R15 repeats byte for byte. Revision B's are those of
+ECO run E5 (`runs/eco-setup.rst`), revision B made as `make signoff-b`
+makes it at commit 1a18626 on R15's final database made again; E5 is not
+a release run. Timing at the slow and fast corners is an estimate
 where a path touches an SRAM, because the SRAMs have a typical view only
 (integration guide, section Corners).
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Block period, engine cycles of the worst period in the bench's workload | 4,125 | 2,976 (3,498 by the specification's schedule) | not measured on the mended RTL (3,564 on release 1.0's, R7) |
-| First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | the revision-B runs of `make test` (`tests/eco/run_revb.sh`) pass, and each checks 1,100 exactly |
-| Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | the same runs pass, and each checks 1,400 exactly |
-| Bench, gate-level runs, coverage | pass | pass on RTL, synthesized and final netlists; lines 97.8%, branches 96.8% | the revision-B runs pass on the RTL (`make test`); no gate-level run |
-| Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 (one more proved equivalent) | not run |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,609 by sign-off's count (94,395 logic cells, 8,993 registers) | 97,978 by the ECO's count in R15 (97,602 for revision A by the same count) |
-| Setup, worst slack at ss, tt, ff | 0 ns | func 0.011, 2.666, 3.637 ns; shift 1.948, 5.522, 7.288 ns; TNS 0 | no layout in R15; -0.535 ns at ss on the extraction before its second timing round |
-| Hold, worst slack at ss, tt, ff | 0 ns | 0.376, 0.170, 0.100 ns in both modes | no layout in R15 |
-| Slew, capacitance, fanout | SDC and Liberty limits | 0 pins over at every corner | no layout in R15 |
-| Clock pin slew at tt, port skew | 150 ps, 0.5 ns | 122.9 ps, 0.494 ns at ss | no layout in R15 |
-| Equivalence RTL to layout, crossings, structure, constraints | pass | pass | the patched netlist equals revision B's synthesis (`check_equiv.sh`) in R15 |
-| DRC, LVS, antennas | 0, pass, pass | 0 (3 of 3 items), 11 of 11, 0 nets | no layout in R15 |
-| IR drop per rail, every SRAM at 4 mW | 3% | 0.377% (6.785 mV) | no layout in R15 |
-| Power on the bench's workload at tt, every SRAM at 4 mW | 115.0 mW | 95.713 mW, an estimate | no layout in R15 |
-| Utilization of the core by standard cells | 46% +/- 1 | 46.69%, 108,357 placed cells | no layout in R15 |
+| Block period, engine cycles of the worst period in the bench's workload | 4,125 | 2,976 (3,498 by the specification's schedule) | 3,564 |
+| First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | 1,100, 0 |
+| Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | 1,400, 0 |
+| Bench, gate-level runs, coverage | pass | pass on RTL, synthesized and final netlists; lines 97.8%, branches 96.8% | pass: bench 16 of 16, gate-level runs 24 of 24, coverage 3 of 3 items |
+| Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 (one more proved equivalent) | 27 of 30, 16 of 20 (one more proved equivalent) |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,609 by sign-off's count (94,395 logic cells, 8,993 registers) | 97,982 by sign-off's count |
+| Setup, worst slack at ss, tt, ff | 0 ns | func 0.011, 2.666, 3.637 ns; shift 1.948, 5.522, 7.288 ns; TNS 0 | func 0.056, 2.665, 3.636 ns; shift 1.944, 5.520, 7.288 ns; TNS 0 |
+| Hold, worst slack at ss, tt, ff | 0 ns | 0.376, 0.170, 0.100 ns in both modes | 0.385, 0.165, 0.100 ns in both modes |
+| Slew, capacitance, fanout | SDC and Liberty limits | 0 pins over at every corner | 0 pins over at every corner (19 of 19 items) |
+| Clock pin slew at tt, port skew | 150 ps, 0.5 ns | 122.9 ps, 0.494 ns at ss | pass (clocks, 16 of 16 items) |
+| Equivalence RTL to layout, crossings, structure, constraints | pass | pass | pass; the ECO's netlist equals revision B's synthesis (`check_equiv.sh`), and revision A's fails it |
+| DRC, LVS, antennas | 0, pass, pass | 0 (3 of 3 items), 11 of 11, 0 nets | 0 (3 of 3 items), 11 of 11, 0 nets |
+| IR drop per rail, every SRAM at 4 mW | 3% | 0.377% (6.785 mV) | 0.38% (6.90 mV) |
+| Power on the bench's workload at tt, every SRAM at 4 mW | 115.0 mW | 95.713 mW, an estimate | 98.294 mW, an estimate |
+| Utilization of the core by standard cells | 46% +/- 1 | 46.69%, 108,357 placed cells | not measured (the layout check runs on revision A) |
 | Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 | the same die |
-| Scan flush through the eight chains | pass | pass: every chain shifts exactly its length (1,252 and 229), and a chain cut short is rejected | not run |
+| Scan flush through the eight chains | pass | pass: every chain shifts exactly its length (1,252 and 229), and a chain cut short is rejected | pass: every chain shifts exactly its length (1,253 on chain 1 with the new flop), and a chain cut short is rejected |
 | Four-state reset check | pass | pass, and its bad case fails | run on revision B's RTL in `make test` |
-| Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) | built and checked | 7 passed, and the check's six bad cases fail | not built |
-| ECO cells added, resized or moved | 250 | | not counted in R15: 220 of 250 after the first timing round, with 30 kept for diodes |
+| Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) | built and checked | 7 passed, and the check's six bad cases fail | 7 passed |
+| ECO cells added, resized or moved | 250 | | 159 of 250 (150 added, 9 resized, 0 moved; 2 of them diodes) |
 
 ## Using the repository
 
@@ -184,27 +198,29 @@ revision B's antenna rounds route their diodes' nets again globally and in
 detail; two mutant survivors tested below the top level
 (`tests/unit/run_mutants.sh`). Revision A is unchanged.
 
+Changes on main since 1.5, for the next release: the ECO routes a net
+that its incremental global route skips and stops on a net without wires
+(a79305f); revision B's patch writes the drop with `held` and leaves the
+missing-set drop out of the abort, with the revision-B netlist proved
+equal to the one before (3da3832); the patch's design repair buffers wires
+for length only by the flow's long-wire rule (3da3832); the timing rounds
+clear their free nets' wires before their incremental global route
+(1a18626); `signoff/wakerobin_eq_eco.toml`'s `[frozen]` exceptions from
+run E5's changes; and the specification's rule for chips taken while
+`ENABLE` is 0 (82e1849). Revision A's RTL, constraints and flow are
+unchanged.
+
 ## Open items
 
-- Revision B of the mended RTL has no sign-off. In R15 the ECO's patch
-  routed, and its first timing round took the extraction's -2.511 ns to
-  -0.650 ns estimated at 220 of 250 cells. The second round read -0.535 ns
-  on its extraction, on `u_sequencer/cancel_dropped[12]` (the drop
-  counter, whose enable is the drop that revision B's abandon now decides)
-  and `u_fft_issue/bank_write_enable[1]`. The tap-request registers, the
-  worst endpoints of the earlier trial through `job_done`, are no longer
-  the worst. ECO runs E1 and E2 on R15's final database made again ended
-  their timing rounds at -0.544 and -0.529 ns on their extractions, at
-  224 and 225 of 250 cells, and left net7481 without wires; with the
-  change of a79305f the whole ECO and revision B's sign-off have not yet
-  run. The ECO does not repeat exactly from run to run: E1 and E2 cleared
-  the same nets for the patch's route, whose first detailed-route
-  iteration then differed (1,033 and 989 violations). In run E3, with
-  the change of a79305f at eight threads, the buffering of timing rounds
-  1 and 2 stopped with RSZ-0074 on nets whose global routes reach one of
-  their two pins, and the rounds sized alone (-1.073 ns on round 2's
-  extraction); whether the second incremental global route of the
-  patch's session brought that on is not known.
+- Revision B of the mended RTL is in no release yet. ECO run E5
+  (`runs/eco-setup.rst`) lays it out as `make signoff-b` does at commit
+  1a18626 and signs it off but for the pending rows that it removes; a
+  `make signoff` from a clean checkout has yet to repeat that. Its setup
+  margin at ss is thin (+0.056 ns on the ECO's own extraction). The ECO
+  repeats exactly at four threads (runs E4 and E5 routed the same patch);
+  run E3's patch, routed at eight threads before the timing rounds
+  cleared their free nets' wires, stopped the buffering of every round
+  (RSZ-0074), and the cause in that database is not known.
 - Revision A's margins are thin: setup 0.011 ns at ss and a port skew of
   0.494 ns against 0.5. The setup figure rests on the seven tap-noise
   registers whose clocks the second repair round delays
