@@ -44,8 +44,8 @@ in ``wr_sequencer.sv`` and the rest in ``wr_fft_issue.sv``:
   it does not wait for the reference's gates, and the abort leaves out the
   drop for a missing set, which needs an idle engine, so that the engine's
   busy is not on its path. Both are the same functions of the registers as
-  the plain forms; the record of ECO run E4 gives the equivalence check
-  that showed it.
+  the plain forms; the record of ECO runs E4 and E5 gives the equivalence
+  check that showed it.
 
 A pass without its symbols must not start in its latest cycle. Such a
 start comes when its replayed window is ready one cycle before the latest
