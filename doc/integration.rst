@@ -200,8 +200,8 @@ deliver the supply at the strap ends within what remains. The sign-off of
 run R14 (commit 4fca330, release 1.4) found at most 0.377% (6.785 mV) with
 ideal supplies at every pin, for a block power of 95.7 mW with every macro
 at 4 mW. Release 1.0's revision B (run R7) drew 130.5 mW, with 0.476% on
-``VDD`` and 0.472% on ``VSS``; revision B of the current RTL in ECO run E5
-drew 98.3 mW, with 0.38% (6.90 mV) on ``VDD``.
+``VDD`` and 0.472% on ``VSS``; revision B of the current RTL in run R16
+(release 1.6) drew 98.3 mW, with 0.383% (6.895 mV).
 
 Clocks
 ------
@@ -302,23 +302,21 @@ cycles. Revision B is laid out as a change to revision A's routed database.
 Revision B's routed database is made by ``make eco`` on revision A's final
 database (document Revision B, section Physical ECO). On run R7's database,
 before the mends of release 1.2, it signed off with 209 changed cells.
-Revision B of the current RTL has no signed-off layout in a release. ECO
-run E5 (``runs/eco-setup.rst``), which is not a release run, laid it out on
-R15's final database made again with 159 changed cells, and its sign-off
-failed only on three pending rows whose checks passed and on the record of
-figures, which that run did not write.
+Revision B of the current RTL is signed off in run R16, the release run
+of 1.6 (``runs/release-r16.rst``), with 155 changed cells on that run's
+final database of revision A.
 
 Build record
 ------------
 
-Revision A's views were built by ``make check-views`` in run R14, the
-release run of 1.4: ``make signoff THREADS=12`` from a clean checkout of
-commit 4fca330. The check passed them (7 passed) while each of its six bad
-cases failed it, and the layout gives SIGNOFF PASS
-(``runs/release-r14.rst``). Revision B's views were last built and checked
-in a release run in run R7 (release 1.0, ``runs/release-r7.rst``), from
-the ECO on that run's database; those of the current RTL were built and
-passed the check (7 passed) in ECO run E5. The table gives figures that the check read from revision A's
+Revision A's views were built by ``make check-views`` in run R16, the
+release run of 1.6: ``make signoff THREADS=12`` from a clean checkout of
+commit c0afb9d. The check passed them (7 passed) while each of its six
+bad cases failed it, and the layout gives SIGNOFF PASS; its final database
+is byte for byte that of run R14 (``runs/release-r14.rst``). Revision B's
+views were built by ``make views-b`` in the same run, from the ECO on
+that run's database, and the check passed them (7 passed)
+(``runs/release-r16.rst``). The table gives figures that the check read from revision A's
 timing models, at the smallest load for the clock-to-output arc and for a
 rising edge.
 

@@ -754,10 +754,9 @@ top-level run abandons a pass. On a copy of the issue unit whose soft reads
 do not wait for the regenerator's done, the induction fails, so the proof
 rests on that wait.
 
-The sign-off of revision B (``signoff/wakerobin_eq_eco.toml``) was run with
-``--only bench,coverage,mutants,gatesim`` at commit 9915792 and with
-``lock,design`` at commit 34c9fff, on a netlist from ``make synth-revb``
-(98,578 cells, 9,016 flops):
+The whole sign-off of revision B (``signoff/wakerobin_eq_eco.toml``) ran
+in run R16, the release run of 1.6 (``runs/release-r16.rst``), on the
+ECO's layout of that run, and gave SIGNOFF PASS (29 passed):
 
 .. list-table::
    :header-rows: 1
@@ -766,29 +765,25 @@ The sign-off of revision B (``signoff/wakerobin_eq_eco.toml``) was run with
    * - Item
      - Verdict
      - Result
-   * - ``lock``, ``design``
-     - pass
-     - 1 and 14 items
    * - ``bench``
      - pass
-     - 18 of 18 items
+     - 16 of 16 items (twelve runs)
    * - ``coverage``
      - pass
-     - lines 97.5% (1,805 of 1,852), branches 96.6% (796 of 824)
+     - lines 97.5% (1,814 of 1,861), branches 96.5% (791 of 820)
    * - ``gatesim``
-     - error
-     - the 14 runs pass on the synthesized netlist from every start state, and the final netlist was not run because ``build/eco/final.odb`` does not exist
+     - pass
+     - 24 of 24 items: the twelve runs on the synthesized netlist and on the ECO's final netlist, each from every start state
    * - ``mutants``
      - pass
-     - 27 of 30 and 18 of 20 caught (see Mutants)
+     - 27 of 30 and 16 of 20 caught, one more proved equivalent (see Revision B's draw)
    * - ``equiv``
-     - error
-     - not run, ``build/eco/final.odb`` does not exist
+     - pass
+     - 82 outputs, 9,012 register next states and 529 macro inputs of the final netlist proved equal to the synthesized netlist
 
-Not run for revision B: the items that need the ECO layout (``equiv`` and
-the gate-level runs on the final netlist), timing and every layout check, and
-an abandon at the top level. The testbench cannot place a replayed window to
-the cycle, so the abandon testbench covers that case at the sequencer.
+Not run for revision B: an abandon at the top level. The testbench cannot
+place a replayed window to the cycle, so the abandon testbench covers that
+case at the sequencer.
 
 Twelve runs
 ~~~~~~~~~~~
@@ -1117,10 +1112,11 @@ survivors were reachable and are now caught by runs added for them:
   taken its cancelled tap transforms, which ``revb_workload`` with
   ``+malformed_first`` does. The run catches it in the next first pass's data.
 
-At commit 9915792 the runs catch 27 of 30 (90%) and 18 of 20 (90%, one
+At commit 9915792 the runs caught 27 of 30 (90%) and 18 of 20 (90%, one
 proved equivalent and replaced). Mutants 12, 17 and 109 are the revision-A
 mutants of the same numbers, in modules that revision B does not change, and
-105 is revision A's 103, so the tests and proofs above cover them. The one new survivor changes nothing at the ports:
+105 is revision A's 103, so the tests and proofs above cover them. The one
+new survivor of that draw changes nothing at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -1138,6 +1134,11 @@ covers mutant 28 below the top level, on revision A's bench. It checks
 ``bin_clock_enable`` against the 20-cycle hold, and the same change fails it
 on ``workload``. The test also finds the gated clock rising in the same
 cycles with and without the change.
+
+The draw of release 1.6's RTL (run R16) differs from commit 9915792's: the
+runs catch 27 of 30 and 16 of 20, one more proved equivalent, and the
+survivors are 16, 18 and 29 (all) and 92, 95, 102 and 106 (control).
+Which of them change an output has not been analysed for that draw.
 
 Survivors of the current draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -447,7 +447,7 @@ Records of the runs that decided something:
 - ``release-r15.rst``: run R15, the release run of 1.5: revision A's final database byte for byte R14's, revision B's ECO in its second timing round at -0.535 ns when recorded
 - ``eco-skipped-net.rst``: runs E1 to E3, revision B's ECO on run R15's final database made again: the net that the incremental global route skipped (net7481), the change that routes it, and the routing check on the repaired route
 - ``eco-setup.rst``: runs E4 and E5, revision B's ECO on run R15's final database made again: the paths that missed setup, the patch's drop and abort, the long-wire rule of its design repair, the timing rounds' buffering, and revision B's sign-off on both runs
-- ``release-r16.rst``: run R16, the release run of 1.6: revision A's final database byte for byte R15's and signed off, revision B's ECO at 155 of 250 cells with setup +0.057 ns on its own extraction, and revision B's sign-off
+- ``release-r16.rst``: run R16, the release run of 1.6: revision A's final database byte for byte R15's, both revisions SIGNOFF PASS in one make, revision B by ECO at 155 of 250 cells with setup +0.056 ns at ss, and revision B's layout and four-state checks after the make
 - ``route-padding.rst``: cell padding in placement, which brings the gated netlist's detailed route to 0 violations after 5 iterations (G1, G2)
 - ``power-report.rst``: the power report on the bench's workload, and its figures on W1
 - ``power-recovery.rst``: R7's power breakdown, the clock-tree trials, the RTL and SRAM clock gates, runs W3 and W4, and the scan-enable constraints in ``shift``

@@ -22,16 +22,16 @@ wakerobin_eq_eco,bench_cancel_latency,1400
 wakerobin_eq_eco,bench_cancel_latency_spread,0
 wakerobin_eq_eco,bench_first_pass_latency,1100
 wakerobin_eq_eco,bench_first_pass_latency_spread,0
-wakerobin_eq_eco,cell_area_um2,858356
+wakerobin_eq_eco,cell_area_um2,853127
 wakerobin_eq_eco,core_area_um2,7.27304e+06
 wakerobin_eq_eco,die_area_um2,7.40019e+06
-wakerobin_eq_eco,excepted_endpoints,662
-wakerobin_eq_eco,exceptions,11
-wakerobin_eq_eco,hold_slack_ns,0.101596
+wakerobin_eq_eco,excepted_endpoints,18762
+wakerobin_eq_eco,exceptions,12
+wakerobin_eq_eco,hold_slack_ns,0.100288
 wakerobin_eq_eco,max_delays_ns,10
 wakerobin_eq_eco,period_ns,12.121
-wakerobin_eq_eco,power_mw,130.527
-wakerobin_eq_eco,setup_slack_ns,0.037312
-wakerobin_eq_eco,synth_cells,97184
-wakerobin_eq_eco,timed_endpoints,41081
-wakerobin_eq_eco,wire_length_um,4.19366e+06
+wakerobin_eq_eco,power_mw,98.2906
+wakerobin_eq_eco,setup_slack_ns,0.056476
+wakerobin_eq_eco,synth_cells,97982
+wakerobin_eq_eco,timed_endpoints,49710
+wakerobin_eq_eco,wire_length_um,5.23945e+06

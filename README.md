@@ -11,33 +11,17 @@ the middle channel of its 4,035 by 1,834 um die. The picture shows revision
 A of release 1.4 after routing, four repair rounds and the electrical
 stage (run R14).
 
-**Release 1.5 is commit 266ce6a, run R15 (`runs/release-r15.rst`). Revision A
-is signed off, and revision B of the mended RTL is not.** R15 is one
-`make signoff THREADS=12` from a clean checkout of that commit. Revision
-A's final database is byte for byte that of R14 (release 1.4, commit
-4fca330), and its sign-off gives SIGNOFF PASS (28 passed). Revision B's ECO was still in its timing rounds then, at
--0.536 ns at ss on its own extraction (third round), so revision B has no layout,
-sign-off or views from R15. The last released layout of revision B is
-release 1.0's (commit 255ff8b, run R7), whose RTL still has the four
-faults of the tap sets and replayed windows (section RTL).
-
-`make signoff` at commit 55c26a2 fails revision B's routing check on one
-net, net7481, to which the ECO's incremental global route gave no route,
-and revision B missed setup by 0.53 ns at ss in the ECO runs after it. The
-ECO now routes every such net and stops on a net left without wires
-(commit a79305f, `runs/eco-skipped-net.rst`); revision B's patch writes
-its drop and abort off the paths that missed, the patch's design repair
-buffers wires for length only by the flow's rule, and the timing rounds
-clear their free nets' wires so that their buffering runs (commits
-3da3832 and 1a18626, `runs/eco-setup.rst`). ECO run E5, made as `make
-signoff-b` makes revision B at 1a18626 on R15's final database made
-again, gives a finished layout of revision B of the mended RTL: 159 of
-250 cells, every net routed, and a sign-off without `--record` whose only
-failures were the three rows of `signoff/pending`, whose items now pass
-and which are removed, and the record of figures, which it did not write
-(setup +0.056 ns at ss, hold +0.100 ns at ff). Its scan flush and views
-pass. No whole `make signoff` has run since 1.5, so revision B of the
-mended RTL is not yet in a release.
+**Release 1.6 is commit c0afb9d, run R16 (`runs/release-r16.rst`). Both
+revisions are signed off.** R16 is one `make signoff THREADS=12` from a
+clean checkout of that commit, with `build/` empty. Revision A's final
+database is byte for byte that of R14 and R15, and its sign-off gives
+SIGNOFF PASS (28 passed). Revision B of the mended RTL is laid out by the
+ECO on that database in the same run, with 155 of 250 changed cells, and
+its sign-off gives SIGNOFF PASS (29 passed) with the equivalence check.
+The scan flush and the views of both revisions pass in the make, as do
+revision A's layout check and four-state check. Revision B's layout check
+and four-state check, which `make signoff` does not run, pass on the run's
+revision B, run after the make ended (section Targets and results).
 
 ![Routed layout](runs/routed.png)
 
@@ -45,35 +29,34 @@ mended RTL is not yet in a release.
 
 Revision A's figures are those of run R14, `make signoff THREADS=12`
 from a clean checkout of commit 4fca330 (`runs/release-r14.rst`), whose
-final database run R15 repeats byte for byte. Revision B's are those of
-ECO run E5 (`runs/eco-setup.rst`), revision B made as `make signoff-b`
-makes it at commit 1a18626 on R15's final database made again; E5 is not
-a release run. Timing at the slow and fast corners is an estimate
-where a path touches an SRAM, because the SRAMs have a typical view only
-(integration guide, section Corners).
+final database runs R15 and R16 repeat byte for byte, and R16's sign-off
+gives the same figures. Revision B's are those of run R16, the release
+run of 1.6 (`runs/release-r16.rst`). Timing at the slow and fast corners
+is an estimate where a path touches an SRAM, because the SRAMs have a
+typical view only (integration guide, section Corners).
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
 | Block period, engine cycles of the worst period in the bench's workload | 4,125 | 2,976 (3,498 by the specification's schedule) | 3,564 |
 | First-pass latency, spread | 1,200, 0 cycles | 1,100, 0 | 1,100, 0 |
 | Cancellation latency, spread | 1,500, 0 cycles | 1,400, 0 | 1,400, 0 |
-| Bench, gate-level runs, coverage | pass | pass on RTL, synthesized and final netlists; lines 97.8%, branches 96.8% | pass: bench 16 of 16, gate-level runs 24 of 24, coverage 3 of 3 items |
+| Bench, gate-level runs, coverage | pass | pass on RTL, synthesized and final netlists; lines 97.8%, branches 96.8% | pass on RTL, synthesized and final netlists (bench 16 of 16, gate-level runs 24 of 24); lines 97.5%, branches 96.5% |
 | Mutants caught, all and control | 85%, 70% | 27 of 30, 17 of 20 (one more proved equivalent) | 27 of 30, 16 of 20 (one more proved equivalent) |
-| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,609 by sign-off's count (94,395 logic cells, 8,993 registers) | 97,982 by sign-off's count |
-| Setup, worst slack at ss, tt, ff | 0 ns | func 0.011, 2.666, 3.637 ns; shift 1.948, 5.522, 7.288 ns; TNS 0 | func 0.056, 2.665, 3.636 ns; shift 1.944, 5.520, 7.288 ns; TNS 0 |
-| Hold, worst slack at ss, tt, ff | 0 ns | 0.376, 0.170, 0.100 ns in both modes | 0.385, 0.165, 0.100 ns in both modes |
+| Cells after synthesis | 114,000 (1.5 times 76,000) | 97,609 by sign-off's count (94,395 logic cells, 8,993 registers) | 97,982 by sign-off's count (94,768 logic cells, 8,994 registers) |
+| Setup, worst slack at ss, tt, ff | 0 ns | func 0.011, 2.666, 3.637 ns; shift 1.948, 5.522, 7.288 ns; TNS 0 | func 0.056, 2.665, 3.636 ns; shift 1.949, 5.522, 7.289 ns; TNS 0 |
+| Hold, worst slack at ss, tt, ff | 0 ns | 0.376, 0.170, 0.100 ns in both modes | 0.385, 0.168, 0.100 ns in both modes |
 | Slew, capacitance, fanout | SDC and Liberty limits | 0 pins over at every corner | 0 pins over at every corner (19 of 19 items) |
-| Clock pin slew at tt, port skew | 150 ps, 0.5 ns | 122.9 ps, 0.494 ns at ss | pass (clocks, 16 of 16 items) |
+| Clock pin slew at tt, port skew | 150 ps, 0.5 ns | 122.9 ps, 0.494 ns at ss | 122.9 ps, 0.493 ns at ss |
 | Equivalence RTL to layout, crossings, structure, constraints | pass | pass | pass; the ECO's netlist equals revision B's synthesis (`check_equiv.sh`), and revision A's fails it |
 | DRC, LVS, antennas | 0, pass, pass | 0 (3 of 3 items), 11 of 11, 0 nets | 0 (3 of 3 items), 11 of 11, 0 nets |
-| IR drop per rail, every SRAM at 4 mW | 3% | 0.377% (6.785 mV) | 0.38% (6.90 mV) |
-| Power on the bench's workload at tt, every SRAM at 4 mW | 115.0 mW | 95.713 mW, an estimate | 98.294 mW, an estimate |
-| Utilization of the core by standard cells | 46% +/- 1 | 46.69%, 108,357 placed cells | not measured (the layout check runs on revision A) |
+| IR drop per rail, every SRAM at 4 mW | 3% | 0.377% (6.785 mV) | 0.383% (6.895 mV) |
+| Power on the bench's workload at tt, every SRAM at 4 mW | 115.0 mW | 95.713 mW, an estimate | 98.291 mW, an estimate |
+| Utilization of the core by standard cells | 46% +/- 1 | 46.69%, 108,357 placed cells | 46.71%, 108,399 placed cells; the layout check passes at every corner, run after R16's make on its revision B |
 | Die area | 7,399,000 to 7,401,000 um2 | 7,400,190 um2 | the same die |
 | Scan flush through the eight chains | pass | pass: every chain shifts exactly its length (1,252 and 229), and a chain cut short is rejected | pass: every chain shifts exactly its length (1,253 on chain 1 with the new flop), and a chain cut short is rejected |
-| Four-state reset check | pass | pass, and its bad case fails | run on revision B's RTL in `make test` |
+| Four-state reset check | pass | pass, and its bad case fails | pass, and its bad case fails, on revision B's RTL after R16's make and in `make test` (not part of `make signoff-b`) |
 | Hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode) | built and checked | 7 passed, and the check's six bad cases fail | 7 passed |
-| ECO cells added, resized or moved | 250 | | 159 of 250 (150 added, 9 resized, 0 moved; 2 of them diodes) |
+| ECO cells added, resized or moved | 250 | | 155 of 250 (146 added, 9 resized, 0 moved; no diode) |
 
 ## Using the repository
 
@@ -171,6 +154,7 @@ commit, with `build/` empty, recorded in `runs/`.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
+| 1.6 | c0afb9d | R16 (`runs/release-r16.rst`) | SIGNOFF PASS for both revisions in one make: revision A (28 passed), final database identical to R14's; revision B of the mended RTL by ECO in the same run (29 passed), 155 of 250 cells, setup +0.056 ns at ss |
 | 1.5 | 266ce6a | R15 (`runs/release-r15.rst`) | revision A SIGNOFF PASS (28 passed), final database identical to R14's; revision B not finished when recorded (timing rounds at -0.535 ns) |
 | 1.4 | 4fca330 | R14 (`runs/release-r14.rst`) | revision A SIGNOFF PASS (28 passed); revision B not made: its ECO stopped in the second timing round over its cell limit |
 | 1.3 | c9cdd9d | R12 (`runs/release-r12.rst`) | not signed off: revision A missed setup by 0.067 ns at ss; revision B's timing stage stopped with ODB-0368 |
@@ -198,7 +182,7 @@ revision B's antenna rounds route their diodes' nets again globally and in
 detail; two mutant survivors tested below the top level
 (`tests/unit/run_mutants.sh`). Revision A is unchanged.
 
-Changes on main since 1.5, for the next release: the ECO routes a net
+Changes in release 1.6 since 1.5: the ECO routes a net
 that its incremental global route skips and stops on a net without wires
 (a79305f); revision B's patch writes the drop with `held` and leaves the
 missing-set drop out of the abort, with the revision-B netlist proved
@@ -206,23 +190,34 @@ equal to the one before (3da3832); the patch's design repair buffers wires
 for length only by the flow's long-wire rule (3da3832); the timing rounds
 clear their free nets' wires before their incremental global route
 (1a18626); `signoff/wakerobin_eq_eco.toml`'s `[frozen]` exceptions from
-run E5's changes; and the specification's rule for chips taken while
-`ENABLE` is 0 (82e1849). Revision A's RTL, constraints and flow are
-unchanged.
+run E5's changes, which R16's ECO wrote again unchanged; and the
+specification's rule for chips taken while `ENABLE` is 0 (82e1849).
+Revision A's RTL, constraints and flow are unchanged. Revision B of the
+mended RTL is signed off for the first time.
 
 ## Open items
 
-- Revision B of the mended RTL is in no release yet. ECO run E5
-  (`runs/eco-setup.rst`) lays it out as `make signoff-b` does at commit
-  1a18626 and signs it off but for the pending rows that it removes; a
-  `make signoff` from a clean checkout has yet to repeat that. Its setup
-  margin at ss is thin (+0.056 ns on the ECO's own extraction). The ECO
-  repeats exactly at four threads (runs E4 and E5 routed the same patch);
-  run E3's patch, routed at eight threads before the timing rounds
-  cleared their free nets' wires, stopped the buffering of every round
-  (RSZ-0074), and the cause in that database is not known.
+- Revision B's setup margin at ss is thin (+0.056 ns in R16's
+  sign-off). The ECO does not repeat exactly from one run to the next at
+  four threads: runs E4 and E5 routed the same patch, but R16's
+  incremental global route gave three route guides fewer from the same
+  inputs, and its detailed route left one antenna violation, which the
+  first timing round's route mended (`runs/release-r16.rst`). Run E3's
+  patch, routed at eight threads before the timing rounds cleared their
+  free nets' wires, stopped the buffering of every round (RSZ-0074), and
+  the cause in that database is not known.
+- `make signoff` runs the layout check and the four-state check on
+  revision A only. In R16 both were run on revision B after the make ended, with the
+  same scripts (`runs/release-r16.rst`).
+- Revision B's mutant draw in R16 leaves 3 of 30 and 4 of 20 (one more
+  proved equivalent) alive: 16, 18 and 29, and 92, 95, 102 and 106.
+  Which of them change an output has not been analysed for this draw.
+- Sign-off's `rtl` item does not prove every point of the RTL against the
+  synthesized netlist: in R16, 332 of 27,380 compare points of revision A
+  and 333 of 27,374 of revision B (the bin unit's `energy_3` and others)
+  rest on 20,000 random cycles, as its note says.
 - Revision A's margins are thin: setup 0.011 ns at ss and a port skew of
-  0.494 ns against 0.5. The setup figure rests on the seven tap-noise
+  0.494 ns against 0.5 (revision B: 0.493 ns). The setup figure rests on the seven tap-noise
   registers whose clocks the second repair round delays
   (`runs/release-r13.rst`).
 - Survivors of the current mutant draw at the top level: 15, 17, 29, 93,
